@@ -1,0 +1,264 @@
+// Pipelined complex multiply-accumulate with 18-bit operands and 48-bit accumulators.
+// A slot issued in cycle c has its accumulator value in the result register during cycle c + 5:
+// operand register, two multiply stages (partial products, then the complex sum), product
+// alignment by a signed shift with saturation or rounding, and a saturating accumulate.
+// The first slot of a group starts from a preload (zero, x, W, P mantissa or beta) instead of the
+// accumulator. A tag travels with every slot so that the sequencer can route the result.
+module snp_complex_mac #(
+    parameter TAG_WIDTH = 9
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+
+    input  wire                 issue,
+    input  wire [35:0]          operand_a,
+    input  wire [35:0]          operand_b,
+    input  wire                 conjugate,
+    input  wire                 negate,
+    input  wire [6:0]           shift,
+    input  wire                 start,
+    input  wire [41:0]          preload,
+    input  wire [1:0]           preload_scale,
+    input  wire [TAG_WIDTH-1:0] tag,
+
+    output reg                  result_valid,
+    output reg  [TAG_WIDTH-1:0] result_tag,
+    output wire [47:0]          result_real,
+    output wire [47:0]          result_imag
+);
+
+    localparam signed [48:0] ACC_MAX = 49'sh0_7FFF_FFFF_FFFF;
+    localparam signed [48:0] ACC_MIN = -49'sh0_8000_0000_0000;
+
+    // operand stage
+    reg                 valid1;
+    reg signed [17:0]   a_real1;
+    reg signed [17:0]   a_imag1;
+    reg signed [17:0]   b_real1;
+    reg signed [17:0]   b_imag1;
+    reg                 conjugate1;
+    reg                 negate1;
+    reg        [6:0]    shift1;
+    reg                 start1;
+    reg        [41:0]   preload1;
+    reg        [1:0]    scale1;
+    reg [TAG_WIDTH-1:0] tag1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid1 <= 1'b0;
+            tag1 <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid1 <= issue;
+            tag1 <= tag;
+        end
+    end
+
+    always @(posedge clk) begin
+        a_real1 <= operand_a[17:0];
+        a_imag1 <= operand_a[35:18];
+        b_real1 <= operand_b[17:0];
+        b_imag1 <= operand_b[35:18];
+        conjugate1 <= conjugate;
+        negate1 <= negate;
+        shift1 <= shift;
+        start1 <= start;
+        preload1 <= preload;
+        scale1 <= preload_scale;
+    end
+
+    // multiply stage 1: b split into a signed high and an unsigned low part
+    wire signed [9:0] b_real_low = {1'b0, b_real1[8:0]};
+    wire signed [9:0] b_imag_low = {1'b0, b_imag1[8:0]};
+    wire signed [8:0] b_real_high = b_real1[17:9];
+    wire signed [8:0] b_imag_high = b_imag1[17:9];
+
+    reg                 valid2;
+    reg signed [26:0]   rr_low2;
+    reg signed [26:0]   rr_high2;
+    reg signed [26:0]   ii_low2;
+    reg signed [26:0]   ii_high2;
+    reg signed [26:0]   ri_low2;
+    reg signed [26:0]   ri_high2;
+    reg signed [26:0]   ir_low2;
+    reg signed [26:0]   ir_high2;
+    reg                 conjugate2;
+    reg                 negate2;
+    reg        [6:0]    shift2;
+    reg                 start2;
+    reg        [41:0]   preload2;
+    reg        [1:0]    scale2;
+    reg [TAG_WIDTH-1:0] tag2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid2 <= 1'b0;
+            tag2 <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid2 <= valid1;
+            tag2 <= tag1;
+        end
+    end
+
+    always @(posedge clk) begin
+        rr_low2 <= a_real1 * b_real_low;
+        rr_high2 <= a_real1 * b_real_high;
+        ii_low2 <= a_imag1 * b_imag_low;
+        ii_high2 <= a_imag1 * b_imag_high;
+        ri_low2 <= a_real1 * b_imag_low;
+        ri_high2 <= a_real1 * b_imag_high;
+        ir_low2 <= a_imag1 * b_real_low;
+        ir_high2 <= a_imag1 * b_real_high;
+        conjugate2 <= conjugate1;
+        negate2 <= negate1;
+        shift2 <= shift1;
+        start2 <= start1;
+        preload2 <= preload1;
+        scale2 <= scale1;
+    end
+
+    // multiply stage 2: real = rr -/+ ii, imag = ri +/- ir in one carry-save sum.
+    // A subtracted term x*512 + y is added as ~x*512 + ~y + 513.
+    wire subtract_ii = ~conjugate2;
+    wire subtract_ir = conjugate2;
+
+    wire signed [37:0] ii_high_term = {{11{ii_high2[26]}}, ii_high2} ^ {38{subtract_ii}};
+    wire signed [37:0] ii_low_term = {{11{ii_low2[26]}}, ii_low2} ^ {38{subtract_ii}};
+    wire signed [37:0] ir_high_term = {{11{ir_high2[26]}}, ir_high2} ^ {38{subtract_ir}};
+    wire signed [37:0] ir_low_term = {{11{ir_low2[26]}}, ir_low2} ^ {38{subtract_ir}};
+    wire signed [37:0] ii_correction = subtract_ii ? 38'sd513 : 38'sd0;
+    wire signed [37:0] ir_correction = subtract_ir ? 38'sd513 : 38'sd0;
+
+    wire signed [37:0] product_real = ({{11{rr_high2[26]}}, rr_high2} <<< 9)
+                                    + {{11{rr_low2[26]}}, rr_low2}
+                                    + (ii_high_term <<< 9)
+                                    + ii_low_term
+                                    + ii_correction;
+    wire signed [37:0] product_imag = ({{11{ri_high2[26]}}, ri_high2} <<< 9)
+                                    + {{11{ri_low2[26]}}, ri_low2}
+                                    + (ir_high_term <<< 9)
+                                    + ir_low_term
+                                    + ir_correction;
+
+    reg                 valid3;
+    reg signed [36:0]   real3;
+    reg signed [36:0]   imag3;
+    reg                 negate3;
+    reg        [6:0]    shift3;
+    reg                 start3;
+    reg        [41:0]   preload3;
+    reg        [1:0]    scale3;
+    reg [TAG_WIDTH-1:0] tag3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid3 <= 1'b0;
+            tag3 <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid3 <= valid2;
+            tag3 <= tag2;
+        end
+    end
+
+    always @(posedge clk) begin
+        real3 <= product_real[36:0];
+        imag3 <= product_imag[36:0];
+        negate3 <= negate2;
+        shift3 <= shift2;
+        start3 <= start2;
+        preload3 <= preload2;
+        scale3 <= scale2;
+    end
+
+    // alignment
+    wire signed [47:0] aligned_real;
+    wire signed [47:0] aligned_imag;
+
+    snp_product_align u_align_real (
+        .value   (real3),
+        .shift   (shift3),
+        .aligned (aligned_real)
+    );
+
+    snp_product_align u_align_imag (
+        .value   (imag3),
+        .shift   (shift3),
+        .aligned (aligned_imag)
+    );
+
+    reg                 valid4;
+    reg signed [47:0]   real4;
+    reg signed [47:0]   imag4;
+    reg                 negate4;
+    reg                 start4;
+    reg signed [47:0]   preload_real4;
+    reg signed [47:0]   preload_imag4;
+    reg [TAG_WIDTH-1:0] tag4;
+
+    // preload scales: x << 13, beta << 14, W << 15, P mantissa << 16
+    wire signed [20:0] preload_real3 = preload3[20:0];
+    wire signed [20:0] preload_imag3 = preload3[41:21];
+    wire signed [47:0] preload_real_wide = {{27{preload_real3[20]}}, preload_real3};
+    wire signed [47:0] preload_imag_wide = {{27{preload_imag3[20]}}, preload_imag3};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid4 <= 1'b0;
+            tag4 <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid4 <= valid3;
+            tag4 <= tag3;
+        end
+    end
+
+    always @(posedge clk) begin
+        real4 <= aligned_real;
+        imag4 <= aligned_imag;
+        negate4 <= negate3;
+        start4 <= start3;
+        preload_real4 <= preload_real_wide <<< (5'd13 + {3'd0, scale3});
+        preload_imag4 <= preload_imag_wide <<< (5'd13 + {3'd0, scale3});
+    end
+
+    // saturating accumulate
+    reg signed [47:0] acc_real;
+    reg signed [47:0] acc_imag;
+
+    wire signed [47:0] base_real = start4 ? preload_real4 : acc_real;
+    wire signed [47:0] base_imag = start4 ? preload_imag4 : acc_imag;
+    wire signed [48:0] sum_real = negate4 ? ({base_real[47], base_real} - {real4[47], real4})
+                                          : ({base_real[47], base_real} + {real4[47], real4});
+    wire signed [48:0] sum_imag = negate4 ? ({base_imag[47], base_imag} - {imag4[47], imag4})
+                                          : ({base_imag[47], base_imag} + {imag4[47], imag4});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            result_tag <= {TAG_WIDTH{1'b0}};
+        end else begin
+            result_valid <= valid4;
+            result_tag <= tag4;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (valid4) begin
+            if (sum_real > ACC_MAX)
+                acc_real <= ACC_MAX[47:0];
+            else if (sum_real < ACC_MIN)
+                acc_real <= ACC_MIN[47:0];
+            else
+                acc_real <= sum_real[47:0];
+            if (sum_imag > ACC_MAX)
+                acc_imag <= ACC_MAX[47:0];
+            else if (sum_imag < ACC_MIN)
+                acc_imag <= ACC_MIN[47:0];
+            else
+                acc_imag <= sum_imag[47:0];
+        end
+    end
+
+    assign result_real = acc_real;
+    assign result_imag = acc_imag;
+
+endmodule

@@ -1,0 +1,126 @@
+// Reciprocal unit: 1/d from a normalized mantissa, a table seed and one Newton-Raphson step.
+// For 2^29 <= value < 2^47 it gives mantissa and exponent with value * 2^-30 close to
+// 2^(t - 13) / mantissa. The result is in the output registers eight cycles after start.
+module snp_reciprocal (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        start,
+    input  wire [46:0] value,
+    output reg         done,
+    output reg  [17:0] mantissa,
+    output reg  [5:0]  exponent
+);
+
+    reg  [7:0]  valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            valid <= 8'd0;
+        else
+            valid <= {valid[6:0], start};
+    end
+
+    // input register
+    reg  [46:0] value1;
+
+    always @(posedge clk) begin
+        if (start)
+            value1 <= value;
+    end
+
+    // leading one
+    reg  [5:0]  lead;
+    integer     bit_index;
+
+    always @(*) begin
+        lead = 6'd0;
+        for (bit_index = 0; bit_index < 47; bit_index = bit_index + 1) begin
+            if (value1[bit_index])
+                lead = bit_index[5:0];
+        end
+    end
+
+    reg  [46:0] value2;
+    reg  [5:0]  lead2;
+
+    always @(posedge clk) begin
+        value2 <= value1;
+        lead2 <= lead;
+    end
+
+    // normalize to 2^17 <= dn < 2^18
+    reg  [17:0] normalized3;
+    reg  [5:0]  lead3;
+    wire [46:0] normalized_wide = value2 >> (lead2 - 6'd17);
+
+    always @(posedge clk) begin
+        normalized3 <= normalized_wide[17:0];
+        lead3 <= lead2;
+    end
+
+    // seed
+    wire [10:0] seed_value;
+
+    snp_reciprocal_seed u_seed (
+        .index (normalized3[16:10]),
+        .seed  (seed_value)
+    );
+
+    reg  [17:0] normalized4;
+    reg  [10:0] seed4;
+    reg  [5:0]  lead4;
+
+    always @(posedge clk) begin
+        normalized4 <= normalized3;
+        seed4 <= seed_value;
+        lead4 <= lead3;
+    end
+
+    // Newton-Raphson: u = 2^29 - dn * seed, r = seed * (u >> 11)
+    reg  [28:0] product5;
+    reg  [10:0] seed5;
+    reg  [5:0]  lead5;
+
+    always @(posedge clk) begin
+        product5 <= normalized4 * seed4;
+        seed5 <= seed4;
+        lead5 <= lead4;
+    end
+
+    wire [29:0] correction = 30'd536870912 - {1'b0, product5};
+    reg  [17:0] correction6;
+    reg  [10:0] seed6;
+    reg  [5:0]  lead6;
+
+    always @(posedge clk) begin
+        correction6 <= correction[28:11];
+        seed6 <= seed5;
+        lead6 <= lead5;
+    end
+
+    reg  [28:0] refined7;
+    reg  [5:0]  lead7;
+
+    always @(posedge clk) begin
+        refined7 <= seed6 * correction6;
+        lead7 <= lead6;
+    end
+
+    // round, limit to 2^17 - 1
+    wire [18:0] rounded = (refined7 + 29'd1024) >> 11;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 1'b0;
+            mantissa <= 18'd0;
+            exponent <= 6'd0;
+        end else begin
+            done <= valid[6];
+            if (valid[6]) begin
+                mantissa <= (rounded > 19'd131071) ? 18'd131071 : rounded[17:0];
+                exponent <= lead7;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,833 @@
+// Per-snapshot sequencer and datapath registers of the partition.
+// A snapshot runs on a fixed schedule counted by step: y = W^H x, h = P y, then the residual
+// e = x - W y with d = beta + y^H h, g = h / d and g / beta slotted in, the basis update and the
+// inverse-correlation update, all on the one complex multiply-accumulate. Results come back
+// tagged and are normalized, written to the snapshot buffer or written back to the memories.
+// The next snapshot may start at step 247, while the last matrix words are still being written.
+module snp_sequencer (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        start,
+    input  wire [3:0]  start_slot,
+    input  wire [15:0] start_beta,
+    output wire        running,
+    output wire [7:0]  step_count,
+    output wire        cmac_free,
+
+    output reg  [3:0]  sample_element,
+    input  wire [31:0] sample_data,
+    output reg         residual_write,
+    output reg  [3:0]  residual_element,
+    output reg  [31:0] residual_data,
+    output reg         residual_done,
+    output wire        buffer_release,
+    output reg         finish,
+
+    output reg         basis0_enable,
+    output reg         basis0_write,
+    output reg  [7:0]  basis0_address,
+    output reg  [63:0] basis0_write_data,
+    input  wire [63:0] basis0_read_data,
+    output reg         basis1_enable,
+    output reg         basis1_write,
+    output reg  [7:0]  basis1_address,
+    output reg  [63:0] basis1_write_data,
+    input  wire [63:0] basis1_read_data,
+    output reg         matrix_enable,
+    output reg         matrix_write,
+    output reg  [7:0]  matrix_address,
+    output reg  [47:0] matrix_write_data,
+    input  wire [47:0] matrix_read_data
+);
+
+    // schedule (issue steps)
+    localparam Y_FIRST = 3;
+    localparam H_FIRST = 69;
+    localparam D_FIRST = 92;
+    localparam G_FIRST = 108;
+    localparam GB_FIRST = 116;
+    localparam W_FIRST = 164;
+    localparam P_FIRST = 228;
+    localparam LAST_ISSUE = 247;
+    localparam MATRIX_READ_FIRST = 20;
+
+    // result tags
+    localparam KIND_Y = 3'd0;
+    localparam KIND_H = 3'd1;
+    localparam KIND_D = 3'd2;
+    localparam KIND_E = 3'd3;
+    localparam KIND_G = 3'd4;
+    localparam KIND_GB = 3'd5;
+    localparam KIND_W = 3'd6;
+    localparam KIND_P = 3'd7;
+
+    localparam INITIAL_EXPONENT = 6'd21;
+
+    // helpers
+    function [5:0] length48;
+        input [47:0] value;
+        reg   [47:0] magnitude;
+        integer      i;
+        begin
+            magnitude = value ^ {48{value[47]}};
+            length48 = 6'd0;
+            for (i = 0; i < 48; i = i + 1) begin
+                if (magnitude[i])
+                    length48 = i + 1;
+            end
+        end
+    endfunction
+
+    function [4:0] length21;
+        input [20:0] value;
+        reg   [20:0] magnitude;
+        integer      i;
+        begin
+            magnitude = value ^ {21{value[20]}};
+            length21 = 5'd0;
+            for (i = 0; i < 21; i = i + 1) begin
+                if (magnitude[i])
+                    length21 = i + 1;
+            end
+        end
+    endfunction
+
+    function [4:0] length18;
+        input [17:0] value;
+        reg   [17:0] magnitude;
+        integer      i;
+        begin
+            magnitude = value ^ {18{value[17]}};
+            length18 = 5'd0;
+            for (i = 0; i < 18; i = i + 1) begin
+                if (magnitude[i])
+                    length18 = i + 1;
+            end
+        end
+    endfunction
+
+    function [17:0] saturate18;
+        input signed [48:0] value;
+        begin
+            if (value > 49'sd131071)
+                saturate18 = 18'h1FFFF;
+            else if (value < -49'sd131072)
+                saturate18 = 18'h20000;
+            else
+                saturate18 = value[17:0];
+        end
+    endfunction
+
+    function [15:0] saturate16;
+        input signed [48:0] value;
+        begin
+            if (value > 49'sd32767)
+                saturate16 = 16'h7FFF;
+            else if (value < -49'sd32768)
+                saturate16 = 16'h8000;
+            else
+                saturate16 = value[15:0];
+        end
+    endfunction
+
+    function [20:0] saturate21;
+        input signed [48:0] value;
+        begin
+            if (value > 49'sd1048575)
+                saturate21 = 21'h0FFFFF;
+            else if (value < -49'sd1048576)
+                saturate21 = 21'h100000;
+            else
+                saturate21 = value[20:0];
+        end
+    endfunction
+
+    // shift amounts beyond -40 and +48 give the same product alignment as the clamp
+    function [6:0] clamp_shift;
+        input signed [9:0] value;
+        begin
+            if (value > 10'sd48)
+                clamp_shift = 7'd48;
+            else if (value < -10'sd40)
+                clamp_shift = -7'd40;
+            else
+                clamp_shift = value[6:0];
+        end
+    endfunction
+
+    function [3:0] row_of;
+        input [3:0] element;
+        begin
+            case (element)
+                4'd0, 4'd1, 4'd2, 4'd3: row_of = 4'd0;
+                4'd4, 4'd5, 4'd6: row_of = 4'd1;
+                4'd7, 4'd8: row_of = 4'd2;
+                default: row_of = 4'd3;
+            endcase
+        end
+    endfunction
+
+    function [3:0] column_of;
+        input [3:0] element;
+        begin
+            case (element)
+                4'd0: column_of = 4'd0;
+                4'd1: column_of = 4'd1;
+                4'd2: column_of = 4'd2;
+                4'd3: column_of = 4'd3;
+                4'd4: column_of = 4'd1;
+                4'd5: column_of = 4'd2;
+                4'd6: column_of = 4'd3;
+                4'd7: column_of = 4'd2;
+                4'd8: column_of = 4'd3;
+                default: column_of = 4'd3;
+            endcase
+        end
+    endfunction
+
+    function [3:0] element_of;
+        input [1:0] row;
+        input [1:0] column;
+        reg   [1:0] low;
+        reg   [1:0] high;
+        begin
+            low = (row < column) ? row : column;
+            high = (row < column) ? column : row;
+            case ({low, high})
+                4'b0000: element_of = 4'd0;
+                4'b0001: element_of = 4'd1;
+                4'b0010: element_of = 4'd2;
+                4'b0011: element_of = 4'd3;
+                4'b0101: element_of = 4'd4;
+                4'b0110: element_of = 4'd5;
+                4'b0111: element_of = 4'd6;
+                4'b1010: element_of = 4'd7;
+                4'b1011: element_of = 4'd8;
+                default: element_of = 4'd9;
+            endcase
+        end
+    endfunction
+
+    function diagonal;
+        input [3:0] element;
+        begin
+            diagonal = (element == 4'd0) || (element == 4'd4) || (element == 4'd7) || (element == 4'd9);
+        end
+    endfunction
+
+    // step counter
+    reg  [7:0]  step;
+    reg         active;
+    reg  [3:0]  slot;
+    reg  [15:0] beta;
+    reg  [3:0]  tail_slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 8'd0;
+            active <= 1'b0;
+            slot <= 4'd0;
+            beta <= 16'd0;
+            tail_slot <= 4'd0;
+        end else begin
+            if (start) begin
+                step <= 8'd0;
+                active <= 1'b1;
+                slot <= start_slot;
+                beta <= start_beta;
+            end else if (active) begin
+                step <= step + 8'd1;
+                if (step == 8'd254)
+                    active <= 1'b0;
+            end
+            if (active && (step == P_FIRST))
+                tail_slot <= slot;
+        end
+    end
+
+    assign running = active;
+    assign step_count = step;
+    assign cmac_free = ~active || (step >= LAST_ISSUE);
+    assign buffer_release = active && (step == P_FIRST);
+
+    wire [15:0] beta_effective = beta[15] ? beta : 16'h8000;
+
+    // datapath registers
+    reg  [35:0] y_value [0:3];
+    reg  [35:0] h_value [0:3];
+    reg  [4:0]  h_shift [0:3];
+    reg  [35:0] g_value [0:3];
+    reg  [4:0]  g_shift [0:3];
+    reg  [35:0] gb_value [0:3];
+    reg  [4:0]  gb_shift [0:3];
+    reg  [41:0] matrix [0:9];
+    reg  [5:0]  exponent;
+    reg  [4:0]  largest;
+    reg  [5:0]  exponent_lowered;
+    reg  signed [5:0] renormalize;
+    reg  [17:0] beta_factor;
+    reg  [17:0] inverse_beta;
+    reg  [15:0] inverted_beta;
+    reg         inverse_valid;
+    reg         reload;
+
+    // 1/d stays in the reciprocal unit's output registers until the next snapshot's 1/beta
+    wire        reciprocal_done;
+    wire [17:0] reciprocal_mantissa;
+    wire [5:0]  reciprocal_exponent;
+    wire [17:0] d_inverse = reciprocal_mantissa;
+    wire [5:0]  d_exponent = reciprocal_exponent;
+
+    // operand selection
+    wire [5:0]  y_index = step - Y_FIRST;
+    wire [3:0]  h_index = step - H_FIRST;
+    wire [5:0]  w_index = step - W_FIRST;
+    wire [4:0]  p_index = step - P_FIRST;
+
+    wire in_y = active && (step >= Y_FIRST) && (step < Y_FIRST + 64);
+    wire in_h = active && (step >= H_FIRST) && (step < H_FIRST + 16);
+    wire in_d = active && (step >= D_FIRST) && (step < D_FIRST + 4);
+    wire in_g = active && (step >= G_FIRST) && (step < G_FIRST + 4);
+    wire in_gb = active && (step >= GB_FIRST) && (step < GB_FIRST + 4);
+    wire in_w = active && (step >= W_FIRST) && (step < W_FIRST + 64);
+    wire in_p = active && (step >= P_FIRST) && (step <= LAST_ISSUE);
+
+    // residual groups fill the steps around d, g and g/beta
+    reg         in_e;
+    reg  [7:0]  e_base;
+    reg  [3:0]  e_row;
+
+    always @(*) begin
+        in_e = 1'b0;
+        e_base = 8'd0;
+        e_row = 4'd0;
+        if (active) begin
+            if ((step >= 8'd85) && (step < 8'd89)) begin
+                in_e = 1'b1;
+                e_base = 8'd85;
+                e_row = 4'd0;
+            end else if ((step >= 8'd96) && (step < 8'd108)) begin
+                in_e = 1'b1;
+                e_base = 8'd96;
+                e_row = 4'd1 + ((step - 8'd96) >> 2);
+            end else if ((step >= 8'd112) && (step < 8'd116)) begin
+                in_e = 1'b1;
+                e_base = 8'd112;
+                e_row = 4'd4;
+            end else if ((step >= 8'd120) && (step < 8'd164)) begin
+                in_e = 1'b1;
+                e_base = 8'd120;
+                e_row = 4'd5 + ((step - 8'd120) >> 2);
+            end
+        end
+    end
+
+    wire [1:0]  e_column = step[1:0] - e_base[1:0];
+
+    // basis element k of the row in the read registers
+    reg  [1:0]  basis_column;
+    reg  [31:0] basis_sample;
+
+    always @(*) begin
+        case (basis_column)
+            2'd0: basis_sample = basis0_read_data[31:0];
+            2'd1: basis_sample = basis0_read_data[63:32];
+            2'd2: basis_sample = basis1_read_data[31:0];
+            default: basis_sample = basis1_read_data[63:32];
+        endcase
+    end
+
+    wire [35:0] basis_operand = {{2{basis_sample[31]}}, basis_sample[31:16], {2{basis_sample[15]}}, basis_sample[15:0]};
+    wire [35:0] sample_operand = {{2{sample_data[31]}}, sample_data[31:16], {2{sample_data[15]}}, sample_data[15:0]};
+
+    // matrix operand: 21-bit mantissa rounded to 18 bits, shifted back in the product
+    reg  [3:0]  matrix_element;
+    wire [41:0] matrix_word = matrix[matrix_element];
+    wire [4:0]  matrix_length = (length21(matrix_word[20:0]) > length21(matrix_word[41:21]))
+                              ? length21(matrix_word[20:0]) : length21(matrix_word[41:21]);
+    wire [1:0]  matrix_shift = (matrix_length > 5'd17) ? matrix_length - 5'd17 : 2'd0;
+    wire signed [21:0] matrix_half = (matrix_shift == 2'd0) ? 22'sd0 : (22'sd1 <<< (matrix_shift - 2'd1));
+    wire signed [21:0] matrix_real_rounded = ($signed({matrix_word[20], matrix_word[20:0]}) + matrix_half) >>> matrix_shift;
+    wire signed [21:0] matrix_imag_rounded = ($signed({matrix_word[41], matrix_word[41:21]}) + matrix_half) >>> matrix_shift;
+    wire [17:0] matrix_real_operand = (matrix_real_rounded > 22'sd131071) ? 18'h1FFFF : matrix_real_rounded[17:0];
+    wire [17:0] matrix_imag_operand = (matrix_imag_rounded > 22'sd131071) ? 18'h1FFFF : matrix_imag_rounded[17:0];
+    wire [35:0] matrix_operand = {matrix_imag_operand, matrix_real_operand};
+
+    // exponents of the shifted products
+    wire [1:0]  d_row = step - D_FIRST;
+    wire [1:0]  w_column = w_index[1:0];
+    wire [3:0]  p_element = p_index[4:1];
+    wire [1:0]  p_row = row_of(p_element);
+    wire [1:0]  p_column = column_of(p_element);
+
+    wire signed [9:0] d_shift = $signed({5'd0, h_shift[d_row]}) + $signed({4'd0, exponent_lowered}) - 10'sd38;
+    wire signed [9:0] w_shift = $signed({5'd0, g_shift[w_column]}) + $signed({5'd0, h_shift[w_column]})
+                              + $signed({4'd0, exponent_lowered}) - $signed({4'd0, d_exponent}) - 10'sd27;
+    wire signed [9:0] p_shift = $signed({5'd0, gb_shift[p_row]}) + $signed({5'd0, g_shift[p_row]})
+                              + $signed({5'd0, h_shift[p_row]}) + $signed({5'd0, h_shift[p_column]})
+                              + $signed({4'd0, exponent_lowered}) - $signed({4'd0, d_exponent}) - 10'sd55;
+
+    reg         issue;
+    reg  [35:0] operand_a;
+    reg  [35:0] operand_b;
+    reg         conjugate;
+    reg         negate;
+    reg  [6:0]  shift;
+    reg         group_start;
+    reg  [41:0] preload;
+    reg  [1:0]  preload_scale;
+    reg  [2:0]  tag_kind;
+    reg  [5:0]  tag_index;
+    reg         tag_last;
+
+    always @(*) begin
+        issue = 1'b0;
+        operand_a = 36'd0;
+        operand_b = 36'd0;
+        conjugate = 1'b0;
+        negate = 1'b0;
+        shift = 7'd0;
+        group_start = 1'b1;
+        preload = 42'd0;
+        preload_scale = 2'd0;
+        tag_kind = KIND_Y;
+        tag_index = 6'd0;
+        tag_last = 1'b1;
+        sample_element = 4'd0;
+        basis_column = 2'd0;
+        matrix_element = 4'd0;
+
+        if (in_y) begin
+            // y[k] = sum over n of conj(W[n][k]) x[n]
+            issue = 1'b1;
+            basis_column = y_index[5:4];
+            sample_element = y_index[3:0];
+            operand_a = basis_operand;
+            operand_b = sample_operand;
+            conjugate = 1'b1;
+            group_start = (y_index[3:0] == 4'd0);
+            tag_kind = KIND_Y;
+            tag_index = {4'd0, y_index[5:4]};
+            tag_last = (y_index[3:0] == 4'd15);
+        end else if (in_h) begin
+            // h[i] = sum over j of P[i][j] y[j]
+            issue = 1'b1;
+            matrix_element = element_of(h_index[3:2], h_index[1:0]);
+            operand_a = matrix_operand;
+            operand_b = y_value[h_index[1:0]];
+            conjugate = (h_index[3:2] > h_index[1:0]);
+            shift = {5'd0, matrix_shift};
+            group_start = (h_index[1:0] == 2'd0);
+            tag_kind = KIND_H;
+            tag_index = {4'd0, h_index[3:2]};
+            tag_last = (h_index[1:0] == 2'd3);
+        end else if (in_d) begin
+            // d = beta + sum of conj(y[i]) h[i]
+            issue = 1'b1;
+            operand_a = y_value[d_row];
+            operand_b = h_value[d_row];
+            conjugate = 1'b1;
+            shift = clamp_shift(d_shift);
+            group_start = (d_row == 2'd0);
+            preload = {21'd0, 5'd0, beta_effective};
+            preload_scale = 2'd1;
+            tag_kind = KIND_D;
+            tag_last = (d_row == 2'd3);
+        end else if (in_g) begin
+            issue = 1'b1;
+            operand_a = h_value[step[1:0]];
+            operand_b = {18'd0, d_inverse};
+            tag_kind = KIND_G;
+            tag_index = {4'd0, step[1:0]};
+        end else if (in_gb) begin
+            issue = 1'b1;
+            operand_a = g_value[step[1:0]];
+            operand_b = {18'd0, beta_factor};
+            tag_kind = KIND_GB;
+            tag_index = {4'd0, step[1:0]};
+        end else if (in_e) begin
+            // e[n] = x[n] - sum over k of W[n][k] y[k]
+            issue = 1'b1;
+            basis_column = e_column;
+            sample_element = e_row;
+            operand_a = basis_operand;
+            operand_b = y_value[e_column];
+            negate = 1'b1;
+            group_start = (e_column == 2'd0);
+            preload = {{5{sample_data[31]}}, sample_data[31:16], {5{sample_data[15]}}, sample_data[15:0]};
+            preload_scale = 2'd0;
+            tag_kind = KIND_E;
+            tag_index = {2'd0, e_row};
+            tag_last = (e_column == 2'd3);
+        end else if (in_w) begin
+            // W[n][k] += e[n] conj(g[k])
+            issue = 1'b1;
+            basis_column = w_column;
+            sample_element = w_index[5:2];
+            operand_a = g_value[w_column];
+            operand_b = sample_operand;
+            conjugate = 1'b1;
+            shift = clamp_shift(w_shift);
+            preload = {{5{basis_sample[31]}}, basis_sample[31:16], {5{basis_sample[15]}}, basis_sample[15:0]};
+            preload_scale = 2'd2;
+            tag_kind = KIND_W;
+            tag_index = w_index;
+        end else if (in_p) begin
+            // P[i][j] = P + P (1/beta - 1) - conj(h[j]) gb[i]
+            issue = 1'b1;
+            matrix_element = p_element;
+            tag_kind = KIND_P;
+            tag_index = {2'd0, p_element};
+            if (!p_index[0]) begin
+                operand_a = matrix_operand;
+                operand_b = {18'd0, beta_factor - 18'd65536};
+                shift = {5'd0, matrix_shift};
+                preload = matrix_word;
+                preload_scale = 2'd3;
+                tag_last = 1'b0;
+            end else begin
+                operand_a = h_value[p_column];
+                operand_b = gb_value[p_row];
+                conjugate = 1'b1;
+                negate = 1'b1;
+                shift = clamp_shift(p_shift);
+                group_start = 1'b0;
+            end
+        end
+    end
+
+    // multiply-accumulate
+    wire        result_valid;
+    wire [9:0]  result_tag;
+    wire [47:0] result_real;
+    wire [47:0] result_imag;
+
+    snp_complex_mac #(
+        .TAG_WIDTH (10)
+    ) u_complex_mac (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .issue         (issue),
+        .operand_a     (operand_a),
+        .operand_b     (operand_b),
+        .conjugate     (conjugate),
+        .negate        (negate),
+        .shift         (shift),
+        .start         (group_start),
+        .preload       (preload),
+        .preload_scale (preload_scale),
+        .tag           ({tag_last, tag_kind, tag_index}),
+        .result_valid  (result_valid),
+        .result_tag    (result_tag),
+        .result_real   (result_real),
+        .result_imag   (result_imag)
+    );
+
+    wire        result_last = result_valid && result_tag[9];
+    wire [2:0]  result_kind = result_tag[8:6];
+    wire [5:0]  result_index = result_tag[5:0];
+    wire signed [48:0] real_wide = {result_real[47], result_real};
+    wire signed [48:0] imag_wide = {result_imag[47], result_imag};
+
+    // fixed-scale results
+    wire [17:0] y_real = saturate18((real_wide + 49'sd16384) >>> 15);
+    wire [17:0] y_imag = saturate18((imag_wide + 49'sd16384) >>> 15);
+    wire [15:0] e_real = saturate16((real_wide + 49'sd4096) >>> 13);
+    wire [15:0] e_imag = saturate16((imag_wide + 49'sd4096) >>> 13);
+    wire [15:0] w_real = saturate16((real_wide + 49'sd16384) >>> 15);
+    wire [15:0] w_imag = saturate16((imag_wide + 49'sd16384) >>> 15);
+
+    // matrix results, rounded by 16 + renormalize (0 to 17)
+    wire [4:0]  p_round = 5'd16 + renormalize[4:0];
+    wire signed [48:0] p_half = (p_round == 5'd0) ? 49'sd0 : (49'sd1 <<< (p_round - 5'd1));
+    wire [20:0] p_real = saturate21((real_wide + p_half) >>> p_round);
+    wire [20:0] p_imag = saturate21((imag_wide + p_half) >>> p_round);
+
+    // normalization of h, g and g/beta in two steps
+    wire [5:0]  real_length = length48(result_real);
+    wire [5:0]  imag_length = length48(result_imag);
+    wire [5:0]  result_length = (real_length > imag_length) ? real_length : imag_length;
+
+    reg         normalize_valid;
+    reg  [2:0]  normalize_kind;
+    reg  [1:0]  normalize_index;
+    reg  signed [48:0] normalize_real;
+    reg  signed [48:0] normalize_imag;
+    reg  [4:0]  normalize_shift;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            normalize_valid <= 1'b0;
+            normalize_kind <= 3'd0;
+            normalize_index <= 2'd0;
+        end else begin
+            normalize_valid <= result_last && ((result_kind == KIND_H) || (result_kind == KIND_G) || (result_kind == KIND_GB));
+            normalize_kind <= result_kind;
+            normalize_index <= result_index[1:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        normalize_real <= real_wide;
+        normalize_imag <= imag_wide;
+        normalize_shift <= (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
+    end
+
+    wire signed [48:0] normalize_half = (normalize_shift == 5'd0) ? 49'sd0 : (49'sd1 <<< (normalize_shift - 5'd1));
+    wire [17:0] normalized_real = saturate18((normalize_real + normalize_half) >>> normalize_shift);
+    wire [17:0] normalized_imag = saturate18((normalize_imag + normalize_half) >>> normalize_shift);
+
+    // exponent lowering from the bound on y^H h
+    reg  [6:0]  bound;
+    reg  [6:0]  term;
+    integer     i;
+
+    always @(*) begin
+        bound = 7'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            term = {2'd0, (length18(y_value[i][17:0]) > length18(y_value[i][35:18])) ? length18(y_value[i][17:0]) : length18(y_value[i][35:18])}
+                 + {2'd0, (length18(h_value[i][17:0]) > length18(h_value[i][35:18])) ? length18(h_value[i][17:0]) : length18(h_value[i][35:18])}
+                 + {2'd0, h_shift[i]};
+            if (term > bound)
+                bound = term;
+        end
+    end
+
+    wire signed [8:0] lower = $signed({2'd0, bound}) + $signed({3'd0, exponent}) - 9'sd77;
+    wire signed [8:0] lowered = (lower > 9'sd0) ? $signed({3'd0, exponent}) - lower : $signed({3'd0, exponent});
+    wire [5:0]  exponent_next = (lowered < 9'sd0) ? 6'd0 : lowered[5:0];
+
+    // new exponent, with the 1/beta scaling skipped at the ceiling
+    wire signed [6:0] renormalize_wanted = ($signed({2'd0, largest}) - 7'sd19 < -7'sd16) ? -7'sd16 : $signed({2'd0, largest}) - 7'sd19;
+    wire signed [7:0] exponent_wanted = $signed({2'd0, exponent_lowered}) + renormalize_wanted;
+    wire        ceiling = (exponent_wanted > 8'sd63);
+    wire signed [7:0] to_ceiling = 8'sd63 - $signed({2'd0, exponent_lowered});
+    wire signed [7:0] to_floor = -$signed({2'd0, exponent_lowered});
+
+    // d, its reciprocal and 1/beta
+    wire signed [48:0] beta_scaled = {18'd0, beta_effective, 14'd0};
+    wire        reciprocal_for_d = result_last && (result_kind == KIND_D);
+    wire        reciprocal_for_beta = active && (step == 8'd0) && (!inverse_valid || (inverted_beta != beta));
+    wire [46:0] reciprocal_input = reciprocal_for_d ? ((real_wide < beta_scaled) ? beta_scaled[46:0] : result_real[46:0])
+                                                    : {17'd0, beta_effective, 14'd0};
+    reg         reciprocal_target_d;
+
+    snp_reciprocal u_reciprocal (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (reciprocal_for_d | reciprocal_for_beta),
+        .value    (reciprocal_input),
+        .done     (reciprocal_done),
+        .mantissa (reciprocal_mantissa),
+        .exponent (reciprocal_exponent)
+    );
+
+    // matrix staging
+    wire [3:0]  matrix_load_element = step - (MATRIX_READ_FIRST + 3);
+    wire        matrix_load = active && (step >= MATRIX_READ_FIRST + 3) && (step < MATRIX_READ_FIRST + 13);
+    wire        matrix_check = active && (step == MATRIX_READ_FIRST + 13);
+    wire        matrix_lost = matrix[0][20] || (matrix[0][20:0] == 21'd0)
+                            || matrix[4][20] || (matrix[4][20:0] == 21'd0)
+                            || matrix[7][20] || (matrix[7][20:0] == 21'd0)
+                            || matrix[9][20] || (matrix[9][20:0] == 21'd0);
+
+    reg  [4:0]  matrix_largest;
+    integer     k;
+
+    always @(*) begin
+        matrix_largest = 5'd0;
+        for (k = 0; k < 10; k = k + 1) begin
+            if (length21(matrix[k][20:0]) > matrix_largest)
+                matrix_largest = length21(matrix[k][20:0]);
+            if (length21(matrix[k][41:21]) > matrix_largest)
+                matrix_largest = length21(matrix[k][41:21]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (matrix_load) begin
+            matrix[matrix_load_element] <= matrix_read_data[41:0];
+            if (matrix_load_element == 4'd0)
+                exponent <= matrix_read_data[47:42];
+        end else if (matrix_check && matrix_lost) begin
+            for (k = 0; k < 10; k = k + 1)
+                matrix[k] <= diagonal(k[3:0]) ? {21'd0, 21'h080000} : 42'd0;
+            exponent <= INITIAL_EXPONENT;
+        end
+        if (active && (step == MATRIX_READ_FIRST + 14))
+            largest <= matrix_largest;
+    end
+
+    // result capture
+    reg  [15:0] w_low_real;
+    reg  [15:0] w_low_imag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            residual_write <= 1'b0;
+            residual_element <= 4'd0;
+            residual_data <= 32'd0;
+            residual_done <= 1'b0;
+            finish <= 1'b0;
+            reload <= 1'b0;
+            reciprocal_target_d <= 1'b0;
+            inverse_valid <= 1'b0;
+            inverted_beta <= 16'd0;
+            inverse_beta <= 18'd0;
+            exponent_lowered <= 6'd0;
+            renormalize <= 6'sd0;
+            beta_factor <= 18'd0;
+        end else begin
+            residual_write <= result_last && (result_kind == KIND_E);
+            residual_element <= result_index[3:0];
+            residual_data <= {e_imag, e_real};
+            residual_done <= result_last && (result_kind == KIND_E) && (result_index[3:0] == 4'd15);
+            finish <= result_last && (result_kind == KIND_P) && (result_index[3:0] == 4'd9);
+
+            if (reciprocal_for_d) begin
+                reload <= (real_wide < $signed({19'd0, beta_effective, 13'd0}));
+                reciprocal_target_d <= 1'b1;
+            end else if (reciprocal_for_beta) begin
+                reciprocal_target_d <= 1'b0;
+                inverted_beta <= beta;
+                inverse_valid <= 1'b1;
+            end
+
+            if (reciprocal_done && !reciprocal_target_d)
+                inverse_beta <= reciprocal_mantissa;
+
+            if (active && (step == D_FIRST - 1))
+                exponent_lowered <= exponent_next;
+
+            if (active && (step == D_FIRST)) begin
+                if (ceiling) begin
+                    beta_factor <= 18'd65536;
+                    renormalize <= to_ceiling[5:0];
+                end else if (exponent_wanted < 8'sd0) begin
+                    beta_factor <= inverse_beta;
+                    renormalize <= to_floor[5:0];
+                end else begin
+                    beta_factor <= inverse_beta;
+                    renormalize <= renormalize_wanted[5:0];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (result_last && (result_kind == KIND_Y))
+            y_value[result_index[1:0]] <= {y_imag, y_real};
+
+        if (normalize_valid) begin
+            case (normalize_kind)
+                KIND_H: begin
+                    h_value[normalize_index] <= {normalized_imag, normalized_real};
+                    h_shift[normalize_index] <= normalize_shift;
+                end
+                KIND_G: begin
+                    g_value[normalize_index] <= reload ? 36'd0 : {normalized_imag, normalized_real};
+                    g_shift[normalize_index] <= normalize_shift;
+                end
+                default: begin
+                    gb_value[normalize_index] <= {normalized_imag, normalized_real};
+                    gb_shift[normalize_index] <= normalize_shift;
+                end
+            endcase
+        end
+
+        if (result_last && (result_kind == KIND_W) && !result_index[0]) begin
+            w_low_real <= w_real;
+            w_low_imag <= w_imag;
+        end
+    end
+
+    // memory requests: reads three steps ahead of their issue step, write-back from results
+    wire [7:0]  ahead = step + 8'd3;
+    wire [7:0]  y_ahead = ahead - Y_FIRST;
+    wire        read_y = active && (ahead >= Y_FIRST) && (ahead < Y_FIRST + 64);
+    wire        read_e = active && ((ahead == 8'd85)
+                         || ((((ahead >= 8'd96) && (ahead < 8'd108)) || (ahead == 8'd112)
+                         || ((ahead >= 8'd120) && (ahead < 8'd164))) && (ahead[1:0] == 2'd0)));
+    wire [3:0]  read_e_row = (ahead == 8'd85) ? 4'd0
+                           : (ahead < 8'd108) ? 4'd1 + ((ahead - 8'd96) >> 2)
+                           : (ahead == 8'd112) ? 4'd4
+                           : 4'd5 + ((ahead - 8'd120) >> 2);
+    wire        read_w = active && (ahead >= W_FIRST) && (ahead < W_FIRST + 64) && (ahead[1:0] == 2'd0);
+    wire [3:0]  read_w_row = (ahead - W_FIRST) >> 2;
+    wire        read_matrix = active && (step >= MATRIX_READ_FIRST) && (step < MATRIX_READ_FIRST + 10);
+    wire [3:0]  read_matrix_element = step - MATRIX_READ_FIRST;
+
+    wire        write_w = result_last && (result_kind == KIND_W) && result_index[0];
+    wire        write_p = result_last && (result_kind == KIND_P);
+    wire [3:0]  write_p_element = result_index[3:0];
+    wire [47:0] p_word = reload ? (diagonal(write_p_element) ? {INITIAL_EXPONENT, 21'd0, 21'h080000} : {INITIAL_EXPONENT, 42'd0})
+                                : {exponent_lowered + renormalize, diagonal(write_p_element) ? 21'd0 : p_imag, p_real};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            basis0_enable <= 1'b0;
+            basis0_write <= 1'b0;
+            basis0_address <= 8'd0;
+            basis1_enable <= 1'b0;
+            basis1_write <= 1'b0;
+            basis1_address <= 8'd0;
+            matrix_enable <= 1'b0;
+            matrix_write <= 1'b0;
+            matrix_address <= 8'd0;
+        end else begin
+            basis0_enable <= 1'b0;
+            basis0_write <= 1'b0;
+            basis1_enable <= 1'b0;
+            basis1_write <= 1'b0;
+            matrix_enable <= 1'b0;
+            matrix_write <= 1'b0;
+
+            if (read_y) begin
+                if (y_ahead[5]) begin
+                    basis1_enable <= 1'b1;
+                    basis1_address <= {slot, y_ahead[3:0]};
+                end else begin
+                    basis0_enable <= 1'b1;
+                    basis0_address <= {slot, y_ahead[3:0]};
+                end
+            end else if (read_e || read_w) begin
+                basis0_enable <= 1'b1;
+                basis0_address <= {slot, read_e ? read_e_row : read_w_row};
+                basis1_enable <= 1'b1;
+                basis1_address <= {slot, read_e ? read_e_row : read_w_row};
+            end
+
+            if (write_w) begin
+                if (result_index[1]) begin
+                    basis1_enable <= 1'b1;
+                    basis1_write <= 1'b1;
+                    basis1_address <= {slot, result_index[5:2]};
+                end else begin
+                    basis0_enable <= 1'b1;
+                    basis0_write <= 1'b1;
+                    basis0_address <= {slot, result_index[5:2]};
+                end
+            end
+
+            if (read_matrix) begin
+                matrix_enable <= 1'b1;
+                matrix_address <= {slot, read_matrix_element};
+            end else if (write_p) begin
+                matrix_enable <= 1'b1;
+                matrix_write <= 1'b1;
+                matrix_address <= {tail_slot, write_p_element};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_w) begin
+            basis0_write_data <= {w_imag, w_real, w_low_imag, w_low_real};
+            basis1_write_data <= {w_imag, w_real, w_low_imag, w_low_real};
+        end
+        if (write_p)
+            matrix_write_data <= p_word;
+    end
+
+endmodule

@@ -1,0 +1,161 @@
+// Snapshot distributor.
+// Beats are registered at the pins, checked against the open snapshot's tag and counted, then
+// queued in a three-entry buffer that absorbs the beats still in flight when the registered
+// in_ready falls. Each snapshot goes to partition channel % 4. A tag change ends the open
+// snapshot short; under hold we finish the open snapshot at the pins, then stop and drain.
+module snp_distributor (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        in_valid,
+    output reg         in_ready,
+    input  wire [63:0] in_data,
+    input  wire [5:0]  in_channel,
+    input  wire        hold,
+    output wire        quiet,
+    output reg  [3:0]  snap_in_valid,
+    input  wire [3:0]  snap_in_ready,
+    output reg  [63:0] snap_in_data,
+    output reg  [5:0]  snap_in_channel,
+    output reg  [3:0]  snap_in_abort,
+    output wire        order_push,
+    output wire [1:0]  order_partition,
+    input  wire        order_room,
+    output reg  [15:0] short_count
+);
+
+    // Pin registers
+    reg        pin_valid;
+    reg        pin_ready;
+    reg [63:0] pin_data;
+    reg [5:0]  pin_channel;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pin_valid <= 1'b0;
+            pin_ready <= 1'b0;
+        end else begin
+            pin_valid <= in_valid;
+            pin_ready <= in_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        pin_data <= in_data;
+        pin_channel <= in_channel;
+    end
+
+    wire beat = pin_valid & pin_ready;
+
+    // Tag check and beat count
+    reg [2:0] beat_count;
+    reg [5:0] open_channel;
+
+    wire       tag_change = (beat_count != 3'd0) & (pin_channel != open_channel);
+    wire       snapshot_start = (beat_count == 3'd0) | tag_change;
+    wire       last_beat = ~tag_change & (beat_count == 3'd7);
+    wire [2:0] beat_count_next = ~beat ? beat_count : tag_change ? 3'd1 : beat_count + 3'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_count <= 3'd0;
+            open_channel <= 6'd0;
+        end else begin
+            beat_count <= beat_count_next;
+            if (beat && snapshot_start) begin
+                open_channel <= pin_channel;
+            end
+        end
+    end
+
+    assign order_push = beat & last_beat;
+    assign order_partition = pin_channel[1:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            short_count <= 16'd0;
+        end else if (beat && tag_change && short_count != 16'hFFFF) begin
+            short_count <= short_count + 16'd1;
+        end
+    end
+
+    // Beat buffer: {abort, aborted partition, channel, data}
+    reg [72:0] buffer [0:2];
+    reg [1:0]  write_pointer;
+    reg [1:0]  read_pointer;
+    reg [1:0]  buffer_count;
+
+    wire [72:0] buffer_head = buffer[read_pointer];
+    wire        launch_accept = |(snap_in_valid & snap_in_ready);
+    wire        launch_free = ~(|snap_in_valid) | launch_accept;
+    wire        launch_load = (buffer_count != 2'd0) & launch_free;
+    wire [1:0]  buffer_count_next = buffer_count + {1'b0, beat} - {1'b0, launch_load};
+
+    always @(posedge clk) begin
+        if (beat) begin
+            buffer[write_pointer] <= {tag_change, open_channel[1:0], pin_channel, pin_data};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            buffer_count <= 2'd0;
+        end else begin
+            buffer_count <= buffer_count_next;
+            if (beat) begin
+                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (launch_load) begin
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+            end
+        end
+    end
+
+    // Launch register towards the partitions
+    wire [3:0] head_partition = 4'd1 << buffer_head[65:64];
+    wire [3:0] abort_partition = 4'd1 << buffer_head[71:70];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snap_in_valid <= 4'd0;
+            snap_in_abort <= 4'd0;
+        end else begin
+            if (launch_load) begin
+                snap_in_valid <= head_partition;
+            end else if (launch_accept) begin
+                snap_in_valid <= 4'd0;
+            end
+            if (launch_load && buffer_head[72]) begin
+                snap_in_abort <= abort_partition;
+            end else begin
+                snap_in_abort <= 4'd0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (launch_load) begin
+            snap_in_data <= buffer_head[63:0];
+            snap_in_channel <= buffer_head[69:64];
+        end
+    end
+
+    // in_ready: a beat taken at the next edge reaches the buffer one edge later, so the
+    // buffer must hold what is in it, the beat already on its way and one more.
+    wire snapshot_open = (beat_count_next != 3'd0);
+    wire last_beat_possible = (beat_count_next == 3'd7) & in_ready;
+    wire space = ({1'b0, buffer_count_next} + {2'd0, in_ready}) <= 3'd2;
+    wire finish_open = snapshot_open & ~last_beat_possible;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_ready <= 1'b0;
+        end else begin
+            in_ready <= space & order_room & (~hold | finish_open);
+        end
+    end
+
+    assign quiet = hold & ~in_ready & ~beat & (beat_count == 3'd0) & (buffer_count == 2'd0) & ~(|snap_in_valid);
+
+endmodule

@@ -1,0 +1,37 @@
+# Partition sign-off configuration; the limits come from the specification's locked file
+include = "signoff/snp_partition.limits.toml"
+design = "designs/snp_partition.json"
+patience = 3
+
+[files]
+synth = "build/snp_partition/synth.v"
+odb = "build/snp_partition/final.odb"
+gds = "build/snp_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snp_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snp_partition.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/snp_partition.mbist.sdc"]
+
+# scan chains are stitched in the flow; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,724 @@
+// Self-checking top-level testbench of luxor_snp, driven by tests/cases/<test>.commands.hex
+`timescale 1ns / 1ps
+
+module luxor_snp_tb;
+
+  // command codes, as written by model/make_vectors.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_IDLE = 8'h02;
+  localparam logic [7:0] OP_RING_WRITE = 8'h03;
+  localparam logic [7:0] OP_RING_READ = 8'h04;
+  localparam logic [7:0] OP_APPLIED_MARK = 8'h05;
+  localparam logic [7:0] OP_APPLIED_WAIT = 8'h06;
+  localparam logic [7:0] OP_RESET = 8'h07;
+  localparam logic [7:0] OP_DRAINED = 8'h08;
+  localparam logic [7:0] OP_BIST_START = 8'h09;
+  localparam logic [7:0] OP_BIST_WAIT = 8'h0A;
+  localparam logic [7:0] OP_IDCODE = 8'h0C;
+  localparam logic [7:0] OP_MODE = 8'h0D;
+  localparam logic [7:0] OP_WINDOW = 8'h0E;
+  localparam logic [7:0] OP_RING_HIT = 8'h10;
+  localparam logic [7:0] OP_RING_POLL = 8'h12;
+  localparam logic [7:0] OP_RING_RAW = 8'h13;
+  localparam logic [7:0] OP_RING_CUT = 8'h14;
+  localparam logic [7:0] OP_BYPASS = 8'h15;
+  localparam logic [7:0] OP_ENERGY = 8'h16;
+  localparam logic [7:0] OP_RANDOM_IDLE = 8'h17;
+  localparam logic [7:0] OP_BIST_CYCLES_RING = 8'h18;
+  localparam logic [7:0] OP_RING_FIRST = 8'h19;
+
+  localparam logic [3:0] KIND_BEAT = 4'h0;
+  localparam logic [3:0] KIND_SEGMENT = 4'h1;
+  localparam logic [3:0] KIND_END = 4'hF;
+
+  localparam int COMMAND_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 65536;
+  localparam int SNAPSHOT_RECORDS = 8192;
+  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam real RUN_LIMIT_NS = 8.0e6;
+
+  localparam logic [6:0] NODE_ADDRESS = 7'h15;
+  localparam logic [7:0] REG_BETA = 8'h00;
+  localparam logic [7:0] REG_BIST_CONTROL = 8'h06;
+  localparam logic [7:0] REG_BIST_CYCLES = 8'h07;
+  localparam logic [7:0] REG_APPLIED_COUNT = 8'h09;
+  localparam logic [7:0] REG_STATUS = 8'h0A;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15350001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b0010;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // clocks: the ring and TCK periods are 0.34% off their nominal 50 ns and 100 ns so that
+  // no clock stays phase-locked to clk (50 ns is almost exactly seven clk periods)
+  real clk_period = 7.142;
+  real ring_period = 50.17;
+  real tck_period = 100.37;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 7.142;
+    #(0.9);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(3.1);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    #(11.3);
+    forever begin
+      #(tck_period / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // ports
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  logic in_valid = 1'b0;
+  logic [63:0] in_data = 64'd0;
+  logic [5:0] in_channel = 6'd0;
+  wire in_ready;
+
+  wire out_valid;
+  logic out_ready = 1'b1;
+  wire [63:0] out_data;
+  wire [5:0] out_channel;
+
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = 8'd0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = 20'd0;
+  wire [19:0] scan_out;
+
+  luxor_snp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_channel(in_channel),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_channel(out_channel),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failure and progress
+  longint cycle = 0;
+  longint last_progress = 0;
+  string test_name = "";
+
+  bit failed = 1'b0;
+
+  // $finish ends the run only at the end of the time step, so the caller is parked here
+  task automatic fail(input string message);
+    if (!failed)
+      $display("BENCH FAIL: %s: %s (%0.3f ns, clk cycle %0d)", test_name, message, $realtime, cycle);
+    failed = 1'b1;
+    $finish;
+    wait (1'b0);
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle - last_progress > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: nothing moved for %0d clk cycles", WATCHDOG_CYCLES));
+  end
+
+  initial begin
+    #(RUN_LIMIT_NS);
+    fail("run time limit reached");
+  end
+
+  // vectors
+  logic [95:0] commands [COMMAND_DEPTH];
+  logic [95:0] expected [EXPECTED_DEPTH];
+
+  // output checker
+  bit checking = 1'b0;
+  int expected_index = 0;
+  bit hold_pending = 1'b0;
+  logic [69:0] hold_beat = 70'd0;
+  longint snapshot_cycle [SNAPSHOT_RECORDS];
+  int window_first = -1;
+  int window_last = -1;
+  int energy_first = -1;
+  int energy_last = -1;
+  real output_energy = 0.0;
+  real input_energy = 0.0;
+  int input_snapshot = 0;
+  int input_beat = 0;
+
+  function automatic real beat_energy(input logic [63:0] beat);
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      sum = sum + $itor($signed(beat[16 * k +: 16])) * $itor($signed(beat[16 * k +: 16]));
+    end
+    return sum;
+  endfunction
+
+  int mismatches = 0;
+
+  // a wrong snapshot is shown whole before the run fails
+  task automatic check_beat();
+    logic [95:0] entry;
+    int snapshot;
+    entry = expected[expected_index];
+    if (entry[95:92] != KIND_BEAT)
+      fail($sformatf("output beat channel %0d data %016h where the expected stream has none (line %0d)",
+                     out_channel, out_data, expected_index));
+    snapshot = int'(entry[87:70]);
+    if (entry[69:64] != out_channel || entry[63:0] != out_data) begin
+      $display("output snapshot %0d beat %0d: channel %0d data %016h, expected channel %0d data %016h",
+               snapshot, entry[91:88], out_channel, out_data, entry[69:64], entry[63:0]);
+      mismatches = mismatches + 1;
+    end
+    if (mismatches != 0 && (entry[91:88] == 4'd7 || entry[69:64] != out_channel))
+      fail($sformatf("%0d output beats differ from the expected stream", mismatches));
+    if (entry[91:88] == 4'd7 && snapshot < SNAPSHOT_RECORDS)
+      snapshot_cycle[snapshot] = cycle;
+    if (snapshot >= energy_first && snapshot < energy_last)
+      output_energy = output_energy + beat_energy(out_data);
+    expected_index = expected_index + 1;
+    last_progress = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
+      if (hold_pending && (!out_valid || {out_channel, out_data} != hold_beat))
+        fail("output beat changed or withdrawn while out_ready was low");
+      hold_pending = out_valid && !out_ready;
+      hold_beat = {out_channel, out_data};
+      if (out_valid && out_ready)
+        check_beat();
+    end else begin
+      hold_pending = 1'b0;
+    end
+
+    if (checking && !rst_n && (in_ready || out_valid))
+      fail("in_ready or out_valid high while rst_n is asserted");
+  end
+
+  // a core reset loses what is in flight: skip to the segment after the next marker
+  always @(negedge rst_n) begin
+    if (checking) begin
+      while (expected[expected_index][95:92] == KIND_BEAT)
+        expected_index = expected_index + 1;
+      if (expected[expected_index][95:92] != KIND_SEGMENT)
+        fail("core reset where the vectors expect none");
+      expected_index = expected_index + 1;
+    end
+  end
+
+  // output back-pressure and input gaps
+  int out_ready_low_percent = 0;
+  int in_gap_percent = 0;
+
+  always @(negedge clk) begin
+    if (out_ready_low_percent == 0)
+      out_ready = 1'b1;
+    else
+      out_ready = ($urandom_range(99) >= out_ready_low_percent);
+  end
+
+  // input driver
+  task automatic drop_input();
+    if (in_valid) begin
+      @(negedge clk);
+      in_valid = 1'b0;
+    end
+  endtask
+
+  task automatic send_beat(input logic [5:0] channel, input logic [63:0] data);
+    @(negedge clk);
+    while (in_gap_percent != 0 && $urandom_range(99) < in_gap_percent) begin
+      in_valid = 1'b0;
+      @(negedge clk);
+    end
+    in_valid = 1'b1;
+    in_channel = channel;
+    in_data = data;
+    do
+      @(posedge clk);
+    while (!(in_ready && rst_n));
+    if (input_snapshot >= energy_first && input_snapshot < energy_last)
+      input_energy = input_energy + beat_energy(data);
+    input_beat = input_beat + 1;
+    if (input_beat == 8) begin
+      input_beat = 0;
+      input_snapshot = input_snapshot + 1;
+    end
+    last_progress = cycle;
+  endtask
+
+  // ring monitor: collects forwarded frames
+  logic [31:0] ring_frames [$];
+  logic [31:0] ring_partial = 32'd0;
+  int ring_fill = 0;
+  bit ring_watch = 1'b0;
+  int ring_awake = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_awake < 3)
+      ring_awake = ring_awake + 1;
+    if (!ring_rst_n) begin
+      ring_fill = 0;
+      if (ring_watch && ring_out_valid)
+        fail("ring_out_valid high while ring_rst_n is asserted");
+    end else if (ring_watch) begin
+      if (ring_out_valid) begin
+        ring_partial = {ring_partial[23:0], ring_out_data};
+        ring_fill = ring_fill + 1;
+        if (ring_fill == 4) begin
+          ring_frames.push_back(ring_partial);
+          ring_fill = 0;
+        end
+      end else if (ring_fill != 0) begin
+        fail("forwarded ring frame cut short");
+      end
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fill = 0;
+    ring_awake = 0;
+  end
+
+  // frames start once the node's reset synchronizer has let go
+  task automatic ring_send(input logic [31:0] frame, input int bytes);
+    wait (ring_rst_n && ring_awake == 3);
+    for (int i = 0; i < bytes; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[31 - 8 * i -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+  endtask
+
+  // byte 0 on the first ring_clk edge after ring_rst_n ends, while the synchronizer still holds the node
+  task automatic ring_send_first(input logic [31:0] frame);
+    wait (ring_rst_n);
+    if (ring_clk)
+      @(negedge ring_clk);
+    for (int i = 0; i < 4; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[31 - 8 * i -: 8];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+  endtask
+
+  task automatic ring_transact(input logic [31:0] frame, output logic [31:0] returned);
+    ring_send(frame, 4);
+    for (int i = 0; i < 40 && ring_frames.size() == 0; i++)
+      @(posedge ring_clk);
+    if (ring_frames.size() == 0)
+      fail($sformatf("ring frame %08h was not forwarded", frame));
+    returned = ring_frames.pop_front();
+    last_progress = cycle;
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] value);
+    logic [31:0] frame;
+    logic [31:0] returned;
+    frame = {1'b1, NODE_ADDRESS, address, value};
+    ring_transact(frame, returned);
+    if (returned != frame)
+      fail($sformatf("ring write %08h came back as %08h", frame, returned));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    logic [31:0] frame;
+    logic [31:0] returned;
+    frame = {1'b0, NODE_ADDRESS, address, 16'h0000};
+    ring_transact(frame, returned);
+    if (returned[31:16] != frame[31:16])
+      fail($sformatf("ring read %08h came back as %08h", frame, returned));
+    value = returned[15:0];
+  endtask
+
+  // TAP
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    wait (trst_n);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  bit tap_idle = 1'b0;
+
+  // to Run-Test/Idle through Test-Logic-Reset
+  task automatic tap_reset(input int preamble);
+    logic unused;
+    for (int i = 0; i < preamble; i++)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_idle = 1'b1;
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
+    logic bit_out;
+    if (!tap_idle)
+      tap_reset(5);
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    data_out = 64'd0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    last_progress = cycle;
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, {60'd0, code}, captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("instruction register captured %04b, IEEE 1149.1 needs xx01", captured[3:0]));
+  endtask
+
+  // BIST through the TAP
+  int bist_cycles_max = -1;
+  logic [15:0] bist_cycles_last = 16'd0;
+
+  task automatic bist_start();
+    logic [63:0] unused;
+    tap_instruction(IR_MBIST_CONTROL);
+    tap_shift(1'b0, 1, 64'd1, unused);
+  endtask
+
+  task automatic bist_status(output logic [18:0] status);
+    logic [63:0] captured;
+    tap_shift(1'b0, 19, 64'd0, captured);
+    status = captured[18:0];
+  endtask
+
+  // stage 0 waits until the run is seen busy, stage 1 until it is done
+  task automatic bist_wait(input int stage);
+    logic [18:0] status;
+    tap_instruction(IR_MBIST_STATUS);
+    for (int i = 0; ; i++) begin
+      if (i == 200)
+        fail("memory BIST did not finish");
+      bist_status(status);
+      if (stage == 0 && status[16])
+        break;
+      if (stage == 1 && !status[16] && status[17])
+        break;
+    end
+    if (stage == 1) begin
+      if (status[18])
+        fail("memory BIST reports a failure");
+      bist_cycles_last = status[15:0];
+      $display("memory BIST run passed in %0d clk cycles", status[15:0]);
+      if (int'(status[15:0]) > bist_cycles_max)
+        bist_cycles_max = int'(status[15:0]);
+    end
+  endtask
+
+  // resets
+  real core_reset_minimum;
+  real ring_reset_minimum;
+  real tap_reset_minimum;
+  bit first_core_reset = 1'b1;
+
+  task automatic apply_resets(input logic [95:0] command);
+    bit core;
+    bit ring;
+    bit tap;
+    bit blocking;
+    real core_length;
+    real ring_length;
+    real tap_length;
+    real offset;
+    core = command[64];
+    ring = command[65];
+    tap = command[66];
+    blocking = command[67];
+    core_length = command[15:0] == 0 ? core_reset_minimum : $itor(command[15:0]);
+    ring_length = command[31:16] == 0 ? ring_reset_minimum : $itor(command[31:16]);
+    tap_length = command[47:32] == 0 ? tap_reset_minimum : $itor(command[47:32]);
+    offset = $itor(command[55:48]) * clk_period / 256.0;
+    drop_input();
+    @(negedge clk);
+    #(offset);
+    if (core)
+      rst_n = 1'b0;
+    if (ring)
+      ring_rst_n = 1'b0;
+    if (tap) begin
+      tms = 1'b1;
+      trst_n = 1'b0;
+      tap_idle = 1'b0;
+    end
+    if (ring)
+      ring_frames.delete();
+    fork
+      if (core) begin
+        #(core_length);
+        rst_n = 1'b1;
+        if (first_core_reset) begin
+          first_core_reset = 1'b0;
+          checking = 1'b1;
+        end
+      end
+      if (ring) begin
+        #(ring_length);
+        ring_rst_n = 1'b1;
+        ring_watch = 1'b1;
+      end
+      if (tap) begin
+        #(tap_length);
+        trst_n = 1'b1;
+      end
+    join_none
+    if (blocking)
+      wait (rst_n && ring_rst_n && trst_n);
+    last_progress = cycle;
+  endtask
+
+  // a ring write whose crossing is cut by ring_rst_n some clk cycles after its last byte
+  task automatic ring_hit(input logic [95:0] command);
+    logic [31:0] frame;
+    frame = {1'b1, NODE_ADDRESS, command[71:64], command[15:0]};
+    for (int i = 0; i < 4; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[31 - 8 * i -: 8];
+    end
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+    join_none
+    repeat (int'(command[87:72]))
+      @(posedge clk);
+    #(clk_period / 3.0);
+    ring_rst_n = 1'b0;
+    #(ring_reset_minimum);
+    ring_rst_n = 1'b1;
+    repeat (4)
+      @(posedge ring_clk);
+    ring_frames.delete();
+    last_progress = cycle;
+  endtask
+
+  task automatic ring_poll(input logic [7:0] address, input logic [15:0] value, input logic [15:0] mask);
+    logic [15:0] read_value;
+    for (int i = 0; ; i++) begin
+      if (i == 200)
+        fail($sformatf("ring register %02h never read %04h under mask %04h", address, value, mask));
+      ring_read(address, read_value);
+      if ((read_value & mask) == value)
+        break;
+    end
+  endtask
+
+  // interpreter
+  logic [15:0] applied_mark = 16'd0;
+  int suppression_minimum_db = 0;
+
+  task automatic run_commands();
+    logic [95:0] command;
+    logic [7:0] op;
+    logic [15:0] value;
+    logic [31:0] frame;
+    logic [31:0] returned;
+    logic [63:0] captured;
+    for (int index = 0; index < COMMAND_DEPTH; index++) begin
+      command = commands[index];
+      op = command[95:88];
+      if (op != OP_BEAT && op != OP_RESET)
+        drop_input();
+      case (op)
+        OP_END: return;
+        OP_BEAT: send_beat(command[69:64], command[63:0]);
+        OP_IDLE: repeat (int'(command[87:64])) @(posedge clk);
+        OP_RANDOM_IDLE: repeat ($urandom_range(int'(command[87:64]))) @(posedge clk);
+        OP_RING_WRITE: ring_write(command[71:64], command[15:0]);
+        OP_RING_READ: begin
+          ring_read(command[71:64], value);
+          if ((value & command[31:16]) != (command[15:0] & command[31:16]))
+            fail($sformatf("ring register %02h reads %04h, expected %04h under mask %04h",
+                           command[71:64], value, command[15:0], command[31:16]));
+        end
+        OP_RING_POLL: ring_poll(command[71:64], command[15:0], command[31:16]);
+        OP_APPLIED_MARK: ring_read(REG_APPLIED_COUNT, applied_mark);
+        OP_APPLIED_WAIT: begin
+          for (int i = 0; ; i++) begin
+            if (i == 200)
+              fail("APPLIED_COUNT did not change after a configuration write");
+            ring_read(REG_APPLIED_COUNT, value);
+            if (value != applied_mark)
+              break;
+          end
+          ring_poll(REG_STATUS, 16'h0001, 16'h0003);
+        end
+        OP_RING_RAW: begin
+          ring_transact(command[31:0], returned);
+          if (returned != command[31:0])
+            fail($sformatf("ring frame %08h for another node came back as %08h", command[31:0], returned));
+        end
+        OP_RING_CUT: begin
+          ring_send(command[31:0], 2);
+          repeat (12)
+            @(posedge ring_clk);
+          if (ring_frames.size() != 0)
+            fail("a ring frame cut short was forwarded");
+        end
+        OP_RING_HIT: ring_hit(command);
+        OP_RING_FIRST: begin
+          ring_send_first(command[31:0]);
+          repeat (12)
+            @(posedge ring_clk);
+          if (ring_frames.size() != 0)
+            fail("a ring frame that started while the node was held by its reset synchronizer was forwarded");
+        end
+        OP_RESET: apply_resets(command);
+        OP_DRAINED: begin
+          for (int i = 0; i < 20000 && expected_index < int'(command[87:64]); i++)
+            @(posedge clk);
+          if (expected_index < int'(command[87:64]))
+            fail($sformatf("output stream at line %0d where line %0d was due", expected_index, command[87:64]));
+        end
+        OP_BIST_START: bist_start();
+        OP_BIST_WAIT: bist_wait(int'(command[64]));
+        OP_BIST_CYCLES_RING: begin
+          ring_read(REG_BIST_CYCLES, value);
+          if (value != bist_cycles_last)
+            fail($sformatf("BIST_CYCLES reads %0d over the ring and %0d through the TAP", value, bist_cycles_last));
+          ring_read(REG_BIST_CONTROL, value);
+          if (value[2:0] != 3'b010)
+            fail($sformatf("BIST_CONTROL reads %04h after a passing run", value));
+        end
+        OP_IDCODE: begin
+          tap_reset(int'(command[71:64]));
+          tap_shift(1'b0, 32, 64'd0, captured);
+          if (captured[31:0] != IDCODE_VALUE)
+            fail($sformatf("IDCODE reads %08h", captured[31:0]));
+        end
+        OP_BYPASS: begin
+          tap_instruction(IR_BYPASS);
+          tap_shift(1'b0, 8, 64'hA5, captured);
+          if (captured[7:0] != 8'h4A)
+            fail($sformatf("BYPASS shifted A5 out as %02h", captured[7:0]));
+        end
+        OP_MODE: begin
+          out_ready_low_percent = int'(command[71:64]);
+          in_gap_percent = int'(command[79:72]);
+        end
+        OP_WINDOW: begin
+          window_first = int'(command[87:64]);
+          window_last = int'(command[23:0]);
+        end
+        OP_ENERGY: begin
+          energy_first = int'(command[87:64]);
+          energy_last = int'(command[23:0]);
+          suppression_minimum_db = int'(command[31:24]);
+        end
+        default: fail($sformatf("unknown command %02h at line %0d", op, index));
+      endcase
+    end
+    fail("command list has no end");
+  endtask
+
+  task automatic finish_run();
+    real interval;
+    real suppression;
+    for (int i = 0; i < 40000 && expected[expected_index][95:92] != KIND_END; i++)
+      @(posedge clk);
+    if (expected[expected_index][95:92] != KIND_END)
+      fail($sformatf("output stream stopped at line %0d", expected_index));
+    repeat (300)
+      @(posedge clk);
+    if (window_last > window_first && window_first >= 0) begin
+      interval = $itor(snapshot_cycle[window_last] - snapshot_cycle[window_first]) /
+                 $itor(window_last - window_first);
+      $display("FIGURE snapshot_interval_cycles %0.2f", interval);
+    end
+    if (energy_last > energy_first && energy_first >= 0) begin
+      suppression = 10.0 * $log10(input_energy / (output_energy + 1.0));
+      $display("suppression over output snapshots %0d to %0d: %0.1f dB", energy_first, energy_last - 1,
+               suppression);
+      if (suppression < $itor(suppression_minimum_db))
+        fail($sformatf("suppression %0.1f dB is below %0d dB", suppression, suppression_minimum_db));
+    end
+    if (bist_cycles_max >= 0)
+      $display("FIGURE mbist_cycles %0d", bist_cycles_max);
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    core_reset_minimum = 2.0 * clk_period;
+    ring_reset_minimum = 2.0 * ring_period;
+    tap_reset_minimum = 2.0 * tck_period;
+    $readmemh({"tests/cases/", test_name, ".commands.hex"}, commands);
+    $readmemh({"tests/cases/", test_name, ".expected.hex"}, expected);
+    run_commands();
+    finish_run();
+    $display("%s: %0d output beats checked in %0d clk cycles", test_name, expected_index, cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
