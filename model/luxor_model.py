@@ -33,6 +33,7 @@ class LuxorModel:
     def __init__(self):
         self.interval = None
         self.interval_generation = 0
+        self.reorthonormalized = 0
         self.reset_ring()
         self.reset_core()
 
@@ -71,7 +72,6 @@ class LuxorModel:
     # channel state
     def reset_core(self):
         self.channels = [Channel() for _ in range(CHANNELS)]
-        self.reorthonormalized = 0
 
     def bist(self):
         self.reset_core()

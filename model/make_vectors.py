@@ -34,9 +34,9 @@ OP_RING_RAW = 0x13
 OP_RING_CUT = 0x14
 OP_BYPASS = 0x15
 OP_ENERGY = 0x16
-OP_RANDOM_IDLE = 0x17
 OP_BIST_CYCLES_RING = 0x18
 OP_RING_FIRST = 0x19
+OP_TAP_PAUSED = 0x1A
 
 KIND_BEAT = 0x0
 KIND_SEGMENT = 0x1
@@ -50,23 +50,10 @@ REG_BETA = 0x00
 REG_INTERVAL = 0x01
 REG_ENABLE0 = 0x02
 REG_BIST_CONTROL = 0x06
-REG_BIST_CYCLES = 0x07
 REG_SHORT_COUNT = 0x08
-REG_APPLIED_COUNT = 0x09
 REG_STATUS = 0x0A
 
-RESET_VALUES = {
-    REG_BETA: 0xFD71,
-    REG_INTERVAL: 1024,
-    REG_ENABLE0: 0xFFFF,
-    REG_ENABLE0 + 1: 0xFFFF,
-    REG_ENABLE0 + 2: 0xFFFF,
-    REG_ENABLE0 + 3: 0xFFFF,
-    REG_BIST_CONTROL: 0x0000,
-}
-
 NOISE_SIGMA = 48.0
-FULL_SCALE = 32767
 
 
 def saturate(value):
@@ -232,16 +219,19 @@ def run_workload(run):
     run.start()
     run.idcode()
     run.rounds(2)
+
+    # shorter interval during traffic; the figure skips the first round after it
     run.configure(REG_INTERVAL, 16)
     first = run.snapshots + 64
     run.rounds(14)
     run.window(first, run.snapshots - 8)
-    print(f"  {run.name}: {run.model.reorthonormalized} re-orthonormalizations")
 
 
 def run_backpressure(run):
     run.start()
     run.configure(REG_INTERVAL, 8)
+
+    # random channel order, then long output stalls, then sparse input
     run.mode(out_ready_low_percent=40, gap_percent=25)
     for _ in range(320):
         run.snapshot(run.rng.randrange(luxor_model.CHANNELS))
@@ -253,6 +243,9 @@ def run_backpressure(run):
 
 def run_disabled(run):
     run.start()
+
+    # alternate channels, even ones in the lower half and odd ones in the upper half, so that
+    # every partition meets both kinds
     for k, value in enumerate((0x5555, 0x5555, 0xAAAA, 0xAAAA)):
         run.configure(REG_ENABLE0 + k, value)
     run.configure(REG_INTERVAL, 16)
@@ -288,7 +281,14 @@ def run_reset_core(run):
     run.rounds(1)
     run.ring_poll(REG_SHORT_COUNT, 1)
 
-    # at a snapshot boundary
+    # at a snapshot boundary, held long enough to read the ring, which keeps the core's last status
+    run.reset(RESET_CORE, blocking=False, core_ns=1500)
+    run.ring_read(REG_SHORT_COUNT, 1)
+    run.rounds(1)
+
+    # a BIST run abandoned by the core reset
+    run.bist_start()
+    run.bist_wait(False)
     run.reset(RESET_CORE, blocking=False)
     run.rounds(1)
 
@@ -347,11 +347,11 @@ def run_reset_tap(run):
     run.rounds(1)
     run.idcode(preamble=2)
     run.command(OP_BYPASS)
+    run.command(OP_TAP_PAUSED)
     run.rounds(1)
 
 
 def run_resets_min(run):
-    run.idle(20)
     run.start(long_reset=False)
     run.rounds(1)
 
@@ -375,8 +375,9 @@ def run_resets_min(run):
     run.idcode()
     run.rounds(1)
 
-    # a beta write cut by ring_rst_n at every clk cycle of its crossing, which takes about
-    # eight ring_clk cycles (56 clk cycles) including the acknowledge's return
+    # a beta write cut by ring_rst_n at every clk cycle of its crossing; the request rises
+    # about 21 clk cycles after the last byte and the acknowledge is back low after about 45,
+    # so 112 cycles also cover the sender seeing it
     for k in range(112):
         run.command(OP_RING_HIT, REG_BETA | (k << 8), 0xE000)
         run.wait_configured()
@@ -402,10 +403,28 @@ def run_ring_write(run):
     run.configure(REG_BETA, 0xFA00)
     run.rounds(1)
 
+    # two interval changes with no snapshot between still restart every count
+    run.configure(REG_INTERVAL, 16)
+    run.configure(REG_INTERVAL, 8)
+    run.rounds(2)
+
+    # writing the value in force changes nothing
+    for address, value in ((REG_INTERVAL, 8), (REG_BETA, 0xFA00)):
+        run.ring_write(address, value)
+        run.wait_configured()
+        run.model.write_register(address, value)
+    run.rounds(2)
+
     # frames for another node and a cut frame leave the registers alone
     run.command(OP_RING_RAW, 0, 0x9A00ABCD)
     run.command(OP_RING_RAW, 0, 0x1B010000)
     run.command(OP_RING_CUT, 0, 0x95000000)
+    run.read_back_configuration()
+
+    # writes to read-only and unused addresses change nothing
+    run.ring_write(REG_SHORT_COUNT, 0x1234)
+    run.ring_write(0x0C, 0x5678)
+    run.ring_read(REG_SHORT_COUNT, 0)
     run.read_back_configuration()
 
     # one write, then rst_n alone
@@ -425,6 +444,8 @@ def run_short(run):
     run.start()
     run.configure(REG_INTERVAL, 16)
     run.rounds(1)
+
+    # one to seven beats, each ended by a beat of another channel
     shorts = 0
     for length in range(1, 8):
         channel = run.rng.randrange(luxor_model.CHANNELS)
@@ -457,6 +478,8 @@ def run_deadlock(run):
 def run_quiet_strong(run):
     run.start()
     run.configure(REG_BETA, 0x8000)
+
+    # zeros until P's exponent is at its ceiling, one channel in each partition
     channels = (0, 13, 22, 47)
     zeros = [(0, 0)] * luxor_model.ELEMENTS
     for _ in range(56):
@@ -464,6 +487,8 @@ def run_quiet_strong(run):
             run.snapshot(channel, zeros)
     for channel in channels:
         assert run.model.channels[channel].state['E'] == luxor_model.past.P_EXPONENT_MAX
+
+    # then a 40 dB interferer, suppression judged over the last 20 snapshots of each channel
     scene = Scene(run.rng, interferers=(1, 1), inr_db=(40.0, 40.0))
     first = run.snapshots + 4 * 20
     run.energy(first, first + 4 * 20, 20)
@@ -477,18 +502,27 @@ def run_mbist(run):
     run.idcode()
     run.configure(REG_INTERVAL, 8)
     run.rounds(1)
+    # channels 56 to 63 fall due at once after BIST, so Gram-Schmidt is busy at each request;
+    # the request comes after beat k of channel 63's snapshot, which still finishes first
     for k in range(1, 9):
-        run.rounds(1, range(0, 63))
+        run.rounds(1, range(32, 63))
         x = run.scene.snapshot(63)
         run.beats(63, x, 0, k)
-        run.bist_start()
+        if k < 8:
+            run.bist_start()
+        else:
+            run.ring_write(REG_BIST_CONTROL, 1)
         run.beats(63, x, k, 8)
         run.output(63, run.model.snapshot(63, x))
         run.bist_wait(False)
+
+        # trst_n leaves the run going, and a second request during it is ignored
         if k == 4:
             run.reset(RESET_TAP, blocking=True)
         if k == 6:
             run.ring_write(REG_BIST_CONTROL, 1)
+
+        # the next snapshot waits on in_valid and meets freshly initialized state
         run.model.bist()
         run.snapshot(0)
         run.drained()
@@ -519,11 +553,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
-    for index, name in enumerate(arguments.runs):
+    for name in arguments.runs:
         run = Run(name, 1000 + list(RUNS).index(name))
         RUNS[name](run)
         commands, snapshots = run.finish(arguments.out)
-        print(f"{name}: {commands} commands, {snapshots} output snapshots")
+        print(f"{name}: {commands} commands, {snapshots} output snapshots, "
+              f"{run.model.reorthonormalized} re-orthonormalizations")
 
 
 if __name__ == "__main__":

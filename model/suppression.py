@@ -76,8 +76,8 @@ def first_above(depths, limit):
     return None
 
 
-def track(beta, quiet_snapshots, inr_db, rng, snapshots):
-    state, settled = quiet(past.initial_state(), beta, quiet_snapshots)
+def track(quiet_state, beta, quiet_snapshots, inr_db, rng, snapshots):
+    state = quiet_state
     reference = FloatPast(beta)
     growth_log10 = quiet_snapshots * math.log10(65536.0 / beta)
     reference.P = reference.P * 10.0 ** min(growth_log10, math.log10(FLOAT_P_LIMIT))
@@ -92,10 +92,8 @@ def track(beta, quiet_snapshots, inr_db, rng, snapshots):
         reference.step(x)
     first = snapshots // 2
     return {
-        "settled": settled,
         "float": float(np.mean(float_depth[first:])),
         "fixed": float(np.mean(fixed_depth[first:])),
-        "worst": min(fixed_depth[first:]),
         "float_recovery": first_above(float_depth, RECOVERED_DB),
         "fixed_recovery": first_above(fixed_depth, RECOVERED_DB),
     }
@@ -115,7 +113,8 @@ def quiet(state, beta, count):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--snapshots", type=int, default=600)
+    parser.add_argument("--snapshots", type=int, default=400)
+    parser.add_argument("--trials", type=int, default=4)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
 
@@ -123,24 +122,39 @@ def main():
         ("30 dB", BETA, 0, 30.0),
         ("40 dB", BETA, 0, 40.0),
         ("50 dB", BETA, 0, 50.0),
+        (f"40 dB after {QUIET_SNAPSHOTS:,} zeros", BETA, QUIET_SNAPSHOTS, 40.0),
         (f"50 dB after {QUIET_SNAPSHOTS:,} zeros", BETA, QUIET_SNAPSHOTS, 50.0),
         ("40 dB after 60 zeros, beta 0.5", SMALL_BETA, 60, 40.0),
     ]
-    print(f"Null depth on one interferer's direction, noise sigma {NOISE_SIGMA:.0f} LSB, mean over "
-          f"snapshots {arguments.snapshots // 2} to {arguments.snapshots - 1}; recovery is the first "
-          f"snapshot at {RECOVERED_DB:.0f} dB or more. Beta is 0.99 unless given.")
+    print(f"Null depth (dB) on one interferer's direction, noise sigma {NOISE_SIGMA:.0f} LSB, "
+          f"{arguments.trials} interferer directions a case, mean over snapshots "
+          f"{arguments.snapshots // 2} to {arguments.snapshots - 1}. Recovery is the first snapshot "
+          f"at {RECOVERED_DB:.0f} dB or more, worst direction. Beta is 0.99 unless given.")
     print()
     print(f"{'case':34s} {'floating':>9s} {'fixed':>7s} {'fixed worst':>12s} {'recovery float':>15s} "
           f"{'recovery fixed':>15s}")
+    quiet_states = {}
+    notes = []
     for name, beta, quiet_snapshots, inr_db in cases:
-        result = track(beta, quiet_snapshots, inr_db, rng, arguments.snapshots)
-        recovery = ["never" if value is None else str(value)
-                    for value in (result["float_recovery"], result["fixed_recovery"])]
-        print(f"{name:34s} {result['float']:8.1f}  {result['fixed']:6.1f}  {result['worst']:11.1f}  "
-              f"{recovery[0]:>14s}  {recovery[1]:>14s}")
-        if quiet_snapshots > result["settled"]:
-            print(f"{'':34s} (zeros stop changing the fixed-point state after {result['settled']:,}, "
-                  f"so the rest are skipped)")
+        if (beta, quiet_snapshots) not in quiet_states:
+            quiet_states[(beta, quiet_snapshots)] = quiet(past.initial_state(), beta, quiet_snapshots)
+        state, settled = quiet_states[(beta, quiet_snapshots)]
+        if quiet_snapshots > settled:
+            notes.append(f"at beta {beta / 65536.0:.2f} zero snapshots stop changing the fixed-point "
+                         f"state after {settled:,}, so the rest of the {quiet_snapshots:,} are skipped")
+        results = [track(state, beta, quiet_snapshots, inr_db, rng, arguments.snapshots)
+                   for _ in range(arguments.trials)]
+        recovery = []
+        for key in ("float_recovery", "fixed_recovery"):
+            values = [result[key] for result in results]
+            missed = values.count(None)
+            recovery.append(f"never in {missed}" if missed else str(max(values)))
+        print(f"{name:34s} {np.mean([r['float'] for r in results]):8.1f}  "
+              f"{np.mean([r['fixed'] for r in results]):6.1f}  "
+              f"{min(r['fixed'] for r in results):11.1f}  {recovery[0]:>14s}  {recovery[1]:>14s}")
+    print()
+    for note in dict.fromkeys(notes):
+        print(note)
 
 
 if __name__ == "__main__":

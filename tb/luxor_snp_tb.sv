@@ -24,9 +24,9 @@ module luxor_snp_tb;
   localparam logic [7:0] OP_RING_CUT = 8'h14;
   localparam logic [7:0] OP_BYPASS = 8'h15;
   localparam logic [7:0] OP_ENERGY = 8'h16;
-  localparam logic [7:0] OP_RANDOM_IDLE = 8'h17;
   localparam logic [7:0] OP_BIST_CYCLES_RING = 8'h18;
   localparam logic [7:0] OP_RING_FIRST = 8'h19;
+  localparam logic [7:0] OP_TAP_PAUSED = 8'h1A;
 
   localparam logic [3:0] KIND_BEAT = 4'h0;
   localparam logic [3:0] KIND_SEGMENT = 4'h1;
@@ -423,6 +423,33 @@ module luxor_snp_tb;
     last_progress = cycle;
   endtask
 
+  // the same scan with a stop in Pause-IR or Pause-DR halfway
+  task automatic tap_shift_paused(input bit instruction, input int length, input logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    logic bit_out;
+    if (!tap_idle)
+      tap_reset(5);
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    data_out = 64'd0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == length / 2 - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == length / 2 - 1) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    last_progress = cycle;
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [63:0] captured;
     tap_shift(1'b1, 4, {60'd0, code}, captured);
@@ -493,8 +520,10 @@ module luxor_snp_tb;
     tap_length = command[47:32] == 0 ? tap_reset_minimum : $itor(command[47:32]);
     offset = $itor(command[55:48]) * clk_period / 256.0;
     drop_input();
-    @(negedge clk);
-    #(offset);
+    if (cycle != 0) begin
+      @(negedge clk);
+      #(offset);
+    end
     if (core)
       rst_n = 1'b0;
     if (ring)
@@ -589,7 +618,6 @@ module luxor_snp_tb;
         OP_END: return;
         OP_BEAT: send_beat(command[69:64], command[63:0]);
         OP_IDLE: repeat (int'(command[87:64])) @(posedge clk);
-        OP_RANDOM_IDLE: repeat ($urandom_range(int'(command[87:64]))) @(posedge clk);
         OP_RING_WRITE: ring_write(command[71:64], command[15:0]);
         OP_RING_READ: begin
           ring_read(command[71:64], value);
@@ -651,6 +679,14 @@ module luxor_snp_tb;
           tap_shift(1'b0, 32, 64'd0, captured);
           if (captured[31:0] != IDCODE_VALUE)
             fail($sformatf("IDCODE reads %08h", captured[31:0]));
+        end
+        OP_TAP_PAUSED: begin
+          tap_shift_paused(1'b1, 4, {60'd0, IR_IDCODE}, captured);
+          if (captured[1:0] != 2'b01)
+            fail($sformatf("instruction register captured %04b in a paused scan", captured[3:0]));
+          tap_shift_paused(1'b0, 32, 64'd0, captured);
+          if (captured[31:0] != IDCODE_VALUE)
+            fail($sformatf("IDCODE reads %08h in a paused scan", captured[31:0]));
         end
         OP_BYPASS: begin
           tap_instruction(IR_BYPASS);

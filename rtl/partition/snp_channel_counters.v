@@ -1,6 +1,6 @@
 // Re-orthonormalization counters and away flags of the partition's 16 channels.
 // A channel's counter loads its stagger (channel * interval / 64) on its first snapshot after
-// initialization or after an interval change, and counts enabled snapshots. When it reaches the
+// initialization or after a change of the interval value, and counts enabled snapshots. When it reaches the
 // interval the channel is marked away until the Gram-Schmidt unit has stored its basis back.
 module snp_channel_counters (
     input  wire        clk,
@@ -9,6 +9,8 @@ module snp_channel_counters (
     input  wire        count,
     input  wire [5:0]  count_channel,
     input  wire [10:0] count_interval,
+    input  wire        count_restart,
+    input  wire        restart,
     input  wire        fetch,
     input  wire [3:0]  fetch_slot,
     input  wire        store_done,
@@ -19,13 +21,11 @@ module snp_channel_counters (
 
     reg  [9:0]  counter [0:15];
     reg  [15:0] stale;
-    reg  [10:0] last_interval;
 
     wire [3:0]  slot = count_channel[5:2];
     wire [16:0] stagger_product = count_channel * count_interval;
     wire [10:0] stagger = stagger_product[16:6];
-    wire        interval_changed = (count_interval != last_interval);
-    wire [10:0] current = (stale[slot] || interval_changed) ? stagger : {1'b0, counter[slot]};
+    wire [10:0] current = (stale[slot] || count_restart) ? stagger : {1'b0, counter[slot]};
     wire [10:0] incremented = current + 11'd1;
     wire        due = (incremented == count_interval);
 
@@ -36,7 +36,6 @@ module snp_channel_counters (
             stale <= 16'hFFFF;
             away <= 16'd0;
             fetched <= 16'd0;
-            last_interval <= 11'd0;
             for (i = 0; i < 16; i = i + 1)
                 counter[i] <= 10'd0;
         end else if (clear) begin
@@ -44,9 +43,10 @@ module snp_channel_counters (
             away <= 16'd0;
             fetched <= 16'd0;
         end else begin
+            if (restart)
+                stale <= 16'hFFFF;
             if (count) begin
-                last_interval <= count_interval;
-                if (interval_changed)
+                if (count_restart)
                     stale <= 16'hFFFF & ~(16'd1 << slot);
                 else
                     stale[slot] <= 1'b0;

@@ -1,7 +1,7 @@
 // Pipelined complex multiply-accumulate with 18-bit operands and 48-bit accumulators.
 // A slot issued in cycle c has its accumulator value in the result register during cycle c + 5:
-// operand register, two multiply stages (partial products, then the complex sum), product
-// alignment by a signed shift with saturation or rounding, and a saturating accumulate.
+// operand register, two multiply stages (partial products of three real products, then the
+// complex sum), product alignment by a signed shift, and a saturating accumulate.
 // The first slot of a group starts from a preload (zero, x, W, P mantissa or beta) instead of the
 // accumulator. A tag travels with every slot so that the sequencer can route the result.
 module snp_complex_mac #(
@@ -23,6 +23,7 @@ module snp_complex_mac #(
 
     output reg                  result_valid,
     output reg  [TAG_WIDTH-1:0] result_tag,
+    output wire [TAG_WIDTH-1:0] upcoming_tag,
     output wire [47:0]          result_real,
     output wire [47:0]          result_imag
 );
@@ -30,13 +31,20 @@ module snp_complex_mac #(
     localparam signed [48:0] ACC_MAX = 49'sh0_7FFF_FFFF_FFFF;
     localparam signed [48:0] ACC_MIN = -49'sh0_8000_0000_0000;
 
-    // operand stage
+    // operand stage, with the sums of the three-product form formed ahead of the register
+    wire signed [17:0]  a_real = operand_a[17:0];
+    wire signed [17:0]  a_imag = operand_a[35:18];
+    wire signed [17:0]  b_real = operand_b[17:0];
+    wire signed [17:0]  b_imag = operand_b[35:18];
+    wire signed [18:0]  a_imag_signed = conjugate ? -{a_imag[17], a_imag} : {a_imag[17], a_imag};
+
     reg                 valid1;
     reg signed [17:0]   a_real1;
-    reg signed [17:0]   a_imag1;
+    reg signed [18:0]   a_imag1;
     reg signed [17:0]   b_real1;
-    reg signed [17:0]   b_imag1;
-    reg                 conjugate1;
+    reg signed [18:0]   sum_a1;
+    reg signed [18:0]   difference_b1;
+    reg signed [18:0]   sum_b1;
     reg                 negate1;
     reg        [6:0]    shift1;
     reg                 start1;
@@ -55,11 +63,12 @@ module snp_complex_mac #(
     end
 
     always @(posedge clk) begin
-        a_real1 <= operand_a[17:0];
-        a_imag1 <= operand_a[35:18];
-        b_real1 <= operand_b[17:0];
-        b_imag1 <= operand_b[35:18];
-        conjugate1 <= conjugate;
+        a_real1 <= a_real;
+        a_imag1 <= a_imag_signed;
+        b_real1 <= b_real;
+        sum_a1 <= {a_real[17], a_real} + a_imag_signed;
+        difference_b1 <= {b_imag[17], b_imag} - {b_real[17], b_real};
+        sum_b1 <= {b_real[17], b_real} + {b_imag[17], b_imag};
         negate1 <= negate;
         shift1 <= shift;
         start1 <= start;
@@ -67,22 +76,22 @@ module snp_complex_mac #(
         scale1 <= preload_scale;
     end
 
-    // multiply stage 1: b split into a signed high and an unsigned low part
-    wire signed [9:0] b_real_low = {1'b0, b_real1[8:0]};
-    wire signed [9:0] b_imag_low = {1'b0, b_imag1[8:0]};
-    wire signed [8:0] b_real_high = b_real1[17:9];
-    wire signed [8:0] b_imag_high = b_imag1[17:9];
+    // multiply stage 1: three real products (a_r + a_i) b_r, a_r (b_i - b_r) and a_i (b_r + b_i),
+    // each with one factor split into a signed high and an unsigned low part
+    wire signed [9:0]  b_real_low = {1'b0, b_real1[8:0]};
+    wire signed [8:0]  b_real_high = b_real1[17:9];
+    wire signed [9:0]  a_real_low = {1'b0, a_real1[8:0]};
+    wire signed [8:0]  a_real_high = a_real1[17:9];
+    wire signed [9:0]  a_imag_low = {1'b0, a_imag1[8:0]};
+    wire signed [9:0]  a_imag_high = a_imag1[18:9];
 
     reg                 valid2;
-    reg signed [26:0]   rr_low2;
-    reg signed [26:0]   rr_high2;
-    reg signed [26:0]   ii_low2;
-    reg signed [26:0]   ii_high2;
-    reg signed [26:0]   ri_low2;
-    reg signed [26:0]   ri_high2;
-    reg signed [26:0]   ir_low2;
-    reg signed [26:0]   ir_high2;
-    reg                 conjugate2;
+    reg signed [28:0]   first_low2;
+    reg signed [27:0]   first_high2;
+    reg signed [28:0]   second_low2;
+    reg signed [27:0]   second_high2;
+    reg signed [28:0]   third_low2;
+    reg signed [28:0]   third_high2;
     reg                 negate2;
     reg        [6:0]    shift2;
     reg                 start2;
@@ -101,15 +110,12 @@ module snp_complex_mac #(
     end
 
     always @(posedge clk) begin
-        rr_low2 <= a_real1 * b_real_low;
-        rr_high2 <= a_real1 * b_real_high;
-        ii_low2 <= a_imag1 * b_imag_low;
-        ii_high2 <= a_imag1 * b_imag_high;
-        ri_low2 <= a_real1 * b_imag_low;
-        ri_high2 <= a_real1 * b_imag_high;
-        ir_low2 <= a_imag1 * b_real_low;
-        ir_high2 <= a_imag1 * b_real_high;
-        conjugate2 <= conjugate1;
+        first_low2 <= sum_a1 * b_real_low;
+        first_high2 <= sum_a1 * b_real_high;
+        second_low2 <= difference_b1 * a_real_low;
+        second_high2 <= difference_b1 * a_real_high;
+        third_low2 <= sum_b1 * a_imag_low;
+        third_high2 <= sum_b1 * a_imag_high;
         negate2 <= negate1;
         shift2 <= shift1;
         start2 <= start1;
@@ -117,28 +123,12 @@ module snp_complex_mac #(
         scale2 <= scale1;
     end
 
-    // multiply stage 2: real = rr -/+ ii, imag = ri +/- ir in one carry-save sum.
-    // A subtracted term x*512 + y is added as ~x*512 + ~y + 513.
-    wire subtract_ii = ~conjugate2;
-    wire subtract_ir = conjugate2;
-
-    wire signed [37:0] ii_high_term = {{11{ii_high2[26]}}, ii_high2} ^ {38{subtract_ii}};
-    wire signed [37:0] ii_low_term = {{11{ii_low2[26]}}, ii_low2} ^ {38{subtract_ii}};
-    wire signed [37:0] ir_high_term = {{11{ir_high2[26]}}, ir_high2} ^ {38{subtract_ir}};
-    wire signed [37:0] ir_low_term = {{11{ir_low2[26]}}, ir_low2} ^ {38{subtract_ir}};
-    wire signed [37:0] ii_correction = subtract_ii ? 38'sd513 : 38'sd0;
-    wire signed [37:0] ir_correction = subtract_ir ? 38'sd513 : 38'sd0;
-
-    wire signed [37:0] product_real = ({{11{rr_high2[26]}}, rr_high2} <<< 9)
-                                    + {{11{rr_low2[26]}}, rr_low2}
-                                    + (ii_high_term <<< 9)
-                                    + ii_low_term
-                                    + ii_correction;
-    wire signed [37:0] product_imag = ({{11{ri_high2[26]}}, ri_high2} <<< 9)
-                                    + {{11{ri_low2[26]}}, ri_low2}
-                                    + (ir_high_term <<< 9)
-                                    + ir_low_term
-                                    + ir_correction;
+    // multiply stage 2: real = first - third, imag = first + second
+    wire signed [38:0] first = ({{11{first_high2[27]}}, first_high2} <<< 9) + {{10{first_low2[28]}}, first_low2};
+    wire signed [38:0] second = ({{11{second_high2[27]}}, second_high2} <<< 9) + {{10{second_low2[28]}}, second_low2};
+    wire signed [38:0] third = ({{10{third_high2[28]}}, third_high2} <<< 9) + {{10{third_low2[28]}}, third_low2};
+    wire signed [38:0] product_real = first - third;
+    wire signed [38:0] product_imag = first + second;
 
     reg                 valid3;
     reg signed [36:0]   real3;
@@ -241,22 +231,22 @@ module snp_complex_mac #(
         end
     end
 
+    // a 49-bit sum of two 48-bit values has overflowed when its two top bits differ
     always @(posedge clk) begin
         if (valid4) begin
-            if (sum_real > ACC_MAX)
-                acc_real <= ACC_MAX[47:0];
-            else if (sum_real < ACC_MIN)
-                acc_real <= ACC_MIN[47:0];
+            if (sum_real[48] != sum_real[47])
+                acc_real <= sum_real[48] ? ACC_MIN[47:0] : ACC_MAX[47:0];
             else
                 acc_real <= sum_real[47:0];
-            if (sum_imag > ACC_MAX)
-                acc_imag <= ACC_MAX[47:0];
-            else if (sum_imag < ACC_MIN)
-                acc_imag <= ACC_MIN[47:0];
+            if (sum_imag[48] != sum_imag[47])
+                acc_imag <= sum_imag[48] ? ACC_MIN[47:0] : ACC_MAX[47:0];
             else
                 acc_imag <= sum_imag[47:0];
         end
     end
+
+    // tag of the result in the next cycle, so that its handling can be registered
+    assign upcoming_tag = tag4;
 
     assign result_real = acc_real;
     assign result_imag = acc_imag;

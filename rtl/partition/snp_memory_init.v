@@ -7,14 +7,15 @@ module snp_memory_init (
     output reg         busy,
     output reg         enable,
     output reg  [7:0]  address,
-    output reg  [63:0] basis0_data,
-    output reg  [63:0] basis1_data,
-    output reg  [47:0] matrix_data
+    output wire [63:0] basis0_data,
+    output wire [63:0] basis1_data,
+    output wire [47:0] matrix_data
 );
 
     reg  [8:0]  count;
 
-    wire [3:0]  row = count[3:0];
+    // the words follow from the address register alone
+    wire [3:0]  row = address[3:0];
     wire        diagonal = (row == 4'd0) || (row == 4'd4) || (row == 4'd7) || (row == 4'd9);
 
     always @(posedge clk or negedge rst_n) begin
@@ -40,13 +41,11 @@ module snp_memory_init (
         end
     end
 
-    always @(posedge clk) begin
-        basis0_data <= (row == 4'd0) ? 64'h0000_0000_0000_4000
-                     : (row == 4'd1) ? 64'h0000_4000_0000_0000 : 64'd0;
-        basis1_data <= (row == 4'd2) ? 64'h0000_0000_0000_4000
-                     : (row == 4'd3) ? 64'h0000_4000_0000_0000 : 64'd0;
-        matrix_data <= diagonal ? {6'd21, 21'd0, 21'h080000}
-                     : (row < 4'd10) ? {6'd21, 42'd0} : 48'd0;
-    end
+    assign basis0_data = (row == 4'd0) ? 64'h0000_0000_0000_4000
+                       : (row == 4'd1) ? 64'h0000_4000_0000_0000 : 64'd0;
+    assign basis1_data = (row == 4'd2) ? 64'h0000_0000_0000_4000
+                       : (row == 4'd3) ? 64'h0000_4000_0000_0000 : 64'd0;
+    assign matrix_data = diagonal ? {6'd21, 21'd0, 21'h080000}
+                       : (row < 4'd10) ? {6'd21, 42'd0} : 48'd0;
 
 endmodule

@@ -4,7 +4,7 @@
 // from the same buffer in arrival order. A new snapshot is let in only when a buffer is free and
 // the multiply-accumulate will come free soon enough for it to finish within 272 cycles.
 module snp_partition #(
-    parameter SNAPSHOT_DEPTH = 2
+    parameter SNAPSHOT_DEPTH = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -136,13 +136,18 @@ module snp_partition #(
     reg  [15:0] beta [0:DEPTH-1];
     reg  [10:0] interval [0:DEPTH-1];
     reg  [2:0]  loaded_beats [0:DEPTH-1];
+    reg  [DEPTH-1:0] restart;
+    reg  [DEPTH-1:0] enabled;
+    reg  [10:0] interval_previous;
+    reg         interval_changed;
 
     reg  [1:0]  in_sequence;
     reg  [1:0]  compute_sequence;
     reg  [1:0]  out_sequence;
     reg  [2:0]  out_beat;
 
-    // open (loading) buffer and a free one
+    // open (loading) buffer, a free one, the next to compute, the next to leave, and a
+    // finished snapshot of a disabled channel whose turn to compute has come
     reg         open_found;
     reg  [1:0]  open_index;
     reg         free_found;
@@ -151,6 +156,7 @@ module snp_partition #(
     reg  [1:0]  head_index;
     reg         out_found;
     reg  [1:0]  out_index;
+    reg         skipped_restart;
     integer     b;
 
     always @(*) begin
@@ -162,7 +168,10 @@ module snp_partition #(
         head_index = 2'd0;
         out_found = 1'b0;
         out_index = 2'd0;
+        skipped_restart = 1'b0;
         for (b = DEPTH - 1; b >= 0; b = b - 1) begin
+            if ((order[b] == compute_sequence) && (state[b] == DONE) && !enabled[b] && restart[b])
+                skipped_restart = 1'b1;
             if (state[b] == LOADING) begin
                 open_found = 1'b1;
                 open_index = b[1:0];
@@ -182,8 +191,12 @@ module snp_partition #(
         end
     end
 
-    // snapshots of disabled channels are their own residual
-    reg  [DEPTH-1:0] enabled;
+
+    // Every change of the interval value restarts the counts, even A to B and back to A between
+    // two snapshots, so a change is remembered until the next first beat. A dropped snapshot
+    // hands its mark on.
+    wire        restart_mark = interval_changed || (cfg_interval != interval_previous)
+                             || (in_abort_pin && open_found && restart[open_index]);
 
     // sequencer
     wire        running;
@@ -214,7 +227,6 @@ module snp_partition #(
     wire [47:0] matrix_read_data;
 
     reg  [1:0]  compute_index;
-    reg  [1:0]  tail_index;
     wire [31:0] sample_data;
 
     wire [15:0] away;
@@ -306,11 +318,11 @@ module snp_partition #(
                 interval[n] <= 11'd0;
                 loaded_beats[n] <= 3'd0;
                 enabled[n] <= 1'b0;
+                restart[n] <= 1'b0;
             end
             in_sequence <= 2'd0;
             compute_sequence <= 2'd0;
             compute_index <= 2'd0;
-            tail_index <= 2'd0;
         end else begin
             // abort drops the open snapshot before any beat of this cycle
             if (in_abort_pin && open_found)
@@ -324,6 +336,7 @@ module snp_partition #(
                     beta[load_index] <= cfg_beta;
                     interval[load_index] <= cfg_interval;
                     enabled[load_index] <= cfg_enable[in_channel_pin[5:2]];
+                    restart[load_index] <= restart_mark;
                 end
                 loaded_beats[load_index] <= load_position + 3'd1;
                 if (load_position == 3'd7) begin
@@ -348,9 +361,6 @@ module snp_partition #(
             if (residual_done)
                 state[compute_index] <= HELD;
 
-            if (buffer_release)
-                tail_index <= compute_index;
-
             // the residual may finish leaving in the same cycle as the compute lets go
             if (buffer_release && out_finished && (out_finished_index == compute_index))
                 state[compute_index] <= FREE;
@@ -372,8 +382,6 @@ module snp_partition #(
     end
 
     // output register; snap_out_ready reaches only its load enable
-    reg  [1:0]  out_sequence_next;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             snap_out_valid <= 1'b0;
@@ -408,14 +416,15 @@ module snp_partition #(
     wire        open_after = (open_now || opening) && (seen != 4'd8);
     reg         waiting;
     reg  [1:0]  free_count;
+    integer     f;
 
     always @(*) begin
         waiting = 1'b0;
         free_count = 2'd0;
-        for (b = 0; b < DEPTH; b = b + 1) begin
-            if (state[b] == WAITING)
+        for (f = 0; f < DEPTH; f = f + 1) begin
+            if (state[f] == WAITING)
                 waiting = 1'b1;
-            if (state[b] == FREE)
+            if (state[f] == FREE)
                 free_count = free_count + 2'd1;
         end
     end
@@ -443,6 +452,20 @@ module snp_partition #(
         end
     end
 
+    // interval change mark
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            interval_previous <= 11'd0;
+            interval_changed <= 1'b0;
+        end else begin
+            interval_previous <= cfg_interval;
+            if (load_beat && (load_position == 3'd0))
+                interval_changed <= 1'b0;
+            else if (restart_mark)
+                interval_changed <= 1'b1;
+        end
+    end
+
     // re-orthonormalization counters
     wire        swap_fetch;
     wire        swap_store_done;
@@ -455,6 +478,8 @@ module snp_partition #(
         .count          (start),
         .count_channel  (channel[head_index]),
         .count_interval (interval[head_index]),
+        .count_restart  (restart[head_index]),
+        .restart        (!head_found && (compute_sequence != in_sequence) && skipped_restart),
         .fetch          (swap_fetch),
         .fetch_slot     (swap_slot),
         .store_done     (swap_store_done),
@@ -633,7 +658,7 @@ module snp_partition #(
     end
 
     // 272-cycle budget per snapshot, from the first beat at the port to the last write-back,
-    // with swaps and the wait for an away channel left out
+    // with swaps, the wait for an away channel and gaps between its own beats left out
     reg  [8:0]  age [0:DEPTH-1];
     integer     a;
 
@@ -645,16 +670,35 @@ module snp_partition #(
             for (a = 0; a < DEPTH; a = a + 1) begin
                 if (load_beat && (load_position == 3'd0) && (load_index == a))
                     age[a] <= 9'd3;
-                else if (!swap_active && !((state[a] == WAITING) && away[channel[a][5:2]]) && (age[a] != 9'h1FF))
+                else if (!swap_active && !((state[a] == WAITING) && away[channel[a][5:2]])
+                         && !((state[a] == LOADING) && !(load_beat && (load_index == a))) && (age[a] != 9'h1FF))
                     age[a] <= age[a] + 9'd1;
             end
         end
     end
 
+    // the buffer can take the next snapshot before the last write-back, so the count moves on
+    reg  [8:0]  tail_age;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tail_age <= 9'd0;
+        else if (buffer_release)
+            tail_age <= age[compute_index] + 9'd1;
+        else if (tail_age != 9'h1FF)
+            tail_age <= tail_age + 9'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && beat)
+            assert (open_found || free_found)
+            else $error("snapshot beat with no buffer to take it");
+    end
+
     always @(posedge clk) begin
         if (rst_n && finish)
-            assert (age[tail_index] <= BUDGET)
-            else $error("snapshot of channel %0d took %0d cycles, over the budget of %0d", channel[tail_index], age[tail_index], BUDGET);
+            assert (tail_age <= BUDGET)
+            else $error("snapshot took %0d cycles, over the budget of %0d", tail_age, BUDGET);
     end
 
 endmodule

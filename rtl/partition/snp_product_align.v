@@ -5,28 +5,39 @@ module snp_product_align (
     output reg  signed [47:0] aligned
 );
 
-    wire               left = ~shift[6];
-    wire        [6:0]  right_amount = -shift;
-
-    // left shift by at most 48
-    wire signed [85:0] wide = {{49{value[36]}}, value} <<< shift[5:0];
-    wire               fits = (wide[85:47] == {39{1'b0}}) || (wide[85:47] == {39{1'b1}});
-
-    // right shift by at most 40 with the rounding bit added first
-    wire signed [41:0] extended = {{5{value[36]}}, value};
-    wire signed [41:0] half = 42'sd1 <<< (right_amount[5:0] - 6'd1);
-    wire signed [41:0] rounded = (extended + half) >>> right_amount[5:0];
+    // significant bits besides the sign
+    wire [36:0] magnitude = value ^ {37{value[36]}};
+    reg  [5:0]  length;
+    integer     i;
 
     always @(*) begin
-        if (left) begin
-            if (fits)
-                aligned = wide[47:0];
+        length = 6'd0;
+        for (i = 0; i < 37; i = i + 1) begin
+            if (magnitude[i])
+                length = i + 1;
+        end
+    end
+
+    // left shift by at most 48, saturating when length + shift passes 47
+    wire signed [47:0] extended = {{11{value[36]}}, value};
+    wire signed [47:0] shifted_left = extended <<< shift[5:0];
+    wire               overflow = ({1'b0, length} + {1'b0, shift[5:0]}) > 7'd47;
+
+    // right shift by n = 1 to 40: floor shift by n - 1, then one more and add the bit shifted out
+    wire        [6:0]  right_amount = -shift;
+    wire signed [36:0] shifted_right = value >>> (right_amount[5:0] - 6'd1);
+    wire signed [36:0] rounded = (shifted_right >>> 1) + $signed({36'd0, shifted_right[0]});
+
+    always @(*) begin
+        if (!shift[6]) begin
+            if (!overflow)
+                aligned = shifted_left;
             else if (value[36])
                 aligned = {1'b1, 47'd0};
             else
                 aligned = {1'b0, {47{1'b1}}};
         end else begin
-            aligned = {{6{rounded[41]}}, rounded};
+            aligned = {{11{rounded[36]}}, rounded};
         end
     end
 

@@ -3,7 +3,6 @@
 // e = x - W y with d = beta + y^H h, g = h / d and g / beta slotted in, the basis update and the
 // inverse-correlation update, all on the one complex multiply-accumulate. Results come back
 // tagged and are normalized, written to the snapshot buffer or written back to the memories.
-// The next snapshot may start at step 247, while the last matrix words are still being written.
 module snp_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -27,12 +26,12 @@ module snp_sequencer (
     output reg         basis0_enable,
     output reg         basis0_write,
     output reg  [7:0]  basis0_address,
-    output reg  [63:0] basis0_write_data,
+    output wire [63:0] basis0_write_data,
     input  wire [63:0] basis0_read_data,
     output reg         basis1_enable,
     output reg         basis1_write,
     output reg  [7:0]  basis1_address,
-    output reg  [63:0] basis1_write_data,
+    output wire [63:0] basis1_write_data,
     input  wire [63:0] basis1_read_data,
     output reg         matrix_enable,
     output reg         matrix_write,
@@ -65,12 +64,14 @@ module snp_sequencer (
     localparam INITIAL_EXPONENT = 6'd21;
 
     // helpers
+    // bits besides the sign of the larger part of a complex value
     function [5:0] length48;
-        input [47:0] value;
+        input [47:0] real_part;
+        input [47:0] imag_part;
         reg   [47:0] magnitude;
         integer      i;
         begin
-            magnitude = value ^ {48{value[47]}};
+            magnitude = (real_part ^ {48{real_part[47]}}) | (imag_part ^ {48{imag_part[47]}});
             length48 = 6'd0;
             for (i = 0; i < 48; i = i + 1) begin
                 if (magnitude[i])
@@ -80,11 +81,12 @@ module snp_sequencer (
     endfunction
 
     function [4:0] length21;
-        input [20:0] value;
+        input [20:0] real_part;
+        input [20:0] imag_part;
         reg   [20:0] magnitude;
         integer      i;
         begin
-            magnitude = value ^ {21{value[20]}};
+            magnitude = (real_part ^ {21{real_part[20]}}) | (imag_part ^ {21{imag_part[20]}});
             length21 = 5'd0;
             for (i = 0; i < 21; i = i + 1) begin
                 if (magnitude[i])
@@ -94,11 +96,11 @@ module snp_sequencer (
     endfunction
 
     function [4:0] length18;
-        input [17:0] value;
+        input [35:0] value;
         reg   [17:0] magnitude;
         integer      i;
         begin
-            magnitude = value ^ {18{value[17]}};
+            magnitude = (value[17:0] ^ {18{value[17]}}) | (value[35:18] ^ {18{value[35]}});
             length18 = 5'd0;
             for (i = 0; i < 18; i = i + 1) begin
                 if (magnitude[i])
@@ -107,39 +109,39 @@ module snp_sequencer (
         end
     endfunction
 
-    function [17:0] saturate18;
-        input signed [48:0] value;
+    // Rounding adds the last bit shifted out to the floor-shifted value. Only the kept bits are
+    // incremented: when the floor value fits, the sum overflows only at the largest value, and
+    // when it does not fit, the sum saturates the same way.
+    function [17:0] round18;
+        input [48:0] floor;
+        input        round_bit;
         begin
-            if (value > 49'sd131071)
-                saturate18 = 18'h1FFFF;
-            else if (value < -49'sd131072)
-                saturate18 = 18'h20000;
+            if ((floor[48:17] == {32{1'b0}}) || (floor[48:17] == {32{1'b1}}))
+                round18 = ((floor[17:0] == 18'h1FFFF) && round_bit) ? 18'h1FFFF : floor[17:0] + {17'd0, round_bit};
             else
-                saturate18 = value[17:0];
+                round18 = floor[48] ? 18'h20000 : 18'h1FFFF;
         end
     endfunction
 
-    function [15:0] saturate16;
-        input signed [48:0] value;
+    function [15:0] round16;
+        input [48:0] floor;
+        input        round_bit;
         begin
-            if (value > 49'sd32767)
-                saturate16 = 16'h7FFF;
-            else if (value < -49'sd32768)
-                saturate16 = 16'h8000;
+            if ((floor[48:15] == {34{1'b0}}) || (floor[48:15] == {34{1'b1}}))
+                round16 = ((floor[15:0] == 16'h7FFF) && round_bit) ? 16'h7FFF : floor[15:0] + {15'd0, round_bit};
             else
-                saturate16 = value[15:0];
+                round16 = floor[48] ? 16'h8000 : 16'h7FFF;
         end
     endfunction
 
-    function [20:0] saturate21;
-        input signed [48:0] value;
+    function [20:0] round21;
+        input [48:0] floor;
+        input        round_bit;
         begin
-            if (value > 49'sd1048575)
-                saturate21 = 21'h0FFFFF;
-            else if (value < -49'sd1048576)
-                saturate21 = 21'h100000;
+            if ((floor[48:20] == {29{1'b0}}) || (floor[48:20] == {29{1'b1}}))
+                round21 = ((floor[20:0] == 21'h0FFFFF) && round_bit) ? 21'h0FFFFF : floor[20:0] + {20'd0, round_bit};
             else
-                saturate21 = value[20:0];
+                round21 = floor[48] ? 21'h100000 : 21'h0FFFFF;
         end
     endfunction
 
@@ -279,51 +281,122 @@ module snp_sequencer (
     wire [17:0] d_inverse = reciprocal_mantissa;
     wire [5:0]  d_exponent = reciprocal_exponent;
 
-    // operand selection
-    wire [5:0]  y_index = step - Y_FIRST;
-    wire [3:0]  h_index = step - H_FIRST;
-    wire [5:0]  w_index = step - W_FIRST;
-    wire [4:0]  p_index = step - P_FIRST;
+    // issue decode, registered one step ahead so that operand selects come from flops
+    wire [7:0]  next_step = start ? 8'd0 : step + 8'd1;
+    wire        next_active = start || (active && (step != 8'd254));
 
-    wire in_y = active && (step >= Y_FIRST) && (step < Y_FIRST + 64);
-    wire in_h = active && (step >= H_FIRST) && (step < H_FIRST + 16);
-    wire in_d = active && (step >= D_FIRST) && (step < D_FIRST + 4);
-    wire in_g = active && (step >= G_FIRST) && (step < G_FIRST + 4);
-    wire in_gb = active && (step >= GB_FIRST) && (step < GB_FIRST + 4);
-    wire in_w = active && (step >= W_FIRST) && (step < W_FIRST + 64);
-    wire in_p = active && (step >= P_FIRST) && (step <= LAST_ISSUE);
+    reg         next_in_e;
+    reg  [7:0]  next_e_base;
+    reg  [3:0]  next_e_row;
 
     // residual groups fill the steps around d, g and g/beta
-    reg         in_e;
-    reg  [7:0]  e_base;
-    reg  [3:0]  e_row;
-
     always @(*) begin
-        in_e = 1'b0;
-        e_base = 8'd0;
-        e_row = 4'd0;
-        if (active) begin
-            if ((step >= 8'd85) && (step < 8'd89)) begin
-                in_e = 1'b1;
-                e_base = 8'd85;
-                e_row = 4'd0;
-            end else if ((step >= 8'd96) && (step < 8'd108)) begin
-                in_e = 1'b1;
-                e_base = 8'd96;
-                e_row = 4'd1 + ((step - 8'd96) >> 2);
-            end else if ((step >= 8'd112) && (step < 8'd116)) begin
-                in_e = 1'b1;
-                e_base = 8'd112;
-                e_row = 4'd4;
-            end else if ((step >= 8'd120) && (step < 8'd164)) begin
-                in_e = 1'b1;
-                e_base = 8'd120;
-                e_row = 4'd5 + ((step - 8'd120) >> 2);
+        next_in_e = 1'b0;
+        next_e_base = 8'd0;
+        next_e_row = 4'd0;
+        if (next_active) begin
+            if ((next_step >= 8'd85) && (next_step < 8'd89)) begin
+                next_in_e = 1'b1;
+                next_e_base = 8'd85;
+                next_e_row = 4'd0;
+            end else if ((next_step >= 8'd96) && (next_step < 8'd108)) begin
+                next_in_e = 1'b1;
+                next_e_base = 8'd96;
+                next_e_row = 4'd1 + ((next_step - 8'd96) >> 2);
+            end else if ((next_step >= 8'd112) && (next_step < 8'd116)) begin
+                next_in_e = 1'b1;
+                next_e_base = 8'd112;
+                next_e_row = 4'd4;
+            end else if ((next_step >= 8'd120) && (next_step < 8'd164)) begin
+                next_in_e = 1'b1;
+                next_e_base = 8'd120;
+                next_e_row = 4'd5 + ((next_step - 8'd120) >> 2);
             end
         end
     end
 
-    wire [1:0]  e_column = step[1:0] - e_base[1:0];
+    reg         in_y;
+    reg         in_h;
+    reg         in_d;
+    reg         in_g;
+    reg         in_gb;
+    reg         in_e;
+    reg         in_w;
+    reg         in_p;
+    reg  [5:0]  y_index;
+    reg  [3:0]  h_index;
+    reg  [5:0]  w_index;
+    reg  [4:0]  p_index;
+    reg  [1:0]  d_row;
+    reg  [1:0]  gain_index;
+    reg  [3:0]  e_row;
+    reg  [1:0]  e_column;
+
+
+    wire [3:0]  next_h_index = next_step - H_FIRST;
+    wire [4:0]  next_p_index = next_step - P_FIRST;
+    wire [3:0]  next_matrix_element = (next_step >= P_FIRST) ? next_p_index[4:1]
+                                    : element_of(next_h_index[3:2], next_h_index[1:0]);
+    wire [41:0] matrix_next = matrix[next_matrix_element];
+
+    // the matrix word of the next slot and its 18-bit operand are formed a step early: the
+    // 21-bit mantissa is rounded to 18 bits and the product is shifted back
+    wire [4:0]  matrix_length = length21(matrix_next[20:0], matrix_next[41:21]);
+    wire [1:0]  matrix_next_shift = (matrix_length > 5'd17) ? matrix_length - 5'd17 : 2'd0;
+    wire signed [21:0] matrix_half = (matrix_next_shift == 2'd0) ? 22'sd0 : (22'sd1 <<< (matrix_next_shift - 2'd1));
+    wire signed [21:0] matrix_real_rounded = ($signed({matrix_next[20], matrix_next[20:0]}) + matrix_half) >>> matrix_next_shift;
+    wire signed [21:0] matrix_imag_rounded = ($signed({matrix_next[41], matrix_next[41:21]}) + matrix_half) >>> matrix_next_shift;
+    wire [17:0] matrix_real_operand = (matrix_real_rounded > 22'sd131071) ? 18'h1FFFF : matrix_real_rounded[17:0];
+    wire [17:0] matrix_imag_operand = (matrix_imag_rounded > 22'sd131071) ? 18'h1FFFF : matrix_imag_rounded[17:0];
+    wire [35:0] matrix_next_operand = {matrix_imag_operand, matrix_real_operand};
+
+    reg  [41:0] matrix_word;
+    reg  [35:0] matrix_operand;
+    reg  [1:0]  matrix_shift;
+
+    always @(posedge clk) begin
+        matrix_word <= matrix_next;
+        matrix_operand <= matrix_next_operand;
+        matrix_shift <= matrix_next_shift;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_y <= 1'b0;
+            in_h <= 1'b0;
+            in_d <= 1'b0;
+            in_g <= 1'b0;
+            in_gb <= 1'b0;
+            in_e <= 1'b0;
+            in_w <= 1'b0;
+            in_p <= 1'b0;
+            y_index <= 6'd0;
+            h_index <= 4'd0;
+            w_index <= 6'd0;
+            p_index <= 5'd0;
+            d_row <= 2'd0;
+            gain_index <= 2'd0;
+            e_row <= 4'd0;
+            e_column <= 2'd0;
+        end else begin
+            in_y <= next_active && (next_step >= Y_FIRST) && (next_step < Y_FIRST + 64);
+            in_h <= next_active && (next_step >= H_FIRST) && (next_step < H_FIRST + 16);
+            in_d <= next_active && (next_step >= D_FIRST) && (next_step < D_FIRST + 4);
+            in_g <= next_active && (next_step >= G_FIRST) && (next_step < G_FIRST + 4);
+            in_gb <= next_active && (next_step >= GB_FIRST) && (next_step < GB_FIRST + 4);
+            in_e <= next_in_e;
+            in_w <= next_active && (next_step >= W_FIRST) && (next_step < W_FIRST + 64);
+            in_p <= next_active && (next_step >= P_FIRST) && (next_step <= LAST_ISSUE);
+            y_index <= next_step - Y_FIRST;
+            h_index <= next_step - H_FIRST;
+            w_index <= next_step - W_FIRST;
+            p_index <= next_step - P_FIRST;
+            d_row <= next_step - D_FIRST;
+            gain_index <= next_step[1:0];
+            e_row <= next_e_row;
+            e_column <= next_step[1:0] - next_e_base[1:0];
+        end
+    end
 
     // basis element k of the row in the read registers
     reg  [1:0]  basis_column;
@@ -341,21 +414,8 @@ module snp_sequencer (
     wire [35:0] basis_operand = {{2{basis_sample[31]}}, basis_sample[31:16], {2{basis_sample[15]}}, basis_sample[15:0]};
     wire [35:0] sample_operand = {{2{sample_data[31]}}, sample_data[31:16], {2{sample_data[15]}}, sample_data[15:0]};
 
-    // matrix operand: 21-bit mantissa rounded to 18 bits, shifted back in the product
-    reg  [3:0]  matrix_element;
-    wire [41:0] matrix_word = matrix[matrix_element];
-    wire [4:0]  matrix_length = (length21(matrix_word[20:0]) > length21(matrix_word[41:21]))
-                              ? length21(matrix_word[20:0]) : length21(matrix_word[41:21]);
-    wire [1:0]  matrix_shift = (matrix_length > 5'd17) ? matrix_length - 5'd17 : 2'd0;
-    wire signed [21:0] matrix_half = (matrix_shift == 2'd0) ? 22'sd0 : (22'sd1 <<< (matrix_shift - 2'd1));
-    wire signed [21:0] matrix_real_rounded = ($signed({matrix_word[20], matrix_word[20:0]}) + matrix_half) >>> matrix_shift;
-    wire signed [21:0] matrix_imag_rounded = ($signed({matrix_word[41], matrix_word[41:21]}) + matrix_half) >>> matrix_shift;
-    wire [17:0] matrix_real_operand = (matrix_real_rounded > 22'sd131071) ? 18'h1FFFF : matrix_real_rounded[17:0];
-    wire [17:0] matrix_imag_operand = (matrix_imag_rounded > 22'sd131071) ? 18'h1FFFF : matrix_imag_rounded[17:0];
-    wire [35:0] matrix_operand = {matrix_imag_operand, matrix_real_operand};
 
     // exponents of the shifted products
-    wire [1:0]  d_row = step - D_FIRST;
     wire [1:0]  w_column = w_index[1:0];
     wire [3:0]  p_element = p_index[4:1];
     wire [1:0]  p_row = row_of(p_element);
@@ -396,7 +456,6 @@ module snp_sequencer (
         tag_last = 1'b1;
         sample_element = 4'd0;
         basis_column = 2'd0;
-        matrix_element = 4'd0;
 
         if (in_y) begin
             // y[k] = sum over n of conj(W[n][k]) x[n]
@@ -413,7 +472,6 @@ module snp_sequencer (
         end else if (in_h) begin
             // h[i] = sum over j of P[i][j] y[j]
             issue = 1'b1;
-            matrix_element = element_of(h_index[3:2], h_index[1:0]);
             operand_a = matrix_operand;
             operand_b = y_value[h_index[1:0]];
             conjugate = (h_index[3:2] > h_index[1:0]);
@@ -436,16 +494,16 @@ module snp_sequencer (
             tag_last = (d_row == 2'd3);
         end else if (in_g) begin
             issue = 1'b1;
-            operand_a = h_value[step[1:0]];
+            operand_a = h_value[gain_index];
             operand_b = {18'd0, d_inverse};
             tag_kind = KIND_G;
-            tag_index = {4'd0, step[1:0]};
+            tag_index = {4'd0, gain_index};
         end else if (in_gb) begin
             issue = 1'b1;
-            operand_a = g_value[step[1:0]];
+            operand_a = g_value[gain_index];
             operand_b = {18'd0, beta_factor};
             tag_kind = KIND_GB;
-            tag_index = {4'd0, step[1:0]};
+            tag_index = {4'd0, gain_index};
         end else if (in_e) begin
             // e[n] = x[n] - sum over k of W[n][k] y[k]
             issue = 1'b1;
@@ -476,7 +534,6 @@ module snp_sequencer (
         end else if (in_p) begin
             // P[i][j] = P + P (1/beta - 1) - conj(h[j]) gb[i]
             issue = 1'b1;
-            matrix_element = p_element;
             tag_kind = KIND_P;
             tag_index = {2'd0, p_element};
             if (!p_index[0]) begin
@@ -500,6 +557,7 @@ module snp_sequencer (
     // multiply-accumulate
     wire        result_valid;
     wire [9:0]  result_tag;
+    wire [9:0]  upcoming_tag;
     wire [47:0] result_real;
     wire [47:0] result_imag;
 
@@ -520,6 +578,7 @@ module snp_sequencer (
         .tag           ({tag_last, tag_kind, tag_index}),
         .result_valid  (result_valid),
         .result_tag    (result_tag),
+        .upcoming_tag  (upcoming_tag),
         .result_real   (result_real),
         .result_imag   (result_imag)
     );
@@ -530,24 +589,38 @@ module snp_sequencer (
     wire signed [48:0] real_wide = {result_real[47], result_real};
     wire signed [48:0] imag_wide = {result_imag[47], result_imag};
 
-    // fixed-scale results
-    wire [17:0] y_real = saturate18((real_wide + 49'sd16384) >>> 15);
-    wire [17:0] y_imag = saturate18((imag_wide + 49'sd16384) >>> 15);
-    wire [15:0] e_real = saturate16((real_wide + 49'sd4096) >>> 13);
-    wire [15:0] e_imag = saturate16((imag_wide + 49'sd4096) >>> 13);
-    wire [15:0] w_real = saturate16((real_wide + 49'sd16384) >>> 15);
-    wire [15:0] w_imag = saturate16((imag_wide + 49'sd16384) >>> 15);
-
-    // matrix results, rounded by 16 + renormalize (0 to 17)
+    // one rounding for y (by 15), e (by 13), W (by 15) and P (by 16 + renormalize, 0 to 17):
+    // a floor shift by n - 1, then one more with the bit shifted out added back
     wire [4:0]  p_round = 5'd16 + renormalize[4:0];
-    wire signed [48:0] p_half = (p_round == 5'd0) ? 49'sd0 : (49'sd1 <<< (p_round - 5'd1));
-    wire [20:0] p_real = saturate21((real_wide + p_half) >>> p_round);
-    wire [20:0] p_imag = saturate21((imag_wide + p_half) >>> p_round);
+    reg  [4:0]  round_amount;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            round_amount <= 5'd15;
+        else if (upcoming_tag[8:6] == KIND_E)
+            round_amount <= 5'd13;
+        else if (upcoming_tag[8:6] == KIND_P)
+            round_amount <= p_round;
+        else
+            round_amount <= 5'd15;
+    end
+
+    wire signed [48:0] real_partial = (round_amount == 5'd0) ? (real_wide <<< 1) : (real_wide >>> (round_amount - 5'd1));
+    wire signed [48:0] imag_partial = (round_amount == 5'd0) ? (imag_wide <<< 1) : (imag_wide >>> (round_amount - 5'd1));
+    wire signed [48:0] real_floor = real_partial >>> 1;
+    wire signed [48:0] imag_floor = imag_partial >>> 1;
+
+    wire [17:0] y_real = round18(real_floor, real_partial[0]);
+    wire [17:0] y_imag = round18(imag_floor, imag_partial[0]);
+    wire [15:0] e_real = round16(real_floor, real_partial[0]);
+    wire [15:0] e_imag = round16(imag_floor, imag_partial[0]);
+    wire [15:0] w_real = e_real;
+    wire [15:0] w_imag = e_imag;
+    wire [20:0] p_real = round21(real_floor, real_partial[0]);
+    wire [20:0] p_imag = round21(imag_floor, imag_partial[0]);
 
     // normalization of h, g and g/beta in two steps
-    wire [5:0]  real_length = length48(result_real);
-    wire [5:0]  imag_length = length48(result_imag);
-    wire [5:0]  result_length = (real_length > imag_length) ? real_length : imag_length;
+    wire [5:0]  result_length = length48(result_real, result_imag);
 
     reg         normalize_valid;
     reg  [2:0]  normalize_kind;
@@ -574,9 +647,15 @@ module snp_sequencer (
         normalize_shift <= (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
     end
 
-    wire signed [48:0] normalize_half = (normalize_shift == 5'd0) ? 49'sd0 : (49'sd1 <<< (normalize_shift - 5'd1));
-    wire [17:0] normalized_real = saturate18((normalize_real + normalize_half) >>> normalize_shift);
-    wire [17:0] normalized_imag = saturate18((normalize_imag + normalize_half) >>> normalize_shift);
+    wire signed [48:0] normalize_real_partial = (normalize_shift == 5'd0) ? (normalize_real <<< 1) : (normalize_real >>> (normalize_shift - 5'd1));
+    wire signed [48:0] normalize_imag_partial = (normalize_shift == 5'd0) ? (normalize_imag <<< 1) : (normalize_imag >>> (normalize_shift - 5'd1));
+    wire signed [48:0] normalize_real_floor = normalize_real_partial >>> 1;
+    wire signed [48:0] normalize_imag_floor = normalize_imag_partial >>> 1;
+    // the shift makes the floor value fit 18 bits, so only its low bits are needed
+    wire [17:0] normalized_real = ((normalize_real_floor[17:0] == 18'h1FFFF) && normalize_real_partial[0])
+                                ? 18'h1FFFF : normalize_real_floor[17:0] + {17'd0, normalize_real_partial[0]};
+    wire [17:0] normalized_imag = ((normalize_imag_floor[17:0] == 18'h1FFFF) && normalize_imag_partial[0])
+                                ? 18'h1FFFF : normalize_imag_floor[17:0] + {17'd0, normalize_imag_partial[0]};
 
     // exponent lowering from the bound on y^H h
     reg  [6:0]  bound;
@@ -586,9 +665,7 @@ module snp_sequencer (
     always @(*) begin
         bound = 7'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            term = {2'd0, (length18(y_value[i][17:0]) > length18(y_value[i][35:18])) ? length18(y_value[i][17:0]) : length18(y_value[i][35:18])}
-                 + {2'd0, (length18(h_value[i][17:0]) > length18(h_value[i][35:18])) ? length18(h_value[i][17:0]) : length18(h_value[i][35:18])}
-                 + {2'd0, h_shift[i]};
+            term = {2'd0, length18(y_value[i])} + {2'd0, length18(h_value[i])} + {2'd0, h_shift[i]};
             if (term > bound)
                 bound = term;
         end
@@ -632,18 +709,18 @@ module snp_sequencer (
                             || matrix[7][20] || (matrix[7][20:0] == 21'd0)
                             || matrix[9][20] || (matrix[9][20:0] == 21'd0);
 
-    reg  [4:0]  matrix_largest;
+    // the largest length is the length of all magnitudes ORed together
+    reg  [20:0] matrix_magnitudes;
     integer     k;
+    integer     word;
 
     always @(*) begin
-        matrix_largest = 5'd0;
-        for (k = 0; k < 10; k = k + 1) begin
-            if (length21(matrix[k][20:0]) > matrix_largest)
-                matrix_largest = length21(matrix[k][20:0]);
-            if (length21(matrix[k][41:21]) > matrix_largest)
-                matrix_largest = length21(matrix[k][41:21]);
-        end
+        matrix_magnitudes = 21'd0;
+        for (k = 0; k < 10; k = k + 1)
+            matrix_magnitudes = matrix_magnitudes | (matrix[k][20:0] ^ {21{matrix[k][20]}}) | (matrix[k][41:21] ^ {21{matrix[k][41]}});
     end
+
+    wire [4:0]  matrix_largest = length21(matrix_magnitudes, 21'd0);
 
     always @(posedge clk) begin
         if (matrix_load) begin
@@ -651,8 +728,8 @@ module snp_sequencer (
             if (matrix_load_element == 4'd0)
                 exponent <= matrix_read_data[47:42];
         end else if (matrix_check && matrix_lost) begin
-            for (k = 0; k < 10; k = k + 1)
-                matrix[k] <= diagonal(k[3:0]) ? {21'd0, 21'h080000} : 42'd0;
+            for (word = 0; word < 10; word = word + 1)
+                matrix[word] <= diagonal(word[3:0]) ? {21'd0, 21'h080000} : 42'd0;
             exponent <= INITIAL_EXPONENT;
         end
         if (active && (step == MATRIX_READ_FIRST + 14))
@@ -821,11 +898,14 @@ module snp_sequencer (
         end
     end
 
+    reg  [63:0] basis_write_data;
+
+    assign basis0_write_data = basis_write_data;
+    assign basis1_write_data = basis_write_data;
+
     always @(posedge clk) begin
-        if (write_w) begin
-            basis0_write_data <= {w_imag, w_real, w_low_imag, w_low_real};
-            basis1_write_data <= {w_imag, w_real, w_low_imag, w_low_real};
-        end
+        if (write_w)
+            basis_write_data <= {w_imag, w_real, w_low_imag, w_low_real};
         if (write_p)
             matrix_write_data <= p_word;
     end

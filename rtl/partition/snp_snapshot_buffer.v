@@ -1,4 +1,5 @@
-// One snapshot buffer: 16 complex samples, loaded by beats and overwritten by the residual
+// One snapshot buffer: 16 complex samples, loaded by beats and overwritten by the residual.
+// Every sample has its own clock gate, so a sample register needs no hold multiplexer.
 module snp_snapshot_buffer (
     input  wire        clk,
     input  wire        test_mode,
@@ -14,30 +15,31 @@ module snp_snapshot_buffer (
     output wire [63:0] output_data
 );
 
-    wire gated_clk;
+    wire [31:0] samples [0:15];
 
-    snp_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (load | write),
-        .test_enable (test_mode),
-        .gated_clk   (gated_clk)
-    );
+    genvar element;
+    generate
+        for (element = 0; element < 16; element = element + 1) begin : sample
+            wire        gated_clk;
+            reg  [31:0] value;
 
-    reg  [31:0] samples [0:15];
-    integer     element;
+            snp_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      ((load && (load_beat == element / 2)) || (write && (write_element == element))),
+                .test_enable (test_mode),
+                .gated_clk   (gated_clk)
+            );
 
-    always @(posedge gated_clk) begin
-        for (element = 0; element < 16; element = element + 1) begin
-            if (load && (load_beat == element[3:1])) begin
-                if (element[0])
-                    samples[element] <= load_data[63:32];
+            always @(posedge gated_clk) begin
+                if (load)
+                    value <= (element % 2) ? load_data[63:32] : load_data[31:0];
                 else
-                    samples[element] <= load_data[31:0];
-            end else if (write && (write_element == element[3:0])) begin
-                samples[element] <= write_data;
+                    value <= write_data;
             end
+
+            assign samples[element] = value;
         end
-    end
+    endgenerate
 
     assign read_data = samples[read_element];
     assign output_data = {samples[{output_beat, 1'b1}], samples[{output_beat, 1'b0}]};

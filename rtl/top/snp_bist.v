@@ -132,9 +132,9 @@ module snp_bist (
 
     assign hold = (state != IDLE);
 
-    // Macro port outputs. bist_enable rises one cycle before the first access and falls
-    // ten cycles after the last one, so the enables are low around every change of A_BIST_EN,
-    // including the partitions' port registers; the compare flags settle before we sample them.
+    // Macro port outputs. bist_enable rises one cycle before the first access and falls eleven
+    // cycles after the last one, so the memory enables are low around every change of A_BIST_EN
+    // even behind the partitions' port registers. The fail flags are sampled just before.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;

@@ -2,7 +2,7 @@
 // Beats are registered at the pins, checked against the open snapshot's tag and counted, then
 // queued in a three-entry buffer that absorbs the beats still in flight when the registered
 // in_ready falls. Each snapshot goes to partition channel % 4. A tag change ends the open
-// snapshot short; under hold we finish the open snapshot at the pins, then stop and drain.
+// snapshot short. Under hold we finish the open snapshot at the pins, then stop and drain.
 module snp_distributor (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,11 +1,9 @@
-// Gram-Schmidt unit: re-orthonormalizes one channel's 16x4 basis at a time for the partitions.
-// The arbiter picks a requesting partition, we fetch the 32 basis words into the two working
-// memories, run modified Gram-Schmidt in four steps and store the words back. Each step is a gram
-// pass (norm and inner products of column k, accumulated in the CMAC), the inverse square root
-// and projection factors, and an update pass that scales column k and subtracts its projection
-// from the later columns. A pass reads one row of both memories every 4 - k cycles and issues
-// one CMAC slot per cycle from the row registers. The basis of a fetched channel lives only in
-// the working memories until its store ends.
+// Gram-Schmidt unit, which re-orthonormalizes one channel's 16x4 basis at a time for the partitions.
+// We fetch the 32 basis words of the granted request into the two working memories, run four
+// steps of modified Gram-Schmidt and store the words back, and the basis lives only in these
+// memories in between. Each step is a gram pass (norm and inner products of column k in the CMAC),
+// the inverse square root and projection factors, and an update pass that scales column k and
+// removes its projection from the later columns, reading one row every 4 - k cycles.
 module snp_gram_schmidt (
     input  wire         clk,
     input  wire         rst_n,

@@ -34,16 +34,15 @@ module snp_gs_cmac (
 );
 
     localparam MODE_ACCUMULATE = 2'd0;
-    localparam MODE_SCALE = 2'd1;
     localparam MODE_UPDATE = 2'd2;
 
-    // operand stage
+    // operand stage, which conjugates a in accumulate mode and keeps the shift as s - 1
     reg               operand_valid;
     reg        [1:0]  operand_mode;
     reg        [1:0]  operand_index;
     reg               operand_first;
     reg signed [15:0] a_real;
-    reg signed [15:0] a_imag;
+    reg signed [16:0] a_imag;
     reg signed [17:0] b_real;
     reg signed [17:0] b_imag;
     reg        [31:0] operand_addend;
@@ -57,7 +56,7 @@ module snp_gs_cmac (
             operand_index <= 2'd0;
             operand_first <= 1'b0;
             a_real <= 16'sd0;
-            a_imag <= 16'sd0;
+            a_imag <= 17'sd0;
             b_real <= 18'sd0;
             b_imag <= 18'sd0;
             operand_addend <= 32'd0;
@@ -69,11 +68,11 @@ module snp_gs_cmac (
             operand_index <= issue_index;
             operand_first <= issue_first;
             a_real <= issue_a_real;
-            a_imag <= issue_a_imag;
+            a_imag <= (issue_mode == MODE_ACCUMULATE) ? -{issue_a_imag[15], issue_a_imag} : {issue_a_imag[15], issue_a_imag};
             b_real <= issue_b_real;
             b_imag <= issue_b_imag;
             operand_addend <= issue_addend;
-            operand_shift <= issue_shift;
+            operand_shift <= issue_shift - 6'd1;
             operand_tag <= issue_tag;
         end
     end
@@ -177,9 +176,7 @@ module snp_gs_cmac (
         end
     end
 
-    // complex combine, conjugating a in accumulate mode
-    wire conjugate = (product_mode == MODE_ACCUMULATE);
-
+    // complex combine
     reg               sum_valid;
     reg        [1:0]  sum_mode;
     reg        [1:0]  sum_index;
@@ -209,13 +206,8 @@ module snp_gs_cmac (
             sum_addend <= product_addend;
             sum_shift <= product_shift;
             sum_tag <= product_tag;
-            if (conjugate) begin
-                sum_real <= rr + qq;
-                sum_imag <= rq - qr;
-            end else begin
-                sum_real <= rr - qq;
-                sum_imag <= rq + qr;
-            end
+            sum_real <= rr - qq;
+            sum_imag <= rq + qr;
         end
     end
 
@@ -280,9 +272,7 @@ module snp_gs_cmac (
     assign inner3_real = {high_real[3], low_real[3]};
     assign inner3_imag = {high_imag[3], low_imag[3]};
 
-    // shift by one less than the rounding shift and add the rounding bit
-    wire [5:0] shift_less = sum_shift - 6'd1;
-
+    // shift right by s - 1, the last bit shifted out decides the rounding
     reg               shifted_valid;
     reg               shifted_update;
     reg        [31:0] shifted_addend;
@@ -303,31 +293,47 @@ module snp_gs_cmac (
             shifted_update <= (sum_mode == MODE_UPDATE);
             shifted_addend <= sum_addend;
             shifted_tag <= sum_tag;
-            shifted_real <= (sum_real >>> shift_less) + 35'sd1;
-            shifted_imag <= (sum_imag >>> shift_less) + 35'sd1;
+            shifted_real <= sum_real >>> sum_shift;
+            shifted_imag <= sum_imag >>> sum_shift;
         end
     end
 
-    // round half up, subtract from the addend, saturate
-    wire signed [34:0] rounded_real = shifted_real >>> 1;
-    wire signed [34:0] rounded_imag = shifted_imag >>> 1;
-    wire signed [15:0] addend_real = shifted_addend[15:0];
-    wire signed [15:0] addend_imag = shifted_addend[31:16];
-    wire signed [35:0] total_real = shifted_update ? (addend_real - rounded_real) : rounded_real;
-    wire signed [35:0] total_imag = shifted_update ? (addend_imag - rounded_imag) : rounded_imag;
+    // Round half up and subtract from the addend. The rounded value is half plus the last bit
+    // shifted out, taken as a carry-in, and a half outside 17 bits saturates the result by its
+    // sign alone, so the carry chain is only 18 bits long.
+    wire signed [33:0] half_real = shifted_real[34:1];
+    wire signed [33:0] half_imag = shifted_imag[34:1];
+    wire        fits_real = (half_real[33:16] == {18{half_real[16]}});
+    wire        fits_imag = (half_imag[33:16] == {18{half_imag[16]}});
+    wire [17:0] addend_real = {{2{shifted_addend[15]}}, shifted_addend[15:0]};
+    wire [17:0] addend_imag = {{2{shifted_addend[31]}}, shifted_addend[31:16]};
+    wire [17:0] term_real = shifted_update ? ~{half_real[16], half_real[16:0]} : {half_real[16], half_real[16:0]};
+    wire [17:0] term_imag = shifted_update ? ~{half_imag[16], half_imag[16:0]} : {half_imag[16], half_imag[16:0]};
+    wire        round_carry_real = shifted_update ? ~shifted_real[0] : shifted_real[0];
+    wire        round_carry_imag = shifted_update ? ~shifted_imag[0] : shifted_imag[0];
+    wire [17:0] total_real = (shifted_update ? addend_real : 18'd0) + term_real + {17'd0, round_carry_real};
+    wire [17:0] total_imag = (shifted_update ? addend_imag : 18'd0) + term_imag + {17'd0, round_carry_imag};
 
+    // a large half drives the result to the end of its own sign, or the other end when subtracted
     function [15:0] saturate;
-        input signed [35:0] value;
+        input        fits;
+        input        negative;
+        input [17:0] value;
         begin
-            if (value > 36'sd32767) begin
+            if (!fits) begin
+                saturate = negative ? 16'h8000 : 16'h7FFF;
+            end else if (!value[17] && (value[16:15] != 2'b00)) begin
                 saturate = 16'h7FFF;
-            end else if (value < -36'sd32768) begin
+            end else if (value[17] && (value[16:15] != 2'b11)) begin
                 saturate = 16'h8000;
             end else begin
                 saturate = value[15:0];
             end
         end
     endfunction
+
+    wire negative_real = half_real[33] ^ shifted_update;
+    wire negative_imag = half_imag[33] ^ shifted_update;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -337,7 +343,7 @@ module snp_gs_cmac (
             result_tag <= 9'd0;
         end else begin
             result_valid <= shifted_valid & ~clear;
-            result_data <= {saturate(total_imag), saturate(total_real)};
+            result_data <= {saturate(fits_imag, negative_imag, total_imag), saturate(fits_real, negative_real, total_real)};
             result_addend <= shifted_addend;
             result_tag <= shifted_tag;
         end

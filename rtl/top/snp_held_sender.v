@@ -18,7 +18,7 @@ module snp_held_sender #(
     reg  start;
     reg  awaiting_release;
 
-    // Reset to busy: after our reset we wait for the far side's real acknowledge to be low
+    // Reset to busy, so after our reset we wait for the far side's real acknowledge to be low
     snp_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1)

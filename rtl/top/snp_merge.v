@@ -62,15 +62,15 @@ module snp_merge (
     assign order_room = (order_count <= 5'd12);
     assign empty = (order_count == 5'd0);
 
-    // Selected residual beat
-    reg [69:0] taken_beat;
+    // Beat of the partition that has snap_out_ready
+    reg [69:0] offered_beat;
     integer p;
 
     always @(*) begin
-        taken_beat = 70'd0;
+        offered_beat = 70'd0;
         for (p = 0; p < 4; p = p + 1) begin
-            if (take_select[p]) begin
-                taken_beat = taken_beat | {snap_out_channel[6*p +: 6], snap_out_data[64*p +: 64]};
+            if (snap_out_ready[p]) begin
+                offered_beat = offered_beat | {snap_out_channel[6*p +: 6], snap_out_data[64*p +: 64]};
             end
         end
     end
@@ -84,9 +84,11 @@ module snp_merge (
     wire output_load = out_ready | ~out_valid;
     wire buffer_pop = output_load & (buffer_count != 2'd0);
 
+    // The free entry at the write pointer loads every cycle, and only the pointer waits for
+    // snap_out_valid, which keeps the partition's valid off the 70 data enables.
     always @(posedge clk) begin
-        if (take) begin
-            buffer[write_pointer] <= taken_beat;
+        if (buffer_count != 2'd3) begin
+            buffer[write_pointer] <= offered_beat;
         end
     end
 

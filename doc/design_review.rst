@@ -1,0 +1,205 @@
+=========================
+Luxor-SNP design review
+=========================
+
+Before any design work the plan was checked by working concrete cases through it and
+recomputing its budgets. Rows R1 to R13 are the faults found in the plan as first
+written, and S1 to S3 those found in a second pass over the corrected plan. Each was
+fixed in the plan and in the specification. Bench runs are named as they are selected
+on the bench command line (``+test=NAME``), and their present results follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``out_ready`` is taken through a port flop. The beamformer takes beat D0 at
+       edge k, but the output register only learns of it at edge k+1 and shows D0
+       again, so it is taken twice. ``snap_out_ready`` between merge and partition has
+       the same fault.
+     - serious
+     - An incoming ready drives only the load enable of the output register beside it
+       (3.0 ns inside for ``out_ready``). An outgoing ready comes from a register.
+     - ``+test=backpressure`` (``out_ready`` random every cycle, every beat once and in
+       order), port timing in sign-off
+   * - R2
+     - With the even channels disabled, a disabled snapshot sent straight to the
+       in-order merge waits about 165 cycles behind the enabled residual ahead of it,
+       and the input slows to about 90 cycles a snapshot against 71.7.
+     - serious
+     - A disabled snapshot goes to its own partition and leaves as its own residual
+       with no update.
+     - ``+test=disabled`` at full input rate, with its interval figure
+   * - R3
+     - Configuration crossed as a toggle. After one beta write the toggle is 1, so
+       ``rst_n`` alone resets the follower to 0, sees a change and takes the value.
+       After two writes it keeps the default while read-back shows the written value.
+     - serious
+     - Four-phase request and acknowledge. After either reset the ring node sends every
+       register again and ``in_ready`` stays low until the core has them.
+     - ``+test=ring_write`` (``rst_n`` alone after one and after two writes),
+       ``+test=reset_core``, ``+test=reset_ring``, all against the model
+   * - R4
+     - Writing interval 16 over counters staggered across 0 to 1,023 with a
+       greater-or-equal compare makes 63 channels due in one round, 20,480 cycles
+       of Gram-Schmidt work, and away snapshots hold the input to about 80
+       cycles a snapshot.
+     - serious
+     - A new interval reloads each counter with its stagger at the channel's next
+       snapshot. The shortest interval at which the rate is guaranteed is stated (16).
+     - ``+test=workload`` with interval 16 written during traffic, and its interval
+       figure
+   * - R5
+     - With a 40 dB interferer the interference entry of P is about 2^17 below the
+       noise entries and truncates to zero in an 18-bit operand, so that column stops
+       tracking. On a quiet channel P doubles every 69 snapshots at beta = 0.99 until
+       it wraps and d turns negative.
+     - serious
+     - P in 21-bit mantissas with a shared 6-bit exponent, products shifted before
+       accumulation, saturating accumulators, d clamped to at least beta, 1/beta
+       skipped at the exponent ceiling.
+     - The model's suppression table at 30, 40 and 50 dB against floating point,
+       ``+test=quiet_strong`` (zero snapshots at beta 0.5 up to the exponent ceiling,
+       then a 40 dB interferer)
+   * - R6
+     - With two buffers a queued snapshot loads during the previous compute and ends
+       about 466 cycles after its first beat. A full output buffer also stalls the next
+       residual phase.
+     - serious
+     - A partition admits a new snapshot only when the CMAC is idle or its snapshot
+       has reached step 233 of 248, and the residual overwrites x in the snapshot
+       buffer.
+     - The sequencer's 272-cycle assertion in every run, notably ``+test=workload``
+       and ``+test=backpressure``
+   * - R7
+     - Partition p waits for the swap of the away channel at the head of the order
+       FIFO, the Gram-Schmidt unit waits for partition q to reach a snapshot boundary,
+       q is stalled mid-snapshot on a full output buffer, and the merge waits for p.
+     - serious
+     - Compute never stalls inside a snapshot, swaps use snapshot boundaries, and the
+       arbiter serves first a partition whose waiting snapshot needs an away channel.
+     - ``+test=deadlock``, replaying this order with a short interval and a burst of
+       one channel
+   * - R8
+     - The grid was drawn with vertical Metal5, against the kit's direction. It would
+       cut the only horizontal signal layer over the SRAMs and run parallel to their
+       vertical Metal4 supply pins.
+     - serious
+     - TopMetal1 vertical straps as partition pins, horizontal Metal5 over the SRAMs
+       only, TopMetal2 north-south straps over the partition pins with via arrays, and
+       a two-layer edge ring joining the taps.
+     - Floorplan check script (layers and directions), grid and IR checks of sign-off
+       at both levels, EM script
+   * - R9
+     - The three macros need about 2,165 um of edge against a 1,450 um partition, and
+       the P macro's pins would face the second basis macro.
+     - minor
+     - First basis and P macros side by side at the far edge, second basis mirrored
+       below the first across a 140 um channel. The partition width is now set from the
+       first synthesis (specification, Floorplan).
+     - Floorplan check script (positions, orientation, pin sides), global-route
+       overflow at the first placement
+   * - R10
+     - 13,000 cells at the partition's density plus two 64x64 macros fill a
+       2,940 x 200 um spine to 66%.
+     - minor
+     - Spine height and die size set from the first synthesis of the top
+       (specification, Floorplan), which came out twice the planned cell count.
+     - Utilization per region at the first top placement
+   * - R11
+     - A beta write that crosses at slot 150 gives d the old beta and the P update the
+       new 1/beta, in a snapshot that depends on synchronizer timing.
+     - minor
+     - Beta and 1/beta are latched at the start of each snapshot, and
+       ``APPLIED_COUNT`` lets the bench see when a change took effect.
+     - ``+test=ring_write``, bit-exact against the model
+   * - R12
+     - Channel 7 sends five beats, then channel 8 sends eight. A plain beat counter
+       puts three channel-8 beats into channel 7, or a dropped snapshot leaves an
+       order-FIFO entry that never gets an output.
+     - minor
+     - A tag change ends the snapshot short. It is dropped before any write-back, gets
+       no order entry (pushed at the eighth beat) and is counted.
+     - ``+test=short``, short snapshots in mid-traffic
+   * - R13
+     - BIST starts while a basis is away. The March run overwrites the working memory
+       and the pending store writes the pattern back as a basis.
+     - minor
+     - Entry drains the partitions, swaps and merge first. Macro enables are low one
+       cycle around every ``A_BIST_EN`` change, and counters, away flags and the
+       Gram-Schmidt unit are reset afterwards.
+     - ``+test=mbist`` during traffic at interval 8, then traffic again against the
+       model
+   * - S1
+     - A signal after a long quiet period. P has grown by 1/beta per snapshot to about
+       2^24, the signal gives y of about 2^10, and rounding in g h^H leaves P slightly
+       negative. The clamp of d to beta hides it and the channel never recovers. The
+       bit-exact model does the same, so the RTL comparison passes.
+     - serious
+     - The exponents of P and h are lowered together so that y^H h stays bounded, and
+       P is reloaded when the unclamped d is below beta / 2 or a stored diagonal entry
+       is not positive.
+     - ``+test=quiet_strong`` (at least 20 dB of suppression after the exponent
+       ceiling), the model's suppression table against floating point
+   * - S2
+     - A BIST request three beats into a snapshot. Entry holds ``in_ready`` low and
+       waits for idle, which never comes because the open snapshot can never finish.
+     - serious
+     - The distributor keeps accepting beats until the open snapshot has its eighth
+       beat, then holds ``in_ready`` low.
+     - ``+test=mbist`` with a request after each of the eight beats
+   * - S3
+     - ``ring_rst_n`` arrives asynchronously while the core captures held
+       configuration, and the reset changes the bits being captured.
+     - serious
+     - Held-data registers have no reset and load on ``ring_clk`` only while the
+       request and the synchronized acknowledge are both low. Status is held the
+       same way.
+     - ``+test=resets_min``, a beta write cut by ``ring_rst_n`` in each ``clk`` cycle
+       of its crossing
+
+The budgets that hold were recomputed as well: the SRAM read into a flop at its pins
+(about 0.8 ns of slack at the slow corner), SRAM control setup, the work hidden in the
+residual phase (33 of 72 cycles), BIST (15 operations per address, about 3,840 cycles
+plus entry and exit, against 20,000), clock insertion delay (about 3.5 ns against 5.1),
+static IR drop and pins per edge.
+
+Results
+=======
+
+The bench has been run on the RTL. The layout checks for R8 to R10 and the port timing for
+R1 have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Run
+     - Result
+     - Notes
+   * - ``workload``
+     - pass
+     - 63.46 cycles a snapshot at interval 16
+   * - ``disabled``
+     - pass
+     - 61.16 cycles a snapshot
+   * - ``reset_core``, ``reset_ring``, ``reset_tap``, ``resets_min``
+     - pass
+     -
+   * - ``ring_write``, ``short``, ``deadlock``
+     - pass
+     -
+   * - ``backpressure``, ``mbist``
+     - fail
+     - The partition's 272-cycle assertion still counts cycles spent waiting for input
+       beats, which the specification excludes. Both pass with assertions off, and
+       ``mbist`` then gives 8,553 cycles.
+   * - ``quiet_strong``
+     - fail
+     - Bit-exact with the model, but after the exponent ceiling the residual is 18 dB
+       above the input, so S1 is not fixed yet in the numerics.

@@ -1,0 +1,173 @@
+Memory BIST
+===========
+
+One controller on ``clk`` (``snp_bist``) tests all 14 macros at once. It runs March C-
+extended with back-to-back reads, which also finds read-destructive faults that a single
+read misses. Its operations are broadcast from registers, and each SRAM wrapper compares
+its own read data, so the controller only collects one fail bit per partition and one
+from the Gram-Schmidt unit.
+
+Algorithm
+---------
+
+.. list-table:: March elements
+   :header-rows: 1
+   :widths: 12 20 18 50
+
+   * - Element
+     - Operations
+     - Order
+     - Note
+   * - M0
+     - w0
+     - up
+     - either order is allowed, we use up
+   * - M1
+     - r0, r0, w1
+     - up
+     -
+   * - M2
+     - r1, r1, w0
+     - up
+     -
+   * - M3
+     - r0, r0, w1
+     - down
+     -
+   * - M4
+     - r1, r1, w0
+     - down
+     -
+   * - M5
+     - r0, r0
+     - up
+     - either order is allowed, we use up
+
+That is 15 operations per address, one per cycle, and 3,840 cycles for 256 addresses. The
+data background is one bit (``bist_pattern``) that each wrapper replicates to every data
+bit, and the write mask is all ones. The 256-word partition macros see every address.
+The two 64-word working memories of the Gram-Schmidt unit take ``bist_address[5:0]`` and a
+memory enable that is high only for addresses 0 to 63, so each element runs over their own
+range in the same order and they idle for the rest of it.
+
+Compare
+-------
+
+Every SRAM wrapper registers the macro output in a flop at the macro pins. Two cycles after
+the macro has sampled a BIST read, the wrapper compares that register with the pattern bit,
+delayed by the same two cycles, and sets its sticky fail flag one edge later. The flags are
+cleared by ``bist_clear`` at the start of each run and by reset. Back-to-back reads compare
+one result per cycle.
+
+Run sequence
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Step
+     - Cycles
+     - Action
+   * - Drain
+     - variable
+     - hold the distributor (it completes an open snapshot first), then wait until it is
+       quiet, every partition is idle and not initializing, the Gram-Schmidt unit is idle
+       and the merge has taken every residual
+   * - Enter
+     - 2
+     - ``bist_enable`` rises with the memory enables low, and the fail flags are cleared
+   * - March
+     - 3,840
+     - one operation per cycle
+   * - Leave
+     - 16
+     - memory enables low, fail flags sampled after 10 cycles, ``bist_enable`` falls after
+       11 cycles
+   * - Initialize
+     - about 260
+     - ``init_request`` pulse to the partitions and the Gram-Schmidt unit, then wait until no
+       partition initializes and the unit is idle
+
+The memory enables are low in the cycle before ``bist_enable`` rises and for several cycles
+around its fall, as the SRAM datasheet requires. The partitions are idle then, so their own
+enables are low too. The drain is needed because a basis that is away lives only in a
+working memory, and the March run would overwrite it. The initialization afterwards sets
+the bases, the inverse-correlation matrices, the re-orthonormalization counters and the away
+flags as after reset, and ``in_ready`` stays low until it ends.
+
+``BIST_CYCLES`` counts from the cycle after the request is seen in the core to the end of
+the initialization, and saturates at 0xFFFF. The drain is the only part whose length
+depends on the traffic, and it ends when the last snapshot accepted before the request
+has left the partitions.
+
+.. list-table:: Measured run lengths (RTL simulation, ``out_ready`` high)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - ``BIST_CYCLES``
+   * - No traffic
+     - 4,119
+   * - Request after three beats of a snapshot, disabled channels
+     - 4,191
+   * - Request during sustained traffic on enabled channels
+     - 4,569
+
+Every case stays well within the 20,000 cycles that the specification allows.
+
+Requests
+--------
+
+A request comes from the ring (in a configuration word) or from the TAP (through its
+handshake). A request is taken only while the controller is idle. Requests from both in
+the same cycle start one run, and a request during a run is ignored. Busy, done, fail and
+the cycle count are reported to both the ring node and the TAP. Done and fail are cleared
+when a run starts.
+
+.. list-table:: ``snp_bist`` ports (besides ``clk`` and ``rst_n``)
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ring_start``
+     - in
+     - 1
+     - pulse, request from the ring
+   * - ``tap_start_request``, ``tap_start_acknowledge``
+     - in, out
+     - 1, 1
+     - handshake with the TAP
+   * - ``input_quiet``, ``partitions_idle``, ``gram_schmidt_idle``, ``merge_empty``,
+       ``init_busy``
+     - in
+     - 1 each
+     - drain and initialization conditions
+   * - ``memory_fail``
+     - in
+     - 1
+     - OR of every macro's sticky fail flag
+   * - ``hold``
+     - out
+     - 1
+     - holds the distributor from the request to the end of the run
+   * - ``init_request``
+     - out
+     - 1
+     - one-cycle pulse after the run
+   * - ``bist_enable``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_address``,
+       ``bist_pattern``, ``bist_clear``
+     - out
+     - 1, 1, 1, 1, 8, 1, 1
+     - broadcast to every macro wrapper, from registers
+   * - ``bist_men_low``
+     - out
+     - 1
+     - memory enable for the 64-word working memories
+   * - ``busy``, ``done``, ``fail``, ``cycles``
+     - out
+     - 1, 1, 1, 16
+     - result of the last run

@@ -1,0 +1,136 @@
+Floorplan
+=========
+
+The die holds two rows of two partitions with the spine between them. The north row
+(``u_partition1`` west, ``u_partition3`` east) is placed R0 and the south row (``u_partition0``
+west, ``u_partition2`` east) is mirrored MX, so every partition has its ports on the edge that
+faces the spine and west stays west in both rows. The two columns are 40.32 um apart, and that
+channel carries wires only. Standard cells of the top are placed in the spine alone, with the
+two Gram-Schmidt working memories in its middle.
+
+::
+
+            north edge: ring band, 5 supply taps on TopMetal2
+   +-------------------------------+  +-------------------------------+
+   | u_partition1 (R0)             |  | u_partition3 (R0)             |
+   | [basis 0      ][correlation ] |  |                               |
+   |   read registers and CMAC     |  |                               |
+   | [basis 1 (MX) ]               |  |                               |
+   | datapath, snapshot buffer     |  |                               |
+   | in ...  Gram-Schmidt clk BIST ... out                             |
+   +-------------------------------+--+-------------------------------+
+   W in | distributor | [GS memory 0] TAP ring [GS memory 1] | merge | out E
+   +-------------------------------+--+-------------------------------+
+   | u_partition0 (MX), ports up   |  | u_partition2 (MX)             |
+   +-------------------------------+  +-------------------------------+
+       south edge: ring band, 5 taps; clk, rst_n, ring, TAP, scan at the channel
+
+Every size below is derived from the first synthesis of the partition and of the top. The
+scripts take the partition's size from its LEF at the top, so the outline is changed in one
+place (``flow/snp_partition.floorplan.tcl``).
+
+Partition
+---------
+
+The first synthesis of ``snp_partition`` (``SNAPSHOT_DEPTH`` = 1 as set in the RTL) gave
+34,610 cells once the synthesis buffers are removed, 545,900 um\ :sup:`2` of standard cells with
+the scan flops in place. The three memories take 257,211 um\ :sup:`2`
+(two of 784.48 x 118.78 um and one of 596.48 x 118.78 um). Timing repair and the clock tree add
+12 to 15% to the cell area, so the final database holds about 620,000 um\ :sup:`2` of cells, and
+53% utilization needs a core of (620,000 + 257,211) / 0.53 = 1,655,000 um\ :sup:`2`.
+
+The first basis memory and the inverse-correlation memory sit side by side along the far edge
+and need 1,389 um with an 8 um gap, which sets the least width. The partition is 1,733.76 um wide
+(3,612 sites), which keeps the die near 3:2, and with the 40.32 um channel the column pitch at the
+top is 1,774.08 um, exactly 28 pitches of the 63.36 um supply straps. The height is then 255 rows,
+963.90 um, and the core is 1,671,170 um\ :sup:`2`.
+
+.. list-table:: Partition memories (partition coordinates, spine edge at y = 0)
+   :header-rows: 1
+
+   * - Memory
+     - Orientation
+     - Lower left (um)
+     - Rule
+   * - first basis memory (256x64)
+     - R0
+     - (0.42, 845.12)
+     - flush with the far edge, pins down towards the datapath
+   * - inverse-correlation memory (256x48)
+     - R0
+     - (792.90, 845.12)
+     - beside the first basis memory, flush with the far edge
+   * - second basis memory (256x64)
+     - MX
+     - (0.42, 586.34)
+     - below the first, pins up, 140 um channel between the pin rows
+
+The channel between the two basis memories holds their read registers and the complex
+multiply-accumulate, which read both memories in the same cycle. The plan asks for at least
+130 um there. The memories are found by their masters (basis memories in name order), and the
+x positions are snapped to the Metal2 tracks by the placer. Rows are cut with a 4 um keep-out
+round every memory.
+
+All signal ports are on the spine edge (Metal4, 2.4 um apart within a group). The snapshot input
+sits at the west end (x from 10 to 185 um), configuration and the Gram-Schmidt port left of the
+centre, the clock pin at the centre, BIST, initialization, reset and scan right of it, and the
+snapshot output at the east end. Every data port is registered next to its pin.
+
+Top
+---
+
+The die is 3,507.84 um wide and 2,294.46 um high, a ratio of 1.53. From south to north it holds
+an 18.90 um edge strip, the south row (963.90 um), the spine (87 rows, 328.86 um), the north row
+and the north edge strip. The edge strips carry the supply ring and nothing else.
+
+The first synthesis of the top gave 26,421 cells and 440,500 um\ :sup:`2` of standard cells with
+scan flops, twice the plan's 13,000 cells. With 15% for repair and the clock tree, the spine rows
+(3,470.40 x 328.86 um) hold them and the two 64x64 memories (100,978 um\ :sup:`2`) at 53%. A spine
+of 250 um, as first planned, was 72% full at the first global placement.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``in_*``
+     - west, across the spine, 2.94 um apart
+     - Metal3
+   * - ``out_*``
+     - east, across the spine, 2.94 um apart
+     - Metal3
+   * - ``clk`` (centre), ``rst_n``, ``ring_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+       ``scan_*``, ``test_mode``
+     - south, inside the centre channel, 0.48 um apart
+     - Metal2 and Metal4 alternately
+
+Power grid
+----------
+
+Layer directions follow the technology LEF, except that the top's database records TopMetal2 as
+vertical, because pdngen lays straps and the grid check models them along a layer's direction.
+
+In the partition, TopMetal1 straps 6 um wide run north-south at a 63.36 um pitch (VDD centred at
+12 um, VSS half a pitch further) and are the partition's supply pins. Stacked vias join them to
+the Metal1 rails. Over each memory, horizontal Metal5 straps (3 um wide, 20 um pitch) cross the
+memory's vertical Metal4 supply pins and join the TopMetal1 straps above. Signals use Metal2 to
+Metal5.
+
+At the top, TopMetal2 straps of the same width and pitch run north-south over the whole die,
+each laid over a partition strap of the same net with a via array along the overlap. In the spine
+they reach the Metal1 rails by stacked vias and the working memories through Metal5 straps as in
+the partition. A ring along the edge strips (TopMetal1 bands under the TopMetal2 straps, 7 um
+wide, 2 um apart) joins the straps along the north and south edges. Ten strap ends at those
+edges are the supply taps, five on each edge, alternating VDD and VSS, so that five of each net
+feed the grid. TopMetal1 is otherwise left to the top's signals, which run from Metal2 to
+TopMetal1.
+
+Checks
+------
+
+``make snp_partition-check-floorplan`` and ``make luxor_snp-check-floorplan`` run
+``scripts/check_floorplan.tcl`` on the placed database. It checks the signal and supply layers
+against the specification's limits, utilization, the keep-outs, memory and partition
+orientation and position, the pin sides and groups, and every scan chain from its input to its
+output.

@@ -1,0 +1,213 @@
+Top level
+=========
+
+The top level ``luxor_snp`` holds the four partitions, the Gram-Schmidt unit and the logic
+that connects them to the pins: the snapshot distributor on the west side, the output
+merge on the east side, and the ring node, TAP and memory BIST controller in the spine
+centre. Every unit except the ring node and the TAP runs on ``clk`` with the synchronized
+core reset.
+
+.. list-table:: Instances
+   :header-rows: 1
+   :widths: 24 22 10 44
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_partition0`` to ``u_partition3``
+     - ``snp_partition``
+     - ``clk``
+     - partition p owns channels with ``channel % 4 == p``
+   * - ``u_gram_schmidt``
+     - ``snp_gram_schmidt``
+     - ``clk``
+     - re-orthonormalization and basis swaps
+   * - ``u_distributor``
+     - ``snp_distributor``
+     - ``clk``
+     - pin registers, tag check, beat buffer, launch register
+   * - ``u_merge``
+     - ``snp_merge``
+     - ``clk``
+     - order FIFO, beat buffer, output register
+   * - ``u_core_config``
+     - ``snp_core_config``
+     - ``clk``
+     - staged and active configuration, status words for the ring and the TAP
+   * - ``u_ring_node``
+     - ``snp_ring_node``
+     - ``ring_clk``
+     - frame decoder, ring registers
+   * - ``u_tap``
+     - ``snp_tap``
+     - ``tck``
+     - IEEE 1149.1 controller and data registers
+   * - ``u_bist``
+     - ``snp_bist``
+     - ``clk``
+     - March controller, entry and exit sequence
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``, ``u_tap_reset_sync``
+     - ``snp_reset_sync``
+     - own clock
+     - release of ``rst_n``, ``ring_rst_n`` and ``trst_n``
+
+``scan_out`` is tied low in the RTL, and the flow stitches the chains. The channel enables
+reach partition p in slot order, so bit s of its ``cfg_enable`` is the enable of channel
+4s + p.
+
+
+Snapshot distributor
+--------------------
+
+``in_valid``, ``in_data`` and ``in_channel`` are registered at the pins with no logic in
+front of the flops, and a fourth pin flop records whether ``in_ready`` was high in that
+cycle. A beat is accepted when both pin flops are set. The tag check counts the beats of
+the open snapshot and compares each tag with the tag of its first beat. The eighth beat
+pushes the partition number (``channel[1:0]``) into the merge's order FIFO. A beat with a
+different tag ends the open snapshot short. It is marked with the number of the partition
+that held the short snapshot, counted in ``SHORT_COUNT`` and starts the next snapshot.
+
+Checked beats go into a three-entry buffer and from there into the launch register, which
+drives ``snap_in_data`` and ``snap_in_channel`` to all four partitions and raises the
+``snap_in_valid`` bit of partition ``channel % 4`` only. When the launch register loads a
+beat that ended a snapshot short, ``snap_in_abort`` of the partition that had the short
+snapshot is high for that one cycle. That partition has already taken every beat of the
+short snapshot, because the launch register loads only after its previous beat was taken.
+
+``in_ready`` is a register. A beat accepted at the next edge reaches the buffer one edge
+after that, so ``in_ready`` is set only while the buffer can take the entries it holds,
+the beat on its way and one more. It also needs room in the order FIFO (at most 12
+entries). With the partitions ready, a snapshot enters at one beat per cycle.
+
+The distributor has a ``hold`` input, raised by the BIST controller and by the core
+configuration logic. Under hold the distributor still accepts the beats of a snapshot
+that is open at the pins, then keeps ``in_ready`` low. Because ``in_ready`` is registered,
+it is lowered together with the possible eighth beat, and raised again for one cycle if
+that beat did not come. Once nothing is left in the pin registers, the buffer and the
+launch register, and no snapshot is open, the distributor reports ``quiet``.
+
+.. list-table:: ``snp_distributor`` ports (besides ``clk`` and ``rst_n``)
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_valid``, ``in_data``, ``in_channel``
+     - in
+     - 1, 64, 6
+     - snapshot input pins
+   * - ``in_ready``
+     - out
+     - 1
+     - from a register
+   * - ``hold``
+     - in
+     - 1
+     - finish the open snapshot, then stop accepting beats
+   * - ``quiet``
+     - out
+     - 1
+     - hold is in effect and no beat is left between the pins and the partitions
+   * - ``snap_in_valid``, ``snap_in_ready``, ``snap_in_abort``
+     - out, in, out
+     - 4 each
+     - one bit per partition
+   * - ``snap_in_data``, ``snap_in_channel``
+     - out
+     - 64, 6
+     - shared by the four partitions
+   * - ``order_push``, ``order_partition``
+     - out
+     - 1, 2
+     - eighth beat of a snapshot accepted
+   * - ``order_room``
+     - in
+     - 1
+     - the order FIFO holds at most 12 entries
+   * - ``short_count``
+     - out
+     - 16
+     - saturating count of short snapshots
+
+
+Output merge
+------------
+
+The order FIFO has 16 entries of two bits. The merge raises ``snap_out_ready`` only for
+the partition at the head of the FIFO and takes eight residual beats from it, then pops
+the entry, so residuals leave in the order in which their snapshots completed at the
+input. ``snap_out_ready`` comes from a register. Its next value is computed as if no beat
+left the merge buffer at that edge, so ``out_ready`` stays out of its logic. The buffer
+therefore has three entries, which still pass one beat per cycle.
+
+The output register drives ``out_valid``, ``out_data`` and ``out_channel`` and sits at the
+east pins. It loads when ``out_ready`` is high or ``out_valid`` is low. That load enable,
+one gate from the pin, also advances the buffer's read pointer, and ``out_ready`` drives
+nothing else. No flop samples ``out_ready``, so a beat is never shown twice or lost.
+
+The merge counts as empty for BIST entry when the order FIFO is empty, that is when every
+residual has been taken from the partitions. Beats still in the merge buffer or the output
+register leave normally during the run.
+
+.. list-table:: ``snp_merge`` ports (besides ``clk`` and ``rst_n``)
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``order_push``, ``order_partition``
+     - in
+     - 1, 2
+     - from the distributor
+   * - ``order_room``, ``empty``
+     - out
+     - 1, 1
+     - at most 12 entries, no entry
+   * - ``snap_out_valid``, ``snap_out_ready``
+     - in, out
+     - 4, 4
+     - ready from a register, one-hot
+   * - ``snap_out_data``, ``snap_out_channel``
+     - in
+     - 256, 24
+     - field p from partition p
+   * - ``out_valid``, ``out_data``, ``out_channel``
+     - out
+     - 1, 64, 6
+     - output register
+   * - ``out_ready``
+     - in
+     - 1
+     - load enable of the output register only
+
+
+Configuration in the core
+-------------------------
+
+``snp_core_config`` receives the configuration word from the ring node (see the ring
+node section) into a staged set as soon as it arrives. The partitions see an active set
+(``cfg_beta``, ``cfg_interval``, ``cfg_enable``), which is loaded from the staged set only
+in a cycle in which the distributor is quiet. Until then the word holds the distributor.
+No beat is accepted in the cycle of the copy, so every snapshot runs with the
+configuration in force when its first beat was accepted at ``in_*``, and that is the same
+configuration that the partition sees when the first beat arrives there. Each copy
+increments ``APPLIED_COUNT``. Words that arrive while a snapshot is open are applied
+together and counted once.
+
+The distributor is also held while the core has had no configuration word since its
+reset, while the ring node has not completed a transfer since its own reset, and while
+any partition initializes its SRAMs.
+
+Size
+----
+
+Synthesized with Yosys and mapped to the slow-corner library, with the partitions and the
+Gram-Schmidt unit as black boxes, the logic described here takes 4,780 cells, 1,504 of them
+flip-flops. Most of the flip-flops hold data: the pin, buffer and launch registers of the
+two streams (about 680), and the configuration and status words in the ring node, the
+crossings and the core (about 510). This count is before placement and buffering.
