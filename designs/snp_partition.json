@@ -63,7 +63,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_tap",
-      "+test=resets_min",
+      "+test=resets_min +verilator+rand+reset+2",
       "+test=ring_write",
       "+test=short",
       "+test=deadlock",

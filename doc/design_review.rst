@@ -4,8 +4,8 @@ Luxor-SNP design review
 
 Before any design work the plan was checked by working concrete cases through it and
 recomputing its budgets. Rows R1 to R13 are the faults found in the plan as first
-written, and S1 to S3 those found in a second pass over the corrected plan. Each was
-fixed in the plan and in the specification. Bench runs are named as they are selected
+written, and S1 to S3 those found in a second pass over the corrected plan. Each has a
+fix in the plan and in the specification, and the fix for S1 does not work yet. Bench runs are named as they are selected
 on the bench command line (``+test=NAME``), and their present results follow the table.
 
 .. list-table::
@@ -143,7 +143,7 @@ on the bench command line (``+test=NAME``), and their present results follow the
      - serious
      - The exponents of P and h are lowered together so that y^H h stays bounded, and
        P is reloaded when the unclamped d is below beta / 2 or a stored diagonal entry
-       is not positive.
+       is not positive. Not yet sufficient (see Results).
      - ``+test=quiet_strong`` (at least 20 dB of suppression after the exponent
        ceiling), the model's suppression table against floating point
    * - S2
@@ -172,8 +172,8 @@ static IR drop and pins per edge.
 Results
 =======
 
-The bench has been run on the RTL. The layout checks for R8 to R10 and the port timing for
-R1 have not been run yet.
+The bench has been run on the RTL, each run compared bit for bit with the model. The
+layout checks for R8 to R10 and the port timing for R1 have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +184,22 @@ R1 have not been run yet.
      - Notes
    * - ``workload``
      - pass
-     - 63.46 cycles a snapshot at interval 16
+     - 63.46 cycles a snapshot at interval 16, with 56 swaps
    * - ``disabled``
      - pass
      - 61.16 cycles a snapshot
+   * - ``mbist``
+     - pass
+     - 8,553 cycles for the longest of eight runs, each started inside a snapshot
+   * - ``backpressure``, ``deadlock``, ``short``, ``ring_write``
+     - pass
+     -
    * - ``reset_core``, ``reset_ring``, ``reset_tap``, ``resets_min``
      - pass
-     -
-   * - ``ring_write``, ``short``, ``deadlock``
-     - pass
-     -
-   * - ``backpressure``, ``mbist``
-     - fail
-     - The partition's 272-cycle assertion still counts cycles spent waiting for input
-       beats, which the specification excludes. Both pass with assertions off, and
-       ``mbist`` then gives 8,553 cycles.
+     - ``resets_min`` also from random start states
    * - ``quiet_strong``
      - fail
      - Bit-exact with the model, but after the exponent ceiling the residual is 18 dB
-       above the input, so S1 is not fixed yet in the numerics.
+       above the input against the 20 dB of suppression required. S1 is not fixed:
+       the bound that sets the exponent lowering is too loose for a weak interferer,
+       and a tighter one costs about 15 dB of suppression in steady state.

@@ -240,10 +240,9 @@ forwarded. Frames may follow each other with no gap.
      - rw
      - 1024
      - re-orthonormalization interval in enabled snapshots, clamped to 8 to 1024 when
-       written. A partition restarts the counts of all its channels from their
-       staggers when one of its enabled snapshots uses an interval different from the
-       one its previous enabled snapshot used, so a value replaced before any snapshot
-       of a partition used it, or a write of the value in force, changes nothing there
+       written. Every change of the value applied in the core restarts every
+       channel's count from its stagger, even a change and its reversal between two
+       snapshots. Writing the value in force changes nothing
    * - 0x02 to 0x05
      - ``ENABLE0`` to ``ENABLE3``
      - rw

@@ -117,8 +117,8 @@ never splits an update.
 .. include:: sections/numerics.rst
 
 
-Snapshot schedule
-=================
+Cycle budget
+============
 
 The CMAC is the one shared resource in a partition, so the schedule is counted in its
 issue slots plus the stalls of the serial chain y, h, d, 1/d, g. The residual e needs
@@ -207,8 +207,8 @@ away channel, which keeps that wait short.
 .. include:: sections/tap.rst
 
 
-Clocks
-======
+Clocks and crossings
+====================
 
 ``clk`` (140 MHz) drives both levels. ``ring_clk`` (20 MHz) and ``tck`` (10 MHz) stay in the
 top, and the three clocks are asynchronous to each other. Configuration crosses from

@@ -22,6 +22,8 @@ P_INITIAL_EXPONENT = 21
 P_INITIAL_MANTISSA = 1 << 19
 BETA_MIN = 1 << 15
 Q_LIMIT_SHIFT = 77
+Q_TRIGGER_BITS = 34
+Q_TARGET_BITS = 30
 SEED_BITS = 7
 
 
@@ -231,29 +233,41 @@ def step(state, x, beta, enabled=True, trace=None):
     # h = P y, one exponent per element
     h = []
     h_shift = []
+    h_bits = []
     for i in range(RANK):
         acc = (0, 0)
         for j in range(RANK):
             m, conjugate = matrix_element(M, i, j)
             operand, shift = matrix_operand(m)
             acc = accumulate(acc, operand, y[j], shift, conjugate=conjugate)
+        h_bits.append(complex_bits(acc))
         value, shift = normalize18(acc)
         h.append(value)
         h_shift.append(shift)
 
-    # lower P and h together so that y^H h stays below about 2^12
-    bound = max(complex_bits(y[i]) + complex_bits(h[i]) + h_shift[i] for i in range(RANK))
+    # lower P and h together so that a bound on y^H h stays below about 2^12
+    bound = max(complex_bits(y[i]) + h_bits[i] for i in range(RANK))
     lower = max(0, bound + E - Q_LIMIT_SHIFT)
     E1 = max(E - lower, 0)
     h_exp = [h_shift[i] + E1 - P_BIAS - 14 for i in range(RANK)]
 
-    # d = beta + y^H h at scale 2^-30
-    acc = (b << 14, 0)
+    # q = y^H h at scale 2^-30
+    acc = (0, 0)
     for i in range(RANK):
         acc = accumulate(acc, y[i], h[i], h_exp[i] + 16, conjugate=True)
-    d_unclamped = acc[0]
-    reload = d_unclamped < (b << 13)
-    d = max(d_unclamped, b << 14)
+    q = acc[0]
+    reload = q < -(b << 13)
+
+    # A y^H h of 16 or more means that P is far larger than this signal asks for, as after a
+    # quiet period or when a new interferer arrives. P and h are lowered again so that y^H h
+    # drops below 1, because a near-full step would carry the basis past its range.
+    q_lower = 0
+    if q >= 0 and significant_bits(q) > Q_TRIGGER_BITS:
+        q_lower = significant_bits(q) - Q_TARGET_BITS
+    assert q_lower <= E1
+    E1 -= q_lower
+    h_exp = [h_shift[i] + E1 - P_BIAS - 14 for i in range(RANK)]
+    d = (b << 14) + (q >> q_lower) if q >= 0 else b << 14
 
     # gain g = h / d
     d_inverse, t = reciprocal(d)
@@ -325,7 +339,7 @@ def step(state, x, beta, enabled=True, trace=None):
 
     if trace is not None:
         trace.update({'y': y, 'h': h, 'h_shift': h_shift, 'lower': lower, 'E1': E1,
-                      'd_unclamped': d_unclamped, 'd': d, 'reload': reload,
+                      'q': q, 'q_lower': q_lower, 'd': d, 'reload': reload,
                       'd_inverse': d_inverse, 't': t, 'g': g, 'g_exp': g_exp,
                       'gb': gb, 'gb_exp': gb_exp, 'beta_factor': beta_factor,
                       'renormalize': renormalize, 'inverse_beta': inverse_beta})

@@ -47,20 +47,23 @@ def interferer(rng, inr_db, amplitude=0.5, angle=0.3):
     a = [cmath.exp(1j * math.pi * n * math.sin(angle)) for n in range(16)]
     sigma = amplitude / 10 ** (inr_db / 20) / math.sqrt(2)
 
-    def snapshot():
-        s = cmath.exp(2j * math.pi * rng.random())
+    def snapshot(on=True):
+        s = cmath.exp(2j * math.pi * rng.random()) if on else 0
         return [amplitude * a[n] * s + complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for n in range(16)]
     return a, snapshot
 
 
-def run_pair(inr_db, count, beta, quiet=0, seed=1):
+def run_pair(inr_db, count, beta, quiet=0, seed=1, amplitude=0.5, noise_only=0):
     rng = random.Random(seed)
-    a, snapshot = interferer(rng, inr_db)
+    a, snapshot = interferer(rng, inr_db, amplitude)
     state = past.initial_state()
     W, P = float_initial()
     beta_float = past.effective_beta(beta) / 65536
-    for t in range(quiet + count):
-        x = quantize(snapshot()) if t >= quiet else [(0, 0)] * 16
+    for t in range(quiet + noise_only + count):
+        if t < quiet:
+            x = [(0, 0)] * 16
+        else:
+            x = quantize(snapshot(t >= quiet + noise_only))
         _, state = past.step(state, x, beta)
         _, W, P = float_step(W, P, [complex(v[0], v[1]) / 32768 for v in x], beta_float)
     return rejection_db(past.basis_float(state), a), rejection_db(W, a), state
@@ -124,6 +127,28 @@ def test_quiet_then_strong():
     print("quiet then 40 dB at beta 0.9: fixed %.1f dB, float %.1f dB" % (fixed, floating))
     assert all(state['M'][past.WORD_OF[(i, i)]][0] > 0 for i in range(4))
     assert fixed < -35
+
+
+def test_ceiling_then_weak_interferer():
+    # At the exponent ceiling with beta 0.5, a 40 dB interferer at -17 dBFS must be nulled
+    # within a few tens of snapshots, as floating-point PAST does.
+    worst = None
+    for seed in range(1, 5):
+        fixed, floating, _ = run_pair(40, 40, 32768, quiet=60, seed=seed, amplitude=0.15)
+        print("ceiling then 40 dB at -17 dBFS, beta 0.5: fixed %.1f dB, float %.1f dB" % (fixed, floating))
+        worst = fixed if worst is None else max(worst, fixed)
+    assert worst < -30
+
+
+def test_noise_then_interferer():
+    # An interferer that appears on a channel which has tracked noise alone for a long time
+    # meets a P that is far too large for it, as after a quiet period.
+    worst = None
+    for seed in range(1, 4):
+        fixed, floating, _ = run_pair(40, 80, 64881, seed=seed, amplitude=0.15, noise_only=1500)
+        print("noise then 40 dB at -17 dBFS, beta 0.99: fixed %.1f dB, float %.1f dB" % (fixed, floating))
+        worst = fixed if worst is None else max(worst, fixed)
+    assert worst < -30
 
 
 def _suppression(inr_db, limit):

@@ -4,7 +4,7 @@ design = "designs/luxor_snp.json"
 patience = 4
 
 [files]
-synth = "build/luxor_snp/synth.v"
+synth = "build/luxor_snp/1_synth.v"
 odb = "build/luxor_snp/final.odb"
 gds = "build/luxor_snp/final.gds"
 
@@ -19,9 +19,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "snp_partition"
-lef = "build/snp_partition/snp_partition.lef"
+lef = "build/snp_partition/views/snp_partition.lef"
 gds = "build/snp_partition/final.gds"
-lib = { slow = "build/snp_partition/snp_partition_slow.lib", typical = "build/snp_partition/snp_partition_typ.lib", fast = "build/snp_partition/snp_partition_fast.lib" }
+lib = { slow = "build/snp_partition/views/snp_partition.slow.lib", typical = "build/snp_partition/views/snp_partition.typ.lib", fast = "build/snp_partition/views/snp_partition.fast.lib" }
 
 [[mode]]
 name = "func"
@@ -40,6 +40,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# TAP and scan budgets from the specification; the stream and ring budgets are locked
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_in[19]"
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [power]
 workload = "test=workload"

@@ -4,7 +4,7 @@ design = "designs/snp_partition.json"
 patience = 3
 
 [files]
-synth = "build/snp_partition/synth.v"
+synth = "build/snp_partition/1_synth.v"
 odb = "build/snp_partition/final.odb"
 gds = "build/snp_partition/final.gds"
 
@@ -32,6 +32,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# port budgets, derived from the top floorplan in the specification
+[[timing.port]]
+name = "snap_out_ready"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [power]
 workload = "test=workload"

@@ -34,8 +34,8 @@ Clocks
 The three clocks are asynchronous. Configuration, status and BIST requests cross between them
 as held data under a four-phase handshake with two-flop synchronizers. Each direction between
 two clocks is bounded by ``set_max_delay 7.0 -ignore_clock_latency`` and has its hold check
-removed by ``set_false_path -hold``. The bound is one core period less the setup uncertainty,
-so held data has settled before the synchronized request can be seen in either domain. The
+removed by ``set_false_path -hold``. The bound is just under one core period, so held data has
+settled before the synchronized request can be seen in either domain. The
 asynchronous resets ``rst_n``, ``ring_rst_n`` and ``trst_n`` get the same bound and no hold
 check, because their release passes each domain's reset synchronizer. There are no clock
 groups and no full false paths.

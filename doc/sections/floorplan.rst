@@ -43,7 +43,8 @@ The first basis memory and the inverse-correlation memory sit side by side along
 and need 1,389 um with an 8 um gap, which sets the least width. The partition is 1,733.76 um wide
 (3,612 sites), which keeps the die near 3:2, and with the 40.32 um channel the column pitch at the
 top is 1,774.08 um, exactly 28 pitches of the 63.36 um supply straps. The height is then 255 rows,
-963.90 um, and the core is 1,671,170 um\ :sup:`2`.
+963.90 um, and the core is 1,671,170 um\ :sup:`2`. The first placement measured 53.8%
+(641,546 um\ :sup:`2` of cells and the three memories), before the clock tree.
 
 .. list-table:: Partition memories (partition coordinates, spine edge at y = 0)
    :header-rows: 1

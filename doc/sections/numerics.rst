@@ -103,12 +103,16 @@ are. For an enabled channel the steps are the following.
 #. ``Y[k] = sat(rnd(sum_n conj(Wm[n][k]) X[n], 15), 18)``.
 #. ``Hacc[i] = sum_j op(P[i][j]) Y[j] << m[i][j]``, where ``P[i][j]`` for ``i > j`` is the conjugate
    of the stored ``(j, i)`` element. ``(H[i], hn[i]) = norm(Hacc[i])``.
-#. Exponent lowering. With ``bound = max_i (bits(Y[i]) + bits(H[i]) + hn[i])`` the lowering is
-   ``k = max(0, bound + E - 77)`` and ``E1 = max(E - k, 0)``. This bounds ``y^H h`` by ``2^12``
-   and lowers P and h together. The exponent of ``h[i]`` is ``he[i] = hn[i] + E1 - 54``.
-#. ``D0 = Be << 14`` plus the real parts of ``conj(Y[i]) H[i]`` shifted by ``he[i] + 16``.
-   If ``D0 < Be << 13`` the snapshot reloads: W is kept, P is written back with its initial
-   value, and the residual is still sent. Otherwise ``D = max(D0, Be << 14)``.
+#. First exponent lowering. With ``bound = max_i (bits(Y[i]) + bits(Hacc[i]))`` the lowering is
+   ``k = max(0, bound + E - 77)`` and ``E1 = max(E - k, 0)``. This bounds ``y^H h`` by about
+   ``2^12`` and lowers P and h together. The exponent of ``h[i]`` is ``he[i] = hn[i] + E1 - 54``.
+#. ``Q`` is the sum, from zero, of the real parts of ``conj(Y[i]) H[i]`` shifted by ``he[i] + 16``
+   (``y^H h`` at scale ``2^-30``). If ``Q < -(Be << 13)`` the snapshot reloads: W is kept, P is
+   written back with its initial value, and the residual is still sent.
+#. Second exponent lowering. If ``Q >= 2^34`` then ``k2 = bits(Q) - 30``, otherwise ``k2 = 0``.
+   E1 is reduced by ``k2``, and every later step uses the reduced E1 (including ``he[i]``). It
+   never drops below zero, because ``bits(Q) <= 30 + E1``. The divisor is
+   ``D = (Be << 14) + (Q >> k2)`` for ``Q >= 0`` and ``D = Be << 14`` otherwise.
 #. Reciprocal of ``D`` (below). ``(G[i], gn[i]) = norm(H[i] * Rd)`` and
    ``ge[i] = gn[i] + he[i] + 13 - t``.
 #. New exponent. With ``S`` the largest ``bits`` over the ten stored mantissas, ``r = max(S - 19, -16)``
@@ -143,19 +147,19 @@ Exponent lowering and the reload
 A quiet channel (x = 0) has y = 0 and g = 0, so P grows by 1/beta every snapshot until its
 exponent reaches 63, where the 1/beta scaling stops. When a strong signal then arrives,
 ``y^H P y`` is huge, and ``P - g h^H`` cancels to a few mantissa units that can round to a
-negative diagonal, after which d stays clamped and the channel never recovers. The lowering step
-scales P and h down together, which is a one-time regularization of an uninformative P, so that
-the cancellation leaves at least about eight bits. The reload and the diagonal check catch any
-remaining loss of positive definiteness and restart P from the identity.
+negative diagonal. The first lowering scales P and h down together before the sum is formed, so
+that the cancellation leaves at least about eight bits and Q stays well inside the accumulator.
+Its bound is loose by about the square root of the interference to noise ratio, so it cannot set
+the step size.
 
-The limit of ``2^12`` still lets the first snapshots after a long quiet period take nearly a full
-least-squares step. When the interferer is weak against full scale (noise of 16 LSB, interferer
-40 dB above it), that step pushes the basis past the Q1.14 range, and it does not recover, where
-floating-point PAST recovers within tens of snapshots. Lowering to ``2^4`` instead would fix that
-case, but the bound used for the lowering is loose by the square root of the interference to noise
-ratio, so with a ``2^4`` limit it also lowers P in steady state and costs about 15 dB of
-suppression at 40 and 50 dB. Taking the lowering from the computed ``y^H h`` would avoid both,
-and the present design still uses the bound with the ``2^12`` limit.
+A ``y^H h`` of 16 or more means that P is far larger than the present signal asks for, as after a
+quiet period or when an interferer appears on a channel that held only noise. Floating-point PAST
+then takes a nearly full step, and its basis overshoots by many times the Q1.14 range before it
+settles. The fixed-point basis and the 16-bit residual would saturate instead, and the channel
+would not recover. The second lowering scales P and h so that ``y^H h`` drops below 1, which is a
+one-time regularization of an uninformative P. In steady tracking ``y^H h`` stays near
+``4 (1 - beta)``, so the second lowering acts only where P has lost accuracy. The reload and the
+diagonal check catch any remaining loss of positive definiteness and restart P from the identity.
 
 Accuracy
 --------
@@ -177,14 +181,22 @@ power of the interferer's steering vector left outside the tracked subspace.
      - -62.4 dB
      - -64.6 dB
    * - 50 dB
-     - -63.0 dB
+     - -64.3 dB
      - -74.6 dB
    * - 40 dB after 600 zero snapshots, beta 0.9
-     - -49.6 dB
+     - -51.4 dB
      - -53.9 dB
 
 Above about 40 dB the eigenvalues of P spread by more than ``2^17`` (interference to noise plus
 the array gain of 12 dB), and 21-bit mantissas in a basis that is not aligned with the interferer
 cannot hold the smallest one. P then occasionally loses positive definiteness and is reloaded,
 which limits the suppression to about 60 dB. The Q1.14 basis alone limits it to about the same
-figure at 50 dB.
+figure at 50 dB. Where P has lost accuracy, the second lowering acts now and then, and the 50 dB
+figure varies more with the noise: over ten noise seeds it ranges from -36 to -67 dB (mean
+-56.5 dB), against -45 to -67 dB (mean -60.0 dB) without the second lowering.
+
+After 100,000 zero snapshots at beta 0.99, the null depth on a 40 dB interferer (noise of 16 LSB,
+four directions, ``model/suppression.py``) is 55.6 dB, against 59.7 dB for floating-point PAST.
+The worst direction reaches 20 dB within 10 snapshots. A 40 dB interferer at -17 dBFS that
+appears after 1,500 snapshots of noise alone at beta 0.99 is rejected to -47 to -52 dB after 80
+snapshots, against about -59 dB for floating point.

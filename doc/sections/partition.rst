@@ -81,9 +81,9 @@ Snapshot schedule
 -----------------
 
 The sequencer counts steps from 0 when a snapshot starts. Every CMAC slot is issued at a fixed
-step, so the schedule does not depend on data. A slot issued at step s has its accumulator value
-in the result register at step s + 5. Results of h, g and g/beta take two more steps through the
-normalizer. A memory read whose data feeds the slot issued at step s has its address registered
+step, so the schedule does not depend on data. When the last slot of a group is issued at step s,
+the group's value is in the result register at step s + 5. Results of h, g and g/beta take two
+more steps through the normalizer. A memory read whose data feeds the slot issued at step s has its address registered
 at step s - 3.
 
 .. list-table::
@@ -279,9 +279,30 @@ The complex MAC forms its product as ``(a_r + a_i) b_r``, ``a_r (b_i - b_r)`` an
 ``a_i (b_r + b_i)``, which needs three multipliers instead of four. The three sums are formed
 ahead of the operand register, so that the first multiply stage holds only the partial products.
 
-After OpenROAD ``repair_design`` and ``repair_timing`` on the unplaced netlist (Metal3 wire
-parasitics, ideal clock), the worst setup slack at the slow corner is -3.3 ns. With the default
-Yosys adder mapping the failing paths end in the 48-bit accumulator of the MAC. With a
-Kogge-Stone adder mapping (``techmap -map +/choices/kogge-stone.v``) the accumulator passes and
-the worst path (-3.2 ns) is the second normalizer step of h, g and g/beta, a rounding shift of up
-to 30 bits followed by the saturation. Both need work before the partition meets 7.142 ns.
+The clock leaves about 25 gate levels per stage at the slow corner, so no stage holds more than
+one wide operation. Work that the schedule allows to start early is taken out of the long stages,
+and no slot moves, so the schedule above holds as it is.
+
+- The matrix operand takes three steps. Its element is decoded three steps ahead of the slot, the
+  word is selected and its length taken in the next step, and it is rounded to 18 bits in the step
+  before the slot.
+- The buffer element, the basis column and the row and column of a P slot are registered, decoded
+  from the next step.
+- Result routing is decoded from the tag of the accumulate stage, and h, g and g/beta are written
+  through one-hot enables.
+- y and W are rounded by a fixed 15 bits and e by 13. Only P keeps a variable shift, whose amount
+  less one is registered while renormalize is fixed. The normalizer also registers its shift less one.
+- The product alignment does a floor right shift only. Its round bit enters the accumulator add as
+  the carry, and a subtracting slot registers the inverted product with the inverted round bit,
+  so the accumulate stage holds one add and the saturation.
+- The operand register holds a_i as it came. A conjugated slot forms a_r - a_i and adds the third
+  product instead of subtracting it.
+- The result register is a copy of the accumulator loaded only by the last slot of a group, so that
+  the accumulator feedback drives the adder alone.
+- The exponent lowering registers the largest term of h[0] to h[2] and its comparisons before step
+  91, so that at step 91 only the term of h[3] is formed and compared.
+
+These changes add about 200 flip-flops. After the flow's placement with its timing repair, the
+worst setup slack at the slow corner is -0.58 ns (total -14.7 ns), against -3.3 ns before. The
+worst remaining path is the exponent lowering at step 91 (from the length of h[3]), followed by
+the second normalizer step of g and the operand sums of P slots, at about -0.2 ns.

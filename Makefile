@@ -1,0 +1,140 @@
+# Luxor-SNP implementation flow: make LEVEL-STAGE, for example
+# make snp_partition-place or make luxor_snp-floorplan
+
+SHELL := /bin/bash
+THREADS ?= 4
+BUILD := build
+BLOCKS ?= $(BUILD)
+LEVELS := snp_partition luxor_snp
+
+# Partition
+snp_partition_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/partition/*.v))
+snp_partition_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+snp_partition_HARDENED :=
+snp_partition_TOP_SIGNAL_LAYER := Metal5
+snp_partition_PLACE_DENSITY := 0.60
+
+# Top, with the partition as a hardened block
+luxor_snp_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/partition/*.v)) $(sort $(wildcard rtl/top/*.v))
+luxor_snp_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
+luxor_snp_HARDENED := snp_partition
+luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
+luxor_snp_PLACE_DENSITY := 0.60
+luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
+	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
+	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
+
+CLOCK_PERIOD_PS := 7142
+settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY)
+
+environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
+	MACROS="$($(1)_MACROS)" HARDENED="$($(1)_HARDENED)" BLOCKS=$(BLOCKS) \
+	TOP_SIGNAL_LAYER=$($(1)_TOP_SIGNAL_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+
+openroad = $(call environment,$(1)) openroad -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# A stage reruns only when the content of its inputs changes: each stage
+# depends on a checksum file that is rewritten only when the sums differ.
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/1_synth.sum: $$($(1)_RTL) flow/synth.tcl flow/abc.script flow/abc.constr FORCE
+	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	LEVEL=$(1) OUTPUT=$$@ MACROS="$($(1)_MACROS) $(foreach block,$($(1)_HARDENED),$($(block)_MACROS))" \
+		HARDENED="$($(1)_HARDENED)" \
+		RTL_FILES="$$($(1)_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+		yosys -q -c flow/synth.tcl -l $(BUILD)/$(1)/1_synth.log > /dev/null
+
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/setup.tcl flow/floorplan.tcl \
+		flow/$(1).floorplan.tcl constraints/$(1).func.sdc $($(1)_VIEWS) FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sum
+	$$(call openroad,$(1),flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/$(1)/3_pdn.sum: $(BUILD)/$(1)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/$(1).pdn.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.sum
+	$$(call openroad,$(1),flow/pdn.tcl,3_pdn)
+
+$(BUILD)/$(1)/4_1_global_place.sum: $(BUILD)/$(1)/3_pdn.odb flow/setup.tcl flow/global_place.tcl \
+		flow/scan_stitch.tcl flow/$(1).scan.tcl constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/4_1_global_place.odb: $(BUILD)/$(1)/4_1_global_place.sum
+	$$(call openroad,$(1),flow/global_place.tcl,4_1_global_place)
+
+$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/4_1_global_place.odb flow/setup.tcl flow/place.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
+	$$(call openroad,$(1),flow/place.tcl,4_place)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-check-floorplan
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-global-place: $(BUILD)/$(1)/4_1_global_place.odb
+$(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-check-floorplan: $(BUILD)/$(1)/4_place.odb
+	$(call environment,$(1)) DATABASE=$(BUILD)/$(1)/4_place.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/check_floorplan.log; \
+		test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top, one corner per session
+$(BUILD)/snp_partition/views/snp_partition.lef: $(BUILD)/snp_partition/4_place.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	$(call environment,snp_partition) VIEW=lef SOURCE_STAGE=4_place openroad -no_init -exit flow/abstract.tcl \
+		> $(BUILD)/snp_partition/abstract.lef.log 2>&1
+.PHONY: snp_partition-views
+snp_partition-views: $(luxor_snp_VIEWS) $(BUILD)/snp_partition/views/snp_partition.typ.lib
+$(BUILD)/snp_partition/views/snp_partition.%.lib: $(BUILD)/snp_partition/4_place.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	$(call environment,snp_partition) VIEW=$* CORNERS=$* SOURCE_STAGE=4_place openroad -no_init -exit flow/abstract.tcl \
+		> $(BUILD)/snp_partition/abstract.$*.log 2>&1
+
+.PHONY: synthesis floorplan pdn place check-floorplan ci-flow FORCE
+synthesis: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+pdn: $(foreach level,$(LEVELS),$(level)-pdn)
+place: $(foreach level,$(LEVELS),$(level)-place)
+check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan)
+
+# The partition through global placement, then its constraints, macros
+# and supplies
+ci-flow: $(BUILD)/snp_partition/4_1_global_place.odb
+	$(call environment,snp_partition) DATABASE=$(BUILD)/snp_partition/4_1_global_place.odb \
+		openroad -no_init -exit flow/ci_checks.tcl 2>&1 | tee $(BUILD)/snp_partition/ci_checks.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# CI: function checks at both levels, the partition to global placement with
+# its checks, early constraint checks, floorplan and scan targets, four-state
+# reset simulation
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early ci-floorplan ci-xcheck
+ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck
+
+ci-function:
+	signoff run signoff/snp_partition.toml --only lock,design,bench -j $(THREADS) --out $(CI)/snp_partition.function
+	signoff run signoff/luxor_snp.toml --only lock,design,bench -j $(THREADS) --out $(CI)/luxor_snp.function
+
+ci-early: $(BUILD)/snp_partition/4_1_global_place.odb $(BUILD)/luxor_snp/1_synth.v
+	signoff run signoff/snp_partition.toml --early $(BUILD)/snp_partition/4_1_global_place.odb --out $(CI)/snp_partition.early
+	signoff run signoff/luxor_snp.toml --early $(BUILD)/luxor_snp/1_synth.v --out $(CI)/luxor_snp.early
+
+ci-floorplan: $(BUILD)/snp_partition/4_1_global_place.odb
+	mkdir -p $(CI)
+	$(call environment,snp_partition) DATABASE=$(BUILD)/snp_partition/4_1_global_place.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(CI)/check_floorplan.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+ci-xcheck:
+	bash scripts/xcheck.sh

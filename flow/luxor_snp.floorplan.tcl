@@ -1,0 +1,111 @@
+# Top outline: two rows of two partitions with the spine between them.
+# The north row is placed R0 and the south row MX, so that every partition
+# has its pins on the spine and west stays west.
+set partition_master [[ord::get_db] findMaster snp_partition]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set channel [expr {84 * 0.48}]
+set margin [expr {5 * 3.78}]
+set spine_height [expr {87 * 3.78}]
+set width [expr {2 * $partition_width + $channel}]
+set height [expr {2 * $margin + 2 * $partition_height + $spine_height}]
+# The core keeps clear of the edge strips, where the supply ring runs
+set ring_x [expr {39 * 0.48}]
+initialize_floorplan -site CoreSite -die_area "0 0 $width $height" \
+    -core_area "$ring_x $margin [expr {$width - $ring_x}] [expr {$height - $margin}]"
+make_layer_tracks
+
+set block [ord::get_db_block]
+set spine_bottom [expr {$margin + $partition_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set east [expr {$partition_width + $channel}]
+set north [expr {$spine_top}]
+
+# Partitions, set by the database so that they keep the 0.48 um grid of
+# their strap and pin pattern
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {name x y orient} [list \
+        u_partition0 0     $margin R0 \
+        u_partition2 $east $margin R0 \
+        u_partition1 0     $north R0 \
+        u_partition3 $east $north R0] {
+    set inst [$block findInst $name]
+    if {$name in {u_partition0 u_partition2}} {
+        set orient MX
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# Gram-Schmidt working memories in the middle of the spine, either side of
+# the centre, pins down
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort $found]
+}
+lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] memory_west memory_east
+set memory_master [[$block findInst $memory_west] getMaster]
+set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
+set centre [expr {$width / 2}]
+set memory_y [expr {$spine_bottom + 24 * 3.78}]
+place_macro -macro_name $memory_west -location [list [expr {$centre - 20.16 - $memory_width}] $memory_y] -orientation R0
+place_macro -macro_name $memory_east -location [list [expr {$centre + 20.16}] $memory_y] -orientation R0
+foreach name [list $memory_west $memory_east] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Standard cells only in the spine: the channels between partitions and
+# the edge strips stay plain
+foreach row [$block getRows] {
+    set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+    if {$y < $spine_bottom - 0.001 || $y > $spine_top - 3.78 + 0.001} {
+        odb::dbRow_destroy $row
+    }
+}
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+
+# Pins. Snapshot input on the west edge and output on the east edge, both
+# across the spine on Metal3. Clock, reset, ring, TAP and scan on the
+# south edge at the centre channel, on Metal2 and Metal4 alternately.
+proc bus_order {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
+}
+proc side_pins {patterns x y_first pitch} {
+    set y $y_first
+    foreach pattern $patterns {
+        foreach name [bus_order $pattern] {
+            place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {2.0 0.2} -force_to_die_boundary
+            set y [expr {$y + $pitch}]
+        }
+    }
+}
+set side_pitch 2.94
+set side_first [expr {$spine_bottom + 18.48}]
+side_pins {in_valid in_channel* in_data* in_ready} 1.0 $side_first $side_pitch
+side_pins {out_ready out_valid out_channel* out_data*} [expr {$width - 1.0}] $side_first $side_pitch
+
+set south {}
+foreach pattern {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
+        tck trst_n tms tdi tdo rst_n scan_en test_mode scan_in* scan_out*} {
+    lappend south {*}[bus_order $pattern]
+}
+set half [expr {[llength $south] / 2}]
+set south [concat [lrange $south 0 [expr {$half - 1}]] clk [lrange $south $half end]]
+set x [expr {round($centre / 0.48) * 0.48 - $half * 0.48}]
+set layer_index 0
+foreach name $south {
+    set layer [lindex {Metal2 Metal4} [expr {$layer_index % 2}]]
+    place_pin -pin_name $name -layer $layer -location [list $x 1.0] -pin_size {0.2 2.0} -force_to_die_boundary
+    set x [expr {$x + 0.48}]
+    incr layer_index
+}

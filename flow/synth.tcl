@@ -1,0 +1,72 @@
+# Synthesis of one level (yosys -c)
+yosys -import
+
+set level $::env(LEVEL)
+set output $::env(OUTPUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Cells that synthesis must not pick. Scan flops come in at the floorplan
+# through scan_replace, so every register maps to sg13g2_dfrbpq_1 here.
+set dont_use {
+    sg13g2_sdf* sg13g2_dfrbp_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_* sg13g2_dl*
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# Libraries as black boxes, with the memories of a hardened partition too,
+# whose wrappers are read with the rest of the RTL
+read_liberty -lib $cells
+foreach macro $::env(MACROS) {
+    read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# RTL
+# RTL. Assertions are for simulation. A hardened partition stays a black
+# box of its own ports.
+set blackboxes {}
+foreach module $::env(HARDENED) {
+    lappend blackboxes --blackboxed-module $module
+}
+read_slang --top $level --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+hierarchy -check -top $level
+
+# Adders as Kogge-Stone trees: the default ripple carry puts a 48-bit
+# accumulator at about 12 ns
+synth -top $level -flatten -run :fine
+synth -top $level -run fine: -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# Registers, then logic timed for the core clock
+dfflibmap -liberty $cells {*}$dont_use_args
+opt
+yosys rename -wire -suffix _reg t:sg13g2_dfrbpq_1
+setundef -zero
+abc -script [file dirname [info script]]/abc.script -liberty $cells \
+    -D $::env(CLOCK_PERIOD_PS) -constr [file dirname [info script]]/abc.constr {*}$dont_use_args
+splitnets
+opt_clean -purge
+
+# Constants from tie cells
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+tee -o [file rootname $output].check.txt check -assert -mapped
+tee -o [file rootname $output].stat.txt stat -liberty $cells
+write_verilog -noattr -noexpr -nohex -nodec $output
+
+# A hardened partition is instantiated without parameters, as in the RTL:
+# the front end hands its local parameters to the black box, and the
+# netlist readers of the later stages take no parameter overrides.
+set file [open $output]
+set netlist [read $file]
+close $file
+foreach module $::env(HARDENED) {
+    regsub -all "\n  $module #\\(\n(?:    \[^\n\]*\n)*?  \\) " $netlist "\n  $module " netlist
+}
+set file [open $output w]
+puts -nonewline $file $netlist
+close $file
