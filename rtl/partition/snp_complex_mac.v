@@ -1,9 +1,10 @@
 // Pipelined complex multiply-accumulate with 18-bit operands and 48-bit accumulators.
-// A slot issued in cycle c has its accumulator value in the result register during cycle c + 5:
-// operand register, two multiply stages (partial products of three real products, then the
-// complex sum), product alignment by a signed shift, and a saturating accumulate.
+// The last slot of a group issued in cycle c has its accumulator value in the result register
+// during cycle c + 5: operand register, two multiply stages (partial products of three real
+// products, then the complex sum), product alignment by a signed shift, and a saturating accumulate.
 // The first slot of a group starts from a preload (zero, x, W, P mantissa or beta) instead of the
-// accumulator. A tag travels with every slot so that the sequencer can route the result.
+// accumulator. A tag travels with every slot so that the sequencer can route the result, and its
+// top bit marks the last slot of a group.
 module snp_complex_mac #(
     parameter TAG_WIDTH = 9
 ) (
@@ -23,6 +24,7 @@ module snp_complex_mac #(
 
     output reg                  result_valid,
     output reg  [TAG_WIDTH-1:0] result_tag,
+    output wire                 upcoming_valid,
     output wire [TAG_WIDTH-1:0] upcoming_tag,
     output wire [47:0]          result_real,
     output wire [47:0]          result_imag
@@ -36,7 +38,6 @@ module snp_complex_mac #(
     wire signed [17:0]  a_imag = operand_a[35:18];
     wire signed [17:0]  b_real = operand_b[17:0];
     wire signed [17:0]  b_imag = operand_b[35:18];
-    wire signed [18:0]  a_imag_signed = conjugate ? -{a_imag[17], a_imag} : {a_imag[17], a_imag};
 
     reg                 valid1;
     reg signed [17:0]   a_real1;
@@ -45,6 +46,7 @@ module snp_complex_mac #(
     reg signed [18:0]   sum_a1;
     reg signed [18:0]   difference_b1;
     reg signed [18:0]   sum_b1;
+    reg                 conjugate1;
     reg                 negate1;
     reg        [6:0]    shift1;
     reg                 start1;
@@ -64,11 +66,12 @@ module snp_complex_mac #(
 
     always @(posedge clk) begin
         a_real1 <= a_real;
-        a_imag1 <= a_imag_signed;
+        a_imag1 <= {a_imag[17], a_imag};
         b_real1 <= b_real;
-        sum_a1 <= {a_real[17], a_real} + a_imag_signed;
+        sum_a1 <= conjugate ? ({a_real[17], a_real} - {a_imag[17], a_imag}) : ({a_real[17], a_real} + {a_imag[17], a_imag});
         difference_b1 <= {b_imag[17], b_imag} - {b_real[17], b_real};
         sum_b1 <= {b_real[17], b_real} + {b_imag[17], b_imag};
+        conjugate1 <= conjugate;
         negate1 <= negate;
         shift1 <= shift;
         start1 <= start;
@@ -92,6 +95,7 @@ module snp_complex_mac #(
     reg signed [27:0]   second_high2;
     reg signed [28:0]   third_low2;
     reg signed [28:0]   third_high2;
+    reg                 conjugate2;
     reg                 negate2;
     reg        [6:0]    shift2;
     reg                 start2;
@@ -116,6 +120,7 @@ module snp_complex_mac #(
         second_high2 <= difference_b1 * a_real_high;
         third_low2 <= sum_b1 * a_imag_low;
         third_high2 <= sum_b1 * a_imag_high;
+        conjugate2 <= conjugate1;
         negate2 <= negate1;
         shift2 <= shift1;
         start2 <= start1;
@@ -123,11 +128,12 @@ module snp_complex_mac #(
         scale2 <= scale1;
     end
 
-    // multiply stage 2: real = first - third, imag = first + second
+    // Multiply stage 2: real = first - third, imag = first + second. The operand register holds
+    // a_i as it came, so the third product of a conjugated slot is added instead.
     wire signed [38:0] first = ({{11{first_high2[27]}}, first_high2} <<< 9) + {{10{first_low2[28]}}, first_low2};
     wire signed [38:0] second = ({{11{second_high2[27]}}, second_high2} <<< 9) + {{10{second_low2[28]}}, second_low2};
     wire signed [38:0] third = ({{10{third_high2[28]}}, third_high2} <<< 9) + {{10{third_low2[28]}}, third_low2};
-    wire signed [38:0] product_real = first - third;
+    wire signed [38:0] product_real = conjugate2 ? (first + third) : (first - third);
     wire signed [38:0] product_imag = first + second;
 
     reg                 valid3;
@@ -160,26 +166,32 @@ module snp_complex_mac #(
         scale3 <= scale2;
     end
 
-    // alignment
+    // Alignment. A subtracting slot registers the inverted product with the inverted round bit as
+    // its carry, so that the accumulator subtracts the rounded product as a whole.
     wire signed [47:0] aligned_real;
     wire signed [47:0] aligned_imag;
+    wire               round_real;
+    wire               round_imag;
 
     snp_product_align u_align_real (
         .value   (real3),
         .shift   (shift3),
-        .aligned (aligned_real)
+        .aligned (aligned_real),
+        .round   (round_real)
     );
 
     snp_product_align u_align_imag (
         .value   (imag3),
         .shift   (shift3),
-        .aligned (aligned_imag)
+        .aligned (aligned_imag),
+        .round   (round_imag)
     );
 
     reg                 valid4;
-    reg signed [47:0]   real4;
-    reg signed [47:0]   imag4;
-    reg                 negate4;
+    reg signed [48:0]   real4;
+    reg signed [48:0]   imag4;
+    reg                 carry_real4;
+    reg                 carry_imag4;
     reg                 start4;
     reg signed [47:0]   preload_real4;
     reg signed [47:0]   preload_imag4;
@@ -202,9 +214,10 @@ module snp_complex_mac #(
     end
 
     always @(posedge clk) begin
-        real4 <= aligned_real;
-        imag4 <= aligned_imag;
-        negate4 <= negate3;
+        real4 <= negate3 ? ~{aligned_real[47], aligned_real} : {aligned_real[47], aligned_real};
+        imag4 <= negate3 ? ~{aligned_imag[47], aligned_imag} : {aligned_imag[47], aligned_imag};
+        carry_real4 <= negate3 ^ round_real;
+        carry_imag4 <= negate3 ^ round_imag;
         start4 <= start3;
         preload_real4 <= preload_real_wide <<< (5'd13 + {3'd0, scale3});
         preload_imag4 <= preload_imag_wide <<< (5'd13 + {3'd0, scale3});
@@ -216,10 +229,9 @@ module snp_complex_mac #(
 
     wire signed [47:0] base_real = start4 ? preload_real4 : acc_real;
     wire signed [47:0] base_imag = start4 ? preload_imag4 : acc_imag;
-    wire signed [48:0] sum_real = negate4 ? ({base_real[47], base_real} - {real4[47], real4})
-                                          : ({base_real[47], base_real} + {real4[47], real4});
-    wire signed [48:0] sum_imag = negate4 ? ({base_imag[47], base_imag} - {imag4[47], imag4})
-                                          : ({base_imag[47], base_imag} + {imag4[47], imag4});
+
+    wire signed [48:0] sum_real = {base_real[47], base_real} + real4 + {48'd0, carry_real4};
+    wire signed [48:0] sum_imag = {base_imag[47], base_imag} + imag4 + {48'd0, carry_imag4};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -232,23 +244,30 @@ module snp_complex_mac #(
     end
 
     // a 49-bit sum of two 48-bit values has overflowed when its two top bits differ
+    wire [47:0] saturated_real = (sum_real[48] != sum_real[47]) ? (sum_real[48] ? ACC_MIN[47:0] : ACC_MAX[47:0]) : sum_real[47:0];
+    wire [47:0] saturated_imag = (sum_imag[48] != sum_imag[47]) ? (sum_imag[48] ? ACC_MIN[47:0] : ACC_MAX[47:0]) : sum_imag[47:0];
+
+    // The result register is a copy loaded only by the last slot of a group, so that the
+    // accumulator feedback does not carry the load of every result consumer.
+    reg  [47:0] final_real;
+    reg  [47:0] final_imag;
+
     always @(posedge clk) begin
         if (valid4) begin
-            if (sum_real[48] != sum_real[47])
-                acc_real <= sum_real[48] ? ACC_MIN[47:0] : ACC_MAX[47:0];
-            else
-                acc_real <= sum_real[47:0];
-            if (sum_imag[48] != sum_imag[47])
-                acc_imag <= sum_imag[48] ? ACC_MIN[47:0] : ACC_MAX[47:0];
-            else
-                acc_imag <= sum_imag[47:0];
+            acc_real <= saturated_real;
+            acc_imag <= saturated_imag;
+        end
+        if (valid4 && tag4[TAG_WIDTH-1]) begin
+            final_real <= saturated_real;
+            final_imag <= saturated_imag;
         end
     end
 
     // tag of the result in the next cycle, so that its handling can be registered
+    assign upcoming_valid = valid4;
     assign upcoming_tag = tag4;
 
-    assign result_real = acc_real;
-    assign result_imag = acc_imag;
+    assign result_real = final_real;
+    assign result_imag = final_imag;
 
 endmodule

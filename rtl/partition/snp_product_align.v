@@ -1,8 +1,10 @@
-// Product alignment: left shift saturating to 48 bits, or right shift with round-half-up
+// Product alignment: left shift saturating to 48 bits, or floor right shift whose last bit shifted
+// out is returned as round, for the accumulator to add as its carry (round half up)
 module snp_product_align (
     input  wire signed [36:0] value,
     input  wire        [6:0]  shift,
-    output reg  signed [47:0] aligned
+    output reg  signed [47:0] aligned,
+    output wire               round
 );
 
     // significant bits besides the sign
@@ -23,10 +25,11 @@ module snp_product_align (
     wire signed [47:0] shifted_left = extended <<< shift[5:0];
     wire               overflow = ({1'b0, length} + {1'b0, shift[5:0]}) > 7'd47;
 
-    // right shift by n = 1 to 40: floor shift by n - 1, then one more and add the bit shifted out
-    wire        [6:0]  right_amount = -shift;
-    wire signed [36:0] shifted_right = value >>> (right_amount[5:0] - 6'd1);
-    wire signed [36:0] rounded = (shifted_right >>> 1) + $signed({36'd0, shifted_right[0]});
+    // right shift by n = -shift, 1 to 40: a floor shift by n - 1, which is ~shift, then one more
+    wire signed [36:0] shifted_right = value >>> (~shift[5:0]);
+    wire signed [36:0] floor = shifted_right >>> 1;
+
+    assign round = shift[6] & shifted_right[0];
 
     always @(*) begin
         if (!shift[6]) begin
@@ -37,7 +40,7 @@ module snp_product_align (
             else
                 aligned = {1'b0, {47{1'b1}}};
         end else begin
-            aligned = {{11{rounded[36]}}, rounded};
+            aligned = {{11{floor[36]}}, floor};
         end
     end
 

@@ -327,37 +327,85 @@ module snp_sequencer (
     reg  [3:0]  h_index;
     reg  [5:0]  w_index;
     reg  [4:0]  p_index;
+    reg  [1:0]  p_row;
+    reg  [1:0]  p_column;
     reg  [1:0]  d_row;
     reg  [1:0]  gain_index;
     reg  [3:0]  e_row;
     reg  [1:0]  e_column;
 
 
-    wire [3:0]  next_h_index = next_step - H_FIRST;
-    wire [4:0]  next_p_index = next_step - P_FIRST;
-    wire [3:0]  next_matrix_element = (next_step >= P_FIRST) ? next_p_index[4:1]
-                                    : element_of(next_h_index[3:2], next_h_index[1:0]);
-    wire [41:0] matrix_next = matrix[next_matrix_element];
+    // The matrix operand takes three steps: the element is decoded three steps ahead of its issue,
+    // then the word is selected and its length taken, then it is rounded to 18 bits and the product
+    // is shifted back. The words do not change between the matrix load and the end of the P update.
+    wire [7:0]  matrix_ahead = step + 8'd3;
+    wire [3:0]  ahead_h_index = matrix_ahead - H_FIRST;
+    wire [4:0]  ahead_p_index = matrix_ahead - P_FIRST;
+    reg  [3:0]  matrix_element;
 
-    // the matrix word of the next slot and its 18-bit operand are formed a step early: the
-    // 21-bit mantissa is rounded to 18 bits and the product is shifted back
-    wire [4:0]  matrix_length = length21(matrix_next[20:0], matrix_next[41:21]);
-    wire [1:0]  matrix_next_shift = (matrix_length > 5'd17) ? matrix_length - 5'd17 : 2'd0;
-    wire signed [21:0] matrix_half = (matrix_next_shift == 2'd0) ? 22'sd0 : (22'sd1 <<< (matrix_next_shift - 2'd1));
-    wire signed [21:0] matrix_real_rounded = ($signed({matrix_next[20], matrix_next[20:0]}) + matrix_half) >>> matrix_next_shift;
-    wire signed [21:0] matrix_imag_rounded = ($signed({matrix_next[41], matrix_next[41:21]}) + matrix_half) >>> matrix_next_shift;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            matrix_element <= 4'd0;
+        else if (matrix_ahead >= P_FIRST)
+            matrix_element <= ahead_p_index[4:1];
+        else
+            matrix_element <= element_of(ahead_h_index[3:2], ahead_h_index[1:0]);
+    end
+
+    // word select and length
+    wire [41:0] matrix_selected = matrix[matrix_element];
+    wire [4:0]  matrix_length = length21(matrix_selected[20:0], matrix_selected[41:21]);
+    reg  [41:0] matrix_staged;
+    reg  [1:0]  matrix_staged_shift;
+
+    always @(posedge clk) begin
+        matrix_staged <= matrix_selected;
+        matrix_staged_shift <= (matrix_length > 5'd17) ? matrix_length - 5'd17 : 2'd0;
+    end
+
+    // rounding of the 21-bit mantissa to the 18-bit operand
+    wire signed [21:0] matrix_half = (matrix_staged_shift == 2'd0) ? 22'sd0 : (22'sd1 <<< (matrix_staged_shift - 2'd1));
+    wire signed [21:0] matrix_real_rounded = ($signed({matrix_staged[20], matrix_staged[20:0]}) + matrix_half) >>> matrix_staged_shift;
+    wire signed [21:0] matrix_imag_rounded = ($signed({matrix_staged[41], matrix_staged[41:21]}) + matrix_half) >>> matrix_staged_shift;
     wire [17:0] matrix_real_operand = (matrix_real_rounded > 22'sd131071) ? 18'h1FFFF : matrix_real_rounded[17:0];
     wire [17:0] matrix_imag_operand = (matrix_imag_rounded > 22'sd131071) ? 18'h1FFFF : matrix_imag_rounded[17:0];
-    wire [35:0] matrix_next_operand = {matrix_imag_operand, matrix_real_operand};
 
     reg  [41:0] matrix_word;
     reg  [35:0] matrix_operand;
     reg  [1:0]  matrix_shift;
 
     always @(posedge clk) begin
-        matrix_word <= matrix_next;
-        matrix_operand <= matrix_next_operand;
-        matrix_shift <= matrix_next_shift;
+        matrix_word <= matrix_staged;
+        matrix_operand <= {matrix_imag_operand, matrix_real_operand};
+        matrix_shift <= matrix_staged_shift;
+    end
+
+    // buffer element and basis column of the next slot, so that both selects come from flops
+    wire        next_in_y = next_active && (next_step >= Y_FIRST) && (next_step < Y_FIRST + 64);
+    wire        next_in_w = next_active && (next_step >= W_FIRST) && (next_step < W_FIRST + 64);
+    wire [5:0]  next_y_index = next_step - Y_FIRST;
+    wire [5:0]  next_w_index = next_step - W_FIRST;
+    wire [1:0]  next_e_column = next_step[1:0] - next_e_base[1:0];
+    wire [4:0]  next_p_index = next_step - P_FIRST;
+    reg  [1:0]  basis_column;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_element <= 4'd0;
+            basis_column <= 2'd0;
+        end else if (next_in_y) begin
+            sample_element <= next_y_index[3:0];
+            basis_column <= next_y_index[5:4];
+        end else if (next_in_e) begin
+            sample_element <= next_e_row;
+            basis_column <= next_e_column;
+        end else if (next_in_w) begin
+            sample_element <= next_w_index[5:2];
+            basis_column <= next_w_index[1:0];
+        end else begin
+            sample_element <= 4'd0;
+            basis_column <= 2'd0;
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -374,32 +422,35 @@ module snp_sequencer (
             h_index <= 4'd0;
             w_index <= 6'd0;
             p_index <= 5'd0;
+            p_row <= 2'd0;
+            p_column <= 2'd0;
             d_row <= 2'd0;
             gain_index <= 2'd0;
             e_row <= 4'd0;
             e_column <= 2'd0;
         end else begin
-            in_y <= next_active && (next_step >= Y_FIRST) && (next_step < Y_FIRST + 64);
+            in_y <= next_in_y;
             in_h <= next_active && (next_step >= H_FIRST) && (next_step < H_FIRST + 16);
             in_d <= next_active && (next_step >= D_FIRST) && (next_step < D_FIRST + 4);
             in_g <= next_active && (next_step >= G_FIRST) && (next_step < G_FIRST + 4);
             in_gb <= next_active && (next_step >= GB_FIRST) && (next_step < GB_FIRST + 4);
             in_e <= next_in_e;
-            in_w <= next_active && (next_step >= W_FIRST) && (next_step < W_FIRST + 64);
+            in_w <= next_in_w;
             in_p <= next_active && (next_step >= P_FIRST) && (next_step <= LAST_ISSUE);
-            y_index <= next_step - Y_FIRST;
+            y_index <= next_y_index;
             h_index <= next_step - H_FIRST;
-            w_index <= next_step - W_FIRST;
-            p_index <= next_step - P_FIRST;
+            w_index <= next_w_index;
+            p_index <= next_p_index;
+            p_row <= row_of(next_p_index[4:1]);
+            p_column <= column_of(next_p_index[4:1]);
             d_row <= next_step - D_FIRST;
             gain_index <= next_step[1:0];
             e_row <= next_e_row;
-            e_column <= next_step[1:0] - next_e_base[1:0];
+            e_column <= next_e_column;
         end
     end
 
     // basis element k of the row in the read registers
-    reg  [1:0]  basis_column;
     reg  [31:0] basis_sample;
 
     always @(*) begin
@@ -418,8 +469,6 @@ module snp_sequencer (
     // exponents of the shifted products
     wire [1:0]  w_column = w_index[1:0];
     wire [3:0]  p_element = p_index[4:1];
-    wire [1:0]  p_row = row_of(p_element);
-    wire [1:0]  p_column = column_of(p_element);
 
     wire signed [9:0] d_shift = $signed({5'd0, h_shift[d_row]}) + $signed({4'd0, exponent_lowered}) - 10'sd38;
     wire signed [9:0] w_shift = $signed({5'd0, g_shift[w_column]}) + $signed({5'd0, h_shift[w_column]})
@@ -454,14 +503,10 @@ module snp_sequencer (
         tag_kind = KIND_Y;
         tag_index = 6'd0;
         tag_last = 1'b1;
-        sample_element = 4'd0;
-        basis_column = 2'd0;
 
         if (in_y) begin
             // y[k] = sum over n of conj(W[n][k]) x[n]
             issue = 1'b1;
-            basis_column = y_index[5:4];
-            sample_element = y_index[3:0];
             operand_a = basis_operand;
             operand_b = sample_operand;
             conjugate = 1'b1;
@@ -507,8 +552,6 @@ module snp_sequencer (
         end else if (in_e) begin
             // e[n] = x[n] - sum over k of W[n][k] y[k]
             issue = 1'b1;
-            basis_column = e_column;
-            sample_element = e_row;
             operand_a = basis_operand;
             operand_b = y_value[e_column];
             negate = 1'b1;
@@ -521,8 +564,6 @@ module snp_sequencer (
         end else if (in_w) begin
             // W[n][k] += e[n] conj(g[k])
             issue = 1'b1;
-            basis_column = w_column;
-            sample_element = w_index[5:2];
             operand_a = g_value[w_column];
             operand_b = sample_operand;
             conjugate = 1'b1;
@@ -557,6 +598,7 @@ module snp_sequencer (
     // multiply-accumulate
     wire        result_valid;
     wire [9:0]  result_tag;
+    wire        upcoming_valid;
     wire [9:0]  upcoming_tag;
     wire [47:0] result_real;
     wire [47:0] result_imag;
@@ -578,6 +620,7 @@ module snp_sequencer (
         .tag           ({tag_last, tag_kind, tag_index}),
         .result_valid  (result_valid),
         .result_tag    (result_tag),
+        .upcoming_valid (upcoming_valid),
         .upcoming_tag  (upcoming_tag),
         .result_real   (result_real),
         .result_imag   (result_imag)
@@ -586,58 +629,86 @@ module snp_sequencer (
     wire        result_last = result_valid && result_tag[9];
     wire [2:0]  result_kind = result_tag[8:6];
     wire [5:0]  result_index = result_tag[5:0];
+
+    // result routing decoded a cycle early from the tag of the accumulate stage
+    wire        upcoming_last = upcoming_valid && upcoming_tag[9];
+    wire [2:0]  upcoming_kind = upcoming_tag[8:6];
+    reg  [3:0]  y_capture;
+    reg         w_low_capture;
+    reg         write_w;
+    reg         write_p;
+    reg         write_e;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_capture <= 4'd0;
+            w_low_capture <= 1'b0;
+            write_w <= 1'b0;
+            write_p <= 1'b0;
+            write_e <= 1'b0;
+        end else begin
+            y_capture <= (upcoming_last && (upcoming_kind == KIND_Y)) ? (4'd1 << upcoming_tag[1:0]) : 4'd0;
+            w_low_capture <= upcoming_last && (upcoming_kind == KIND_W) && !upcoming_tag[0];
+            write_w <= upcoming_last && (upcoming_kind == KIND_W) && upcoming_tag[0];
+            write_p <= upcoming_last && (upcoming_kind == KIND_P);
+            write_e <= upcoming_last && (upcoming_kind == KIND_E);
+        end
+    end
     wire signed [48:0] real_wide = {result_real[47], result_real};
     wire signed [48:0] imag_wide = {result_imag[47], result_imag};
 
-    // one rounding for y (by 15), e (by 13), W (by 15) and P (by 16 + renormalize, 0 to 17):
-    // a floor shift by n - 1, then one more with the bit shifted out added back
+    // result rounding: y and W by 15, e by 13, P by 16 + renormalize (0 to 17), as a floor shift
+    // with the last bit shifted out added back
+    wire [17:0] y_real = round18(real_wide >>> 15, real_wide[14]);
+    wire [17:0] y_imag = round18(imag_wide >>> 15, imag_wide[14]);
+    wire [15:0] e_real = round16(real_wide >>> 13, real_wide[12]);
+    wire [15:0] e_imag = round16(imag_wide >>> 13, imag_wide[12]);
+    wire [15:0] w_real = round16(real_wide >>> 15, real_wide[14]);
+    wire [15:0] w_imag = round16(imag_wide >>> 15, imag_wide[14]);
+
+    // The P shift is registered less one, since renormalize is fixed from step D_FIRST until the
+    // write-back ends.
     wire [4:0]  p_round = 5'd16 + renormalize[4:0];
-    reg  [4:0]  round_amount;
+    reg  [4:0]  p_round_less;
+    reg         p_round_zero;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            round_amount <= 5'd15;
-        else if (upcoming_tag[8:6] == KIND_E)
-            round_amount <= 5'd13;
-        else if (upcoming_tag[8:6] == KIND_P)
-            round_amount <= p_round;
-        else
-            round_amount <= 5'd15;
+        if (!rst_n) begin
+            p_round_less <= 5'd15;
+            p_round_zero <= 1'b0;
+        end else begin
+            p_round_less <= p_round - 5'd1;
+            p_round_zero <= (p_round == 5'd0);
+        end
     end
 
-    wire signed [48:0] real_partial = (round_amount == 5'd0) ? (real_wide <<< 1) : (real_wide >>> (round_amount - 5'd1));
-    wire signed [48:0] imag_partial = (round_amount == 5'd0) ? (imag_wide <<< 1) : (imag_wide >>> (round_amount - 5'd1));
-    wire signed [48:0] real_floor = real_partial >>> 1;
-    wire signed [48:0] imag_floor = imag_partial >>> 1;
-
-    wire [17:0] y_real = round18(real_floor, real_partial[0]);
-    wire [17:0] y_imag = round18(imag_floor, imag_partial[0]);
-    wire [15:0] e_real = round16(real_floor, real_partial[0]);
-    wire [15:0] e_imag = round16(imag_floor, imag_partial[0]);
-    wire [15:0] w_real = e_real;
-    wire [15:0] w_imag = e_imag;
-    wire [20:0] p_real = round21(real_floor, real_partial[0]);
-    wire [20:0] p_imag = round21(imag_floor, imag_partial[0]);
+    wire signed [48:0] real_partial = p_round_zero ? (real_wide <<< 1) : (real_wide >>> p_round_less);
+    wire signed [48:0] imag_partial = p_round_zero ? (imag_wide <<< 1) : (imag_wide >>> p_round_less);
+    wire [20:0] p_real = round21(real_partial >>> 1, real_partial[0]);
+    wire [20:0] p_imag = round21(imag_partial >>> 1, imag_partial[0]);
 
     // normalization of h, g and g/beta in two steps
     wire [5:0]  result_length = length48(result_real, result_imag);
 
-    reg         normalize_valid;
-    reg  [2:0]  normalize_kind;
-    reg  [1:0]  normalize_index;
+    wire [3:0]  result_select = 4'd1 << result_index[1:0];
+    reg  [3:0]  h_capture;
+    reg  [3:0]  g_capture;
+    reg  [3:0]  gb_capture;
     reg  signed [48:0] normalize_real;
     reg  signed [48:0] normalize_imag;
     reg  [4:0]  normalize_shift;
+    reg  [4:0]  normalize_less;
+    reg         normalize_zero;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            normalize_valid <= 1'b0;
-            normalize_kind <= 3'd0;
-            normalize_index <= 2'd0;
+            h_capture <= 4'd0;
+            g_capture <= 4'd0;
+            gb_capture <= 4'd0;
         end else begin
-            normalize_valid <= result_last && ((result_kind == KIND_H) || (result_kind == KIND_G) || (result_kind == KIND_GB));
-            normalize_kind <= result_kind;
-            normalize_index <= result_index[1:0];
+            h_capture <= (result_last && (result_kind == KIND_H)) ? result_select : 4'd0;
+            g_capture <= (result_last && (result_kind == KIND_G)) ? result_select : 4'd0;
+            gb_capture <= (result_last && (result_kind == KIND_GB)) ? result_select : 4'd0;
         end
     end
 
@@ -645,10 +716,12 @@ module snp_sequencer (
         normalize_real <= real_wide;
         normalize_imag <= imag_wide;
         normalize_shift <= (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
+        normalize_less <= result_length - 6'd18;
+        normalize_zero <= (result_length <= 6'd17);
     end
 
-    wire signed [48:0] normalize_real_partial = (normalize_shift == 5'd0) ? (normalize_real <<< 1) : (normalize_real >>> (normalize_shift - 5'd1));
-    wire signed [48:0] normalize_imag_partial = (normalize_shift == 5'd0) ? (normalize_imag <<< 1) : (normalize_imag >>> (normalize_shift - 5'd1));
+    wire signed [48:0] normalize_real_partial = normalize_zero ? (normalize_real <<< 1) : (normalize_real >>> normalize_less);
+    wire signed [48:0] normalize_imag_partial = normalize_zero ? (normalize_imag <<< 1) : (normalize_imag >>> normalize_less);
     wire signed [48:0] normalize_real_floor = normalize_real_partial >>> 1;
     wire signed [48:0] normalize_imag_floor = normalize_imag_partial >>> 1;
     // the shift makes the floor value fit 18 bits, so only its low bits are needed
@@ -657,23 +730,40 @@ module snp_sequencer (
     wire [17:0] normalized_imag = ((normalize_imag_floor[17:0] == 18'h1FFFF) && normalize_imag_partial[0])
                                 ? 18'h1FFFF : normalize_imag_floor[17:0] + {17'd0, normalize_imag_partial[0]};
 
-    // exponent lowering from the bound on y^H h
-    reg  [6:0]  bound;
-    reg  [6:0]  term;
-    integer     i;
+    // Exponent lowering from the bound on y^H h, the largest of the four terms. The terms of h[0]
+    // to h[2] are ready long before step D_FIRST - 1, when h[3] has just arrived, so their
+    // maximum and its comparisons are registered ahead. The lowered exponent is 77 - bound.
+    wire [6:0]  term0 = {2'd0, length18(y_value[0])} + {2'd0, length18(h_value[0])} + {2'd0, h_shift[0]};
+    wire [6:0]  term1 = {2'd0, length18(y_value[1])} + {2'd0, length18(h_value[1])} + {2'd0, h_shift[1]};
+    wire [6:0]  term2 = {2'd0, length18(y_value[2])} + {2'd0, length18(h_value[2])} + {2'd0, h_shift[2]};
+    wire [6:0]  term3 = {2'd0, length18(y_value[3])} + {2'd0, length18(h_value[3])} + {2'd0, h_shift[3]};
 
-    always @(*) begin
-        bound = 7'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            term = {2'd0, length18(y_value[i])} + {2'd0, length18(h_value[i])} + {2'd0, h_shift[i]};
-            if (term > bound)
-                bound = term;
-        end
+    reg  [6:0]  bound_early;
+    reg  [6:0]  lowering_limit;
+    reg         early_below;
+    reg         early_over;
+    reg  [6:0]  lowered_early;
+
+    always @(posedge clk) begin
+        if ((term0 >= term1) && (term0 >= term2))
+            bound_early <= term0;
+        else if (term1 >= term2)
+            bound_early <= term1;
+        else
+            bound_early <= term2;
+        lowering_limit <= 7'd77 - {1'b0, exponent};
+        early_below <= (bound_early <= lowering_limit);
+        early_over <= (bound_early > 7'd77);
+        lowered_early <= 7'd77 - bound_early;
     end
 
-    wire signed [8:0] lower = $signed({2'd0, bound}) + $signed({3'd0, exponent}) - 9'sd77;
-    wire signed [8:0] lowered = (lower > 9'sd0) ? $signed({3'd0, exponent}) - lower : $signed({3'd0, exponent});
-    wire [5:0]  exponent_next = (lowered < 9'sd0) ? 6'd0 : lowered[5:0];
+    wire        below_limit = (term3 <= lowering_limit) && early_below;
+    wire        over = (term3 > 7'd77) || early_over;
+    wire [6:0]  lowered_late = 7'd77 - term3;
+    wire [6:0]  lowered = (term3 > bound_early) ? lowered_late : lowered_early;
+    wire [5:0]  exponent_next = below_limit ? exponent
+                              : over ? 6'd0
+                              : lowered[5:0];
 
     // new exponent, with the 1/beta scaling skipped at the ceiling
     wire signed [6:0] renormalize_wanted = ($signed({2'd0, largest}) - 7'sd19 < -7'sd16) ? -7'sd16 : $signed({2'd0, largest}) - 7'sd19;
@@ -756,11 +846,11 @@ module snp_sequencer (
             renormalize <= 6'sd0;
             beta_factor <= 18'd0;
         end else begin
-            residual_write <= result_last && (result_kind == KIND_E);
+            residual_write <= write_e;
             residual_element <= result_index[3:0];
             residual_data <= {e_imag, e_real};
-            residual_done <= result_last && (result_kind == KIND_E) && (result_index[3:0] == 4'd15);
-            finish <= result_last && (result_kind == KIND_P) && (result_index[3:0] == 4'd9);
+            residual_done <= write_e && (result_index[3:0] == 4'd15);
+            finish <= write_p && (result_index[3:0] == 4'd9);
 
             if (reciprocal_for_d) begin
                 reload <= (real_wide < $signed({19'd0, beta_effective, 13'd0}));
@@ -792,28 +882,27 @@ module snp_sequencer (
         end
     end
 
-    always @(posedge clk) begin
-        if (result_last && (result_kind == KIND_Y))
-            y_value[result_index[1:0]] <= {y_imag, y_real};
+    integer     column;
 
-        if (normalize_valid) begin
-            case (normalize_kind)
-                KIND_H: begin
-                    h_value[normalize_index] <= {normalized_imag, normalized_real};
-                    h_shift[normalize_index] <= normalize_shift;
-                end
-                KIND_G: begin
-                    g_value[normalize_index] <= reload ? 36'd0 : {normalized_imag, normalized_real};
-                    g_shift[normalize_index] <= normalize_shift;
-                end
-                default: begin
-                    gb_value[normalize_index] <= {normalized_imag, normalized_real};
-                    gb_shift[normalize_index] <= normalize_shift;
-                end
-            endcase
+    always @(posedge clk) begin
+        for (column = 0; column < 4; column = column + 1) begin
+            if (y_capture[column])
+                y_value[column] <= {y_imag, y_real};
+            if (h_capture[column]) begin
+                h_value[column] <= {normalized_imag, normalized_real};
+                h_shift[column] <= normalize_shift;
+            end
+            if (g_capture[column]) begin
+                g_value[column] <= reload ? 36'd0 : {normalized_imag, normalized_real};
+                g_shift[column] <= normalize_shift;
+            end
+            if (gb_capture[column]) begin
+                gb_value[column] <= {normalized_imag, normalized_real};
+                gb_shift[column] <= normalize_shift;
+            end
         end
 
-        if (result_last && (result_kind == KIND_W) && !result_index[0]) begin
+        if (w_low_capture) begin
             w_low_real <= w_real;
             w_low_imag <= w_imag;
         end
@@ -835,8 +924,6 @@ module snp_sequencer (
     wire        read_matrix = active && (step >= MATRIX_READ_FIRST) && (step < MATRIX_READ_FIRST + 10);
     wire [3:0]  read_matrix_element = step - MATRIX_READ_FIRST;
 
-    wire        write_w = result_last && (result_kind == KIND_W) && result_index[0];
-    wire        write_p = result_last && (result_kind == KIND_P);
     wire [3:0]  write_p_element = result_index[3:0];
     wire [47:0] p_word = reload ? (diagonal(write_p_element) ? {INITIAL_EXPONENT, 21'd0, 21'h080000} : {INITIAL_EXPONENT, 42'd0})
                                 : {exponent_lowered + renormalize, diagonal(write_p_element) ? 21'd0 : p_imag, p_real};
