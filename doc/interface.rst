@@ -173,22 +173,24 @@ On the input, ``in_valid`` may rise or fall in any cycle, and the block does not
 the data being held while ``in_ready`` is low. Gaps between beats are allowed. The tag
 must stay the same for the eight beats of a snapshot. A beat whose tag differs from the
 open snapshot's ends that snapshot short, and it becomes the first beat of a new one.
-The short snapshot is dropped with no output and counted in ``SHORT_COUNT``.
+The short snapshot is dropped with no output and counted in ``SHORT_COUNT``. The input
+has no start-of-snapshot marker, so after ``rst_n`` the channelizer must start at a
+snapshot boundary.
 
 On the output, ``out_valid`` stays high and ``out_data`` and ``out_channel`` stay
 unchanged until the beat is taken. Residuals leave in the order in which their snapshots
 completed at the input, eight beats each with the snapshot's tag on every beat. A
 disabled channel's residual equals its input. The block sustains a snapshot every 71.7
-cycles or faster when the channels arrive in the order 0 to 63 and ``out_ready`` is
-high. ``out_ready`` may be held low for any time. Beats are then held, the order FIFO
+cycles or faster when the channels arrive in the order 0 to 63, ``INTERVAL`` is 16 or more
+and ``out_ready`` is high. ``out_ready`` may be held low for any time. Beats are then held, the order FIFO
 fills, and ``in_ready`` falls. Nothing is lost or repeated.
 
 ``in_ready`` may fall in any cycle, also inside a snapshot. It is low while the
-partition that the next beat goes to or the order FIFO (12 entries) has no room, after a reset
-until the SRAMs are initialized and the configuration has arrived, while the ring node has
-not sent its registers since its own reset, for a few cycles after each configuration
-update while the core applies it, and from a BIST request to the end of the run. The
-last three wait for the open snapshot to complete first.
+partition that the next beat goes to or the order FIFO (12 entries) has no room, after a
+reset until the SRAMs are initialized and the configuration has arrived, while the ring
+node has not sent its registers since its own reset, for a few cycles after each
+configuration update while the core applies it, and from a BIST request to the end of
+the run. The last three wait for the open snapshot to complete first.
 
 
 Register ring
@@ -509,8 +511,8 @@ Requests that meet
    * - Case
      - Outcome
    * - A swap and a snapshot of one channel
-     - The channel is marked away after the write-back of its interval-th snapshot.
-       Its next snapshot waits in the snapshot buffer until the store is done and then
+     - The channel is marked away when its interval-th snapshot starts, and the fetch
+       follows that snapshot's last write-back. Its next snapshot waits in the snapshot buffer until the store is done and then
        uses the new basis. Fetch and store happen only between snapshots, so a snapshot
        of another channel in that partition runs either wholly before or wholly after
        each of them.
@@ -529,9 +531,9 @@ Requests that meet
    * - Two snapshots of one channel in a row
      - The second uses W and P as written back by the first, exactly as in the model,
        however closely they follow each other.
-   * - Several ring writes between two input snapshots
-     - The last value written to each register applies, all from the same snapshot, and
-       ``APPLIED_COUNT`` increments once.
+   * - Several ring writes that reach the core while one snapshot is open
+     - They are applied together when that snapshot has been accepted, the last value
+       written to each register wins, and ``APPLIED_COUNT`` increments once.
    * - A ring write during a BIST run
      - The value is applied during the run and used from the first snapshot after it.
    * - ``snap_in_abort`` and a beat in one cycle

@@ -332,9 +332,7 @@ direction in dB, averaged over snapshots 200 to 399 and over four directions, wi
 of 16 LSB and beta 0.99 unless stated. Recovery is the first snapshot with a null of at
 least 20 dB, in the worst direction. A negative depth means that the basis has grown
 and the residual carries more of the interferer than the input. The table is the present
-state of the model, in
-which the fix for a signal after a long quiet period (second-pass finding S1 of the design
-review) does not work yet.
+state of the model, with both exponent lowerings of the partition numerics.
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +364,19 @@ review) does not work yet.
      - 26
    * - 40 dB after 100,000 zero snapshots
      - 59.7
-     - 23.1
-     - -12.0
+     - 55.6
+     - 49.6
      - 34
-     - never in 2 of 4
+     - 10
    * - 50 dB after 100,000 zero snapshots
      - 69.5
-     - 14.6
-     - -46.6
+     - 55.5
+     - 49.3
      - 44
-     - never in 2 of 4
+     - 11
    * - 40 dB after 60 zero snapshots, beta 0.5
      - 41.8
-     - 36.0
-     - 35.6
+     - 37.2
+     - 36.4
      - 13
-     - 180
+     - 7

@@ -4,7 +4,7 @@ Floorplan
 The die holds two rows of two partitions with the spine between them. The north row
 (``u_partition1`` west, ``u_partition3`` east) is placed R0 and the south row (``u_partition0``
 west, ``u_partition2`` east) is mirrored MX, so every partition has its ports on the edge that
-faces the spine and west stays west in both rows. The two columns are 40.32 um apart, and that
+faces the spine and west stays west in both rows. The two columns are 39.84 um apart, and that
 channel carries wires only. Standard cells of the top are placed in the spine alone, with the
 two Gram-Schmidt working memories in its middle.
 
@@ -40,10 +40,11 @@ the scan flops in place. The three memories take 257,211 um\ :sup:`2`
 53% utilization needs a core of (620,000 + 257,211) / 0.53 = 1,655,000 um\ :sup:`2`.
 
 The first basis memory and the inverse-correlation memory sit side by side along the far edge
-and need 1,389 um with an 8 um gap, which sets the least width. The partition is 1,733.76 um wide
-(3,612 sites), which keeps the die near 3:2, and with the 40.32 um channel the column pitch at the
-top is 1,774.08 um, exactly 28 pitches of the 63.36 um supply straps. The height is then 255 rows,
-963.90 um, and the core is 1,671,170 um\ :sup:`2`. The first placement measured 53.8%
+and need 1,389 um with an 8 um gap, which sets the least width. The partition is 1,734.24 um wide
+(3,613 sites), which keeps the die near 3:2, and with the 39.84 um channel (within the 40 um of
+the specification) the column pitch at the top is 1,774.08 um, exactly 28 pitches of the
+63.36 um supply straps. The height is then 255 rows,
+963.90 um, and the core is 1,671,632 um\ :sup:`2`. The first placement measured 53.8%
 (641,546 um\ :sup:`2` of cells and the three memories), before the clock tree.
 
 .. list-table:: Partition memories (partition coordinates, spine edge at y = 0)
@@ -80,13 +81,13 @@ snapshot output at the east end. Every data port is registered next to its pin.
 Top
 ---
 
-The die is 3,507.84 um wide and 2,294.46 um high, a ratio of 1.53. From south to north it holds
+The die is 3,508.32 um wide and 2,294.46 um high, a ratio of 1.53. From south to north it holds
 an 18.90 um edge strip, the south row (963.90 um), the spine (87 rows, 328.86 um), the north row
 and the north edge strip. The edge strips carry the supply ring and nothing else.
 
 The first synthesis of the top gave 26,421 cells and 440,500 um\ :sup:`2` of standard cells with
 scan flops, twice the plan's 13,000 cells. With 15% for repair and the clock tree, the spine rows
-(3,470.40 x 328.86 um) hold them and the two 64x64 memories (100,978 um\ :sup:`2`) at 53%. A spine
+(3,470.88 x 328.86 um) hold them and the two 64x64 memories (100,978 um\ :sup:`2`) at 53%. A spine
 of 250 um, as first planned, was 72% full at the first global placement.
 
 .. list-table:: Top ports

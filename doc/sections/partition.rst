@@ -108,18 +108,25 @@ at step s - 3.
    * - 85 to 88
      - 4
      - Residual of element 0
-   * - 91
+   * - 90
      - 
-     - Exponent lowering from the four h (h of row 3 is ready at step 91)
-   * - 92 to 95
+     - First exponent lowering, from the bound collected as the four h leave the CMAC (row 3 at
+       step 89)
+   * - 91 to 94
      - 4
-     - d = beta + y^H h; the new exponent and 1/beta or 1 are fixed at step 92
+     - q = y^H h
    * - 96 to 107
      - 12
      - Residuals of elements 1 to 3
+   * - 99
+     - 
+     - The reload is decided and the second lowering is taken from q
    * - 100
      - 
-     - d is clamped, the reload decided, and the reciprocal of d starts (ready at 108)
+     - d = beta + q after the second lowering, clamped, and the reciprocal of d starts (ready at 108)
+   * - 101
+     - 
+     - The new exponent and 1/beta or 1 are fixed
    * - 108 to 111
      - 4
      - g = h / d
@@ -302,7 +309,10 @@ and no slot moves, so the schedule above holds as it is.
 - The exponent lowering registers the largest term of h[0] to h[2] and its comparisons before step
   91, so that at step 91 only the term of h[3] is formed and compared.
 
+The reciprocal unit registers the product of its Newton-Raphson correction as two partial
+products, which are summed with the subtraction in the next step.
+
 These changes add about 200 flip-flops. After the flow's placement with its timing repair, the
-worst setup slack at the slow corner is -0.58 ns (total -14.7 ns), against -3.3 ns before. The
-worst remaining path is the exponent lowering at step 91 (from the length of h[3]), followed by
-the second normalizer step of g and the operand sums of P slots, at about -0.2 ns.
+worst setup slack at the slow corner is -0.20 ns (total -4.0 ns, a few endpoints), against
+-3.3 ns before. The worst remaining paths are the operand multiplexer of the h slots into the
+operand sums of the MAC (-0.20 ns) and the second normalizer step of h, g and g/beta (-0.13 ns).

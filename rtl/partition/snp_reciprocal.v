@@ -76,17 +76,21 @@ module snp_reciprocal (
         lead4 <= lead3;
     end
 
-    // Newton-Raphson: u = 2^29 - dn * seed, r = seed * (u >> 11)
-    reg  [28:0] product5;
+    // Newton-Raphson: u = 2^29 - dn * seed, r = seed * (u >> 11). The product dn * seed is
+    // registered as two partial products and summed with the subtraction in the next step.
+    reg  [19:0] low_product5;
+    reg  [19:0] high_product5;
     reg  [10:0] seed5;
     reg  [5:0]  lead5;
 
     always @(posedge clk) begin
-        product5 <= normalized4 * seed4;
+        low_product5 <= normalized4[8:0] * seed4;
+        high_product5 <= normalized4[17:9] * seed4;
         seed5 <= seed4;
         lead5 <= lead4;
     end
 
+    wire [28:0] product5 = {high_product5, 9'd0} + {9'd0, low_product5};
     wire [29:0] correction = 30'd536870912 - {1'b0, product5};
     reg  [17:0] correction6;
     reg  [10:0] seed6;

@@ -43,7 +43,7 @@ module snp_sequencer (
     // schedule (issue steps)
     localparam Y_FIRST = 3;
     localparam H_FIRST = 69;
-    localparam D_FIRST = 92;
+    localparam D_FIRST = 91;
     localparam G_FIRST = 108;
     localparam GB_FIRST = 116;
     localparam W_FIRST = 164;
@@ -526,15 +526,13 @@ module snp_sequencer (
             tag_index = {4'd0, h_index[3:2]};
             tag_last = (h_index[1:0] == 2'd3);
         end else if (in_d) begin
-            // d = beta + sum of conj(y[i]) h[i]
+            // q = sum of conj(y[i]) h[i]
             issue = 1'b1;
             operand_a = y_value[d_row];
             operand_b = h_value[d_row];
             conjugate = 1'b1;
             shift = clamp_shift(d_shift);
             group_start = (d_row == 2'd0);
-            preload = {21'd0, 5'd0, beta_effective};
-            preload_scale = 2'd1;
             tag_kind = KIND_D;
             tag_last = (d_row == 2'd3);
         end else if (in_g) begin
@@ -666,7 +664,7 @@ module snp_sequencer (
     wire [15:0] w_real = round16(real_wide >>> 15, real_wide[14]);
     wire [15:0] w_imag = round16(imag_wide >>> 15, imag_wide[14]);
 
-    // The P shift is registered less one, since renormalize is fixed from step D_FIRST until the
+    // The P shift is registered less one, since renormalize is fixed from step D_FIRST + 10 until the
     // write-back ends.
     wire [4:0]  p_round = 5'd16 + renormalize[4:0];
     reg  [4:0]  p_round_less;
@@ -712,12 +710,16 @@ module snp_sequencer (
         end
     end
 
+    // The second lowering shifts a q of 2^34 or more below 2^30, through the normalizer.
+    wire [5:0]  q_length = length48(result_real, 48'd0);
+    wire [4:0]  q_lower = (!result_real[47] && (q_length > 6'd34)) ? q_length - 6'd30 : 5'd0;
+
     always @(posedge clk) begin
         normalize_real <= real_wide;
         normalize_imag <= imag_wide;
-        normalize_shift <= (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
-        normalize_less <= result_length - 6'd18;
-        normalize_zero <= (result_length <= 6'd17);
+        normalize_shift <= (result_kind == KIND_D) ? q_lower : (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
+        normalize_less <= (result_kind == KIND_D) ? q_lower - 5'd1 : result_length - 6'd18;
+        normalize_zero <= (result_kind == KIND_D) ? (q_lower == 5'd0) : (result_length <= 6'd17);
     end
 
     wire signed [48:0] normalize_real_partial = normalize_zero ? (normalize_real <<< 1) : (normalize_real >>> normalize_less);
@@ -730,37 +732,31 @@ module snp_sequencer (
     wire [17:0] normalized_imag = ((normalize_imag_floor[17:0] == 18'h1FFFF) && normalize_imag_partial[0])
                                 ? 18'h1FFFF : normalize_imag_floor[17:0] + {17'd0, normalize_imag_partial[0]};
 
-    // Exponent lowering from the bound on y^H h, the largest of the four terms. The terms of h[0]
-    // to h[2] are ready long before step D_FIRST - 1, when h[3] has just arrived, so their
-    // maximum and its comparisons are registered ahead. The lowered exponent is 77 - bound.
-    wire [6:0]  term0 = {2'd0, length18(y_value[0])} + {2'd0, length18(h_value[0])} + {2'd0, h_shift[0]};
-    wire [6:0]  term1 = {2'd0, length18(y_value[1])} + {2'd0, length18(h_value[1])} + {2'd0, h_shift[1]};
-    wire [6:0]  term2 = {2'd0, length18(y_value[2])} + {2'd0, length18(h_value[2])} + {2'd0, h_shift[2]};
-    wire [6:0]  term3 = {2'd0, length18(y_value[3])} + {2'd0, length18(h_value[3])} + {2'd0, h_shift[3]};
-
+    // Exponent lowering from a bound on y^H h, collected as the h results leave the normalizer.
+    // The maximum over h[0] to h[2] and its comparisons are registered ahead of step D_FIRST - 1,
+    // when the term of h[3] has just arrived. The lowered exponent is 77 - bound.
+    reg  [6:0]  term;
     reg  [6:0]  bound_early;
     reg  [6:0]  lowering_limit;
     reg         early_below;
     reg         early_over;
     reg  [6:0]  lowered_early;
+    wire [6:0]  bound = (h_capture[0] || (term > bound_early)) ? term : bound_early;
 
     always @(posedge clk) begin
-        if ((term0 >= term1) && (term0 >= term2))
-            bound_early <= term0;
-        else if (term1 >= term2)
-            bound_early <= term1;
-        else
-            bound_early <= term2;
+        term <= {2'd0, length18(y_value[result_index[1:0]])} + {1'd0, result_length};
+        if (h_capture != 4'd0)
+            bound_early <= bound;
         lowering_limit <= 7'd77 - {1'b0, exponent};
         early_below <= (bound_early <= lowering_limit);
         early_over <= (bound_early > 7'd77);
         lowered_early <= 7'd77 - bound_early;
     end
 
-    wire        below_limit = (term3 <= lowering_limit) && early_below;
-    wire        over = (term3 > 7'd77) || early_over;
-    wire [6:0]  lowered_late = 7'd77 - term3;
-    wire [6:0]  lowered = (term3 > bound_early) ? lowered_late : lowered_early;
+    wire        below_limit = (term <= lowering_limit) && early_below;
+    wire        over = (term > 7'd77) || early_over;
+    wire [6:0]  lowered_late = 7'd77 - term;
+    wire [6:0]  lowered = (term > bound_early) ? lowered_late : lowered_early;
     wire [5:0]  exponent_next = below_limit ? exponent
                               : over ? 6'd0
                               : lowered[5:0];
@@ -774,9 +770,12 @@ module snp_sequencer (
 
     // d, its reciprocal and 1/beta
     wire signed [48:0] beta_scaled = {18'd0, beta_effective, 14'd0};
-    wire        reciprocal_for_d = result_last && (result_kind == KIND_D);
+    wire        d_result = result_last && (result_kind == KIND_D);
+    reg         reciprocal_for_d;
     wire        reciprocal_for_beta = active && (step == 8'd0) && (!inverse_valid || (inverted_beta != beta));
-    wire [46:0] reciprocal_input = reciprocal_for_d ? ((real_wide < beta_scaled) ? beta_scaled[46:0] : result_real[46:0])
+    // q is below 2^34 after the lowering, and beta has 14 zero bits below it
+    wire [20:0] d_high = normalize_real_floor[34:14] + {5'd0, beta_effective};
+    wire [46:0] reciprocal_input = reciprocal_for_d ? (normalize_real[48] ? beta_scaled[46:0] : {12'd0, d_high, normalize_real_floor[13:0]})
                                                     : {17'd0, beta_effective, 14'd0};
     reg         reciprocal_target_d;
 
@@ -838,6 +837,7 @@ module snp_sequencer (
             residual_done <= 1'b0;
             finish <= 1'b0;
             reload <= 1'b0;
+            reciprocal_for_d <= 1'b0;
             reciprocal_target_d <= 1'b0;
             inverse_valid <= 1'b0;
             inverted_beta <= 16'd0;
@@ -852,8 +852,11 @@ module snp_sequencer (
             residual_done <= write_e && (result_index[3:0] == 4'd15);
             finish <= write_p && (result_index[3:0] == 4'd9);
 
+            reciprocal_for_d <= d_result;
+            if (d_result)
+                reload <= (real_wide < -$signed({19'd0, beta_effective, 13'd0}));
+
             if (reciprocal_for_d) begin
-                reload <= (real_wide < $signed({19'd0, beta_effective, 13'd0}));
                 reciprocal_target_d <= 1'b1;
             end else if (reciprocal_for_beta) begin
                 reciprocal_target_d <= 1'b0;
@@ -866,8 +869,11 @@ module snp_sequencer (
 
             if (active && (step == D_FIRST - 1))
                 exponent_lowered <= exponent_next;
+            else if (reciprocal_for_d)
+                exponent_lowered <= exponent_lowered - {1'b0, normalize_shift};
 
-            if (active && (step == D_FIRST)) begin
+            // new exponent, after the second lowering
+            if (active && (step == D_FIRST + 10)) begin
                 if (ceiling) begin
                     beta_factor <= 18'd65536;
                     renormalize <= to_ceiling[5:0];
