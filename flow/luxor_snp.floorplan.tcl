@@ -4,7 +4,7 @@
 set partition_master [[ord::get_db] findMaster snp_partition]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
-set channel [expr {84 * 0.48}]
+set channel [expr {83 * 0.48}]
 set margin [expr {5 * 3.78}]
 set spine_height [expr {87 * 3.78}]
 set width [expr {2 * $partition_width + $channel}]

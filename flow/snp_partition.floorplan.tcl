@@ -1,9 +1,9 @@
 # Partition outline, memories and pins. The partition is drawn as the
 # north row sees it (R0), with the spine below its south edge.
 
-# Outline of 3612 sites by 255 rows. With the 40.32 um channel the column
+# Outline of 3613 sites by 255 rows. With the 39.84 um channel the column
 # pitch at the top is 28 strap pitches.
-set width [expr {3612 * 0.48}]
+set width [expr {3613 * 0.48}]
 set height [expr {255 * 3.78}]
 initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 make_layer_tracks

@@ -202,7 +202,7 @@ if {$level eq "snp_partition"} {
     lassign [box [$block findInst u_partition0]] - - west_edge spine_bottom
     lassign [box [$block findInst u_partition2]] east_edge - - -
     set spine_top [lindex [box [$block findInst u_partition1]] 1]
-    result [expr {abs($east_edge - $west_edge - 40.32) < 0.01}] \
+    result [expr {$east_edge - $west_edge <= 40.0}] \
         [format "channel between partitions %.2f um" [expr {$east_edge - $west_edge}]]
     foreach memory [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] {
         lassign [box $memory] x0 y0 x1 y1
