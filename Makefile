@@ -115,8 +115,8 @@ ci-flow: $(BUILD)/snp_partition/4_1_global_place.odb
 		test $${PIPESTATUS[0]} -eq 0
 
 # CI: function checks at both levels, the partition to global placement with
-# its checks, early constraint checks, floorplan and scan targets, four-state
-# reset simulation
+# its checks, early constraint checks, floorplan and scan targets on the
+# placed partition, four-state reset simulation
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-xcheck
@@ -130,11 +130,9 @@ ci-early: $(BUILD)/snp_partition/4_1_global_place.odb $(BUILD)/luxor_snp/1_synth
 	signoff run signoff/snp_partition.toml --early $(BUILD)/snp_partition/4_1_global_place.odb --out $(CI)/snp_partition.early
 	signoff run signoff/luxor_snp.toml --early $(BUILD)/luxor_snp/1_synth.v --out $(CI)/luxor_snp.early
 
-ci-floorplan: $(BUILD)/snp_partition/4_1_global_place.odb
-	mkdir -p $(CI)
-	$(call environment,snp_partition) DATABASE=$(BUILD)/snp_partition/4_1_global_place.odb \
-		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(CI)/check_floorplan.log; \
-		test $${PIPESTATUS[0]} -eq 0
+# The keep-out and legality checks need a legalized database, so the
+# floorplan and scan check reads the partition after detailed placement
+ci-floorplan: snp_partition-check-floorplan
 
 ci-xcheck:
 	bash scripts/xcheck.sh

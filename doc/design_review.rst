@@ -174,7 +174,9 @@ Results
 =======
 
 The bench has been run on the RTL, each run compared bit for bit with the model. The
-layout checks for R8 to R10 and the port timing for R1 have not been run yet.
+floorplan check script passes on both placed databases (partition utilization 53.8%, spine
+54.9%), except the grid connectivity check at the top (R8). Global routing, IR drop, the
+EM script and the port timing of sign-off (R1) have not been run yet.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,32 @@ The open items are listed in `signoff/pending`, `tb/pending` and below.
 
 ## Targets and measured results
 
-FIGURES_TABLE
+Figures come from the runs named, on the commit named; `runs/runs.rst` has every run. Timing
+figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty, before the clock tree.
+
+| Target (specification) | Measured | Status | Run and commit |
+|---|---|---|---|
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.34 ns, TNS -18.1 ns at placement | placement target (-0.36 ns) met; not routed | flow run 5b, RTL between f9dbfeb and 7ef7949 |
+| Core clock 140 MHz (7.142 ns), top | WNS -1.90 ns, TNS -82.0 ns at placement | open | flow run 8, top netlist of 99b38c0 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met | bench `+test=workload`, commit 7ecfee8 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 7ecfee8 |
+| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 7ecfee8 |
+| Suppression after a quiet period (review case) | -18.2 dB against at least 20 dB | open (model fixed, RTL not yet) | bench `+test=quiet_strong`, commit 7ecfee8 |
+| Partition utilization 53% | 53.8% at placement | met at placement | flow run 5b |
+| Outline about 3:2 | 3,508.32 x 2,294.46 um, 1.53 | met | floorplan scripts |
+| Channel between partitions at most 40 um | 39.84 um | met in the scripts; the runs above used 40.32 um | floorplan scripts |
+| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 8 |
+| Partition cells (planned 19,000, ceiling 38,000) | 34,610 at synthesis, 45,370 placed | placed count over the ceiling | first synthesis, run 5b |
+| Top cells (planned 13,000, ceiling 26,000) | 26,421 at synthesis | over the ceiling | first synthesis |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | not built (no clock tree yet) | open | |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | not run | open | |
+| EM under 70% of the derated DC limit, trunks double width and spacing | not run | open | |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | not run | open | |
+| Memory BIST shown passing on the final netlist | not run | open | |
+
+Scan: four chains per partition (1,027 and 1,028 flops) stitched by location; the flush
+simulation through the chains is not written yet. The four-state reset simulation
+(`scripts/xcheck.sh`) passes on the RTL.
 
 ## What is in the repository
 
