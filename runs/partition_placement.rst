@@ -70,6 +70,14 @@ Run 5b meets the placement target of -0.36 ns with 20 ps to spare. Its worst pat
 f9dbfeb and 7ef7949, and the committed RTL has changed since, so the figure has to be made again
 on the committed RTL.
 
+Run 9 repeats the placement on commit 057299e, which adds the second lowering of P from the
+computed y^H h and widens the partition by one site for the 39.84 um channel. It reads
+-0.37 ns (TNS -11.6 ns, 25 endpoints before the last repair pass, 45,778 cells), 10 ps outside
+the placement target. The new worst path is the one the numerics change added, from the
+normalizer's registered shift into the reciprocal's first Newton-Raphson operand
+(``normalize_less -> u_reciprocal.value1``, 46 levels). It needs one more register stage
+ahead of the reciprocal, and the schedule still has eight spare cycles for it.
+
 Not checked yet: clock tree, routing, hold, antennas, IR and EM. The floorplan and scan check
 passes on run 5b: four chains of 1,027 and 1,028 flops on ``clk``, macros R0, R0 and MX with a
 140 um channel, pins on the south edge, 53.8% utilization.

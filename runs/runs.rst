@@ -64,6 +64,16 @@ was made during the first session.
      - 1.147 est.
      - not run
      - 898,757 (53.8%)
+   * - 9
+     - partition
+     - 057299e (second lowering of P, 39.84 um channel)
+     - placement
+     - -0.37
+     - -11.6
+     - -0.48
+     - n/a
+     - not run
+     - 903,564 (54.1%)
    * - 7
      - top
      - after 99b38c0, views of run 3

@@ -20,39 +20,48 @@ module snp_merge (
     output reg  [5:0]   out_channel
 );
 
-    // Order FIFO
+    // Order FIFO, a shift register with its head in entry 0
     reg [1:0] order [0:15];
-    reg [3:0] order_write;
-    reg [3:0] order_read;
     reg [4:0] order_count;
     reg [2:0] residual_count;
 
     wire [3:0] take_select = snap_out_valid & snap_out_ready;
     wire       take = |take_select;
-    wire       order_pop = take & (residual_count == 3'd7);
-    wire [4:0] order_count_next = order_count + {4'd0, order_push} - {4'd0, order_pop};
-    wire [4:0] order_remaining = order_count - {4'd0, order_pop};
-    wire [3:0] order_read_next = order_read + {3'd0, order_pop};
-    wire [1:0] head_next = (order_remaining == 5'd0) ? order_partition : order[order_read_next];
+
+    // Every next state is prepared from registers for both outcomes of take, and the cones are
+    // kept a few gates deep. The partition's snap_out_valid arrives late across the spine, and
+    // synthesis does not know it, so it would otherwise place take deep in a long cone.
+    wire       last_beat = (residual_count == 3'd7);
+    wire       order_pop = take & last_beat;
+    wire [4:0] count_after_push = order_count + {4'd0, order_push};
+    wire [4:0] count_after_pop = count_after_push - 5'd1;
+    wire [1:0] head_kept = (order_count == 5'd0) ? order_partition : order[0];
+    wire [1:0] head_after_pop = (order_count == 5'd1) ? order_partition : order[1];
+    wire       filled_kept = (count_after_push != 5'd0);
+    wire       filled_after_pop = (count_after_push != 5'd1);
+
+    integer e;
 
     always @(posedge clk) begin
-        if (order_push) begin
-            order[order_write] <= order_partition;
+        for (e = 0; e < 16; e = e + 1) begin
+            if (order_pop) begin
+                if (order_push && order_count == e[4:0] + 5'd1) begin
+                    order[e] <= order_partition;
+                end else if (e < 15) begin
+                    order[e] <= order[e + 1];
+                end
+            end else if (order_push && order_count == e[4:0]) begin
+                order[e] <= order_partition;
+            end
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            order_write <= 4'd0;
-            order_read <= 4'd0;
             order_count <= 5'd0;
             residual_count <= 3'd0;
         end else begin
-            order_count <= order_count_next;
-            order_read <= order_read_next;
-            if (order_push) begin
-                order_write <= order_write + 4'd1;
-            end
+            order_count <= order_pop ? count_after_pop : count_after_push;
             if (take) begin
                 residual_count <= residual_count + 3'd1;
             end
@@ -110,15 +119,17 @@ module snp_merge (
 
     // snap_out_ready leaves a register. We count the buffer as if nothing leaves at this edge,
     // so out_ready stays out of its cone, and three entries still give one beat per cycle.
-    wire buffer_room = ({1'b0, buffer_count} + {2'd0, take}) <= 3'd1;
+    wire       room_kept = (buffer_count <= 2'd1);
+    wire       room_after_take = (buffer_count == 2'd0);
+    wire [3:0] ready_kept = (room_kept && filled_kept) ? (4'd1 << head_kept) : 4'd0;
+    wire [3:0] ready_after_take = (room_after_take && filled_kept) ? (4'd1 << head_kept) : 4'd0;
+    wire [3:0] ready_after_pop = (room_after_take && filled_after_pop) ? (4'd1 << head_after_pop) : 4'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             snap_out_ready <= 4'd0;
-        end else if (buffer_room && order_count_next != 5'd0) begin
-            snap_out_ready <= 4'd1 << head_next;
         end else begin
-            snap_out_ready <= 4'd0;
+            snap_out_ready <= !take ? ready_kept : last_beat ? ready_after_pop : ready_after_take;
         end
     end
 
