@@ -6,7 +6,7 @@ The top-level bench (``tb/luxor_snp_tb.sv``) checks every output beat against th
 vectors in ``tests/cases/``. It was run through ``signoff run --only lock,design,bench`` at
 both levels. The partition is tested where it stands, inside the top.
 
-Results on commit 7ecfee8 (CI trial from a clean clone):
+Results on commit fbc3986, unchanged since 7ecfee8 apart from quiet_strong:
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +56,9 @@ Results on commit 7ecfee8 (CI trial from a clean clone):
      - 30,977
      -
    * - quiet_strong
-     - fail, listed
+     - pass (fail before 51af6d3)
      - 24,800
-     - see below
+     - 33.7 dB suppression
    * - mbist
      - pass
      - 101,864
@@ -78,9 +78,15 @@ Faults the bench found and that were fixed in the RTL:
 a 40 dB interferer. The RTL matched the model bit for bit, but the residual came out 18.2 dB
 larger than the input, against at least 20 dB of suppression, while floating-point PAST
 recovers within about 10 snapshots. The model now lowers P and h a second time from the
-computed y^H h before forming g, and recovers (33.7 dB in this run). Until the RTL carries the
-same step, the run fails on the first strong snapshot and stands in ``tb/pending``.
+computed y^H h before forming g, and recovers (33.7 dB in this run). Commit 51af6d3 put the
+same step into the partition's sequencer at no cycle cost, and the run passes.
 
 The checker was seen to fail on a bad input once: one flipped bit in a copy of
 ``resets_min.expected.hex`` gave ``output snapshot 249 beat 6 ... expected ...`` and BENCH FAIL.
-Coverage and mutants have not been run by ``signoff``, because both need every run to pass.
+Once every run passed, ``signoff`` drew its mutants. The partition's bench caught 24 of 30
+(control 13 of 20) and the top's 21 of 30 (control passing), against 26 of 30 and 14 of 20.
+A sharper ring-framing check after ``ring_rst_n`` (three frames back to back behind the one
+that arrives during the reset) caught the framing survivor, and a floor of 3,840 BIST cycles
+catches a stuck cycle counter. Of the rest, the admission timing of ``snap_in_ready`` and the
+configuration and status crossings need directed runs that were not written yet, and three
+change nothing at the ports within the specified ranges. Coverage has not been run yet.

@@ -94,6 +94,16 @@ was made during the first session.
      - 1.176 est.
      - not run
      - 7,317,433 die
+   * - 10
+     - top
+     - fbc3986, views of run 9
+     - placement
+     - -1.47
+     - -86.1
+     - -0.55
+     - n/a
+     - not run
+     - 7,319,852 die
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``) and the bench

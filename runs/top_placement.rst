@@ -30,6 +30,17 @@ Run 8 misses by 1.90 ns::
 
 Both causes are in the RTL, and placement repair recovers only a few hundred picoseconds.
 
+The merge's order FIFO was then rebuilt as a shift register whose next values are computed
+from registers, so that ``snap_out_valid`` reaches the registered ``snap_out_ready`` through 9
+cells instead of about 27. Run 10 (commit fbc3986, partition views of run 9) reads -1.47 ns,
+TNS -86.1 ns, with 36,675 cells. Every remaining failing path is inside the Gram-Schmidt
+unit's complex MAC (``b_real -> qr_low``, ``b_imag -> qq_low``), where the 17 x 10 partial
+products come out of synthesis about 30 gates deep. ABC maps them for area: the delay target
+does not reach the mapping step of ``flow/abc.script``, and before buffering the mapper sees a
+69 ns path through unbuffered control nets of the inverse square root, so every other path
+looks uncritical. Splitting the products further in the RTL moved the path by only 0.1 to
+0.3 ns and was reverted. The next run should fix the synthesis script first.
+
 The floorplan check passes at the top except for the supply grid: ``check_power_grid`` reports
 every shape below TopVia2 unconnected, although the via arrays between TopMetal2 and the
 partitions' TopMetal1 straps are in the database. The cause is not found yet and the item is

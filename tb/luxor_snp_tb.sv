@@ -338,14 +338,15 @@ module luxor_snp_tb;
     ring_in_data = 8'd0;
   endtask
 
-  // byte 0 on the first ring_clk edge after ring_rst_n ends, while the synchronizer still holds the node
+  // byte 0 on the first ring_clk edge after ring_rst_n ends, while the synchronizer still holds the node,
+  // then two more copies with no gap, which must be dropped as well
   task automatic ring_send_first(input logic [31:0] frame);
     wait (ring_rst_n);
     if (ring_clk)
       @(negedge ring_clk);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 12; i++) begin
       ring_in_valid = 1'b1;
-      ring_in_data = frame[31 - 8 * i -: 8];
+      ring_in_data = frame[31 - 8 * (i % 4) -: 8];
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
@@ -489,6 +490,10 @@ module luxor_snp_tb;
     if (stage == 1) begin
       if (status[18])
         fail("memory BIST reports a failure");
+
+      // March C- with back-to-back reads alone takes 15 cycles for each of the 256 addresses
+      if (status[15:0] < 16'd3840)
+        fail($sformatf("memory BIST reports %0d clk cycles, fewer than its 3840 operations", status[15:0]));
       bist_cycles_last = status[15:0];
       $display("memory BIST run passed in %0d clk cycles", status[15:0]);
       if (int'(status[15:0]) > bist_cycles_max)
@@ -655,7 +660,7 @@ module luxor_snp_tb;
           repeat (12)
             @(posedge ring_clk);
           if (ring_frames.size() != 0)
-            fail("a ring frame that started while the node was held by its reset synchronizer was forwarded");
+            fail("a ring frame that started while the node was held by its reset synchronizer, or one right behind it, was forwarded");
         end
         OP_RESET: apply_resets(command);
         OP_DRAINED: begin

@@ -7,12 +7,13 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after placement](runs/snp_partition_place.png)
+![Partition after placement, run 5b](runs/snp_partition_place.png)
 
 **Status: not signed off.** The design is at its first placement. The RTL, the reference
-model and the top-level bench are in. Placed timing at the slow corner still misses by
-several nanoseconds, so routing, sign-off and the hand-off views have not been made yet.
-The open items are listed in `signoff/pending`, `tb/pending` and below.
+model and the top-level bench are in, and every bench run passes at RTL. Placed timing at the
+slow corner misses by 0.37 ns in the partition and 1.47 ns at the top, so the clock tree,
+routing, sign-off and the hand-off views have not been made yet. The open items are listed
+in `signoff/pending` and below. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -21,17 +22,17 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty, before
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.34 ns, TNS -18.1 ns at placement | placement target (-0.36 ns) met; not routed | flow run 5b, RTL between f9dbfeb and 7ef7949 |
-| Core clock 140 MHz (7.142 ns), top | WNS -1.90 ns, TNS -82.0 ns at placement | open | flow run 8, top netlist of 99b38c0 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met | bench `+test=workload`, commit 7ecfee8 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 7ecfee8 |
-| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 7ecfee8 |
-| Suppression after a quiet period (review case) | -18.2 dB against at least 20 dB | open (model fixed, RTL not yet) | bench `+test=quiet_strong`, commit 7ecfee8 |
-| Partition utilization 53% | 53.8% at placement | met at placement | flow run 5b |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.37 ns, TNS -11.6 ns at placement (-0.34 ns on run 5b) | 10 ps outside the placement target of -0.36 ns; not routed | flow run 9, commit 057299e (run 5b: tree before 7ef7949) |
+| Core clock 140 MHz (7.142 ns), top | WNS -1.47 ns, TNS -86.1 ns at placement | open (Gram-Schmidt MAC) | flow run 10, commit fbc3986 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit fbc3986 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit fbc3986 |
+| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit fbc3986 |
+| Suppression after a quiet period (review case) | 33.7 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 51af6d3 |
+| Partition utilization 53% | 54.1% at placement, before the clock tree | near the target | flow run 9 |
 | Outline about 3:2 | 3,508.32 x 2,294.46 um, 1.53 | met | floorplan scripts |
-| Channel between partitions at most 40 um | 39.84 um | met in the scripts; the runs above used 40.32 um | floorplan scripts |
-| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 8 |
-| Partition cells (planned 19,000, ceiling 38,000) | 34,610 at synthesis, 45,370 placed | placed count over the ceiling | first synthesis, run 5b |
+| Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 (runs before 9 used 40.32 um) |
+| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
+| Partition cells (planned 19,000, ceiling 38,000) | 34,610 at first synthesis, 45,778 placed | placed count over the ceiling | first synthesis, run 9 |
 | Top cells (planned 13,000, ceiling 26,000) | 26,421 at synthesis | over the ceiling | first synthesis |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | not built (no clock tree yet) | open | |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | not run | open | |
@@ -39,9 +40,25 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty, before
 | Setup and hold at slow and fast corners after routing, DRC, LVS | not run | open | |
 | Memory BIST shown passing on the final netlist | not run | open | |
 
-Scan: four chains per partition (1,027 and 1,028 flops) stitched by location; the flush
+Scan: four chains per partition (1,077 flops each in run 9) stitched by location; the flush
 simulation through the chains is not written yet. The four-state reset simulation
-(`scripts/xcheck.sh`) passes on the RTL.
+(`scripts/xcheck.sh`) passes on the RTL. Mutants: 24 of 30 caught in the partition (control
+13 of 20) and 21 of 30 at the top (control passing), against 26 and 14; listed in
+`signoff/pending`.
+
+Other open items:
+
+- The top's supply grid check reports every shape below TopVia2 unconnected, although the via
+  arrays are in the database; the cause is not found.
+- The supply ring is a four-sided ring; the specification asks for one along the north and
+  south edges.
+- The placed partition (45,778 cells) is over the locked ceiling of 38,000, 3,893 of them tie
+  cells, one for each register without a reset; the top's 26,421 synthesized cells are over
+  26,000.
+- The architecture changed after its review (shortest re-orthonormalization interval 16
+  instead of 8, one snapshot buffer, both levels about twice the planned size); these changes
+  have not been reviewed again.
+- The Gram-Schmidt unit needs 542 cycles a channel against the plan's 400.
 
 ## What is in the repository
 
