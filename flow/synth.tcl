@@ -25,19 +25,31 @@ foreach macro $::env(MACROS) {
     read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# RTL
 # RTL. Assertions are for simulation. A hardened partition stays a black
 # box of its own ports.
 set blackboxes {}
 foreach module $::env(HARDENED) {
     lappend blackboxes --blackboxed-module $module
 }
-read_slang --top $level --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang --top $level --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
+# Mapping units. ABC maps each module on its own, and in one flat module
+# the deepest cone of the whole level set the mapper's required time, so
+# that every shorter cone was area-recovered up to it. A level names the
+# modules that stay separate (their submodules are merged into them), or
+# keeps its whole hierarchy.
+if {$::env(KEEP_MODULES) ne "*"} {
+    foreach module $::env(KEEP_MODULES) {
+        setattr -mod -set keep_hierarchy 1 *$module*
+    }
+    flatten
+}
+
 # Adders as Kogge-Stone trees: the default ripple carry puts a 48-bit
-# accumulator at about 12 ns
-synth -top $level -flatten -run :fine
+# accumulator at about 12 ns. A level may ask for Booth multipliers and
+# adder trees as well.
+synth -top $level {*}$::env(ARITHMETIC) -run :fine
 synth -top $level -run fine: -extra-map +/choices/kogge-stone.v
 opt -purge
 
@@ -46,8 +58,10 @@ dfflibmap -liberty $cells {*}$dont_use_args
 opt
 yosys rename -wire -suffix _reg t:sg13g2_dfrbpq_1
 setundef -zero
-abc -script [file dirname [info script]]/abc.script -liberty $cells \
-    -D $::env(CLOCK_PERIOD_PS) -constr [file dirname [info script]]/abc.constr {*}$dont_use_args
+abc -script [file dirname [info script]]/abc.script -liberty $cells -D $::env(CLOCK_PERIOD_PS) \
+    -constr [file dirname [info script]]/abc.constr {*}$dont_use_args
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 

@@ -87,21 +87,32 @@ module snp_inverse_sqrt (
     wire [5:0]  norm_shift = {norm_zeros[5:1], 1'b0};
     wire [35:0] norm_normalized = norm << norm_shift;
 
-    // inner product normalization, shared by the three pairs
+    // inner product normalization, shared by the three pairs. The pair of
+    // phase n + 1 is selected into a register in phase n, which keeps the
+    // phase decode out of the normalizing shift.
     reg  [36:0] select_real;
     reg  [36:0] select_imag;
 
-    always @(*) begin
-        case (phase[1:0])
-            2'd1:    select_real = inner1_real;
-            2'd2:    select_real = inner2_real;
-            default: select_real = inner3_real;
-        endcase
-        case (phase[1:0])
-            2'd1:    select_imag = inner1_imag;
-            2'd2:    select_imag = inner2_imag;
-            default: select_imag = inner3_imag;
-        endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_real <= 37'd0;
+            select_imag <= 37'd0;
+        end else if (busy) begin
+            case (phase[1:0])
+                2'd0: begin
+                    select_real <= inner1_real;
+                    select_imag <= inner1_imag;
+                end
+                2'd1: begin
+                    select_real <= inner2_real;
+                    select_imag <= inner2_imag;
+                end
+                default: begin
+                    select_real <= inner3_real;
+                    select_imag <= inner3_imag;
+                end
+            endcase
+        end
     end
 
     wire [35:0] magnitude_bits = (select_real[35:0] ^ {36{select_real[36]}}) | (select_imag[35:0] ^ {36{select_imag[36]}});
