@@ -13,6 +13,8 @@ snp_partition_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_
 snp_partition_HARDENED :=
 snp_partition_TOP_SIGNAL_LAYER := Metal5
 snp_partition_PLACE_DENSITY := 0.60
+snp_partition_KEEP_MODULES :=
+snp_partition_ARITHMETIC :=
 
 # Top, with the partition as a hardened block
 luxor_snp_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/partition/*.v)) $(sort $(wildcard rtl/top/*.v))
@@ -20,11 +22,23 @@ luxor_snp_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 luxor_snp_HARDENED := snp_partition
 luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
 luxor_snp_PLACE_DENSITY := 0.60
+luxor_snp_KEEP_MODULES := *
+luxor_snp_ARITHMETIC := -booth -arith_tree
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
 
 CLOCK_PERIOD_PS := 7142
+
+# Layout views for the stream-out
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+lef_files = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	$(foreach block,$($(1)_HARDENED),$(BLOCKS)/$(block)/views/$(block).lef)
+gds_files = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	$(foreach block,$($(1)_HARDENED),$(BLOCKS)/$(block)/final.gds)
+luxor_snp_GDS = $(BLOCKS)/snp_partition/final.gds
 settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY)
 
 environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -44,10 +58,11 @@ endef
 
 define level_rules
 $(BUILD)/$(1)/1_synth.sum: $$($(1)_RTL) flow/synth.tcl flow/abc.script flow/abc.constr FORCE
-	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS))
+	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS) $($(1)_KEEP_MODULES) $($(1)_ARITHMETIC))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	LEVEL=$(1) OUTPUT=$$@ MACROS="$($(1)_MACROS) $(foreach block,$($(1)_HARDENED),$($(block)_MACROS))" \
-		HARDENED="$($(1)_HARDENED)" \
+		HARDENED="$($(1)_HARDENED)" KEEP_MODULES="$($(1)_KEEP_MODULES)" \
+		ARITHMETIC="$($(1)_ARITHMETIC)" \
 		RTL_FILES="$$($(1)_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 		yosys -q -c flow/synth.tcl -l $(BUILD)/$(1)/1_synth.log > /dev/null
 
@@ -77,6 +92,47 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-check-floorplan
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(BUILD)/$(1)/5_1_cts_tree.sum: $(BUILD)/$(1)/4_place.odb flow/setup.tcl flow/cts.tcl flow/$(1).cts.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/5_1_cts_tree.odb: $(BUILD)/$(1)/5_1_cts_tree.sum
+	$$(call openroad,$(1),flow/cts.tcl,5_1_cts_tree)
+
+$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_repair.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
+	$$(call openroad,$(1),flow/cts_repair.tcl,5_cts)
+
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
+	$$(call openroad,$(1),flow/route.tcl,6_route)
+
+$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb flow/setup.tcl flow/eco.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum
+	$$(call openroad,$(1),flow/eco.tcl,7_eco)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/final.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call openroad,$(1),flow/final.tcl,final)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
+	klayout -b -r flow/gds.py -rd layout_def=$(BUILD)/$(1)/final.def -rd top=$(1) -rd out=$$@ \
+		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
+		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
+
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts: $(BUILD)/$(1)/5_cts.odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
 $(1)-global-place: $(BUILD)/$(1)/4_1_global_place.odb
@@ -89,15 +145,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views for the top, one corner per session
-$(BUILD)/snp_partition/views/snp_partition.lef: $(BUILD)/snp_partition/4_place.odb flow/abstract.tcl
+# The top reads the routed partition's views; VIEW_STAGE=5_cts lets it
+# start earlier
+VIEW_STAGE ?= final
+$(BUILD)/snp_partition/views/snp_partition.lef: $(BUILD)/snp_partition/$(VIEW_STAGE).odb flow/abstract.tcl
 	mkdir -p $(@D)
-	$(call environment,snp_partition) VIEW=lef SOURCE_STAGE=4_place openroad -no_init -exit flow/abstract.tcl \
+	$(call environment,snp_partition) VIEW=lef SOURCE_STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/abstract.tcl \
 		> $(BUILD)/snp_partition/abstract.lef.log 2>&1
 .PHONY: snp_partition-views
 snp_partition-views: $(luxor_snp_VIEWS) $(BUILD)/snp_partition/views/snp_partition.typ.lib
-$(BUILD)/snp_partition/views/snp_partition.%.lib: $(BUILD)/snp_partition/4_place.odb flow/abstract.tcl
+$(BUILD)/snp_partition/views/snp_partition.%.lib: $(BUILD)/snp_partition/$(VIEW_STAGE).odb flow/abstract.tcl
 	mkdir -p $(@D)
-	$(call environment,snp_partition) VIEW=$* CORNERS=$* SOURCE_STAGE=4_place openroad -no_init -exit flow/abstract.tcl \
+	$(call environment,snp_partition) VIEW=$* CORNERS=$* SOURCE_STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/abstract.tcl \
 		> $(BUILD)/snp_partition/abstract.$*.log 2>&1
 
 .PHONY: synthesis floorplan pdn place check-floorplan ci-flow FORCE

@@ -1,0 +1,26 @@
+# Hand-off views of the routed level: database, DEF, netlist, SPEF per
+# corner and timing reports
+source [file dirname [info script]]/setup.tcl
+
+read_physical
+read_db $build/7_eco.odb
+set ::clock_tree_built 1
+read_constraints
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build/final.spef
+
+set reports $build/reports
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_design_area
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/final.max.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/final.min.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.txt

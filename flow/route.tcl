@@ -1,0 +1,39 @@
+# Global routing, antenna repair, fill and detailed routing
+source [file dirname [info script]]/setup.tcl
+
+read_physical
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+set_signal_layers
+set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Metal2 carries the pin access of every cell, so it keeps most of its
+# room for the detailed router
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/6_global_route.congestion.rpt \
+    -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Antennas: diodes by the global routes, then the routes again round them
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_placement
+check_placement -verbose
+
+# Fill without decap, placed ahead of the detailed router
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $reports/6_route.drc.rpt \
+    -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
+check_antennas -report_file $reports/6_route.antenna.rpt
+save_stage 6_route
