@@ -84,7 +84,7 @@ $(BUILD)/$(1)/4_1_global_place.sum: $(BUILD)/$(1)/3_pdn.odb flow/setup.tcl flow/
 $(BUILD)/$(1)/4_1_global_place.odb: $(BUILD)/$(1)/4_1_global_place.sum
 	$$(call openroad,$(1),flow/global_place.tcl,4_1_global_place)
 
-$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/4_1_global_place.odb flow/setup.tcl flow/place.tcl \
+$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/4_1_global_place.odb flow/setup.tcl flow/place.tcl flow/repair.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
@@ -98,7 +98,7 @@ $(BUILD)/$(1)/5_1_cts_tree.sum: $(BUILD)/$(1)/4_place.odb flow/setup.tcl flow/ct
 $(BUILD)/$(1)/5_1_cts_tree.odb: $(BUILD)/$(1)/5_1_cts_tree.sum
 	$$(call openroad,$(1),flow/cts.tcl,5_1_cts_tree)
 
-$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_repair.tcl \
+$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_repair.tcl flow/repair.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
@@ -110,7 +110,7 @@ $(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
 	$$(call openroad,$(1),flow/route.tcl,6_route)
 
-$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb flow/setup.tcl flow/eco.tcl \
+$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum

@@ -1,6 +1,7 @@
 # Clock tree, second session: gated branches balanced against the main
 # tree, then timing repair with propagated clocks
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_physical
 read_db $build/5_1_cts_tree.odb
@@ -140,6 +141,7 @@ report_clock_skew
 # Timing repair with the built tree: setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 global_connect
 detailed_placement

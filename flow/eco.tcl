@@ -1,6 +1,7 @@
 # ECO on the routed database: timing repair against extracted parasitics,
 # then an incremental route of what changed
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_physical
 read_db $build/6_route.odb
@@ -23,6 +24,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 detailed_placement
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,6 @@
 # Placement repair, detailed placement and the placed timing
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_physical
 read_db $build/4_1_global_place.odb
@@ -14,27 +15,7 @@ buffer_ports
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
 
-# repair_timing can string dozens of rebuffer cells on a side path and then
-# fail on it: every rebuffer cell that follows another one goes. Without
-# names remove_buffers strips every buffer, so it runs only on a list.
-set chained {}
-foreach inst [get_cells -quiet rebuffer*] {
-    set name [get_full_name $inst]
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            if {[string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
-                lappend chained $name
-            }
-        }
-    }
-}
-set chained [lsort -unique $chained]
-puts "place: [llength $chained] chained rebuffer cells removed"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering
-}
+remove_rebuffer_chains
 
 global_connect
 detailed_placement

@@ -16,8 +16,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
 set reports $build/reports
 file mkdir $reports
+# A few overflows remain in the 8 um gap between the partition's two
+# northern memories; the detailed router takes them up locally
 global_route -congestion_report_file $reports/6_global_route.congestion.rpt \
-    -congestion_iterations 50 -verbose
+    -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,26 @@
+# Timing repair helpers shared by the placement, clock tree and ECO stages
+
+# repair_timing can string dozens of rebuffer cells on a side path and then
+# fail on it: every rebuffer cell that follows another one goes, and the
+# repair runs again without buffering. Without names remove_buffers strips
+# every buffer, so it runs only on a list.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [get_cells -quiet rebuffer*] {
+        set name [get_full_name $inst]
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                if {[string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
+                    lappend chained $name
+                }
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    puts "repair: [llength $chained] chained rebuffer cells removed"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering
+    }
+}
