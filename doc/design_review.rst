@@ -170,6 +170,87 @@ residual phase (33 of 72 cycles), BIST (15 operations per address, about 3,840 c
 plus entry and exit, against 20,000), clock insertion delay (about 3.5 ns against 5.1),
 static IR drop and pins per edge.
 
+Later changes
+=============
+
+The architecture changed after the review: the shortest interval went from 8 to 16 cycles,
+each partition keeps one snapshot buffer, both levels came out near twice their planned cell
+counts, Gram-Schmidt takes 542 cycles a channel, the partition lowers P and h a second time,
+the distributor holds ``in_ready`` low for BIST entry after an open snapshot's eighth beat,
+and the clock tree taps each memory's clock ahead of its read-data registers. The changed plan
+was reviewed the same way, from the requirements and the specification alone, with a cycle
+model of the documented rules (63.15 cycles a snapshot at interval 16, against 63.46 in the
+bench). Rows C1 to C8 are its findings. None is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - 44,000 cells per partition after synthesis is 16% over the 38,000-cell ceiling
+       before repair and the tree add 12 to 15%. The core would be 62% full against the
+       53% derived, and the top's 27,800 cells are 7% over its 26,000.
+     - serious
+     - Open. Bring the partition to about 33,000 and the top to about 22,600 cells after
+       synthesis, or redo the floorplan at the real size.
+     - size check of sign-off at both levels, floorplan check
+   * - C2
+     - A memory clocked 0.45 ns ahead of flops at 3.5 ns insertion, with 5% derates,
+       spreads 3.5 x 1.05 - 3.05 x 0.95 = 0.78 ns, over the 0.7 ns skew limit, unless
+       the shared trunk is credited.
+     - medium
+     - Open. State the advance and how the skew script treats derates and the shared
+       path, and cut the advance to what hold needs.
+     - clock report script at the slow corner, memory pins listed apart
+   * - C3
+     - The advance is set at the slow corner, but the memory input hold it serves is at
+       the fast corner, where the same buffers give about half of it. The setup of
+       address, data and BIST inputs loses the full 0.45 ns at the slow corner.
+     - medium
+     - Open. Give the advance at both corners and the memory input setup slack after it.
+     - hold at fast and setup at slow on the memory pins, func and mbist modes
+   * - C4
+     - With one buffer, ``out_ready`` low for 300 cycles and high for 300 gives 75.0
+       cycles a snapshot (63.3 with two buffers), against 71.7, while the beamformer
+       still takes 4.5 times the output rate needed.
+     - medium
+     - Open. State the longest low stretch the rate tolerates, or return to two buffers.
+     - a back-pressure run with long low stretches and its interval figure
+   * - C5
+     - A BIST request waits for an open snapshot's eighth beat. If the channelizer
+       stops after three beats, or the beamformer holds ``out_ready`` low, entry never
+       ends and ``BIST_CYCLES`` saturates.
+     - medium
+     - Open. End an open snapshot short after a number of idle cycles, counted in
+       ``SHORT_COUNT``, and drain compute and swaps only.
+     - ``+test=mbist`` with the input stopped after three beats, and with ``out_ready`` low
+   * - C6
+     - INTERVAL still accepts 8 to 15. At full input rate, interval 8 gives 91.7 cycles
+       a snapshot and 11 gives 85.8 over the worst window of 64, against 71.7.
+     - medium
+     - Open. Clamp INTERVAL to 16 to 1024 in the ring node and the documents, and move
+       R13's run to interval 16.
+     - ``+test=ring_write`` writing 8 and reading 16 back
+   * - C7
+     - The Gram-Schmidt phase table sums to 543, not 542, and assumes read data three
+       cycles after acceptance where the partition gives six. That makes 546 cycles and
+       64 x (546 + 544) = 69,760 against 69,632.
+     - low
+     - Open. The rate holds in the bench (63.46 cycles with 56 swaps); redo the
+       derivation from the group spacing and the real waits.
+     - ``+test=workload``
+   * - C8
+     - The second lowering also fires during steady tracking: over ten seeds the worst
+       suppression at 50 dB goes from -45 to -36 dB (mean -60.0 to -56.5 dB).
+     - low
+     - Open. Apply it only at a high exponent, or raise its threshold.
+     - model suppression table at 50 dB over ten seeds, with a floor on the worst seed
+
 Results
 =======
 
