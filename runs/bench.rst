@@ -6,7 +6,7 @@ The top-level bench (``tb/luxor_snp_tb.sv``) checks every output beat against th
 vectors in ``tests/cases/``. It was run through ``signoff run --only lock,design,bench`` at
 both levels. The partition is tested where it stands, inside the top.
 
-Results on commit fbc3986, unchanged since 7ecfee8 apart from quiet_strong:
+Results on commit 66c4077 with the sharper checks described at the end:
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +33,11 @@ Results on commit fbc3986, unchanged since 7ecfee8 apart from quiet_strong:
      -
    * - reset_ring
      - pass
-     - 38,637
+     - 38,630
      -
    * - reset_tap
      - pass
-     - 14,929
+     - 15,374
      -
    * - resets_min (random start)
      - pass
@@ -45,7 +45,7 @@ Results on commit fbc3986, unchanged since 7ecfee8 apart from quiet_strong:
      -
    * - ring_write
      - pass
-     - 49,111
+     - 102,203
      -
    * - short
      - pass
@@ -53,15 +53,15 @@ Results on commit fbc3986, unchanged since 7ecfee8 apart from quiet_strong:
      -
    * - deadlock
      - pass
-     - 30,977
+     - 35,540
      -
    * - quiet_strong
      - pass (fail before 51af6d3)
-     - 24,800
-     - 33.7 dB suppression
+     - 37,908
+     - 33.9 dB suppression
    * - mbist
      - pass
-     - 101,864
+     - 118,886
      - mbist_cycles 8,553 (limit 19,999)
 
 Faults the bench found and that were fixed in the RTL:
@@ -87,6 +87,52 @@ Once every run passed, ``signoff`` drew its mutants. The partition's bench caugh
 (control 13 of 20) and the top's 21 of 30 (control passing), against 26 of 30 and 14 of 20.
 A sharper ring-framing check after ``ring_rst_n`` (three frames back to back behind the one
 that arrives during the reset) caught the framing survivor, and a floor of 3,840 BIST cycles
-catches a stuck cycle counter. Of the rest, the admission timing of ``snap_in_ready`` and the
-configuration and status crossings need directed runs that were not written yet, and three
-change nothing at the ports within the specified ranges. Coverage has not been run yet.
+catches a stuck cycle counter.
+
+A second round added checks inside the existing runs:
+
+- Every run now checks that ``in_ready`` and ``out_valid``, ``ring_out_valid`` and ``tdo`` are
+  low half a nanosecond after their reset falls, and ``reset_tap`` asserts ``trst_n`` in
+  Shift-DR while ``tdo`` shows IDCODE bit 0. A TAP reset synchronizer that waits for a
+  ``tck`` edge left ``tdo`` high.
+- The fifth beat of a snapshot that follows an enabled snapshot in the same partition may be
+  taken at the pins no earlier than 248 cycles after the first beat of the one ahead (3 cycles
+  through the distributor, 10 to load and start, admission at step 233, and the distributor's
+  four beats of storage). The RTL meets it exactly. ``deadlock`` now opens with four snapshots
+  in a row for each partition. Admission that ignores the step gave 244.
+- ``mbist`` ends with a ninth run started while Gram-Schmidt is idle. A busy flag that ended
+  on the leftover count of the previous run never finished.
+- ``quiet_strong`` takes two more channels of partition 0 to the number limits: one shrinks P
+  direction by direction until its mantissas are below 17 bits, the other widens its gain and
+  basis after 20 zero snapshots until the imaginary part of y passes 18 bits. The last snapshot
+  puts one residual between 32,767.5 and 32,768 LSB before rounding. Suppression is 33.9 dB.
+- ``ring_write`` runs channel 12 at interval 257, so its count passes 256 before it falls due.
+
+.. list-table:: Mutants caught, on the working tree after commit b4f14e9
+   :header-rows: 1
+
+   * - Level
+     - Before, all
+     - After, all
+     - Before, control
+     - After, control
+   * - ``snp_partition``
+     - 24 of 30
+     - 28 of 30
+     - 13 of 20
+     - 15 of 20
+   * - ``luxor_snp``
+     - 21 of 30
+     - 24 of 30
+     - 14 of 20
+     - 15 of 20
+
+The partition's draw changed with its RTL during this round, so the two partition columns are
+not the same mutants. Of the six survivors at the top, three change nothing at the ports within
+the specified ranges: a bit of the reciprocal's input below the 18-bit mantissa (d is at least
+2^29), the imaginary side of the product alignment, which reaches a shift of 21 only in
+y^H h where the imaginary part is unused, and an order FIFO entry that is read only with more
+than 14 snapshots queued. The other three move the phase of the configuration and status
+crossings by a few cycles and are not visible from the ports without timing those crossings.
+The top stays below its bar and is listed in ``signoff/pending``. Coverage is 97.7% of lines and
+95.4% of branches at the top and 98.1% and 95.8% in the partition, with no exclusions.

@@ -27,6 +27,7 @@ module luxor_snp_tb;
   localparam logic [7:0] OP_BIST_CYCLES_RING = 8'h18;
   localparam logic [7:0] OP_RING_FIRST = 8'h19;
   localparam logic [7:0] OP_TAP_PAUSED = 8'h1A;
+  localparam logic [7:0] OP_TAP_SHIFT_RESET = 8'h1B;
 
   localparam logic [3:0] KIND_BEAT = 4'h0;
   localparam logic [3:0] KIND_SEGMENT = 4'h1;
@@ -240,6 +241,33 @@ module luxor_snp_tb;
       fail("in_ready or out_valid high while rst_n is asserted");
   end
 
+  // Each reset reaches its ports at once, before any clock edge. The first trst_n falls at
+  // time 0, where the design may see no edge, so the TAP is watched only from its release.
+  bit tap_watch = 1'b0;
+
+  always @(negedge rst_n) begin
+    #(0.5);
+    if (checking && !rst_n && (in_ready || out_valid))
+      fail("in_ready or out_valid still high just after rst_n fell");
+  end
+
+  always @(negedge ring_rst_n) begin
+    #(0.5);
+    if (ring_watch && !ring_rst_n && ring_out_valid)
+      fail("ring_out_valid still high just after ring_rst_n fell");
+  end
+
+  always @(negedge trst_n) begin
+    #(0.5);
+    if (tap_watch && !trst_n && tdo !== 1'b0)
+      fail("tdo still high just after trst_n fell");
+  end
+
+  always @(posedge tck) begin
+    if (tap_watch && !trst_n && tdo !== 1'b0)
+      fail("tdo high while trst_n is asserted");
+  end
+
   // a core reset loses what is in flight: skip to the segment after the next marker
   always @(negedge rst_n) begin
     if (checking) begin
@@ -270,7 +298,20 @@ module luxor_snp_tb;
     end
   endtask
 
-  task automatic send_beat(input logic [5:0] channel, input logic [63:0] data);
+  // A partition admits the next snapshot only from step 233 of the one it computes, so that
+  // snapshot's first beat reaches it at step 234 or later. Counted from the first beat of the
+  // snapshot ahead at in_*: 3 cycles through the pin, buffer and launch registers, 10 to load and
+  // start, then 234. The distributor holds at most four beats (launch register and three buffer
+  // entries), so the fifth beat can be taken at the pins only in the cycle after the first has
+  // left, at least 3 + 10 + 234 + 1 cycles after the first beat of the snapshot ahead.
+  localparam longint ADMISSION_CYCLES = 248;
+
+  longint first_beat_cycle = -1;
+  longint previous_first_beat_cycle = -1;
+  bit admission_check = 1'b0;
+  int beat_of_snapshot = 0;
+
+  task automatic send_beat(input logic [5:0] channel, input logic [63:0] data, input logic [1:0] flags);
     @(negedge clk);
     while (in_gap_percent != 0 && $urandom_range(99) < in_gap_percent) begin
       in_valid = 1'b0;
@@ -282,6 +323,16 @@ module luxor_snp_tb;
     do
       @(posedge clk);
     while (!(in_ready && rst_n));
+    if (flags[0]) begin
+      previous_first_beat_cycle = first_beat_cycle;
+      first_beat_cycle = cycle;
+      admission_check = flags[1];
+      beat_of_snapshot = 0;
+    end
+    if (admission_check && beat_of_snapshot == 4 && cycle - previous_first_beat_cycle < ADMISSION_CYCLES)
+      fail($sformatf("beat 4 of a channel %0d snapshot taken %0d cycles after the first beat of the snapshot ahead in its partition, at least %0d expected",
+                     channel, cycle - previous_first_beat_cycle, ADMISSION_CYCLES));
+    beat_of_snapshot = beat_of_snapshot + 1;
     if (input_snapshot >= energy_first && input_snapshot < energy_last)
       input_energy = input_energy + beat_energy(data);
     input_beat = input_beat + 1;
@@ -557,10 +608,31 @@ module luxor_snp_tb;
       if (tap) begin
         #(tap_length);
         trst_n = 1'b1;
+        tap_watch = 1'b1;
       end
     join_none
     if (blocking)
       wait (rst_n && ring_rst_n && trst_n);
+    last_progress = cycle;
+  endtask
+
+  // trst_n while IDCODE bit 0 (a one) is on tdo in Shift-DR, between two tck edges
+  task automatic tap_shift_reset();
+    logic bit_out;
+    if (!tap_idle)
+      tap_reset(5);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    @(negedge tck);
+    #(tck_period / 4.0);
+    if (tdo !== 1'b1)
+      fail("tdo does not show IDCODE bit 0 in Shift-DR");
+    tms = 1'b1;
+    trst_n = 1'b0;
+    tap_idle = 1'b0;
+    #(tap_reset_minimum);
+    trst_n = 1'b1;
     last_progress = cycle;
   endtask
 
@@ -621,7 +693,7 @@ module luxor_snp_tb;
         drop_input();
       case (op)
         OP_END: return;
-        OP_BEAT: send_beat(command[69:64], command[63:0]);
+        OP_BEAT: send_beat(command[69:64], command[63:0], command[73:72]);
         OP_IDLE: repeat (int'(command[87:64])) @(posedge clk);
         OP_RING_WRITE: ring_write(command[71:64], command[15:0]);
         OP_RING_READ: begin
@@ -693,6 +765,7 @@ module luxor_snp_tb;
           if (captured[31:0] != IDCODE_VALUE)
             fail($sformatf("IDCODE reads %08h in a paused scan", captured[31:0]));
         end
+        OP_TAP_SHIFT_RESET: tap_shift_reset();
         OP_BYPASS: begin
           tap_instruction(IR_BYPASS);
           tap_shift(1'b0, 8, 64'hA5, captured);
