@@ -195,3 +195,35 @@ ci-floorplan: snp_partition-check-floorplan
 
 ci-xcheck:
 	bash scripts/xcheck.sh
+
+# Own checks on the routed levels and their sign-off runs: utilization,
+# flat insertion delay and skew, flat timing, supply EM and the clock trunks
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+FLAT := TOP_RUN=$(SIGNOFF_RUNS)/luxor_snp BLOCK_RUNS=$(SIGNOFF_RUNS)/snp_partition WORK=$(BUILD)/flat
+own_check = mkdir -p $(BUILD)/flat; $(1) 2>&1 | tee $(BUILD)/flat/$(2).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: own-checks utilization clock-report flat-timing em-check trunk-check
+own-checks: utilization clock-report flat-timing em-check trunk-check
+
+utilization:
+	$(call own_check,openroad -python scripts/utilization.py $(BUILD)/snp_partition/final.odb,utilization.snp_partition)
+	$(call own_check,openroad -python scripts/utilization.py $(BUILD)/luxor_snp/final.odb $(BUILD)/snp_partition/final.odb,utilization.luxor_snp)
+
+clock-report:
+	$(call own_check,$(FLAT) CORNER=slow sta -no_init -exit scripts/clock_report.tcl,clock_report)
+
+# Every mode at both corners; a miss in one run does not hide the others
+flat-timing:
+	@mkdir -p $(BUILD)/flat; failed=0; for mode in func shift mbist; do for corner in slow fast; do \
+		$(FLAT) MODE=$$mode CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
+			> $(BUILD)/flat/flat_timing.$$mode.$$corner.log 2>&1 || failed=1; \
+		tail -4 $(BUILD)/flat/flat_timing.$$mode.$$corner.log; \
+	done; done; test $$failed -eq 0
+
+em-check:
+	$(call own_check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/snp_partition,em_check.snp_partition)
+	$(call own_check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/luxor_snp,em_check.luxor_snp)
+
+trunk-check:
+	$(call own_check,RUN=$(SIGNOFF_RUNS)/snp_partition openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.snp_partition)
+	$(call own_check,RUN=$(SIGNOFF_RUNS)/luxor_snp LIBS=$(BUILD)/snp_partition/views/snp_partition.typ.lib openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.luxor_snp)

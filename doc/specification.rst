@@ -299,9 +299,44 @@ The clock enters at the south centre, runs north in the centre channel to the sp
 centre, and branches to the four partition clock pins and the spine's own clusters.
 Insertion delay from the ``clk`` pin to every flop and SRAM is at most 5.1 ns, with skew
 at most 0.7 ns, both measured flat by our own script. Trunks use a double-width,
-double-spacing rule. The macro clocks may be tapped early within the skew limit, because
-the SRAM read path is the tightest in the partition. The clock tree has not been built
-yet.
+double-spacing rule.
+
+The trunks are placed by the clock-tree scripts before the tree builder runs, and the
+builder buffers only what lies below their ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trunk
+     - Tree builder
+   * - top
+     - ``clk`` pin, a wire up the centre channel to ``clk_trunk_spine`` at the spine centre,
+       which drives ``clk_trunk_west`` and ``clk_trunk_east`` (one above each pair of
+       partition clock pins) and ``clk_trunk_root``
+     - from ``clk_trunk_root``: the spine's registers and both working memories; ``ring_clk``
+       and ``tck`` from their pins
+   * - partition
+     - ``clk`` pin, ``clk_trunk_entry`` beside it and a wire north to ``clk_trunk_root`` at
+       the mean height of the registers
+     - from ``clk_trunk_root``: every register and clock gate, then each gated net from its
+       gate
+
+The nets between the pin and the ends of the trunk carry the double-width,
+double-spacing rule (``clock_trunk``). The builder clusters at most eight sinks on a leaf,
+the fanout limit of the cell library.
+
+Each memory's clock is taken from the tree four levels above the leaf buffer of its first
+read-data register, through a buffer of its own. That clocks the memory about 0.45 ns ahead
+of its registers at the slow corner (about half of that at the fast corner): the memories'
+inputs need 0.37 ns of hold at the fast corner, and the address and data inputs have about
+5 ns to spare while the read path gains the same amount. Hold repair makes up what the
+advance leaves at the fast corner.
+
+The builder starts a gated net at its gate, so the registers behind the snapshot buffer's
+clock gates come out about 0.3 ns ahead of the main tree. A chain of buffers in front of
+each gate's clock pin brings them to the main tree's mean latency (three stages of about
+0.11 ns on most gates).
 
 
 .. include:: sections/constraints.rst
