@@ -293,26 +293,37 @@ and no slot moves, so the schedule above holds as it is.
 - The matrix operand takes three steps. Its element is decoded three steps ahead of the slot, the
   word is selected and its length taken in the next step, and it is rounded to 18 bits in the step
   before the slot.
-- The buffer element, the basis column and the row and column of a P slot are registered, decoded
-  from the next step.
+- Each operand of the MAC is an AND-OR of its sources, selected by one-hot registers that are
+  decoded from the next step. The buffer element is decoded two steps ahead, and its sample is
+  registered in the step before the slot.
+- The W shifts are registered per column, and the P shift is formed from the element two steps
+  ahead of its slot. Their exponents are fixed once g/beta is written.
 - Result routing is decoded from the tag of the accumulate stage, and h, g and g/beta are written
   through one-hot enables.
 - y and W are rounded by a fixed 15 bits and e by 13. Only P keeps a variable shift, whose amount
-  less one is registered while renormalize is fixed. The normalizer also registers its shift less one.
+  less one is registered while renormalize is fixed.
+- The normalizer's first step already shifts by the multiple of eight in the amount, decided from
+  the top bits of the result rather than from its length. The second step shifts by at most seven
+  and rounds.
 - The product alignment does a floor right shift only. Its round bit enters the accumulator add as
   the carry, and a subtracting slot registers the inverted product with the inverted round bit,
   so the accumulate stage holds one add and the saturation.
-- The operand register holds a_i as it came. A conjugated slot forms a_r - a_i and adds the third
-  product instead of subtracting it.
-- The result register is a copy of the accumulator loaded only by the last slot of a group, so that
-  the accumulator feedback drives the adder alone.
+- A conjugated slot forms a_r - a_i. Any other slot registers a_i inverted and adds b_r + b_i back
+  with the third product, so that the third product is always added and the second multiply stage
+  has no select.
+- The accumulator is loaded with the preload when the first slot of a group enters the accumulate
+  stage, so that no select sits in front of the add. The result register is a copy of the
+  accumulator loaded only by the last slot of a group.
 - The exponent lowering registers the largest term of h[0] to h[2] and its comparisons before step
   91, so that at step 91 only the term of h[3] is formed and compared.
+- The re-orthonormalization counter takes the stagger of each buffer from a register, formed after
+  the first beat.
 
-The reciprocal unit registers the product of its Newton-Raphson correction as two partial
-products, which are summed with the subtraction in the next step.
+The reciprocal unit adds beta to q in its first stage, beside the leading-one search, so that d
+enters its input register without an add. Both products of the Newton-Raphson step are
+registered as two partial products, which are summed in the next step.
 
-These changes add about 200 flip-flops. After the flow's placement with its timing repair, the
-worst setup slack at the slow corner is -0.20 ns (total -4.0 ns, a few endpoints), against
--3.3 ns before. The worst remaining paths are the operand multiplexer of the h slots into the
-operand sums of the MAC (-0.20 ns) and the second normalizer step of h, g and g/beta (-0.13 ns).
+The flow's synthesis gives 44,388 cells, of which 4,356 are flip-flops. After the flow's placement
+with its timing repair, the worst setup slack at the slow corner is -0.23 ns (total -5.6 ns),
+against -3.3 ns before any of the changes above. The worst remaining paths are the two multiply
+stages of the MAC (-0.23 and -0.21 ns) and the first normalizer step (-0.19 ns).

@@ -1,7 +1,8 @@
 // Re-orthonormalization counters and away flags of the partition's 16 channels.
-// A channel's counter loads its stagger (channel * interval / 64) on its first snapshot after
-// initialization or after a change of the interval value, and counts enabled snapshots. When it reaches the
-// interval the channel is marked away until the Gram-Schmidt unit has stored its basis back.
+// A channel's counter loads its stagger (channel * interval / 64, formed when the snapshot is
+// loaded) on its first snapshot after initialization or after a change of the interval value, and
+// counts enabled snapshots. When it reaches the interval the channel is marked away until the
+// Gram-Schmidt unit has stored its basis back.
 module snp_channel_counters (
     input  wire        clk,
     input  wire        rst_n,
@@ -9,6 +10,7 @@ module snp_channel_counters (
     input  wire        count,
     input  wire [5:0]  count_channel,
     input  wire [10:0] count_interval,
+    input  wire [10:0] count_stagger,
     input  wire        count_restart,
     input  wire        restart,
     input  wire        fetch,
@@ -23,11 +25,10 @@ module snp_channel_counters (
     reg  [15:0] stale;
 
     wire [3:0]  slot = count_channel[5:2];
-    wire [16:0] stagger_product = count_channel * count_interval;
-    wire [10:0] stagger = stagger_product[16:6];
-    wire [10:0] current = (stale[slot] || count_restart) ? stagger : {1'b0, counter[slot]};
+    wire [10:0] current = (stale[slot] || count_restart) ? count_stagger : {1'b0, counter[slot]};
     wire [10:0] incremented = current + 11'd1;
-    wire        due = (incremented == count_interval);
+    wire [10:0] last_count = count_interval - 11'd1;
+    wire        due = (current == last_count);
 
     integer     i;
 

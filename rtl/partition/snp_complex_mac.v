@@ -33,7 +33,10 @@ module snp_complex_mac #(
     localparam signed [48:0] ACC_MAX = 49'sh0_7FFF_FFFF_FFFF;
     localparam signed [48:0] ACC_MIN = -49'sh0_8000_0000_0000;
 
-    // operand stage, with the sums of the three-product form formed ahead of the register
+    // Operand stage, with the sums of the three-product form formed ahead of the register. The
+    // factor a_i of the third product is inverted here unless the slot is conjugated, and
+    // b_r + b_i is added back in the second multiply stage, so that the third product is
+    // always added.
     wire signed [17:0]  a_real = operand_a[17:0];
     wire signed [17:0]  a_imag = operand_a[35:18];
     wire signed [17:0]  b_real = operand_b[17:0];
@@ -66,7 +69,7 @@ module snp_complex_mac #(
 
     always @(posedge clk) begin
         a_real1 <= a_real;
-        a_imag1 <= {a_imag[17], a_imag};
+        a_imag1 <= conjugate ? {a_imag[17], a_imag} : ~{a_imag[17], a_imag};
         b_real1 <= b_real;
         sum_a1 <= conjugate ? ({a_real[17], a_real} - {a_imag[17], a_imag}) : ({a_real[17], a_real} + {a_imag[17], a_imag});
         difference_b1 <= {b_imag[17], b_imag} - {b_real[17], b_real};
@@ -95,7 +98,7 @@ module snp_complex_mac #(
     reg signed [27:0]   second_high2;
     reg signed [28:0]   third_low2;
     reg signed [28:0]   third_high2;
-    reg                 conjugate2;
+    reg signed [18:0]   third_carry2;
     reg                 negate2;
     reg        [6:0]    shift2;
     reg                 start2;
@@ -120,7 +123,7 @@ module snp_complex_mac #(
         second_high2 <= difference_b1 * a_real_high;
         third_low2 <= sum_b1 * a_imag_low;
         third_high2 <= sum_b1 * a_imag_high;
-        conjugate2 <= conjugate1;
+        third_carry2 <= conjugate1 ? 19'sd0 : sum_b1;
         negate2 <= negate1;
         shift2 <= shift1;
         start2 <= start1;
@@ -128,12 +131,12 @@ module snp_complex_mac #(
         scale2 <= scale1;
     end
 
-    // Multiply stage 2: real = first - third, imag = first + second. The operand register holds
-    // a_i as it came, so the third product of a conjugated slot is added instead.
+    // multiply stage 2: real = first + third, imag = first + second
     wire signed [38:0] first = ({{11{first_high2[27]}}, first_high2} <<< 9) + {{10{first_low2[28]}}, first_low2};
     wire signed [38:0] second = ({{11{second_high2[27]}}, second_high2} <<< 9) + {{10{second_low2[28]}}, second_low2};
-    wire signed [38:0] third = ({{10{third_high2[28]}}, third_high2} <<< 9) + {{10{third_low2[28]}}, third_low2};
-    wire signed [38:0] product_real = conjugate2 ? (first + third) : (first - third);
+    wire signed [38:0] third = ({{10{third_high2[28]}}, third_high2} <<< 9) + {{10{third_low2[28]}}, third_low2}
+                             + {{20{third_carry2[18]}}, third_carry2};
+    wire signed [38:0] product_real = first + third;
     wire signed [38:0] product_imag = first + second;
 
     reg                 valid3;
@@ -192,16 +195,7 @@ module snp_complex_mac #(
     reg signed [48:0]   imag4;
     reg                 carry_real4;
     reg                 carry_imag4;
-    reg                 start4;
-    reg signed [47:0]   preload_real4;
-    reg signed [47:0]   preload_imag4;
     reg [TAG_WIDTH-1:0] tag4;
-
-    // preload scales: x << 13, beta << 14, W << 15, P mantissa << 16
-    wire signed [20:0] preload_real3 = preload3[20:0];
-    wire signed [20:0] preload_imag3 = preload3[41:21];
-    wire signed [47:0] preload_real_wide = {{27{preload_real3[20]}}, preload_real3};
-    wire signed [47:0] preload_imag_wide = {{27{preload_imag3[20]}}, preload_imag3};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -218,20 +212,23 @@ module snp_complex_mac #(
         imag4 <= negate3 ? ~{aligned_imag[47], aligned_imag} : {aligned_imag[47], aligned_imag};
         carry_real4 <= negate3 ^ round_real;
         carry_imag4 <= negate3 ^ round_imag;
-        start4 <= start3;
-        preload_real4 <= preload_real_wide <<< (5'd13 + {3'd0, scale3});
-        preload_imag4 <= preload_imag_wide <<< (5'd13 + {3'd0, scale3});
     end
 
-    // saturating accumulate
+    // preload scales: x << 13, beta << 14, W << 15, P mantissa << 16
+    wire signed [20:0] preload_real3 = preload3[20:0];
+    wire signed [20:0] preload_imag3 = preload3[41:21];
+    wire signed [47:0] preload_real_wide = {{27{preload_real3[20]}}, preload_real3};
+    wire signed [47:0] preload_imag_wide = {{27{preload_imag3[20]}}, preload_imag3};
+    wire signed [47:0] preload_real_scaled = preload_real_wide <<< (5'd13 + {3'd0, scale3});
+    wire signed [47:0] preload_imag_scaled = preload_imag_wide <<< (5'd13 + {3'd0, scale3});
+
+    // Saturating accumulate. The accumulator is loaded with the preload when the first slot of a
+    // group enters the accumulate stage, so that the add sees no select in front of it.
     reg signed [47:0] acc_real;
     reg signed [47:0] acc_imag;
 
-    wire signed [47:0] base_real = start4 ? preload_real4 : acc_real;
-    wire signed [47:0] base_imag = start4 ? preload_imag4 : acc_imag;
-
-    wire signed [48:0] sum_real = {base_real[47], base_real} + real4 + {48'd0, carry_real4};
-    wire signed [48:0] sum_imag = {base_imag[47], base_imag} + imag4 + {48'd0, carry_imag4};
+    wire signed [48:0] sum_real = {acc_real[47], acc_real} + real4 + {48'd0, carry_real4};
+    wire signed [48:0] sum_imag = {acc_imag[47], acc_imag} + imag4 + {48'd0, carry_imag4};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -253,7 +250,10 @@ module snp_complex_mac #(
     reg  [47:0] final_imag;
 
     always @(posedge clk) begin
-        if (valid4) begin
+        if (valid3 && start3) begin
+            acc_real <= preload_real_scaled;
+            acc_imag <= preload_imag_scaled;
+        end else if (valid4) begin
             acc_real <= saturated_real;
             acc_imag <= saturated_imag;
         end

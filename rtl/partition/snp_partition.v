@@ -471,6 +471,20 @@ module snp_partition #(
     wire        swap_store_done;
     wire [3:0]  swap_slot;
 
+    // The counter stagger (channel * interval / 64) of each buffer is registered, because a
+    // snapshot starts at least eight cycles after its channel and interval were taken.
+    reg  [10:0] stagger [0:DEPTH-1];
+
+    generate
+        for (g = 0; g < DEPTH; g = g + 1) begin : held
+            wire [16:0] product = channel[g] * interval[g];
+
+            always @(posedge clk) begin
+                stagger[g] <= product[16:6];
+            end
+        end
+    endgenerate
+
     snp_channel_counters u_counters (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -478,6 +492,7 @@ module snp_partition #(
         .count          (start),
         .count_channel  (channel[head_index]),
         .count_interval (interval[head_index]),
+        .count_stagger  (stagger[head_index]),
         .count_restart  (restart[head_index]),
         .restart        (!head_found && (compute_sequence != in_sequence) && skipped_restart),
         .fetch          (swap_fetch),

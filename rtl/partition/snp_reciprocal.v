@@ -1,11 +1,13 @@
 // Reciprocal unit: 1/d from a normalized mantissa, a table seed and one Newton-Raphson step.
-// For 2^29 <= value < 2^47 it gives mantissa and exponent with value * 2^-30 close to
+// The input d = value + beta * 2^14 is summed in the first stage, beside the leading-one search.
+// For 2^29 <= d < 2^47 it gives mantissa and exponent with d * 2^-30 close to
 // 2^(t - 13) / mantissa. The result is in the output registers eight cycles after start.
 module snp_reciprocal (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
     input  wire [46:0] value,
+    input  wire [15:0] beta,
     output reg         done,
     output reg  [17:0] mantissa,
     output reg  [5:0]  exponent
@@ -20,22 +22,26 @@ module snp_reciprocal (
             valid <= {valid[6:0], start};
     end
 
-    // input register
+    // input registers
     reg  [46:0] value1;
+    reg  [15:0] beta1;
 
     always @(posedge clk) begin
-        if (start)
+        if (start) begin
             value1 <= value;
+            beta1 <= beta;
+        end
     end
 
-    // leading one
+    // sum and leading one
+    wire [46:0] sum = {value1[46:14] + {17'd0, beta1}, value1[13:0]};
     reg  [5:0]  lead;
     integer     bit_index;
 
     always @(*) begin
         lead = 6'd0;
         for (bit_index = 0; bit_index < 47; bit_index = bit_index + 1) begin
-            if (value1[bit_index])
+            if (sum[bit_index])
                 lead = bit_index[5:0];
         end
     end
@@ -44,7 +50,7 @@ module snp_reciprocal (
     reg  [5:0]  lead2;
 
     always @(posedge clk) begin
-        value2 <= value1;
+        value2 <= sum;
         lead2 <= lead;
     end
 
@@ -102,15 +108,19 @@ module snp_reciprocal (
         lead6 <= lead5;
     end
 
-    reg  [28:0] refined7;
+    // the refined value is registered as two partial products as well
+    reg  [19:0] low_refined7;
+    reg  [19:0] high_refined7;
     reg  [5:0]  lead7;
 
     always @(posedge clk) begin
-        refined7 <= seed6 * correction6;
+        low_refined7 <= seed6 * correction6[8:0];
+        high_refined7 <= seed6 * correction6[17:9];
         lead7 <= lead6;
     end
 
     // round, limit to 2^17 - 1
+    wire [28:0] refined7 = {high_refined7, 9'd0} + {9'd0, low_refined7};
     wire [18:0] rounded = (refined7 + 29'd1024) >> 11;
 
     always @(posedge clk or negedge rst_n) begin

@@ -211,6 +211,37 @@ module snp_sequencer (
         end
     endfunction
 
+    // residual groups fill the steps around d, g and g/beta: {slot, column, row}
+    function [6:0] residual_slot;
+        input [7:0] at;
+        reg   [7:0] offset;
+        begin
+            residual_slot = 7'd0;
+            offset = 8'd0;
+            if ((at >= 8'd85) && (at < 8'd89)) begin
+                offset = at - 8'd85;
+                residual_slot = {1'b1, offset[1:0], 4'd0};
+            end else if ((at >= 8'd96) && (at < 8'd108)) begin
+                offset = at - 8'd96;
+                residual_slot = {1'b1, offset[1:0], 4'd1 + {2'd0, offset[3:2]}};
+            end else if ((at >= 8'd112) && (at < 8'd116)) begin
+                offset = at - 8'd112;
+                residual_slot = {1'b1, offset[1:0], 4'd4};
+            end else if ((at >= 8'd120) && (at < 8'd164)) begin
+                offset = at - 8'd120;
+                residual_slot = {1'b1, offset[1:0], 4'd5 + offset[5:2]};
+            end
+        end
+    endfunction
+
+    // a 16-bit sample pair as an 18-bit operand pair
+    function [35:0] widen;
+        input [31:0] sample;
+        begin
+            widen = {{2{sample[31]}}, sample[31:16], {2{sample[15]}}, sample[15:0]};
+        end
+    endfunction
+
     function diagonal;
         input [3:0] element;
         begin
@@ -285,35 +316,10 @@ module snp_sequencer (
     wire [7:0]  next_step = start ? 8'd0 : step + 8'd1;
     wire        next_active = start || (active && (step != 8'd254));
 
-    reg         next_in_e;
-    reg  [7:0]  next_e_base;
-    reg  [3:0]  next_e_row;
-
-    // residual groups fill the steps around d, g and g/beta
-    always @(*) begin
-        next_in_e = 1'b0;
-        next_e_base = 8'd0;
-        next_e_row = 4'd0;
-        if (next_active) begin
-            if ((next_step >= 8'd85) && (next_step < 8'd89)) begin
-                next_in_e = 1'b1;
-                next_e_base = 8'd85;
-                next_e_row = 4'd0;
-            end else if ((next_step >= 8'd96) && (next_step < 8'd108)) begin
-                next_in_e = 1'b1;
-                next_e_base = 8'd96;
-                next_e_row = 4'd1 + ((next_step - 8'd96) >> 2);
-            end else if ((next_step >= 8'd112) && (next_step < 8'd116)) begin
-                next_in_e = 1'b1;
-                next_e_base = 8'd112;
-                next_e_row = 4'd4;
-            end else if ((next_step >= 8'd120) && (next_step < 8'd164)) begin
-                next_in_e = 1'b1;
-                next_e_base = 8'd120;
-                next_e_row = 4'd5 + ((next_step - 8'd120) >> 2);
-            end
-        end
-    end
+    wire [6:0]  next_residual = next_active ? residual_slot(next_step) : 7'd0;
+    wire        next_in_e = next_residual[6];
+    wire [1:0]  next_e_column = next_residual[5:4];
+    wire [3:0]  next_e_row = next_residual[3:0];
 
     reg         in_y;
     reg         in_h;
@@ -327,13 +333,26 @@ module snp_sequencer (
     reg  [3:0]  h_index;
     reg  [5:0]  w_index;
     reg  [4:0]  p_index;
-    reg  [1:0]  p_row;
-    reg  [1:0]  p_column;
     reg  [1:0]  d_row;
     reg  [1:0]  gain_index;
     reg  [3:0]  e_row;
     reg  [1:0]  e_column;
+    reg         slot_conjugate;
 
+    // Operand sources, one-hot by source and index, so that each operand is an AND-OR of
+    // registered selects
+    reg  [3:0]  a_basis_select;
+    reg         a_matrix_select;
+    reg  [3:0]  a_y_select;
+    reg  [3:0]  a_h_select;
+    reg  [3:0]  a_g_select;
+    reg         b_sample_select;
+    reg  [3:0]  b_y_select;
+    reg  [3:0]  b_h_select;
+    reg         b_inverse_select;
+    reg         b_beta_select;
+    reg         b_correction_select;
+    reg  [3:0]  b_gb_select;
 
     // The matrix operand takes three steps: the element is decoded three steps ahead of its issue,
     // then the word is selected and its length taken, then it is rounded to 18 bits and the product
@@ -385,27 +404,55 @@ module snp_sequencer (
     wire        next_in_w = next_active && (next_step >= W_FIRST) && (next_step < W_FIRST + 64);
     wire [5:0]  next_y_index = next_step - Y_FIRST;
     wire [5:0]  next_w_index = next_step - W_FIRST;
-    wire [1:0]  next_e_column = next_step[1:0] - next_e_base[1:0];
     wire [4:0]  next_p_index = next_step - P_FIRST;
+    wire        next_in_h = next_active && (next_step >= H_FIRST) && (next_step < H_FIRST + 16);
+    wire        next_in_d = next_active && (next_step >= D_FIRST) && (next_step < D_FIRST + 4);
+    wire        next_in_g = next_active && (next_step >= G_FIRST) && (next_step < G_FIRST + 4);
+    wire        next_in_gb = next_active && (next_step >= GB_FIRST) && (next_step < GB_FIRST + 4);
+    wire        next_in_p = next_active && (next_step >= P_FIRST) && (next_step <= LAST_ISSUE);
+    wire [3:0]  next_h_index = next_step - H_FIRST;
+    wire        next_p_product = next_in_p && next_p_index[0];
+    wire        next_p_scale = next_in_p && !next_p_index[0];
     reg  [1:0]  basis_column;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sample_element <= 4'd0;
+        if (!rst_n)
             basis_column <= 2'd0;
-        end else if (next_in_y) begin
-            sample_element <= next_y_index[3:0];
+        else if (next_in_y)
             basis_column <= next_y_index[5:4];
-        end else if (next_in_e) begin
-            sample_element <= next_e_row;
+        else if (next_in_e)
             basis_column <= next_e_column;
-        end else if (next_in_w) begin
-            sample_element <= next_w_index[5:2];
+        else if (next_in_w)
             basis_column <= next_w_index[1:0];
-        end else begin
-            sample_element <= 4'd0;
+        else
             basis_column <= 2'd0;
-        end
+    end
+
+    // The buffer element is decoded two steps ahead and its sample registered, so that the slot
+    // takes the sample from a flop. A sample is never read in the step after it is written.
+    wire [7:0]  following_step = next_step + 8'd1;
+    wire        following_in_y = next_active && (following_step >= Y_FIRST) && (following_step < Y_FIRST + 64);
+    wire        following_in_w = next_active && (following_step >= W_FIRST) && (following_step < W_FIRST + 64);
+    wire [6:0]  following_residual = next_active ? residual_slot(following_step) : 7'd0;
+    wire [5:0]  following_y_index = following_step - Y_FIRST;
+    wire [5:0]  following_w_index = following_step - W_FIRST;
+    reg  [31:0] sample_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sample_element <= 4'd0;
+        else if (following_in_y)
+            sample_element <= following_y_index[3:0];
+        else if (following_residual[6])
+            sample_element <= following_residual[3:0];
+        else if (following_in_w)
+            sample_element <= following_w_index[5:2];
+        else
+            sample_element <= 4'd0;
+    end
+
+    always @(posedge clk) begin
+        sample_value <= sample_data;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -422,31 +469,64 @@ module snp_sequencer (
             h_index <= 4'd0;
             w_index <= 6'd0;
             p_index <= 5'd0;
-            p_row <= 2'd0;
-            p_column <= 2'd0;
             d_row <= 2'd0;
             gain_index <= 2'd0;
             e_row <= 4'd0;
             e_column <= 2'd0;
+            slot_conjugate <= 1'b0;
         end else begin
             in_y <= next_in_y;
-            in_h <= next_active && (next_step >= H_FIRST) && (next_step < H_FIRST + 16);
-            in_d <= next_active && (next_step >= D_FIRST) && (next_step < D_FIRST + 4);
-            in_g <= next_active && (next_step >= G_FIRST) && (next_step < G_FIRST + 4);
-            in_gb <= next_active && (next_step >= GB_FIRST) && (next_step < GB_FIRST + 4);
+            in_h <= next_in_h;
+            in_d <= next_in_d;
+            in_g <= next_in_g;
+            in_gb <= next_in_gb;
             in_e <= next_in_e;
             in_w <= next_in_w;
-            in_p <= next_active && (next_step >= P_FIRST) && (next_step <= LAST_ISSUE);
+            in_p <= next_in_p;
             y_index <= next_y_index;
-            h_index <= next_step - H_FIRST;
+            h_index <= next_h_index;
             w_index <= next_w_index;
             p_index <= next_p_index;
-            p_row <= row_of(next_p_index[4:1]);
-            p_column <= column_of(next_p_index[4:1]);
             d_row <= next_step - D_FIRST;
             gain_index <= next_step[1:0];
             e_row <= next_e_row;
             e_column <= next_e_column;
+            slot_conjugate <= next_in_y || (next_in_h && (next_h_index[3:2] > next_h_index[1:0]))
+                           || next_in_d || next_in_w || next_p_product;
+        end
+    end
+
+    wire [1:0]  next_d_row = next_step - D_FIRST;
+    wire [3:0]  next_p_row = row_of(next_p_index[4:1]);
+    wire [3:0]  next_p_column = column_of(next_p_index[4:1]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_basis_select <= 4'd0;
+            a_matrix_select <= 1'b0;
+            a_y_select <= 4'd0;
+            a_h_select <= 4'd0;
+            a_g_select <= 4'd0;
+            b_sample_select <= 1'b0;
+            b_y_select <= 4'd0;
+            b_h_select <= 4'd0;
+            b_inverse_select <= 1'b0;
+            b_beta_select <= 1'b0;
+            b_correction_select <= 1'b0;
+            b_gb_select <= 4'd0;
+        end else begin
+            a_basis_select <= next_in_y ? (4'd1 << next_y_index[5:4]) : next_in_e ? (4'd1 << next_e_column) : 4'd0;
+            a_matrix_select <= next_in_h || next_p_scale;
+            a_y_select <= next_in_d ? (4'd1 << next_d_row) : 4'd0;
+            a_h_select <= next_in_g ? (4'd1 << next_step[1:0]) : next_p_product ? (4'd1 << next_p_column[1:0]) : 4'd0;
+            a_g_select <= (next_in_gb || next_in_w) ? (4'd1 << next_step[1:0]) : 4'd0;
+            b_sample_select <= next_in_y || next_in_w;
+            b_y_select <= next_in_h ? (4'd1 << next_h_index[1:0]) : next_in_e ? (4'd1 << next_e_column) : 4'd0;
+            b_h_select <= next_in_d ? (4'd1 << next_d_row) : 4'd0;
+            b_inverse_select <= next_in_g;
+            b_beta_select <= next_in_gb;
+            b_correction_select <= next_p_scale;
+            b_gb_select <= next_p_product ? (4'd1 << next_p_row[1:0]) : 4'd0;
         end
     end
 
@@ -462,8 +542,12 @@ module snp_sequencer (
         endcase
     end
 
-    wire [35:0] basis_operand = {{2{basis_sample[31]}}, basis_sample[31:16], {2{basis_sample[15]}}, basis_sample[15:0]};
-    wire [35:0] sample_operand = {{2{sample_data[31]}}, sample_data[31:16], {2{sample_data[15]}}, sample_data[15:0]};
+    wire [31:0] basis_word [0:3];
+
+    assign basis_word[0] = basis0_read_data[31:0];
+    assign basis_word[1] = basis0_read_data[63:32];
+    assign basis_word[2] = basis1_read_data[31:0];
+    assign basis_word[3] = basis1_read_data[63:32];
 
 
     // exponents of the shifted products
@@ -471,16 +555,56 @@ module snp_sequencer (
     wire [3:0]  p_element = p_index[4:1];
 
     wire signed [9:0] d_shift = $signed({5'd0, h_shift[d_row]}) + $signed({4'd0, exponent_lowered}) - 10'sd38;
-    wire signed [9:0] w_shift = $signed({5'd0, g_shift[w_column]}) + $signed({5'd0, h_shift[w_column]})
-                              + $signed({4'd0, exponent_lowered}) - $signed({4'd0, d_exponent}) - 10'sd27;
-    wire signed [9:0] p_shift = $signed({5'd0, gb_shift[p_row]}) + $signed({5'd0, g_shift[p_row]})
-                              + $signed({5'd0, h_shift[p_row]}) + $signed({5'd0, h_shift[p_column]})
-                              + $signed({4'd0, exponent_lowered}) - $signed({4'd0, d_exponent}) - 10'sd55;
 
-    reg         issue;
+    // The W and P shifts are registered ahead of their slots. Their exponents are fixed once
+    // g/beta is written, long before the first W slot.
+    reg  [6:0]  w_shift [0:3];
+    integer     gain;
+
+    always @(posedge clk) begin
+        for (gain = 0; gain < 4; gain = gain + 1)
+            w_shift[gain] <= clamp_shift($signed({5'd0, g_shift[gain]}) + $signed({5'd0, h_shift[gain]})
+                                         + $signed({4'd0, exponent_lowered}) - $signed({4'd0, d_exponent}) - 10'sd27);
+    end
+
+    // P shift from the element two steps ahead of its slot, in two steps
+    wire [3:0]  ahead_row = row_of(matrix_element);
+    wire [3:0]  ahead_column = column_of(matrix_element);
+    reg  [6:0]  p_terms;
+    reg  [6:0]  p_shift;
+
+    always @(posedge clk) begin
+        p_terms <= {2'd0, gb_shift[ahead_row[1:0]]} + {2'd0, g_shift[ahead_row[1:0]]}
+                 + {2'd0, h_shift[ahead_row[1:0]]} + {2'd0, h_shift[ahead_column[1:0]]};
+        p_shift <= clamp_shift($signed({3'd0, p_terms}) + $signed({4'd0, exponent_lowered})
+                               - $signed({4'd0, d_exponent}) - 10'sd55);
+    end
+
+    // operands (a W slot takes g at the gain index, because W_FIRST is a multiple of four)
     reg  [35:0] operand_a;
     reg  [35:0] operand_b;
-    reg         conjugate;
+    integer     source;
+
+    always @(*) begin
+        operand_a = {36{a_matrix_select}} & matrix_operand;
+        operand_b = ({36{b_sample_select}} & widen(sample_value))
+                  | ({36{b_inverse_select}} & {18'd0, d_inverse})
+                  | ({36{b_beta_select}} & {18'd0, beta_factor})
+                  | ({36{b_correction_select}} & {18'd0, beta_factor - 18'd65536});
+        for (source = 0; source < 4; source = source + 1) begin
+            operand_a = operand_a
+                      | ({36{a_basis_select[source]}} & widen(basis_word[source]))
+                      | ({36{a_y_select[source]}} & y_value[source])
+                      | ({36{a_h_select[source]}} & h_value[source])
+                      | ({36{a_g_select[source]}} & g_value[source]);
+            operand_b = operand_b
+                      | ({36{b_y_select[source]}} & y_value[source])
+                      | ({36{b_h_select[source]}} & h_value[source])
+                      | ({36{b_gb_select[source]}} & gb_value[source]);
+        end
+    end
+
+    reg         issue;
     reg         negate;
     reg  [6:0]  shift;
     reg         group_start;
@@ -492,9 +616,6 @@ module snp_sequencer (
 
     always @(*) begin
         issue = 1'b0;
-        operand_a = 36'd0;
-        operand_b = 36'd0;
-        conjugate = 1'b0;
         negate = 1'b0;
         shift = 7'd0;
         group_start = 1'b1;
@@ -507,9 +628,6 @@ module snp_sequencer (
         if (in_y) begin
             // y[k] = sum over n of conj(W[n][k]) x[n]
             issue = 1'b1;
-            operand_a = basis_operand;
-            operand_b = sample_operand;
-            conjugate = 1'b1;
             group_start = (y_index[3:0] == 4'd0);
             tag_kind = KIND_Y;
             tag_index = {4'd0, y_index[5:4]};
@@ -517,9 +635,6 @@ module snp_sequencer (
         end else if (in_h) begin
             // h[i] = sum over j of P[i][j] y[j]
             issue = 1'b1;
-            operand_a = matrix_operand;
-            operand_b = y_value[h_index[1:0]];
-            conjugate = (h_index[3:2] > h_index[1:0]);
             shift = {5'd0, matrix_shift};
             group_start = (h_index[1:0] == 2'd0);
             tag_kind = KIND_H;
@@ -528,33 +643,24 @@ module snp_sequencer (
         end else if (in_d) begin
             // q = sum of conj(y[i]) h[i]
             issue = 1'b1;
-            operand_a = y_value[d_row];
-            operand_b = h_value[d_row];
-            conjugate = 1'b1;
             shift = clamp_shift(d_shift);
             group_start = (d_row == 2'd0);
             tag_kind = KIND_D;
             tag_last = (d_row == 2'd3);
         end else if (in_g) begin
             issue = 1'b1;
-            operand_a = h_value[gain_index];
-            operand_b = {18'd0, d_inverse};
             tag_kind = KIND_G;
             tag_index = {4'd0, gain_index};
         end else if (in_gb) begin
             issue = 1'b1;
-            operand_a = g_value[gain_index];
-            operand_b = {18'd0, beta_factor};
             tag_kind = KIND_GB;
             tag_index = {4'd0, gain_index};
         end else if (in_e) begin
             // e[n] = x[n] - sum over k of W[n][k] y[k]
             issue = 1'b1;
-            operand_a = basis_operand;
-            operand_b = y_value[e_column];
             negate = 1'b1;
             group_start = (e_column == 2'd0);
-            preload = {{5{sample_data[31]}}, sample_data[31:16], {5{sample_data[15]}}, sample_data[15:0]};
+            preload = {{5{sample_value[31]}}, sample_value[31:16], {5{sample_value[15]}}, sample_value[15:0]};
             preload_scale = 2'd0;
             tag_kind = KIND_E;
             tag_index = {2'd0, e_row};
@@ -562,10 +668,7 @@ module snp_sequencer (
         end else if (in_w) begin
             // W[n][k] += e[n] conj(g[k])
             issue = 1'b1;
-            operand_a = g_value[w_column];
-            operand_b = sample_operand;
-            conjugate = 1'b1;
-            shift = clamp_shift(w_shift);
+            shift = w_shift[w_column];
             preload = {{5{basis_sample[31]}}, basis_sample[31:16], {5{basis_sample[15]}}, basis_sample[15:0]};
             preload_scale = 2'd2;
             tag_kind = KIND_W;
@@ -576,18 +679,13 @@ module snp_sequencer (
             tag_kind = KIND_P;
             tag_index = {2'd0, p_element};
             if (!p_index[0]) begin
-                operand_a = matrix_operand;
-                operand_b = {18'd0, beta_factor - 18'd65536};
                 shift = {5'd0, matrix_shift};
                 preload = matrix_word;
                 preload_scale = 2'd3;
                 tag_last = 1'b0;
             end else begin
-                operand_a = h_value[p_column];
-                operand_b = gb_value[p_row];
-                conjugate = 1'b1;
                 negate = 1'b1;
-                shift = clamp_shift(p_shift);
+                shift = p_shift;
                 group_start = 1'b0;
             end
         end
@@ -609,7 +707,7 @@ module snp_sequencer (
         .issue         (issue),
         .operand_a     (operand_a),
         .operand_b     (operand_b),
-        .conjugate     (conjugate),
+        .conjugate     (slot_conjugate),
         .negate        (negate),
         .shift         (shift),
         .start         (group_start),
@@ -692,11 +790,7 @@ module snp_sequencer (
     reg  [3:0]  h_capture;
     reg  [3:0]  g_capture;
     reg  [3:0]  gb_capture;
-    reg  signed [48:0] normalize_real;
-    reg  signed [48:0] normalize_imag;
     reg  [4:0]  normalize_shift;
-    reg  [4:0]  normalize_less;
-    reg         normalize_zero;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -714,18 +808,39 @@ module snp_sequencer (
     wire [5:0]  q_length = length48(result_real, 48'd0);
     wire [4:0]  q_lower = (!result_real[47] && (q_length > 6'd34)) ? q_length - 6'd30 : 5'd0;
 
+    // The first step already shifts by the multiple of eight in the amount, less one, decided
+    // from the top bits rather than from the length. The second step shifts by the low three bits
+    // of the amount, and its last bit shifted out is the round bit.
+    wire [47:0] result_magnitude = (result_real ^ {48{result_real[47]}}) | (result_imag ^ {48{result_imag[47]}});
+    wire        q_over = !result_real[47] && (result_real[46:45] != 2'd0);
+    wire        q_above = !result_real[47] && (result_real[44:37] != 8'd0);
+    wire        length_over = (result_magnitude[47:32] != 16'd0);
+    wire [1:0]  coarse = (result_kind == KIND_D) ? {q_over, !q_over && q_above}
+                                                 : {length_over, (result_magnitude[47:40] != 8'd0)
+                                                                 || (!length_over && (result_magnitude[31:24] != 8'd0))};
+    reg  signed [49:0] normalize_real;
+    reg  signed [49:0] normalize_imag;
+
     always @(posedge clk) begin
-        normalize_real <= real_wide;
-        normalize_imag <= imag_wide;
+        case (coarse)
+            2'd0: normalize_real <= real_wide <<< 1;
+            2'd1: normalize_real <= real_wide >>> 7;
+            2'd2: normalize_real <= real_wide >>> 15;
+            default: normalize_real <= real_wide >>> 23;
+        endcase
+        case (coarse)
+            2'd0: normalize_imag <= imag_wide <<< 1;
+            2'd1: normalize_imag <= imag_wide >>> 7;
+            2'd2: normalize_imag <= imag_wide >>> 15;
+            default: normalize_imag <= imag_wide >>> 23;
+        endcase
         normalize_shift <= (result_kind == KIND_D) ? q_lower : (result_length > 6'd17) ? result_length - 6'd17 : 5'd0;
-        normalize_less <= (result_kind == KIND_D) ? q_lower - 5'd1 : result_length - 6'd18;
-        normalize_zero <= (result_kind == KIND_D) ? (q_lower == 5'd0) : (result_length <= 6'd17);
     end
 
-    wire signed [48:0] normalize_real_partial = normalize_zero ? (normalize_real <<< 1) : (normalize_real >>> normalize_less);
-    wire signed [48:0] normalize_imag_partial = normalize_zero ? (normalize_imag <<< 1) : (normalize_imag >>> normalize_less);
-    wire signed [48:0] normalize_real_floor = normalize_real_partial >>> 1;
-    wire signed [48:0] normalize_imag_floor = normalize_imag_partial >>> 1;
+    wire signed [49:0] normalize_real_partial = normalize_real >>> normalize_shift[2:0];
+    wire signed [49:0] normalize_imag_partial = normalize_imag >>> normalize_shift[2:0];
+    wire signed [48:0] normalize_real_floor = normalize_real_partial[49:1];
+    wire signed [48:0] normalize_imag_floor = normalize_imag_partial[49:1];
     // the shift makes the floor value fit 18 bits, so only its low bits are needed
     wire [17:0] normalized_real = ((normalize_real_floor[17:0] == 18'h1FFFF) && normalize_real_partial[0])
                                 ? 18'h1FFFF : normalize_real_floor[17:0] + {17'd0, normalize_real_partial[0]};
@@ -768,15 +883,13 @@ module snp_sequencer (
     wire signed [7:0] to_ceiling = 8'sd63 - $signed({2'd0, exponent_lowered});
     wire signed [7:0] to_floor = -$signed({2'd0, exponent_lowered});
 
-    // d, its reciprocal and 1/beta
-    wire signed [48:0] beta_scaled = {18'd0, beta_effective, 14'd0};
+    // d, its reciprocal and 1/beta. The unit adds beta itself, to a q that is below 2^34 after
+    // the lowering, or to zero for 1/beta and for a negative q.
     wire        d_result = result_last && (result_kind == KIND_D);
     reg         reciprocal_for_d;
     wire        reciprocal_for_beta = active && (step == 8'd0) && (!inverse_valid || (inverted_beta != beta));
-    // q is below 2^34 after the lowering, and beta has 14 zero bits below it
-    wire [20:0] d_high = normalize_real_floor[34:14] + {5'd0, beta_effective};
-    wire [46:0] reciprocal_input = reciprocal_for_d ? (normalize_real[48] ? beta_scaled[46:0] : {12'd0, d_high, normalize_real_floor[13:0]})
-                                                    : {17'd0, beta_effective, 14'd0};
+    wire        q_positive = reciprocal_for_d && !normalize_real[49];
+    wire [46:0] reciprocal_input = {12'd0, normalize_real_floor[34:0] & {35{q_positive}}};
     reg         reciprocal_target_d;
 
     snp_reciprocal u_reciprocal (
@@ -784,6 +897,7 @@ module snp_sequencer (
         .rst_n    (rst_n),
         .start    (reciprocal_for_d | reciprocal_for_beta),
         .value    (reciprocal_input),
+        .beta     (beta_effective),
         .done     (reciprocal_done),
         .mantissa (reciprocal_mantissa),
         .exponent (reciprocal_exponent)
