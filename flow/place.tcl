@@ -12,7 +12,14 @@ set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2
 # Ports get their own buffers, then slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+
+# The functional SDC holds the test controls by case analysis, which keeps
+# repair_design off their nets: scan_en reached 4,309 pins unbuffered. They
+# get their buffer trees with the analysis lifted.
+set held [get_ports -quiet {scan_en test_mode bist_enable}]
+unset_case_analysis $held
 repair_design
+read_constraints
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
 
 remove_rebuffer_chains

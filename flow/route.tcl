@@ -19,14 +19,14 @@ file mkdir $reports
 # A few overflows remain in the 8 um gap between the partition's two
 # northern memories; the detailed router takes them up locally
 global_route -congestion_report_file $reports/6_global_route.congestion.rpt \
-    -congestion_iterations 50 -allow_congestion -verbose
+    -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Antennas: diodes by the global routes, then the routes again round them
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
 detailed_placement
 check_placement -verbose
 
