@@ -4,7 +4,7 @@ Runs table
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.21 ns setup
 uncertainty, with scan flops and clock gates in the netlist. Placement runs have ideal clocks,
-so their hold column is not meaningful yet. Global routing has not been run, so the overflow
+so their hold column is not meaningful yet. Where global routing has not been run, the overflow
 column gives the placer's routability estimate (RC-weighted congestion) instead. DRC has not
 been run on any database yet.
 
@@ -74,6 +74,86 @@ was made during the first session.
      - n/a
      - not run
      - 903,564 (54.1%)
+   * - 11
+     - partition
+     - 7221e2b flow, every module mapped alone
+     - placement
+     - -0.95
+     - -19.9
+     - -0.46
+     - n/a
+     - not run
+     - 926,351 (55%)
+   * - 13
+     - partition
+     - 7221e2b flow, sequencer mapped alone
+     - placement
+     - -1.93
+     - -110.4
+     - -0.53
+     - n/a
+     - not run
+     - 921,652 (55%)
+   * - 14
+     - partition
+     - as 13, Booth multipliers
+     - placement
+     - -1.10
+     - -118.5
+     - -0.46
+     - n/a
+     - not run
+     - 920,721 (55%)
+   * - 16
+     - partition
+     - flat, Booth multipliers
+     - placement
+     - -0.71
+     - -38.9
+     - -0.59
+     - n/a
+     - not run
+     - 908,287 (54%)
+   * - 18
+     - partition
+     - 3fe9a59
+     - placement
+     - -0.40
+     - -47.6
+     - -0.58
+     - n/a
+     - not run
+     - 904,304 (54%)
+   * - 18
+     - partition
+     - 3fe9a59
+     - clock tree
+     - -0.51
+     - -49.8
+     - 0.03
+     - n/a
+     - not run
+     - 958,513 (57%)
+   * - 18
+     - partition
+     - 3fe9a59
+     - global route, stopped in antenna repair
+     - -2.05
+     - -421.3
+     - -0.16
+     - 62
+     - not run
+     - 958,513 (57%)
+   * - 19
+     - partition
+     - 15378ae (pipelined partition, test-control trees)
+     - placement
+     - -0.23
+     - -5.6
+     - -0.52
+     - n/a
+     - not run
+     - 907,231 (54%)
    * - 7
      - top
      - after 99b38c0, views of run 3
@@ -104,7 +184,68 @@ was made during the first session.
      - n/a
      - not run
      - 7,319,852 die
+   * - 12
+     - top
+     - 7221e2b flow, every module mapped alone, views of run 9
+     - placement
+     - -0.80
+     - -23.8
+     - -0.52
+     - n/a
+     - not run
+     - 7,322,045 die
+   * - 15
+     - top
+     - as 12, Booth multipliers
+     - placement
+     - -0.50
+     - -49.3
+     - -0.42
+     - n/a
+     - not run
+     - 7,301,844 die
+   * - 17
+     - top
+     - 7221e2b, views of run 9
+     - placement
+     - -0.27
+     - -1.3
+     - -0.52
+     - n/a
+     - not run
+     - 7,295,261 die
+   * - 20
+     - top
+     - 3fe9a59, clock-tree views of an earlier partition run
+     - placement
+     - -0.86
+     - -3.2
+     - -0.51
+     - n/a
+     - not run
+     - 7,294,464 die
+   * - 20
+     - top
+     - 3fe9a59
+     - clock tree
+     - -0.73
+     - -10.4
+     - 0.03
+     - n/a
+     - not run
+     - 7,337,675 die
+   * - 20
+     - top
+     - 3fe9a59
+     - global route, stopped in congestion rounds
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - not run
+     - 7,337,675 die
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
-(``partition_placement.rst``), top placement (``top_placement.rst``) and the bench
-(``bench.rst``).
+(``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
+(``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
+runs 18 to 21) and the bench (``bench.rst``).

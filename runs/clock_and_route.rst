@@ -1,0 +1,91 @@
+=======================
+Clock tree and routing
+=======================
+
+Runs 18 and 20 were the first to go past placement, through the clock-tree stages
+(``flow/cts.tcl``, ``flow/cts_repair.tcl``) into global routing (``flow/route.tcl``).
+Both were stopped in global routing. Run 21 repeats the partition with the fixes below.
+
+Clock tree
+==========
+
+The trunks and the tree came out as designed at both levels. In the partition (run 18) the
+trunk runs from the pin at x = 867.36 um to ``clk_trunk_root`` at the registers' mean height
+(392.5 um), and the tree builder hangs 3,812 registers below it::
+
+    cts: u_basis0.u_macro clocked from clknet_3_2_1_clk_trunk_root_regs, above clkbuf_leaf_140_clk_trunk_root_regs
+    cts: gated branches to 1.799 ns, 0.109 ns a stage, 47 buffers
+
+The first tree of the session clocked the memories beside their read-data registers. Their
+0.37 ns input hold at the fast corner then took 1,296 hold buffers, and the setup of the
+MAC fell from -0.29 ns to -0.84 ns. Taken four levels higher, about 0.45 ns early at the slow
+corner, the memories needed 428 hold buffers and setup stayed at -0.51 ns.
+
+Repair after the tree strung 704 rebuffer cells in chains (one chain of 40 ``buf_1`` on the
+path ``u_complex_mac.start4 -> acc_imag``, -1.55 ns). The chain removal of the placement stage
+now runs after every setup repair (``flow/repair.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - 18, partition
+     - placement
+     - -0.40
+     - -47.6
+     - n/a
+   * - 18, partition
+     - clock tree and repair
+     - -0.51
+     - -49.8
+     - 0.03
+   * - 20, top
+     - placement
+     - -0.86
+     - -3.2
+     - n/a
+   * - 20, top
+     - clock tree and repair
+     - -0.73
+     - -10.4
+     - 0.03
+
+Run 20 read partition views written from a clock-tree database, so that the view arcs hold
+the partition's own insertion delay (clock-to-output of ``snap_out_valid`` 3.15 ns). Its worst
+paths are the Gram-Schmidt products (``u_cmac.b_imag -> qq_low``, -0.73 ns) and two scan
+outputs of the partitions.
+
+Global routing
+==============
+
+Run 18 left 62 overflows after 50 congestion rounds, most on Metal4 in the 8 um gap between
+the two northern memories of the partition::
+
+    Metal2          108180         61631           56.97%             0 /  1 / 18
+    Metal4          268294         62105           23.15%             0 /  1 / 32
+    Total           964514        375888           38.97%             2 /  2 / 62
+    worst slack max -2.05
+    tns max -421.34
+
+Antenna repair found 77 violations in its first round and 45 in its second, and each round
+rerouted through the congestion rounds again. The run was stopped after 70 minutes in the
+second round. Run 20 at the top did not finish its congestion rounds, and the router dropped
+the trunk rule on ``clk_trunk_spine`` to relieve congestion (GRT-0273).
+
+The common cause was found in the router's own lines::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 3613 terminals.
+
+The functional SDC holds ``scan_en`` and ``test_mode`` by case analysis, which keeps
+``repair_design`` off their nets, so ``scan_en`` reached 4,309 pins in the partition and 3,613
+at the top with no buffer. The placement stage now lifts the case analysis for its design
+repair. Run 19 (placement only, commit 15378ae) has 9 pins on its largest signal net and
+places at -0.23 ns, TNS -5.6 ns. Global routing now stops after 20 congestion rounds and two
+antenna rounds.
+
+Not yet checked: detailed routing, DRC, the trunk rule on the routed wires, and the slack
+after extraction.
