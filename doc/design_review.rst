@@ -283,4 +283,4 @@ EM script and the port timing of sign-off (R1) have not been run yet.
      - ``resets_min`` also from random start states
    * - ``quiet_strong``
      - pass
-     - 33.7 dB of suppression after the exponent ceiling, against 20 dB required
+     - 33.9 dB of suppression after the exponent ceiling, against 20 dB required

@@ -7,58 +7,62 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after placement, run 5b](runs/snp_partition_place.png)
+![Partition after placement, run 19](runs/snp_partition_place.png)
 
-**Status: not signed off.** The design is at its first placement. The RTL, the reference
-model and the top-level bench are in, and every bench run passes at RTL. Placed timing at the
-slow corner misses by 0.37 ns in the partition and 1.47 ns at the top, so the clock tree,
-routing, sign-off and the hand-off views have not been made yet. The open items are listed
+**Status: not signed off.** Both levels are placed within 5% of the clock period at the slow
+corner, and the RTL, the reference model and the top-level bench are in, with every bench run
+passing. The clock-tree and routing stages are written and have run to global routing at both
+levels (runs 18 and 20, `runs/clock_and_route.rst`); no level is routed yet, so there is no GDS,
+no whole sign-off run and no hand-off view from a routed database. The open items are listed
 in `signoff/pending` and below. The RTL is not frozen.
 
 ## Targets and measured results
 
 Figures come from the runs named, on the commit named; `runs/runs.rst` has every run. Timing
-figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty, before the clock tree.
+figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.37 ns, TNS -11.6 ns at placement (-0.34 ns on run 5b) | 10 ps outside the placement target of -0.36 ns; not routed | flow run 9, commit 057299e (run 5b: tree before 7ef7949) |
-| Core clock 140 MHz (7.142 ns), top | WNS -1.47 ns, TNS -86.1 ns at placement | open (Gram-Schmidt MAC) | flow run 10, commit fbc3986 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit fbc3986 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit fbc3986 |
-| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit fbc3986 |
-| Suppression after a quiet period (review case) | 33.7 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 51af6d3 |
-| Partition utilization 53% | 54.1% at placement, before the clock tree | near the target | flow run 9 |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.23 ns, TNS -5.6 ns at placement; -0.51 ns after the clock tree on the previous RTL (run 18) | within the placement target of -0.36 ns; not routed | flow run 19, commit 15378ae |
+| Core clock 140 MHz (7.142 ns), top | WNS -0.27 ns, TNS -1.3 ns at placement; -0.73 ns after the clock tree (run 20) | within the placement target; not routed | flow run 17, commit 7221e2b (partition views of run 9) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
+| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 15378ae |
+| Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
+| Coverage, 90% of lines and branches | partition 98.1% and 95.8%, top 97.7% and 95.4% | met | `signoff run --only coverage`, commit 15378ae |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20), top 24 of 30 (control 15 of 20) | partition met, top open | `signoff run --only mutants`, commit 1e7dcf6 |
+| Partition utilization 53% | 54% at placement, 57% after the clock tree (run 18) | over after the tree | flow runs 18 and 19 |
 | Outline about 3:2 | 3,508.32 x 2,294.46 um, 1.53 | met | floorplan scripts |
-| Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 (runs before 9 used 40.32 um) |
+| Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
-| Partition cells (planned 19,000, ceiling 38,000) | 34,610 at first synthesis, 45,778 placed | placed count over the ceiling | first synthesis, run 9 |
-| Top cells (planned 13,000, ceiling 26,000) | 26,421 at synthesis | over the ceiling | first synthesis |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | not built (no clock tree yet) | open | |
+| Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
+| Top cells (planned 13,000, ceiling 26,000) | 27,772 after synthesis | over the ceiling (review row C1) | run 17 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | tree built at both levels; partition main-tree mean 1.80 ns (run 18); not yet measured flat | open | |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | not run | open | |
-| EM under 70% of the derated DC limit, trunks double width and spacing | not run | open | |
+| EM under 70% of the derated DC limit, trunks double width and spacing | scripts written, not run on a routed level | open | |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | not run | open | |
 | Memory BIST shown passing on the final netlist | not run | open | |
 
-Scan: four chains per partition (1,077 flops each in run 9) stitched by location; the flush
-simulation through the chains is not written yet. The four-state reset simulation
-(`scripts/xcheck.sh`) passes on the RTL. Mutants: 24 of 30 caught in the partition (control
-13 of 20) and 21 of 30 at the top (control passing), against 26 and 14; listed in
-`signoff/pending`.
+Scan: four chains per partition and four at the top, stitched by location; the flush
+simulation through the chains of the final netlists is not in yet. The four-state reset
+simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
+- Review rows C1 to C8 of `doc/design_review.rst` (the review of the changes made after the
+  first review) are all open: cell ceilings, the early memory clock against the skew limit,
+  long back-pressure with one snapshot buffer, unbounded BIST entry when a neighbour stops,
+  intervals below 16 still writable, the Gram-Schmidt cycle derivation, and the suppression
+  cost of the second lowering.
+- Global routing of both levels ended in congestion rounds (runs 18 and 20); the cause, an
+  unbuffered scan enable, is fixed at placement (run 19) but not yet routed. The router dropped
+  the trunk rule on one top trunk net to relieve congestion.
 - The top's supply grid check reports every shape below TopVia2 unconnected, although the via
   arrays are in the database; the cause is not found.
 - The supply ring is a four-sided ring; the specification asks for one along the north and
   south edges.
-- The placed partition (45,778 cells) is over the locked ceiling of 38,000, 3,893 of them tie
-  cells, one for each register without a reset; the top's 26,421 synthesized cells are over
-  26,000.
-- The architecture changed after its review (shortest re-orthonormalization interval 16
-  instead of 8, one snapshot buffer, both levels about twice the planned size); these changes
-  have not been reviewed again.
-- The Gram-Schmidt unit needs 542 cycles a channel against the plan's 400.
+- `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
+  can only run on unrouted databases.
 
 ## What is in the repository
 
@@ -67,10 +71,10 @@ Other open items:
 | `rtl/` | Verilog, one module per file: `common/` wrappers (SRAM, clock gate, synchronizers), `partition/`, `top/` |
 | `model/` | Python reference model, bit-exact with the RTL, and the vector generator |
 | `tests/cases/` | the bench's vectors, generated by `python3 model/make_vectors.py` |
-| `tb/` | the self-checking top-level testbench and its list of open runs |
+| `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (floorplan and scan targets, four-state reset simulation) |
+| `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, utilization, flat clock report and timing, supply EM, clock trunks |
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | specification, interface, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
@@ -92,6 +96,9 @@ It runs `signoff run --only lock,design,bench,mutants` at both levels, the parti
 global placement with its constraint, macro and supply checks, `signoff run --early` on
 both levels, the floorplan and scan check and the four-state reset simulation.
 
-Stages are built with `make LEVEL-STAGE` (for example `make snp_partition-place` or
-`make luxor_snp-floorplan`); each stage saves a database under `build/LEVEL/` and reruns
-only when the content of its inputs changes.
+Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
+`place`, `cts`, `route`, `eco`, `final` and `gds` (for example `make snp_partition-place`).
+Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
+inputs changes. The top reads the partition's views from its routed database
+(`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
+`make own-checks` runs the project's own scripts on the routed levels and their sign-off runs.
