@@ -87,5 +87,24 @@ repair. Run 19 (placement only, commit 15378ae) has 9 pins on its largest signal
 places at -0.23 ns, TNS -5.6 ns. Global routing now stops after 20 congestion rounds and two
 antenna rounds.
 
+Run 21 (commit 15378ae, the pipelined partition with the test-control trees) came through
+the clock tree at -0.54 ns, TNS -24.6 ns, with hold at +0.05 ns at the fast corner. Its
+global routing stopped after the 20 congestion rounds with far more overflow than run 18
+after 50::
+
+    Metal2          108180         65517           60.56%             1 /  3 / 479
+    Metal3          218631        142099           64.99%             8 /  1 / 455
+    Metal4          268294         74488           27.76%             1 /  4 / 1056
+    Total           964514        400465           41.52%            16 /  8 / 2085
+
+Three quarters of the congested tiles lie in the band y = 500 to 800 um, x = 0 to 800 um:
+the 140 um channel between the two basis memories, whose pin rows face each other across it
+and which holds the read registers and the MAC. The fewer rounds explain part of the
+difference; the channel itself is the place to widen or to keep for the read registers
+alone. Detailed routing has not been reached.
+
+Run 22 placed the top on commit 15378ae with the views of run 19's placement: WNS -0.27 ns,
+TNS -1.4 ns, worst ``u_cmac.qq -> sum_real`` and the scan outputs of two partitions.
+
 Not yet checked: detailed routing, DRC, the trunk rule on the routed wires, and the slack
 after extraction.

@@ -154,6 +154,26 @@ was made during the first session.
      - n/a
      - not run
      - 907,231 (54%)
+   * - 21
+     - partition
+     - 15378ae
+     - clock tree
+     - -0.54
+     - -24.6
+     - 0.05
+     - n/a
+     - not run
+     - n/a
+   * - 21
+     - partition
+     - 15378ae
+     - global route, stopped after 20 rounds
+     - n/a
+     - n/a
+     - n/a
+     - 2,085
+     - not run
+     - n/a
    * - 7
      - top
      - after 99b38c0, views of run 3
@@ -244,6 +264,16 @@ was made during the first session.
      - not reached
      - not run
      - 7,337,675 die
+   * - 22
+     - top
+     - 15378ae, views of run 19
+     - placement
+     - -0.27
+     - -1.4
+     - -0.52
+     - n/a
+     - not run
+     - 7,299,129 die
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

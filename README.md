@@ -24,7 +24,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
 | Core clock 140 MHz (7.142 ns), partition | WNS -0.23 ns, TNS -5.6 ns at placement; -0.51 ns after the clock tree on the previous RTL (run 18) | within the placement target of -0.36 ns; not routed | flow run 19, commit 15378ae |
-| Core clock 140 MHz (7.142 ns), top | WNS -0.27 ns, TNS -1.3 ns at placement; -0.73 ns after the clock tree (run 20) | within the placement target; not routed | flow run 17, commit 7221e2b (partition views of run 9) |
+| Core clock 140 MHz (7.142 ns), top | WNS -0.27 ns, TNS -1.4 ns at placement; -0.73 ns after the clock tree on the previous RTL (run 20) | within the placement target; not routed | flow run 22, commit 15378ae (partition views of run 19) |
 | Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
 | Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 15378ae |
@@ -54,9 +54,10 @@ Other open items:
   long back-pressure with one snapshot buffer, unbounded BIST entry when a neighbour stops,
   intervals below 16 still writable, the Gram-Schmidt cycle derivation, and the suppression
   cost of the second lowering.
-- Global routing of both levels ended in congestion rounds (runs 18 and 20); the cause, an
-  unbuffered scan enable, is fixed at placement (run 19) but not yet routed. The router dropped
-  the trunk rule on one top trunk net to relieve congestion.
+- Global routing of both levels ended in congestion rounds (runs 18, 20 and 21). The
+  unbuffered scan enable is fixed at placement (run 19); the partition's remaining overflow
+  (2,085 after 20 rounds in run 21) sits in the channel between its two basis memories. The
+  router dropped the trunk rule on one top trunk net to relieve congestion.
 - The top's supply grid check reports every shape below TopVia2 unconnected, although the via
   arrays are in the database; the cause is not found.
 - The supply ring is a four-sided ring; the specification asks for one along the north and
