@@ -92,13 +92,13 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sum
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-check-floorplan
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
-$(BUILD)/$(1)/5_1_cts_tree.sum: $(BUILD)/$(1)/4_place.odb flow/setup.tcl flow/cts.tcl flow/$(1).cts.tcl \
+$(BUILD)/$(1)/5_1_cts_tree.sum: $(BUILD)/$(1)/4_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/$(1).cts.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/5_1_cts_tree.odb: $(BUILD)/$(1)/5_1_cts_tree.sum
 	$$(call openroad,$(1),flow/cts.tcl,5_1_cts_tree)
 
-$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_repair.tcl flow/repair.tcl \
+$(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_repair.tcl flow/repair.tcl flow/clock_tree.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum

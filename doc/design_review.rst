@@ -100,7 +100,7 @@ on the bench command line (``+test=NAME``), and their present results follow the
        the P macro's pins would face the second basis macro.
      - minor
      - First basis and P macros side by side at the far edge, second basis mirrored
-       below the first across a 140 um channel. The partition width is now set from the
+       below the first across a 180 um channel. The partition width is now set from the
        first synthesis (specification, Floorplan).
      - Floorplan check script (positions, orientation, pin sides), global-route
        overflow at the first placement

@@ -2,6 +2,7 @@
 # ends, memories hung beside their read-data registers, then timing repair
 # with propagated clocks
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 read_physical
 read_db $build/4_place.odb
@@ -12,30 +13,6 @@ set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# Trunk buffers are placed by hand at a legal site next to the point the
-# level script asks for, and fixed there before the tree builder runs
-proc trunk_buffer {name master x y input_net} {
-    global block dbu
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set row_height 3.78
-    set site 0.48
-    set legal_x [expr {round(round($x / $site) * $site * $dbu)}]
-    set legal_y [expr {round(round($y / $row_height) * $row_height * $dbu)}]
-    foreach row [$block getRows] {
-        if {[lindex [$row getOrigin] 1] == $legal_y} {
-            $inst setOrient [$row getOrient]
-            break
-        }
-    }
-    $inst setLocation $legal_x $legal_y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
-    $output_net setSigType CLOCK
-    [$inst findITerm X] connect $output_net
-    return $output_net
-}
 
 # Moves every load of a net except the given trunk pins to a new net
 proc move_loads {from_net to_net keep} {

@@ -35,7 +35,7 @@ lassign [macro_size $correlation] correlation_width -
 # The second basis memory is mirrored below the first, so the two pin rows
 # face each other across a channel for the read registers and the CMAC.
 set macro_gap 8.0
-set channel 140.0
+set channel 180.0
 set top [expr {$height - $macro_height}]
 place_macro -macro_name $basis_first -location [list 0 $top] -orientation R0
 place_macro -macro_name $correlation -location [list [expr {$basis_width + $macro_gap}] $top] -orientation R0
@@ -46,6 +46,16 @@ foreach name [list $basis_first $correlation $basis_second] {
 
 # Keep-out of 4 um round each memory
 cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+
+# The global placer kept out of the middle of the channel, so that the
+# read registers sit along both pin rows and the channel keeps room for
+# the wires between them
+set band 40.0
+set channel_bottom [expr {$top - $channel + $band}]
+set channel_top [expr {$top - $band}]
+set blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $channel_bottom] \
+    [ord::microns_to_dbu $basis_width] [ord::microns_to_dbu $channel_top]]
+$blockage setSoft
 
 # Pins on the south (spine) edge, Metal4, every 2.4 um within a group:
 # snapshot input at the west end, configuration and Gram-Schmidt towards

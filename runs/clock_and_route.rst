@@ -4,7 +4,7 @@ Clock tree and routing
 
 Runs 18 and 20 were the first to go past placement, through the clock-tree stages
 (``flow/cts.tcl``, ``flow/cts_repair.tcl``) into global routing (``flow/route.tcl``).
-Both were stopped in global routing. Run 21 repeats the partition with the fixes below.
+Both were stopped in global routing. Runs 21 and 23 repeat the partition with the fixes below.
 
 Clock tree
 ==========
@@ -105,6 +105,20 @@ alone. Detailed routing has not been reached.
 
 Run 22 placed the top on commit 15378ae with the views of run 19's placement: WNS -0.27 ns,
 TNS -1.4 ns, worst ``u_cmac.qq -> sum_real`` and the scan outputs of two partitions.
+
+Run 23 widened that channel from 140 to 180 um and put a soft placement blockage over its
+middle 100 um, so that the global placer leaves the read registers along both pin rows and
+the channel to the wires. Global routing then finished with no overflow in its first pass::
+
+    Metal2          107712         65518           60.83%             0 /  0 /  0
+    Metal4          267458         71453           26.72%             0 /  0 /  0
+    Total           962912        398948           41.43%             0 /  0 /  0
+
+Timing moved the other way: -0.78 ns at placement and -0.92 ns after the tree (against -0.23
+and -0.54 ns in runs 19 and 21), all on the MAC's second and third stages
+(``u_complex_mac.first_low2 -> imag3``). Global routing's estimate reads -2.00 ns, TNS
+-418 ns; from runs 18 and 21 that estimate is 1.5 to 2.6 ns below the tree's, so it is not
+yet a figure to close on. Detailed routing and extraction will tell.
 
 Not yet checked: detailed routing, DRC, the trunk rule on the routed wires, and the slack
 after extraction.

@@ -174,6 +174,36 @@ was made during the first session.
      - 2,085
      - not run
      - n/a
+   * - 23
+     - partition
+     - 15378ae, 180 um basis channel with a soft blockage
+     - placement
+     - -0.78
+     - -9.2
+     - -0.50
+     - n/a
+     - not run
+     - n/a
+   * - 23
+     - partition
+     - as above
+     - clock tree
+     - -0.92
+     - -20.5
+     - 0.05
+     - n/a
+     - not run
+     - n/a
+   * - 23
+     - partition
+     - as above
+     - global route (estimate)
+     - -2.00
+     - -418.1
+     - -0.39
+     - 0
+     - not run
+     - n/a
    * - 7
      - top
      - after 99b38c0, views of run 3

@@ -64,12 +64,15 @@ the specification) the column pitch at the top is 1,774.08 um, exactly 28 pitche
      - beside the first basis memory, flush with the far edge
    * - second basis memory (256x64)
      - MX
-     - (0.42, 586.34)
-     - below the first, pins up, 140 um channel between the pin rows
+     - (0.42, 546.34)
+     - below the first, pins up, 180 um channel between the pin rows
 
 The channel between the two basis memories holds their read registers and the complex
 multiply-accumulate, which read both memories in the same cycle. The plan asks for at least
-130 um there. The memories are found by their masters (basis memories in name order), and the
+130 um there. At 140 um the global router left 902 overflows in it after 50 rounds, so the
+channel is 180 um wide and a soft placement blockage keeps the global placer out of its
+middle 100 um: the read registers line both pin rows and the wires between them have room
+(no overflow, run 23). The memories are found by their masters (basis memories in name order), and the
 x positions are snapped to the Metal2 tracks by the placer. Rows are cut with a 4 um keep-out
 round every memory.
 
