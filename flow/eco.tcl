@@ -30,7 +30,7 @@ detailed_placement
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/7_eco.congestion.rpt
-detailed_route -output_drc $build/reports/7_eco.drc.rpt -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
+detailed_route -output_drc $build/reports/7_eco.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/7_eco.antenna.rpt
 
 extract_parasitics -ext_model_file $rules

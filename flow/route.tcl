@@ -36,6 +36,6 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/6_route.drc.rpt \
-    -top_routing_layer $::env(TOP_SIGNAL_LAYER) -verbose 1
+    -verbose 1
 check_antennas -report_file $reports/6_route.antenna.rpt
 save_stage 6_route
