@@ -118,7 +118,12 @@ Timing moved the other way: -0.78 ns at placement and -0.92 ns after the tree (a
 and -0.54 ns in runs 19 and 21), all on the MAC's second and third stages
 (``u_complex_mac.first_low2 -> imag3``). Global routing's estimate reads -2.00 ns, TNS
 -418 ns; from runs 18 and 21 that estimate is 1.5 to 2.6 ns below the tree's, so it is not
-yet a figure to close on. Detailed routing and extraction will tell.
+yet a figure to close on. Antenna repair took two rounds (75, 42, then 1 violation). Detailed
+routing then stopped at once on a deprecated option::
+
+    [ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now takes its layers from ``set_routing_layers`` and was started again.
 
 Not yet checked: detailed routing, DRC, the trunk rule on the routed wires, and the slack
 after extraction.
