@@ -123,7 +123,18 @@ routing then stopped at once on a deprecated option::
 
     [ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.
 
-The stage now takes its layers from ``set_routing_layers`` and was started again.
+The stage now takes its layers from ``set_routing_layers`` and was started again. Detailed
+routing then ran clean in 16 minutes on 8 threads, the router's violations falling from 11,671
+in the first pass to none in the seventh::
 
-Not yet checked: detailed routing, DRC, the trunk rule on the routed wires, and the slack
-after extraction.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 2900046 um.
+    Total number of vias = 322161.
+    [INFO ANT-0002] Found 7 net violations.
+
+Seven nets still break the antenna rule after routing; they are for the ECO stage, which has
+not been run. Neither has the kit's DRC deck.
+
+Not yet checked: the slack after extraction (a first session with both corners loaded read
++0.85 ns of setup slack, which is not credible against -0.92 ns after the tree and is not
+used), the kit's DRC deck, the trunk rule on the routed wires, the ECO stage and the GDS.

@@ -204,6 +204,16 @@ was made during the first session.
      - 0
      - not run
      - n/a
+   * - 23
+     - partition
+     - as above, c139123 route stage
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 (router), deck not run
+     - n/a
    * - 7
      - top
      - after 99b38c0, views of run 3

@@ -12,7 +12,7 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 **Status: not signed off.** Both levels are placed within 5% of the clock period at the slow
 corner, and the RTL, the reference model and the top-level bench are in, with every bench run
 passing. The clock-tree and routing stages are written and have run to global routing at both
-levels (runs 18 to 23, `runs/clock_and_route.rst`); no level is routed in detail yet, so there is no GDS,
+levels, and the partition is routed in detail (runs 18 to 23, `runs/clock_and_route.rst`), so there is no GDS,
 no whole sign-off run and no hand-off view from a routed database. The open items are listed
 in `signoff/pending` and below. The RTL is not frozen.
 
@@ -56,8 +56,10 @@ Other open items:
   cost of the second lowering.
 - Global routing of both levels ended in congestion rounds (runs 18, 20 and 21). The
   unbuffered scan enable is fixed at placement (run 19), and with the basis channel widened
-  to 180 um the partition routes globally without overflow (run 23), but its placement and
-  tree timing came out 0.4 to 0.55 ns worse on the MAC stages. The top has not been routed
+  to 180 um the partition routes globally without overflow and in detail with no router
+  violation (run 23, 7 antenna nets left for the ECO stage), but its placement and tree
+  timing came out 0.4 to 0.55 ns worse on the MAC stages. Slack after extraction, the ECO,
+  the GDS and the whole sign-off run of the partition are the next steps. The top has not been routed
   since, and its router dropped the trunk rule on one trunk net to relieve congestion.
 - The top's supply grid check reports every shape below TopVia2 unconnected, although the via
   arrays are in the database; the cause is not found.
