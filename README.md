@@ -12,8 +12,8 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 **Status: not signed off.** Both levels are placed within 5% of the clock period at the slow
 corner, and the RTL, the reference model and the top-level bench are in, with every bench run
 passing. The clock-tree and routing stages are written and have run to global routing at both
-levels, and the partition is routed in detail (runs 18 to 23, `runs/clock_and_route.rst`), so there is no GDS,
-no whole sign-off run and no hand-off view from a routed database. The open items are listed
+levels, and the partition is routed in detail (runs 18 to 23, `runs/clock_and_route.rst`).
+There is no GDS, no whole sign-off run and no hand-off view from a routed database yet. The open items are listed
 in `signoff/pending` and below. The RTL is not frozen.
 
 ## Targets and measured results
