@@ -227,3 +227,14 @@ em-check:
 trunk-check:
 	$(call own_check,RUN=$(SIGNOFF_RUNS)/snp_partition openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.snp_partition)
 	$(call own_check,RUN=$(SIGNOFF_RUNS)/luxor_snp LIBS=$(BUILD)/snp_partition/views/snp_partition.typ.lib openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.luxor_snp)
+
+# Scan shift through every chain of a placed or routed level
+SCAN_STAGE ?= 4_place
+.PHONY: scan-flush snp_partition-scan-flush luxor_snp-scan-flush
+snp_partition-scan-flush: $(BUILD)/snp_partition/$(SCAN_STAGE).odb
+	THREADS=$(THREADS) scripts/scan_flush.sh snp_partition $< $(BUILD)/snp_partition/scan_flush 2>&1 \
+		| tee $(BUILD)/snp_partition/scan_flush.log; test $${PIPESTATUS[0]} -eq 0
+luxor_snp-scan-flush: $(BUILD)/luxor_snp/$(SCAN_STAGE).odb $(BLOCKS)/snp_partition/$(SCAN_STAGE).odb
+	THREADS=$(THREADS) scripts/scan_flush.sh luxor_snp $^ $(BUILD)/luxor_snp/scan_flush 2>&1 \
+		| tee $(BUILD)/luxor_snp/scan_flush.log; test $${PIPESTATUS[0]} -eq 0
+scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
