@@ -18,7 +18,7 @@ proc trunk_buffer {name master x y input_net} {
     $inst setLocation $legal_x $legal_y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     [$inst findITerm X] connect $output_net
     return $output_net

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $gates]} {
     sta::worst_slack_cmd max
-    set target [mean_latency [tree_registers [$block findNet clk_trunk_root]]]
+    set target [mean_latency [tree_registers [$block findNet clk_trunk_root_net]]]
     set stage_delay 0.0
     set chain_count 0
     foreach gate $gates {
@@ -116,6 +116,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair with the built tree: setup, then hold at both corners
+flow_slew_limit
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
 remove_rebuffer_chains

@@ -10,30 +10,75 @@ read_constraints
 set_layer_parasitics
 set_signal_layers
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
+extract_all_corners $build/7_eco.before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set block [ord::get_db_block]
 
-# Fill leaves room for the new cells, and the router takes up the changed
-# nets from the old guides
+# Fill leaves room for the new cells
 remove_fillers
+
+# Placement of every instance before the repair
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
 global_route -start_incremental
+flow_slew_limit
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]} {
+        lassign [dict get $before_insts $name] location master status
+        if {$master eq [[$inst getMaster] getName] && $status ne "FIRM"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst $status
+        }
+    }
+}
 detailed_placement
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/7_eco.congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+check_placement -verbose
+
+# The detailed router routes every net from the new guides: with the old
+# wires kept it found 340,000 violations after its first pass, and it reads
+# its own jogs onto off-grid port and memory pins back as non-orthogonal
+# segments (DRT-1010). Every signal and clock wire goes; the guides stay.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets removed"
+write_db $build/7_eco.unrouted.odb
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 detailed_route -output_drc $build/reports/7_eco.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/7_eco.antenna.rpt
 
-extract_parasitics -ext_model_file $rules
+extract_all_corners $build/7_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

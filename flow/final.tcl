@@ -6,14 +6,11 @@ read_physical
 read_db $build/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $build/final.spef
+extract_all_corners $build/final.spef
 
 set reports $build/reports
 report_worst_slack -max

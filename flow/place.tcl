@@ -18,8 +18,10 @@ buffer_ports
 # get their buffer trees with the analysis lifted.
 set held [get_ports -quiet {scan_en test_mode bist_enable}]
 unset_case_analysis $held
+flow_slew_limit
 repair_design
 read_constraints
+flow_slew_limit
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
 
 remove_rebuffer_chains

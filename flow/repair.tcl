@@ -24,3 +24,11 @@ proc remove_rebuffer_chains {} {
         repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering
     }
 }
+
+# The cell library allows 2.5 ns of slew, so repair_design left nets of
+# 700 um and 0.4 pF on single-strength inverters (4 ns of delay once
+# extracted, run 23). The flow repairs to a tighter slew; the constraints
+# that sign-off reads are unchanged.
+proc flow_slew_limit {} {
+    set_max_transition 0.6 [current_design]
+}

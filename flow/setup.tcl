@@ -78,6 +78,19 @@ proc read_constraints {} {
     read_sdc constraints/$level.func.sdc
 }
 
+# Extracted parasitics for every corner of the session: the extractor
+# annotates one corner only, which left the slow corner without wires
+# (+0.85 ns on a routed partition), so its SPEF is read back for each
+proc extract_all_corners {spef} {
+    global corners
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

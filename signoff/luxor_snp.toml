@@ -3,10 +3,15 @@ include = "signoff/luxor_snp.limits.toml"
 design = "designs/luxor_snp.json"
 patience = 4
 
+# build folders of the flow and of the partition; -D build=... judges another run
+[vars]
+build = "build"
+blocks = "build"
+
 [files]
-synth = "build/luxor_snp/1_synth.v"
-odb = "build/luxor_snp/final.odb"
-gds = "build/luxor_snp/final.gds"
+synth = "$build/luxor_snp/1_synth.v"
+odb = "$build/luxor_snp/final.odb"
+gds = "$build/luxor_snp/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -19,9 +24,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "snp_partition"
-lef = "build/snp_partition/views/snp_partition.lef"
-gds = "build/snp_partition/final.gds"
-lib = { slow = "build/snp_partition/views/snp_partition.slow.lib", typical = "build/snp_partition/views/snp_partition.typ.lib", fast = "build/snp_partition/views/snp_partition.fast.lib" }
+lef = "$blocks/snp_partition/views/snp_partition.lef"
+gds = "$blocks/snp_partition/final.gds"
+lib = { slow = "$blocks/snp_partition/views/snp_partition.slow.lib", typical = "$blocks/snp_partition/views/snp_partition.typ.lib", fast = "$blocks/snp_partition/views/snp_partition.fast.lib" }
 
 [[mode]]
 name = "func"

@@ -3,10 +3,14 @@ include = "signoff/snp_partition.limits.toml"
 design = "designs/snp_partition.json"
 patience = 3
 
+# build folder of the flow; -D build=... judges another run
+[vars]
+build = "build"
+
 [files]
-synth = "build/snp_partition/1_synth.v"
-odb = "build/snp_partition/final.odb"
-gds = "build/snp_partition/final.gds"
+synth = "$build/snp_partition/1_synth.v"
+odb = "$build/snp_partition/final.odb"
+gds = "$build/snp_partition/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
