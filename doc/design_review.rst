@@ -83,8 +83,8 @@ on the bench command line (``+test=NAME``), and their present results follow the
      - serious
      - Compute never stalls inside a snapshot, swaps use snapshot boundaries, and the
        arbiter serves first a partition whose waiting snapshot needs an away channel.
-     - ``+test=deadlock``, replaying this order with a short interval and a burst of
-       one channel
+     - ``+test=deadlock``, replaying this order at interval 16 with a burst of one
+       channel, then of one channel in another partition
    * - R8
      - The grid was drawn with vertical Metal5, against the kit's direction. It would
        cut the only horizontal signal layer over the SRAMs and run parallel to their
@@ -133,7 +133,7 @@ on the bench command line (``+test=NAME``), and their present results follow the
      - Entry drains the partitions, swaps and merge first. Macro enables are low one
        cycle around every ``A_BIST_EN`` change, and counters, away flags and the
        Gram-Schmidt unit are reset afterwards.
-     - ``+test=mbist`` during traffic at interval 8, then traffic again against the
+     - ``+test=mbist`` during traffic at interval 16, then traffic again against the
        model
    * - S1
      - A signal after a long quiet period. P has grown by 1/beta per snapshot to about
@@ -180,7 +180,8 @@ the distributor holds ``in_ready`` low for BIST entry after an open snapshot's e
 and the clock tree taps each memory's clock ahead of its read-data registers. The changed plan
 was reviewed the same way, from the requirements and the specification alone, with a cycle
 model of the documented rules (63.15 cycles a snapshot at interval 16, against 63.46 in the
-bench). Rows C1 to C8 are its findings. None is fixed yet.
+bench). Rows C1 to C8 are its findings. C5 and C6 are fixed, C4 and C7 are answered in
+the specification, and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -219,31 +220,48 @@ bench). Rows C1 to C8 are its findings. None is fixed yet.
        cycles a snapshot (63.3 with two buffers), against 71.7, while the beamformer
        still takes 4.5 times the output rate needed.
      - medium
-     - Open. State the longest low stretch the rate tolerates, or return to two buffers.
-     - a back-pressure run with long low stretches and its interval figure
+     - Stated, with one buffer kept. Equal low and high stretches keep the rate up to 140
+       cycles each (150 gives 75.0), because each pair passes only the four waiting
+       residuals. Longer low stretches need about seven times their length high
+       (specification, Throughput).
+     - ``+test=backpressure`` with 140-cycle stretches, 70.00 cycles a snapshot against
+       at most 71.7
    * - C5
      - A BIST request waits for an open snapshot's eighth beat. If the channelizer
        stops after three beats, or the beamformer holds ``out_ready`` low, entry never
        ends and ``BIST_CYCLES`` saturates.
      - medium
-     - Open. End an open snapshot short after a number of idle cycles, counted in
-       ``SHORT_COUNT``, and drain compute and swaps only.
-     - ``+test=mbist`` with the input stopped after three beats, and with ``out_ready`` low
+     - Fixed. After 512 consecutive cycles of the drain with no beat moving at the input,
+       into a partition or out of one, and with the Gram-Schmidt unit idle, the distributor
+       ends the open snapshot short (counted in ``SHORT_COUNT``) and the March run starts without
+       waiting for the residuals, which stay in place through it. Every snapshot in a
+       partition has finished its compute by then (specification, Memory BIST,
+       Standstill).
+     - ``+test=mbist`` with the input stopped after three beats, and with ``out_ready``
+       held low, a residual in every partition and three beats in the distributor. Both
+       runs take 4,630 cycles against the 5,000 that the bench allows, and the residuals
+       held through the run are checked against the model
    * - C6
      - INTERVAL still accepts 8 to 15. At full input rate, interval 8 gives 91.7 cycles
        a snapshot and 11 gives 85.8 over the worst window of 64, against 71.7.
      - medium
-     - Open. Clamp INTERVAL to 16 to 1024 in the ring node and the documents, and move
-       R13's run to interval 16.
-     - ``+test=ring_write`` writing 8 and reading 16 back
+     - Fixed. The ring node clamps every write to 16 to 1024, as the specification
+       (Re-orthonormalization) and the interface (Register ring) now state. The runs for
+       R1, R7 and R13 now use interval 16, and no run writes a lower value except to
+       check the clamp.
+     - ``+test=ring_write`` writing 8 and 15 and reading 16 back, and writing 1025 and
+       0xFFFF and reading 1024
    * - C7
      - The Gram-Schmidt phase table sums to 543, not 542, and assumes read data three
        cycles after acceptance where the partition gives six. That makes 546 cycles and
        64 x (546 + 544) = 69,760 against 69,632.
      - low
-     - Open. The rate holds in the bench (63.46 cycles with 56 swaps); redo the
-       derivation from the group spacing and the real waits.
-     - ``+test=workload``
+     - Derivation redone from measured phases. A channel takes 551 cycles (fetch data
+       38 cycles after acceptance) and at most 1,055 with both boundary waits. At
+       interval 16 four channels fall due together every 60 block snapshots, 4,220
+       cycles of work in 4,302 at the required rate, while interval 15 gives groups of
+       five (specification, Gram-Schmidt unit, Schedule).
+     - ``+test=workload``, 63.46 cycles a snapshot with 56 swaps
    * - C8
      - The second lowering also fires during steady tracking: over ten seeds the worst
        suppression at 50 dB goes from -45 to -36 dB (mean -60.0 to -56.5 dB).
@@ -274,8 +292,12 @@ EM script and the port timing of sign-off (R1) have not been run yet.
      - 61.16 cycles a snapshot
    * - ``mbist``
      - pass
-     - 8,553 cycles for the longest of eight runs, each started inside a snapshot
-   * - ``backpressure``, ``deadlock``, ``short``, ``ring_write``
+     - 6,908 cycles for the longest of eight runs, each started inside a snapshot with
+       the Gram-Schmidt unit busy, and 4,630 for each of the two standstill runs (C5)
+   * - ``backpressure``
+     - pass
+     - 70.00 cycles a snapshot with ``out_ready`` low and high in turn for 140 cycles
+   * - ``deadlock``, ``short``, ``ring_write``
      - pass
      -
    * - ``reset_core``, ``reset_ring``, ``reset_tap``, ``resets_min``

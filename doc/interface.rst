@@ -190,7 +190,8 @@ partition that the next beat goes to or the order FIFO (12 entries) has no room,
 reset until the SRAMs are initialized and the configuration has arrived, while the ring
 node has not sent its registers since its own reset, for a few cycles after each
 configuration update while the core applies it, and from a BIST request to the end of
-the run. The last three wait for the open snapshot to complete first.
+the run. The last three wait for the open snapshot to complete first, except that BIST
+entry ends it short when nothing has moved for 512 cycles (see Requests that meet).
 
 
 Register ring
@@ -241,10 +242,10 @@ forwarded. Frames may follow each other with no gap.
      - ``INTERVAL``
      - rw
      - 1024
-     - re-orthonormalization interval in enabled snapshots, clamped to 8 to 1024 when
-       written. Every change of the value applied in the core restarts every
-       channel's count from its stagger, even a change and its reversal between two
-       snapshots. Writing the value in force changes nothing
+     - re-orthonormalization interval in enabled snapshots, clamped to 16 to 1024 when
+       written (8 reads back as 16, 0xFFFF as 1024). Every change of the value applied
+       in the core restarts every channel's count from its stagger, even a change and
+       its reversal between two snapshots. Writing the value in force changes nothing
    * - 0x02 to 0x05
      - ``ENABLE0`` to ``ENABLE3``
      - rw
@@ -268,7 +269,7 @@ forwarded. Frames may follow each other with no gap.
      - ``SHORT_COUNT``
      - r
      - 0
-     - snapshots ended short by a tag change, saturating
+     - snapshots ended short by a tag change or at BIST entry, saturating
    * - 0x09
      - ``APPLIED_COUNT``
      - r
@@ -406,7 +407,7 @@ Partition ports
    * - ``cfg_interval``
      - in
      - 11
-     - as ``INTERVAL``, 8 to 1024
+     - as ``INTERVAL``, 16 to 1024
    * - ``cfg_enable``
      - in
      - 16
@@ -541,7 +542,17 @@ Requests that meet
    * - A BIST request while a snapshot is partly loaded
      - The remaining beats of that snapshot are accepted, then ``in_ready`` stays low
        until the run and the SRAM initialization after it are over. The snapshot is
-       processed and sent before the March run starts.
+       processed before the March run starts, and sent before it too unless the next
+       case applies.
+   * - A BIST request while the input has stopped inside a snapshot, or while
+       ``out_ready`` is held low
+     - Entry goes on after 512 consecutive cycles in which no beat was accepted at
+       ``in_*``, passed to a partition or taken from one, and no swap was under way.
+       ``in_ready`` is low from then on. The open snapshot is ended short with no output
+       and counted in ``SHORT_COUNT``, and the March run starts without waiting for the
+       residuals. Residuals that have not left stay in the block through the run and
+       leave in order after it, computed with the state from before the run. The first
+       beat accepted after the run starts a new snapshot.
 
 
 Resets

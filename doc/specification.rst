@@ -151,6 +151,55 @@ between output snapshots at full input rate with ``out_ready`` high. On the RTL 
 sustained workload at interval 16 gives 63.46 cycles and the run with every other channel
 disabled 61.16, against the 71.7 needed.
 
+With one buffer a partition takes no new snapshot while its residual waits for the
+beamformer. When ``out_ready`` goes low, the input therefore stops as soon as every
+partition holds a residual, and the block can make up the lost time only at its own rate of
+about 63 cycles a snapshot. The last residual of a snapshot is written at step 169, so a
+snapshot that enters when ``out_ready`` rises is not ready to leave within a short high
+stretch. While the stretches are short against that latency, each low and high pair lets
+through only the four residuals that were waiting, so the pair must last at most
+4 x 71.7 = 287 cycles. The table gives the rate measured with the bench at full input rate
+and ``out_ready`` low and high in turn. The first row is one of its runs. The others were
+measured once in runs of the same form (five rounds of channels 0 to 63 at interval 16),
+which are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Low (cycles)
+     - High (cycles)
+     - Cycles a snapshot
+   * - 140
+     - 140
+     - 70.00
+   * - 150
+     - 150
+     - 75.00
+   * - 200
+     - 200
+     - 85.54
+   * - 300
+     - 300
+     - 75.00
+   * - 500
+     - 2,500
+     - 73.67
+   * - 300
+     - 2,100
+     - 66.93
+   * - 500
+     - 3,500
+     - 70.88
+   * - 1,000
+     - 7,000
+     - 70.48
+
+Equal stretches keep the rate up to 140 cycles each, and the back-pressure run checks that
+case against 71.7. Low stretches of 300 to 1,000 cycles keep it when each is followed by
+about seven times its length with ``out_ready`` high. A beamformer that stalls for longer
+or more often than this holds the block below the required rate.
+
 
 Re-orthonormalization
 =====================
@@ -182,13 +231,14 @@ each counter with its stagger at that channel's next snapshot, so a shorter inte
 never makes all channels due at once.
 
 The unit holds one channel at a time, and each channel costs it the swap itself and up to
-two waits for a snapshot boundary. As the Gram-Schmidt unit section below derives, 16 is
-the shortest interval at which the unit keeps up with the block even when every wait is
-the longest. The register accepts 8 to 15 as well. The swaps are then still correct, but
-snapshots of away channels can wait, and the in-order merge passes such a wait on to the
-whole block, so the rate is not guaranteed. At interval 16 the swaps cost a partition
-1,024 cycles for every 256 snapshots, 4 cycles a snapshot, which leaves the partitions at
-about (248 + 4) / 4 = 63 cycles per block snapshot.
+two waits for a snapshot boundary. As the Gram-Schmidt unit section below derives from the
+spacing of the channels that fall due together, 16 is the shortest interval at which the
+unit keeps up with the required rate even when every wait is the longest. The ring node
+therefore clamps every write to ``INTERVAL`` to 16 to 1,024. Below 16 the swaps would still
+be correct, but snapshots of away channels would wait, and the in-order merge would pass
+such a wait on to the whole block. At interval 16 the swaps cost a partition 1,024 cycles
+for every 256 snapshots, 4 cycles a snapshot, which leaves the partitions at about
+(248 + 4) / 4 = 63 cycles per block snapshot.
 
 Since compute never stalls inside a snapshot, every partition reaches a snapshot
 boundary, and the chain of partition, Gram-Schmidt unit and in-order merge cannot

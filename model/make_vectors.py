@@ -60,6 +60,10 @@ REG_STATUS = 0x0A
 
 NOISE_SIGMA = 48.0
 
+# a BIST run that has to end an open snapshot short or leave residuals in place: 4,119 cycles
+# with no traffic, 512 cycles of standstill and the rest of the last compute
+BIST_STANDSTILL_CYCLES = 5000
+
 
 def saturate(value):
     return max(-32768, min(32767, value))
@@ -200,18 +204,20 @@ class Run:
     def bist_start(self):
         self.command(OP_BIST_START)
 
-    def bist_wait(self, done):
-        self.command(OP_BIST_WAIT, 1 if done else 0)
+    def bist_wait(self, done, maximum=0):
+        self.command(OP_BIST_WAIT, 1 if done else 0, maximum)
 
     def drained(self):
         self.command(OP_DRAINED, len(self.expected))
 
     # bench modes and figures
-    def mode(self, out_ready_low_percent=0, gap_percent=0):
-        self.command(OP_MODE, out_ready_low_percent | (gap_percent << 8))
+    # out_ready random, or low for low_cycles and then high for high_cycles in turn
+    def mode(self, out_ready_low_percent=0, gap_percent=0, low_cycles=0, high_cycles=0):
+        self.command(OP_MODE, out_ready_low_percent | (gap_percent << 8), low_cycles | (high_cycles << 16))
 
-    def window(self, first, last):
-        self.command(OP_WINDOW, first, last)
+    # the interval figure over output snapshots first to last, at most maximum hundredths of a cycle
+    def window(self, first, last, maximum=0):
+        self.command(OP_WINDOW, first, last | (maximum << 32))
 
     def energy(self, first, last, minimum_db):
         self.command(OP_ENERGY, first, last | (minimum_db << 24))
@@ -331,7 +337,7 @@ def run_workload(run):
 
 def run_backpressure(run):
     run.start()
-    run.configure(REG_INTERVAL, 8)
+    run.configure(REG_INTERVAL, 16)
 
     # random channel order, then long output stalls, then sparse input
     run.mode(out_ready_low_percent=40, gap_percent=25)
@@ -341,6 +347,13 @@ def run_backpressure(run):
     run.rounds(1)
     run.mode(out_ready_low_percent=10, gap_percent=60)
     run.rounds(1)
+
+    # full input rate with out_ready low and high in turn for 140 cycles each, the longest
+    # such stretches at which one snapshot buffer keeps the rate
+    run.mode(low_cycles=140, high_cycles=140)
+    first = run.snapshots + 64
+    run.rounds(4)
+    run.window(first, run.snapshots - 8, 7170)
 
 
 def run_disabled(run):
@@ -500,8 +513,18 @@ def run_ring_write(run):
     run.configure(REG_BETA, 0xF800)
     run.rounds(1)
     run.configure(REG_ENABLE0 + 3, 0x3C3C)
-    run.configure(REG_INTERVAL, 12)
+
+    # intervals are clamped to 16 to 1024 when written
+    run.configure(REG_INTERVAL, 8)
+    run.ring_read(REG_INTERVAL, 16)
     run.rounds(1)
+    run.configure(REG_INTERVAL, 0xFFFF)
+    run.ring_read(REG_INTERVAL, 1024)
+    run.configure(REG_INTERVAL, 1025)
+    run.ring_read(REG_INTERVAL, 1024)
+    run.rounds(1)
+    run.configure(REG_INTERVAL, 15)
+    run.ring_read(REG_INTERVAL, 16)
     run.configure(REG_INTERVAL, 3)
     run.read_back_configuration()
     run.rounds(1)
@@ -510,12 +533,12 @@ def run_ring_write(run):
     run.rounds(1)
 
     # two interval changes with no snapshot between still restart every count
+    run.configure(REG_INTERVAL, 24)
     run.configure(REG_INTERVAL, 16)
-    run.configure(REG_INTERVAL, 8)
     run.rounds(2)
 
-    # writing the value in force changes nothing
-    for address, value in ((REG_INTERVAL, 8), (REG_BETA, 0xFA00)):
+    # writing the value in force changes nothing, nor does one that is clamped to it
+    for address, value in ((REG_INTERVAL, 16), (REG_INTERVAL, 8), (REG_BETA, 0xFA00)):
         run.ring_write(address, value)
         run.wait_configured()
         run.model.write_register(address, value)
@@ -572,7 +595,7 @@ def run_short(run):
 
 def run_deadlock(run):
     run.start()
-    run.configure(REG_INTERVAL, 8)
+    run.configure(REG_INTERVAL, 16)
     run.rounds(1)
 
     # four snapshots in a row for each partition, so that each next one waits for admission
@@ -581,11 +604,12 @@ def run_deadlock(run):
             run.snapshot(channel)
 
     # channel 6 back to back until it is away and heads the order FIFO, with the other
-    # partitions loaded behind it
-    for i in range(40):
-        run.snapshot(6)
-        if i % 3 == 0:
-            run.snapshot(run.rng.choice([c for c in range(luxor_model.CHANNELS) if c % 4 != 2]))
+    # partitions loaded behind it, then the same with channel 7 of the last partition
+    for burst in (6, 7):
+        for i in range(40):
+            run.snapshot(burst)
+            if i % 3 == 0:
+                run.snapshot(run.rng.choice([c for c in range(luxor_model.CHANNELS) if c % 4 != burst % 4]))
     for _ in range(2):
         for channel in range(luxor_model.CHANNELS):
             run.snapshot(channel)
@@ -638,10 +662,11 @@ def run_quiet_strong(run):
 def run_mbist(run):
     run.start()
     run.idcode()
-    run.configure(REG_INTERVAL, 8)
+    run.configure(REG_INTERVAL, 16)
     run.rounds(1)
-    # channels 56 to 63 fall due at once after BIST, so Gram-Schmidt is busy at each request;
-    # the request comes after beat k of channel 63's snapshot, which still finishes first
+    # channels 60 to 63 fall due after their first snapshot after BIST, so Gram-Schmidt is busy
+    # at each request; the request comes after beat k of channel 63's snapshot, which still
+    # finishes first
     for k in range(1, 9):
         run.rounds(1, range(32, 63))
         x = run.scene.snapshot(63)
@@ -677,6 +702,37 @@ def run_mbist(run):
     run.model.bist()
     run.bist_wait(True)
     run.command(OP_BIST_CYCLES_RING)
+    run.rounds(1)
+
+    # the input stops after three beats; entry ends that snapshot short
+    run.drained()
+    run.idle(3000)
+    x = run.scene.snapshot(9)
+    run.beats(9, x, 0, 3)
+    run.bist_start()
+    run.bist_wait(False)
+    run.model.bist()
+    run.bist_wait(True, BIST_STANDSTILL_CYCLES)
+    run.command(OP_BIST_CYCLES_RING)
+    run.ring_read(REG_SHORT_COUNT, 1)
+    run.rounds(1)
+
+    # out_ready held low with a residual in every partition and three beats of the next snapshot
+    # waiting in the distributor; the residuals stay through the run and leave after it
+    run.drained()
+    run.idle(3000)
+    run.mode(out_ready_low_percent=100)
+    for channel in range(4):
+        run.snapshot(channel)
+    x = run.scene.snapshot(4)
+    run.beats(4, x, 0, 3)
+    run.bist_start()
+    run.bist_wait(False)
+    run.model.bist()
+    run.bist_wait(True, BIST_STANDSTILL_CYCLES)
+    run.command(OP_BIST_CYCLES_RING)
+    run.ring_read(REG_SHORT_COUNT, 2)
+    run.mode()
     run.rounds(1)
 
 

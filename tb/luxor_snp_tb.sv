@@ -183,6 +183,7 @@ module luxor_snp_tb;
   longint snapshot_cycle [SNAPSHOT_RECORDS];
   int window_first = -1;
   int window_last = -1;
+  int window_maximum = 0;
   int energy_first = -1;
   int energy_last = -1;
   real output_energy = 0.0;
@@ -279,15 +280,22 @@ module luxor_snp_tb;
     end
   end
 
-  // output back-pressure and input gaps
+  // output back-pressure, random or in low and high stretches, and input gaps
   int out_ready_low_percent = 0;
+  int out_ready_low_cycles = 0;
+  int out_ready_high_cycles = 0;
+  int out_ready_phase = 0;
   int in_gap_percent = 0;
 
   always @(negedge clk) begin
-    if (out_ready_low_percent == 0)
+    if (out_ready_low_cycles != 0) begin
+      out_ready = (out_ready_phase >= out_ready_low_cycles);
+      out_ready_phase = (out_ready_phase + 1) % (out_ready_low_cycles + out_ready_high_cycles);
+    end else if (out_ready_low_percent == 0) begin
       out_ready = 1'b1;
-    else
+    end else begin
       out_ready = ($urandom_range(99) >= out_ready_low_percent);
+    end
   end
 
   // input driver
@@ -525,8 +533,9 @@ module luxor_snp_tb;
     status = captured[18:0];
   endtask
 
-  // stage 0 waits until the run is seen busy, stage 1 until it is done
-  task automatic bist_wait(input int stage);
+  // stage 0 waits until the run is seen busy, stage 1 until it is done, in at most maximum
+  // clk cycles when that is given
+  task automatic bist_wait(input int stage, input int maximum);
     logic [18:0] status;
     tap_instruction(IR_MBIST_STATUS);
     for (int i = 0; ; i++) begin
@@ -545,6 +554,8 @@ module luxor_snp_tb;
       // March C- with back-to-back reads alone takes 15 cycles for each of the 256 addresses
       if (status[15:0] < 16'd3840)
         fail($sformatf("memory BIST reports %0d clk cycles, fewer than its 3840 operations", status[15:0]));
+      if (maximum != 0 && int'(status[15:0]) > maximum)
+        fail($sformatf("memory BIST took %0d clk cycles, more than the %0d allowed here", status[15:0], maximum));
       bist_cycles_last = status[15:0];
       $display("memory BIST run passed in %0d clk cycles", status[15:0]);
       if (int'(status[15:0]) > bist_cycles_max)
@@ -742,7 +753,7 @@ module luxor_snp_tb;
             fail($sformatf("output stream at line %0d where line %0d was due", expected_index, command[87:64]));
         end
         OP_BIST_START: bist_start();
-        OP_BIST_WAIT: bist_wait(int'(command[64]));
+        OP_BIST_WAIT: bist_wait(int'(command[64]), int'(command[15:0]));
         OP_BIST_CYCLES_RING: begin
           ring_read(REG_BIST_CYCLES, value);
           if (value != bist_cycles_last)
@@ -775,10 +786,14 @@ module luxor_snp_tb;
         OP_MODE: begin
           out_ready_low_percent = int'(command[71:64]);
           in_gap_percent = int'(command[79:72]);
+          out_ready_low_cycles = int'(command[15:0]);
+          out_ready_high_cycles = int'(command[31:16]);
+          out_ready_phase = 0;
         end
         OP_WINDOW: begin
           window_first = int'(command[87:64]);
           window_last = int'(command[23:0]);
+          window_maximum = int'(command[47:32]);
         end
         OP_ENERGY: begin
           energy_first = int'(command[87:64]);
@@ -804,6 +819,9 @@ module luxor_snp_tb;
       interval = $itor(snapshot_cycle[window_last] - snapshot_cycle[window_first]) /
                  $itor(window_last - window_first);
       $display("FIGURE snapshot_interval_cycles %0.2f", interval);
+      if (window_maximum != 0 && interval * 100.0 > $itor(window_maximum))
+        fail($sformatf("%0.2f cycles a snapshot, more than the %0.2f allowed here", interval,
+                       $itor(window_maximum) / 100.0));
     end
     if (energy_last > energy_first && energy_first >= 0) begin
       suppression = 10.0 * $log10(input_energy / (output_energy + 1.0));

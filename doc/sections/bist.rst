@@ -73,7 +73,7 @@ Run sequence
      - variable
      - hold the distributor (it completes an open snapshot first), then wait until it is
        quiet, every partition is idle and not initializing, the Gram-Schmidt unit is idle
-       and the merge has taken every residual
+       and the merge has taken every residual, or until the standstill described below
    * - Enter
      - 2
      - ``bist_enable`` rises with the memory enables low, and the fail flags are cleared
@@ -90,18 +90,53 @@ Run sequence
        partition initializes and the unit is idle
 
 The memory enables are low in the cycle before ``bist_enable`` rises and for several cycles
-around its fall, as the SRAM datasheet requires. The partitions are idle then, so their own
-enables are low too. The drain is needed because a basis that is away lives only in a
-working memory, and the March run would overwrite it. The initialization afterwards sets
+around its fall, as the SRAM datasheet requires. No partition computes or swaps then, so
+their own enables are low too. The drain is needed because a basis that is away lives only
+in a working memory, and the March run would overwrite it. The initialization afterwards sets
 the bases, the inverse-correlation matrices, the re-orthonormalization counters and the away
 flags as after reset, and ``in_ready`` stays low until it ends.
 
 ``BIST_CYCLES`` counts from the cycle after the request is seen in the core to the end of
 the initialization, and saturates at 0xFFFF. The drain is the only part whose length
-depends on the traffic, and it ends when the last snapshot accepted before the request
-has left the partitions.
+depends on the traffic. Normally it ends when the last snapshot accepted before the
+request has left the partitions.
 
-.. list-table:: Measured run lengths (RTL simulation, ``out_ready`` high)
+Standstill
+----------
+
+Two neighbours can keep that from happening. A channelizer that stops inside a snapshot
+never sends the eighth beat that the distributor waits for, and a beamformer that holds
+``out_ready`` low keeps residuals in the partitions and the merge. The controller
+therefore also counts, during the drain, the cycles in which nothing moves: no beat is
+accepted at the input pins, none is passed to a partition or taken from one, no partition
+initializes and the Gram-Schmidt unit is idle. Any movement restarts the count. At 510
+cycles ``abandon`` lowers ``in_ready`` and the distributor ends the open snapshot short. Beats of it that are still in the distributor
+are dropped there, and if some had already reached their partition, that partition gets
+``snap_in_abort``, as for a tag change. The snapshot is counted in
+``SHORT_COUNT``. At 512 cycles the drain is over once the distributor is quiet, without
+waiting for idle partitions or an empty merge.
+
+The bound of 512 cycles follows from the cycle budget. Every snapshot that has reached a
+partition finishes its compute within 272 cycles of its first beat, swap cycles excluded,
+and a swap keeps the Gram-Schmidt unit busy and so restarts the count. After 512 still
+cycles no partition computes or waits for a swap, and the March run cannot disturb any
+memory access or lose a basis. With ``out_ready`` high and the channelizer sending,
+nothing stands still for that long, because the input takes a beat every cycle while it
+has room, a partition admits the next snapshot within its 248-cycle period, and residuals
+leave as soon as they are computed. At the required rate a snapshot arrives every 71.7
+cycles on average, so 512 cycles are about seven snapshot periods, and a channelizer that
+sends nothing for that long inside a snapshot has stopped. A snapshot whose beats come at
+least once every 510 cycles is never cut.
+
+Residuals that could not leave stay in the partition snapshot buffers, the partition
+output registers and the merge through the run. None of them is in an SRAM, and the
+initialization after the run does not touch them, so they leave in order once
+``out_ready`` rises, with the values computed before the run. The order FIFO keeps their
+entries. When no compute or swap is under way at the request, a run that ends in a
+standstill takes the 4,119 cycles of a run without traffic plus the 512 still cycles
+(4,630 in the bench). Compute and swaps still under way at the request come on top.
+
+.. list-table:: Measured run lengths (RTL simulation, ``out_ready`` high unless stated)
    :header-rows: 1
    :widths: 60 40
 
@@ -113,6 +148,11 @@ has left the partitions.
      - 4,191
    * - Request during sustained traffic on enabled channels
      - 4,569
+   * - Input stopped after three beats, Gram-Schmidt unit idle
+     - 4,630
+   * - ``out_ready`` held low, a residual in every partition and three beats waiting in
+       the distributor, Gram-Schmidt unit idle
+     - 4,630
 
 Every case stays well within the 20,000 cycles that the specification allows.
 
@@ -146,6 +186,10 @@ when a run starts.
      - in
      - 1 each
      - drain and initialization conditions
+   * - ``traffic``
+     - in
+     - 1
+     - a beat is accepted at the input pins, passed to a partition or taken from one
    * - ``memory_fail``
      - in
      - 1
@@ -154,6 +198,10 @@ when a run starts.
      - out
      - 1
      - holds the distributor from the request to the end of the run
+   * - ``abandon``
+     - out
+     - 1
+     - from 510 still cycles of the drain: ``in_ready`` low, open snapshot ended short
    * - ``init_request``
      - out
      - 1

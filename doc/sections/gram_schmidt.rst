@@ -258,8 +258,7 @@ projection factors are still being formed. An update result is written back to i
 same memory is not being read, so a write can wait one cycle. Before the gram pass of step 3,
 which reads memory 1 every cycle, and before the store, the unit waits until every write is done.
 
-.. list-table:: Cycles of one channel (partition accepting every command at once, read data
-   three cycles after acceptance)
+.. list-table:: Cycles of the four steps of one channel
    :header-rows: 1
 
    * - Phase
@@ -293,12 +292,29 @@ which reads memory 1 every cycle, and before the store, the unit waits until eve
      - 12
      - 12
 
-With the fetch (35 cycles from acceptance), the store command (2 cycles) and the store (35
-cycles), a channel takes 542 cycles, of which 320 are CMAC slots. The waits for a partition's
-snapshot boundary come on top, once before the fetch and once before the store. A channel
-therefore occupies the unit for up to 542 + 2 * 272 = 1,086 cycles, and the 64 channels need about
-69,500 cycles at worst. An interval of 16 snapshots gives 16 * 64 * 68 = 69,632 cycles, so 16 is
-the shortest interval at which the unit keeps up even when every boundary wait is the longest.
+The steps take 471 cycles. The fetch command takes 3 cycles when the partition accepts it at
+once, because it passes the partition's pin register and the ready comes back registered. The
+first fetched word arrives six cycles after acceptance and the last 38 cycles after it. The
+store command takes another 3 cycles and the store 35, and the unit is idle for at least one
+cycle before the next grant. A channel therefore takes 551 cycles, of which 320 are CMAC
+slots. These figures were measured on every swap in RTL simulation of the bench runs. Each
+command can also wait for the partition's snapshot boundary. Once the command is at the
+partition's pins, the partition starts no further snapshot, so the wait is at most the rest
+of one snapshot's schedule, about 252 cycles (the longest measured). A channel occupies the
+unit for at most
+551 + 2 x 252 = 1,055 cycles.
+
+At interval 16 the stagger (channel x 16) / 64 is shared by the four channels 4k to 4k + 3,
+one in each partition. They come due on consecutive block snapshots, and the next four come
+due 60 block snapshots later (once in every 1,024 the gap is 124). At the required rate of
+71.7 cycles a snapshot the groups are 60 x 71.7 = 4,302 cycles apart, and the unit serves a
+group in at most 4 x 1,055 = 4,220 cycles even when every wait is the longest. It never
+falls behind, and each channel is back before its next snapshot, which comes 64 block
+snapshots after it fell due. At interval 15 some groups have five channels in 60 block
+snapshots, 5,275 cycles of work in 4,302, so 16 is the shortest interval at which the unit
+keeps up. The waits in the bench are much shorter on average (about 205 cycles before a
+fetch and 44 before a store), and the sustained workload at interval 16 runs at 63.46
+cycles a snapshot with 56 swaps.
 
 CMAC
 ----

@@ -29,8 +29,9 @@ starts in the first cycle after the release is taken when the ring was idle befo
 We do this because a frame that passes through the release would otherwise be counted
 from its middle, and every frame following it without a gap would be misframed.
 
-A write to ``INTERVAL`` is clamped to 8 to 1024 before it is stored. A write of 1 to bit 0
-of ``BIST_CONTROL`` requests a BIST run, which travels to the core inside the next
+A write to ``INTERVAL`` is clamped to 16 to 1024 before it is stored, so the register
+never holds an interval at which the Gram-Schmidt unit falls behind the input. A write of 1
+to bit 0 of ``BIST_CONTROL`` requests a BIST run, which travels to the core inside the next
 configuration word.
 
 Configuration word

@@ -87,6 +87,15 @@ it is lowered together with the possible eighth beat, and raised again for one c
 that beat did not come. Once nothing is left in the pin registers, the buffer and the
 launch register, and no snapshot is open, the distributor reports ``quiet``.
 
+The BIST controller raises ``abandon`` after a standstill in its drain (Memory BIST,
+Standstill). ``in_ready`` then goes low, and in the first cycle in which no beat arrives from
+the pin registers and none is passed on, the open snapshot is ended short. A beat that was
+accepted at the pins just before starts a new snapshot. The buffer entries and the launch register are cleared. Since beats leave in
+order, the open snapshot has reached its partition only if it has more beats than the
+distributor still holds, and that partition then gets ``snap_in_abort``. The distributor
+reports ``moving`` in every cycle in which it accepts a beat at the pins or passes one to
+a partition.
+
 .. list-table:: ``snp_distributor`` ports (besides ``clk`` and ``rst_n``)
    :header-rows: 1
    :widths: 26 8 8 58
@@ -107,10 +116,18 @@ launch register, and no snapshot is open, the distributor reports ``quiet``.
      - in
      - 1
      - finish the open snapshot, then stop accepting beats
+   * - ``abandon``
+     - in
+     - 1
+     - ``in_ready`` low, end the open snapshot short
    * - ``quiet``
      - out
      - 1
      - hold is in effect and no beat is left between the pins and the partitions
+   * - ``moving``
+     - out
+     - 1
+     - a beat accepted at the pins or passed to a partition
    * - ``snap_in_valid``, ``snap_in_ready``, ``snap_in_abort``
      - out, in, out
      - 4 each
@@ -130,7 +147,7 @@ launch register, and no snapshot is open, the distributor reports ``quiet``.
    * - ``short_count``
      - out
      - 16
-     - saturating count of short snapshots
+     - saturating count of snapshots ended short by a tag change or by ``abandon``
 
 
 Output merge
@@ -150,7 +167,8 @@ nothing else. No flop samples ``out_ready``, so a beat is never shown twice or l
 
 The merge counts as empty for BIST entry when the order FIFO is empty, that is when every
 residual has been taken from the partitions. Beats still in the merge buffer or the output
-register leave normally during the run.
+register leave normally during the run. After a standstill the run starts with entries in
+the order FIFO as well, and they are served after it like any others.
 
 .. list-table:: ``snp_merge`` ports (besides ``clk`` and ``rst_n``)
    :header-rows: 1

@@ -319,7 +319,9 @@ module luxor_snp (
     wire        input_hold;
     wire        config_hold;
     wire        bist_hold;
+    wire        bist_abandon;
     wire        input_quiet;
+    wire        input_moving;
     wire        order_push;
     wire [1:0]  order_partition;
     wire        order_room;
@@ -336,7 +338,9 @@ module luxor_snp (
         .in_data         (in_data),
         .in_channel      (in_channel),
         .hold            (input_hold),
+        .abandon         (bist_abandon),
         .quiet           (input_quiet),
+        .moving          (input_moving),
         .snap_in_valid   (snap_in_valid),
         .snap_in_ready   (snap_in_ready),
         .snap_in_data    (snap_in_data),
@@ -448,6 +452,8 @@ module luxor_snp (
     );
 
     // Memory BIST
+    wire traffic = input_moving | (|(snap_out_valid & snap_out_ready));
+
     snp_bist u_bist (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
@@ -458,9 +464,11 @@ module luxor_snp (
         .partitions_idle       (&partition_idle),
         .gram_schmidt_idle     (gram_schmidt_idle),
         .merge_empty           (merge_empty),
+        .traffic               (traffic),
         .init_busy             (|partition_init_busy),
         .memory_fail           ((|partition_bist_fail) | gram_schmidt_bist_fail),
         .hold                  (bist_hold),
+        .abandon               (bist_abandon),
         .init_request          (init_request),
         .bist_enable           (bist_enable),
         .bist_men              (bist_men),

@@ -1,6 +1,7 @@
 // Memory BIST controller.
 // A request from the ring or the TAP first holds the input at a snapshot boundary and waits
-// until the partitions, the Gram-Schmidt unit and the merge are empty. We then run March C-
+// until the partitions, the Gram-Schmidt unit and the merge are empty, or until nothing has
+// moved for STANDSTILL cycles, when only compute and swaps need to be over. We then run March C-
 // with back-to-back reads, {up/down(w0); up(r0,r0,w1); up(r1,r1,w0); down(r0,r0,w1);
 // down(r1,r1,w0); up/down(r0,r0)}, on every macro at once, and reinitialize the partitions.
 module snp_bist (
@@ -13,9 +14,11 @@ module snp_bist (
     input  wire        partitions_idle,
     input  wire        gram_schmidt_idle,
     input  wire        merge_empty,
+    input  wire        traffic,
     input  wire        init_busy,
     input  wire        memory_fail,
     output wire        hold,
+    output wire        abandon,
     output reg         init_request,
     output reg         bist_enable,
     output reg         bist_men,
@@ -37,6 +40,11 @@ module snp_bist (
     localparam RUN = 3'd3;
     localparam LEAVE = 3'd4;
     localparam REINIT = 3'd5;
+
+    // Every snapshot in a partition ends its compute within 272 cycles of its first beat, swaps
+    // aside, so after 512 cycles without a beat moving and with the Gram-Schmidt unit idle only
+    // residuals that cannot leave and an open snapshot that gets no beat are left.
+    localparam STANDSTILL = 10'd512;
 
     // Start from the TAP
     wire tap_start;
@@ -69,7 +77,27 @@ module snp_bist (
     wire       next_descending = (element == 3'd2) | (element == 3'd3);
 
     wire start = ring_start | tap_start;
-    wire drained = input_quiet & partitions_idle & gram_schmidt_idle & merge_empty & ~init_busy;
+
+    // Standstill during the drain
+    reg  [9:0] still_count;
+
+    wire still = ~traffic & gram_schmidt_idle & ~init_busy;
+    wire settled = (still_count == STANDSTILL);
+    wire empty = partitions_idle & merge_empty;
+    wire drained = input_quiet & gram_schmidt_idle & ~init_busy & (empty | settled);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            still_count <= 10'd0;
+        end else if (state != DRAIN || !still) begin
+            still_count <= 10'd0;
+        end else if (!settled) begin
+            still_count <= still_count + 10'd1;
+        end
+    end
+
+    // The distributor lowers in_ready at once, so two cycles later no beat can still arrive
+    assign abandon = (state == DRAIN) & (still_count >= STANDSTILL - 10'd2);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

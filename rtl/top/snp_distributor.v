@@ -3,6 +3,8 @@
 // queued in a three-entry buffer that absorbs the beats still in flight when the registered
 // in_ready falls. Each snapshot goes to partition channel % 4. A tag change ends the open
 // snapshot short. Under hold we finish the open snapshot at the pins, then stop and drain.
+// Under abandon, which BIST entry raises when nothing has moved for a long time, we stop at
+// once and end the open snapshot short.
 module snp_distributor (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,7 +13,9 @@ module snp_distributor (
     input  wire [63:0] in_data,
     input  wire [5:0]  in_channel,
     input  wire        hold,
+    input  wire        abandon,
     output wire        quiet,
+    output wire        moving,
     output reg  [3:0]  snap_in_valid,
     input  wire [3:0]  snap_in_ready,
     output reg  [63:0] snap_in_data,
@@ -53,7 +57,8 @@ module snp_distributor (
     wire       tag_change = (beat_count != 3'd0) & (pin_channel != open_channel);
     wire       snapshot_start = (beat_count == 3'd0) | tag_change;
     wire       last_beat = ~tag_change & (beat_count == 3'd7);
-    wire [2:0] beat_count_next = ~beat ? beat_count : tag_change ? 3'd1 : beat_count + 3'd1;
+    wire       end_open;
+    wire [2:0] beat_count_next = end_open ? 3'd0 : ~beat ? beat_count : tag_change ? 3'd1 : beat_count + 3'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,7 +78,7 @@ module snp_distributor (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             short_count <= 16'd0;
-        end else if (beat && tag_change && short_count != 16'hFFFF) begin
+        end else if (((beat && tag_change) || end_open) && short_count != 16'hFFFF) begin
             short_count <= short_count + 16'd1;
         end
     end
@@ -87,8 +92,18 @@ module snp_distributor (
     wire [72:0] buffer_head = buffer[read_pointer];
     wire        launch_accept = |(snap_in_valid & snap_in_ready);
     wire        launch_free = ~(|snap_in_valid) | launch_accept;
-    wire        launch_load = (buffer_count != 2'd0) & launch_free;
-    wire [1:0]  buffer_count_next = buffer_count + {1'b0, beat} - {1'b0, launch_load};
+    wire        launch_load = (buffer_count != 2'd0) & launch_free & ~end_open;
+    wire [1:0]  buffer_count_next = end_open ? 2'd0 : buffer_count + {1'b0, beat} - {1'b0, launch_load};
+
+    assign moving = beat | launch_accept;
+
+    // Abandon ends the open snapshot in a cycle with no beat arriving or leaving. Its newest
+    // beats can still wait here for a partition that has taken none of them, and we drop them.
+    // The partition gets an abort only if some beat has reached it.
+    wire [2:0]  held_beats = {1'b0, buffer_count} + {2'd0, |snap_in_valid};
+    wire        open_delivered = (beat_count > held_beats);
+
+    assign end_open = abandon & ~beat & ~launch_accept & (beat_count != 3'd0);
 
     always @(posedge clk) begin
         if (beat) begin
@@ -103,11 +118,13 @@ module snp_distributor (
             buffer_count <= 2'd0;
         end else begin
             buffer_count <= buffer_count_next;
+            if (end_open) begin
+                read_pointer <= write_pointer;
+            end else if (launch_load) begin
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+            end
             if (beat) begin
                 write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-            end
-            if (launch_load) begin
-                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
             end
         end
     end
@@ -115,6 +132,7 @@ module snp_distributor (
     // Launch register towards the partitions
     wire [3:0] head_partition = 4'd1 << buffer_head[65:64];
     wire [3:0] abort_partition = 4'd1 << buffer_head[71:70];
+    wire [3:0] open_partition = 4'd1 << open_channel[1:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -123,10 +141,12 @@ module snp_distributor (
         end else begin
             if (launch_load) begin
                 snap_in_valid <= head_partition;
-            end else if (launch_accept) begin
+            end else if (launch_accept || end_open) begin
                 snap_in_valid <= 4'd0;
             end
-            if (launch_load && buffer_head[72]) begin
+            if (end_open && open_delivered) begin
+                snap_in_abort <= open_partition;
+            end else if (launch_load && buffer_head[72]) begin
                 snap_in_abort <= abort_partition;
             end else begin
                 snap_in_abort <= 4'd0;
@@ -152,7 +172,7 @@ module snp_distributor (
         if (!rst_n) begin
             in_ready <= 1'b0;
         end else begin
-            in_ready <= space & order_room & (~hold | finish_open);
+            in_ready <= space & order_room & (~hold | finish_open) & ~abandon;
         end
     end
 

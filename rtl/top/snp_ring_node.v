@@ -93,9 +93,10 @@ module snp_ring_node #(
     wire write_bist = write_frame & (frame_byte1 == 8'h06) & pin_data[0];
     wire write_config = write_beta | write_interval | write_enable_any;
 
+    // Below 16 the Gram-Schmidt unit no longer keeps up with the input rate
     wire [10:0] clamped_interval;
 
-    assign clamped_interval = (write_value < 16'd8) ? 11'd8 : (write_value > 16'd1024) ? 11'd1024 : write_value[10:0];
+    assign clamped_interval = (write_value < 16'd16) ? 11'd16 : (write_value > 16'd1024) ? 11'd1024 : write_value[10:0];
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin

@@ -372,10 +372,10 @@ module luxor_snp_xcheck;
         if (returned !== IDCODE_VALUE)
             fail("IDCODE read back wrong");
 
-        // a short interval sends channels 56 to 63 through the Gram-Schmidt unit after one snapshot
-        ring_frame({1'b1, NODE_ADDRESS, REG_INTERVAL, 16'd8}, returned);
+        // the shortest interval sends channels 56 to 63 through the Gram-Schmidt unit within two snapshots
+        ring_frame({1'b1, NODE_ADDRESS, REG_INTERVAL, 16'd16}, returned);
         ring_frame({1'b0, NODE_ADDRESS, REG_INTERVAL, 16'd0}, returned);
-        if (returned[15:0] !== 16'd8)
+        if (returned[15:0] !== 16'd16)
             fail("INTERVAL read back wrong");
 
         // traffic burst with back-pressure
