@@ -114,9 +114,16 @@ $(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb flow/setup.tcl flow/eco.tcl f
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum
-	$$(call openroad,$(1),flow/eco.tcl,7_eco)
+	ECO_SOURCE=6_route ECO_STAGE=7_eco $$(call openroad,$(1),flow/eco.tcl,7_eco)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/final.tcl \
+# A second round takes up what the first round's new routes changed
+$(BUILD)/$(1)/7_eco2.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
+	ECO_SOURCE=7_eco ECO_STAGE=7_eco2 $$(call openroad,$(1),flow/eco.tcl,7_eco2)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum

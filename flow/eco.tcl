@@ -1,16 +1,19 @@
-# ECO on the routed database: timing repair against extracted parasitics,
-# then an incremental route of what changed
+# ECO round on the routed database: timing repair against extracted
+# parasitics, then the detailed route again from new guides. Rounds chain:
+# ECO_SOURCE is the database read, ECO_STAGE the one written.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 
 read_physical
-read_db $build/6_route.odb
+set source $::env(ECO_SOURCE)
+set stage $::env(ECO_STAGE)
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
 set_signal_layers
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
-extract_all_corners $build/7_eco.before.spef
+extract_all_corners $build/$stage.before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -50,7 +53,7 @@ foreach {inst status} $locked {
 }
 
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/7_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/$stage.congestion.rpt
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
 check_placement -verbose
 
@@ -70,16 +73,31 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires of $destroyed nets removed"
-write_db $build/7_eco.unrouted.odb
+write_db $build/$stage.unrouted.odb
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/7_eco.drc.rpt -verbose 1
-check_antennas -report_file $build/reports/7_eco.antenna.rpt
+detailed_route -output_drc $build/reports/$stage.drc.rpt -verbose 1
 
-extract_all_corners $build/7_eco.spef
+# Antennas left on the detailed routes: diodes and the router again, with
+# the fill taken out so that the diodes find room
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build/reports/$stage.drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/reports/$stage.antenna.rpt
+
+# Saved ahead of the extraction, which drops the router's patches
+save_stage $stage
+extract_all_corners $build/$stage.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-save_stage 7_eco

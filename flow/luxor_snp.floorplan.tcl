@@ -6,7 +6,10 @@ set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set channel [expr {83 * 0.48}]
 set margin [expr {5 * 3.78}]
-set spine_height [expr {87 * 3.78}]
+# The spine is 117 rows high, not the planned 250 um: at 87 rows its
+# 38,000 cells filled 61% of the rows, and global routing overflowed on
+# Metal2 and Metal3 across the whole spine (run 25)
+set spine_height [expr {117 * 3.78}]
 set width [expr {2 * $partition_width + $channel}]
 set height [expr {2 * $margin + 2 * $partition_height + $spine_height}]
 # The core keeps clear of the edge strips, where the supply ring runs
@@ -53,9 +56,12 @@ lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] memory_west memory_east
 set memory_master [[$block findInst $memory_west] getMaster]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set centre [expr {$width / 2}]
-set memory_y [expr {$spine_bottom + 24 * 3.78}]
-place_macro -macro_name $memory_west -location [list [expr {$centre - 20.16 - $memory_width}] $memory_y] -orientation R0
-place_macro -macro_name $memory_east -location [list [expr {$centre + 20.16}] $memory_y] -orientation R0
+# Mirrored, so that their pins face the wider band above them: facing the
+# 90 um band below, the Gram-Schmidt logic overflowed it and global routing
+# spilled over the south partitions (run 26)
+set memory_y [expr {$spine_bottom + 30 * 3.78}]
+place_macro -macro_name $memory_west -location [list [expr {$centre - 20.16 - $memory_width}] $memory_y] -orientation MX
+place_macro -macro_name $memory_east -location [list [expr {$centre + 20.16}] $memory_y] -orientation MX
 foreach name [list $memory_west $memory_east] {
     [$block findInst $name] setPlacementStatus FIRM
 }

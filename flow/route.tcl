@@ -10,9 +10,15 @@ set_signal_layers
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Metal2 carries the pin access of every cell, so it keeps most of its
-# room for the detailed router
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# room for the detailed router. The top's spine, with its denser datapath,
+# keeps a little more of Metal2 and Metal3 for the global router.
+if {$level eq "luxor_snp"} {
+    set_global_routing_layer_adjustment Metal2 0.55
+    set_global_routing_layer_adjustment Metal3 0.4
+} else {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+}
 set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
 set reports $build/reports
 file mkdir $reports

@@ -138,3 +138,44 @@ not been run. Neither has the kit's DRC deck.
 Not yet checked: the slack after extraction (a first session with both corners loaded read
 +0.85 ns of setup slack, which is not credible against -0.92 ns after the tree and is not
 used), the kit's DRC deck, the trunk rule on the routed wires, the ECO stage and the GDS.
+
+Runs 24 to 27
+=============
+
+Run 23's routed database, extracted with both corners loaded, showed that the extractor had
+annotated one corner only. Read back for each corner, it gave -4.06 ns of setup and -0.33 ns
+of hold: single-strength inverters in the swap port drove 700 um nets of 0.39 to 0.43 pF,
+which repair had left at the library's 2.5 ns slew limit. The flow now repairs to 0.6 ns
+(commit 6427bdb), names trunk nets apart from their buffers (the SPEF reader took
+``clk_trunk_root:8`` for a pin, STA-1652), and its ECO stage reroutes every net from new
+guides: with the old wires kept the router read back off-grid jogs as non-orthogonal
+segments (DRT-1010) and had 340,000 violations after its first pass.
+
+Run 24 (partition, commit 6427bdb flow, 180 um basis channel), from ``make``:
+
+* placement -0.44 ns, TNS -5.6 ns; clock tree -0.53 ns, TNS -4.5 ns, hold +0.05 ns
+* global route with no overflow (estimate -2.75 ns); detailed route 0 violations, 6 antenna nets
+* ECO: -2.96 ns extracted, -1.09 ns after repair_design, -0.72 ns after repair_timing
+  (resizing only, "makeBufferedNet failed"), 541 hold buffers; after the full reroute
+  -1.26 ns, TNS -22.2 ns, hold -0.05 ns, 0 router violations, 4 antenna nets
+* GDS written; views written one corner per session
+* scan flush on the final netlist: 4 chains of 1,089 flops shifted, chain rules met
+  (``scripts/scan_flush.sh``)
+* whole ``signoff run`` (``-D build=build/p24``): SIGNOFF FAIL, 21 checks passed, failed rtl,
+  routing, antenna, drc, slack, clocks, electrical, record; LVS passes (11 of 11), IR passes,
+  power 70.5 mW; excerpt in ``signoff_snp_partition_run24.txt``, rows in ``signoff/pending``
+
+The routing and DRC failures are minimum-area markers (8,339 on Metal2 at the router's check,
+39,583 M2.d in the deck): the ECO stage saved its database after extraction, which drops the
+router's patches. The stage now saves first and adds post-route antenna rounds; that version
+has not been rerun. Run 25 was a second ECO round on run 24 (-0.79 ns, TNS -7.3 ns, hold
++0.01 ns, by the router's own count) made with the old save order, so it is not used.
+
+Run 26 (top, partition views of run 24, RTL 8c44d9d) first showed the top's global route at
+166,028 overflows with the 87-row spine (run 25's attempt, 61% of the rows filled). With 117
+rows and Metal2/Metal3 adjustments of 0.55/0.4 it placed at -0.25 ns after the tree (TNS
+-0.71 ns) and routed globally with 28,882 overflows, concentrated under the Gram-Schmidt
+memories, whose pins faced the 90 um band below them; routes spilled over the south
+partitions. Run 27 mirrors the memories so that their pins face the wider band above; it
+placed at -0.36 ns, TNS -3.5 ns, and was stopped there at the end of the session. The top has
+no routed database, GDS or sign-off run yet.

@@ -9,12 +9,14 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 
 ![Partition after placement, run 19](runs/snp_partition_place.png)
 
-**Status: not signed off.** Both levels are placed within 5% of the clock period at the slow
-corner, and the RTL, the reference model and the top-level bench are in, with every bench run
-passing. The clock-tree and routing stages are written and have run to global routing at both
-levels, and the partition is routed in detail (runs 18 to 23, `runs/clock_and_route.rst`).
-There is no GDS, no whole sign-off run and no hand-off view from a routed database yet. The open items are listed
-in `signoff/pending` and below. The RTL is not frozen.
+**Status: not signed off.** The partition has been routed, taken through the ECO stage and
+streamed out, and has had its first whole sign-off run (run 24, `runs/clock_and_route.rst`,
+excerpt in `runs/signoff_snp_partition_run24.txt`): SIGNOFF FAIL with LVS, IR, power,
+crossings, equivalence and gate simulation passing, and setup (-1.55 ns), routing and DRC
+(minimum-area markers from router patches lost before saving, since fixed in the flow but not
+rerun), antennas, electrical, clock port skew and one RTL-match item failing; every miss is a
+row of `signoff/pending`. The top has been placed and taken to global routing (runs 26 and 27)
+but has no routed database, GDS or sign-off run yet. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -23,11 +25,12 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.55 ns, hold -0.033 ns, recovery -0.35 ns after routing | open | `signoff run`, run 24, commit 6427bdb |
 | Core clock 140 MHz (7.142 ns), partition | WNS -0.23 ns, TNS -5.6 ns at placement; -0.51 ns after the clock tree on the previous RTL (run 18) | within the placement target of -0.36 ns; not routed | flow run 19, commit 15378ae |
 | Core clock 140 MHz (7.142 ns), top | WNS -0.27 ns, TNS -1.4 ns at placement; -0.73 ns after the clock tree on the previous RTL (run 20) | within the placement target; not routed | flow run 22, commit 15378ae (partition views of run 19) |
 | Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
-| Memory BIST of 14 macros under 20,000 cycles | 8,553 cycles, through the TAP during traffic | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 15378ae |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic (8,553 on 15378ae) | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 8c44d9d |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
 | Coverage, 90% of lines and branches | partition 98.1% and 95.8%, top 97.7% and 95.4% | met | `signoff run --only coverage`, commit 15378ae |
 | Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20), top 24 of 30 (control 15 of 20) | partition met, top open | `signoff run --only mutants`, commit 1e7dcf6 |
@@ -38,9 +41,9 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
 | Top cells (planned 13,000, ceiling 26,000) | 27,772 after synthesis | over the ceiling (review row C1) | run 17 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | tree built at both levels; partition main-tree mean 1.80 ns (run 18); not yet measured flat | open | |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | not run | open | |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition: sign-off ir check passes (run 24); top not run | partition within the sign-off limit; top open | run 24 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | scripts written, not run on a routed level | open | |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | not run | open | |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold miss, DRC fails on minimum area, LVS passes; top not run | open | partition run 24, commit 6427bdb |
 | Memory BIST shown passing on the final netlist | not run | open | |
 
 Scan: four chains per partition and four at the top, stitched by location; the flush
