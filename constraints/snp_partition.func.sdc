@@ -73,8 +73,10 @@ set_output_delay {*}$outside -max 4.3 [get_ports {bist_fail idle init_busy}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail idle init_busy}]
 
 # Reset from the top's synchronizer on clk, next to the clock pin. It fans
-# out to every register of the partition, so the tree gets the larger share.
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+# out to every register of the partition, so the tree gets the larger
+# share: 2.0 ns outside (2.5 ns left run 24's tree 0.35 ns short of
+# recovery, with hold buffers at its root).
+set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan

@@ -71,7 +71,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail idle init_busy}]
 
 # Reset from the top's synchronizer on clk, next to the clock pin. It fans
 # out to every register of the partition, so the tree gets the larger share.
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan

@@ -8,7 +8,10 @@ set_layer_parasitics
 set_signal_layers
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
+source [file dirname [info script]]/read_registers.tcl
+set read_registers [place_read_registers]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+release_read_registers $read_registers
 
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect

@@ -20,6 +20,15 @@ if {$level eq "luxor_snp"} {
     set_global_routing_layer_adjustment Metal3 0.5
 }
 set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
+# Diodes at the hardened blocks' edges, whose abstracts carry no antenna
+# areas
+if {[llength $::env(HARDENED)]} {
+    source [file dirname [info script]]/block_antennas.tcl
+    place_block_antennas
+    detailed_placement
+    global_connect
+}
+
 set reports $build/reports
 file mkdir $reports
 # A few overflows remain in the 8 um gap between the partition's two
@@ -31,8 +40,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Antennas: diodes by the global routes, then the routes again round them
-repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
+# Antennas: diodes by the global routes, then the routes again round them.
+# At the top, whose global route ends with overflow at the memories' and
+# partitions' edges, each incremental reroute of the repair took about two
+# minutes and 25 of them had not ended it after 50 minutes (run 31): there
+# the ECO stage's post-route antenna rounds take the antennas instead.
+if {$level ne "luxor_snp"} {
+    repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
+}
 detailed_placement
 check_placement -verbose
 

@@ -46,6 +46,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# Clock-domain crossings: clk, ring_clk and tck are asynchronous to each
+# other (Luxor-SNP specification, Clocks and crossings)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+reason = "each domain's asynchronous reset pin, asserted at once and released through the domain's own two-flop reset synchronizer (Luxor-SNP specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_start_acknowledge", "u_core_config.core_configured_reg", "u_core_config.u_config_receiver.acknowledge_reg", "u_core_config.u_status_sender.request_reg", "u_core_config.u_tap_status_sender.request_reg", "u_ring_node.ring_configured_reg", "u_ring_node.u_config_sender.request_reg", "u_ring_node.u_status_receiver.acknowledge_reg", "u_tap.u_start_sender.request_reg", "u_tap.u_status_receiver.acknowledge_reg"]
+reason = "request and acknowledge of the four-phase handshakes and the two configured flags, each a level held until the far side answers, into a two-flop synchronizer; the BIST start acknowledge resets high, so synthesis stores it inverted and a single inverter stands between its register and the first stage (Luxor-SNP specification, Clocks and crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.u_tap_status_sender.held_data[*]_reg", "u_core_config.u_status_sender.held_data[*]_reg", "u_ring_node.u_config_sender.held_data[*]_reg"]
+reason = "held words: loaded only while request and acknowledge are both low, and captured on the far side when its synchronized request rises (Luxor-SNP specification, Clocks and crossings)"
+
 # TAP and scan budgets from the specification; the stream and ring budgets are locked
 [[timing.port]]
 name = "tms"

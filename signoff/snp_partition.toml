@@ -48,7 +48,7 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

@@ -19,7 +19,9 @@ two Gram-Schmidt working memories in its middle.
    | datapath, snapshot buffer     |  |                               |
    | in ...  Gram-Schmidt clk BIST ... out                             |
    +-------------------------------+--+-------------------------------+
-   W in | distributor | [GS memory 0] TAP ring [GS memory 1] | merge | out E
+   W in | distributor  TAP ring  [GS memory 0 (MX)] | merge | out E
+        |                        GS registers       |
+        |                        [GS memory 1]      |
    +-------------------------------+--+-------------------------------+
    | u_partition0 (MX), ports up   |  | u_partition2 (MX)             |
    +-------------------------------+  +-------------------------------+
@@ -72,7 +74,11 @@ multiply-accumulate, which read both memories in the same cycle. The plan asks f
 130 um there. At 140 um the global router left 902 overflows in it after 50 rounds, so the
 channel is 180 um wide and a soft placement blockage keeps the global placer out of its
 middle 100 um: the read registers line both pin rows and the wires between them have room
-(no overflow, run 23). The memories are found by their masters (basis memories in name order), and the
+(no overflow, run 23). Each read-data register that is the only load of a memory output is
+placed in the rows just outside the memory's pin edge, nearest its pin, and held there through
+global placement (``flow/read_registers.tcl``, at both levels): the timing-driven placer had
+pulled the second basis memory's registers to the far side of the memory, up to 420 um away,
+and the memory drove up to 499 fF against its 64 fF limit (run 24). The memories are found by their masters (basis memories in name order), and the
 x positions are snapped to the Metal2 tracks by the placer. Rows are cut with a 4 um keep-out
 round every memory.
 
@@ -84,14 +90,22 @@ snapshot output at the east end. Every data port is registered next to its pin.
 Top
 ---
 
-The die is 3,508.32 um wide and 2,294.46 um high, a ratio of 1.53. From south to north it holds
-an 18.90 um edge strip, the south row (963.90 um), the spine (87 rows, 328.86 um), the north row
+The die is 3,508.32 um wide and 2,407.86 um high, a ratio of 1.46. From south to north it holds
+an 18.90 um edge strip, the south row (963.90 um), the spine (117 rows, 442.26 um), the north row
 and the north edge strip. The edge strips carry the supply ring and nothing else.
 
 The first synthesis of the top gave 26,421 cells and 440,500 um\ :sup:`2` of standard cells with
-scan flops, twice the plan's 13,000 cells. With 15% for repair and the clock tree, the spine rows
-(3,470.88 x 328.86 um) hold them and the two 64x64 memories (100,978 um\ :sup:`2`) at 53%. A spine
-of 250 um, as first planned, was 72% full at the first global placement.
+scan flops, twice the plan's 13,000 cells. A spine of 250 um, as first planned, was 72% full at
+the first global placement, and one of 87 rows overflowed global routing by 166,028 (61% of the
+rows filled, run 25), so the spine has 117 rows.
+
+The two 64x64 Gram-Schmidt memories are stacked in the middle of the spine, the lower one
+mirrored, so that their pin rows face each other across a 24-row channel that holds their read
+registers. Side by side along the spine (runs 26 and 27) they made 1.6 mm of the spine's width
+impassable for north-south routes on Metal2 and Metal4, and global routing overflowed in the
+band below and beside them (28,882 and 4,207 overflows). Stacked, routes pass round 784 um of
+memory with the whole spine height on either side; placement timing also improved (-0.03 ns
+against -0.36 ns, runs 31 and 27).
 
 .. list-table:: Top ports
    :header-rows: 1

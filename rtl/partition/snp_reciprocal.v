@@ -1,5 +1,6 @@
 // Reciprocal unit: 1/d from a normalized mantissa, a table seed and one Newton-Raphson step.
 // The input d = value + beta * 2^14 is summed in the first stage, beside the leading-one search.
+// beta is at least 2^15 (the sequencer's beta itself or 2^15), so only its low 15 bits come in.
 // For 2^29 <= d < 2^47 it gives mantissa and exponent with d * 2^-30 close to
 // 2^(t - 13) / mantissa. The result is in the output registers eight cycles after start.
 module snp_reciprocal (
@@ -7,7 +8,7 @@ module snp_reciprocal (
     input  wire        rst_n,
     input  wire        start,
     input  wire [46:0] value,
-    input  wire [15:0] beta,
+    input  wire [14:0] beta_low,
     output reg         done,
     output reg  [17:0] mantissa,
     output reg  [5:0]  exponent
@@ -22,19 +23,21 @@ module snp_reciprocal (
             valid <= {valid[6:0], start};
     end
 
-    // input registers
+    // input registers. A register for beta's top bit, constant after its
+    // first load, was removed by synthesis and left its power-up value to
+    // differ between the RTL and the netlist, so the bit is a constant here.
     reg  [46:0] value1;
-    reg  [15:0] beta1;
+    reg  [14:0] beta1;
 
     always @(posedge clk) begin
         if (start) begin
             value1 <= value;
-            beta1 <= beta;
+            beta1 <= beta_low;
         end
     end
 
     // sum and leading one
-    wire [46:0] sum = {value1[46:14] + {17'd0, beta1}, value1[13:0]};
+    wire [46:0] sum = {value1[46:14] + {17'd0, 1'b1, beta1}, value1[13:0]};
     reg  [5:0]  lead;
     integer     bit_index;
 

@@ -897,7 +897,7 @@ module snp_sequencer (
         .rst_n    (rst_n),
         .start    (reciprocal_for_d | reciprocal_for_beta),
         .value    (reciprocal_input),
-        .beta     (beta_effective),
+        .beta_low (beta_effective[14:0]),
         .done     (reciprocal_done),
         .mantissa (reciprocal_mantissa),
         .exponent (reciprocal_exponent)
