@@ -179,3 +179,128 @@ memories, whose pins faced the 90 um band below them; routes spilled over the so
 partitions. Run 27 mirrors the memories so that their pins face the wider band above; it
 placed at -0.36 ns, TNS -3.5 ns, and was stopped there at the end of the session. The top has
 no routed database, GDS or sign-off run yet.
+
+Runs 28 to 33
+=============
+
+Run 24's sign-off run was read for causes before anything was rerun:
+
+* The basis memory's outputs drove up to 499 fF against the memory's own 64 fF limit. The
+  second basis memory is mirrored so that its pins face the channel, but the timing-driven
+  placer had put its read-data registers on the far side of the memory, up to 420 um from
+  their pins (``A_DOUT[32]`` at x 425 um, its register at x 419 um below the memory), so each
+  net ran round the memory. The flow now places each register that is the only load of a
+  memory output in the rows just outside the pin edge, nearest its pin, and holds it there
+  through global placement (``flow/read_registers.tcl``, both levels).
+* The rtl check's 13 unmatched registers (``lead2``, ``value2[29:35]`` of the reciprocal)
+  come from ``beta1[15]``: the sequencer always passes a beta of at least 2^15, so the register
+  is constant after its first load and synthesis removed it, while the RTL's register may
+  power up at 0, which changes the sum's upper bits. The reciprocal now takes beta's low 15
+  bits and adds the top bit as a constant; the partition's bench and mutants pass on it.
+* Recovery missed by 0.35 ns on ``rst_n``, whose tree began with four hold buffers and went on
+  through single-strength fanout buffers; the outside budget of ``rst_n`` is now 2.0 ns (was
+  2.5 ns), and the ECO stage's hold margin 0.06 ns (was 0.03 ns), since three memory inputs
+  missed hold by 0.033 ns at sign-off with the flow's margin met.
+* The port-skew failure (``sequencer_basis0_write_reg`` clocked at 2.844 ns against a mean of
+  1.875 ns) is a clock net into the basis channel: ``clkbuf_7_46_0`` sits south of the second
+  basis memory and drives leaf buffers in the channel, which is closed at its west end, so the
+  routed net runs round the memory (0.54 pF) and its leaf buffers are 1.0 ns late. Not yet
+  mended: the channel's registers need a tree branch of their own from the channel's mouth.
+
+Run 28 (partition) is run 24's routed database through the ECO stage as now written (save
+before extraction, post-route antenna rounds). After one round: -1.26 ns, TNS -21.8 ns, hold
+-0.05 ns, no router violation, no antenna violation. Sign-off's routing and antenna checks on
+it (``--only routing,antenna,drc``) found nothing under the minimum-area and antenna rows of
+run 24, so the lost-patch fault is mended. Its second round's detailed route fell to 95
+violations after eleven guide-tile iterations and was stopped.
+
+Run 30 (partition, reciprocal change, read registers held at the pins, ``rst_n`` budget 2.0
+ns), from ``make``:
+
+* placement -0.67 ns, TNS -41.1 ns; clock tree -0.57 ns, TNS -33.6 ns, hold +0.05 ns, 58%
+  utilization
+* global route with no overflow (estimate -2.16 ns); detailed route 2.97 m of wire, 7 antenna
+  nets
+* first ECO round: -3.04 ns extracted; after repair and the full reroute -0.95 ns, TNS -38.8
+  ns, hold -0.13 ns, no router or antenna violation
+* the worst placed paths are now a ripple of about 40 two-input gates from
+  ``real_partial[48]`` into ``normalize_real``: the mapping, not the wires, sets the partition's
+  setup, and it is for the RTL or the mapping to mend
+* final, GDS and views were made from the first ECO round (run 30, first round); the second
+  round's detailed route was still at 316 violations after its ninth iteration when sign-off
+  had to start
+
+The scan flush on run 30's final netlist passes: 4 chains of 1,089 flops.
+
+Top runs 31 to 33 (synthesis of run 27, partition views of run 24) try the Gram-Schmidt
+memories' arrangement and the placement density, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memories
+     - Placement WNS / TNS (ns)
+     - Clock tree WNS / TNS, hold (ns)
+     - Global route estimate WNS / TNS (ns)
+     - Overflow
+   * - 27
+     - side by side, 30 rows up, mirrored
+     - -0.36 / -3.5
+     - -0.71 / -12.0, -0.11
+     - -12.71 / -805.6
+     - 4,207
+   * - 31
+     - stacked in the middle, pins facing across a 24-row channel
+     - -0.03 / -0.06
+     - -0.01 / -0.02, +0.05
+     - -0.93 / -144.1
+     - 6,185
+   * - 32
+     - side by side in the middle of the spine's height, 240 um apart
+     - -0.16 / -0.57
+     - -0.23 / -1.26, +0.05
+     - -6.19 / -530.4
+     - not printed
+   * - 33
+     - as 31, placement density 0.50
+     - -0.03 / -0.10
+     - -0.11 / -0.30, +0.05
+     - -0.96 / -155.2
+     - 6,096
+
+Run 27's -12.7 ns came from two nets of 0.43 and 0.49 pF that global routing had detoured
+round the memories (140 um apart, 2.8 mm of wire), and from a clock launched 4.8 ns late. The
+stacked memories keep the estimate within a nanosecond, so they are now the floorplan. Of run
+31's 6,185 overflows, 5,020 are in global-route cells with a capacity of 0 to 2 tracks: over
+the two memories (y 1,092 to 1,157 and 1,247 to 1,312 um), which only TopMetal1 crosses from
+north to south, and just inside the south partitions' edge near their pins. A lower density
+(run 33) changes nothing, so the overflow is not the cells' crowding. The router dropped the
+trunk rule on ``clk`` and ``clk_trunk_spine_net`` again.
+
+Run 31's route stage then spent 50 minutes in the global router's antenna repair, 25
+incremental reroutes of about two minutes each in the overflowed cells, and was stopped. At the
+top the route stage now leaves antennas to the ECO stage's post-route rounds, and run 31's
+route was started again.
+
+Whole sign-off run of run 30's first ECO round (``signoff run signoff/snp_partition.toml -D
+build=build/p30e1 -j 4 --record``, commit 44a7d2c, 56 minutes on 4 jobs; excerpt in
+``signoff_snp_partition_run30.txt``): SIGNOFF FAIL, 25 checks passed. DRC passes with no
+marker, and routing, antenna, LVS, IR (0.13%), rtl (the reciprocal change), crossings,
+equivalence, gate simulation, bench, coverage (98.1% lines, 96.0% branches), mutants (28 of 30,
+control 15 of 20) and power (70.5 mW) pass. The clock checks pass in their items (port skew
+0.25 ns, clock slew 48 ps), and recovery is met; those checks failed only on run 24's pending
+rows, which are now removed. What fails:
+
+* setup -1.41 ns in func and mbist (88 endpoints), from ``sequencer_basis1_enable_reg`` into
+  the second basis memory's ``A_DIN[14]``: that memory faces the channel, and the nets from
+  the logic south of it to the gates at its inputs run round it (``_65471_`` at y 529 um drives
+  ``_65475_`` at y 680 um)
+* hold -0.093 ns at the fast corner (46 endpoints), the same memory's data inputs
+* electrical: the same nets (slew up to 4.38 ns at the slow corner, 1.34 ns on ``A_ADDR[4]``
+  at the typical corner; 499 fF on ``_65615_/Y``), and ``bist_enable`` without a port buffer
+* record: the run wrote ``runs/signoff.csv`` (its first row), and run 24's pending row for it
+  was still listed
+
+The pending list now holds run 30's rows. The flow's second ECO round (-1.20 ns, TNS -60.6 ns,
+hold -0.02 ns, no router violation) was not judged by sign-off.

@@ -5,8 +5,9 @@ Runs table
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.21 ns setup
 uncertainty, with scan flops and clock gates in the netlist. Placement runs have ideal clocks,
 so their hold column is not meaningful yet. Where global routing has not been run, the overflow
-column gives the placer's routability estimate (RC-weighted congestion) instead. DRC has not
-been run on any database yet.
+column gives the placer's routability estimate (RC-weighted congestion) instead. Rows marked
+sign-off are ``signoff run``'s own figures (hold at its worst corner); the others are the
+flow's.
 
 The RTL column names the commit, or the commits that a working tree lay between when the run
 was made during the first session.
@@ -214,6 +215,106 @@ was made during the first session.
      - 0
      - 0 (router), deck not run
      - n/a
+   * - 24
+     - partition
+     - 15378ae (flow 6427bdb)
+     - clock tree
+     - -0.53
+     - -4.5
+     - 0.05
+     - n/a
+     - not run
+     - n/a
+   * - 24
+     - partition
+     - as above
+     - detailed route and first ECO round
+     - -1.26
+     - -22.2
+     - -0.05
+     - 0
+     - sign-off: minimum-area markers (patches lost), fixed in 5197342
+     - n/a
+   * - 24
+     - partition
+     - as above
+     - sign-off (whole)
+     - -1.55
+     - see record
+     - -0.033
+     - 0
+     - fails, see record
+     - n/a
+   * - 28
+     - partition
+     - as run 24, ECO stage of 5197342
+     - first ECO round on run 24's route
+     - -1.26
+     - -21.8
+     - -0.05
+     - 0
+     - routing and antenna checks pass
+     - n/a
+   * - 30
+     - partition
+     - 44a7d2c
+     - placement
+     - -0.67
+     - -41.1
+     - -0.44
+     - n/a
+     - not run
+     - 921,474
+   * - 30
+     - partition
+     - 44a7d2c
+     - clock tree
+     - -0.57
+     - -33.6
+     - 0.05
+     - n/a
+     - not run
+     - 976,374
+   * - 30
+     - partition
+     - 44a7d2c
+     - global route (estimate)
+     - -2.16
+     - -309.7
+     - -0.13
+     - 0
+     - not run
+     - n/a
+   * - 30
+     - partition
+     - 44a7d2c
+     - first ECO round
+     - -0.95
+     - -38.8
+     - -0.13
+     - 0
+     - router 0, antenna 0
+     - n/a
+   * - 30
+     - partition
+     - 44a7d2c
+     - second ECO round (not used)
+     - -1.20
+     - -60.6
+     - -0.02
+     - 0
+     - router 0
+     - n/a
+   * - 30
+     - partition
+     - 44a7d2c
+     - sign-off on the first ECO round (whole)
+     - -1.41
+     - see record
+     - -0.093
+     - 0
+     - 0 (deck)
+     - n/a
    * - 7
      - top
      - after 99b38c0, views of run 3
@@ -314,8 +415,78 @@ was made during the first session.
      - n/a
      - not run
      - 7,299,129 die
+   * - 27
+     - top
+     - 8c44d9d, views of run 24
+     - clock tree
+     - -0.71
+     - -12.0
+     - -0.11
+     - n/a
+     - not run
+     - n/a
+   * - 27
+     - top
+     - as above
+     - global route (estimate)
+     - -12.71
+     - -805.6
+     - -1.93
+     - 4,207
+     - not run
+     - n/a
+   * - 31
+     - top
+     - 8c44d9d, 44a7d2c flow, views of run 24
+     - placement
+     - -0.03
+     - -0.06
+     - -0.48
+     - n/a
+     - not run
+     - n/a
+   * - 31
+     - top
+     - as above
+     - clock tree
+     - -0.01
+     - -0.02
+     - 0.05
+     - n/a
+     - not run
+     - n/a
+   * - 31
+     - top
+     - as above
+     - global route (estimate)
+     - -0.93
+     - -144.1
+     - -0.07
+     - 6,185
+     - detailed route stops at pin access (DRT-0073)
+     - n/a
+   * - 32
+     - top
+     - as 31, memories side by side mid-spine
+     - global route (estimate)
+     - -6.19
+     - -530.4
+     - n/a
+     - not printed
+     - not run
+     - n/a
+   * - 33
+     - top
+     - as 31, density 0.50
+     - global route (estimate)
+     - -0.96
+     - -155.2
+     - n/a
+     - 6,096
+     - not run
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 21) and the bench (``bench.rst``).
+runs 18 to 33) and the bench (``bench.rst``).

@@ -7,16 +7,16 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after placement, run 19](runs/snp_partition_place.png)
+![Partition after routing, run 30](runs/snp_partition_route_run30.png)
 
-**Status: not signed off.** The partition has been routed, taken through the ECO stage and
-streamed out, and has had its first whole sign-off run (run 24, `runs/clock_and_route.rst`,
-excerpt in `runs/signoff_snp_partition_run24.txt`): SIGNOFF FAIL with LVS, IR, power,
-crossings, equivalence and gate simulation passing, and setup (-1.55 ns), routing and DRC
-(minimum-area markers from router patches lost before saving, since fixed in the flow but not
-rerun), antennas, electrical, clock port skew and one RTL-match item failing; every miss is a
-row of `signoff/pending`. The top has been placed and taken to global routing (runs 26 and 27)
-but has no routed database, GDS or sign-off run yet. The RTL is not frozen.
+**Status: not signed off.** The partition has a routed database, a GDS and a whole sign-off
+run in every mode (run 30 after its first ECO round, `runs/clock_and_route.rst`, excerpt in
+`runs/signoff_snp_partition_run30.txt`): SIGNOFF FAIL, 25 checks passing (LVS, DRC, IR, antenna, routing, power, crossings, equivalence, rtl, gate simulation, bench, coverage, mutants among them) and slack, clocks (pending rows left over from run 24), electrical and record (a pending row left over, the run wrote `runs/signoff.csv`) failing. Every miss is a row of
+`signoff/pending`. The top is placed and through its clock tree within 0.01 ns (run 31, the
+Gram-Schmidt memories now stacked in the spine), has been to global routing (6,185 overflows at
+the edges of the memories and partitions) and stops in detailed routing at pin access
+(DRT-0073 on two partitions' `scan_out[0]`); it has no routed database, GDS or sign-off run
+yet. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -25,51 +25,58 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.55 ns, hold -0.033 ns, recovery -0.35 ns after routing | open | `signoff run`, run 24, commit 6427bdb |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.23 ns, TNS -5.6 ns at placement; -0.51 ns after the clock tree on the previous RTL (run 18) | within the placement target of -0.36 ns; not routed | flow run 19, commit 15378ae |
-| Core clock 140 MHz (7.142 ns), top | WNS -0.27 ns, TNS -1.4 ns at placement; -0.73 ns after the clock tree on the previous RTL (run 20) | within the placement target; not routed | flow run 22, commit 15378ae (partition views of run 19) |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.41 ns (88 endpoints, memory inputs of the mirrored basis memory), hold -0.093 ns at the fast corner, recovery met | open | `signoff run`, run 30 (first ECO round), commit 44a7d2c |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.67 ns at placement, -0.57 ns after the clock tree, -0.95 ns after the first ECO round by the flow's count | open | flow run 30, commit 44a7d2c |
+| Core clock 140 MHz (7.142 ns), top | WNS -0.03 ns at placement, -0.01 ns after the clock tree, -0.93 ns estimated at global route | not routed | flow run 31, commit 44a7d2c (synthesis and partition views of runs 27 and 24) |
 | Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
 | Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic (8,553 on 15378ae) | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 8c44d9d |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.1% and 95.8%, top 97.7% and 95.4% | met | `signoff run --only coverage`, commit 15378ae |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20), top 24 of 30 (control 15 of 20) | partition met, top open | `signoff run --only mutants`, commit 1e7dcf6 |
-| Partition utilization 53% | 54% at placement, 57% after the clock tree (run 18) | over after the tree | flow runs 18 and 19 |
-| Outline about 3:2 | 3,508.32 x 2,294.46 um, 1.53 | met | floorplan scripts |
+| Coverage, 90% of lines and branches | partition 98.1% and 96.0% (44a7d2c), top 97.7% and 95.4% (15378ae) | met | `signoff run`, partition run 30; top `--only coverage` |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20) on 44a7d2c; top 24 of 30 (control 15 of 20) on 1e7dcf6 | partition met, top open | `signoff run --only mutants`, commits 44a7d2c and 1e7dcf6 |
+| Partition utilization 53% | 55.1% at placement, 58% after the clock tree | over | flow run 30 |
+| Outline about 3:2 | 3,508.32 x 2,407.86 um, 1.46 (117-row spine) | met | floorplan scripts, run 31 |
 | Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
 | Top cells (planned 13,000, ceiling 26,000) | 27,772 after synthesis | over the ceiling (review row C1) | run 17 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | tree built at both levels; partition main-tree mean 1.80 ns (run 18); not yet measured flat | open | |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition: sign-off ir check passes (run 24); top not run | partition within the sign-off limit; top open | run 24 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition: sign-off ir check passes; top not run | partition within the sign-off limit; top open | run 30 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | scripts written, not run on a routed level | open | |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold miss, DRC fails on minimum area, LVS passes; top not run | open | partition run 24, commit 6427bdb |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold miss, DRC passes (0 markers), LVS passes; top not routed | open | partition run 30, commit 44a7d2c |
 | Memory BIST shown passing on the final netlist | not run | open | |
 
-Scan: four chains per partition and four at the top, stitched by location; the flush
-simulation through the chains of the final netlists is not in yet. The four-state reset
+Scan: four chains per partition and four at the top, stitched by location. The flush
+simulation (`make snp_partition-scan-flush SCAN_STAGE=final`) passes through the four chains of
+1,089 flops of run 30's final netlist; the top's final netlist does not exist yet. The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- Review rows C1 to C8 of `doc/design_review.rst` (the review of the changes made after the
-  first review) are all open: cell ceilings, the early memory clock against the skew limit,
-  long back-pressure with one snapshot buffer, unbounded BIST entry when a neighbour stops,
-  intervals below 16 still writable, the Gram-Schmidt cycle derivation, and the suppression
-  cost of the second lowering.
-- Global routing of both levels ended in congestion rounds (runs 18, 20 and 21). The
-  unbuffered scan enable is fixed at placement (run 19), and with the basis channel widened
-  to 180 um the partition routes globally without overflow and in detail with no router
-  violation (run 23, 7 antenna nets left for the ECO stage), but its placement and tree
-  timing came out 0.4 to 0.55 ns worse on the MAC stages. Slack after extraction, the ECO,
-  the GDS and the whole sign-off run of the partition are the next steps. The top has not been routed
-  since, and its router dropped the trunk rule on one trunk net to relieve congestion.
+- The partition's setup miss is now in the second basis memory's inputs: mirrored so that its
+  pins face the channel, it is fed from logic south of it, and the nets from there to the
+  gates at its inputs run round it (address slew up to 1.34 ns at the typical corner, setup -1.41 ns,
+  hold -0.093 ns at the fast corner, run 30). The memory should face the logic that drives it,
+  or its input registers should sit in the channel as its read registers now do. Behind that
+  the flow's own count shows a ripple of about 40 two-input gates from `real_partial` into the
+  normalizer (-0.67 ns at placement): the mapping, not the wires.
+- Top detailed routing stops at pin access (DRT-0073) on `scan_out[0]` of the two west
+  partitions (run 31). The cause is not found; one candidate is the partition's abstract, whose
+  obstruction covers every layer up to TopMetal1 and reaches 0.63 um past its edge, over the
+  pins. Its global route ends
+  with 6,185 overflows, 5,020 of them in cells of 0 to 2 tracks over the stacked memories and
+  just inside the partitions' edges, and the router drops the trunk rule on `clk` and
+  `clk_trunk_spine_net` there.
+- Review rows C1, C2, C3 and C8 of `doc/design_review.rst` are open (C5 and C6 fixed, C4 and C7
+  answered in the documents).
 - The top's supply grid check reports every shape below TopVia2 unconnected, although the via
-  arrays are in the database; the cause is not found.
+  arrays are in the database; the cause is not found (no top sign-off run since).
 - The supply ring is a four-sided ring; the specification asks for one along the north and
   south edges.
 - `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
   can only run on unrouted databases.
+- Own checks (utilization, flat insertion delay and skew, flat timing, supply EM, clock
+  trunks) need both levels' sign-off folders and have not run on routed levels.
 
 ## What is in the repository
 
