@@ -401,6 +401,10 @@ def run_reset_core(run):
     run.ring_read(REG_SHORT_COUNT, 1)
     run.rounds(1)
 
+    # the status crossing has sat idle through that reset and must carry new words again
+    run.wait_configured()
+    run.ring_poll(REG_SHORT_COUNT, 0)
+
     # a BIST run abandoned by the core reset
     run.bist_start()
     run.bist_wait(False)
