@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -39,12 +40,16 @@ OP_BIST_CYCLES_RING = 0x18
 OP_RING_FIRST = 0x19
 OP_TAP_PAUSED = 0x1A
 OP_TAP_SHIFT_RESET = 0x1B
+OP_RING_QUEUE = 0x1C
+OP_RING_BURST = 0x1D
+OP_ALIGN = 0x1E
 
 BEAT_FIRST = 0x100
 BEAT_AFTER_SAME_PARTITION = 0x200
 
 KIND_BEAT = 0x0
 KIND_SEGMENT = 0x1
+KIND_OPTION = 0x2
 KIND_END = 0xF
 
 RESET_CORE = 1
@@ -141,6 +146,13 @@ class Run:
             self.expect(KIND_BEAT, b, self.snapshots, channel, word)
         self.snapshots += 1
 
+    # two allowed outcomes of one snapshot; every snapshot of a group takes the same one
+    def output_options(self, group, channel, first, second):
+        for residual in (first, second):
+            for b, word in enumerate(luxor_model.pack_beats(residual)):
+                self.expect(KIND_OPTION, b, group, channel, word)
+        self.snapshots += 1
+
     def rounds(self, count, channels=range(luxor_model.CHANNELS)):
         for _ in range(count):
             for channel in channels:
@@ -157,6 +169,16 @@ class Run:
 
     def ring_read(self, address, value, mask=0xFFFF):
         self.command(OP_RING_READ, address, ((mask & 0xFFFF) << 16) | (value & 0xFFFF))
+
+    # writes sent with no gap between frames
+    def ring_burst(self, writes):
+        for address, value in writes:
+            self.command(OP_RING_QUEUE, address, value)
+        self.command(OP_RING_BURST)
+
+    # waits for ring_clk edges, then clk edges, from the last byte of a burst
+    def align(self, ring_edges, clk_edges):
+        self.command(OP_ALIGN, ring_edges | (clk_edges << 8))
 
     def ring_poll(self, address, value, mask=0xFFFF):
         self.command(OP_RING_POLL, address, ((mask & 0xFFFF) << 16) | (value & 0xFFFF))
@@ -566,6 +588,50 @@ def run_ring_write(run):
     for i in range(212):
         run.snapshot(12)
         run.snapshot(13 + i % 3)
+
+    # Three writes back to back while a snapshot is open: beta, beta again, and an enable that
+    # turns off the channel of the snapshot that follows. The first word reaches the core during
+    # the open snapshot, and the other two travel as one word behind it. The open snapshot ends
+    # one clk cycle later in each trial, so that one trial ends it in the cycles just before the
+    # second word is taken. The next snapshot then runs with the first word, or with the second
+    # one if it arrived first, never with the second beta and the old enable. Its own residual
+    # shows which word it had, and the channel's next snapshot shows the beta it was updated with.
+    # The channels of the trials are not used again before the core reset below.
+    followers = [c for c in range(1, 48) if c % 4 != 0]
+    for trial in range(28):
+        ahead = 4 * (trial % 12)
+        follower = followers[trial]
+        register = REG_ENABLE0 + follower // 16
+        enable = run.model.read_register(register)
+        first_beta = 0xF000 + 0x40 * trial
+        second_beta = 0xE800 + 0x40 * trial
+
+        x = run.scene.snapshot(ahead)
+        run.beats(ahead, x, 0, 6)
+        run.ring_burst([(REG_BETA, first_beta), (REG_BETA, second_beta),
+                        (register, enable & ~(1 << (follower % 16)))])
+        run.align(2, trial % 7)
+        run.beats(ahead, x, 6, 8)
+        run.output(ahead, run.model.snapshot(ahead, x))
+
+        x = run.scene.snapshot(follower)
+        run.beats(follower, x)
+        run.previous_snapshot = None
+        untouched = copy.deepcopy(run.model.channels[follower])
+        run.model.write_register(REG_BETA, first_beta)
+        residual = run.model.snapshot(follower, x)
+        updated = copy.deepcopy(run.model.channels[follower])
+        run.output_options(trial, follower, residual, x)
+        run.model.write_register(REG_BETA, second_beta)
+
+        run.configure(register, enable)
+        x = run.scene.snapshot(follower)
+        run.beats(follower, x)
+        run.model.channels[follower] = updated
+        first = run.model.snapshot(follower, x)
+        run.model.channels[follower] = untouched
+        second = run.model.snapshot(follower, x)
+        run.output_options(trial, follower, first, second)
 
     # one write, then rst_n alone
     run.configure(REG_BETA, 0xF400)

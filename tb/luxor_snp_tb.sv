@@ -28,9 +28,13 @@ module luxor_snp_tb;
   localparam logic [7:0] OP_RING_FIRST = 8'h19;
   localparam logic [7:0] OP_TAP_PAUSED = 8'h1A;
   localparam logic [7:0] OP_TAP_SHIFT_RESET = 8'h1B;
+  localparam logic [7:0] OP_RING_QUEUE = 8'h1C;
+  localparam logic [7:0] OP_RING_BURST = 8'h1D;
+  localparam logic [7:0] OP_ALIGN = 8'h1E;
 
   localparam logic [3:0] KIND_BEAT = 4'h0;
   localparam logic [3:0] KIND_SEGMENT = 4'h1;
+  localparam logic [3:0] KIND_OPTION = 4'h2;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam int COMMAND_DEPTH = 65536;
@@ -202,11 +206,50 @@ module luxor_snp_tb;
 
   int mismatches = 0;
 
+  // A snapshot whose outcome the specification leaves open between two configuration words has
+  // both outcomes in the vectors, eight beats each. The first snapshot of a group picks one, and
+  // later snapshots of that group must follow the same one.
+  logic [1:0] option_choice [256];
+  bit option_first_ok = 1'b0;
+  bit option_second_ok = 1'b0;
+
+  task automatic check_option_beat();
+    logic [95:0] first;
+    logic [95:0] second;
+    int group;
+    first = expected[expected_index];
+    second = expected[expected_index + 8];
+    group = int'(first[77:70]);
+    if (first[91:88] == 4'd0) begin
+      option_first_ok = (option_choice[group] != 2'd2);
+      option_second_ok = (option_choice[group] != 2'd1);
+    end
+    if (first[69:64] != out_channel || first[63:0] != out_data)
+      option_first_ok = 1'b0;
+    if (second[69:64] != out_channel || second[63:0] != out_data)
+      option_second_ok = 1'b0;
+    if (!option_first_ok && !option_second_ok)
+      fail($sformatf("output beat %0d of channel %0d, data %016h, matches neither allowed outcome of group %0d (%016h or %016h)",
+                     first[91:88], out_channel, out_data, group, first[63:0], second[63:0]));
+    if (first[91:88] == 4'd7) begin
+      if (option_first_ok != option_second_ok)
+        option_choice[group] = option_first_ok ? 2'd1 : 2'd2;
+      expected_index = expected_index + 9;
+    end else begin
+      expected_index = expected_index + 1;
+    end
+    last_progress = cycle;
+  endtask
+
   // a wrong snapshot is shown whole before the run fails
   task automatic check_beat();
     logic [95:0] entry;
     int snapshot;
     entry = expected[expected_index];
+    if (entry[95:92] == KIND_OPTION) begin
+      check_option_beat();
+      return;
+    end
     if (entry[95:92] != KIND_BEAT)
       fail($sformatf("output beat channel %0d data %016h where the expected stream has none (line %0d)",
                      out_channel, out_data, expected_index));
@@ -272,7 +315,7 @@ module luxor_snp_tb;
   // a core reset loses what is in flight: skip to the segment after the next marker
   always @(negedge rst_n) begin
     if (checking) begin
-      while (expected[expected_index][95:92] == KIND_BEAT)
+      while (expected[expected_index][95:92] == KIND_BEAT || expected[expected_index][95:92] == KIND_OPTION)
         expected_index = expected_index + 1;
       if (expected[expected_index][95:92] != KIND_SEGMENT)
         fail("core reset where the vectors expect none");
@@ -384,9 +427,54 @@ module luxor_snp_tb;
     ring_awake = 0;
   end
 
+  // Frames of a burst go out with no gap. The task returns at the ring_clk edge that samples the
+  // last byte, so that the next command can be timed from it, and the forwarded copies are
+  // checked before the next frame is sent.
+  logic [31:0] ring_queue [$];
+  logic [31:0] ring_returns [$];
+
+  task automatic ring_collect();
+    logic [31:0] returned;
+    while (ring_returns.size() != 0) begin
+      for (int i = 0; i < 40 && ring_frames.size() == 0; i++)
+        @(posedge ring_clk);
+      if (ring_frames.size() == 0)
+        fail($sformatf("ring frame %08h of a burst was not forwarded", ring_returns[0]));
+      returned = ring_frames.pop_front();
+      if (returned != ring_returns[0])
+        fail($sformatf("ring frame %08h of a burst came back as %08h", ring_returns[0], returned));
+      void'(ring_returns.pop_front());
+    end
+  endtask
+
+  task automatic ring_burst();
+    logic [31:0] frame;
+    wait (ring_rst_n && ring_awake == 3);
+    ring_collect();
+    while (ring_queue.size() != 0) begin
+      frame = ring_queue.pop_front();
+      ring_returns.push_back(frame);
+      for (int i = 0; i < 4; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = frame[31 - 8 * i -: 8];
+      end
+    end
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+      end
+    join_none
+    last_progress = cycle;
+  endtask
+
   // frames start once the node's reset synchronizer has let go
   task automatic ring_send(input logic [31:0] frame, input int bytes);
     wait (ring_rst_n && ring_awake == 3);
+    ring_collect();
     for (int i = 0; i < bytes; i++) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
@@ -777,6 +865,14 @@ module luxor_snp_tb;
             fail($sformatf("IDCODE reads %08h in a paused scan", captured[31:0]));
         end
         OP_TAP_SHIFT_RESET: tap_shift_reset();
+        OP_RING_QUEUE: ring_queue.push_back({1'b1, NODE_ADDRESS, command[71:64], command[15:0]});
+        OP_RING_BURST: ring_burst();
+        OP_ALIGN: begin
+          repeat (int'(command[71:64]))
+            @(posedge ring_clk);
+          repeat (int'(command[79:72]))
+            @(posedge clk);
+        end
         OP_BYPASS: begin
           tap_instruction(IR_BYPASS);
           tap_shift(1'b0, 8, 64'hA5, captured);
@@ -809,6 +905,7 @@ module luxor_snp_tb;
   task automatic finish_run();
     real interval;
     real suppression;
+    ring_collect();
     for (int i = 0; i < 40000 && expected[expected_index][95:92] != KIND_END; i++)
       @(posedge clk);
     if (expected[expected_index][95:92] != KIND_END)
@@ -840,6 +937,8 @@ module luxor_snp_tb;
       fail("no +test=NAME");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    foreach (option_choice[group])
+      option_choice[group] = 2'd0;
     core_reset_minimum = 2.0 * clk_period;
     ring_reset_minimum = 2.0 * ring_period;
     tap_reset_minimum = 2.0 * tck_period;
