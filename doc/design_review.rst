@@ -117,7 +117,8 @@ on the bench command line (``+test=NAME``), and their present results follow the
      - minor
      - Beta and 1/beta are latched at the start of each snapshot, and
        ``APPLIED_COUNT`` lets the bench see when a change took effect.
-     - ``+test=ring_write``, bit-exact against the model
+     - ``+test=ring_write``, bit-exact against the model, with writes sent back to back
+       while a snapshot is open
    * - R12
      - Channel 7 sends five beats, then channel 8 sends eight. A plain beat counter
        puts three channel-8 beats into channel 7, or a dropped snapshot leaves an

@@ -136,3 +136,79 @@ than 14 snapshots queued. The other three move the phase of the configuration an
 crossings by a few cycles and are not visible from the ports without timing those crossings.
 The top stays below its bar and is listed in ``signoff/pending``. Coverage is 97.7% of lines and
 95.4% of branches at the top and 98.1% and 95.8% in the partition, with no exclusions.
+
+Crossings and configuration words
+=================================
+
+The top's mutants report on commit 0fe0cb8 listed six survivors of the 30 in the full draw.
+Two of them (numbers 23 and 14 of the draw) were real holes in the bench, and two runs now
+catch them:
+
+- ``reset_core`` polls ``STATUS`` until bit 0 is set and ``SHORT_COUNT`` until it reads 0 after
+  the 1.5 us core reset. With the first stage of the ring node's status synchronizer inverted,
+  the status handshake still turns over in normal traffic, faster than it should, but after a
+  core reset long enough for the ring side to settle it waits for an acknowledge that never
+  falls. The old run read the frozen ``SHORT_COUNT`` of 1 during that reset and never asked
+  again.
+- ``ring_write`` ends with 28 trials of three writes sent with no gap between frames (beta,
+  beta again, and an enable that turns off the channel of the next snapshot) while a snapshot
+  is open after six beats. The first write crosses on its own during the open snapshot and the
+  other two travel together behind it. The bench then times the last two beats from the ring
+  edge that samples the last byte, one ``clk`` cycle later in each trial. The interface allows
+  the next snapshot either word, so the vectors carry both outcomes, and the bench takes
+  whichever the residual shows and holds the channel's following snapshot to the beta of the
+  same word. A staged beta that is copied from the held word before the capture gives that
+  snapshot the second beta with the old enable, which neither outcome has.
+
+The new checks were each seen to fail once. A copy of the RTL with the status synchronizer
+inverted stops ``reset_core`` with ``ring register 0a never read 0001 under mask 0003``. The
+staged-beta mutant stops ``ring_write`` in trial 3 with ``output beat 0 of channel 5 ... matches
+neither allowed outcome of group 3``, and so does the correct RTL with one bit flipped in that
+trial's second snapshot in a copy of ``ring_write.expected.hex``. A copy of the ring node that
+flips a bit of the forwarded second frame of each burst gives ``ring frame 9500e800 of a burst
+came back as 9400e800``. ``reset_core`` now takes 32,138 clk cycles and ``ring_write`` 116,730,
+and the bench check takes 20 s against 18 s before.
+
+.. list-table:: Mutants caught on commit 39febf8, against 0fe0cb8 (top) and 44a7d2c (partition) before
+   :header-rows: 1
+
+   * - Level
+     - Before, all
+     - After, all
+     - Before, control
+     - After, control
+   * - ``luxor_snp``
+     - 24 of 30
+     - 26 of 30
+     - 15 of 20
+     - 15 of 20
+   * - ``snp_partition``
+     - 28 of 30
+     - 28 of 30
+     - 15 of 20
+     - 15 of 20
+
+The draw is the same before and after, so the top's columns compare the same mutants. The
+four survivors at the top cannot be told apart at the ports:
+
+- ``value2[8]`` of the reciprocal unit stuck at 1. The sequencer ties bits 46 to 35 of the
+  unit's input to zero, so the sum with beta x 2^14 lies between 2^29 and 2^36 and never wraps.
+  Its leading one is at bit 29 or above, the normalizer shifts right by at least 12, and bits 0
+  to 11 never reach the mantissa.
+- Entry 13 of the order FIFO loaded on every pop. ``in_ready`` needs at most 12 entries two
+  edges before a push, and pushes are at least eight beats apart, so the FIFO never holds more
+  than 13 entries and entry 13 is never read while it holds one.
+- Bit 26 of the imaginary product's magnitude inverted in the length search of the alignment.
+  It changes a product only when the shift to the left is 21 or more. The shifts of h and of
+  P's own term are at most 3. With P positive semidefinite, |h_i|^2 <= P_ii y^H P y and the
+  exponent lowering keep the W shift at or below 20 and the shift of the P subtraction below
+  14, and the runs reach 7 and 4, ``quiet_strong`` included. Only y^H h is shifted further
+  (25 in ``quiet_strong``), and its imaginary part is not used.
+- The TAP's status receiver capturing while its acknowledge is high instead of low. The TAP
+  then takes each status word at the fourth and fifth ``tck`` edges after it was loaded instead
+  of the third, and counts it twice, so it trusts status after one word instead of two. The
+  start handshake completes at the sixth edge after the start request rises, so every word
+  counted after a start was loaded after the core had seen it, and shows the new run. What
+  remains is one ``tck`` cycle of extra age, within the few cycles that the interface allows.
+
+The top now meets its bar, and its row in ``signoff/pending`` is removed.

@@ -33,7 +33,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic (8,553 on 15378ae) | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 8c44d9d |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
 | Coverage, 90% of lines and branches | partition 98.1% and 96.0% (44a7d2c), top 97.7% and 95.4% (15378ae) | met | `signoff run`, partition run 30; top `--only coverage` |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20) on 44a7d2c; top 24 of 30 (control 15 of 20) on 1e7dcf6 | partition met, top open | `signoff run --only mutants`, commits 44a7d2c and 1e7dcf6 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20) on 44a7d2c and 39febf8; top 26 of 30 (control 15 of 20) on 39febf8 | met | `signoff run --only mutants`, commits 44a7d2c and 39febf8 |
 | Partition utilization 53% | 55.1% at placement, 58% after the clock tree | over | flow run 30 |
 | Outline about 3:2 | 3,508.32 x 2,407.86 um, 1.46 (117-row spine) | met | floorplan scripts, run 31 |
 | Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
