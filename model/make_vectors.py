@@ -592,11 +592,12 @@ def run_ring_write(run):
     # Three writes back to back while a snapshot is open: beta, beta again, and an enable that
     # turns off the channel of the snapshot that follows. The first word reaches the core during
     # the open snapshot, and the other two travel as one word behind it. The open snapshot ends
-    # one clk cycle later in each trial, so that one trial ends it in the cycles just before the
-    # second word is taken. The next snapshot then runs with the first word, or with the second
-    # one if it arrived first, never with the second beta and the old enable. Its own residual
-    # shows which word it had, and the channel's next snapshot shows the beta it was updated with.
-    # The channels of the trials are not used again before the core reset below.
+    # one clk cycle later in each of seven trials, four times over, so that some trials end it in
+    # the cycle just before the second word is taken. The next snapshot then runs with the first
+    # word, or with the second one if it arrived first, never with the second beta and the old
+    # enable. Its own residual shows which word it had, and the channel's next snapshot shows the
+    # beta it was updated with. The channels of the trials are not used again before the core
+    # reset below.
     followers = [c for c in range(1, 48) if c % 4 != 0]
     for trial in range(28):
         ahead = 4 * (trial % 12)

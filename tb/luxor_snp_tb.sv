@@ -206,9 +206,9 @@ module luxor_snp_tb;
 
   int mismatches = 0;
 
-  // A snapshot whose outcome the specification leaves open between two configuration words has
-  // both outcomes in the vectors, eight beats each. The first snapshot of a group picks one, and
-  // later snapshots of that group must follow the same one.
+  // A snapshot that may run with either of two configuration words has both outcomes in the
+  // vectors, eight beats each. The first snapshot of a group picks one, and later snapshots of
+  // that group must follow the same one.
   logic [1:0] option_choice [256];
   bit option_first_ok = 1'b0;
   bit option_second_ok = 1'b0;
