@@ -167,7 +167,8 @@ neither allowed outcome of group 3``, and so does the correct RTL with one bit f
 trial's second snapshot in a copy of ``ring_write.expected.hex``. A copy of the ring node that
 flips a bit of the forwarded second frame of each burst gives ``ring frame 9500e800 of a burst
 came back as 9400e800``. ``reset_core`` now takes 32,138 clk cycles and ``ring_write`` 116,730,
-and the bench check takes 20 s against 18 s before.
+and the bench check takes about 20 s against 18 s before. Coverage at the top is now 97.9% of
+lines and 95.7% of branches.
 
 .. list-table:: Mutants caught on commit 39febf8, against 0fe0cb8 (top) and 44a7d2c (partition) before
    :header-rows: 1
