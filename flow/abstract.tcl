@@ -9,6 +9,42 @@ file mkdir $views
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+    # The bloated obstruction reaches 0.63 um past the pin edge on every
+    # layer, and the top's detailed router then found no access point for
+    # the first signal pin of the abstract (DRT-0073 on scan_out[0], run
+    # 31). Above Metal1 it is clipped to the outline, so the pins open onto
+    # the top's routing. Metal1 keeps it, since the row rails reach 0.22 um
+    # past the edge.
+    set file [open $views/$level.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set clipped {}
+    set in_obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {$in_obstruction && $layer ne "Metal1" \
+                && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set x0 [expr {max($x0, 0.0)}]
+            set y0 [expr {max($y0, 0.0)}]
+            set x1 [expr {min($x1, $width)}]
+            set y1 [expr {min($y1, $height)}]
+            set line "${indent}RECT  $x0 $y0 $x1 $y1 ;"
+        }
+        lappend clipped $line
+    }
+    set file [open $views/$level.lef w]
+    puts -nonewline $file [join $clipped "\n"]
+    close $file
 } else {
     # Without a driver on the clock port, which the view would otherwise
     # count into every arc

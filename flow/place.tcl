@@ -9,15 +9,16 @@ set_layer_parasitics
 set_signal_layers
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
+# The functional SDC holds the test controls by case analysis, which keeps
+# buffer_ports and repair_design off their nets: scan_en reached 4,309 pins
+# unbuffered and bist_enable had no port buffer. The analysis is lifted for
+# both.
+set held [get_ports -quiet {scan_en test_mode bist_enable}]
+unset_case_analysis $held
+
 # Ports get their own buffers, then slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
-
-# The functional SDC holds the test controls by case analysis, which keeps
-# repair_design off their nets: scan_en reached 4,309 pins unbuffered. They
-# get their buffer trees with the analysis lifted.
-set held [get_ports -quiet {scan_en test_mode bist_enable}]
-unset_case_analysis $held
 flow_slew_limit
 repair_design
 read_constraints

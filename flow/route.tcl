@@ -1,5 +1,6 @@
 # Global routing, antenna repair, fill and detailed routing
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_physical
 read_db $build/5_cts.odb
@@ -39,6 +40,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Repair with the global routes' parasitics. Placement estimates a net
+# straight across a memory, while its route runs round it: in the
+# partition, nets from logic south of the second basis memory to its pins
+# had 4.4 ns of slew and 0.5 pF after routing (run 30). Each repair is
+# followed by legalization and an incremental route of the nets it moved.
+if {$level ne "luxor_snp"} {
+    flow_slew_limit
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.design_repair.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
 # Antennas: diodes by the global routes, then the routes again round them.
 # At the top, whose global route ends with overflow at the memories' and

@@ -64,19 +64,42 @@ module snp_sequencer (
     localparam INITIAL_EXPONENT = 6'd21;
 
     // helpers
+    // Position of the highest set bit plus one, or zero when no bit is set. Halving the word
+    // keeps the depth at the log of the width, where a loop over the bits gave a 48-gate chain.
+    function [6:0] highest64;
+        input [63:0] bits;
+        reg   [31:0] half;
+        reg   [15:0] quarter;
+        reg   [7:0]  eighth;
+        reg   [3:0]  sixteenth;
+        reg   [1:0]  pair;
+        reg   [5:0]  position;
+        begin
+            position[5] = (bits[63:32] != 32'd0);
+            half = position[5] ? bits[63:32] : bits[31:0];
+            position[4] = (half[31:16] != 16'd0);
+            quarter = position[4] ? half[31:16] : half[15:0];
+            position[3] = (quarter[15:8] != 8'd0);
+            eighth = position[3] ? quarter[15:8] : quarter[7:0];
+            position[2] = (eighth[7:4] != 4'd0);
+            sixteenth = position[2] ? eighth[7:4] : eighth[3:0];
+            position[1] = (sixteenth[3:2] != 2'd0);
+            pair = position[1] ? sixteenth[3:2] : sixteenth[1:0];
+            position[0] = pair[1];
+            highest64 = (bits == 64'd0) ? 7'd0 : {1'b0, position} + 7'd1;
+        end
+    endfunction
+
     // bits besides the sign of the larger part of a complex value
     function [5:0] length48;
         input [47:0] real_part;
         input [47:0] imag_part;
         reg   [47:0] magnitude;
-        integer      i;
+        reg   [6:0]  length;
         begin
             magnitude = (real_part ^ {48{real_part[47]}}) | (imag_part ^ {48{imag_part[47]}});
-            length48 = 6'd0;
-            for (i = 0; i < 48; i = i + 1) begin
-                if (magnitude[i])
-                    length48 = i + 1;
-            end
+            length = highest64({16'd0, magnitude});
+            length48 = length[5:0];
         end
     endfunction
 
@@ -84,28 +107,22 @@ module snp_sequencer (
         input [20:0] real_part;
         input [20:0] imag_part;
         reg   [20:0] magnitude;
-        integer      i;
+        reg   [6:0]  length;
         begin
             magnitude = (real_part ^ {21{real_part[20]}}) | (imag_part ^ {21{imag_part[20]}});
-            length21 = 5'd0;
-            for (i = 0; i < 21; i = i + 1) begin
-                if (magnitude[i])
-                    length21 = i + 1;
-            end
+            length = highest64({43'd0, magnitude});
+            length21 = length[4:0];
         end
     endfunction
 
     function [4:0] length18;
         input [35:0] value;
         reg   [17:0] magnitude;
-        integer      i;
+        reg   [6:0]  length;
         begin
             magnitude = (value[17:0] ^ {18{value[17]}}) | (value[35:18] ^ {18{value[35]}});
-            length18 = 5'd0;
-            for (i = 0; i < 18; i = i + 1) begin
-                if (magnitude[i])
-                    length18 = i + 1;
-            end
+            length = highest64({46'd0, magnitude});
+            length18 = length[4:0];
         end
     endfunction
 
