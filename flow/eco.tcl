@@ -32,7 +32,6 @@ global_route -start_incremental
 flow_slew_limit
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
-remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
 # Only new and resized cells move in legalization

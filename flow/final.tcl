@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_physical
-read_db $build/7_eco2.odb
+read_db $build/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
