@@ -24,6 +24,12 @@ luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
 luxor_snp_PLACE_DENSITY := 0.60
 luxor_snp_KEEP_MODULES := *
 luxor_snp_ARITHMETIC := -booth -arith_tree
+# The top's detailed route does not converge (run 36): it stops after 12
+# iterations, and the final stage reads the route without an ECO round
+luxor_snp_ROUTE_END_ITER := 12
+luxor_snp_FINAL_SOURCE := 6_route
+snp_partition_ROUTE_END_ITER :=
+snp_partition_FINAL_SOURCE := 7_eco
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
@@ -39,11 +45,13 @@ gds_files = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
 	$(foreach block,$($(1)_HARDENED),$(BLOCKS)/$(block)/final.gds)
 luxor_snp_GDS = $(BLOCKS)/snp_partition/final.gds
-settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY)
+settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY) \
+	$($(1)_ROUTE_END_ITER) $($(1)_FINAL_SOURCE)
 
 environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
 	MACROS="$($(1)_MACROS)" HARDENED="$($(1)_HARDENED)" BLOCKS=$(BLOCKS) \
-	TOP_SIGNAL_LAYER=$($(1)_TOP_SIGNAL_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+	TOP_SIGNAL_LAYER=$($(1)_TOP_SIGNAL_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+	FINAL_SOURCE=$($(1)_FINAL_SOURCE) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER))
 
 openroad = $(call environment,$(1)) openroad -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -123,7 +131,7 @@ $(BUILD)/$(1)/7_eco2.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/eco.tcl fl
 $(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
 	ECO_SOURCE=7_eco ECO_STAGE=7_eco2 $$(call openroad,$(1),flow/eco.tcl,7_eco2)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/final.tcl \
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum

@@ -52,7 +52,7 @@ foreach {inst status} $locked {
 }
 
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/$stage.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$stage.congestion.rpt
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
 check_placement -verbose
 

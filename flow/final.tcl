@@ -3,7 +3,13 @@
 source [file dirname [info script]]/setup.tcl
 
 read_physical
-read_db $build/7_eco.odb
+# FINAL_SOURCE names another routed stage, such as 6_route for a level
+# taken to hand-off without an ECO round
+set source 7_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set source $::env(FINAL_SOURCE)
+}
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 

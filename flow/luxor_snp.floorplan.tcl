@@ -70,7 +70,11 @@ if {[info exists ::env(TOP_MEMORIES)]} {
 }
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 if {$arrangement eq "stacked"} {
-    set memory_channel [expr {24 * 3.78}]
+    set channel_rows 24
+    if {[info exists ::env(TOP_MEMORY_CHANNEL_ROWS)]} {
+        set channel_rows $::env(TOP_MEMORY_CHANNEL_ROWS)
+    }
+    set memory_channel [expr {$channel_rows * 3.78}]
     set stack_bottom [expr {$spine_bottom + round(($spine_height - 2 * $memory_height - $memory_channel) / 2 / 3.78) * 3.78}]
     set memory_x [expr {round(($centre - $memory_width / 2) / 0.48) * 0.48}]
     place_macro -macro_name $memory_west -location [list $memory_x $stack_bottom] -orientation MX

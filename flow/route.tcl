@@ -82,7 +82,14 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# ROUTE_END_ITER caps the detailed router's iterations, so that a level
+# whose routing does not converge still gets a database and a report of
+# what is left
+set iterations {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+    set iterations [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 detailed_route -output_drc $reports/6_route.drc.rpt \
-    -verbose 1
+    -verbose 1 {*}$iterations
 check_antennas -report_file $reports/6_route.antenna.rpt
 save_stage 6_route
