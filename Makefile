@@ -24,9 +24,11 @@ luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
 luxor_snp_PLACE_DENSITY := 0.60
 luxor_snp_KEEP_MODULES := *
 luxor_snp_ARITHMETIC := -booth -arith_tree
-# The top's detailed route does not converge (run 36): it stops after 12
-# iterations, and the final stage reads the route without an ECO round
-luxor_snp_ROUTE_END_ITER := 12
+# The top's detailed route does not converge (runs 36 and 38): it stops
+# after four iterations, and the final stage reads the route without an
+# ECO round. Run 38's eleventh iteration still had 1,950 violations, and
+# single workers in the overflowed cells ran for over 20 minutes.
+luxor_snp_ROUTE_END_ITER := 4
 luxor_snp_FINAL_SOURCE := 6_route
 snp_partition_ROUTE_END_ITER :=
 snp_partition_FINAL_SOURCE := 7_eco

@@ -213,3 +213,13 @@ four survivors at the top cannot be told apart at the ports:
   remains is one ``tck`` cycle of extra age, within the few cycles that the interface allows.
 
 The top now meets its bar, and its row in ``signoff/pending`` is removed.
+
+The sequencer's leading-one counts were rewritten after this round (``runs/clock_and_route.rst``,
+runs 34 to 39), which changes the partition's RTL and so its draw. On that RTL (commit
+de7cd09) ``signoff run --only bench,mutants`` passes at both levels: the partition catches 28
+of 30 (control 15 of 20, one other mutant proved equivalent) and the top 26 of 30 (control 15
+of 20). The top remains exactly at its bar, so a later draw can fall below it.
+
+The order FIFO can hold 13 entries in the RTL, while ``doc/sections/top.rst`` speaks of at
+most 12. In every bench run it holds at most 5, so the path in which a full FIFO holds
+``in_ready`` low is not exercised.

@@ -304,3 +304,143 @@ rows, which are now removed. What fails:
 
 The pending list now holds run 30's rows. The flow's second ECO round (-1.20 ns, TNS -60.6 ns,
 hold -0.02 ns, no router violation) was not judged by sign-off.
+
+Runs 34 to 39
+=============
+
+Run 34 rebuilt run 30's flow on a new machine, as the baseline (placement -0.67 ns, tree -0.57
+ns, the same as run 30). Its worst placement path was the ripple from the CMAC result into the
+normalizer. The three leading-one counts of the sequencer (``length48``, ``length21`` and
+``length18``) were loops over the bits, which synthesis kept as a chain of about 30 two-input
+gates. They now halve the word six times, which a SAT proof in Yosys shows equal to the loops
+for every input (and which fails on a copy with one select bit swapped). With that change run 35
+placed at -0.29 ns (TNS -2.2 ns against -41.1 ns), and the bench figures are unchanged (63.46
+cycles a snapshot, BIST 6,908 cycles).
+
+.. list-table:: Partition, runs 34 and 35
+   :header-rows: 1
+
+   * - Stage
+     - Run 34 (0fe0cb8)
+     - Run 35 (a210ee5)
+   * - placement, WNS / TNS (ns)
+     - -0.67 / -41.1
+     - -0.29 / -2.2
+   * - clock tree, WNS / TNS, hold (ns)
+     - -0.57 / -33.6, +0.05
+     - -0.46 / -2.8, +0.05
+   * - global route estimate, before and after its repair (ns)
+     - not run (run 30: -2.16 / -309.7)
+     - -2.02 / -217.5, then -1.35 / -52.4
+   * - first ECO round, flow's extraction (ns)
+     - stopped
+     - -1.33 / -24.0, hold -0.09
+
+Run 35 also repairs slew, load and timing with the global routes' parasitics, followed by
+legalization and an incremental route, so that nets run round a memory are seen at their
+routed length. In run 30 the nets from logic south of the second basis memory to its pins
+broke the slew limit by up to 1.9 ns; in run 35 two pins are over, by 59 ps. The global-route
+repair found 166 slew violations and inserted 240 buffers. ``bist_enable`` now gets its port
+buffer: ``buffer_ports`` skipped it while its case analysis held it, and the analysis is now
+lifted first.
+
+The ECO stage stopped in run 35 with GRT-0703 inside the incremental route. Its removal of
+rebuffer chains had taken out 68 rebuffer cells from earlier stages, whose nets had no routed
+segment at the new pin positions. The ECO stage no longer removes them, and the final stage
+reads the first ECO round (``make LEVEL-eco2`` still builds a second one).
+
+Run 36 opened the basis channel to the placer (no soft blockage in its middle). The CMAC's
+first stage then sat in the channel, but the estimate at global route was worse (-3.01 ns
+before its repair, -1.87 ns after, against -2.02 and -1.35 ns), so the channel stays as it was
+and run 36 was stopped.
+
+In every partition run the worst path is now the CMAC's first stage, from a basis memory's
+read register in the channel (x from 2 to 771 um) to the CMAC registers near the middle of the
+partition (median x 1,363 um in run 35): -1.49 ns at sign-off.
+
+At the top, detailed routing had stopped at pin access with DRT-0073 on ``scan_out[0]``.
+Pin access alone (``pin_access``) reproduces it in 8 s. With the obstruction taken out of a
+copy of the abstract the error is gone, moving the pin or its name leaves it on the first
+signal pin of the abstract, and clipping the obstruction at the outline on Metal2 and above
+clears it. Clipping at 0.21 um past the outline does not. ``flow/abstract.tcl`` now clips it,
+keeping Metal1's bloat (the row rails reach 0.22 um past the edge). Run 36 then passed pin
+access, and its detailed route fell from 7,668 violations after the first iteration to 1,978
+after the ninth, at about three minutes an iteration, and was stopped. Run 37 widened the
+channel between the Gram-Schmidt memories from 24 to 40 rows: 6,617 overflows against 5,664,
+and a worse estimate (-1.26 ns against -0.91 ns).
+
+Whole sign-off run of run 35 (``signoff run signoff/snp_partition.toml -D build=build/p35 -j 4
+--record``, 31 minutes on 4 jobs; excerpt in ``signoff_snp_partition_run35.txt``): SIGNOFF
+FAIL, 25 checks passed, among them DRC, LVS, routing, antenna, IR (0.14%), rtl, equivalence,
+crossings, gate simulation, bench, coverage (98.3% of lines, 96.4% of branches), mutants and
+power (70.6 mW). The scan flush of its final netlist passes (four chains of 1,089 flops).
+
+.. list-table:: Sign-off of the partition, runs 30 and 35
+   :header-rows: 1
+
+   * - Item
+     - Run 30
+     - Run 35
+   * - setup, slow corner
+     - -1.41 ns, 88 endpoints
+     - -1.49 ns, 20 endpoints (TNS -8.9 ns)
+   * - hold, fast corner
+     - -0.093 ns, 46 endpoints
+     - -0.047 ns, 5 endpoints
+   * - recovery
+     - met
+     - -0.64 ns, 96 endpoints
+   * - slew over the limit, slow / typical / fast
+     - 48 / 14 / 13 pins
+     - 2 / 0 / 0 pins
+   * - load over 300 fF, slow corner
+     - 5 pins
+     - 13 pins
+   * - ``bist_enable`` port buffer
+     - missing
+     - present
+   * - clock port skew, clock slew at the typical corner
+     - 0.25 ns, 48 ps
+     - 0.54 ns, 330 ps
+
+What is left comes mostly from the basis channel, which is closed at its west end, so that a
+net between the channel and the logic south of the second basis memory runs round the memory.
+The global-route repair sees those nets at their routed length, but the buffers that it and
+the hold repair insert are placed on the straight line through the memory and land south of
+it: ``hold24445``, a single-strength hold buffer at y 476 um, drives 393 fF into the channel.
+The clock net ``clknet_7_62_0`` reaches a register in the channel from a buffer south of the
+memory (330 ps of slew at the typical corner), and four port registers at the channel's west
+end are clocked 0.54 ns after the mean. The recovery miss is a reset tree of ten
+single-strength buffers in series, the first of them added by the global-route repair. The
+setup miss is the CMAC's first stage, whose registers the placer puts near the middle of the
+partition, 600 um and more from the basis read registers. Every one of these is a row of
+``signoff/pending``. The next partition run should open the channel at its west end or hold
+the logic that serves it inside it, and give the channel registers their own clock branch.
+
+Run 38 took run 36's tree database through a detailed route capped at 12 iterations. From 26,937
+violations after the first iteration it reached 2,244 after the tenth. Iterations 10 and 11
+each spent over 20 minutes on a single worker at 90%, with 1,950 violations left, and the run
+was stopped. Run 39 repeated the route capped at four iterations (2,774 violations, 94 nets
+over the antenna rule, none repaired at the top) and is the top's database for its final
+stage, GDS and sign-off run, with run 35's partition.
+
+.. list-table:: Detailed-route violations left in run 39, by place
+   :header-rows: 1
+
+   * - Place
+     - Violations
+   * - over the two Gram-Schmidt memories
+     - 2,350
+   * - just inside the south partitions' edge
+     - 369
+   * - elsewhere in the memories' column of the spine
+     - 49
+   * - rest of the spine
+     - 6
+
+Of the 2,774, 2,197 are shorts and 525 spacing violations, on Metal5 (1,289) and Metal4
+(1,158). Over the memories Metal4 is blocked and Metal5 carries the memories' supply straps,
+so what global routing sends across them cannot be placed there. The top's floorplan, not the
+router's settings, has to change: fewer routes must cross the memories' column (the
+Gram-Schmidt unit's own logic spreads above and below both memories), or the memories must
+leave the middle of the spine.

@@ -485,8 +485,158 @@ was made during the first session.
      - 6,096
      - not run
      - n/a
+   * - 34
+     - partition
+     - 0fe0cb8
+     - placement
+     - -0.67
+     - -41.1
+     - -0.44
+     - n/a
+     - not run
+     - n/a
+   * - 34
+     - partition
+     - 0fe0cb8
+     - clock tree (stopped in the first ECO round)
+     - -0.57
+     - -33.6
+     - 0.05
+     - n/a
+     - not run
+     - 976,374
+   * - 35
+     - partition
+     - a210ee5
+     - placement
+     - -0.29
+     - -2.22
+     - -0.58
+     - n/a
+     - not run
+     - 916,480
+   * - 35
+     - partition
+     - a210ee5
+     - clock tree
+     - -0.46
+     - -2.79
+     - 0.05
+     - n/a
+     - not run
+     - 969,878
+   * - 35
+     - partition
+     - a210ee5
+     - global route (estimate, before its repair)
+     - -2.02
+     - -217.5
+     - -0.23
+     - 0
+     - not run
+     - n/a
+   * - 35
+     - partition
+     - a210ee5
+     - global route (estimate, after its repair)
+     - -1.35
+     - -52.4
+     - 0.04
+     - 0
+     - not run
+     - n/a
+   * - 35
+     - partition
+     - a210ee5
+     - first ECO round, final
+     - -1.33
+     - -24.0
+     - -0.09
+     - 0
+     - router 0, antenna 0
+     - 989,617
+   * - 36
+     - partition
+     - a210ee5, channel open
+     - clock tree
+     - -0.30
+     - -1.65
+     - 0.05
+     - n/a
+     - not run
+     - 974,278
+   * - 36
+     - partition
+     - a210ee5, channel open
+     - global route (estimate, after its repair; stopped)
+     - -1.87
+     - -86.6
+     - 0.05
+     - 0
+     - not run
+     - n/a
+   * - 35
+     - top
+     - 0fe0cb8 (views of run 34's tree, abstract as written)
+     - clock tree; detailed route stopped at pin access (DRT-0073)
+     - -0.01
+     - -0.03
+     - 0.05
+     - 7,171
+     - not run
+     - n/a
+   * - 36
+     - top
+     - 0fe0cb8 (abstract clipped)
+     - clock tree
+     - -0.11
+     - -0.38
+     - 0.05
+     - n/a
+     - not run
+     - 7,376,287
+   * - 36
+     - top
+     - 0fe0cb8 (abstract clipped)
+     - global route (estimate); detailed route stopped after 9 iterations
+     - -0.91
+     - -139.2
+     - -0.28
+     - 5,664
+     - router 1,978
+     - n/a
+   * - 37
+     - top
+     - 0fe0cb8, 40-row memory channel
+     - global route (estimate; stopped)
+     - -1.26
+     - -165.5
+     - -0.65
+     - 6,617
+     - not run
+     - 7,369,037
+   * - 38
+     - top
+     - 0fe0cb8 (abstract clipped)
+     - detailed route, 12 iterations (stopped in the eleventh)
+     - -0.91
+     - -139.2
+     - -0.22
+     - 5,879
+     - router 1,950
+     - n/a
+   * - 39
+     - top
+     - 0fe0cb8 (abstract clipped)
+     - detailed route, 4 iterations; final
+     - -0.36
+     - -2.90
+     - -0.13
+     - 5,879
+     - router 2,774, antenna 94 nets
+     - 7,384,147
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 33) and the bench (``bench.rst``).
+runs 18 to 39) and the bench (``bench.rst``).

@@ -107,6 +107,18 @@ band below and beside them (28,882 and 4,207 overflows). Stacked, routes pass ro
 memory with the whole spine height on either side; placement timing also improved (-0.03 ns
 against -0.36 ns, runs 31 and 27).
 
+The top reads the partition as an abstract written from its routed database. Every layer from
+Metal1 to TopMetal1 is occupied inside the partition, so the abstract blocks each of them over
+the whole outline. OpenROAD's abstract writer bloats that obstruction by 0.63 um past the
+outline, over the pins, and the top's detailed router then found no access point on the first
+signal pin of the abstract (DRT-0073 on ``scan_out[0]``, runs 31 and 35). The flow clips the
+obstruction to the outline on Metal2 and above, where the pins lie on Metal4 and no partition
+wire leaves the outline. Metal1 keeps it, since the row rails reach 0.22 um past the edge.
+With the stacked memories global routing still ends with about 5,700 overflows at the top,
+most of them over the memories, where only TopMetal1 runs north-south, and just inside the
+south partitions' edge (run 36). A 40-row channel between the memories made it worse (6,617,
+run 37).
+
 .. list-table:: Top ports
    :header-rows: 1
 

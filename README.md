@@ -7,16 +7,17 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after routing, run 30](runs/snp_partition_route_run30.png)
+![Partition after routing, run 35](runs/snp_partition_route_run35.png)
 
 **Status: not signed off.** The partition has a routed database, a GDS and a whole sign-off
-run in every mode (run 30 after its first ECO round, `runs/clock_and_route.rst`, excerpt in
-`runs/signoff_snp_partition_run30.txt`): SIGNOFF FAIL, 25 checks passing (LVS, DRC, IR, antenna, routing, power, crossings, equivalence, rtl, gate simulation, bench, coverage, mutants among them) and slack, clocks (pending rows left over from run 24), electrical and record (a pending row left over, the run wrote `runs/signoff.csv`) failing. Every miss is a row of
-`signoff/pending`. The top is placed and through its clock tree within 0.01 ns (run 31, the
-Gram-Schmidt memories now stacked in the spine), has been to global routing (6,185 overflows at
-the edges of the memories and partitions) and stops in detailed routing at pin access
-(DRT-0073 on two partitions' `scan_out[0]`); it has no routed database, GDS or sign-off run
-yet. The RTL is not frozen.
+run in every mode (run 35 after its first ECO round, `runs/clock_and_route.rst`, excerpt in
+`runs/signoff_snp_partition_run35.txt`): SIGNOFF FAIL, 25 checks passing (LVS, DRC, IR,
+antenna, routing, power, crossings, equivalence, rtl, gate simulation, bench, coverage and
+mutants among them) and slack, clocks and electrical failing. The top now has a routed
+database, a GDS with run 35's partition merged in and a whole sign-off run (run 39, figures
+below), but its detailed route does not converge: it stops after four iterations with 2,774
+violations, 2,350 of them over the two Gram-Schmidt memories in the middle of the spine, and
+its antennas are not repaired. Every miss is a row of `signoff/pending`. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -25,17 +26,17 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.41 ns (88 endpoints, memory inputs of the mirrored basis memory), hold -0.093 ns at the fast corner, recovery met | open | `signoff run`, run 30 (first ECO round), commit 44a7d2c |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.67 ns at placement, -0.57 ns after the clock tree, -0.95 ns after the first ECO round by the flow's count | open | flow run 30, commit 44a7d2c |
-| Core clock 140 MHz (7.142 ns), top | WNS -0.03 ns at placement, -0.01 ns after the clock tree, -0.93 ns estimated at global route | not routed | flow run 31, commit 44a7d2c (synthesis and partition views of runs 27 and 24) |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.49 ns (20 endpoints, TNS -8.9 ns, the CMAC's first stage from the basis read registers), hold -0.047 ns at the fast corner (5 endpoints, second basis memory's data inputs), recovery -0.64 ns (reset tree of single-strength buffers) | open | `signoff run`, run 35 (first ECO round), flow of commit a210ee5 |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.29 ns at placement, -0.46 ns after the clock tree, -1.35 ns estimated at global route after its repair, -1.33 ns after the first ECO round by the flow's count | open | flow run 35, commit a210ee5 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.71 ns (53 endpoints, Gram-Schmidt unit), hold -0.053 ns at the fast corner (2 endpoints); flow: -0.45 ns at placement, -0.11 ns after the clock tree, -0.91 ns estimated at global route; extracted from a route with 2,774 router violations | open | run 39 (flow of 7c3c840 with the four-iteration cap that the Makefile now sets, synthesis of 0fe0cb8), partition run 35 |
 | Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
 | Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic (8,553 on 15378ae) | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 8c44d9d |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.1% and 96.0% (44a7d2c), top 97.7% and 95.4% (15378ae) | met | `signoff run`, partition run 30; top `--only coverage` |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20) on 44a7d2c and 39febf8; top 26 of 30 (control 15 of 20) on 39febf8 | met | `signoff run --only mutants`, commits 44a7d2c and 39febf8 |
-| Partition utilization 53% | 55.1% at placement, 58% after the clock tree | over | flow run 30 |
-| Outline about 3:2 | 3,508.32 x 2,407.86 um, 1.46 (117-row spine) | met | floorplan scripts, run 31 |
+| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 35, de7cd09), top 97.9% and 95.7% (1b50dd7) | met | `signoff run`, partition run 35; top `--only coverage` |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20), exactly at the bar | met | `signoff run --only bench,mutants`, commit de7cd09 |
+| Partition utilization 53% | 55% at placement, 58% after the clock tree, 59.2% final (`scripts/utilization.py` fails it against 53 +- 3%); spine 45.4% | over | run 35, run 39 |
+| Outline about 3:2 | 3,508.32 x 2,407.86 um, 1.46 (117-row spine) | met | `scripts/utilization.py`, run 39 |
 | Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
@@ -43,7 +44,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | tree built at both levels; partition main-tree mean 1.80 ns (run 18); not yet measured flat | open | |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition: sign-off ir check passes; top not run | partition within the sign-off limit; top open | run 30 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | scripts written, not run on a routed level | open | |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold miss, DRC passes (0 markers), LVS passes; top not routed | open | partition run 30, commit 44a7d2c |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup, hold and recovery miss, DRC passes, LVS passes (run 35); top: setup and hold miss, LVS fails (14 shorts, 154 wires into the partitions' edge), routing fails (2,774 router violations) | open | partition run 35, top run 39 |
 | Memory BIST shown passing on the final netlist | not run | open | |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
