@@ -444,3 +444,36 @@ so what global routing sends across them cannot be placed there. The top's floor
 router's settings, has to change: fewer routes must cross the memories' column (the
 Gram-Schmidt unit's own logic spreads above and below both memories), or the memories must
 leave the middle of the spine.
+
+Whole sign-off run of the top (``signoff run signoff/luxor_snp.toml -D build=build/t39 -D
+blocks=build/p35 -j 5 --record``, 41 minutes; excerpt in ``signoff_luxor_snp_run39.txt``, layout
+in ``luxor_snp_route_run39.png``): SIGNOFF FAIL, 19 checks passed, the first sign-off run of a
+routed top. Gate simulation passes every bench test on the top's final netlist (partitions from
+their RTL), ``mbist`` through the TAP among them, and so do crossings, equivalence, placement,
+macros, coverage, mutants and power (329 mW with each partition counted at its own run's
+70.6 mW). What fails follows from the unfinished route:
+
+* routing and LVS: 926 shorts, mostly between the supply straps over the memories and signal
+  wires on Metal4 and Metal5, and 154 top wires touching the partitions' own metal just inside
+  the south partitions' edge, where global routing sent them through cells with no capacity
+* DRC: the same places (Metal4 and Metal5 spacing, TopMetal1 spacing)
+* antenna: 94 nets, since the top has had no antenna repair
+* setup -0.71 ns (53 endpoints, the Gram-Schmidt CMAC's operands) and hold -0.053 ns at the
+  fast corner (``scan_in[16]`` into the core reset synchronizer's scan input), on parasitics
+  extracted from that route
+* grid and IR: every shape below the TopMetal2 straps is reported cut off, so the drop is not
+  computed, although the stacked vias from the rails to the straps are in the database; the
+  cause is not found
+* rtl: 31 registers of the output merge's order FIFO and of the Gram-Schmidt CMAC whose next
+  state differs after synthesis (21 RTL registers without a partner), while equivalence passes;
+  not investigated
+* levels: the partition's own run fails
+
+The scan flush of the top's final netlist with run 35's partitions passes on all 20 chains. The
+project's utilization script passes the spine (45.4%), the channels and the outline (1.46), and
+fails the partition (59.2% against 53 +- 3%). The flat clock report and flat timing stop before
+timing anything: 1,008 drivers of the joined design carry no parasitics, which the scripts do
+not allow; the cause is not found. On the partition's sign-off run the EM script fails one
+Metal1 rail piece of 0.26 um beside a buffer pin at (434, 537 um), at 156% of its bound, with
+every other layer at most 6.9%; the trunk script passes. Neither was run at the top, which has
+no drop analysis.

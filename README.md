@@ -40,44 +40,55 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
-| Top cells (planned 13,000, ceiling 26,000) | 27,772 after synthesis | over the ceiling (review row C1) | run 17 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | tree built at both levels; partition main-tree mean 1.80 ns (run 18); not yet measured flat | open | |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition: sign-off ir check passes; top not run | partition within the sign-off limit; top open | run 30 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | scripts written, not run on a routed level | open | |
+| Top cells (planned 13,000, ceiling 26,000) | 28,028 after synthesis (0fe0cb8) | over the ceiling (review row C1) | sign-off size figure, run 39 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | partition: sign-off clock checks pass their latency items, port skew 0.54 ns at its port registers (limit 0.5); flat report of the top not obtained (1,008 drivers without parasitics in the joined design) | open | runs 35 and 39 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.14% (sign-off ir passes); top not computed, its grid check finds the rails cut off from the straps | partition met; top open | runs 35 and 39 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition: Metal1 156% at one rail piece beside a buffer pin (434, 537 um), every other layer at most 6.9%; trunk script passes the partition; top not run (no drop analysis) | open | `scripts/em_check.py`, `scripts/trunk_check.tcl` on run 35 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup, hold and recovery miss, DRC passes, LVS passes (run 35); top: setup and hold miss, LVS fails (14 shorts, 154 wires into the partitions' edge), routing fails (2,774 router violations) | open | partition run 35, top run 39 |
-| Memory BIST shown passing on the final netlist | not run | open | |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist (partitions from their RTL) and of the partition's final netlist | met on the netlists of runs 39 and 35 (the top's route is not clean) | `signoff run`, runs 39 and 35 |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
-simulation (`make snp_partition-scan-flush SCAN_STAGE=final`) passes through the four chains of
-1,089 flops of run 30's final netlist; the top's final netlist does not exist yet. The four-state reset
-simulation (`scripts/xcheck.sh`) passes on the RTL.
+simulation (`make scan-flush SCAN_STAGE=final`) passes through the four chains of 1,089 flops
+of run 35's final netlist, and through all 20 chains of the top's final netlist (run 39, with
+run 35's partitions). The four-state reset simulation
+(`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- The partition's setup miss is now in the second basis memory's inputs: mirrored so that its
-  pins face the channel, it is fed from logic south of it, and the nets from there to the
-  gates at its inputs run round it (address slew up to 1.34 ns at the typical corner, setup -1.41 ns,
-  hold -0.093 ns at the fast corner, run 30). The memory should face the logic that drives it,
-  or its input registers should sit in the channel as its read registers now do. Behind that
-  the flow's own count shows a ripple of about 40 two-input gates from `real_partial` into the
-  normalizer (-0.67 ns at placement): the mapping, not the wires.
-- Top detailed routing stops at pin access (DRT-0073) on `scan_out[0]` of the two west
-  partitions (run 31). The cause is not found; one candidate is the partition's abstract, whose
-  obstruction covers every layer up to TopMetal1 and reaches 0.63 um past its edge, over the
-  pins. Its global route ends
-  with 6,185 overflows, 5,020 of them in cells of 0 to 2 tracks over the stacked memories and
-  just inside the partitions' edges, and the router drops the trunk rule on `clk` and
-  `clk_trunk_spine_net` there.
+- The top's floorplan must change before its route can converge. Global routing ends with
+  5,879 overflows and detailed routing leaves 2,774 violations after four iterations, 2,350 of
+  them over the two Gram-Schmidt memories in the middle of the spine, where Metal4 is blocked
+  and Metal5 carries the memories' straps (run 39). A 40-row channel between the memories made
+  it worse (run 37). The Gram-Schmidt unit's logic spreads above and below both memories, so
+  its nets cross them; fewer nets must cross that column, or the memories must leave it. Global
+  routing also sends wires through the south partitions' edge, which LVS reports as 154 wires
+  touching the partitions' metal.
+- The top has had no ECO round, so its antennas (94 nets) and its hold (-0.053 ns) are not
+  repaired.
+- The partition's basis channel is closed at its west end. Nets between the channel and the
+  logic south of the second basis memory, and the buffers that repair puts on them, run round
+  the memory (recovery, clock skew, clock slew and load misses of run 35). The CMAC's first
+  stage sits 600 um and more from the basis read registers (setup -1.49 ns). Opening the
+  channel to the placer moved only the first stage and made the global-route estimate worse
+  (run 36).
 - Review rows C1, C2, C3 and C8 of `doc/design_review.rst` are open (C5 and C6 fixed, C4 and C7
   answered in the documents).
-- The top's supply grid check reports every shape below TopVia2 unconnected, although the via
-  arrays are in the database; the cause is not found (no top sign-off run since).
+- The top's supply grid check reports every shape below the TopMetal2 straps cut off, although
+  the stacked vias are in the database (run 39); the cause is not found.
 - The supply ring is a four-sided ring; the specification asks for one along the north and
   south edges.
 - `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
   can only run on unrouted databases.
-- Own checks (utilization, flat insertion delay and skew, flat timing, supply EM, clock
-  trunks) need both levels' sign-off folders and have not run on routed levels.
+- The flat clock report and flat timing (`make clock-report flat-timing`) fail on runs 35 and
+  39 before timing anything: 1,008 drivers of the joined design have no parasitics, which the
+  scripts do not allow. The cause is not found (the nets joined across the partition pins are
+  the first suspect). Utilization runs: the partition's 59.2% fails its 53 +- 3% target, the
+  spine's 45.4% passes.
+- The top's `rtl` check finds 31 registers of the output merge and of the Gram-Schmidt CMAC
+  whose next state differs from the RTL after synthesis (run 39; equivalence passes); not yet
+  investigated.
+- The top stands exactly at its mutant bar (26 of 30). The order FIFO can hold 13 entries
+  where the top's documentation says 12, and no bench run fills it.
 
 ## What is in the repository
 
