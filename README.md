@@ -14,8 +14,9 @@ run in every mode (run 35 after its first ECO round, `runs/clock_and_route.rst`,
 `runs/signoff_snp_partition_run35.txt`): SIGNOFF FAIL, 25 checks passing (LVS, DRC, IR,
 antenna, routing, power, crossings, equivalence, rtl, gate simulation, bench, coverage and
 mutants among them) and slack, clocks and electrical failing. The top now has a routed
-database, a GDS with run 35's partition merged in and a whole sign-off run (run 39, figures
-below), but its detailed route does not converge: it stops after four iterations with 2,774
+database, a GDS with run 35's partition merged in and a whole sign-off run (run 39, excerpt in
+`runs/signoff_luxor_snp_run39.txt`): SIGNOFF FAIL, 19 checks passing (gate simulation with BIST
+through the TAP, crossings, equivalence and power among them). Its detailed route does not converge: it stops after four iterations with 2,774
 violations, 2,350 of them over the two Gram-Schmidt memories in the middle of the spine, and
 its antennas are not repaired. Every miss is a row of `signoff/pending`. The RTL is not frozen.
 
@@ -124,6 +125,8 @@ both levels, the floorplan and scan check and the four-state reset simulation.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
 `place`, `cts`, `route`, `eco`, `final` and `gds` (for example `make snp_partition-place`).
+The partition's final stage reads its first ECO round (`eco2` builds a second); the top's
+detailed route stops after four iterations and its final stage reads the route.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
