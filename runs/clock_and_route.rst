@@ -471,9 +471,16 @@ macros, coverage, mutants and power (329 mW with each partition counted at its o
 
 The scan flush of the top's final netlist with run 35's partitions passes on all 20 chains. The
 project's utilization script passes the spine (45.4%), the channels and the outline (1.46), and
-fails the partition (59.2% against 53 +- 3%). The flat clock report and flat timing stop before
-timing anything: 1,008 drivers of the joined design carry no parasitics, which the scripts do
-not allow; the cause is not found. On the partition's sign-off run the EM script fails one
+fails the partition (59.2% against 53 +- 3%). The flat clock report and flat timing first stopped
+before timing anything: 1,008 drivers of the joined design carried no parasitics, and the
+clock report also found 526 inverters in the tree. Every one of them is a dummy load of the
+tree builder (``clkload*``), an inverter whose output drives no net. Both scripts now count
+such drivers apart (these filters have not yet been seen to fail on a bad input). Flat, the
+insertion delay is 3.674 ns at most (limit 5.1) and the skew 1.554 ns with derates (1.292 ns at
+one derate, limit 0.7): the partitions' correlation memories are clocked earliest (2.12 ns),
+basis registers of partition 2 latest. Flat timing gives setup -1.653 ns (TNS -529.7 ns) at the
+slow corner in func and mbist, -1.086 ns in shift, and hold -0.071 ns at the fast corner, with
+no unconstrained endpoint. On the partition's sign-off run the EM script fails one
 Metal1 rail piece of 0.26 um beside a buffer pin at (434, 537 um), at 156% of its bound, with
 every other layer at most 6.9%; the trunk script passes. Neither was run at the top, which has
 no drop analysis.

@@ -12,15 +12,24 @@ if {![llength $clock] || ![get_property $clock is_propagated]} {
 }
 
 # The active edge is taken as the rise at every sink, which holds only
-# while no inverter sits in the tree
+# while no inverter sits in the tree. The tree builder's dummy loads are
+# inverters that drive nothing, so they invert no sink.
 set inverted {}
+set dummy_loads 0
 foreach inverter [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_inv*"] {
+    set output [get_pins -of_objects $inverter -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net] || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr dummy_loads
+        continue
+    }
     foreach pin [get_pins -of_objects $inverter -filter "direction == input"] {
         if {"clk" in [lmap one [get_property $pin clocks] {get_name $one}]} {
             lappend inverted [get_full_name $inverter]
         }
     }
 }
+puts "clock tree: $dummy_loads inverters without loads (dummy loads) left out"
 if {[llength $inverted]} {
     fail "[llength $inverted] inverters in the clock tree, first [lindex $inverted 0]"
 }

@@ -101,15 +101,34 @@ puts $message
 read_spef $boundary
 puts "flat $top at $corner: [llength [get_cells -hierarchical *]] instances, [llength $block_copies] block copies, mode $mode"
 
-# Every driver must carry parasitics
+# Every driver with a load must carry parasitics. The tree builder's
+# dummy loads (clkload*) drive no net, so they have none and are counted
+# apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "parasitic annotation report not understood: [string trim $annotation]"
 }
-puts "parasitics: $unannotated unannotated and $partial partially annotated drivers"
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unannotated
+    } elseif {[llength $pin]} {
+        incr unloaded
+    } else {
+        fail "unannotated driver not found in the design: $name"
+    }
+}
+puts "parasitics: $unannotated unannotated and $partial partially annotated drivers with loads ($unloaded drivers without loads, of $listed listed)"
 if {$unannotated || $partial} {
     fail "drivers without full parasitics"
 }

@@ -42,7 +42,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
 | Top cells (planned 13,000, ceiling 26,000) | 28,028 after synthesis (0fe0cb8) | over the ceiling (review row C1) | sign-off size figure, run 39 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | partition: sign-off clock checks pass their latency items, port skew 0.54 ns at its port registers (limit 0.5); flat report of the top not obtained (1,008 drivers without parasitics in the joined design) | open | runs 35 and 39 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.674 ns at most; skew 1.554 ns with derates (1.292 ns at one derate), the partitions' correlation memories clocked earliest (2.12 ns) and basis registers of a partition latest | insertion met, skew over | `make clock-report`, runs 35 and 39 |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.14% (sign-off ir passes); top not computed, its grid check finds the rails cut off from the straps | partition met; top open | runs 35 and 39 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition: Metal1 156% at one rail piece beside a buffer pin (434, 537 um), every other layer at most 6.9%; trunk script passes the partition; top not run (no drop analysis) | open | `scripts/em_check.py`, `scripts/trunk_check.tcl` on run 35 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup, hold and recovery miss, DRC passes, LVS passes (run 35); top: setup and hold miss, LVS fails (14 shorts, 154 wires into the partitions' edge), routing fails (2,774 router violations) | open | partition run 35, top run 39 |
@@ -80,11 +80,13 @@ Other open items:
   south edges.
 - `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
   can only run on unrouted databases.
-- The flat clock report and flat timing (`make clock-report flat-timing`) fail on runs 35 and
-  39 before timing anything: 1,008 drivers of the joined design have no parasitics, which the
-  scripts do not allow. The cause is not found (the nets joined across the partition pins are
-  the first suspect). Utilization runs: the partition's 59.2% fails its 53 +- 3% target, the
-  spine's 45.4% passes.
+- Flat timing across the hierarchy (runs 35 and 39 joined): setup -1.653 ns (TNS -529.7 ns)
+  in func and mbist at the slow corner, -1.086 ns in shift, hold -0.071 ns at the fast corner,
+  no unconstrained endpoint. The flat scripts had first stopped on 1,008 drivers without
+  parasitics, all of them the tree builder's dummy loads (`clkload*`), which drive no net; they
+  are now counted apart, and so are those inverters in the clock-polarity check. Those two
+  changed filters have not yet been seen to fail on a bad input. Utilization: the partition's
+  59.2% fails its 53 +- 3% target, the spine's 45.4% passes.
 - The top's `rtl` check finds 31 registers of the output merge and of the Gram-Schmidt CMAC
   whose next state differs from the RTL after synthesis (run 39; equivalence passes); not yet
   investigated.
