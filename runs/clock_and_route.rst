@@ -475,7 +475,9 @@ fails the partition (59.2% against 53 +- 3%). The flat clock report and flat tim
 before timing anything: 1,008 drivers of the joined design carried no parasitics, and the
 clock report also found 526 inverters in the tree. Every one of them is a dummy load of the
 tree builder (``clkload*``), an inverter whose output drives no net. Both scripts now count
-such drivers apart (these filters have not yet been seen to fail on a bad input). Flat, the
+such drivers apart. The parasitics check still fails on a copy of the top's slow SPEF with one
+loaded net taken out (``1 unannotated ... drivers with loads``, FAIL); the inverter filter has
+not yet been seen to fail on a bad input. Flat, the
 insertion delay is 3.674 ns at most (limit 5.1) and the skew 1.554 ns with derates (1.292 ns at
 one derate, limit 0.7): the partitions' correlation memories are clocked earliest (2.12 ns),
 basis registers of partition 2 latest. Flat timing gives setup -1.653 ns (TNS -529.7 ns) at the

@@ -84,8 +84,9 @@ Other open items:
   in func and mbist at the slow corner, -1.086 ns in shift, hold -0.071 ns at the fast corner,
   no unconstrained endpoint. The flat scripts had first stopped on 1,008 drivers without
   parasitics, all of them the tree builder's dummy loads (`clkload*`), which drive no net; they
-  are now counted apart, and so are those inverters in the clock-polarity check. Those two
-  changed filters have not yet been seen to fail on a bad input. Utilization: the partition's
+  are now counted apart, and so are those inverters in the clock-polarity check. The parasitics
+  check still fails on a copy of the top's SPEF with one loaded net taken out; the changed
+  inverter filter has not yet been seen to fail on a bad input. Utilization: the partition's
   59.2% fails its 53 +- 3% target, the spine's 45.4% passes.
 - The top's `rtl` check finds 31 registers of the output merge and of the Gram-Schmidt CMAC
   whose next state differs from the RTL after synthesis (run 39; equivalence passes); not yet
