@@ -1,11 +1,20 @@
 # Top grid. TopMetal2 carries power only: its straps run north-south over
 # the partitions' TopMetal1 straps of the same net, joined by via arrays,
 # and reach the spine's Metal1 rails by stacked vias. TopMetal1 is left to
-# signals outside the partitions. pdngen lays straps, and the grid check
+# signals outside the partitions, apart from the ring's north and south
+# sides along the edges. pdngen lays straps, and the grid check
 # and drop analysis model them, along a layer's preferred direction, so the
 # top's database records TopMetal2 as vertical.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 $topmetal2 setDirection VERTICAL
+
+# pdngen puts each ring side on the layer of that direction. With TopMetal1
+# and TopMetal2 both vertical it draws only the west and east sides, which
+# touch no strap and float. TopMetal1 is therefore horizontal while pdngen
+# runs, so that the north and south sides cross the strap ends and join the
+# taps, and vertical again for routing.
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+$topmetal1 setDirection HORIZONTAL
 
 # Same pitch and offset as the partition straps, whose columns start at
 # multiples of the pitch. pdngen counts the offset from the core's edge.
@@ -13,7 +22,10 @@ set strap_pitch 63.36
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set strap_offset [expr {fmod(12.0 - $core_x + 10 * $strap_pitch, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 7.0 -spacings 2.0 -core_offsets 1.0
+# Both rings stay in the 18.9 um strip below the partitions. With 7 um
+# sides 1 um off the core, the inner (VSS) sides came within the partitions'
+# TopMetal1 clearance and pdngen left the whole VSS ring out.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 2.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch $strap_pitch -offset $strap_offset \
     -spacing [expr {$strap_pitch / 2 - 6.0}] -starts_with POWER -extend_to_boundary
@@ -31,6 +43,7 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal2}
 
 pdngen
+$topmetal1 setDirection VERTICAL
 
 # Supply taps: the ends of ten TopMetal2 straps at the north and south
 # edges, alternating VDD and VSS along each edge and spread evenly

@@ -17,8 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source [file dirname [info script]]/$level.pdn.tcl
 
 # Cells are not placed yet, so only the grid and the macros are checked.
-# At the top the check fails (see the flow notes), so its result is
-# written beside the database for the floorplan check to report
+# The result is also written beside the database for the floorplan check.
 set grid_failures {}
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -floorplanning} message]} {
@@ -28,7 +27,7 @@ foreach net {VDD VSS} {
 set report [open $build/3_pdn.grid.txt w]
 puts $report [expr {[llength $grid_failures] ? [join $grid_failures "\n"] : "clean"}]
 close $report
-if {[llength $grid_failures] && $level eq "snp_partition"} {
+if {[llength $grid_failures]} {
     error "power grid: $grid_failures"
 }
 save_stage 3_pdn
