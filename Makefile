@@ -114,7 +114,7 @@ $(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
 	$$(call openroad,$(1),flow/cts_repair.tcl,5_cts)
 
-$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl \
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl flow/repair.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum

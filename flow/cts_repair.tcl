@@ -118,6 +118,7 @@ report_clock_skew
 # Timing repair with the built tree: setup, then hold at both corners
 flow_slew_limit
 repair_design
+size_reset_tree
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20

@@ -31,8 +31,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 flow_slew_limit
 repair_design
+size_reset_tree
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+
+# Hold buffers can sit far from their loads: two in run 35 drove 390 fF
+# and 2.6 ns of slew into the basis channel. Slew and load are repaired
+# once more after them.
+repair_design
+size_reset_tree
 
 # Only new and resized cells move in legalization
 set locked {}

@@ -6,10 +6,12 @@ set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set channel [expr {83 * 0.48}]
 set margin [expr {5 * 3.78}]
-# The spine is 117 rows high, not the planned 250 um: at 87 rows its
+# The spine is 120 rows high, not the planned 250 um: at 87 rows its
 # 38,000 cells filled 61% of the rows, and global routing overflowed on
-# Metal2 and Metal3 across the whole spine (run 25)
-set spine_height [expr {117 * 3.78}]
+# Metal2 and Metal3 across the whole spine (run 25). 120 rows are 63
+# global-route cells of 7.2 um, so both partition rows' edges fall on cell
+# boundaries (see the grid origin in the route stage).
+set spine_height [expr {120 * 3.78}]
 set width [expr {2 * $partition_width + $channel}]
 set height [expr {2 * $margin + 2 * $partition_height + $spine_height}]
 # The core keeps clear of the edge strips, where the supply ring runs
@@ -86,6 +88,16 @@ if {$arrangement eq "stacked"} {
 }
 foreach name [list $memory_west $memory_east] {
     [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Metal4 closed over the memories. Their supply pins and obstructions
+# leave gaps of about 3 um on Metal4 that the global router counted as
+# room, and the detailed router then shorted 740 wires against the pins
+# and the grid's vias there (run 39).
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach name [list $memory_west $memory_east] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Standard cells only in the spine: the channels between partitions and

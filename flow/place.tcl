@@ -21,6 +21,7 @@ estimate_parasitics -placement
 buffer_ports
 flow_slew_limit
 repair_design
+size_reset_tree
 read_constraints
 flow_slew_limit
 repair_timing -setup -setup_margin 0.0 -max_passes 10 -skip_pin_swap

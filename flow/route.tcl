@@ -35,7 +35,7 @@ file mkdir $reports
 # A few overflows remain in the 8 um gap between the partition's two
 # northern memories; the detailed router takes them up locally
 global_route -congestion_report_file $reports/6_global_route.congestion.rpt \
-    -congestion_iterations 20 -allow_congestion -verbose
+    -congestion_iterations 20 -allow_congestion -verbose {*}[routing_grid_origin]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -49,6 +49,7 @@ report_tns
 if {$level ne "luxor_snp"} {
     flow_slew_limit
     repair_design
+    size_reset_tree
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.design_repair.rpt

@@ -72,6 +72,20 @@ proc set_signal_layers {} {
     set_routing_layers -signal Metal2-$::env(TOP_SIGNAL_LAYER) -clock Metal2-$::env(TOP_SIGNAL_LAYER)
 }
 
+# Global-route cells of 7.2 um. At the top their rows start on the south
+# partitions' north edge: with the default origin that edge cut the cells
+# of the partitions' pins in half, their room counted as zero, and the
+# router ran 154 wires through the partitions' edge (run 39).
+proc routing_grid_origin {} {
+    set partition [[ord::get_db_block] findInst u_partition0]
+    if {$partition eq "NULL"} {
+        return {}
+    }
+    set edge [[$partition getBBox] yMax]
+    set cell [ord::microns_to_dbu 7.2]
+    return [list -grid_origin [list 0 [expr {$edge % $cell}]]]
+}
+
 # Functional constraints of this level
 proc read_constraints {} {
     global level

@@ -1,10 +1,11 @@
 # Partition outline, memories and pins. The partition is drawn as the
 # north row sees it (R0), with the spine below its south edge.
 
-# Outline of 3613 sites by 255 rows. With the 39.84 um channel the column
-# pitch at the top is 28 strap pitches.
-set width [expr {3613 * 0.48}]
-set height [expr {255 * 3.78}]
+# Outline of 3877 sites by 266 rows, sized for 53% utilization on the
+# final database (run 35 ended at 59.2% in 3613 by 255). With the
+# 39.84 um channel the column pitch at the top is 30 strap pitches.
+set width [expr {3877 * 0.48}]
+set height [expr {266 * 3.78}]
 initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 make_layer_tracks
 
@@ -34,12 +35,19 @@ lassign [macro_size $correlation] correlation_width -
 # side, flush with the far (north) edge, pins down towards the datapath.
 # The second basis memory is mirrored below the first, so the two pin rows
 # face each other across a channel for the read registers and the CMAC.
+# A passage of 96 um is left at the west edge, so that the channel is
+# open at both ends. Flush with the edge (run 35), every wire and clock
+# branch between the channel and the logic south of the second basis
+# memory ran round its east end: the read registers were clocked 0.9 ns
+# late, and hold buffers south of the memory drove 390 fF into the
+# channel.
 set macro_gap 8.0
 set channel 180.0
+set west_passage 96.0
 set top [expr {$height - $macro_height}]
-place_macro -macro_name $basis_first -location [list 0 $top] -orientation R0
-place_macro -macro_name $correlation -location [list [expr {$basis_width + $macro_gap}] $top] -orientation R0
-place_macro -macro_name $basis_second -location [list 0 [expr {$top - $channel - $macro_height}]] -orientation MX
+place_macro -macro_name $basis_first -location [list $west_passage $top] -orientation R0
+place_macro -macro_name $correlation -location [list [expr {$west_passage + $basis_width + $macro_gap}] $top] -orientation R0
+place_macro -macro_name $basis_second -location [list $west_passage [expr {$top - $channel - $macro_height}]] -orientation MX
 foreach name [list $basis_first $correlation $basis_second] {
     [$block findInst $name] setPlacementStatus FIRM
 }
@@ -53,8 +61,8 @@ cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 set band 40.0
 set channel_bottom [expr {$top - $channel + $band}]
 set channel_top [expr {$top - $band}]
-set blockage [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $channel_bottom] \
-    [ord::microns_to_dbu $basis_width] [ord::microns_to_dbu $channel_top]]
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $west_passage] [ord::microns_to_dbu $channel_bottom] \
+    [ord::microns_to_dbu [expr {$west_passage + $basis_width}]] [ord::microns_to_dbu $channel_top]]
 $blockage setSoft
 
 # Pins on the south (spine) edge, Metal4, every 2.4 um within a group:

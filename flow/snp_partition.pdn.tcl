@@ -4,7 +4,7 @@
 # them and join the TopMetal1 straps above.
 
 # The strap pitch divides the partition's column pitch at the top
-# (partition plus channel, 1774.08 um), so that the top's TopMetal2
+# (partition plus channel, 1900.80 um), so that the top's TopMetal2
 # straps lie over these straps in both columns.
 set strap_pitch 63.36
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
