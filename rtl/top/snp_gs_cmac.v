@@ -90,11 +90,12 @@ module snp_gs_cmac (
     reg        [31:0] partial_addend;
     reg        [5:0]  partial_shift;
     reg        [8:0]  partial_tag;
-    reg signed [25:0] rr_low;
+    // a_real times an unsigned low half fits in 25 bits
+    reg signed [24:0] rr_low;
     reg signed [24:0] rr_high;
     reg signed [25:0] qq_low;
     reg signed [24:0] qq_high;
-    reg signed [25:0] rq_low;
+    reg signed [24:0] rq_low;
     reg signed [24:0] rq_high;
     reg signed [25:0] qr_low;
     reg signed [24:0] qr_high;
@@ -108,11 +109,11 @@ module snp_gs_cmac (
             partial_addend <= 32'd0;
             partial_shift <= 6'd0;
             partial_tag <= 9'd0;
-            rr_low <= 26'sd0;
+            rr_low <= 25'sd0;
             rr_high <= 25'sd0;
             qq_low <= 26'sd0;
             qq_high <= 25'sd0;
-            rq_low <= 26'sd0;
+            rq_low <= 25'sd0;
             rq_high <= 25'sd0;
             qr_low <= 26'sd0;
             qr_high <= 25'sd0;

@@ -135,7 +135,8 @@ module snp_inverse_sqrt (
     // multiplier, two stages
     reg signed [17:0] operand_a;
     reg signed [17:0] operand_b;
-    reg signed [27:0] partial_low;
+    // operand_a times the unsigned low half fits in 27 bits
+    reg signed [26:0] partial_low;
     reg signed [26:0] partial_high;
     reg signed [35:0] product;
 
@@ -144,7 +145,7 @@ module snp_inverse_sqrt (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            partial_low <= 28'sd0;
+            partial_low <= 27'sd0;
             partial_high <= 27'sd0;
             product <= 36'sd0;
         end else begin
