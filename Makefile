@@ -15,6 +15,7 @@ snp_partition_TOP_SIGNAL_LAYER := Metal5
 snp_partition_PLACE_DENSITY := 0.60
 snp_partition_KEEP_MODULES :=
 snp_partition_ARITHMETIC :=
+snp_partition_ARRAYS :=
 
 # Top, with the partition as a hardened block
 luxor_snp_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/partition/*.v)) $(sort $(wildcard rtl/top/*.v))
@@ -24,6 +25,7 @@ luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
 luxor_snp_PLACE_DENSITY := 0.60
 luxor_snp_KEEP_MODULES := *
 luxor_snp_ARITHMETIC := -booth -arith_tree
+luxor_snp_ARRAYS := -nowiden
 # The top's detailed route does not converge (runs 36 and 38): it stops
 # after four iterations, and the final stage reads the route without an
 # ECO round. Run 38's eleventh iteration still had 1,950 violations, and
@@ -68,11 +70,12 @@ endef
 
 define level_rules
 $(BUILD)/$(1)/1_synth.sum: $$($(1)_RTL) flow/synth.tcl flow/abc.script flow/abc.constr FORCE
-	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS) $($(1)_KEEP_MODULES) $($(1)_ARITHMETIC))
+	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS) $($(1)_KEEP_MODULES) $($(1)_ARITHMETIC) $($(1)_ARRAYS))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	LEVEL=$(1) OUTPUT=$$@ MACROS="$($(1)_MACROS) $(foreach block,$($(1)_HARDENED),$($(block)_MACROS))" \
 		HARDENED="$($(1)_HARDENED)" KEEP_MODULES="$($(1)_KEEP_MODULES)" \
 		ARITHMETIC="$($(1)_ARITHMETIC)" \
+		ARRAYS="$($(1)_ARRAYS)" \
 		RTL_FILES="$$($(1)_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 		yosys -q -c flow/synth.tcl -l $(BUILD)/$(1)/1_synth.log > /dev/null
 

@@ -34,12 +34,14 @@ foreach module $::env(HARDENED) {
 read_slang --top $level --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
-# Arrays become flip-flops word by word, as the RTL declares them. We map
-# them before synth because its memory pass widens words: it joined the
-# order FIFO's sixteen 2-bit entries into two 16-bit words, whose register
-# names then denoted other bits of the RTL.
-yosys proc
-memory -nowiden
+# A level may map its arrays to flip-flops before synth, whose memory pass
+# widens words. At the top it joined the order FIFO's sixteen 2-bit entries
+# into two 16-bit words, whose register names then denoted other bits of
+# the RTL, so the top maps them word by word (-nowiden).
+if {$::env(ARRAYS) ne ""} {
+    yosys proc
+    memory {*}$::env(ARRAYS)
+}
 
 # Mapping units. ABC maps each module on its own, and in one flat module
 # the deepest cone of the whole level set the mapper's required time, so
