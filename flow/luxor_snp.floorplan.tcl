@@ -58,34 +58,18 @@ lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] memory_west memory_east
 set memory_master [[$block findInst $memory_west] getMaster]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set centre [expr {$width / 2}]
-# Run 27 had both memories side by side, 30 rows above the spine's south
-# edge and mirrored to face the wider band: 4,207 global-route overflows,
-# all in the 113 um band below them and beside them, where every
-# north-south route has to pass round 1.6 mm of memory.
-# stacked: one above the other in the middle of the spine, pins facing
-# each other across a channel for the read registers, so that routes pass
-# round 784 um of memory with the full spine height either side.
-# row: side by side in the middle of the spine's height, 240 um apart.
-set arrangement stacked
-if {[info exists ::env(TOP_MEMORIES)]} {
-    set arrangement $::env(TOP_MEMORIES)
-}
+# Side by side in the middle of the spine's height, 240 um apart and
+# mirrored, pins up. The gap between them lies over the partitions'
+# snapshot pins at the centre, so the snapshot buses cross the spine
+# there. Stacked in the middle of the spine, the memories sat right over
+# those pins, and once Metal4 was closed over them global routing ended
+# with 12,147 overflows (run 40) against 36 for this row (run 41).
+# Run 27 had the same row 30 rows above the south edge of an 87-row
+# spine and overflowed in the band below it.
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
-if {$arrangement eq "stacked"} {
-    set channel_rows 24
-    if {[info exists ::env(TOP_MEMORY_CHANNEL_ROWS)]} {
-        set channel_rows $::env(TOP_MEMORY_CHANNEL_ROWS)
-    }
-    set memory_channel [expr {$channel_rows * 3.78}]
-    set stack_bottom [expr {$spine_bottom + round(($spine_height - 2 * $memory_height - $memory_channel) / 2 / 3.78) * 3.78}]
-    set memory_x [expr {round(($centre - $memory_width / 2) / 0.48) * 0.48}]
-    place_macro -macro_name $memory_west -location [list $memory_x $stack_bottom] -orientation MX
-    place_macro -macro_name $memory_east -location [list $memory_x [expr {$stack_bottom + $memory_height + $memory_channel}]] -orientation R0
-} else {
-    set memory_y [expr {$spine_bottom + round(($spine_height - $memory_height) / 2 / 3.78) * 3.78}]
-    place_macro -macro_name $memory_west -location [list [expr {round(($centre - 120.0 - $memory_width) / 0.48) * 0.48}] $memory_y] -orientation MX
-    place_macro -macro_name $memory_east -location [list [expr {round(($centre + 120.0) / 0.48) * 0.48}] $memory_y] -orientation MX
-}
+set memory_y [expr {$spine_bottom + round(($spine_height - $memory_height) / 2 / 3.78) * 3.78}]
+place_macro -macro_name $memory_west -location [list [expr {round(($centre - 120.0 - $memory_width) / 0.48) * 0.48}] $memory_y] -orientation MX
+place_macro -macro_name $memory_east -location [list [expr {round(($centre + 120.0) / 0.48) * 0.48}] $memory_y] -orientation MX
 foreach name [list $memory_west $memory_east] {
     [$block findInst $name] setPlacementStatus FIRM
 }

@@ -206,8 +206,8 @@ if {$level eq "snp_partition"} {
         [format "channel between partitions %.2f um" [expr {$east_edge - $west_edge}]]
     foreach memory [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] {
         lassign [box $memory] x0 y0 x1 y1
-        result [expr {[$memory getOrient] eq "R0" && $y0 >= $spine_bottom && $y1 <= $spine_top}] \
-            "[$memory getName] R0 in the spine"
+        result [expr {[$memory getOrient] eq "MX" && $y0 >= $spine_bottom && $y1 <= $spine_top}] \
+            "[$memory getName] MX (pins up) in the spine"
     }
 
     # Cells only in the spine
