@@ -26,11 +26,12 @@ luxor_snp_PLACE_DENSITY := 0.60
 luxor_snp_KEEP_MODULES := *
 luxor_snp_ARITHMETIC := -booth -arith_tree
 luxor_snp_ARRAYS := -nowiden
-# The top's detailed route does not converge (runs 36 and 38): it stops
-# after four iterations, and the final stage reads the route without an
-# ECO round. Run 38's eleventh iteration still had 1,950 violations, and
-# single workers in the overflowed cells ran for over 20 minutes.
-luxor_snp_ROUTE_END_ITER := 4
+# The top's detailed route stops after 20 iterations at most, so that a
+# route that does not converge still leaves a database and its report.
+# Runs 36 to 39, with the working memories stacked in the middle of the
+# spine, did not converge (1,950 violations in run 38's eleventh
+# iteration); the final stage reads the route without an ECO round.
+luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_FINAL_SOURCE := 6_route
 snp_partition_ROUTE_END_ITER :=
 snp_partition_FINAL_SOURCE := 7_eco
@@ -49,8 +50,9 @@ gds_files = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
 	$(foreach block,$($(1)_HARDENED),$(BLOCKS)/$(block)/final.gds)
 luxor_snp_GDS = $(BLOCKS)/snp_partition/final.gds
-settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY) \
-	$($(1)_ROUTE_END_ITER) $($(1)_FINAL_SOURCE)
+# Settings in every stage's checksum; the route's iteration cap and the
+# final stage's source count only from the stage that reads them
+settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY)
 
 environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
 	MACROS="$($(1)_MACROS)" HARDENED="$($(1)_HARDENED)" BLOCKS=$(BLOCKS) \
@@ -119,7 +121,7 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
 
 $(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl flow/repair.tcl \
 		constraints/$(1).func.sdc FORCE
-	$$(call checksum,$(call settings,$(1)))
+	$$(call checksum,$(call settings,$(1)) $($(1)_ROUTE_END_ITER))
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
 	$$(call openroad,$(1),flow/route.tcl,6_route)
 
@@ -138,7 +140,7 @@ $(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
-	$$(call checksum,$(call settings,$(1)))
+	$$(call checksum,$(call settings,$(1)) $($(1)_FINAL_SOURCE))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	$$(call openroad,$(1),flow/final.tcl,final)
 

@@ -33,32 +33,35 @@ proc flow_slew_limit {} {
     set_max_transition 0.6 [current_design]
 }
 
-# Reset distribution from the rst_n port. repair_design builds it from
-# single-strength buffers, ten deep, and the partition then missed
-# recovery by 0.64 ns at sign-off (run 35). The 140 or so buffers of the
-# tree are set to eight-fold strength after each repair.
+# Reset distribution. repair_design builds the reset trees from
+# single-strength buffers, ten deep, and the partition then missed recovery
+# by 0.64 ns at sign-off (run 35); the top's tree from its core reset
+# synchronizer missed by as much at global route (run 41). Every buffer
+# between a register's reset pin and the tree's root is set to eight-fold
+# strength after each repair. Hold buffers keep their size.
 proc size_reset_tree {} {
-    set frontier [get_nets -quiet rst_n]
-    if {![llength $frontier]} {
-        return
-    }
     set resized 0
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                set cell [get_cells -of_objects $pin]
-                if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
-                    continue
-                }
-                if {[get_property $cell ref_name] ne "sg13g2_buf_8"} {
-                    replace_cell $cell sg13g2_buf_8
-                    incr resized
-                }
-                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set seen [dict create]
+    foreach pin [get_pins -quiet -hierarchical */RESET_B] {
+        set net [get_nets -quiet -of_objects $pin]
+        while {[llength $net]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
             }
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {![string match sg13g2_buf_* $master] || [string match hold* $name] || [dict exists $seen $name]} {
+                break
+            }
+            dict set seen $name 1
+            if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+                replace_cell $cell sg13g2_buf_8
+                incr resized
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
         }
-        set frontier $next
     }
     puts "repair: $resized reset buffers set to sg13g2_buf_8"
 }

@@ -44,37 +44,35 @@ report_tns
 # Repair with the global routes' parasitics. Placement estimates a net
 # straight across a memory, while its route runs round it: in the
 # partition, nets from logic south of the second basis memory to its pins
-# had 4.4 ns of slew and 0.5 pF after routing (run 30). Each repair is
-# followed by legalization and an incremental route of the nets it moved.
-if {$level ne "luxor_snp"} {
-    flow_slew_limit
-    repair_design
-    size_reset_tree
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.design_repair.rpt
+# had 4.4 ns of slew and 0.5 pF after routing (run 30), and at the top,
+# nets of the Gram-Schmidt CMAC round a working memory had 3.1 ns of slew
+# and the estimate fell from -0.14 ns after the tree to -5.9 ns (run 41).
+# Each repair is followed by legalization and an incremental route of the
+# nets it moved.
+flow_slew_limit
+repair_design
+size_reset_tree
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.design_repair.rpt
 
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
 
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Antennas: diodes by the global routes, then the routes again round them.
-# At the top, whose global route ends with overflow at the memories' and
-# partitions' edges, each incremental reroute of the repair took about two
-# minutes and 25 of them had not ended it after 50 minutes (run 31): there
-# the ECO stage's post-route antenna rounds take the antennas instead.
-if {$level ne "luxor_snp"} {
-    repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
-}
+# With its global route overflowed at the memories (run 31) the top's
+# incremental reroutes took two minutes each and the repair had not ended
+# after 50 minutes; run 41's top route has 36 overflows.
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
 detailed_placement
 check_placement -verbose
 
@@ -90,7 +88,7 @@ set iterations {}
 if {[info exists ::env(ROUTE_END_ITER)]} {
     set iterations [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-detailed_route -output_drc $reports/6_route.drc.rpt \
+detailed_route -output_drc $reports/6_route.drc.rpt -drc_report_iter_step 1 \
     -verbose 1 {*}$iterations
 check_antennas -report_file $reports/6_route.antenna.rpt
 save_stage 6_route
