@@ -6,7 +6,7 @@ The die holds two rows of two partitions with the spine between them. The north 
 west, ``u_partition2`` east) is mirrored MX, so every partition has its ports on the edge that
 faces the spine and west stays west in both rows. The two columns are 39.84 um apart, and that
 channel carries wires only. Standard cells of the top are placed in the spine alone, with the
-two Gram-Schmidt working memories in its middle.
+two Gram-Schmidt working memories side by side in its middle.
 
 ::
 
@@ -19,9 +19,8 @@ two Gram-Schmidt working memories in its middle.
    | datapath, snapshot buffer     |  |                               |
    | in ...  Gram-Schmidt clk BIST ... out                             |
    +-------------------------------+--+-------------------------------+
-   W in | distributor  TAP ring  [GS memory 0 (MX)] | merge | out E
-        |                        GS registers       |
-        |                        [GS memory 1]      |
+   W in | distributor  TAP ring           GS registers           merge | out E
+        |          [GS memory 0 (MX)]  gap  [GS memory 1 (MX)]            |
    +-------------------------------+--+-------------------------------+
    | u_partition0 (MX), ports up   |  | u_partition2 (MX)             |
    +-------------------------------+  +-------------------------------+
@@ -42,12 +41,14 @@ the scan flops in place. The three memories take 257,211 um\ :sup:`2`
 53% utilization needs a core of (620,000 + 257,211) / 0.53 = 1,655,000 um\ :sup:`2`.
 
 The first basis memory and the inverse-correlation memory sit side by side along the far edge
-and need 1,389 um with an 8 um gap, which sets the least width. The partition is 1,734.24 um wide
-(3,613 sites), which keeps the die near 3:2, and with the 39.84 um channel (within the 40 um of
-the specification) the column pitch at the top is 1,774.08 um, exactly 28 pitches of the
-63.36 um supply straps. The height is then 255 rows,
-963.90 um, and the core is 1,671,632 um\ :sup:`2`. The first placement measured 53.8%
-(641,546 um\ :sup:`2` of cells and the three memories), before the clock tree.
+and need 1,389 um with an 8 um gap, which sets the least width. The first outline, 1,734.24 x
+963.90 um (3,613 sites by 255 rows), ended at 59.2% on the final database of run 35, because
+the repairs at global route and in the ECO round add about 8% to the cell area after
+placement. The partition is now 1,860.96 um wide (3,877 sites) and 1,005.48 um high (266
+rows), a core of 1,871,171 um\ :sup:`2`. With the 39.84 um channel (within the 40 um of the
+specification) the column pitch at the top is 1,900.80 um, exactly 30 pitches of the
+63.36 um supply straps, and the die stays near 3:2. Run 40 placed at 49% and ended at 53%
+(993,081 um\ :sup:`2` of cells and memories, flow count).
 
 .. list-table:: Partition memories (partition coordinates, spine edge at y = 0)
    :header-rows: 1
@@ -58,19 +59,23 @@ the specification) the column pitch at the top is 1,774.08 um, exactly 28 pitche
      - Rule
    * - first basis memory (256x64)
      - R0
-     - (0.42, 845.12)
-     - flush with the far edge, pins down towards the datapath
+     - (96.42, 886.70)
+     - flush with the far edge, 96 um from the west edge, pins down towards the datapath
    * - inverse-correlation memory (256x48)
      - R0
-     - (792.90, 845.12)
+     - (888.90, 886.70)
      - beside the first basis memory, flush with the far edge
    * - second basis memory (256x64)
      - MX
-     - (0.42, 546.34)
+     - (96.42, 587.92)
      - below the first, pins up, 180 um channel between the pin rows
 
 The channel between the two basis memories holds their read registers and the complex
-multiply-accumulate, which read both memories in the same cycle. The plan asks for at least
+multiply-accumulate, which read both memories in the same cycle. A 96 um passage is left
+between the memories and the west edge, so that the channel is open at both ends. Flush with
+the edge (up to run 35), every wire and clock branch between the channel and the logic south of
+the second basis memory ran round its east end: the read registers were clocked 0.9 ns late
+and hold buffers south of the memory drove 390 fF into the channel. The plan asks for at least
 130 um there. At 140 um the global router left 902 overflows in it after 50 rounds, so the
 channel is 180 um wide and a soft placement blockage keeps the global placer out of its
 middle 100 um: the read registers line both pin rows and the wires between them have room
@@ -90,22 +95,30 @@ snapshot output at the east end. Every data port is registered next to its pin.
 Top
 ---
 
-The die is 3,508.32 um wide and 2,407.86 um high, a ratio of 1.46. From south to north it holds
-an 18.90 um edge strip, the south row (963.90 um), the spine (117 rows, 442.26 um), the north row
-and the north edge strip. The edge strips carry the supply ring and nothing else.
+The die is 3,761.76 um wide and 2,502.36 um high, a ratio of 1.50. From south to north it holds
+an 18.90 um edge strip, the south row (1,005.48 um), the spine (120 rows, 453.60 um), the north
+row and the north edge strip. The edge strips carry the supply ring and nothing else.
 
 The first synthesis of the top gave 26,421 cells and 440,500 um\ :sup:`2` of standard cells with
 scan flops, twice the plan's 13,000 cells. A spine of 250 um, as first planned, was 72% full at
 the first global placement, and one of 87 rows overflowed global routing by 166,028 (61% of the
-rows filled, run 25), so the spine has 117 rows.
+rows filled, run 25), so the spine was made 117 rows high. It now has 120 rows, which are 63
+global-route cells of 7.2 um: the global router's grid starts on the south partitions' north
+edge, so both partition rows' edges fall on cell boundaries. With the default grid that edge
+cut the cells holding the partitions' pins in half, their room counted as zero, and the router
+ran 154 wires through the partitions' edge (run 39).
 
-The two 64x64 Gram-Schmidt memories are stacked in the middle of the spine, the lower one
-mirrored, so that their pin rows face each other across a 24-row channel that holds their read
-registers. Side by side along the spine (runs 26 and 27) they made 1.6 mm of the spine's width
-impassable for north-south routes on Metal2 and Metal4, and global routing overflowed in the
-band below and beside them (28,882 and 4,207 overflows). Stacked, routes pass round 784 um of
-memory with the whole spine height on either side; placement timing also improved (-0.03 ns
-against -0.36 ns, runs 31 and 27).
+The two 64x64 Gram-Schmidt memories sit side by side in the middle of the spine's height,
+mirrored (pins up), 240 um apart about the die's centre line (lower left corners at
+(976.74, 1217.16) and (2001.54, 1217.16) um). The gap between them lies over the partitions'
+snapshot pins at the centre of the die, where the snapshot buses cross the spine. Metal4 is
+obstructed over both memories: their supply pins and obstructions leave gaps of about 3 um
+there, which the global router counted as room, and the detailed router then shorted 740
+wires against the pins and the grid's vias (run 39). The memories were first placed side by
+side near the spine's south edge (runs 26 and 27, 28,882 and 4,207 overflows in the band below
+them), then stacked in the middle of the spine with a channel between their pin rows (runs 31
+to 40). Stacked, they sat right over the snapshot pins, and once Metal4 was closed over them
+global routing ended with 12,147 overflows (run 40). In the row, 36 remain (run 41).
 
 The top reads the partition as an abstract written from its routed database. Every layer from
 Metal1 to TopMetal1 is occupied inside the partition, so the abstract blocks each of them over
@@ -114,10 +127,6 @@ outline, over the pins, and the top's detailed router then found no access point
 signal pin of the abstract (DRT-0073 on ``scan_out[0]``, runs 31 and 35). The flow clips the
 obstruction to the outline on Metal2 and above, where the pins lie on Metal4 and no partition
 wire leaves the outline. Metal1 keeps it, since the row rails reach 0.22 um past the edge.
-With the stacked memories global routing still ends with about 5,700 overflows at the top,
-most of them over the memories, where only TopMetal1 runs north-south, and just inside the
-south partitions' edge (run 36). A 40-row channel between the memories made it worse (6,617,
-run 37).
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -151,8 +160,13 @@ Metal5.
 At the top, TopMetal2 straps of the same width and pitch run north-south over the whole die,
 each laid over a partition strap of the same net with a via array along the overlap. In the spine
 they reach the Metal1 rails by stacked vias and the working memories through Metal5 straps as in
-the partition. A ring along the edge strips (TopMetal1 bands under the TopMetal2 straps, 7 um
-wide, 2 um apart) joins the straps along the north and south edges. Ten strap ends at those
+the partition. A ring in the edge strips (6 um bands, 2 um apart, 4 um off the core) joins
+the straps: its north and south sides are TopMetal1 bands under the strap ends, with via arrays
+to every strap, and its west and east sides are TopMetal2. pdngen puts each ring side on the
+layer of that direction, so TopMetal1 is recorded as horizontal while the grid is built. With
+both layers vertical it drew only the west and east sides, which touched no strap, and the grid
+check, which walks the net from one TopMetal2 node, started on that floating ring and reported
+the whole grid cut off (run 39). Ten strap ends at those
 edges are the supply taps, five on each edge, alternating VDD and VSS, so that five of each net
 feed the grid. TopMetal1 is otherwise left to the top's signals, which run from Metal2 to
 TopMetal1.
