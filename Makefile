@@ -34,7 +34,7 @@ luxor_snp_ARRAYS := -nowiden
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_FINAL_SOURCE := 6_route
 snp_partition_ROUTE_END_ITER :=
-snp_partition_FINAL_SOURCE := 7_eco
+snp_partition_FINAL_SOURCE := 7_eco2
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib

@@ -18,6 +18,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set block [ord::get_db_block]
+file mkdir $build/reports
 
 # Fill leaves room for the new cells
 remove_fillers

@@ -58,7 +58,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+# At the top the hold repair had not finished its first iteration over
+# 472 endpoints after 30 minutes (run 42); there the ECO round takes hold
+if {$level ne "luxor_snp"} {
+    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
