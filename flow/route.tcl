@@ -72,11 +72,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+save_stage 6_1_global_route
+
 # Antennas: diodes by the global routes, then the routes again round them.
-# With its global route overflowed at the memories (run 31) the top's
-# incremental reroutes took two minutes each and the repair had not ended
-# after 50 minutes; run 41's top route has 36 overflows.
-repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
+# At the top the repair's incremental reroutes run on one thread: it had
+# not ended after 50 minutes with the memories stacked (run 31), nor after
+# 15 minutes past its first 88 diodes with 44 overflows left (run 42).
+# There the ECO stage's post-route antenna rounds take the antennas.
+if {$level ne "luxor_snp"} {
+    repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 20
+}
 detailed_placement
 check_placement -verbose
 
