@@ -486,3 +486,172 @@ no unconstrained endpoint. On the partition's sign-off run the EM script fails o
 Metal1 rail piece of 0.26 um beside a buffer pin at (434, 537 um), at 156% of its bound, with
 every other layer at most 6.9%; the trunk script passes. Neither was run at the top, which has
 no drop analysis.
+
+Runs 40 to 42
+=============
+
+The partition was rebuilt around the misses of run 35 (partition run 40, flow of 68de8dd). Its
+outline grew to 3,877 sites by 266 rows (1,860.96 x 1,005.48 um), sized for 53% on the final
+database, and the three memories moved 96 um off the west edge, which opens the basis channel
+at both ends. Every reset buffer is set to ``sg13g2_buf_8`` after each ``repair_design``
+(130 of them at placement), and the ECO round repairs slew and load once more after its hold
+buffers.
+
+.. list-table:: Partition, runs 35 and 40 (flow's figures)
+   :header-rows: 1
+
+   * - Stage
+     - Run 35 (a210ee5)
+     - Run 40 (68de8dd)
+   * - placement, WNS / TNS (ns)
+     - -0.29 / -2.2
+     - -0.11 / -4.4
+   * - clock tree, WNS / TNS, hold (ns)
+     - -0.46 / -2.8, +0.05
+     - -0.46 / -20.0, +0.05
+   * - global route estimate, before and after its repair (ns)
+     - -2.02 / -217.5, then -1.35 / -52.4
+     - -0.98 / -414.5, then -0.83 / -122.2
+   * - detailed route
+     - clean
+     - clean after 7 iterations
+   * - first ECO round, flow's extraction (ns)
+     - -1.33 / -24.0, hold -0.09
+     - -0.50 / -16.4, hold -0.02
+   * - second ECO round (run 41)
+     - not run
+     - -0.49 / -12.7, hold +0.03
+   * - utilization, final database
+     - 59.2%
+     - 53.07% (sign-off figure)
+
+Whole sign-off of run 40 (``signoff run signoff/snp_partition.toml -D build=build/p40 -j 4
+--record``, 28 minutes): SIGNOFF FAIL, 25 checks passed, among them DRC, LVS, routing,
+antenna, IR (0.12%), rtl, equivalence, crossings, gate simulation, bench, coverage (98.3% of
+lines, 96.4% of branches), mutants (28 of 30, control 15 of 20) and power (70.7 mW).
+
+.. list-table:: Sign-off of the partition, runs 35, 40 and 41
+   :header-rows: 1
+
+   * - Item
+     - Run 35
+     - Run 40
+     - Run 41
+   * - setup, slow corner
+     - -1.49 ns, 20 endpoints (TNS -8.9 ns)
+     - -0.585 ns, 85 endpoints (TNS -18.9 ns)
+     - -0.579 ns, 76 endpoints (TNS -13.9 ns)
+   * - hold, fast corner
+     - -0.047 ns, 5 endpoints
+     - -0.010 ns, 1 endpoint
+     - met
+   * - recovery
+     - -0.64 ns, 96 endpoints
+     - met
+     - met
+   * - slew over the limit, slow corner
+     - 2 pins (2.566 ns)
+     - 1 pin (``u_basis1.u_macro/A_BIST_ADDR[3]``, 0.636 ns against 0.595)
+     - the same pin, 0.655 ns
+   * - load over the limit
+     - 13 pins (393 fF)
+     - none
+     - none
+   * - clock port skew
+     - 0.54 ns
+     - within 0.5 ns
+     - within 0.5 ns
+   * - clock slew at the typical corner
+     - 330 ps
+     - 170 ps (``sequencer_basis0_data[48]_reg/CLK``)
+     - 168 ps, the same pin
+
+The worst path is still the CMAC's first stage, from a basis read register in the channel to
+``u_sequencer.u_complex_mac.sum_a1``. The read register's clock still arrives after the CMAC
+register's, by 0.5 ns against 0.9 ns in run 35, and the rest is wire: the read register's buffer drives 320 fF and two gates of the first stage
+drive 83 and 66 fF. Run 41 is a second ECO round on run 40 (``make snp_partition-eco2``, which
+the final stage now reads).
+
+Its sign-off (``--out build/signoff41/snp_partition``, 30 minutes; excerpt in
+``signoff_snp_partition_run41.txt``) passes the same 25 checks as run 40's, and within the slack check hold now passes too.
+What is left: setup -0.579 ns (76 endpoints, the CMAC's first stage), one memory input 60 ps
+over its slew limit, and one clock pin at 168 ps of slew at the typical corner. The scan flush
+of run 41's final netlist passes (four chains), the utilization script passes the partition
+(53.1%), the EM script passes (Metal1 at 49.3% of its bound at worst, beside a cell pin) and so
+does the trunk script.
+
+At the top, run 40 kept the stacked memories and added two changes. The global router's grid
+now starts on the south partitions' north edge, so that the gcells of the partitions' pins are
+no longer cut in half by the edge (``Grid origin: (0, 3600)``), and the spine has 120 rows,
+63 gcells, so that the north row's edge falls on a boundary too. Metal4 is obstructed over
+both working memories: in run 39 the detailed router had put 740 of its 2,774 violations on
+Metal4 over them, shorted against the memories' supply pins and the grid's vias in gaps of
+about 3 um that the global router had counted as room. Without that room the stacked memories
+left global routing with 12,147 overflows (against 5,879), 6,679 of them in gcells of no
+capacity inside the south partitions, where routes between the spine's two halves went round
+the memory column. The stacked memories sat right over the partitions' snapshot pins at the
+centre of the die (the north-west and south-west partitions' outputs at x 1,551 to 1,721 um,
+the east partitions' inputs at 1,784 to 1,954 um), so the snapshot buses had to cross them.
+Run 41 placed the memories side by side in the middle of the spine's height, mirrored, 240 um
+apart about the centre line, with the gap over those pins: 36 overflows.
+
+.. list-table:: Top global route, runs 39 to 41 (run 35's partition)
+   :header-rows: 1
+
+   * - Item
+     - Run 39 (stacked)
+     - Run 40 (stacked, Metal4 closed)
+     - Run 41 (row)
+   * - overflow, Metal2 / Metal3 / Metal4 / Metal5 / TopMetal1
+     - 362 / 1,712 / 2,005 / 1,517 / 283
+     - 1,137 / 5,016 / 2,981 / 2,718 / 295
+     - 0 / 6 / 0 / 30 / 0
+   * - WNS after the tree / at global route (ns)
+     - -0.11 / -0.91
+     - -0.02 (placement) / stopped
+     - -0.14 / -5.81
+
+Run 41's estimate at global route fell to -5.9 ns. The worst path is in the Gram-Schmidt CMAC,
+whose nets round a working memory carried up to 300 fF and 3.1 ns of slew, and the recovery
+paths from the core reset synchronizer run through ten single-strength buffers. The top had
+not repaired at global route, because with thousands of overflows its incremental reroutes
+had not ended (run 31). With 36 left, the top now repairs slew, load and setup at global route
+as the partition does, and repairs its antennas there. The reset sizing now walks back from
+every ``RESET_B`` pin, so it also covers the top's trees from its synchronizers (437 buffers).
+Run 41 was stopped in its first detailed-route iteration (58,799 violations there, against
+26,937 in run 39).
+
+Run 42 is the top with run 40's partition (views of its final database, one corner a session)
+and the RTL of 9cd46bb. Its hold repair at global route had not finished the first iteration
+over 472 endpoints after 30 minutes and was stopped; the top now leaves hold to the ECO round.
+
+The top's grid check had reported every shape below the TopMetal2 straps cut off (run 39).
+The check walks the net from one TopMetal2 node, and that node lay on the edge ring, which
+floated: pdngen puts each ring side on the layer of that direction, and with TopMetal1 and
+TopMetal2 both recorded as vertical it drew only the west and east sides, which touch no
+strap. ``set_debug_level PSM check 1`` on the sign-off database showed the walk starting at
+(5.22, 2.88) um on TopMetal2 for VDD, on the ring; with the ring's 28 shapes taken out of a
+copy, ``check_power_grid`` found every shape of both nets connected (PSM-0040). TopMetal1 is
+now recorded as horizontal while pdngen runs, so the ring gets its north and south sides on
+TopMetal1 under the strap ends, with via arrays to each of the 54 straps per net at both edges,
+and the sides are 6 um wide and 4 um off the core (at 7 um and 1 um the inner VSS sides came
+within the partitions' TopMetal1 clearance and pdngen left the VSS ring out). The grid
+stage's own check passes at the top now, and the stage stops on a grid failure at both
+levels.
+
+The top's rtl check had found 31 registers whose next state differed after synthesis. Yosys's
+memory pass had widened the order FIFO's sixteen 2-bit entries into two 16-bit words (``Widening
+base width of memory order ... by factor 8`` in the synthesis log), so the netlist's
+``order[w][b]`` stood for entry 8w + b/2 and the check paired other bits. The top now maps its
+arrays word by word before synthesis (``memory -nowiden``, a level setting). Three product
+registers of the Gram-Schmidt CMAC and of the inverse square root (``rr_low``, ``rq_low``,
+``partial_low``) were one bit wider than their products, so their two top bits were always
+equal and synthesis merged the flops; they are now as wide as the products need, which a SAT
+proof in Yosys shows equal to the wider ones for every input. The top's synthesized netlist
+keeps its 3,708 flip-flops (405,541 um\ :sup:`2` against 408,488), and the partition's is
+unchanged. The bench passes on the new RTL (17 of 17 items of ``design`` and ``bench``).
+
+The flat clock report's inverter filter was seen to fail on a bad input: on a copy of run 39's
+top netlist with ``clkbuf_leaf_10_clk_trunk_root_net`` turned into an ``sg13g2_inv_16`` (and
+its pin renamed in the SPEF), it reports ``539 inverters without loads (dummy loads) left out``
+and ``FAIL  1 inverters in the clock tree, first clkbuf_leaf_10_clk_trunk_root_net``.

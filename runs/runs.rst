@@ -635,8 +635,148 @@ was made during the first session.
      - 5,879
      - router 2,774, antenna 94 nets
      - 7,384,147
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - placement
+     - -0.11
+     - -4.40
+     - n/a
+     - n/a
+     - n/a
+     - 921,247
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - clock tree
+     - -0.46
+     - -19.98
+     - +0.05
+     - n/a
+     - n/a
+     - 979,164
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - global route (estimate, before its repair)
+     - -0.98
+     - -414.51
+     - -0.12
+     - 0
+     - n/a
+     - n/a
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - global route (estimate, after its repair)
+     - -0.83
+     - -122.17
+     - +0.03
+     - 0
+     - n/a
+     - n/a
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - detailed route; first ECO round
+     - -0.50
+     - -16.40
+     - -0.02
+     - 0
+     - router 0
+     - n/a
+   * - 40
+     - partition
+     - a210ee5 (flow 68de8dd)
+     - sign-off of the first ECO round
+     - -0.585
+     - -18.88
+     - -0.010
+     - 0
+     - DRC, LVS, antenna pass
+     - 993,081 (53.07%)
+   * - 41
+     - partition
+     - a210ee5 (flow d4c5ae5)
+     - second ECO round of run 40; final
+     - -0.49
+     - -12.71
+     - +0.03
+     - 0
+     - router 0
+     - 993,496
+   * - 41
+     - partition
+     - a210ee5 (flow d4c5ae5)
+     - sign-off
+     - -0.579
+     - -13.89
+     - met
+     - 0
+     - DRC, LVS, antenna pass
+     - (53.1%)
+   * - 40
+     - top
+     - a210ee5 (flow 68de8dd), memories stacked, Metal4 closed
+     - clock tree; global route (stopped)
+     - -0.02
+     - -0.02
+     - +0.05
+     - 12,147
+     - n/a
+     - 7,375,987
+   * - 41
+     - top
+     - a210ee5 (flow e9895b5), memories in a row
+     - clock tree
+     - -0.14
+     - -0.60
+     - +0.05
+     - n/a
+     - n/a
+     - 7,384,217
+   * - 41
+     - top
+     - a210ee5 (flow e9895b5), memories in a row
+     - global route (estimate); detailed route stopped in its first iteration
+     - -5.81
+     - -536.26
+     - -0.88
+     - 36
+     - 58,799 after iteration 0
+     - n/a
+   * - 42
+     - top
+     - 9cd46bb (flow a119ad2), partition run 40's views
+     - clock tree
+     - -0.11
+     - -0.29
+     - +0.05
+     - n/a
+     - n/a
+     - 8,180,716
+   * - 42
+     - top
+     - 9cd46bb (flow a119ad2), partition run 40's views
+     - global route (estimate, before and after its repair)
+     - -8.37, then -3.61
+     - -549.43, then -144.71
+     - -0.89, then -0.88
+     - 44
+     - n/a
+     - n/a
+   * - 42
+     - top
+     - 9cd46bb (flow a119ad2), partition run 40's views
+     - detailed route, clean after 9 iterations; final with run 41's partition
+     - -4.16
+     - -129.45
+     - -0.98
+     - 44
+     - router 0, antenna 97 nets
+     - 8,210,323
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 39) and the bench (``bench.rst``).
+runs 18 to 42) and the bench (``bench.rst``).
