@@ -655,3 +655,43 @@ The flat clock report's inverter filter was seen to fail on a bad input: on a co
 top netlist with ``clkbuf_leaf_10_clk_trunk_root_net`` turned into an ``sg13g2_inv_16`` (and
 its pin renamed in the SPEF), it reports ``539 inverters without loads (dummy loads) left out``
 and ``FAIL  1 inverters in the clock tree, first clkbuf_leaf_10_clk_trunk_root_net``.
+
+Run 42's detailed route converged in nine iterations (20,330 violations after the first,
+4,654, 4,219, then 94, 1, 1 and none), about two minutes an iteration on eight threads, against
+2,774 left after four iterations in run 39. Its antennas were checked after routing (97 nets)
+but not repaired. Its timing is worse than run 39's: -4.16 ns at the slow corner on the routed
+database by the flow's count, with hold -0.98 ns. The worst path is again the Gram-Schmidt
+CMAC, whose cells the placer spread over the spine on both sides of the working memories, so
+its nets run round them: one single-strength gate drives 0.29 pF (2.75 ns) and a buffer
+0.52 pF. The same nets cost 8 ns at global route before repair. The clock leaves of the CMAC
+run round the memories too, which gives the hold misses on its scan paths.
+
+Whole sign-off of run 42 with run 41's partition (``signoff run signoff/luxor_snp.toml -D
+build=build/t42 -D blocks=build/p41 -j 8 --record --out build/signoff41/luxor_snp``; excerpt
+in ``signoff_luxor_snp_run42.txt``): SIGNOFF FAIL, with slack, clocks and electrical failing, and antenna and levels open; every
+other check passes. Routing (no router violation), DRC, LVS, the grid, IR (0.62% for VSS, 0.55% for VDD)
+and rtl pass for the first time at the top, so the 31 pending rows of run 39 under them are
+removed. Coverage is 97.9% of lines and 95.7% of branches, mutants 26 of 30 (control 15 of
+20), power 331.7 mW. What fails:
+
+* setup -4.78 ns at the slow corner (114 endpoints), hold -1.06 ns at the slow corner and
+  -0.84 ns at the fast, removal -0.050 ns, all in the Gram-Schmidt CMAC
+* electrical: slew on 13 pins at the slow corner (CMAC nets, up to 4.19 ns) and on two working
+  memory inputs at the fast and typical corners; one pin over 300 fF
+* clocks: one port register of the Gram-Schmidt unit 0.59 ns from the mean, and six clock pins
+  over 150 ps at the typical corner (427 ps on the TAP reset synchronizer)
+* antenna (open): 97 nets, worst at the working memories' address inputs (ratio 570 on
+  Metal5 against 200); the top's antennas were not repaired
+* levels: the partition's own run fails
+
+The top's scan flush passes on all 20 chains of run 42's final netlist with run 41's
+partitions. The utilization script passes every region: each partition 53.1%, the spine
+43.0% (at most 56%), the channels 39.84 um and plain, the outline 1.50. The trunk script passes
+at the top as well. The EM script fails at the top: TopMetal2 at 211% of its bound at the
+south tap at x 3,401.76 um (85 mA at 1.25 times the workload current in a 6 um strap end) and
+TopMetal1 at 122% at a ring via landing at the north edge (2,641.44, 2,474.64 um); every other
+layer passes. Flat, the insertion delay is 4.626 ns at most (limit 5.1) and the skew 2.512 ns
+(2.250 ns at one derate, limit 0.7), the partitions' correlation memories clocked earliest
+(2.11 ns). Flat timing gives setup -4.926 ns (TNS -306.9 ns) at the slow corner in func and
+mbist, and hold -1.106 ns at the slow corner and -0.863 ns at the fast in every mode; shift
+meets setup; no endpoint is unconstrained.

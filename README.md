@@ -7,18 +7,22 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after routing, run 35](runs/snp_partition_route_run35.png)
+![Partition after routing, run 41](runs/snp_partition_route_run41.png)
 
-**Status: not signed off.** The partition has a routed database, a GDS and a whole sign-off
-run in every mode (run 35 after its first ECO round, `runs/clock_and_route.rst`, excerpt in
-`runs/signoff_snp_partition_run35.txt`): SIGNOFF FAIL, 25 checks passing (LVS, DRC, IR,
-antenna, routing, power, crossings, equivalence, rtl, gate simulation, bench, coverage and
-mutants among them) and slack, clocks and electrical failing. The top now has a routed
-database, a GDS with run 35's partition merged in and a whole sign-off run (run 39, excerpt in
-`runs/signoff_luxor_snp_run39.txt`): SIGNOFF FAIL, 19 checks passing (gate simulation with BIST
-through the TAP, crossings, equivalence and power among them). Its detailed route does not converge: it stops after four iterations with 2,774
-violations, 2,350 of them over the two Gram-Schmidt memories in the middle of the spine, and
-its antennas are not repaired. Every miss is a row of `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** Both levels have a routed database, a GDS and a whole sign-off run
+in every mode. The partition (run 41, second ECO round, excerpt in
+`runs/signoff_snp_partition_run41.txt`): SIGNOFF FAIL, 25 checks passing, among them LVS, DRC,
+IR, antenna, routing, rtl, equivalence, crossings, gate simulation, bench, coverage, mutants
+and power, with setup (-0.579 ns), one memory input's slew and one clock pin's slew failing.
+The top (run 42 with run 41's partitions, excerpt in `runs/signoff_luxor_snp_run42.txt`):
+SIGNOFF FAIL, with slack, clocks and electrical failing, and antenna and levels (the
+partition's own result) open. Every other check passes, among them routing (no router
+violation), DRC, LVS, grid, IR, rtl, gate simulation with BIST through the TAP, crossings,
+equivalence, coverage, mutants and power. The top has had no ECO round. Every miss is a row of
+`signoff/pending`.
+
+**RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and measured results
 
@@ -27,72 +31,60 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -1.49 ns (20 endpoints, TNS -8.9 ns, the CMAC's first stage from the basis read registers), hold -0.047 ns at the fast corner (5 endpoints, second basis memory's data inputs), recovery -0.64 ns (reset tree of single-strength buffers) | open | `signoff run`, run 35 (first ECO round), flow of commit a210ee5 |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.29 ns at placement, -0.46 ns after the clock tree, -1.35 ns estimated at global route after its repair, -1.33 ns after the first ECO round by the flow's count | open | flow run 35, commit a210ee5 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.71 ns (53 endpoints, Gram-Schmidt unit), hold -0.053 ns at the fast corner (2 endpoints); flow: -0.45 ns at placement, -0.11 ns after the clock tree, -0.91 ns estimated at global route; extracted from a route with 2,774 router violations | open | run 39 (flow of 7c3c840 with the four-iteration cap that the Makefile now sets, synthesis of 0fe0cb8), partition run 35 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.579 ns (76 endpoints, TNS -13.9 ns, the CMAC's first stage from the basis read registers); hold and recovery met | open | `signoff run`, run 41 (second ECO round of run 40), flow of d4c5ae5 |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.11 ns at placement, -0.46 ns after the clock tree, -0.83 ns estimated at global route after its repair, -0.50 ns after the first ECO round, -0.49 ns (hold +0.03 ns) after the second, by the flow's count | open | flow runs 40 and 41, commits 68de8dd and d4c5ae5 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup -4.78 ns (114 endpoints, Gram-Schmidt CMAC), hold -1.06 ns at the slow corner and -0.84 ns at the fast (scan paths inside the CMAC), removal -0.050 ns; flow: -0.11 ns after the clock tree, -3.61 ns estimated at global route after its repair, -4.16 ns on the routed database; no ECO round | open | run 42 (RTL 9cd46bb, flow of a119ad2), partition run 41 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae; unchanged in the sign-off benches of runs 41 and 42 |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic (8,553 on 15378ae) | met at RTL (not yet on the final netlist) | bench `+test=mbist`, commit 8c44d9d |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`, commit 8c44d9d; sign-off gatesim, runs 41 and 42 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 35, de7cd09), top 97.9% and 95.7% (1b50dd7) | met | `signoff run`, partition run 35; top `--only coverage` |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20), exactly at the bar | met | `signoff run --only bench,mutants`, commit de7cd09 |
-| Partition utilization 53% | 55% at placement, 58% after the clock tree, 59.2% final (`scripts/utilization.py` fails it against 53 +- 3%); spine 45.4% | over | run 35, run 39 |
-| Outline about 3:2 | 3,508.32 x 2,407.86 um, 1.46 (117-row spine) | met | `scripts/utilization.py`, run 39 |
-| Channel between partitions at most 40 um | 39.84 um | met | floorplan check, runs 9 and 10 |
+| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 41); top 97.9% and 95.7% (run 42) | met | `signoff run`, runs 41 and 42 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20, run 41); top 26 of 30 (control 15 of 20, run 42) | met | `signoff run`, runs 41 and 42 |
+| Partition utilization 53% | 49% at placement, 53.1% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.0% | met | runs 41 and 42 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine) | met | `scripts/utilization.py`, run 42 |
+| Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 42 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
-| Partition cells (planned 19,000, ceiling 38,000) | 44,269 after synthesis on 3fe9a59 | over the ceiling (review row C1) | run 18 |
-| Top cells (planned 13,000, ceiling 26,000) | 28,028 after synthesis (0fe0cb8) | over the ceiling (review row C1) | sign-off size figure, run 39 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.674 ns at most; skew 1.554 ns with derates (1.292 ns at one derate), the partitions' correlation memories clocked earliest (2.12 ns) and basis registers of a partition latest | insertion met, skew over | `make clock-report`, runs 35 and 39 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.14% (sign-off ir passes); top not computed, its grid check finds the rails cut off from the straps | partition met; top open | runs 35 and 39 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition: Metal1 156% at one rail piece beside a buffer pin (434, 537 um), every other layer at most 6.9%; trunk script passes the partition; top not run (no drop analysis) | open | `scripts/em_check.py`, `scripts/trunk_check.tcl` on run 35 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup, hold and recovery miss, DRC passes, LVS passes (run 35); top: setup and hold miss, LVS fails (14 shorts, 154 wires into the partitions' edge), routing fails (2,774 router violations) | open | partition run 35, top run 39 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist (partitions from their RTL) and of the partition's final netlist | met on the netlists of runs 39 and 35 (the top's route is not clean) | `signoff run`, runs 39 and 35 |
+| Partition cells (planned 19,000, ceiling 38,000) | 44,468 after synthesis | over the ceiling (review row C1) | sign-off size figure, run 41 |
+| Top cells (planned 13,000, ceiling 26,000) | 27,935 after synthesis (26,046 logic cells) | over twice the plan (review row C1); sign-off's size check passes | sign-off size figure, run 42 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.512 ns with derates (2.250 ns at one derate), the partitions' correlation memories clocked earliest (2.11 ns) | insertion met, skew over | `make clock-report`, runs 41 and 42 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.12% (VSS), top 0.62% (VSS) and 0.55% (VDD), both passing sign-off's ir | met | runs 41 and 42 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 49.3% at worst), top fails: TopMetal2 211% at the south tap at x 3,401.76 um and TopMetal1 122% at a ring via landing at the north edge; trunk script passes the partition, and the top | partition met; top open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 41 and 42 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses, hold met, DRC and LVS pass (run 41); top: setup and hold miss, LVS passes, DRC passes, no router violation (run 42) | open | partition run 41, top run 42 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist (partitions from their RTL) and of the partition's final netlist | met | `signoff run`, runs 42 and 41 |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
-simulation (`make scan-flush SCAN_STAGE=final`) passes through the four chains of 1,089 flops
-of run 35's final netlist, and through all 20 chains of the top's final netlist (run 39, with
-run 35's partitions). The four-state reset simulation
-(`scripts/xcheck.sh`) passes on the RTL.
+simulation (`make scan-flush SCAN_STAGE=final`) passes through the four chains of run 41's
+final partition netlist and through all 20 chains of the top's final netlist (run 42, with run
+41's partitions). The four-state reset simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- The top's floorplan must change before its route can converge. Global routing ends with
-  5,879 overflows and detailed routing leaves 2,774 violations after four iterations, 2,350 of
-  them over the two Gram-Schmidt memories in the middle of the spine, where Metal4 is blocked
-  and Metal5 carries the memories' straps (run 39). A 40-row channel between the memories made
-  it worse (run 37). The Gram-Schmidt unit's logic spreads above and below both memories, so
-  its nets cross them; fewer nets must cross that column, or the memories must leave it. Global
-  routing also sends wires through the south partitions' edge, which LVS reports as 154 wires
-  touching the partitions' metal.
-- The top has had no ECO round, so its antennas (94 nets) and its hold (-0.053 ns) are not
-  repaired.
-- The partition's basis channel is closed at its west end. Nets between the channel and the
-  logic south of the second basis memory, and the buffers that repair puts on them, run round
-  the memory (recovery, clock skew, clock slew and load misses of run 35). The CMAC's first
-  stage sits 600 um and more from the basis read registers (setup -1.49 ns). Opening the
-  channel to the placer moved only the first stage and made the global-route estimate worse
-  (run 36).
+- Top timing. The Gram-Schmidt unit's CMAC is spread over the spine on both sides of the
+  working memories, so its nets run round them (up to 0.52 pF, 2.75 ns through one
+  single-strength gate), and its clock leaves do too, which gives the hold misses on its scan
+  paths. The top has had no ECO round, so its hold, slew, load and antennas (97 nets) are not
+  repaired. The CMAC should be kept on one side of the memories (a region or a placement
+  blockage) and the top given its ECO round. The top's hold repair at global route did not
+  finish its first iteration in 30 minutes, and its antenna repair there ran 15 minutes past
+  its first 88 diodes; both are left to the ECO round.
+- Top supply EM: the taps' TopMetal2 strap ends and the ring's via landings carry up to twice
+  their bound; the taps and ring need more metal.
+- Partition: the CMAC's first stage still misses setup by 0.58 ns (wire from the basis read
+  registers in the channel), one basis memory input is 60 ps over its slew limit, and one clock
+  pin in the channel has 168 ps of slew at the typical corner.
 - Review rows C1, C2, C3 and C8 of `doc/design_review.rst` are open (C5 and C6 fixed, C4 and C7
   answered in the documents).
-- The top's supply grid check reports every shape below the TopMetal2 straps cut off, although
-  the stacked vias are in the database (run 39); the cause is not found.
-- The supply ring is a four-sided ring; the specification asks for one along the north and
-  south edges.
+- The supply ring has TopMetal2 west and east sides as well as the TopMetal1 north and south
+  sides that join the taps; the specification asks for a ring along the north and south edges.
 - `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
   can only run on unrouted databases.
-- Flat timing across the hierarchy (runs 35 and 39 joined): setup -1.653 ns (TNS -529.7 ns)
-  in func and mbist at the slow corner, -1.086 ns in shift, hold -0.071 ns at the fast corner,
-  no unconstrained endpoint. The flat scripts had first stopped on 1,008 drivers without
-  parasitics, all of them the tree builder's dummy loads (`clkload*`), which drive no net; they
-  are now counted apart, and so are those inverters in the clock-polarity check. The parasitics
-  check still fails on a copy of the top's SPEF with one loaded net taken out; the changed
-  inverter filter has not yet been seen to fail on a bad input. Utilization: the partition's
-  59.2% fails its 53 +- 3% target, the spine's 45.4% passes.
-- The top's `rtl` check finds 31 registers of the output merge and of the Gram-Schmidt CMAC
-  whose next state differs from the RTL after synthesis (run 39; equivalence passes); not yet
-  investigated.
-- The top stands exactly at its mutant bar (26 of 30). The order FIFO can hold 13 entries
-  where the top's documentation says 12, and no bench run fills it.
+- Flat timing across the hierarchy (runs 41 and 42 joined): setup -4.926 ns (TNS -306.9 ns)
+  in func and mbist at the slow corner, hold -1.106 ns at the slow corner and -0.863 ns at the
+  fast in every mode, shift meets setup, no unconstrained endpoint (`make flat-timing`).
+- The top's `rtl` check still compares 191 of 12,568 points (the Booth multipliers' stages) by
+  20,000 random cycles only, not by proof, as the tool notes.
+- The top stands close to its mutant bar. The order FIFO can hold 13 entries where the top's
+  documentation says 12, and no bench run fills it.
 
 ## What is in the repository
 
@@ -128,8 +120,8 @@ both levels, the floorplan and scan check and the four-state reset simulation.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
 `place`, `cts`, `route`, `eco`, `final` and `gds` (for example `make snp_partition-place`).
-The partition's final stage reads its first ECO round (`eco2` builds a second); the top's
-detailed route stops after four iterations and its final stage reads the route.
+The partition's final stage reads its second ECO round (`eco2`); the top's detailed route
+stops after 20 iterations at most and its final stage reads the route.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
