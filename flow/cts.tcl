@@ -65,12 +65,15 @@ clock_tree_synthesis -clk_nets [join $root_names " "] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 -apply_ndr none
 
-# Each memory clock pin joins a buffer of its own, driven from the tree
-# four levels above the leaf buffer of its first read-data register. That
-# clocks the memory about 0.45 ns ahead of its registers (slow corner): the
-# memories need 0.37 ns of hold on their inputs at the fast corner, and
-# their read path gains what the inputs lose, which have 5 ns to spare.
-set memory_tap_levels 4
+hoist_late_leaves 0.12 3
+
+# Each memory clock pin joins a buffer of its own, driven from the net that
+# drives the leaf buffer of its first read-data register, so the memory is
+# clocked with its registers. Run 41 tapped four levels higher: the
+# memories were then the earliest sinks of the whole chip (2.11 ns against
+# up to 3.18 ns in the same partition), which alone broke the 0.7 ns skew
+# bound. Their read path keeps about 1 ns of slack without the advance.
+set memory_tap_levels 1
 set memory_count 0
 set memory_nets {}
 foreach iterm $memory_pins {

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 flow_slew_limit
 repair_design
+repair_memory_inputs 0.45
 size_reset_tree
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10

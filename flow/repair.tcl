@@ -65,3 +65,40 @@ proc size_reset_tree {} {
     }
     puts "repair: $resized reset buffers set to sg13g2_buf_8"
 }
+
+# Memory inputs. A memory pin's own slew limit (0.595 ns at the slow corner)
+# lies under the flow's 0.6 ns, and extraction read 0.655 ns on a BIST
+# address pin that the global-route estimate had under the limit (run 41).
+# A pin over the given slew gets a buffer of its own beside the memory.
+proc repair_memory_inputs {limit} {
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach memory [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+        set box [[$block findInst [get_full_name $memory]] getBBox]
+        foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+            set iterm [[$block findInst [get_full_name $memory]] findITerm [get_property $pin lib_pin_name]]
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set slew 0.0
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [expr {max($slew, [get_property $pin $property])}]
+            }
+            if {$slew <= $limit} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x y
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - [ord::microns_to_dbu 8.0]}]
+            } else {
+                set y [expr {[$box yMax] + [ord::microns_to_dbu 8.0]}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name memory_input_$inserted
+            incr inserted
+        }
+    }
+    puts "repair: $inserted memory inputs over [format %.3f $limit] ns buffered"
+}
