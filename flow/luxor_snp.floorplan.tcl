@@ -43,8 +43,7 @@ foreach {name x y orient} [list \
     $inst setPlacementStatus FIRM
 }
 
-# Gram-Schmidt working memories in the middle of the spine, either side of
-# the centre, pins down
+# Gram-Schmidt working memories
 proc instances_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -54,32 +53,62 @@ proc instances_of {master} {
     }
     return [lsort $found]
 }
-lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] memory_west memory_east
-set memory_master [[$block findInst $memory_west] getMaster]
+lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] memory_south memory_north
+set memory_master [[$block findInst $memory_south] getMaster]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
-set centre [expr {$width / 2}]
-# Side by side in the middle of the spine's height, 240 um apart and
-# mirrored, pins up. The gap between them lies over the partitions'
-# snapshot pins at the centre, so the snapshot buses cross the spine
-# there. Stacked in the middle of the spine, the memories sat right over
-# those pins, and once Metal4 was closed over them global routing ended
-# with 12,147 overflows (run 40) against 36 for this row (run 41).
-# Run 27 had the same row 30 rows above the south edge of an 87-row
-# spine and overflowed in the band below it.
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
-set memory_y [expr {$spine_bottom + round(($spine_height - $memory_height) / 2 / 3.78) * 3.78}]
-place_macro -macro_name $memory_west -location [list [expr {round(($centre - 120.0 - $memory_width) / 0.48) * 0.48}] $memory_y] -orientation MX
-place_macro -macro_name $memory_east -location [list [expr {round(($centre + 120.0) / 0.48) * 0.48}] $memory_y] -orientation MX
-foreach name [list $memory_west $memory_east] {
+set centre [expr {$width / 2}]
+
+# Working memories stacked west of the centre with their pin rows facing
+# across a channel of 24 rows, which holds the read registers at the pins
+# and the CMAC's first stage. The CMAC reads both memories in the same
+# cycle: side by side, 240 um apart, the placer spread it over 1,800 um of
+# the spine on both sides of them, and its nets ran round them (0.52 pF,
+# setup -4.78 ns, run 42). The stack keeps clear of the partitions'
+# snapshot pins (x 10 to 185, 1,678 to 2,086 and 3,579 to 3,750 um), where
+# the snapshot buses cross the spine, and the buses pass it in the 31 rows
+# left above and below.
+set channel_rows 24
+set memory_x [expr {round(880.0 / 0.48) * 0.48}]
+set stack_rows [expr {round((2 * $memory_height) / 3.78) + $channel_rows}]
+set south_y [expr {$spine_bottom + round((120 - $stack_rows) / 2.0) * 3.78}]
+set north_y [expr {$south_y + $memory_height + $channel_rows * 3.78}]
+place_macro -macro_name $memory_south -location [list $memory_x $south_y] -orientation MX
+place_macro -macro_name $memory_north -location [list $memory_x $north_y] -orientation R0
+foreach name [list $memory_south $memory_north] {
     [$block findInst $name] setPlacementStatus FIRM
 }
+
+# The CMAC, the inverse square root and the memories' own registers are
+# placed in a region round the stack during global placement. It leaves six
+# rows free along both edges of the spine for the snapshot buses' repeaters.
+# The global placement stage removes it again once the cells are placed.
+set region_x0 480.0
+set region_x1 2060.0
+set region [odb::dbRegion_create $block gram_schmidt]
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round(($spine_bottom + 6 * 3.78) * $dbu)}] \
+    [expr {round($region_x1 * $dbu)}] [expr {round(($spine_top - 6 * 3.78) * $dbu)}]
+set group [odb::dbGroup_create $region gram_schmidt]
+set members 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[string match {u_gram_schmidt.u_cmac.*} [$inst getName]] ||
+            [string match {u_gram_schmidt.u_inverse_sqrt.*} [$inst getName]] ||
+            [string match {u_gram_schmidt.u_memory[01].*} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "floorplan: $members cells in the Gram-Schmidt region"
 
 # Metal4 closed over the memories. Their supply pins and obstructions
 # leave gaps of about 3 um on Metal4 that the global router counted as
 # room, and the detailed router then shorted 740 wires against the pins
 # and the grid's vias there (run 39).
 set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach name [list $memory_west $memory_east] {
+foreach name [list $memory_south $memory_north] {
     set box [[$block findInst $name] getBBox]
     odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
