@@ -251,6 +251,18 @@ trunk-check:
 	$(call own_check,RUN=$(SIGNOFF_RUNS)/snp_partition openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.snp_partition)
 	$(call own_check,RUN=$(SIGNOFF_RUNS)/luxor_snp LIBS=$(BUILD)/snp_partition/views/snp_partition.typ.lib openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.luxor_snp)
 
+# Top grid current before routing: the present grid script on a routed top
+# database, solved with a sign-off run's power and judged by the EM script
+GRID_DB ?= $(BUILD)/luxor_snp/final.odb
+.PHONY: grid-estimate
+grid-estimate:
+	mkdir -p $(BUILD)/grid_estimate
+	DB=$(GRID_DB) RUN=$(SIGNOFF_RUNS)/luxor_snp BLOCK_RUN=$(SIGNOFF_RUNS)/snp_partition OUT=$(BUILD)/grid_estimate \
+		openroad -no_init -threads $(THREADS) -exit scripts/grid_estimate.tcl 2>&1 | tee $(BUILD)/grid_estimate/estimate.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	openroad -python scripts/em_check.py $(BUILD)/grid_estimate 2>&1 | tee $(BUILD)/grid_estimate/em_check.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
 # Scan shift through every chain of a placed or routed level
 SCAN_STAGE ?= 4_place
 .PHONY: scan-flush snp_partition-scan-flush luxor_snp-scan-flush
