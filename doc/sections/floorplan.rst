@@ -157,19 +157,137 @@ the Metal1 rails. Over each memory, horizontal Metal5 straps (3 um wide, 20 um p
 memory's vertical Metal4 supply pins and join the TopMetal1 straps above. Signals use Metal2 to
 Metal5.
 
-At the top, TopMetal2 straps of the same width and pitch run north-south over the whole die,
-each laid over a partition strap of the same net with a via array along the overlap. In the spine
-they reach the Metal1 rails by stacked vias and the working memories through Metal5 straps as in
-the partition. A ring in the edge strips (6 um bands, 2 um apart, 4 um off the core) joins
-the straps: its north and south sides are TopMetal1 bands under the strap ends, with via arrays
-to every strap, and its west and east sides are TopMetal2. pdngen puts each ring side on the
-layer of that direction, so TopMetal1 is recorded as horizontal while the grid is built. With
-both layers vertical it drew only the west and east sides, which touched no strap, and the grid
-check, which walks the net from one TopMetal2 node, started on that floating ring and reported
-the whole grid cut off (run 39). Ten strap ends at those
-edges are the supply taps, five on each edge, alternating VDD and VSS, so that five of each net
-feed the grid. TopMetal1 is otherwise left to the top's signals, which run from Metal2 to
-TopMetal1.
+At the top, TopMetal2 straps of the same width and pitch run north-south across the core,
+each laid over a partition strap of the same net with a via array along the overlap. In the
+spine they reach the Metal1 rails by stacked vias and the working memories through Metal5
+straps as in the partition. TopMetal1 is otherwise left to the top's signals, which run from
+Metal2 to TopMetal1.
+
+The 18.9 um strips between the partitions and the north and south edges hold the ring and the
+ten supply taps, five on each edge, alternating VDD and VSS. The ring is one band of each net
+along each of these edges. The VDD band lies on TopMetal2 at the die edge and the VDD straps run
+into it. The VSS band lies on TopMetal1, under the VDD band and beyond it, and the VSS straps stop
+short of the VDD band and drop onto it through via arrays. Each tap sits midway between two
+straps of its net, where a strap of the other net would end, so that its current divides both
+ways along the band before it enters a strap. Over a VSS tap the VDD strap ends at the core's
+edge instead of in the band. The north edge is the mirror image of the south edge.
+
+.. list-table:: Edge strip, distances from the die edge
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Extent
+     - Joined to
+   * - VDD band
+     - TopMetal2
+     - 0 to 10.5 um, the die's width, broken by a 30 um gap at each VSS tap
+     - each VDD strap, directly
+   * - VSS band
+     - TopMetal1
+     - 1.0 to 16.5 um, the die's width
+     - each VSS strap, 2 x 10 TopVia2 cuts from 12.5 to 16.5 um
+   * - VDD tap
+     - TopMetal2
+     - pin of 24 x 10.5 um on the VDD band
+     - VDD band
+   * - VSS tap
+     - TopMetal2
+     - pad and pin of 24 x 10.5 um in a gap of the VDD band
+     - VSS band, 4 x 12 TopVia2 cuts
+   * - strap ends
+     - TopMetal2
+     - 20 um wide, from the band (VSS: from 12.5 um) to 40 um past the partitions' edge
+     - the 6 um strap above
+
+The sizes come from the current at 1.25 times the workload power of 331.7 mW (run 42), taken at
+the slow corner's 1.08 V, which is 384 mA a net. The sign-off current files are solved at
+1.2 V (345 mA), so the EM script sees 10% less. Each edge feeds about the half of the die next
+to it, 192 mA a net, and on the edge where a net has two taps each tap carries 96 mA (run 42
+measured 85 mA at 1.2 V, which is 95 mA at 1.08 V). The bounds are 0.42 of the technology LEF's
+``DCCURRENTDENSITY``: 6.72 mA/um on TopMetal2, 6.3 mA/um on TopMetal1 and 4.2 mA a TopVia2 cut.
+
+* A tap carries its whole current across the die edge, so it needs 96 / 6.72 = 14.3 um of
+  TopMetal2, and 20.4 um to stay at 70% of the bound. The taps are 24 um wide.
+* The band takes at most half of a tap each way, 48 mA. The VDD band needs 7.1 um of TopMetal2
+  and has 10.5 um (68% of the bound), and the VSS band needs 7.6 um of TopMetal1 and has
+  15.5 um (49%).
+* A strap end takes at most the half of a tap that reaches it, 48 mA. At 20 um it is at 36% of
+  its bound, and the 20 cuts of a VSS strap end at 57%. The 48 cuts under a VSS tap carry its
+  96 mA at 48%.
+* Where a strap end enters a partition, the partition's 6 um TopMetal1 strap under it takes part
+  of the current, and it cannot be widened from the top. The strap end therefore stays 20 um
+  wide for 40 um past the partitions' edge, so that TopMetal2 carries most of the current there.
+
+The strip sets the band widths. The TopMetal1 band stays 1.64 um clear of the partitions'
+TopMetal1 pins, which reach 0.63 um past their outline, so it ends at 16.5 um. The VSS strap ends
+keep 2 um of TopMetal2 spacing from the VDD band and so have 4 um of the TopMetal1 band below
+them, which is two rows of cuts at the 1.96 um cut pitch with 0.5 um enclosure. The VDD band
+gets the 10.5 um that remain, and it is the most heavily loaded shape of the grid. Every shape
+stays under 35 um in width, below the size at which TopMetal2 and TopMetal1 need slits.
+
+Up to run 42 the taps were the 6 um ends of ten straps, and the ring was two 6 um TopMetal1
+bands with 3 x 3 cuts to every strap. A tap's current went almost whole into its own strap: the
+EM script found 85 mA in a 6 um strap end at the south tap at x 3,401.76 um (211% of the bound)
+and 46 mA in the partition's TopMetal1 strap under a north tap (122%), while the ring's 3 x 3
+cuts at the taps carried only 17 mA. That ring also had TopMetal2 west and east sides, which
+carried at most 0.13 mA. The partitions and the spine already join the two edges, so the ring
+has no west or east sides now.
+
+``make grid-estimate`` (``scripts/grid_estimate.tcl``) rebuilds the top's grid with this script
+on a routed database, solves both nets with a sign-off run's instance power and the technology
+LEF's resistances, and runs the EM script on the result. On run 42's routed database with run
+42's own grid it gives the sign-off figures (TopMetal2 211.2%, TopMetal1 121.9%, drops 0.55% and
+0.62%), and with the present grid the figures below. They are estimates until a top run is
+routed and signed off with this grid.
+
+.. list-table:: Estimated supply current at 1.25 times the workload (run 42's database and power)
+   :header-rows: 1
+
+   * - Shape
+     - Worst current (mA)
+     - Use of the bound
+     - Run 42's grid
+   * - VDD band beside a tap (10.5 um)
+     - 39.8
+     - 56.3%
+     - ring 24.6% (6 um TopMetal1)
+   * - VSS band under a tap (15.5 um)
+     - 40.6
+     - 41.6%
+     - ring 24.6%
+   * - strap end (20 um)
+     - 39.3
+     - 29.3%
+     - 211.2% (6 um tap strap end)
+   * - partition TopMetal1 strap at the edge (6 um)
+     - 17.2
+     - 45.5%
+     - 121.9%
+   * - 6 um TopMetal2 strap over a partition, near its edge
+     - 3.1
+     - 7.8%
+     - 122.1%
+   * - cuts under a VSS tap (48)
+     - 75.6
+     - 37.5%
+     - 45.1% (9 cuts)
+   * - cuts under a VSS strap end (20)
+     - 19.0
+     - 22.6%
+     - 13.2% (9 cuts)
+   * - static drop, VDD and VSS
+     - 
+     - 0.26% and 0.60% (limit 1.1%)
+     - 0.55% and 0.62%
+
+At the 1.08 V design current every figure is 11% higher, the VDD band at 62.6%. TopMetal2
+carries no signal, so the wider straps take no routing resource. On TopMetal1 the VSS band
+covers 82% of the edge strips against 63% for the two old bands; the strips were already kept
+for the ring, and the south pins enter under it on Metal2 and Metal4. The wider strap ends
+lie over the partitions, whose TopMetal1 is their own, and over the centre channel on
+TopMetal2 alone, with no stacked vias, so no TopMetal1 track is lost. The die keeps its outline
+of 3,761.76 x 2,502.36 um.
 
 Checks
 ------

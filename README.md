@@ -67,15 +67,15 @@ Other open items:
   blockage) and the top given its ECO round. The top's hold repair at global route did not
   finish its first iteration in 30 minutes, and its antenna repair there ran 15 minutes past
   its first 88 diodes; both are left to the ECO round.
-- Top supply EM: the taps' TopMetal2 strap ends and the ring's via landings carry up to twice
-  their bound; the taps and ring need more metal.
+- Top supply EM: run 42's taps (6 um strap ends) and the partition straps under them carried up
+  to twice their bound. The taps, ring and strap ends are now sized from the tap current, and
+  `make grid-estimate` on run 42's database puts every shape at 56% of the bound at most; a top
+  run routed with this grid has not been signed off yet.
 - Partition: the CMAC's first stage still misses setup by 0.58 ns (wire from the basis read
   registers in the channel), one basis memory input is 60 ps over its slew limit, and one clock
   pin in the channel has 168 ps of slew at the typical corner.
 - Review rows C1, C2, C3 and C8 of `doc/design_review.rst` are open (C5 and C6 fixed, C4 and C7
   answered in the documents).
-- The supply ring has TopMetal2 west and east sides as well as the TopMetal1 north and south
-  sides that join the taps; the specification asks for a ring along the north and south edges.
 - `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
   can only run on unrouted databases.
 - Flat timing across the hierarchy (runs 41 and 42 joined): setup -4.926 ns (TNS -306.9 ns)
