@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+balance_clock_leaves 0.12
 flow_slew_limit
 repair_design
 repair_memory_inputs 0.45

@@ -102,3 +102,52 @@ proc repair_memory_inputs {limit} {
     }
     puts "repair: $inserted memory inputs over [format %.3f $limit] ns buffered"
 }
+
+# Clock leaves balanced on the extracted routes. The placement estimate
+# puts every leaf within 0.1 ns, but routed, the leaves in the basis channel
+# came 0.4 ns after the median and others 0.3 ns before it (run 41), which
+# cost the CMAC's first stage 0.3 to 0.5 ns of setup. A leaf buffer later
+# than the median by more than the margin is driven from its parent's input
+# net, and one earlier by more than the margin gets a buffer in front.
+proc balance_clock_leaves {margin} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach leaf [get_cells -quiet clkbuf_leaf_*] {
+        set output [get_pins -of_objects $leaf -filter "direction == output"]
+        lappend arrivals [list [get_full_name $leaf] [get_property $output arrival_max_rise]]
+    }
+    if {![llength $arrivals]} {
+        error "eco: no clock leaf buffers found"
+    }
+    set sorted [lsort -real -index 1 $arrivals]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    set raised 0
+    set delayed 0
+    foreach entry $sorted {
+        lassign $entry name arrival
+        set input [get_pins $name/A]
+        set net [get_nets -of_objects $input]
+        if {$arrival > $median + $margin} {
+            set parent [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+            if {![string match clkbuf_* [get_full_name $parent]]} {
+                continue
+            }
+            set upper_net [get_nets -of_objects [get_pins [get_full_name $parent]/A]]
+            if {[llength [get_pins -of_objects $upper_net -filter "direction == input"]] >= 8} {
+                continue
+            }
+            set iterm [[$block findInst $name] findITerm A]
+            $iterm disconnect
+            $iterm connect [$block findNet [get_full_name $upper_net]]
+            incr raised
+        } elseif {$arrival < $median - $margin} {
+            lassign [[[$block findInst $name] findITerm A] getAvgXY] - x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $input \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkbuf_delay_$delayed
+            incr delayed
+        }
+    }
+    puts [format "eco: median leaf %.3f ns, %d late leaves raised, %d early leaves delayed" \
+        $median $raised $delayed]
+}
