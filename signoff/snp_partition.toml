@@ -57,5 +57,51 @@ output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Memory faults for the BIST run, planted in a copy of an SRAM wrapper and so in every
+# instance of it; each must make the bench's BIST run report a failure (Luxor-SNP
+# specification, Memory BIST)
+
+# basis memories (snp_sram_256x64, u_basis0 and u_basis1)
+[[fault]]
+name = "basis_stuck_at_0"
+patch = "tests/faults/basis_stuck_at_0.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "basis_transition_up"
+patch = "tests/faults/basis_transition_up.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "basis_coupling_idempotent"
+patch = "tests/faults/basis_coupling_idempotent.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "basis_deceptive_read_destructive"
+patch = "tests/faults/basis_deceptive_read_destructive.patch"
+fails = "bench:run/test=mbist"
+
+# correlation memories (snp_sram_256x48, u_matrix)
+[[fault]]
+name = "matrix_stuck_at_1"
+patch = "tests/faults/matrix_stuck_at_1.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "matrix_transition_down"
+patch = "tests/faults/matrix_transition_down.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "matrix_coupling_inversion"
+patch = "tests/faults/matrix_coupling_inversion.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "matrix_deceptive_read_destructive"
+patch = "tests/faults/matrix_deceptive_read_destructive.patch"
+fails = "bench:run/test=mbist"
+
 [power]
 workload = "test=workload"
