@@ -279,49 +279,94 @@ In the usual March notation the test is::
 
    ⇕(w0)  ⇑(r0,r0,w1)  ⇑(r1,r1,w0)  ⇓(r0,r0,w1)  ⇓(r1,r1,w0)  ⇕(r0,r0)
 
-It is March C- with every read doubled. The fault models of Development of March Test
-Generator Using C++, chapter 3, show which operations each fault needs, and the elements
-were chosen from them.
+It is March C- with every read doubled. The fault models follow Development of March Test
+Generator Using C++, section 3.2 (Type of Faults in Memory), and the elements were chosen so
+that each fault is both sensitized and read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 42 32
+   :widths: 24 10 38 28
 
    * - Fault
+     - Section
      - Needs
      - Done by
    * - Stuck-at
+     - 3.2.1
      - a read of each value
      - r0 in M1, r1 in M2
    * - Transition
+     - 3.2.2
      - a write that changes the cell, then a read of the new value
      - w1 in M1 read in M2, w0 in M2 read in M3
    * - Inversion and idempotent coupling
+     - 3.2.4, 3.2.5
      - a rising or falling transition in the aggressor, then a read of the victim, with
        the aggressor at a lower and at a higher address
      - the writes of M1 to M4, in both address orders
    * - Address decoder
+     - 3.2.6
      - a read of x and a write of its complement in one element, in both address orders
      - M1 to M4
    * - Read destructive
+     - 3.2.7
      - a read that flips the cell and returns the wrong value
      - the first read of each pair
    * - Deceptive read destructive
+     - 3.2.9
      - a read that returns the right value but flips the cell, then a second read before
        any write
      - the second read of each pair
 
-Plain March C- reads every cell once per element. That read catches a read destructive
-fault, because the read itself returns the wrong value. A deceptive read destructive
-fault returns the right value and leaves the cell flipped. In plain March C- the next
-operation on the cell is the write that ends the element, or nothing in the last element,
-so the flip is never seen. With the doubled read, a second read follows at once and
-returns the flipped value. The pair also
-sensitizes the dynamic faults of the same chapter that two successive reads trigger, where
-the second read returns the wrong value. Dynamic faults that need a write followed at once
-by a read of the same cell are not covered, because no element writes and then reads. The
-data background is solid, so coupling between two bits of one word is covered only for
-the transitions that a solid background produces.
+That reference treats the read faults as dynamic read disturb faults (sections 3.2.7 and
+3.2.9). Plain March C- reads every cell once per element. Of the stuck-at, transition,
+coupling and deceptive read destructive faults, it misses only the deceptive read
+destructive fault, whose read returns the right value and leaves the cell flipped. The next
+operation on the cell is the write that ends the element, or nothing in the last element, so
+the flip is never seen. With the doubled read, a second read follows at once and returns the
+flipped value. The pair also sensitizes the dynamic faults that two successive reads
+trigger, where the second read returns the wrong value. Dynamic faults that need a write
+followed at once by a read of the same cell are not covered, because no element writes and
+then reads. The data background is solid, so coupling between two bits of one word is
+covered only for the transitions that a solid background produces.
+
+Each of these four faults is planted in every memory type by a patch of its SRAM wrapper in
+``tests/faults/`` (written by ``make_memory_faults.py`` there), and each patch is a
+``[[fault]]`` entry of the sign-off configurations, which the bench's ``mbist`` run must
+fail. The partition's configuration has the basis and correlation memory faults. A patch
+changes the wrapper module, so every instance carries the fault (``u_basis0`` and
+``u_basis1``, ``u_matrix``, or ``u_memory0`` and ``u_memory1``). The fault acts on BIST
+accesses alone, so the functional traffic of the same run stays correct and the run can only
+fail through the BIST result.
+
+.. list-table:: Planted faults and the first read that sees them
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Fault
+     - Basis, word 90, bit 17
+     - Correlation, word 195, bit 40
+     - Working, word 46, bit 9
+   * - Stuck-at
+     - at 0, first r1 in M2
+     - at 1, first r0 in M1
+     - at 1, first r0 in M1
+   * - Transition
+     - up, first r1 in M2
+     - down, first r0 in M3
+     - down, first r0 in M3
+   * - Coupling with a neighbouring word
+     - idempotent, a rising write one word above sets the cell, first r0 in M3
+     - inversion, a rising write one word below inverts the cell, first r0 in M1
+     - idempotent, a falling write one word above clears the cell, first r1 in M4
+   * - Deceptive read destructive
+     - second r0 in M1
+     - second r0 in M1
+     - second r0 in M1
+
+Each of the twelve makes the first of the eleven BIST runs in ``mbist`` report a failure,
+and the bench passes without them (sign-off ``faults`` and ``bench`` checks at both levels,
+RTL of 9cd46bb).
 
 .. include:: sections/floorplan.rst
 
