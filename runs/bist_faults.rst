@@ -14,14 +14,14 @@ memories, the four correlation memories or the two working memories.
 Each patch is a ``[[fault]]`` entry with ``fails = "bench:run/test=mbist"``, all twelve in
 the top's configuration and the eight basis and correlation faults in the partition's, whose
 bench also runs ``mbist``. Both were run with ``signoff run ... --only bench,faults -j 3`` on
-the RTL of 9cd46bb:
+the RTL of 9cd46bb and the configuration of 9d942f2:
 
 .. code-block:: text
 
-   luxor_snp      PASS  bench   17 of 17 items passed, 18 s
-                  PASS  faults  12 of 12 items passed, 215 s
-   snp_partition  PASS  bench   15 of 15 items passed, 22 s
-                  PASS  faults   8 of  8 items passed, 170 s
+   luxor_snp      PASS  bench   17 of 17 items passed, 20 s
+                  PASS  faults  12 of 12 items passed, 174 s
+   snp_partition  PASS  bench   15 of 15 items passed, 19 s
+                  PASS  faults   8 of  8 items passed, 124 s
    pass basis_deceptive_read_destructive: caught by bench:run/test=mbist: BENCH FAIL: mbist:
         memory BIST reports a failure (107055.905 ns, clk cycle 14989)
 
