@@ -198,11 +198,11 @@ ci-flow: $(BUILD)/snp_partition/4_1_global_place.odb
 
 # CI: function checks at both levels, the partition to global placement with
 # its checks, early constraint checks, floorplan and scan targets on the
-# placed partition, four-state reset simulation
+# placed partition, four-state reset simulation, order FIFO at its full depth
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-xcheck
-ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck
+ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck order-fifo
 
 ci-function:
 	signoff run signoff/snp_partition.toml --only lock,design,bench,mutants -j 12 --out $(CI)/snp_partition.function
@@ -218,6 +218,12 @@ ci-floorplan: snp_partition-check-floorplan
 
 ci-xcheck:
 	bash scripts/xcheck.sh
+
+# The top bench's back-pressure run with three snapshot buffers a partition, the
+# largest depth allowed, which fills the order FIFO to its 13 entries
+.PHONY: order-fifo
+order-fifo:
+	OUT=$(BUILD)/order_fifo THREADS=$(THREADS) bash scripts/order_fifo.sh
 
 # Own checks on the routed levels and their sign-off runs: utilization,
 # flat insertion delay and skew, flat timing, supply EM and the clock trunks

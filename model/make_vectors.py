@@ -43,6 +43,7 @@ OP_TAP_SHIFT_RESET = 0x1B
 OP_RING_QUEUE = 0x1C
 OP_RING_BURST = 0x1D
 OP_ALIGN = 0x1E
+OP_FILL = 0x1F
 
 BEAT_FIRST = 0x100
 BEAT_AFTER_SAME_PARTITION = 0x200
@@ -247,6 +248,12 @@ class Run:
     def idle(self, cycles):
         self.command(OP_IDLE, cycles)
 
+    # out_ready held low until the order FIFO is full, with the output drained before
+    def fill(self):
+        self.drained()
+        self.mode()
+        self.command(OP_FILL)
+
     def finish(self, folder):
         self.command(OP_END)
         self.expect(KIND_END)
@@ -376,6 +383,10 @@ def run_backpressure(run):
     first = run.snapshots + 64
     run.rounds(4)
     run.window(first, run.snapshots - 8, 7170)
+
+    # the order FIFO filled to its depth while the input runs at full rate
+    run.fill()
+    run.rounds(1)
 
 
 def run_disabled(run):

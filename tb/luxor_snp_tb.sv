@@ -31,6 +31,7 @@ module luxor_snp_tb;
   localparam logic [7:0] OP_RING_QUEUE = 8'h1C;
   localparam logic [7:0] OP_RING_BURST = 8'h1D;
   localparam logic [7:0] OP_ALIGN = 8'h1E;
+  localparam logic [7:0] OP_FILL = 8'h1F;
 
   localparam logic [3:0] KIND_BEAT = 4'h0;
   localparam logic [3:0] KIND_SEGMENT = 4'h1;
@@ -194,6 +195,8 @@ module luxor_snp_tb;
   real input_energy = 0.0;
   int input_snapshot = 0;
   int input_beat = 0;
+  int fill_in_beats = 0;
+  int fill_out_beats = 0;
 
   function automatic real beat_energy(input logic [63:0] beat);
     real sum;
@@ -275,8 +278,10 @@ module luxor_snp_tb;
         fail("output beat changed or withdrawn while out_ready was low");
       hold_pending = out_valid && !out_ready;
       hold_beat = {out_channel, out_data};
-      if (out_valid && out_ready)
+      if (out_valid && out_ready) begin
         check_beat();
+        fill_out_beats = fill_out_beats + 1;
+      end
     end else begin
       hold_pending = 1'b0;
     end
@@ -329,6 +334,7 @@ module luxor_snp_tb;
   int out_ready_high_cycles = 0;
   int out_ready_phase = 0;
   int in_gap_percent = 0;
+  bit fill_hold = 1'b0;
 
   always @(negedge clk) begin
     if (out_ready_low_cycles != 0) begin
@@ -339,6 +345,8 @@ module luxor_snp_tb;
     end else begin
       out_ready = ($urandom_range(99) >= out_ready_low_percent);
     end
+    if (fill_hold)
+      out_ready = 1'b0;
   end
 
   // input driver
@@ -387,11 +395,73 @@ module luxor_snp_tb;
     if (input_snapshot >= energy_first && input_snapshot < energy_last)
       input_energy = input_energy + beat_energy(data);
     input_beat = input_beat + 1;
+    fill_in_beats = fill_in_beats + 1;
     if (input_beat == 8) begin
       input_beat = 0;
       input_snapshot = input_snapshot + 1;
     end
     last_progress = cycle;
+  endtask
+
+  // Order FIFO fill. The order FIFO holds one entry for every snapshot that has completed at
+  // in_* and whose last residual beat the merge has not yet taken from its partition. Each
+  // partition holds SNAPSHOT_DEPTH snapshots, and the partition at the head of the FIFO hands
+  // its buffer back once its last residual beat is in its output register, so one more can
+  // come in: 4 * SNAPSHOT_DEPTH + 1 entries at most. The bench cannot read the parameter, so
+  // +snapshot_depth=N must match the build (1 as in the RTL).
+  //
+  // With out_ready low the merge holds three beats, the output register and two buffer
+  // entries, because it counts its buffer as if no beat left. We stop the output after four
+  // beats of the first residual, so its eighth beat waits in the partition's output register
+  // and that partition takes another snapshot. No residual has then been taken whole, and the
+  // snapshots in flight at the ports are exactly the FIFO's entries.
+  localparam int FILL_OUT_BEATS = 4;
+  localparam int FILL_QUIET_CYCLES = 400;
+  localparam int ORDER_FIFO_DEPTH = 13;
+
+  int snapshot_depth = 1;
+  bit fill_watch = 1'b0;
+  bit fill_pending = 1'b0;
+
+  function automatic int fill_in_flight();
+    return fill_in_beats / 8 - fill_out_beats / 8;
+  endfunction
+
+  always @(posedge clk) begin
+    if (fill_watch && fill_in_flight() > 4 * snapshot_depth + 1)
+      fail($sformatf("%0d snapshots in flight, more than the %0d order FIFO entries that %0d snapshot buffers a partition need",
+                     fill_in_flight(), 4 * snapshot_depth + 1, snapshot_depth));
+  end
+
+  // Called with the output drained. Holds out_ready low until in_ready has stayed low for
+  // FILL_QUIET_CYCLES, checks the count, then lets the output go.
+  task automatic fill_order_fifo();
+    int target;
+    int quiet;
+    int extra;
+    target = 4 * snapshot_depth + 1;
+    fill_in_beats = 0;
+    fill_out_beats = 0;
+    fill_watch = 1'b1;
+    wait (fill_out_beats == FILL_OUT_BEATS);
+    fill_hold = 1'b1;
+    quiet = 0;
+    while (quiet < FILL_QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = in_ready ? 0 : quiet + 1;
+    end
+    extra = fill_in_beats % 8;
+    $display("order FIFO filled: %0d snapshots in flight of %0d, %0d beats of the next taken",
+             fill_in_flight(), target, extra);
+    if (fill_in_flight() != target)
+      fail($sformatf("order FIFO filled to %0d entries, %0d expected with %0d snapshot buffers a partition",
+                     fill_in_flight(), target, snapshot_depth));
+    // in_ready comes from a register and the pin register sits behind it, so two beats can
+    // still be taken after the push that fills the FIFO
+    if (target >= ORDER_FIFO_DEPTH && extra > 2)
+      fail($sformatf("%0d beats taken with the order FIFO full, at most 2 expected", extra));
+    fill_hold = 1'b0;
+    fill_pending = 1'b0;
   endtask
 
   // ring monitor: collects forwarded frames
@@ -867,6 +937,12 @@ module luxor_snp_tb;
         OP_TAP_SHIFT_RESET: tap_shift_reset();
         OP_RING_QUEUE: ring_queue.push_back({1'b1, NODE_ADDRESS, command[71:64], command[15:0]});
         OP_RING_BURST: ring_burst();
+        OP_FILL: begin
+          fill_pending = 1'b1;
+          fork
+            fill_order_fifo();
+          join_none
+        end
         OP_ALIGN: begin
           repeat (int'(command[71:64]))
             @(posedge ring_clk);
@@ -910,6 +986,8 @@ module luxor_snp_tb;
       @(posedge clk);
     if (expected[expected_index][95:92] != KIND_END)
       fail($sformatf("output stream stopped at line %0d", expected_index));
+    if (fill_pending)
+      fail("the order FIFO fill did not finish");
     repeat (300)
       @(posedge clk);
     if (window_last > window_first && window_first >= 0) begin
@@ -937,6 +1015,7 @@ module luxor_snp_tb;
       fail("no +test=NAME");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("snapshot_depth=%d", snapshot_depth));
     foreach (option_choice[group])
       option_choice[group] = 2'd0;
     core_reset_minimum = 2.0 * clk_period;
