@@ -297,7 +297,9 @@ EM script and the port timing of sign-off (R1) have not been run yet.
        the Gram-Schmidt unit busy, and 4,630 for each of the two standstill runs (C5)
    * - ``backpressure``
      - pass
-     - 70.00 cycles a snapshot with ``out_ready`` low and high in turn for 140 cycles
+     - 70.00 cycles a snapshot with ``out_ready`` low and high in turn for 140 cycles, and
+       the order FIFO filled with the five snapshots that one buffer a partition allows (13
+       with three buffers, in ``make order-fifo``)
    * - ``deadlock``, ``short``, ``ring_write``
      - pass
      -

@@ -182,11 +182,12 @@ unchanged until the beat is taken. Residuals leave in the order in which their s
 completed at the input, eight beats each with the snapshot's tag on every beat. A
 disabled channel's residual equals its input. The block sustains a snapshot every 71.7
 cycles or faster when the channels arrive in the order 0 to 63, ``INTERVAL`` is 16 or more
-and ``out_ready`` is high. ``out_ready`` may be held low for any time. Beats are then held, the order FIFO
-fills, and ``in_ready`` falls. Nothing is lost or repeated.
+and ``out_ready`` is high. ``out_ready`` may be held low for any time. Beats are then
+held, the snapshot buffers of the partitions fill, and ``in_ready`` falls. Nothing is lost
+or repeated.
 
 ``in_ready`` may fall in any cycle, also inside a snapshot. It is low while the
-partition that the next beat goes to or the order FIFO (12 entries) has no room, after a
+partition that the next beat goes to or the order FIFO (13 entries) has no room, after a
 reset until the SRAMs are initialized and the configuration has arrived, while the ring
 node has not sent its registers since its own reset, for a few cycles after each
 configuration update while the core applies it, and from a BIST request to the end of
@@ -526,9 +527,8 @@ Requests that meet
        core has taken it. Beta and 1/beta are never mixed within one update.
    * - Back-pressure on both streams
      - ``out_ready`` low holds the output beat. The partitions keep computing into their
-       snapshot buffers, and when those and the order FIFO are full, ``in_ready``
-       falls. Either side may stall in any cycle, and beats are neither lost nor
-       repeated.
+       snapshot buffers, and when those are full, ``in_ready`` falls. Either side may
+       stall in any cycle, and beats are neither lost nor repeated.
    * - Two snapshots of one channel in a row
      - The second uses W and P as written back by the first, exactly as in the model,
        however closely they follow each other.

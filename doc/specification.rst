@@ -46,7 +46,7 @@ ring or from the TAP.
        order FIFO push at the eighth beat
    * - Output merge
      - top, east
-     - Order FIFO of depth 16, residuals taken in input order, output register beside
+     - Order FIFO of 13 entries, residuals taken in input order, output register beside
        the east pins
    * - Gram-Schmidt unit
      - top, centre

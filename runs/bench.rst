@@ -223,3 +223,97 @@ of 20). The top remains exactly at its bar, so a later draw can fall below it.
 The order FIFO can hold 13 entries in the RTL, while ``doc/sections/top.rst`` speaks of at
 most 12. In every bench run it holds at most 5, so the path in which a full FIFO holds
 ``in_ready`` low is not exercised.
+
+Order FIFO depth
+================
+
+The order FIFO holds at most 13 entries. The merge signals room while it holds 12 or fewer,
+and one more push can follow, because ``in_ready`` and the pin register lie between the room
+signal and the push. The documents gave its size as 12 (the distributor and the interface's
+snapshot streams) and as 16 (the specification's unit table), and no bench run filled it.
+
+The 13 is what the design needs. Every entry stands for a snapshot in a partition's buffer,
+since the distributor holds only four beats when it pushes the eighth, and one more comes from
+the partition at the head of the FIFO: it hands its buffer back once its last residual beat is
+in its output register, and while the merge is stalled that beat waits there and the buffer
+takes the next snapshot. With the largest ``SNAPSHOT_DEPTH`` allowed (3) that is
+4 x 3 + 1 = 13, and with the RTL's 1 it is 5. The RTL is right, so it is unchanged, and the
+specification now gives 13 entries with this derivation (Luxor-SNP specification, Output
+merge). The shift register has 16 stages, and the last three never hold an entry.
+
+``backpressure`` now ends with a fill. With the output drained, the bench lets four beats of a
+residual leave and then holds ``out_ready`` low until ``in_ready`` has been low for 400 cycles.
+The merge holds three beats at a stall, so the residual's eighth beat waits in its partition.
+The bench then requires exactly 4 x ``SNAPSHOT_DEPTH`` + 1 snapshots in flight at the ports,
+holds the run to that number afterwards, and with 13 entries allows at most two beats of the
+next snapshot after the FIFO is full. A round of 64 snapshots follows, checked in order as
+usual. ``+snapshot_depth=N`` tells the bench the build's depth (1 by default). ``make
+order-fifo`` (``scripts/order_fifo.sh``) builds the same bench with a copy of the partition whose
+``SNAPSHOT_DEPTH`` default is 3, since Verilator takes no deep ``defparam``, and runs
+``backpressure`` on it.
+
+.. list-table:: ``backpressure`` before (commit 193a538) and after (commit da32cac)
+   :header-rows: 1
+
+   * - Build
+     - Clk cycles
+     - Output beats
+     - Order FIFO entries
+     - Beats taken when full
+   * - RTL, before
+     - 65,139
+     - 5,632
+     - 5 at most, not checked
+     -
+   * - RTL, after (``signoff run --only bench``)
+     - 69,716
+     - 6,144
+     - 5, checked
+     - 4
+   * - Three buffers a partition (``make order-fifo``)
+     - 68,327
+     - 6,144
+     - 13, checked
+     - 2
+
+With three buffers the run's 140-cycle stretches give 64.98 cycles a snapshot, against 70.00
+with one. The bench check took 17 s before and after. The new checks were each seen to fail
+once on scratch copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Build
+     - Result
+   * - Bench stops the output after three beats instead of four
+     - RTL, ``signoff run --only bench``
+     - ``order FIFO filled to 4 entries, 5 expected with 1 snapshot buffers a partition``
+   * - The same
+     - three buffers
+     - ``order FIFO filled to 12 entries, 13 expected``
+   * - Merge signals room up to 11 entries
+     - three buffers
+     - ``order FIFO filled to 12 entries, 13 expected``
+   * - Merge signals room up to 13 entries
+     - three buffers
+     - ``4 beats taken with the order FIFO full, at most 2 expected``
+   * - Thirteenth entry pushed with the wrong partition number
+     - three buffers
+     - ``1 output beats differ from the expected stream``; passes with one buffer
+   * - Stage 8 (the head is stage 0) loaded from the push on every pop
+     - three buffers
+     - ``1 output beats differ from the expected stream``; passes with one buffer
+   * - Partitions built with three buffers, bench told one
+     - three buffers
+     - ``6 snapshots in flight, more than the 5 order FIFO entries``
+
+``signoff run --only coverage,mutants`` on commit da32cac gives the same figures as run 42:
+97.9% of lines and 95.7% of branches, 26 of 30 mutants and 15 of 20 in control logic. One of
+the top's survivors is still the order FIFO's pop condition stuck at 1 for one stage, which
+loads that stage from the push on every pop. The report does not name the stage. Counting the
+head as stage 0, for stages 12 to 15 the mutant changes nothing even with three buffers
+(scratch copies for 12 and 13 pass), because after a pop the FIFO holds 12 entries at most,
+and a push in the same cycle is what the mutant loads. For a stage of 4 to 11 only the
+three-buffer build can catch it, as the stage 8 row shows, and sign-off's bench runs the
+RTL's one buffer.

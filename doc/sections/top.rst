@@ -77,8 +77,9 @@ short snapshot, because the launch register loads only after its previous beat w
 
 ``in_ready`` is a register. A beat accepted at the next edge reaches the buffer one edge
 after that, so ``in_ready`` is set only while the buffer can take the entries it holds,
-the beat on its way and one more. It also needs room in the order FIFO (at most 12
-entries). With the partitions ready, a snapshot enters at one beat per cycle.
+the beat on its way and one more. It also needs ``order_room`` from the merge, which is high
+while the order FIFO holds 12 entries or fewer. With the partitions ready, a snapshot enters
+at one beat per cycle.
 
 The distributor has a ``hold`` input, raised by the BIST controller and by the core
 configuration logic. Under hold the distributor still accepts the beats of a snapshot
@@ -153,10 +154,10 @@ a partition.
 Output merge
 ------------
 
-The order FIFO has 16 entries of two bits. The merge raises ``snap_out_ready`` only for
-the partition at the head of the FIFO and takes eight residual beats from it, then pops
-the entry, so residuals leave in the order in which their snapshots completed at the
-input. ``snap_out_ready`` comes from a register. Its next value is computed as if no beat
+The order FIFO holds up to 13 partition numbers in a shift register with its head in the
+first stage. The merge raises ``snap_out_ready`` only for the partition at the head of the
+FIFO and takes eight residual beats from it, then pops the entry, so residuals leave in the
+order in which their snapshots completed at the input. ``snap_out_ready`` comes from a register. Its next value is computed as if no beat
 left the merge buffer at that edge, so ``out_ready`` stays out of its logic. The buffer
 therefore has three entries, which still pass one beat per cycle.
 
@@ -169,6 +170,35 @@ The merge counts as empty for BIST entry when the order FIFO is empty, that is w
 residual has been taken from the partitions. Beats still in the merge buffer or the output
 register leave normally during the run. After a standstill the run starts with entries in
 the order FIFO as well, and they are served after it like any others.
+
+The depth of the order FIFO follows from the number of snapshots in flight. An entry is
+pushed when the eighth beat of a snapshot is accepted at the pins, and popped when the merge
+takes the last residual beat from the partition. The distributor holds at most four beats, so
+by the push the partition has taken the snapshot into one of its buffers. Every entry
+therefore stands for a snapshot in a partition's buffer, with one exception. A partition hands
+its buffer back once the last residual beat is in its output register, and while the merge is
+stalled that beat waits there and the free buffer takes the next snapshot. Only the partition
+at the head of the FIFO has beats taken, so there is one such snapshot at most. With the
+largest ``SNAPSHOT_DEPTH`` that the specification allows (3), the FIFO must hold
+4 x 3 + 1 = 13 entries. With the default of 1 it holds 5 at most.
+
+``order_room`` reaches the pins through the ``in_ready`` register and the pin register, so a
+push can still arrive two edges after it falls. Pushes are at least eight beats apart, so at
+most one push follows, and a FIFO that signals room up to 12 entries never holds more than 13.
+The shift register has 16 stages, and the last three never hold an entry. With three buffers
+the partitions' admission alone would also stop the FIFO at 13, and ``order_room`` stops the
+input earlier, with at most two beats of the next snapshot accepted. With one buffer
+``order_room`` never falls, and ``in_ready`` is held low by the partitions and the
+distributor's buffer, which takes four beats of the next snapshot.
+
+The bench fills the FIFO in ``+test=backpressure``. With the output drained, it lets four beats
+of the first residual leave and then holds ``out_ready`` low. The merge then holds three beats
+(the output register and two buffer entries), so the eighth waits in the partition and one
+more snapshot comes in. Once ``in_ready`` has been low for 400 cycles, the bench checks that
+exactly 4 x ``SNAPSHOT_DEPTH`` + 1 snapshots have completed at the input while no residual
+has left whole, and it holds the snapshots in flight to that number for the rest of the run.
+Every residual is then checked in order against the model. ``make order-fifo`` runs the same
+test with the partitions built with three buffers, where the FIFO reaches 13 entries.
 
 .. list-table:: ``snp_merge`` ports (besides ``clk`` and ``rst_n``)
    :header-rows: 1

@@ -83,8 +83,12 @@ Other open items:
   fast in every mode, shift meets setup, no unconstrained endpoint (`make flat-timing`).
 - The top's `rtl` check still compares 191 of 12,568 points (the Booth multipliers' stages) by
   20,000 random cycles only, not by proof, as the tool notes.
-- The top stands close to its mutant bar. The order FIFO can hold 13 entries where the top's
-  documentation says 12, and no bench run fills it.
+- The top stands close to its mutant bar. One survivor is the order FIFO's pop condition for
+  a stage that the report does not name. At stage 12 or above it can never show, and at a
+  stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
+  order-fifo` runs the bench with three buffers a partition, fills the FIFO to its 13 entries
+  and catches that mutant at stage 8 in a scratch copy. Sign-off's bench runs the RTL's one
+  buffer, where the FIFO fills to 5 (`runs/bench.rst`, Order FIFO depth).
 
 ## What is in the repository
 
@@ -96,7 +100,7 @@ Other open items:
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, utilization, flat clock report and timing, supply EM, clock trunks |
+| `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, the order FIFO at its full depth, utilization, flat clock report and timing, supply EM, clock trunks |
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | specification, interface, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
