@@ -88,7 +88,7 @@ Other open items:
   stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
   order-fifo` runs the bench with three buffers a partition, fills the FIFO to its 13 entries
   and catches that mutant at stage 8 in a scratch copy. Sign-off's bench runs the RTL's one
-  buffer, where the FIFO fills to 5 (`runs/bench.rst`, Order FIFO depth).
+  buffer, where the FIFO fills to 5 (bench record, Order FIFO depth).
 
 ## What is in the repository
 
