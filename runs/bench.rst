@@ -308,9 +308,10 @@ once on scratch copies:
      - three buffers
      - ``6 snapshots in flight, more than the 5 order FIFO entries``
 
-``signoff run --only coverage,mutants`` on commit da32cac gives the same figures as run 42:
-97.9% of lines and 95.7% of branches, 26 of 30 mutants and 15 of 20 in control logic. One of
-the top's survivors is still the order FIFO's pop condition stuck at 1 for one stage, which
+``signoff run --only coverage,mutants`` on commit da32cac gives the same figures as runs 42
+and 41. The top has 97.9% of lines and 95.7% of branches, 26 of 30 mutants and 15 of 20 in
+control logic, and the partition 98.3% and 96.4%, 28 of 30 and 15 of 20. One of the top's
+survivors is still the order FIFO's pop condition stuck at 1 for one stage, which
 loads that stage from the push on every pop. The report does not name the stage. Counting the
 head as stage 0, for stages 12 to 15 the mutant changes nothing even with three buffers
 (scratch copies for 12 and 13 pass), because after a pop the FIFO holds 12 entries at most,
