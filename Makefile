@@ -30,9 +30,9 @@ luxor_snp_ARRAYS := -nowiden
 # route that does not converge still leaves a database and its report.
 # Runs 36 to 39, with the working memories stacked in the middle of the
 # spine, did not converge (1,950 violations in run 38's eleventh
-# iteration); the final stage reads the route without an ECO round.
+# iteration). The final stage reads the top's ECO round.
 luxor_snp_ROUTE_END_ITER := 20
-luxor_snp_FINAL_SOURCE := 6_route
+luxor_snp_FINAL_SOURCE := 7_eco
 snp_partition_ROUTE_END_ITER :=
 snp_partition_FINAL_SOURCE := 7_eco2
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
