@@ -232,8 +232,15 @@ utilization:
 	$(call own_check,openroad -python scripts/utilization.py $(BUILD)/snp_partition/final.odb,utilization.snp_partition)
 	$(call own_check,openroad -python scripts/utilization.py $(BUILD)/luxor_snp/final.odb $(BUILD)/snp_partition/final.odb,utilization.luxor_snp)
 
+# Every clock at each corner in CORNERS; the limits are judged on clk at
+# the slow corner, and a miss at one corner does not hide the others
+CORNERS ?= slow fast
 clock-report:
-	$(call own_check,$(FLAT) CORNER=slow sta -no_init -exit scripts/clock_report.tcl,clock_report)
+	@mkdir -p $(BUILD)/flat; failed=0; for corner in $(CORNERS); do \
+		$(FLAT) CORNER=$$corner sta -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
+			> $(BUILD)/flat/clock_report.$$corner.log 2>&1 || failed=1; \
+		grep -E '^(pass|FAIL|info|clock_report:) ' $(BUILD)/flat/clock_report.$$corner.log; \
+	done; test $$failed -eq 0
 
 # Every mode at both corners; a miss in one run does not hide the others
 flat-timing:
