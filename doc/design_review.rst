@@ -206,8 +206,9 @@ the specification, and the others are open.
        spreads 3.5 x 1.05 - 3.05 x 0.95 = 0.78 ns, over the 0.7 ns skew limit, unless
        the shared trunk is credited.
      - medium
-     - Open. State the advance and how the skew script treats derates and the shared
-       path, and cut the advance to what hold needs.
+     - Open. The specification states the advance and the skew definition, in which the
+       shared path is credited as timing does; the advance is not yet cut to what hold
+       needs.
      - clock report script at the slow corner, memory pins listed apart
    * - C3
      - The advance is set at the slow corner, but the memory input hold it serves is at

@@ -348,8 +348,11 @@ Clock tree
 The clock enters at the south centre, runs north in the centre channel to the spine
 centre, and branches to the four partition clock pins and the spine's own clusters.
 Insertion delay from the ``clk`` pin to every flop and SRAM is at most 5.1 ns, with skew
-at most 0.7 ns, both measured flat by our own script. Trunks use a double-width,
-double-spacing rule.
+at most 0.7 ns, both measured flat by our own script. Skew is taken at the slow corner with
+the 5% late and early derates, as the late latency of one sink less the early latency of
+another, less the late-early difference on the part of the clock path that the two share,
+which timing credits back. The script also gives the skew at one derate. Trunks use a
+double-width, double-spacing rule.
 
 The trunks are placed by the clock-tree scripts before the tree builder runs, and the
 builder buffers only what lies below their ends:
