@@ -695,3 +695,152 @@ layer passes. Flat, the insertion delay is 4.626 ns at most (limit 5.1) and the 
 (2.11 ns). Flat timing gives setup -4.926 ns (TNS -306.9 ns) at the slow corner in func and
 mbist, and hold -1.106 ns at the slow corner and -0.863 ns at the fast in every mode; shift
 meets setup; no endpoint is unconstrained.
+
+Flat clock report: skew as timing takes it
+==========================================
+
+The flat clock report gave skew as the latest late latency less the earliest early one, so it
+charged the 5% derates on the whole of both paths, the trunk that every sink shares included.
+It now takes skew as setup and hold timing do: the late latency of one sink less the early
+latency of another, less the late-early difference at the deepest pin that their clock paths
+share. The script walks each sink's path up to the clock pin, keeps at every pin of the tree
+the latest late and the earliest early sink below each branch, and takes the best pair across
+branches at each pin, so the 20,730 sinks of ``clk`` need no pairwise search. The report names
+the pair that sets the skew and the pin that they share, and gives the spread with no derate
+beside it. It covers ``ring_clk`` and ``tck`` too, at each corner in ``CORNERS`` (slow and
+fast by default), and judges the limits on ``clk`` at the slow corner only. The TAP's ``tdo``
+register hangs below an inverter on the falling edge of ``tck``, so the script keeps the two
+transitions apart and credits such a pair with the smaller difference, as sta does.
+
+.. list-table:: Flat clock report on runs 41 and 42, ``clk`` at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Now
+   * - insertion delay, greatest late
+     - 4.626 ns
+     - 4.626 ns
+   * - skew with the derates
+     - 2.512 ns, no credit
+     - 2.455 ns, 0.057 ns credited at ``clk_trunk_spine/X``
+   * - skew at one derate
+     - 2.250 ns, both at the late derate
+     - 2.142 ns, no derate
+
+The pair that sets the skew is ``u_gram_schmidt.u_cmac.rr_high[10]_reg`` (4.626 ns late) and
+partition 1's correlation memory (2.114 ns early). The two paths part at the spine's first
+buffer, so almost nothing is credited, and the miss comes from the CMAC leaves that run round
+the working memories and from the memories' own advance, not from the derates.
+
+.. list-table:: Every clock, runs 41 and 42 (``make clock-report``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least early, ns
+     - Greatest late, ns
+     - Skew, ns
+     - At one derate, ns
+     - Shared pin of the setting pair
+   * - ``clk``
+     - slow
+     - 2.114
+     - 4.626
+     - 2.455
+     - 2.142
+     - ``clk_trunk_spine/X``
+   * - ``clk``
+     - fast
+     - 0.920
+     - 2.364
+     - 1.421
+     - 1.257
+     - ``clk_trunk_spine/X``
+   * - ``ring_clk``
+     - slow
+     - 1.394
+     - 1.919
+     - 0.381
+     - 0.343
+     - ``clkbuf_2_2_0_ring_clk/X``
+   * - ``ring_clk``
+     - fast
+     - 0.615
+     - 0.902
+     - 0.219
+     - 0.199
+     - ``clkbuf_2_2_0_ring_clk/X``
+   * - ``tck``
+     - slow
+     - 1.282
+     - 1.730
+     - 0.358
+     - 0.280
+     - ``clkbuf_0_tck/X``
+   * - ``tck``
+     - fast
+     - 0.559
+     - 0.826
+     - 0.226
+     - 0.185
+     - ``clkbuf_0_tck/X``
+
+We checked the figures against sta on pairs that a timed path joins. On each of them the
+launch latency, the capture latency and the clock reconvergence pessimism of
+``report_checks`` or ``report_clock_skew`` agree with the script's late and early latencies
+and its credit to within 0.1 ps:
+
+.. list-table:: Slow corner, late sink first
+   :header-rows: 1
+
+   * - Pair
+     - sta: late, early, pessimism (ns)
+     - Script (ns)
+   * - ``u_gram_schmidt.gs_write_data[20]_reg``, ``u_partition1/u_swap_port.write_data_pin[20]_reg``
+     - 4.4731, 2.4461, 0.0568
+     - 4.4731, 2.4461, 0.0568 at ``clk_trunk_spine/X``
+   * - ``u_gram_schmidt.u_memory0.read_data[8]_reg``, its memory (hold)
+     - 4.5200, 2.3790, 0.2023
+     - 4.5200, 2.3790, 0.2023 at ``clkbuf_2_1_0_clk_trunk_root_net/X``
+   * - ``u_gram_schmidt.u_cmac.a_imag[0]_reg``, ``u_gram_schmidt.u_cmac.qr_high[8]_reg``
+     - 3.4968, 2.7776, 0.1870
+     - 3.4968, 2.7776, 0.1870 at ``clkbuf_1_0_5_clk_trunk_root_net/X``
+   * - ``u_ring_node.pin_valid_reg``, ``_47866_``
+     - 1.9189, 1.4832, 0.0972
+     - 1.9189, 1.4832, 0.0972 at ``clkbuf_0_ring_clk/X``
+   * - ``u_tap_reset_sync.stable_reg``, ``u_tap.status[8]_reg``
+     - 1.7304, 1.2832, 0.0902
+     - 1.7304, 1.2832, 0.0902 at ``clkbuf_0_tck/X``
+   * - ``u_tap.state[5]_reg`` on the rise, ``u_tap.tdo_reg`` on the fall
+     - 1.4767, 1.4086, 0.1147
+     - 1.4767, 1.4086, 0.1147 at ``clkbuf_1_1_1_tck/X``
+
+``report_clock_skew`` gives 2.180 ns of setup skew on ``clk`` with the 0.21 ns uncertainty
+(1.970 ns without it), for the first pair above. That is less than the script's 2.455 ns
+because sta looks only at pairs that a path joins, while the limit holds for every pair of
+sinks. An exhaustive search over all pairs of ``ring_clk`` and ``tck``, and over 250,000
+pairs of ``clk`` (the 300 latest and 300 earliest sinks with 200 drawn at random on each
+side), found the same maxima as the tree.
+
+The report was seen to fail on two bad inputs at the slow corner. With a copy of the
+functional constraints that sets one leaf wire of partition 2 to 2.5 ns (``set_assigned_delay``
+to ``u_sequencer.term[3]_reg``, read through ``SDC``), that register moves to the top of the
+list and the pair:
+
+.. code-block:: text
+
+   skew 3.252 ns: late 5.422 at u_partition2/u_sequencer.term[3]_reg/CLK, early 2.114 at u_partition1/u_matrix.u_macro/A_CLK, shared to clk_trunk_spine/X (0.057 ns credited)
+   FAIL  clk insertion delay 5.422 ns at slow, at most 5.1
+   FAIL  clk skew 3.252 ns at slow (2.901 ns at one derate), at most 0.7
+
+With a copy of run 42's top netlist and slow SPEF in which ``clkbuf_leaf_10_clk_trunk_root_net``
+is an ``sg13g2_inv_16``, the inverter filter stops the report:
+
+.. code-block:: text
+
+   clock trees: 525 inverters without loads (dummy loads) left out
+   FAIL  1 inverters in the clk tree, first clkbuf_leaf_10_clk_trunk_root_net
+
+The typical corner and the shift and BIST modes were not reported. The skew miss of ``clk``
+stays open.

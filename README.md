@@ -46,7 +46,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,468 after synthesis | over the ceiling (review row C1) | sign-off size figure, run 41 |
 | Top cells (planned 13,000, ceiling 26,000) | 27,935 after synthesis (26,046 logic cells) | over twice the plan (review row C1); sign-off's size check passes | sign-off size figure, run 42 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.512 ns with derates (2.250 ns at one derate), the partitions' correlation memories clocked earliest (2.11 ns) | insertion met, skew over | `make clock-report`, runs 41 and 42 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.455 ns with the derates and the shared path credited (2.142 ns at one derate), set by a Gram-Schmidt CMAC register (4.626 ns late) against partition 1's correlation memory (2.114 ns early), which share the tree only down to `clk_trunk_spine` | insertion met, skew over | `make clock-report`, runs 41 and 42 |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.12% (VSS), top 0.62% (VSS) and 0.55% (VDD), both passing sign-off's ir | met | runs 41 and 42 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 49.3% at worst), top fails: TopMetal2 211% at the south tap at x 3,401.76 um and TopMetal1 122% at a ring via landing at the north edge; trunk script passes the partition, and the top | partition met; top open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 41 and 42 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses, hold met, DRC and LVS pass (run 41); top: setup and hold miss, LVS passes, DRC passes, no router violation (run 42) | open | partition run 41, top run 42 |
