@@ -695,3 +695,18 @@ layer passes. Flat, the insertion delay is 4.626 ns at most (limit 5.1) and the 
 (2.11 ns). Flat timing gives setup -4.926 ns (TNS -306.9 ns) at the slow corner in func and
 mbist, and hold -1.106 ns at the slow corner and -0.863 ns at the fast in every mode; shift
 meets setup; no endpoint is unconstrained.
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``) had read each net's wire shapes
+through a call that this OpenROAD does not have (``Invalid method`` on the wire object), so it
+stopped on any routed database. It now walks each wire with the database's wire decoder, taking
+the layer of every path, point and patch and the top layer of every via. On run 41's final
+partition database all 17 checks pass: no signal wire above Metal5 on 49,341 routed nets,
+utilization 53.1%, no cell within 4 um of a memory, a basis channel of 180.0 um and four chains
+of 1,089 flops. On run 42's final top database with run 41's partitions all 37 pass: no signal
+wire above TopMetal1 on 39,998 routed nets, the channel 39.84 um, the spine at 42.5%, chains 16
+to 19 of 1,097, 1,097, 1,098 and 326 flops, and each partition chain reaching its top output.
+The check was seen to fail on two copies of run 41's final database, one with ``snap_out_valid``
+moved to the north edge and one with a TopMetal1 segment added to that net's wire::
+
+    FAIL  signal pins on the south edge (1 elsewhere)
+    FAIL  signal wires at or below Metal5 (49341 nets routed, 3 wire elements above on 1 nets, among them snap_out_valid)

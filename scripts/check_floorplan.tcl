@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level (openroad, with LEVEL,
+# Floorplan and scan targets of a placed or routed level (openroad, with LEVEL,
 # DATABASE and TOP_SIGNAL_LAYER set by make)
 set level $::env(LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -67,18 +67,40 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$high_pins == 0}] "pins: signals at or below $top_layer, supplies on $supply_layer ($high_pins misplaced)"
+
+# Routed wires are read through the wire decoder, because this OpenROAD
+# has no shape list on a wire. After a via the decoder's layer is the
+# layer that the path leaves on, and a via's top layer is taken as well.
 set high_wires 0
+set high_nets {}
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    incr routed_nets
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} continue
+        set levels [list [[$decoder getLayer] getRoutingLevel]]
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            lappend levels [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
+        }
+        if {[tcl::mathfunc::max {*}$levels] > $top_level} {
             incr high_wires
+            dict set high_nets [$net getName] 1
         }
     }
 }
-result [expr {$high_wires == 0}] "signal wires at or below $top_layer ($high_wires above)"
+$decoder -delete
+set text "signal wires at or below $top_layer ($routed_nets nets routed, $high_wires wire elements above"
+if {$high_wires} {
+    append text " on [dict size $high_nets] nets, among them [lrange [dict keys $high_nets] 0 4]"
+}
+result [expr {$high_wires == 0}] "$text)"
 
 # Power grid connectivity as the grid stage found it
 set grid_report [file join [file dirname $::env(DATABASE)] 3_pdn.grid.txt]

@@ -43,7 +43,7 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Partition utilization 53% | 49% at placement, 53.1% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.0% | met | runs 41 and 42 |
 | Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine) | met | `scripts/utilization.py`, run 42 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 42 |
-| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check, run 10 |
+| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check on the final databases, runs 41 and 42 |
 | Partition cells (planned 19,000, ceiling 38,000) | 44,468 after synthesis | over the ceiling (review row C1) | sign-off size figure, run 41 |
 | Top cells (planned 13,000, ceiling 26,000) | 27,935 after synthesis (26,046 logic cells) | over twice the plan (review row C1); sign-off's size check passes | sign-off size figure, run 42 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.512 ns with derates (2.250 ns at one derate), the partitions' correlation memories clocked earliest (2.11 ns) | insertion met, skew over | `make clock-report`, runs 41 and 42 |
@@ -76,8 +76,6 @@ Other open items:
   answered in the documents).
 - The supply ring has TopMetal2 west and east sides as well as the TopMetal1 north and south
   sides that join the taps; the specification asks for a ring along the north and south edges.
-- `scripts/check_floorplan.tcl` reads wires through a call that this OpenROAD lacks, so it
-  can only run on unrouted databases.
 - Flat timing across the hierarchy (runs 41 and 42 joined): setup -4.926 ns (TNS -306.9 ns)
   in func and mbist at the slow corner, hold -1.106 ns at the slow corner and -0.863 ns at the
   fast in every mode, shift meets setup, no unconstrained endpoint (`make flat-timing`).
