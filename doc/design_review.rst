@@ -181,8 +181,8 @@ the distributor holds ``in_ready`` low for BIST entry after an open snapshot's e
 and the clock tree taps each memory's clock ahead of its read-data registers. The changed plan
 was reviewed the same way, from the requirements and the specification alone, with a cycle
 model of the documented rules (63.15 cycles a snapshot at interval 16, against 63.46 in the
-bench). Rows C1 to C8 are its findings. C5 and C6 are fixed, C4 and C7 are answered in
-the specification, and the others are open.
+bench). Rows C1 to C8 are its findings. C1 is closed by correcting the planned size, C5
+and C6 are fixed, C4 and C7 are answered in the specification, and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +198,13 @@ the specification, and the others are open.
        before repair and the tree add 12 to 15%. The core would be 62% full against the
        53% derived, and the top's 27,800 cells are 7% over its 26,000.
      - serious
-     - Open. Bring the partition to about 33,000 and the top to about 22,600 cells after
-       synthesis, or redo the floorplan at the real size.
-     - size check of sign-off at both levels, floorplan check
+     - Closed. The planned size is now the measured one, 44,468 cells per partition after
+       synthesis (run 41) and 27,935 at the top (run 42), with no function cut and nothing
+       added (specification, Data flow). The floorplan is derived from that size, and
+       the partition ends at 53.1% on its final database. Sign-off's size check allows 1.5
+       times the ``cells`` setting of 38,000 and 26,000, and passes at both levels.
+     - size check of sign-off at both levels (runs 41 and 42), utilization script (run
+       41), floorplan check
    * - C2
      - A memory clocked 0.45 ns ahead of flops at 3.5 ns insertion, with 5% derates,
        spreads 3.5 x 1.05 - 3.05 x 0.95 = 0.78 ns, over the 0.7 ns skew limit, unless

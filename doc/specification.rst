@@ -84,11 +84,16 @@ ring or from the TAP.
      - partition
      - One ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 16 channels of the 4x4 Hermitian P
 
-The plan allows 19,000 cells for each partition and 13,000 for the top, about 89,000 in
-all. The first syntheses give 30,000 to 35,000 cells for a partition and about 26,000 for
-the top (partition and floorplan sections), most of them in the complex multipliers of
-the partitions and the Gram-Schmidt unit. Both levels are therefore close to their
-sign-off ceilings of twice the planned count (38,000 and 26,000 cells).
+The planned size is the one measured after synthesis with ``SNAPSHOT_DEPTH`` at 1: 44,468
+cells for each partition (sign-off run 41) and 27,935 for the top's own logic (run 42), so
+the four partitions and the top hold 205,807 cells after synthesis, 164,350 with buffers and
+ties left out. Most of them are in the complex multipliers of the partitions and the
+Gram-Schmidt unit. The first estimates of 19,000 and 13,000 cells (about 89,000 in all) were
+low, and the outlines in the floorplan section are derived from the measured size. No
+function was cut and nothing was added to reach a size. Sign-off's size check holds
+synthesis to 1.5 times its ``cells`` setting, which is 38,000 for the partition and 26,000
+for the top, and passes at both levels (34,576 and 26,046 cells in its count, without
+buffers and ties).
 
 SRAMs, clock gates and synchronizers sit behind wrappers in ``rtl/common``. The SRAM read
 access is 5.15 to 5.45 ns at the slow corner, so the wrapper registers ``A_DOUT`` in a

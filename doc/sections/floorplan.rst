@@ -100,7 +100,7 @@ an 18.90 um edge strip, the south row (1,005.48 um), the spine (120 rows, 453.60
 row and the north edge strip. The edge strips carry the supply ring and nothing else.
 
 The first synthesis of the top gave 26,421 cells and 440,500 um\ :sup:`2` of standard cells with
-scan flops, twice the plan's 13,000 cells. A spine of 250 um, as first planned, was 72% full at
+scan flops, twice the first estimate of 13,000 cells. A spine of 250 um, as first planned, was 72% full at
 the first global placement, and one of 87 rows overflowed global routing by 166,028 (61% of the
 rows filled, run 25), so the spine was made 117 rows high. It now has 120 rows, which are 63
 global-route cells of 7.2 um: the global router's grid starts on the south partitions' north

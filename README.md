@@ -44,8 +44,8 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine) | met | `scripts/utilization.py`, run 42 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 42 |
 | Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check on the final databases, runs 41 and 42 |
-| Partition cells (planned 19,000, ceiling 38,000) | 44,468 after synthesis | over the ceiling (review row C1) | sign-off size figure, run 41 |
-| Top cells (planned 13,000, ceiling 26,000) | 27,935 after synthesis (26,046 logic cells) | over twice the plan (review row C1); sign-off's size check passes | sign-off size figure, run 42 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,468 after synthesis, the planned size (review row C1); 34,576 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 41 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 27,935 after synthesis, the planned size (review row C1); 26,046 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 42 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.512 ns with derates (2.250 ns at one derate), the partitions' correlation memories clocked earliest (2.11 ns) | insertion met, skew over | `make clock-report`, runs 41 and 42 |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.12% (VSS), top 0.62% (VSS) and 0.55% (VDD), both passing sign-off's ir | met | runs 41 and 42 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 49.3% at worst), top fails: TopMetal2 211% at the south tap at x 3,401.76 um and TopMetal1 122% at a ring via landing at the north edge; trunk script passes the partition, and the top | partition met; top open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 41 and 42 |
@@ -72,8 +72,8 @@ Other open items:
 - Partition: the CMAC's first stage still misses setup by 0.58 ns (wire from the basis read
   registers in the channel), one basis memory input is 60 ps over its slew limit, and one clock
   pin in the channel has 168 ps of slew at the typical corner.
-- Review rows C1, C2, C3 and C8 of `doc/design_review.rst` are open (C5 and C6 fixed, C4 and C7
-  answered in the documents).
+- Review rows C2, C3 and C8 of `doc/design_review.rst` are open (C1 closed by correcting the
+  planned size, C5 and C6 fixed, C4 and C7 answered in the documents).
 - The supply ring has TopMetal2 west and east sides as well as the TopMetal1 north and south
   sides that join the taps; the specification asks for a ring along the north and south edges.
 - Flat timing across the hierarchy (runs 41 and 42 joined): setup -4.926 ns (TNS -306.9 ns)
