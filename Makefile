@@ -261,3 +261,130 @@ luxor_snp-scan-flush: $(BUILD)/luxor_snp/$(SCAN_STAGE).odb $(BLOCKS)/snp_partiti
 	THREADS=$(THREADS) scripts/scan_flush.sh luxor_snp $^ $(BUILD)/luxor_snp/scan_flush 2>&1 \
 		| tee $(BUILD)/luxor_snp/scan_flush.log; test $${PIPESTATUS[0]} -eq 0
 scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
+
+# Sign-off from a clean checkout: the partition to GDS with both ECO
+# rounds, its views, the top to GDS against them, sign-off at both levels
+# and the own scripts on their results. The steps run under make -k, one
+# at a time in the order listed, so a failed step stops only the steps
+# that read its files, and the top's sign-off finds the partition's run
+# beside its own. Each step leaves its log and result in CHECKS, and the
+# summary fails on any result other than pass.
+CHECKS ?= $(BUILD)/checks
+SIGNOFF_BUILD_STEPS := snp_partition-gds snp_partition-views luxor_snp-gds snp_partition-signoff luxor_snp-signoff
+SIGNOFF_CHECK_STEPS := snp_partition-scan-flush luxor_snp-scan-flush xcheck flat-timing clock-report \
+	snp_partition-utilization luxor_snp-utilization snp_partition-em-check luxor_snp-em-check \
+	snp_partition-trunk-check luxor_snp-trunk-check snp_partition-check-floorplan luxor_snp-check-floorplan
+SIGNOFF_STEPS := $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS)
+
+# make signoff-checks runs the own scripts alone on levels and sign-off
+# runs that are already built (BUILD, BLOCKS, SIGNOFF_RUNS) and writes
+# only under CHECKS, so SIGNOFF_BUILT drops the steps' prerequisites.
+after = $(if $(SIGNOFF_BUILT),,$(addprefix step-,$(1)))
+
+# Under make -n a step shows only its command
+dry_run := $(findstring n,$(firstword -$(MAKEFLAGS)))
+define step_run
+@mkdir -p $(CHECKS); echo "step $(1)"; \
+( $(2) ) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+failures=$$(grep -c '^FAIL' $(CHECKS)/$(1).log); \
+first=$$( (grep '^FAIL' $(CHECKS)/$(1).log || grep '\*\*\* ' $(CHECKS)/$(1).log || tail -n 1 $(CHECKS)/$(1).log) \
+	| head -n 1 | sed 's/^FAIL *//' | tr -s ' '); \
+if [ $$status -eq 0 ]; then echo pass; elif [ $$failures -gt 1 ]; then echo "FAIL: $$first ($$failures FAIL lines)"; \
+	else echo "FAIL: $$first"; fi > $(CHECKS)/$(1).result; \
+echo "step $(1): $$(cat $(CHECKS)/$(1).result)"; exit $$status
+endef
+step = $(if $(dry_run),$(2),$(call step_run,$(1),$(2)))
+
+# A sign-off run passes only on SIGNOFF PASS. After any other verdict but
+# ERROR its reports are complete, so the step still lets the own scripts
+# that read them run.
+signoff_command = signoff run signoff/$(1).toml $(2) -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1)
+define signoff_run
+@mkdir -p $(CHECKS); echo "step $(1)-signoff"; \
+$(call signoff_command,$(1),$(2)) > $(CHECKS)/$(1)-signoff.log 2>&1; \
+last=$$(tail -n 1 $(CHECKS)/$(1)-signoff.log); verdict=$$(echo "$$last" | grep -o '^SIGNOFF [A-Z]*'); \
+if [ "$$verdict" = "SIGNOFF PASS" ]; then echo pass; elif [ -n "$$verdict" ]; then echo "FAIL: $$last"; \
+	else echo "FAIL: no verdict, see $(CHECKS)/$(1)-signoff.log"; fi > $(CHECKS)/$(1)-signoff.result; \
+echo "step $(1)-signoff: $$(cat $(CHECKS)/$(1)-signoff.result)"; \
+[ -n "$$verdict" ] && [ "$$verdict" != "SIGNOFF ERROR" ]
+endef
+signoff_step = $(if $(dry_run),$(call signoff_command,$(1),$(2)),$(call signoff_run,$(1),$(2)))
+
+define signoff_summary
+@echo "signoff: results in $(CHECKS)"; failed=0; \
+for step in $(1); do \
+	result=$$(cat $(CHECKS)/$$step.result 2> /dev/null || echo "not run, a step that it needs failed"); \
+	printf '  %-30s %s\n' $$step "$$result"; \
+	[ "$$result" = pass ] || failed=$$((failed + 1)); \
+done; \
+echo "signoff: $$failed of $(words $(1)) steps failed"; test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-checks $(addprefix step-,$(SIGNOFF_STEPS))
+signoff:
+	@rm -f $(CHECKS)/*.result
+	-@$(MAKE) --no-print-directory -k -j1 $(addprefix step-,$(SIGNOFF_STEPS))
+	$(call signoff_summary,$(SIGNOFF_STEPS))
+
+signoff-checks:
+	@rm -f $(CHECKS)/*.result
+	-@$(MAKE) --no-print-directory -k -j1 SIGNOFF_BUILT=1 $(addprefix step-,$(SIGNOFF_CHECK_STEPS))
+	$(call signoff_summary,$(SIGNOFF_CHECK_STEPS))
+
+# Levels, views and sign-off runs
+step-snp_partition-gds:
+	$(call step,snp_partition-gds,$(MAKE) --no-print-directory $(BLOCKS)/snp_partition/final.gds)
+step-snp_partition-views: $(call after,snp_partition-gds)
+	$(call step,snp_partition-views,$(MAKE) --no-print-directory $(luxor_snp_VIEWS) $(BLOCKS)/snp_partition/views/snp_partition.typ.lib)
+step-luxor_snp-gds: $(call after,snp_partition-views)
+	$(call step,luxor_snp-gds,$(MAKE) --no-print-directory $(BUILD)/luxor_snp/final.gds)
+step-snp_partition-signoff: $(call after,snp_partition-gds)
+	$(call signoff_step,snp_partition,-D build=$(BLOCKS))
+step-luxor_snp-signoff: $(call after,luxor_snp-gds)
+	$(call signoff_step,luxor_snp,-D build=$(BUILD) -D blocks=$(BLOCKS))
+
+# Scan flush through every chain of the final netlists, reset simulation
+step-snp_partition-scan-flush: $(call after,snp_partition-gds)
+	$(call step,snp_partition-scan-flush,THREADS=$(THREADS) scripts/scan_flush.sh snp_partition \
+		$(BLOCKS)/snp_partition/final.odb $(CHECKS)/scan_flush.snp_partition)
+step-luxor_snp-scan-flush: $(call after,luxor_snp-gds)
+	$(call step,luxor_snp-scan-flush,THREADS=$(THREADS) scripts/scan_flush.sh luxor_snp \
+		$(BUILD)/luxor_snp/final.odb $(BLOCKS)/snp_partition/final.odb $(CHECKS)/scan_flush.luxor_snp)
+step-xcheck:
+	$(call step,xcheck,OUT=$(CHECKS)/xcheck bash scripts/xcheck.sh)
+
+# Flat timing in every mode at both corners, flat clock report
+flat_runs = TOP_RUN=$(SIGNOFF_RUNS)/luxor_snp BLOCK_RUNS=$(SIGNOFF_RUNS)/snp_partition WORK=$(CHECKS)/flat
+step-flat-timing: $(call after,snp_partition-signoff luxor_snp-signoff)
+	$(call step,flat-timing,mkdir -p $(CHECKS)/flat; failed=""; \
+		for mode in func shift mbist; do for corner in slow fast; do \
+			$(flat_runs) MODE=$$mode CORNER=$$corner sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+				> $(CHECKS)/flat/flat_timing.$$mode.$$corner.log 2>&1 || failed="$$failed $$mode/$$corner"; \
+			tail -n 4 $(CHECKS)/flat/flat_timing.$$mode.$$corner.log; \
+		done; done; \
+		[ -z "$$failed" ] || { echo "flat_timing: FAIL in$$failed"; false; })
+step-clock-report: $(call after,snp_partition-signoff luxor_snp-signoff)
+	$(call step,clock-report,$(flat_runs) CORNER=slow sta -no_init -threads $(THREADS) -exit scripts/clock_report.tcl)
+
+# Utilization, supply EM, clock trunks, floorplan and scan targets
+step-snp_partition-utilization: $(call after,snp_partition-gds)
+	$(call step,snp_partition-utilization,openroad -python scripts/utilization.py $(BLOCKS)/snp_partition/final.odb)
+step-luxor_snp-utilization: $(call after,luxor_snp-gds)
+	$(call step,luxor_snp-utilization,openroad -python scripts/utilization.py \
+		$(BUILD)/luxor_snp/final.odb $(BLOCKS)/snp_partition/final.odb)
+step-snp_partition-em-check: $(call after,snp_partition-signoff)
+	$(call step,snp_partition-em-check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/snp_partition)
+step-luxor_snp-em-check: $(call after,luxor_snp-signoff)
+	$(call step,luxor_snp-em-check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/luxor_snp)
+step-snp_partition-trunk-check: $(call after,snp_partition-signoff)
+	$(call step,snp_partition-trunk-check,RUN=$(SIGNOFF_RUNS)/snp_partition \
+		openroad -no_init -threads $(THREADS) -exit scripts/trunk_check.tcl)
+step-luxor_snp-trunk-check: $(call after,luxor_snp-signoff)
+	$(call step,luxor_snp-trunk-check,RUN=$(SIGNOFF_RUNS)/luxor_snp LIBS=$(BLOCKS)/snp_partition/views/snp_partition.typ.lib \
+		openroad -no_init -threads $(THREADS) -exit scripts/trunk_check.tcl)
+step-snp_partition-check-floorplan: $(call after,snp_partition-gds)
+	$(call step,snp_partition-check-floorplan,$(call environment,snp_partition) DATABASE=$(BLOCKS)/snp_partition/final.odb \
+		openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl)
+step-luxor_snp-check-floorplan: $(call after,luxor_snp-gds)
+	$(call step,luxor_snp-check-floorplan,$(call environment,luxor_snp) DATABASE=$(BUILD)/luxor_snp/final.odb \
+		openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl)

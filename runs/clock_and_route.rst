@@ -710,3 +710,36 @@ moved to the north edge and one with a TopMetal1 segment added to that net's wir
 
     FAIL  signal pins on the south edge (1 elsewhere)
     FAIL  signal wires at or below Metal5 (49341 nets routed, 3 wire elements above on 1 nets, among them snap_out_valid)
+
+``make signoff`` now rebuilds both levels from a clean checkout and runs sign-off and the
+project's own scripts, one step at a time, ending with each step's result. The whole target was
+not run: its command list was checked with ``make -n signoff``, and its own-script part
+(``make signoff-checks``, 18 minutes at two threads) was run on runs 41 and 42 and their
+sign-off runs, writing only to a folder of its own. It gives the figures recorded above:
+
+.. list-table:: Own scripts of ``make signoff`` on partition run 41 and top run 42
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan flush, partition and top
+     - pass (4 and 20 chains)
+   * - four-state reset simulation
+     - pass
+   * - flat timing
+     - fails: setup -4.926 ns in func and mbist at the slow corner, hold -1.106 ns at the slow
+       corner and -0.863 ns at the fast in every mode
+   * - flat clock report
+     - fails: skew 2.512 ns against 0.7 (insertion delay 4.626 ns passes)
+   * - utilization, partition and top
+     - pass (53.1%, spine 43.0%)
+   * - supply EM
+     - partition passes, top fails (TopMetal2 211.2%, TopMetal1 122.0%)
+   * - clock trunks, partition and top
+     - pass
+   * - floorplan and scan check, partition and top
+     - pass (17 and 37 checks)
+
+A build that fails stops only the steps that read its files: with the kit's path broken,
+synthesis of the partition failed, the four-state simulation failed on its own, and the other
+16 steps were listed as not run, so the target failed with 18 of 18 steps not passed.

@@ -175,8 +175,8 @@ Checks
 ------
 
 ``make snp_partition-check-floorplan`` and ``make luxor_snp-check-floorplan`` run
-``scripts/check_floorplan.tcl`` on the placed database, and it reads a routed database as
-well. It checks the signal and supply layers
+``scripts/check_floorplan.tcl`` on the placed database, and ``make signoff`` runs it on the
+final database of both levels. It checks the signal and supply layers
 against the specification's limits, utilization, the keep-outs, memory and partition
 orientation and position, the pin sides and groups, and every scan chain from its input to its
 output.

@@ -124,3 +124,20 @@ Each stage saves a database under `build/LEVEL/` and reruns only when the conten
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
 `make own-checks` runs the project's own scripts on the routed levels and their sign-off runs.
+
+The sign-off from a clean checkout is
+
+    make signoff THREADS=8
+
+It builds the partition to GDS with both ECO rounds, writes its LEF and its slow, typical and
+fast Liberty, and builds the top against them to GDS. It then runs `signoff run` at both
+levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
+chain in both final netlists, the four-state reset simulation, flat timing, the flat clock
+report, utilization, supply EM, the trunk check and the floorplan and scan check on both final
+databases. A failed step stops only the steps that need its files. The target ends with each
+step's result (logs in `build/checks/`) and fails unless every step passed, where a sign-off
+run counts as passed only with SIGNOFF PASS. At 8 threads the partition takes about 1.5 hours,
+the top about 1 hour, the two sign-off runs about 1.5 hours and the own scripts about 20
+minutes, so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
+levels and sign-off runs that are already built (`BUILD`, `BLOCKS`, `SIGNOFF_RUNS`), writing
+only under `CHECKS`.
