@@ -261,3 +261,63 @@ luxor_snp-scan-flush: $(BUILD)/luxor_snp/$(SCAN_STAGE).odb $(BLOCKS)/snp_partiti
 	THREADS=$(THREADS) scripts/scan_flush.sh luxor_snp $^ $(BUILD)/luxor_snp/scan_flush 2>&1 \
 		| tee $(BUILD)/luxor_snp/scan_flush.log; test $${PIPESTATUS[0]} -eq 0
 scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
+
+# Hand-off to chip integration, from the final databases of the top (BUILD)
+# and the partition (BLOCKS) and from their sign-off runs (SIGNOFF_RUNS).
+# The rules read the files that the final stage writes and never remake a
+# stage, so a finished build is taken as it stands.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow typ fast
+handoff_corner_slow := slow_1p08V_125C
+handoff_corner_typ := typ_1p20V_25C
+handoff_corner_fast := fast_1p32V_m40C
+HANDOFF_VIEWS := $(HANDOFF)/luxor_snp.gds $(HANDOFF)/luxor_snp.lef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(HANDOFF)/luxor_snp.$(mode).$(corner).lib $(HANDOFF)/luxor_snp.$(mode).$(corner).sdc)) \
+	$(HANDOFF)/luxor_snp.v $(HANDOFF)/snp_partition.v \
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(corner).spef))
+handoff_inputs := $(BUILD)/luxor_snp/final.def $(BLOCKS)/snp_partition/final.def flow/setup.tcl flow/handoff.tcl \
+	$(foreach mode,$(HANDOFF_MODES),constraints/luxor_snp.$(mode).sdc)
+handoff_session = mkdir -p $(HANDOFF); $(call environment,luxor_snp) HANDOFF=$(HANDOFF) \
+	SIGNOFF_RUN=$(SIGNOFF_RUNS)/luxor_snp $(1) openroad -no_init -exit flow/handoff.tcl > $(2) 2>&1 \
+	|| { rm -f $@; tail -20 $(2); exit 1; }
+
+.PHONY: handoff handoff-views handoff-reports
+handoff: handoff-views handoff-reports
+handoff-views: $(HANDOFF_VIEWS)
+
+# Layout with the partitions merged in and the SRAMs by reference
+$(HANDOFF)/luxor_snp.gds: $(BUILD)/luxor_snp/final.def $(BLOCKS)/snp_partition/final.def flow/handoff_gds.py
+	mkdir -p $(@D)
+	klayout -b -r flow/handoff_gds.py -rd layout_def=$(BUILD)/luxor_snp/final.def -rd top=luxor_snp \
+		-rd lefs="$(call lef_files,luxor_snp)" -rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
+		-rd block_gds=$(BLOCKS)/snp_partition/final.gds -rd block=snp_partition \
+		-rd macros="$(luxor_snp_MACROS) $(snp_partition_MACROS)" -rd top_gds=$(BUILD)/luxor_snp/final.gds \
+		-rd out=$@ 2>&1 | grep -v "No mapping for layer" | tee $(HANDOFF)/luxor_snp.gds.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/luxor_snp.lef: $(handoff_inputs)
+	$(call handoff_session,VIEW=lef,$(HANDOFF)/luxor_snp.lef.log)
+
+# Timing model and boundary constraints of one mode at one corner (stem
+# MODE.CORNER), each in a session of its own
+$(HANDOFF)/luxor_snp.%.lib: $(handoff_inputs) $(SIGNOFF_RUNS)/luxor_snp/report.json
+	$(call handoff_session,VIEW=lib MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)),$(HANDOFF)/luxor_snp.$*.lib.log)
+$(HANDOFF)/luxor_snp.%.sdc: $(handoff_inputs) $(SIGNOFF_RUNS)/luxor_snp/report.json
+	$(call handoff_session,VIEW=sdc MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)),$(HANDOFF)/luxor_snp.$*.sdc.log)
+
+# Netlists, and the parasitics that sign-off extracted
+$(HANDOFF)/luxor_snp.v: $(BUILD)/luxor_snp/final.v
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/snp_partition.v: $(BLOCKS)/snp_partition/final.v
+	mkdir -p $(@D)
+	cp $< $@
+define handoff_spef
+$(HANDOFF)/$(1).$(2).spef: $(SIGNOFF_RUNS)/$(1)/parasitics/$(handoff_corner_$(2)).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
