@@ -1,5 +1,5 @@
 # Supply electromigration at 1.25 times the workload current, from the sign-off run's current files
-# usage: openroad -python scripts/em_check.py RUN_FOLDER [TECHNOLOGY.lef]
+# usage: openroad -python scripts/em_check.py RUN_FOLDER [TECHNOLOGY.lef] [--report FILE]
 import csv
 import glob
 import os
@@ -30,10 +30,19 @@ def fail(text):
     finish(1)
 
 
-if len(sys.argv) < 2:
-    fail("usage: openroad -python scripts/em_check.py RUN_FOLDER [TECHNOLOGY.lef]")
-run = sys.argv[1]
-lef = sys.argv[2] if len(sys.argv) > 2 else os.path.join(
+# A short table for the hand-off: worst use on each layer and each tap's current
+arguments = sys.argv[1:]
+report = None
+if "--report" in arguments:
+    position = arguments.index("--report")
+    if position + 1 >= len(arguments):
+        fail("--report needs a file name")
+    report = arguments[position + 1]
+    del arguments[position:position + 2]
+if not arguments:
+    fail("usage: openroad -python scripts/em_check.py RUN_FOLDER [TECHNOLOGY.lef] [--report FILE]")
+run = arguments[0]
+lef = arguments[1] if len(arguments) > 1 else os.path.join(
     os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 # DC limits: mA per um of width on a routing layer, mA per cut on a via layer
@@ -144,14 +153,31 @@ def shapes_of(net):
     return wires, vias
 
 
+# Supply taps: the net's own pins, where the solver's sources sit. A tap's
+# current is what leaves its shape through resistors with one node inside.
+def tap_of(taps, node):
+    for shape in near(taps, node[0], node[1:]):
+        if inside(node[1:], shape):
+            return shape[4]
+    return None
+
+
+VOLTS = 1.2
 failures = 0
 worst = {}
+tap_rows = []
 for path in files:
     name = os.path.basename(path)[:-len(".current.csv")]
     net = block.findNet(name)
     if net is None or net.getSigType() not in ("POWER", "GROUND"):
         fail(f"{path}: no supply net {name} in {database}")
     wires, vias = shapes_of(net)
+    taps = [(box.getTechLayer().getName(), rect(box)) for bterm in net.getBTerms()
+            for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    tap_current = [0.0] * len(taps)
+    tap_bins = {}
+    for index, (layer, shape) in enumerate(taps):
+        add(tap_bins, layer, shape + [index])
     arrays = {}
     rows = 0
     lost = []
@@ -170,6 +196,10 @@ for path in files:
                 fail(f"{path} line {line}: not understood: {','.join(row)}")
             rows += 1
             milliamperes = 1e3 * SCALE * amperes
+            if report:
+                ends = [tap_of(tap_bins, first), tap_of(tap_bins, second)]
+                if (ends[0] is None) != (ends[1] is None):
+                    tap_current[ends[0] if ends[0] is not None else ends[1]] += milliamperes
 
             # A wire segment takes the width of the widest shape that holds both
             # ends. A stub from a rail into a cell pin has its ends in two shapes,
@@ -188,7 +218,7 @@ for path in files:
                     lost.append(f"{layer} ({first[1]:g}, {first[2]:g}) to ({second[1]:g}, {second[2]:g})")
                     continue
                 use = milliamperes / (BOUND * limits[layer] * shape[4])
-                entry = (use, milliamperes, f"{shape[4]:g} um", shape[5], first[1], first[2])
+                entry = (use, milliamperes, f"{shape[4]:g} um", f"{name} {shape[5]}", first[1], first[2])
                 if layer not in worst or use > worst[layer][0]:
                     worst[layer] = entry
                 continue
@@ -219,8 +249,27 @@ for path in files:
     for (cut, _), (milliamperes, shape) in arrays.items():
         use = milliamperes / (BOUND * limits[cut] * shape[4])
         if cut not in worst or use > worst[cut][0]:
-            worst[cut] = (use, milliamperes, f"{shape[4]} cuts", "via", shape[0], shape[1])
+            worst[cut] = (use, milliamperes, f"{shape[4]} cuts", f"{name} via", shape[0], shape[1])
     print(f"{name}: {rows} resistors, {len(arrays)} via arrays")
+
+    # The taps together carry the net's current at 1.25 times the workload's power
+    if report:
+        power = None
+        log = os.path.join(run, "ir", f"{name}.log")
+        if os.path.isfile(log):
+            found = re.search(r"^Total power\s*:\s*([0-9.eE+-]+)\s*W", open(log).read(), re.M)
+            power = float(found.group(1)) if found else None
+        if power is None:
+            fail(f"no total power in {log}")
+        expected = 1e3 * SCALE * power / VOLTS
+        total = sum(tap_current)
+        if not taps or abs(total - expected) > 0.05 * expected:
+            failures += 1
+            print(f"FAIL  {name}: {len(taps)} taps carry {total:.4g} mA, the net's power at 1.25 times needs {expected:.4g} mA")
+        for (layer, shape), milliamperes in zip(taps, tap_current):
+            width = min(shape[2] - shape[0], shape[3] - shape[1])
+            tap_rows.append((name, layer, shape, milliamperes, milliamperes / (BOUND * limits[layer] * width)))
+        tap_rows.append((name, None, None, total, expected))
     if lost:
         failures += 1
         print(f"FAIL  {name}: {len(lost)} resistors on no wire, via or pin of the net, first {lost[0]}")
@@ -234,4 +283,25 @@ for layer in sorted(worst, key=lambda name: tech.findLayer(name).getNumber()):
     print(f"{'pass' if passed else 'FAIL'}  {layer:10} {100 * use:10.1f}% {milliamperes:12.4g} {size:>10}  {what} at ({x:g}, {y:g})")
 if not worst:
     fail("no resistor was judged")
+
+if report:
+    design = block.getName()
+    lines = [f"{design}: supply EM at 1.25 times the workload's power, bound 70% of the DC limit derated to 60%",
+             f"{'layer':10} {'use':>7} {'mA':>9} {'size':>10}  where"]
+    for layer in sorted(worst, key=lambda name: tech.findLayer(name).getNumber()):
+        use, milliamperes, size, what, x, y = worst[layer]
+        lines.append(f"{layer:10} {100 * use:6.1f}% {milliamperes:9.4g} {size:>10}  {what} at ({x:g}, {y:g})")
+    lines.append(f"{design}: taps, current at 1.25 times the workload's power")
+    for net in dict.fromkeys(row[0] for row in tap_rows):
+        rows = [row for row in tap_rows if row[0] == net and row[1] is not None]
+        total, expected = [row[3:5] for row in tap_rows if row[0] == net and row[1] is None][0]
+        listed = rows if len(rows) <= 12 else sorted(rows, key=lambda row: -row[3])[:3]
+        lines.append(f"{net}: {len(rows)} taps on {rows[0][1]}, together {total:.4g} mA (power over {VOLTS:g} V: {expected:.4g} mA)"
+                     + ("" if len(rows) <= 12 else ", the three largest:"))
+        for _, layer, shape, milliamperes, use in listed:
+            lines.append(f"  {net} tap at ({(shape[0] + shape[2]) / 2:g}, {(shape[1] + shape[3]) / 2:g}) "
+                         f"{shape[2] - shape[0]:g} x {shape[3] - shape[1]:g} um: {milliamperes:.4g} mA, {100 * use:.1f}% of its bound")
+    lines.append(f"em_check: {'FAIL' if failures else 'PASS'}")
+    with open(report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 finish(failures)

@@ -1,10 +1,12 @@
 # Clock trunks of one level: their double-width, double-spacing rule, the
 # routed widths, and electromigration at 1.25 times the clock's charge
 # current (openroad; RUN is the level's sign-off run folder, CORNER typ by
-# default, LIBS any further Liberty files such as a hardened block's view)
+# default, LIBS any further Liberty files such as a hardened block's view,
+# REPORT a file for a short table of the segments' currents)
 set run $::env(RUN)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set failures 0
+set segments {}
 
 proc judge {ok text} {
     global failures
@@ -252,14 +254,29 @@ dict for {name net} $trunk {
     if {!$annotated} continue
     dict for {layer_name width} $narrowest {
         set limit [expr {$bound * [dict get $limits $layer_name] * $width}]
+        lappend segments [format "%-40s %-10s %8.3f um  %7.3f mA  bound %7.3f mA  %5.1f%%" \
+            $name $layer_name $width $milliamperes $limit [expr {100 * $milliamperes / $limit}]]
         judge [expr {$milliamperes <= $limit}] [format "%s: %s %.3f mA in %.3f um, bound %.3f mA (%.0f%%)" \
             $name $layer_name $milliamperes $width $limit [expr {100 * $milliamperes / $limit}]]
     }
     dict for {cut count} $cuts {
         set limit [expr {$bound * [dict get $limits $cut] * $count}]
+        lappend segments [format "%-40s %-10s %6d cuts  %7.3f mA  bound %7.3f mA  %5.1f%%" \
+            $name $cut $count $milliamperes $limit [expr {100 * $milliamperes / $limit}]]
         judge [expr {$milliamperes <= $limit}] [format "%s: %s %.3f mA in %d cuts, bound %.3f mA (%.0f%%)" \
             $name $cut $milliamperes $count $limit [expr {100 * $milliamperes / $limit}]]
     }
 }
 puts "trunk_check: [expr {$failures ? "FAIL" : "PASS"}]"
+
+# Narrowest piece of each trunk net on each layer, and its fewest cuts
+if {[info exists ::env(REPORT)]} {
+    set file [open $::env(REPORT) w]
+    puts $file "[$block getName]: clock trunk segments at 1.25 times the charge current of the $corner corner, [dict size $trunk] nets"
+    foreach row $segments {
+        puts $file $row
+    }
+    puts $file "trunk_check: [expr {$failures ? "FAIL" : "PASS"}]"
+    close $file
+}
 exit [expr {$failures ? 1 : 0}]
