@@ -283,7 +283,7 @@ handoff_session = mkdir -p $(HANDOFF); $(call environment,luxor_snp) HANDOFF=$(H
 	SIGNOFF_RUN=$(SIGNOFF_RUNS)/luxor_snp $(1) openroad -no_init -exit flow/handoff.tcl > $(2) 2>&1 \
 	|| { rm -f $@; tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-views handoff-reports
+.PHONY: handoff handoff-views handoff-reports handoff-view-check
 handoff: handoff-views handoff-reports
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -355,3 +355,11 @@ handoff-reports:
 		> runs/handoff_insertion_delay.txt
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)$$" runs/handoff_supply_em.txt runs/handoff_ir_drop.txt runs/handoff_insertion_delay.txt
 
+# The top's abstract and model read back on their own, into an empty
+# design, and timed on the boundary constraints
+HANDOFF_SOURCE ?= the final databases
+handoff-view-check: $(HANDOFF)/luxor_snp.lef $(HANDOFF)/luxor_snp.func.slow.lib $(HANDOFF)/luxor_snp.func.slow.sdc
+	HANDOFF=$(HANDOFF) MODE=func CORNER=slow RECORD=runs/handoff_views.txt SOURCE="$(HANDOFF_SOURCE)" \
+		REFERENCE=$(HANDOFF)/luxor_snp.func.slow.sdc.log \
+		openroad -no_init -exit scripts/view_check.tcl 2>&1 | tee $(HANDOFF)/view_check.log; \
+		test $${PIPESTATUS[0]} -eq 0

@@ -122,11 +122,11 @@ if {$::env(VIEW) eq "sdc"} {
     }
 
     # Port paths on the full netlist, to compare with the model's
-    foreach port {out_data[0] ring_out_data[0] tdo} {
-        report_checks -path_delay min_max -to [get_ports $port] -format end
-    }
-    foreach port {in_data[0] ring_in_data[0]} {
-        report_checks -path_delay min_max -from [get_ports $port] -format end
+    foreach {port direction} {out_data[0] to ring_out_data[0] to tdo to in_data[0] from ring_in_data[0] from} {
+        foreach side {max min} {
+            set path [find_timing_paths -$direction [get_ports $port] -path_delay $side]
+            puts [format "handoff: full netlist %s %s slack %.3f" $port $side [get_property $path slack]]
+        }
     }
     exit 0
 }
