@@ -1,0 +1,536 @@
+===============================
+Luxor-SNP integration notes
+===============================
+
+``luxor_snp`` is delivered to the chip as one hard block of 3,761.76 x 2,502.36 um with the
+four partitions and all 14 SRAMs inside. The snapshot stream enters on the west edge from the
+channelizer and leaves on the east edge towards the beamformer. Clocks, resets, the register
+ring, the TAP and scan come in at the centre of the south edge, and the supply is taken from
+ten TopMetal2 taps on the north and south edges. This note tells the top-level owner how to
+place, connect and time the block. Ports and registers are specified in the interface document,
+and how the block works in the specification.
+
+The figures below come from partition run 41, top run 42 and their sign-off runs, which are
+not signed off (see the README's status). They will be replaced by those of the final
+databases, which ``make handoff`` reads in the same way.
+
+
+Views
+=====
+
+``make handoff`` builds the views from the final databases of both levels and their sign-off
+runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
+databases as they stand and remakes no stage of the flow. The views are written under
+``build/handoff/`` (``HANDOFF``) and are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``luxor_snp.gds``
+     - whole layout: the top's routed DEF, the kit's standard cells, each partition's own
+       signed-off stream-out, and the three SRAM types as empty cells of their kit names
+   * - ``luxor_snp.lef``, ``luxor_snp.pins.txt``
+     - block abstract (outline, pins, supply taps, obstructions), and a table of every
+       pin shape with its side, layer and centre
+   * - ``luxor_snp.MODE.CORNER.lib``
+     - timing model for ``func``, ``shift`` and ``mbist`` at ``slow``, ``typ`` and ``fast``,
+       each written in an OpenROAD session with that corner alone
+   * - ``luxor_snp.MODE.CORNER.sdc``
+     - the mode's constraints at the block's boundary, with the port budgets counted from
+       the clock ports at that corner
+   * - ``luxor_snp.v``, ``snp_partition.v``
+     - final netlists of the top and of the partition
+   * - ``luxor_snp.CORNER.spef``, ``snp_partition.CORNER.spef``
+     - parasitics of each level at each corner, as sign-off extracted them
+
+The reports that go with the views are written into ``runs/`` by the same rule:
+``handoff_supply_em.txt``, ``handoff_ir_drop.txt`` and ``handoff_insertion_delay.txt``.
+``handoff_views.txt`` records the abstract and the model read back on their own.
+
+The SRAMs are delivered by reference because the top's ``final.gds`` from the flow is not fit
+for hand-off. The flow's stream-out reads every GDS into one layout, which joins cells of the
+same name. Under the partition the standard cells hold their shapes twice, three via cells
+carry the shapes of the top's via of the same name as well as their own, and the SRAM leaf
+cells of different macro sizes are added together (``RM_IHPSG13_1P_COLCTRL2`` has 501
+instances in the top's stream-out against 343 in the partition's). The top's DRC and LVS take
+the partition and the SRAMs as black boxes, so this was not seen there. The hand-off GDS takes
+every cell once, compares every partition cell with the partition's own stream-out, and renames
+a partition cell that differs from the top's cell of the same name (the three vias,
+``snp_partition_VIA_...``). The kit's SRAM layouts must be merged by name at the chip level.
+
+
+Placement and pins
+==================
+
+The block is placed unrotated (R0). Every pin is a rectangle at the outline, 2 um deep for
+signals, and ``luxor_snp.pins.txt`` gives each one's position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um from the lower left corner)
+   * - ``in_valid``, ``in_channel``, ``in_data``, ``in_ready``
+     - west
+     - Metal3
+     - y 1,042.86 to 1,251.60, 2.94 um pitch
+   * - ``out_ready``, ``out_valid``, ``out_channel``, ``out_data``
+     - east
+     - Metal3
+     - y 1,042.86 to 1,251.60, 2.94 um pitch
+   * - ``ring_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``clk``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2 and Metal4 alternately
+     - x 1,864.80 to 1,897.44, 0.48 um pitch, ``clk`` at 1,881.12
+   * - ``VDD``, ``VSS``
+     - north and south
+     - TopMetal2
+     - ten taps, see Supply
+
+Every routing layer from Metal1 to TopMetal2 is occupied inside the block, so the abstract
+blocks each of them over the whole outline. No chip wire may cross the block, on any layer.
+TopMetal2 over the block carries the block's own supply straps (6 um wide at a 63.36 um pitch)
+and nothing else. Chip signals to the south pins should arrive from the south through the
+channel below the block, and note that the south VSS tap at x 1,881.12 um lies over the
+``clk`` pin, on TopMetal2 above the pin's Metal2.
+
+
+Supply
+======
+
+The block's grid is fed only through its taps, which are the ends of TopMetal2 straps at the
+north and south edges, 6 x 10 um each. The chip's grid must reach every tap with TopMetal2 of
+at least the strap's width, since the taps share the block's current as the table shows. The
+currents are at 1.25 times the workload's power, which is the peak power (``make handoff``,
+runs 41 and 42, ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of
+the SRAMs and on the partitions' power at their own level, so they are estimates.
+
+.. list-table:: Supply taps (TopMetal2, 6 x 10 um)
+   :header-rows: 1
+   :widths: 12 12 20 20 36
+
+   * - Net
+     - Edge
+     - Centre x (um)
+     - Current (mA)
+     - Use of the EM bound
+   * - ``VSS``
+     - south
+     - 360.48
+     - 82.8
+     - 206%
+   * - ``VDD``
+     - north
+     - 392.16
+     - 56.9
+     - 141%
+   * - ``VSS``
+     - north
+     - 1,120.80
+     - 77.9
+     - 193%
+   * - ``VDD``
+     - south
+     - 1,152.48
+     - 69.4
+     - 172%
+   * - ``VDD``
+     - north
+     - 1,849.44
+     - 59.1
+     - 146%
+   * - ``VSS``
+     - south
+     - 1,881.12
+     - 19.9
+     - 49%
+   * - ``VDD``
+     - south
+     - 2,609.76
+     - 82.3
+     - 204%
+   * - ``VSS``
+     - north
+     - 2,641.44
+     - 79.7
+     - 198%
+   * - ``VDD``
+     - north
+     - 3,370.08
+     - 77.8
+     - 193%
+   * - ``VSS``
+     - south
+     - 3,401.76
+     - 85.2
+     - 211%
+
+The taps carry 345.5 mA of each net together, which matches the block's power over 1.2 V
+(345.8 mA). They do not share it evenly: the ``VSS`` tap at x 1,881.12 um, over the clock pin,
+carries 19.9 mA, and the others 57 to 85 mA. Nine of the ten taps are over their EM bound (70%
+of the technology's DC limit derated to 60%), up to 2.11 times in the 6 um strap end, and so
+are the via landings of the block's TopMetal1 ring (1.22 times). This is an open miss of the
+block's own EM check (run 42). The chip's wiring to the taps cannot relieve it, since the bound
+is exceeded inside the block's strap ends.
+
+The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 41 and 42).
+The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
+
+.. list-table:: Static IR drop at 1.25 times peak power
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Rail
+     - Top
+     - Partition
+     - Sum (limit 2%)
+   * - ``VDD``
+     - 0.693%
+     - 0.061%
+     - 0.754%
+   * - ``VSS``
+     - 0.772%
+     - 0.153%
+     - 0.925%
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 7.142 ns (140 MHz), 40 ns in ``shift``
+     - every core register and all 14 SRAMs, the partitions included
+   * - ``ring_clk``
+     - 50 ns (20 MHz), 40 ns in ``shift``
+     - the ring node and scan chain 19
+   * - ``tck``
+     - 100 ns (10 MHz)
+     - the TAP
+
+The three clocks are asynchronous to each other. The neighbours balance their clock trees to
+the block, so the insertion delay from each clock pin matters to them. The flat figures below
+count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
+and parasitics joined to the top's, at the slow corner and with the driver of the
+constraints at the pin (``make clock-report``, runs 41 and 42,
+``runs/handoff_insertion_delay.txt``).
+
+.. list-table:: ``clk`` insertion delay at the pin, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean (ns)
+   * - top flops (3,292)
+     - 2.511
+     - 4.626
+     - 3.192
+   * - top SRAMs (2)
+     - 2.379
+     - 3.317
+     - 2.992
+   * - partition flops (4 x 4,356)
+     - 2.327
+     - 3.182
+     - 2.792 to 2.809
+   * - partition SRAMs (4 x 3)
+     - 2.114
+     - 2.715
+     - 2.591 to 2.608
+
+The latest sink is at 4.626 ns, within the 5.1 ns that the specification allows, but the skew
+is 2.512 ns with derates (2.250 ns at one derate) against 0.7 ns. The Gram-Schmidt unit's
+multiplier registers are the latest and the partitions' correlation memories the earliest.
+This miss is open in the block's own records.
+
+The timing models carry each clock pin's insertion delay as its minimum and maximum clock
+tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
+pin and so counts a partition as a sink 0.46 ns from ``clk``. The hand-off rule therefore
+rewrites the ``clk`` tree paths with the partitions' own trees taken from their timing views,
+and its log shows the change. For ``ring_clk`` and ``tck``, which reach no partition, the
+rewritten values equal the model's.
+
+.. list-table:: Clock tree paths in the timing models (ns, rise, ``func``)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - 1.611 to 4.112
+     - 1.055 to 2.899
+     - 0.751 to 2.171
+   * - ``ring_clk``
+     - 0.997 to 1.355
+     - 0.703 to 0.970
+     - 0.524 to 0.735
+   * - ``tck``
+     - 0.885 to 1.182
+     - 0.625 to 0.862
+     - 0.467 to 0.664
+
+The ``clk`` minimum of the model (1.611 ns at slow) is lower than the flat one (2.114 ns at
+slow with derates), because the partitions' timing views count their own tree without the
+top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
+
+
+Port timing
+===========
+
+Every budget is counted outside the block from the mean clock arrival at the block's port
+registers, as the specification sets them (``in_*`` 3.2 ns, ``out_*`` 3.9 ns, the ring ports
+at 40% of the ring period). The constraints of every mode agree with these figures.
+
+.. list-table:: Outside budgets (max, min)
+   :header-rows: 1
+   :widths: 44 14 20 22
+
+   * - Ports
+     - Clock
+     - ``func``, ``mbist``
+     - ``shift``
+   * - ``in_valid``, ``in_data``, ``in_channel`` (in), ``in_ready`` (out)
+     - ``clk``
+     - 3.2 ns, 0 ns
+     - 3.2 ns, 0 ns
+   * - ``out_valid``, ``out_data``, ``out_channel`` (out), ``out_ready`` (in)
+     - ``clk``
+     - 3.9 ns, 0 ns
+     - 3.9 ns, 0 ns
+   * - ``ring_in_valid``, ``ring_in_data`` (in), ``ring_out_valid``, ``ring_out_data`` (out)
+     - ``ring_clk``
+     - 20 ns (40% of 50 ns), 0 ns
+     - 20 ns (50% of 40 ns), 0 ns
+   * - ``tms``, ``tdi`` (in), ``tdo`` (out, launched on the falling edge)
+     - ``tck``
+     - 40 ns, 0 ns
+     - 40 ns, 0 ns
+   * - ``scan_in[18:0]`` (in), ``scan_out[18:0]`` (out)
+     - ``clk``
+     - 3.2 ns, 0 ns
+     - 3.2 ns, 0 ns
+   * - ``scan_in[19]`` (in), ``scan_out[19]`` (out)
+     - ``ring_clk``
+     - 20 ns, 0 ns
+     - 20 ns, 0 ns
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n`` (in)
+     - none
+     - at most 7.0 ns to every register, no hold check
+     - as ``func``
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. The top's constraints drive the
+clock pins through the same buffer, although the specification's constraints section says that
+they have none. The flat insertion delays above include that driver. ``scan_en`` and
+``test_mode`` are held low in ``func`` and ``mbist`` and high in ``shift``, so they are
+static in every mode.
+
+The boundary constraints take the mean arrival from the port registers' clock pins to the
+clock port, so a chip tool that has the timing model but not the netlist can read them. For
+example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.390 ns
+(max) and 2.836 ns (min) from ``clk`` at the pin. With these constraints the model's port
+slacks lie within 0.06 ns of the full netlist's on the outputs (2.290 ns against 2.307 ns on
+``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.154 ns at setup and
+0.217 ns at hold (``in_data[0]`` hold 0.731 ns against 0.514 ns, ``runs/handoff_views.txt``).
+Chip-level timing of the input ports should keep that margin, or use the netlists and SPEF.
+
+In the timing model the delay of every arc carries the block's 5% on-chip variation, as at the
+block's own sign-off, while the clock tree paths are nominal. The chip should therefore not
+derate the model's arcs again.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin with its own two-flop synchronizer. The
+crossings between the domains recover from a reset of any one of them, so no order is
+required between the three, and the minimum lengths only make sure that the synchronizers see
+the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Reset
+     - Minimum low time
+     - Internal reset ends
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - second rising edge of ``clk`` after the pin rises
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` cycles
+     - second rising edge of ``ring_clk`` after the pin rises
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - second rising edge of ``tck`` after the pin rises
+
+A clock may be stopped while its reset is low, and its domain then stays in reset until two
+edges have arrived after the pin rises. After ``rst_n`` the partitions initialize their SRAMs (about 256 ``clk`` cycles) while the ring node
+sends its registers, and ``in_ready`` rises when both have finished. When ``rst_n`` and
+``ring_rst_n`` overlap, the core waits for both and takes the ring's reset values. The
+channelizer must
+start at a snapshot boundary after every core reset, since the input has no start marker.
+``test_mode`` bypasses the synchronizers and must be low in operation.
+
+
+Register ring
+=============
+
+The ring node has address 0x15. A frame is four bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high (write or read and node address, register address, data high, data
+low). Frames for other nodes pass unchanged, and the next node samples byte 0 at the second
+``ring_clk`` edge after this node sampled byte 3.
+
+.. list-table:: Registers of node 0x15
+   :header-rows: 1
+   :widths: 14 22 10 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Use
+   * - 0x00
+     - ``BETA``
+     - rw
+     - 0xFD71
+     - forgetting factor, Q0.16
+   * - 0x01
+     - ``INTERVAL``
+     - rw
+     - 1024
+     - re-orthonormalization interval, 16 to 1024
+   * - 0x02 to 0x05
+     - ``ENABLE0`` to ``ENABLE3``
+     - rw
+     - 0xFFFF
+     - one enable bit per channel
+   * - 0x06
+     - ``BIST_CONTROL``
+     - rw
+     - 0
+     - write bit 0 to start BIST, read busy, done and fail
+   * - 0x07
+     - ``BIST_CYCLES``
+     - r
+     - 0
+     - length of the last BIST run in ``clk`` cycles
+   * - 0x08
+     - ``SHORT_COUNT``
+     - r
+     - 0
+     - snapshots ended short
+   * - 0x09
+     - ``APPLIED_COUNT``
+     - r
+     - 0
+     - configuration updates applied in the core
+   * - 0x0A
+     - ``STATUS``
+     - r
+     - 0
+     - configuration applied, core waiting for configuration
+
+The interface document gives the exact behaviour of each register.
+
+
+TAP and memory BIST
+===================
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. Registers
+shift least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - IR
+     - Instruction
+     - DR bits
+     - Use
+   * - 0001
+     - ``IDCODE``
+     - 32
+     - 0x15350001, selected after Test-Logic-Reset
+   * - 0010
+     - ``MBIST_CONTROL``
+     - 1
+     - Update-DR with 1 starts memory BIST
+   * - 0011
+     - ``MBIST_STATUS``
+     - 19
+     - {fail, done, busy, cycles[15:0]}, captured in Capture-DR
+   * - 1111
+     - ``BYPASS``
+     - 1
+     - also every unused code
+
+One controller tests all 14 SRAMs at once with March C- extended with back-to-back reads. A
+run is started from the TAP or from the ring and may be started during traffic:
+
+#. Load ``MBIST_CONTROL`` and shift 1 into its register, and Update-DR asks for the run. A second
+   start within about six ``tck`` cycles is ignored. From the ring, write 1 to bit 0 of
+   ``BIST_CONTROL``.
+#. The block holds ``in_ready`` low, lets the snapshots in flight leave, runs 3,840 March
+   cycles and initializes the SRAMs again.
+#. Load ``MBIST_STATUS`` and poll it until done is 1 and busy is 0 (or read
+   ``BIST_CONTROL``). Fail is 1 if any SRAM miscompared. ``cycles`` is the run's length.
+
+A run through the TAP during traffic takes 6,908 ``clk`` cycles in the testbench and in the
+gate simulation of the final netlists at sign-off (runs 41 and 42), against the 20,000 that the
+specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays low,
+the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic resumes
+by itself when ``in_ready`` rises after the run.
+
+
+What was and was not checked
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Checked, and what was left out
+   * - LVS and DRC
+     - pass at both levels (runs 41 and 42). The kit's SRAMs are black boxes at both
+       levels, and the top takes the partition as a black box whose own check passed.
+       Density was not checked. The hand-off GDS has not been through DRC or LVS as a
+       whole.
+   * - Timing model
+     - read back with the abstract into an empty design, where it loads, its pins agree with
+       the LEF's and it times every port path against the boundary constraints
+       (``runs/handoff_views.txt``). It covers ``func``, ``shift`` and ``mbist`` at the
+       slow, typical and fast corners, one corner per session. Within the block the top
+       times the partitions by their own timing views, so the model rests on abstracts.
+   * - Block timing
+     - not met at run 42: setup -4.78 ns and hold -1.06 ns at the top, setup -0.579 ns in the
+       partition. The model carries these paths inside the block.
+   * - Insertion delay and skew
+     - flat, at the slow corner only. The insertion delay is met and the skew is not.
+   * - EM and IR
+     - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
+       currents come from the kit's typical model, so these figures are estimates.
+       The partition's grid passes (Metal1 49.3% at worst), the top's fails at its taps and
+       ring. The clock trunks pass at both levels (30.9% at worst, in the single cuts of
+       ``clk_trunk_spine_net``).
+   * - SPEF
+     - as sign-off extracted them, one file per level and corner. The partition's file is
+       for one partition, placed four times

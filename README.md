@@ -98,7 +98,7 @@ Other open items:
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, utilization, flat clock report and timing, supply EM, clock trunks |
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
-| `doc/` | specification, interface, design review (reStructuredText) |
+| `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Tools
@@ -126,3 +126,11 @@ Each stage saves a database under `build/LEVEL/` and reruns only when the conten
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
 `make own-checks` runs the project's own scripts on the routed levels and their sign-off runs.
+
+`make handoff BUILD=... BLOCKS=... SIGNOFF_RUNS=...` builds the views for chip integration from
+the final databases of both levels and their sign-off runs, without remaking any stage: the
+top's GDS (partitions merged in, SRAMs by reference), LEF, timing models and boundary
+constraints per mode and corner, both final netlists and the SPEF of each level at each corner,
+under `build/handoff/`. It also writes the supply EM, IR drop and insertion-delay reports into
+`runs/`. `make handoff-view-check` reads the LEF and a timing model back on their own.
+The integration notes in `doc/` describe the hand-off.
