@@ -779,4 +779,4 @@ was made during the first session.
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 42) and the bench (``bench.rst``).
+runs 18 to 42), the bench (``bench.rst``) and the hand-off views (``handoff.rst``).

@@ -1,0 +1,122 @@
+=====================================
+Hand-off views from runs 41 and 42
+=====================================
+
+We built the hand-off rule and ran it on the latest results: top run 42 with partition run 41
+and their sign-off runs (``make -j3 THREADS=1 handoff BLOCKS=... SIGNOFF_RUNS=...``). It takes
+4 min 52 s from an empty ``build/handoff``, about 1.5 min of it for the nine timing models and
+nine boundary constraint files, 30 s for the GDS and 3 min for the reports, which run one after
+another (two EM runs of about a minute each, two trunk runs, the IR sum and the flat clock
+report). The views take 369 MB, mostly the GDS (100 MB) and the six SPEF files.
+
+Two things in the existing results had to be worked around.
+
+The top's ``final.gds`` is not a clean hand-off GDS. The flow's stream-out reads the standard
+cells, the SRAMs and the partition's own stream-out into one layout, and KLayout joins cells of
+the same name. Compared with the partition's stream-out, 177 of the cells under the partition
+differ in the top's: the standard cells hold their shapes twice, three via cells of the
+partition's grid also carry the shapes of the top's vias of the same name, and the SRAM leaf
+cells of the 64-word and 256-word macros are added together.
+
+.. code-block:: text
+
+   RM_IHPSG13_1P_COLCTRL2       part (632 shapes, 343 instances) top (948, 501)
+   RM_IHPSG13_1P_WLDRV16X8      part (157, 86)                   top (314, 170)
+   VIA_via5_6_6000_3000_3_6_840_840   differs from the top's cell of the same name
+
+The top's DRC and LVS take the partition and the SRAMs as black boxes, so neither saw it. The
+hand-off GDS is streamed again from the top's DEF with the kit's standard cells. The partition
+comes from its own stream-out, cell by cell: 59 of its 69 cells equal the top's cells of the
+same name and are taken once, and the three vias that differ are renamed
+(``snp_partition_VIA_...``). Every partition cell is then compared with the partition's stream-out,
+and the top's own shapes with the top's ``final.gds`` (shape count and area on every layer).
+The SRAMs are left as empty cells of their kit names.
+
+``write_timing_model`` stops at a hardened block's clock pin, so the model counted each
+partition as a ``clk`` sink at its pin, 0.46 ns from the port at the slow corner, and left out
+the partition's own tree. The rule rewrites the clock pins' tree paths from
+``report_clock_latency -include_internal_latency`` without derates, which is how the model
+writes them. For ``ring_clk`` and ``tck``, which reach no partition, the rewritten values equal
+the model's to the picosecond, which shows that the two agree.
+
+.. list-table:: ``clk`` minimum clock tree path (ns, rise)
+   :header-rows: 1
+
+   * - Corner
+     - Model as written
+     - With the partitions' trees
+   * - slow
+     - 0.464
+     - 1.611
+   * - typ
+     - 0.327
+     - 1.055
+   * - fast
+     - 0.243
+     - 0.751
+
+The abstract and the ``func`` slow model were then read back into an empty design
+(``make handoff-view-check``, ``handoff_views.txt``). They load, their 213 signal pins agree,
+and every port path is timed on the boundary constraints.
+
+.. list-table:: Port slack, model against the full netlist (``func``, slow)
+   :header-rows: 1
+
+   * - Path
+     - Model (ns)
+     - Netlist (ns)
+   * - ``out_data[0]`` setup, hold
+     - 2.290, 0.617
+     - 2.307, 0.557
+   * - ``ring_out_data[0]`` setup, hold
+     - 28.298, 1.261
+     - 28.326, 1.210
+   * - ``tdo`` setup, hold
+     - 8.775, 50.846
+     - 8.797, 50.808
+   * - ``in_data[0]`` setup, hold
+     - 2.407, 0.731
+     - 2.315, 0.514
+   * - ``ring_in_data[0]`` setup, hold
+     - 28.498, 0.802
+     - 28.344, 0.759
+
+The outputs agree within 0.06 ns. The inputs come out optimistic by up to 0.154 ns at setup
+and 0.217 ns at hold, which the integration notes pass on.
+
+The reports (``handoff_supply_em.txt``, ``handoff_ir_drop.txt``, ``handoff_insertion_delay.txt``)
+repeat what the own checks found on these runs. The ten taps carry 345.5 mA of each net
+against 345.8 mA from the power over 1.2 V, nine of them over the EM bound (TopMetal2 211% at
+worst). The trunks pass (30.9%), the IR drop summed over both levels is 0.754% on ``VDD`` and
+0.925% on ``VSS`` against 2%, and the flat insertion delay is 4.626 ns with 2.512 ns of skew.
+
+Each new check was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - IR sum
+     - the top's ``VSS`` drop raised to 1.618% in a copy of its report
+     - ``FAIL  VSS: 2.175% summed ... at most 2%``
+   * - IR sum
+     - a report without an ir check
+     - ``FAIL ... has no ir check``
+   * - EM taps
+     - the partition's ``VSS`` power doubled in a copy of its IR log
+     - ``FAIL  VSS: 87 taps carry 73.61 mA, the net's power at 1.25 times needs 146.9 mA``
+   * - GDS
+     - run 39's ``final.gds`` given as the top's stream-out
+     - ``the shapes of luxor_snp differ``
+   * - Views
+     - the LEF without ``tdo``
+     - ``FAIL  212 signal pins in both views (... 1 in the Liberty alone: tdo)``
+
+Not checked: the hand-off GDS has been through no DRC or LVS as a whole. Only the ``func``
+slow model was read back; the other eight were written and their tree paths checked in the
+rule's logs. The constraints of the specification disagree with the top's constraint files in
+one place: the specification says that the clock ports have no driving cell, while every mode
+drives ``clk``, ``ring_clk`` and ``tck`` through ``sg13g2_buf_4``. In ``shift`` the ring ports'
+20 ns is 50% of the 40 ns shift period.
