@@ -101,7 +101,7 @@ Other open items:
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, the order FIFO at its full depth, utilization, flat clock report and timing, supply EM, clock trunks |
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
-| `doc/` | specification, interface, design review (reStructuredText) |
+| `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Tools
@@ -146,3 +146,11 @@ the top about 1 hour, the two sign-off runs about 1.5 hours and the own scripts 
 minutes, so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
 levels and sign-off runs that are already built (`BUILD`, `BLOCKS`, `SIGNOFF_RUNS`), writing
 only under `CHECKS`.
+
+`make handoff BUILD=... BLOCKS=... SIGNOFF_RUNS=...` builds the views for chip integration from
+the final databases of both levels and their sign-off runs, without remaking any stage: the
+top's GDS (partitions merged in, SRAMs by reference), LEF, timing models and boundary
+constraints per mode and corner, both final netlists and the SPEF of each level at each corner,
+under `build/handoff/`. It also writes the supply EM, IR drop and insertion-delay reports into
+`runs/`. `make handoff-view-check` reads the LEF and a timing model back on their own.
+The integration notes in `doc/` describe the hand-off.
