@@ -59,17 +59,20 @@ set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 set centre [expr {$width / 2}]
 
-# Working memories stacked west of the centre with their pin rows facing
-# across a channel of 24 rows, which holds the read registers at the pins
-# and the CMAC's first stage. The CMAC reads both memories in the same
-# cycle: side by side, 240 um apart, the placer spread it over 1,800 um of
-# the spine on both sides of them, and its nets ran round them (0.52 pF,
-# setup -4.78 ns, run 42). The stack keeps clear of the partitions'
-# snapshot pins (x 10 to 185, 1,678 to 2,086 and 3,579 to 3,750 um), where
-# the snapshot buses cross the spine, and the buses pass it in the 31 rows
-# left above and below.
+# Working memories stacked at the west end of the spine, their pin rows
+# facing across a channel of 24 rows that holds the read registers at the
+# pins. The CMAC reads both memories in the same cycle. Side by side in
+# the middle of the spine, it was placed on both sides of them and its nets
+# ran round them (setup -5.15 ns at global route, run 48); stacked west of
+# the centre it still wrapped round the stack (-2.36 ns, 2,858 overflows,
+# run 44). At the west end it lies on one side only (-1.41 ns, 103
+# overflows, run 47). The stack keeps clear of the partitions' snapshot
+# pins (x 10 to 185, 1,678 to 2,086 and 3,579 to 3,750 um), where the
+# snapshot buses cross the spine, and the buses pass it in the 31 rows left
+# above and below. Placement regions for the CMAC made the global placer
+# diverge (runs 43, 45 and 46).
 set channel_rows 24
-set memory_x [expr {round(880.0 / 0.48) * 0.48}]
+set memory_x 216.0
 set stack_rows [expr {round((2 * $memory_height) / 3.78) + $channel_rows}]
 set south_y [expr {$spine_bottom + round((120 - $stack_rows) / 2.0) * 3.78}]
 set north_y [expr {$south_y + $memory_height + $channel_rows * 3.78}]
@@ -79,29 +82,6 @@ foreach name [list $memory_south $memory_north] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The CMAC, the inverse square root and the memories' own registers are
-# placed in a region round the stack during global placement. It leaves six
-# rows free along both edges of the spine for the snapshot buses' repeaters.
-# The global placement stage removes it again once the cells are placed.
-set region_x0 480.0
-set region_x1 2060.0
-set region [odb::dbRegion_create $block gram_schmidt]
-odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round(($spine_bottom + 6 * 3.78) * $dbu)}] \
-    [expr {round($region_x1 * $dbu)}] [expr {round(($spine_top - 6 * 3.78) * $dbu)}]
-set group [odb::dbGroup_create $region gram_schmidt]
-set members 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[string match {u_gram_schmidt.u_cmac.*} [$inst getName]] ||
-            [string match {u_gram_schmidt.u_inverse_sqrt.*} [$inst getName]] ||
-            [string match {u_gram_schmidt.u_memory[01].*} [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts "floorplan: $members cells in the Gram-Schmidt region"
 
 # Metal4 closed over the memories. Their supply pins and obstructions
 # leave gaps of about 3 um on Metal4 that the global router counted as

@@ -226,11 +226,15 @@ if {$level eq "snp_partition"} {
     set spine_top [lindex [box [$block findInst u_partition1]] 1]
     result [expr {$east_edge - $west_edge <= 40.0}] \
         [format "channel between partitions %.2f um" [expr {$east_edge - $west_edge}]]
-    foreach memory [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] {
-        lassign [box $memory] x0 y0 x1 y1
-        result [expr {[$memory getOrient] eq "MX" && $y0 >= $spine_bottom && $y1 <= $spine_top}] \
-            "[$memory getName] MX (pins up) in the spine"
-    }
+    # Working memories stacked at the spine's west end, pin rows facing
+    lassign [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] stack_south stack_north
+    lassign [box $stack_south] s0 t0 s1 t1
+    lassign [box $stack_north] n0 u0 n1 u1
+    result [expr {[$stack_south getOrient] eq "MX" && [$stack_north getOrient] eq "R0"
+            && abs($s0 - $n0) < 0.01 && $t0 >= $spine_bottom && $u1 <= $spine_top && $s1 < 1678.0}] \
+        [format "%s MX (pins up) below %s R0 (pins down), west of the snapshot crossing at x 1,678 um" \
+            [$stack_south getName] [$stack_north getName]]
+    result [expr {$u0 - $t1 >= 80.0}] [format "channel between the working memories %.1f um (at least 80)" [expr {$u0 - $t1}]]
 
     # Cells only in the spine
     set outside 0
