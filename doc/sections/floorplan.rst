@@ -108,17 +108,46 @@ edge, so both partition rows' edges fall on cell boundaries. With the default gr
 cut the cells holding the partitions' pins in half, their room counted as zero, and the router
 ran 154 wires through the partitions' edge (run 39).
 
-The two 64x64 Gram-Schmidt memories sit side by side in the middle of the spine's height,
-mirrored (pins up), 240 um apart about the die's centre line (lower left corners at
-(976.74, 1217.16) and (2001.54, 1217.16) um). The gap between them lies over the partitions'
-snapshot pins at the centre of the die, where the snapshot buses cross the spine. Metal4 is
-obstructed over both memories: their supply pins and obstructions leave gaps of about 3 um
-there, which the global router counted as room, and the detailed router then shorted 740
-wires against the pins and the grid's vias (run 39). The memories were first placed side by
-side near the spine's south edge (runs 26 and 27, 28,882 and 4,207 overflows in the band below
-them), then stacked in the middle of the spine with a channel between their pin rows (runs 31
-to 40). Stacked, they sat right over the snapshot pins, and once Metal4 was closed over them
-global routing ended with 12,147 overflows (run 40). In the row, 36 remain (run 41).
+The two 64x64 Gram-Schmidt memories (784.48 x 64.36 um each) are stacked at the west end of
+the spine, lower left corners at (216.0, 1141.56) and (216.0, 1296.64) um. The south one is
+mirrored (pins up) and the north one is not (pins down), so their pin rows face each other
+across a channel of 24 rows (90.72 um). The channel holds the read-data registers at the pins,
+as the partition's basis channel does. Both memories are read in the same cycle by the CMAC,
+whose first stage takes a bit of each, so the design wants the CMAC on one side of the memories
+and their data near it. The stack leaves 31 rows above and below it, where the snapshot buses
+and the distributor's cells pass, and it keeps clear of the x ranges where the snapshot buses
+cross the spine to the partitions' pins (10 to 185, 1,678 to 2,086 and 3,579 to 3,750 um).
+
+Three arrangements were judged at global route with the same flow (partition views of run 41):
+
+.. list-table:: Working memory arrangements at global route
+   :header-rows: 1
+
+   * - Arrangement
+     - Run
+     - Setup at global route
+     - Overflow
+   * - side by side mid-spine, 240 um apart, pins up
+     - 48
+     - -5.15 ns
+     - 60
+   * - stacked west of the centre (x 880 um), channel of 24 rows
+     - 44
+     - -2.36 ns
+     - 2,858
+   * - stacked at the west end (x 216 um), channel of 24 rows
+     - 47
+     - -1.41 ns
+     - 103
+
+Side by side, the placer spread the CMAC over both sides of the memories, and its nets ran
+round them. Stacked west of the centre, it still wrapped round the stack, and the nets crossing
+the memories overflowed over them, where only Metal5 runs east to west. At the west end it lies
+east of the stack only. A placement region for the CMAC and the inverse square root was tried
+as well: the global placer diverged in the region in three runs (43, 45 and 46, up to -10 ns), so
+the flow uses none. Metal4 is obstructed over both memories: their supply pins and
+obstructions leave gaps of about 3 um there, which the global router counted as room, and the
+detailed router then shorted 740 wires against the pins and the grid's vias (run 39).
 
 The top reads the partition as an abstract written from its routed database. Every layer from
 Metal1 to TopMetal1 is occupied inside the partition, so the abstract blocks each of them over
