@@ -275,6 +275,62 @@ and C6 are fixed, C4 and C7 are answered in the specification, and the others ar
      - Open. Apply it only at a high exponent, or raise its threshold.
      - model suppression table at 50 dB over ten seeds, with a floor on the worst seed
 
+The review of the top floorplan's working memory stack, from the requirements, the
+floorplan section and the runs it cites, found the faults in rows F9 to F11, all open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F9
+     - 96 top nets reach both west partitions at the same x: ``gs_write_data`` (64),
+       ``cfg_beta`` (16), ``cfg_interval`` (11), ``gs_command_slot`` (4) and
+       ``gs_command_store``. Their pins lie at x 474.72 to 918.72 um on the south row's
+       edge (y 1,024.38 um) and on the north row's (y 1,477.98 um), so each of these nets
+       spans the stack (x 216.42 to 1,000.90 um, y 1,141.56 to 1,361.00 um), as do the
+       18 shared reset, BIST, initialization and scan control nets (940.32 to 988.32 um)
+       and the clock to both west partitions' pins at 930.72 um. Over the memories only TopMetal1
+       runs north to south (71 tracks between 767 and 1,001 um, fewer under the strap
+       vias), so the rest turn round the stack's east end, where the 128 read-data nets
+       and the memories' inputs leave the channel. Run 47 has all 88 of its congested
+       global-route cells (103 overflows) inside x 223 to 1,001 um and y 1,130 to
+       1,325 um, 52 of them between x 943 and 1,001 um, with ``gs_write_data``, the read
+       data, the CMAC's nets and the trunk to the west partitions (``clk_trunk_west``)
+       among their sources. The plan names only the snapshot crossings as ranges the
+       stack must clear.
+     - serious
+     - Open. No place in either column clears every pin group, because the widest gap
+       between them (1,009.92 to 1,678.08 um, 668 um) is narrower than the stack with its
+       keep-outs (792.48 um). We recommend driving each row's copy of these nets from its
+       own side of the stack, so that no net has pins both north and south of it, and
+       listing in the plan the partition pin groups that lie over the stack.
+     - open
+   * - F10
+     - The floorplan check accepts the stack when its east edge is west of 1,678 um and
+       the channel is at least 80 um. A stack placed at x 20 um, over the west
+       partitions' snapshot input pins (10 to 185 um), passes, although the plan says
+       the stack keeps clear of them.
+     - low
+     - Open. We recommend that the check hold the stack, with its 4 um keep-out, clear of
+       the snapshot pin ranges and of the pin groups settled under F9, and that it be
+       seen to fail once with the stack moved to x 20 um.
+     - open
+   * - F11
+     - The Floorplan section's opening paragraph still places the working memories side
+       by side in the middle of the spine, and its figure draws them in a row with a gap
+       at the centre, while its Top part and the floorplan script stack them at the
+       spine's west end. A reader checking macro positions finds two answers in the
+       same specification.
+     - low
+     - Open. We recommend redrawing the figure with the stack and correcting the
+       opening paragraph.
+     - open
+
 Results
 =======
 
