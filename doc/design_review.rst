@@ -276,7 +276,7 @@ and C6 are fixed, C4 and C7 are answered in the specification, and the others ar
      - model suppression table at 50 dB over ten seeds, with a floor on the worst seed
 
 The review of the top floorplan's working memory stack, from the requirements, the
-floorplan section and the runs it cites, found the faults in rows F9 to F11, all open.
+floorplan section and the runs it cites, found the faults in rows F9 to F11. F10 and F11 are fixed, F9 is open.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +316,12 @@ floorplan section and the runs it cites, found the faults in rows F9 to F11, all
        partitions' snapshot input pins (10 to 185 um), passes, although the plan says
        the stack keeps clear of them.
      - low
-     - Open. We recommend that the check hold the stack, with its 4 um keep-out, clear of
-       the snapshot pin ranges and of the pin groups settled under F9, and that it be
-       seen to fail once with the stack moved to x 20 um.
-     - open
+     - Fixed. The check holds the stack with its 4 um keep-out clear of the snapshot
+       pin ranges (west of 1,678.08 um and east of 182.88 um). With the stack moved to
+       x 20 um on run 47's placed database it fails (three checks fail); the pin groups
+       of F9 are not checked, since F9 is open.
+     - ``scripts/check_floorplan.tcl`` on run 47 (pass) and on its copy with the stack
+       at x 20 um (fail)
    * - F11
      - The Floorplan section's opening paragraph still places the working memories side
        by side in the middle of the spine, and its figure draws them in a row with a gap
@@ -327,9 +329,8 @@ floorplan section and the runs it cites, found the faults in rows F9 to F11, all
        spine's west end. A reader checking macro positions finds two answers in the
        same specification.
      - low
-     - Open. We recommend redrawing the figure with the stack and correcting the
-       opening paragraph.
-     - open
+     - Fixed: the figure and the opening paragraph show the stack.
+     - the Floorplan section
 
 Results
 =======

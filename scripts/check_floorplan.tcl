@@ -231,8 +231,9 @@ if {$level eq "snp_partition"} {
     lassign [box $stack_south] s0 t0 s1 t1
     lassign [box $stack_north] n0 u0 n1 u1
     result [expr {[$stack_south getOrient] eq "MX" && [$stack_north getOrient] eq "R0"
-            && abs($s0 - $n0) < 0.01 && $t0 >= $spine_bottom && $u1 <= $spine_top && $s1 < 1678.0}] \
-        [format "%s MX (pins up) below %s R0 (pins down), west of the snapshot crossing at x 1,678 um" \
+            && abs($s0 - $n0) < 0.01 && $t0 >= $spine_bottom && $u1 <= $spine_top
+            && $s0 - 4.0 > 182.88 && $s1 + 4.0 < 1678.08}] \
+        [format "%s MX (pins up) below %s R0 (pins down), with its keep-out clear of the snapshot pins (x 10 to 183 and from 1,678 um)" \
             [$stack_south getName] [$stack_north getName]]
     result [expr {$u0 - $t1 >= 80.0}] [format "channel between the working memories %.1f um (at least 80)" [expr {$u0 - $t1}]]
 

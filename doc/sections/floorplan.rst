@@ -6,7 +6,7 @@ The die holds two rows of two partitions with the spine between them. The north 
 west, ``u_partition2`` east) is mirrored MX, so every partition has its ports on the edge that
 faces the spine and west stays west in both rows. The two columns are 39.84 um apart, and that
 channel carries wires only. Standard cells of the top are placed in the spine alone, with the
-two Gram-Schmidt working memories side by side in its middle.
+two Gram-Schmidt working memories stacked at its west end, pin rows facing.
 
 ::
 
@@ -19,8 +19,9 @@ two Gram-Schmidt working memories side by side in its middle.
    | datapath, snapshot buffer     |  |                               |
    | in ...  Gram-Schmidt clk BIST ... out                             |
    +-------------------------------+--+-------------------------------+
-   W in | distributor  TAP ring           GS registers           merge | out E
-        |          [GS memory 0 (MX)]  gap  [GS memory 1 (MX)]            |
+   W in | distributor [GS memory 1 (R0)]  CMAC  inverse sqrt  ring  merge | out E
+        |             [ read registers ]                                |
+        |             [GS memory 0 (MX)]  TAP, BIST, configuration      |
    +-------------------------------+--+-------------------------------+
    | u_partition0 (MX), ports up   |  | u_partition2 (MX)             |
    +-------------------------------+  +-------------------------------+
