@@ -12,7 +12,10 @@ set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
 set_signal_layers
-set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+# Single-strength buffers are kept out of the round: repair_design put one
+# on a net that the new route then made 259 fF long, with 1.21 ns of delay
+# (partition run 43, second round)
+set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_1}
 extract_all_corners $build/$stage.before.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -40,8 +43,8 @@ repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
 # Hold buffers can sit far from their loads: two in run 35 drove 390 fF
 # and 2.6 ns of slew into the basis channel. Slew and load are repaired
-# once more after them.
-repair_design
+# once more after them, with a margin for the routes that follow.
+repair_design -slew_margin 20 -cap_margin 20
 size_reset_tree
 
 # Only new and resized cells move in legalization
