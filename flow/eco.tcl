@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 balance_clock_leaves 0.12
+repair_clock_pin_slew 0.15
 flow_slew_limit
 repair_design
 repair_memory_inputs 0.45

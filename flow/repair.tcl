@@ -151,3 +151,33 @@ proc balance_clock_leaves {margin} {
     puts [format "eco: median leaf %.3f ns, %d late leaves raised, %d early leaves delayed" \
         $median $raised $delayed]
 }
+
+# Clock pins over the slew the sign-off allows at the typical corner
+# (150 ps). A leaf in the basis channel reached one register through a
+# long branch at 158 to 168 ps (runs 41 and 43). Each register clock pin
+# whose slow-corner slew is over the given limit gets a buffer of its own
+# beside it, driven from its leaf net.
+proc repair_clock_pin_slew {limit} {
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach pin [get_pins -quiet -of_objects [all_registers] -filter "is_clock == 1"] {
+        set slew 0.0
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [expr {max($slew, [get_property $pin $property])}]
+        }
+        if {$slew <= $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] - x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_pin_$inserted
+        incr inserted
+    }
+    puts "eco: $inserted clock pins over [format %.3f $limit] ns buffered"
+}
