@@ -34,7 +34,7 @@ luxor_snp_ARRAYS := -nowiden
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_FINAL_SOURCE := 7_eco
 snp_partition_ROUTE_END_ITER :=
-snp_partition_FINAL_SOURCE := 7_eco2
+snp_partition_FINAL_SOURCE := 7_eco3
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
@@ -138,6 +138,14 @@ $(BUILD)/$(1)/7_eco2.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/eco.tcl fl
 $(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
 	ECO_SOURCE=7_eco ECO_STAGE=7_eco2 $$(call openroad,$(1),flow/eco.tcl,7_eco2)
 
+# A third round takes up the second round's new routes (partition run 43:
+# a wire buffer that the second round put on a net it then routed long)
+$(BUILD)/$(1)/7_eco3.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)))
+$(BUILD)/$(1)/7_eco3.odb: $(BUILD)/$(1)/7_eco3.sum
+	ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 $$(call openroad,$(1),flow/eco.tcl,7_eco3)
+
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)) $($(1)_FINAL_SOURCE))
@@ -149,11 +157,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
 		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
 		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
 $(1)-eco2: $(BUILD)/$(1)/7_eco2.odb
+$(1)-eco3: $(BUILD)/$(1)/7_eco3.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -287,7 +296,7 @@ luxor_snp-scan-flush: $(BUILD)/luxor_snp/$(SCAN_STAGE).odb $(BLOCKS)/snp_partiti
 		| tee $(BUILD)/luxor_snp/scan_flush.log; test $${PIPESTATUS[0]} -eq 0
 scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
 
-# Sign-off from a clean checkout: the partition to GDS with both ECO
+# Sign-off from a clean checkout: the partition to GDS with its three ECO
 # rounds, its views, the top to GDS against them, sign-off at both levels
 # and the own scripts on their results. The steps run under make -k, one
 # at a time in the order listed, so a failed step stops only the steps

@@ -134,7 +134,7 @@ The sign-off from a clean checkout is
 
     make signoff THREADS=8
 
-It builds the partition to GDS with both ECO rounds, writes its LEF and its slow, typical and
+It builds the partition to GDS with its three ECO rounds and the top with one, writes its LEF and its slow, typical and
 fast Liberty, and builds the top against them to GDS. It then runs `signoff run` at both
 levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
 chain in both final netlists, the four-state reset simulation, flat timing, the flat clock
