@@ -108,11 +108,14 @@ proc repair_memory_inputs {limit} {
 # came 0.4 ns after the median and others 0.3 ns before it (run 41), which
 # cost the CMAC's first stage 0.3 to 0.5 ns of setup. A leaf buffer later
 # than the median by more than the margin is driven from its parent's input
-# net, and one earlier by more than the margin gets a buffer in front.
+# net, and one earlier by more than the margin gets a buffer in front. The
+# memories' own clock buffers count as leaves: at the top one came 0.8 ns
+# after the BIST controller's leaf and its memory missed hold by 0.51 ns
+# (run 47).
 proc balance_clock_leaves {margin} {
     set block [ord::get_db_block]
     set arrivals {}
-    foreach leaf [get_cells -quiet clkbuf_leaf_*] {
+    foreach leaf [get_cells -quiet {clkbuf_leaf_* clk_memory_*}] {
         set output [get_pins -of_objects $leaf -filter "direction == output"]
         lappend arrivals [list [get_full_name $leaf] [get_property $output arrival_max_rise]]
     }
