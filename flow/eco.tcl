@@ -70,20 +70,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
 check_placement -verbose
 
-# Every net is routed globally once more before the detailed router, which
-# refused the incremental guides at the top as congested (DRT-0352, run 47
-# with 2,451 hold buffers)
-if {$level eq "luxor_snp"} {
-    set_global_routing_layer_adjustment Metal2 0.55
-    set_global_routing_layer_adjustment Metal3 0.4
-} else {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-}
-set_global_routing_layer_adjustment Metal4-$::env(TOP_SIGNAL_LAYER) 0.15
-global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $build/reports/$stage.congestion_final.rpt {*}[routing_grid_origin]
-
 # The detailed router routes every net from the new guides: with the old
 # wires kept it found 340,000 violations after its first pass, and it reads
 # its own jogs onto off-grid port and memory pins back as non-orthogonal

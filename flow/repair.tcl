@@ -115,7 +115,7 @@ proc repair_memory_inputs {limit} {
 proc balance_clock_leaves {margin} {
     set block [ord::get_db_block]
     set arrivals {}
-    foreach leaf [get_cells -quiet {clkbuf_leaf_* clk_memory_*}] {
+    foreach leaf [concat [get_cells -quiet clkbuf_leaf_*] [get_cells -quiet clk_memory_*]] {
         set output [get_pins -of_objects $leaf -filter "direction == output"]
         lappend arrivals [list [get_full_name $leaf] [get_property $output arrival_max_rise]]
     }
@@ -126,7 +126,10 @@ proc balance_clock_leaves {margin} {
     set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
     set raised 0
     set delayed 0
-    foreach entry $sorted {
+    # Memory buffers first, since raised leaves fill their parents' fanout
+    set memories_first [concat [lsearch -all -inline -glob -index 0 $sorted clk_memory_*] \
+        [lsearch -all -inline -not -glob -index 0 $sorted clk_memory_*]]
+    foreach entry $memories_first {
         lassign $entry name arrival
         set input [get_pins $name/A]
         set net [get_nets -of_objects $input]
