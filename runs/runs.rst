@@ -775,6 +775,126 @@ was made during the first session.
      - 44
      - router 0, antenna 97 nets
      - 8,210,323
+   * - 43
+     - partition
+     - 9cd46bb (flow d38d9fe, ECO rounds b146393)
+     - placement
+     - -0.52
+     - -4.68
+     - n/a
+     - n/a
+     - n/a
+     - 919,543
+   * - 43
+     - partition
+     - 9cd46bb (flow d38d9fe, ECO rounds b146393)
+     - clock tree (memories clocked with their read registers)
+     - -0.79
+     - -3.99
+     - +0.05
+     - n/a
+     - n/a
+     - 980,035
+   * - 43
+     - partition
+     - 9cd46bb (flow d38d9fe, ECO rounds b146393)
+     - global route (estimate, before and after its repair)
+     - -1.28, then -1.17
+     - -327.24, then -54.74
+     - -0.35, then +0.04
+     - 0
+     - n/a
+     - n/a
+   * - 43
+     - partition
+     - 9cd46bb (flow d38d9fe, ECO rounds b146393)
+     - detailed route, then ECO rounds 1 and 2 (clock leaves balanced on the extracted routes: 16 raised, 4 delayed)
+     - -0.88, -0.78, -0.85
+     - -4.68, -5.81, -5.82
+     - -0.01, +0.03, +0.06
+     - 0
+     - router 0
+     - 997,619
+   * - 43
+     - top
+     - 9cd46bb (flow 281da23 trial), partition run 41's views
+     - placement, memories stacked west of the centre (x 880 um), the CMAC, inverse square root and memory registers in a placement region round the stack (the placer diverged in the region)
+     - -1.32
+     - -81.88
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 44
+     - top
+     - 9cd46bb (flow 281da23 trial), partition run 41's views
+     - global route, stack west of the centre (x 880 um), no region
+     - -2.36, then -1.95
+     - -265.25, then -121.88
+     - -0.39
+     - 2,858
+     - n/a
+     - 8,208,841
+   * - 45
+     - top
+     - 9cd46bb (flow 281da23 trial), partition run 41's views
+     - global placement, region of the whole Gram-Schmidt unit (diverged)
+     - -6.96
+     - -1,379.88
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 46
+     - top
+     - 9cd46bb (flow 281da23 trial), partition run 41's views
+     - global placement, region of the CMAC east of the stack (diverged)
+     - -10.03
+     - -2,174.90
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 47
+     - top
+     - 9cd46bb (flow 281da23), partition run 41's views
+     - placement, stack at the spine's west end (x 216 um)
+     - -0.88
+     - -27.10
+     - n/a
+     - n/a
+     - n/a
+     - 8,144,612
+   * - 47
+     - top
+     - 9cd46bb (flow 281da23), partition run 41's views
+     - clock tree
+     - -0.58
+     - -46.56
+     - +0.05
+     - n/a
+     - n/a
+     - 8,194,887
+   * - 47
+     - top
+     - 9cd46bb (flow 281da23), partition run 41's views
+     - global route (estimate, before and after its repair)
+     - -1.41, then -0.61
+     - -131.29, then -51.67
+     - -0.37
+     - 103
+     - n/a
+     - n/a
+   * - 48
+     - top
+     - 9cd46bb (flow 281da23 trial), partition run 41's views
+     - global route, memories side by side as in run 42
+     - -5.15
+     - -531.01
+     - -1.21
+     - 60
+     - n/a
+     - 8,232,862
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

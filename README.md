@@ -122,9 +122,9 @@ global placement with its constraint, macro and supply checks, `signoff run --ea
 both levels, the floorplan and scan check and the four-state reset simulation.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `cts`, `route`, `eco`, `final` and `gds` (for example `make snp_partition-place`).
-The partition's final stage reads its second ECO round (`eco2`); the top's detailed route
-stops after 20 iterations at most and its final stage reads the route.
+`place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `final` and `gds` (for example `make
+snp_partition-place`). The partition's final stage reads its third ECO round (`eco3`); the top's
+detailed route stops after 20 iterations at most and its final stage reads its one ECO round.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
