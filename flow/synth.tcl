@@ -69,9 +69,11 @@ yosys rename -wire -suffix _reg t:sg13g2_dfrbpq_1
 setundef -zero
 abc -script [file dirname [info script]]/abc.script -liberty $cells -D $::env(CLOCK_PERIOD_PS) \
     -constr [file dirname [info script]]/abc.constr {*}$dont_use_args
-# Mapped cells are named by their module before flattening, so that the
-# floorplan can gather a unit's logic by name
-yosys rename -enumerate -pattern cell_% t:*
+# Mapped logic cells are named by their module before flattening, so that
+# the floorplan can gather a unit's logic by name. Registers keep their own
+# naming: one stored inverted has no name of its own, and sign-off knows it
+# by its output net, which the enumeration hid (top run 47, crossings)
+yosys rename -enumerate -pattern cell_% t:* t:sg13g2_dfrbpq_* %d
 setattr -mod -unset keep_hierarchy
 flatten
 splitnets
