@@ -210,17 +210,27 @@ and C6 are fixed, C4 and C7 are answered in the specification, and the others ar
        spreads 3.5 x 1.05 - 3.05 x 0.95 = 0.78 ns, over the 0.7 ns skew limit, unless
        the shared trunk is credited.
      - medium
-     - Open. The specification states the advance and the skew definition, in which the
-       shared path is credited as timing does; the advance is not yet cut to what hold
-       needs.
-     - clock report script at the slow corner, memory pins listed apart
+     - Fixed. The advance is removed: each memory is clocked from the net that drives
+       its read registers' leaf, and the ECO rounds balance the memories' clock buffers
+       with the leaves on the extracted routes. The specification states the skew
+       definition. In partition run 43 with top run 47 the memories' mean arrival lies
+       within 0.14 ns of their level's flops at the slow corner (partitions 3.03 against
+       2.89 ns, top 3.30 against 2.97 ns) and within 0.22 ns at the fast. The chip's
+       skew is still over (1.211 ns at the slow corner), set by top flops at the spine's
+       west end against partition flops, not by a memory.
+     - ``make clock-report`` on sign-off runs 43 (partition) and 47 (top), both corners
    * - C3
      - The advance is set at the slow corner, but the memory input hold it serves is at
        the fast corner, where the same buffers give about half of it. The setup of
        address, data and BIST inputs loses the full 0.45 ns at the slow corner.
      - medium
-     - Open. Give the advance at both corners and the memory input setup slack after it.
-     - hold at fast and setup at slow on the memory pins, func and mbist modes
+     - Fixed as far as the advance goes: there is none at either corner, and the memory
+       inputs meet setup at the slow corner in both levels. The hold the advance served
+       is repaired with buffers. The partition meets hold at the fast corner (+0.048 ns);
+       the top misses it by 0.062 ns at 18 inputs of one working memory (sign-off of run
+       47), which stays open as a sign-off row.
+     - sign-off runs 43 (partition) and 47 (top), hold at fast and setup at slow, func,
+       shift and mbist
    * - C4
      - With one buffer, ``out_ready`` low for 300 cycles and high for 300 gives 75.0
        cycles a snapshot (63.3 with two buffers), against 71.7, while the beamformer

@@ -895,9 +895,49 @@ was made during the first session.
      - 60
      - n/a
      - 8,232,862
+   * - 47
+     - top
+     - 9cd46bb (floorplan 281da23, ECO round ed90b2b), partition run 43's views
+     - detailed route, clean after 10 iterations (read with run 43's views)
+     - -0.79
+     - -76.59
+     - -0.59
+     - 103
+     - router 0, antenna 72 nets
+     - n/a
+   * - 47
+     - top
+     - 9cd46bb (floorplan 281da23, ECO round ed90b2b), partition run 43's views
+     - ECO round (1,182 hold buffers, 40 leaves raised, 58 delayed) and final
+     - -0.48
+     - -33.29
+     - -0.10
+     - n/a
+     - router 0, antenna 1 net
+     - 8,230,416
+   * - 43
+     - partition, sign-off
+     - 9cd46bb (flow 1dd0214)
+     - ``signoff run``, third ECO round
+     - -0.837
+     - -3.03
+     - +0.033
+     - n/a
+     - 0 (kit deck)
+     - 742,991
+   * - 47
+     - top, sign-off
+     - 9cd46bb (floorplan 281da23, ECO round ed90b2b), partitions of run 43
+     - ``signoff run``
+     - -0.485
+     - -30.5
+     - -0.062
+     - n/a
+     - 12 (TM1.b)
+     - 644,810
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 42), the bench (``bench.rst``), the memory BIST fault tests
+runs 18 to 48), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``) and the hand-off views (``handoff.rst``).

@@ -7,19 +7,16 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Partition after routing, run 41](runs/snp_partition_route_run41.png)
+![The whole block after routing: top run 47 with partition run 43 merged in](runs/luxor_snp_route_run47.png)
 
 **Status: not signed off.** Both levels have a routed database, a GDS and a whole sign-off run
-in every mode. The partition (run 41, second ECO round, excerpt in
-`runs/signoff_snp_partition_run41.txt`): SIGNOFF FAIL, 25 checks passing, among them LVS, DRC,
-IR, antenna, routing, rtl, equivalence, crossings, gate simulation, bench, coverage, mutants
-and power, with setup (-0.579 ns), one memory input's slew and one clock pin's slew failing.
-The top (run 42 with run 41's partitions, excerpt in `runs/signoff_luxor_snp_run42.txt`):
-SIGNOFF FAIL, with slack, clocks and electrical failing, and antenna and levels (the
-partition's own result) open. Every other check passes, among them routing (no router
-violation), DRC, LVS, grid, IR, rtl, gate simulation with BIST through the TAP, crossings,
-equivalence, coverage, mutants and power. The top has had no ECO round. Every miss is a row of
-`signoff/pending`.
+in every mode. The partition (run 43, third ECO round, excerpt in
+`runs/signoff_snp_partition_run43.txt`): SIGNOFF FAIL, with setup alone failing (-0.837 ns at
+10 endpoints, the CMAC's first stage); all 29 other checks pass, among them hold, clocks,
+electrical, LVS, DRC, IR, antenna, routing, rtl, equivalence, crossings, gate simulation,
+bench, BIST faults, coverage, mutants and power. The top (run 47 with run 43's partitions,
+excerpt in `runs/signoff_luxor_snp_run47.txt`): SIGNOFF FAIL, 24 checks passing, among them electrical (slew and load now met), LVS, IR (0.60%), routing (no router violation), grid, power (330.7 mW), gate simulation with BIST through the TAP, BIST faults, equivalence, bench, coverage and mutants; failing are slack (setup -0.485 ns, hold -0.062 ns at the fast corner), clocks (port skew 0.617 ns), 12 TopMetal1 spacing errors over a working memory, one antenna net, and rtl and crossings, which fail on register names of this run's netlist (see below); levels is open on the partition's result. Every miss is a row of
+`signoff/pending` with its figure and cause.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
@@ -31,57 +28,65 @@ figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.579 ns (76 endpoints, TNS -13.9 ns, the CMAC's first stage from the basis read registers); hold and recovery met | open | `signoff run`, run 41 (second ECO round of run 40), flow of d4c5ae5 |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.11 ns at placement, -0.46 ns after the clock tree, -0.83 ns estimated at global route after its repair, -0.50 ns after the first ECO round, -0.49 ns (hold +0.03 ns) after the second, by the flow's count | open | flow runs 40 and 41, commits 68de8dd and d4c5ae5 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup -4.78 ns (114 endpoints, Gram-Schmidt CMAC), hold -1.06 ns at the slow corner and -0.84 ns at the fast (scan paths inside the CMAC), removal -0.050 ns; flow: -0.11 ns after the clock tree, -3.61 ns estimated at global route after its repair, -4.16 ns on the routed database; no ECO round | open | run 42 (RTL 9cd46bb, flow of a119ad2), partition run 41 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.837 ns (10 endpoints, TNS -3.03 ns, the CMAC's first stage from a basis read register); hold +0.033 ns at the fast corner, recovery met | open | `signoff run`, run 43 (third ECO round), flow of 1dd0214 |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.52 ns at placement, -0.79 ns after the clock tree, -1.17 ns estimated at global route after its repair, -0.78, -0.85 and -0.74 ns (TNS -2.86 ns) after the three ECO rounds, by the flow's count | open | flow run 43, commits d38d9fe to 1dd0214 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.485 ns (120 endpoints, TNS -30.5 ns, a carry chain in the inverse square root), hold -0.062 ns at the fast corner (18 inputs of one working memory); was -4.78 and -1.06 ns in run 42. Flow: -0.58 ns after the clock tree, -0.61 ns at global route after repair, -0.48 ns after the ECO round | open | `signoff run`, run 47 (flow of 281da23, ECO round of ed90b2b with run 43's views), partition run 43 |
 | Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae; unchanged in the sign-off benches of runs 41 and 42 |
 | One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
 | Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`, commit 8c44d9d; sign-off gatesim, runs 41 and 42 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 41); top 97.9% and 95.7% (run 42) | met | `signoff run`, runs 41 and 42 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20, run 41); top 26 of 30 (control 15 of 20, run 42) | met | `signoff run`, runs 41 and 42 |
-| Partition utilization 53% | 49% at placement, 53.1% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.0% | met | runs 41 and 42 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine) | met | `scripts/utilization.py`, run 42 |
-| Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 42 |
-| Pins: input west, output east, ring, TAP and clock south | as specified | met | floorplan check on the final databases, runs 41 and 42 |
+| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 43); top 97.9% and 95.7% (run 47) | met | `signoff run`, runs 43 and 47 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20, run 43); top 26 of 30 (control 15 of 20, run 47) | met | `signoff run`, runs 43 and 47 |
+| Partition utilization 53% | 49% at placement, 53.5% final (`scripts/utilization.py` passes, 53 +- 3%); spine 44.1% | met | runs 43 and 47 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off figures, runs 43 and 47 |
+| Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memory stack clear of the snapshot pins | met | floorplan check on the final databases, runs 43 and 47 |
 | Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,468 after synthesis, the planned size (review row C1); 34,576 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 41 |
 | Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 27,935 after synthesis, the planned size (review row C1); 26,046 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 42 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 4.626 ns at most; skew 2.455 ns with the derates and the shared path credited (2.142 ns at one derate), set by a Gram-Schmidt CMAC register (4.626 ns late) against partition 1's correlation memory (2.114 ns early), which share the tree only down to `clk_trunk_spine` | insertion met, skew over | `make clock-report`, runs 41 and 42 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.12% (VSS), top 0.62% (VSS) and 0.55% (VDD), both passing sign-off's ir | met | runs 41 and 42 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 49.3% at worst), top fails: TopMetal2 211% at the south tap at x 3,401.76 um and TopMetal1 122% at a ring via landing at the north edge; trunk script passes the partition, and the top | partition met; top open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 41 and 42 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses, hold met, DRC and LVS pass (run 41); top: setup and hold miss, LVS passes, DRC passes, no router violation (run 42) | open | partition run 41, top run 42 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist (partitions from their RTL) and of the partition's final netlist | met | `signoff run`, runs 42 and 41 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.637 ns at most; skew 1.211 ns with the derates and the shared path credited (0.930 ns at one derate), set by the distributor's registers at the spine's west end (3.637 ns late) against partition 2's CMAC (2.364 ns early); was 4.626 and 2.455 ns in runs 41 and 42 | insertion met, skew over | `make clock-report`, runs 43 and 47 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.147%, top 0.60%, both passing sign-off's ir | met | runs 43 and 47 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | both levels pass: top TopMetal2 58.4% of the bound at a VDD band beside a tap (run 42: 211%), TopVia2 36.4%, TopMetal1 47.3%; partition passes; trunk script passes both levels | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 43 and 47 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses, hold met, DRC and LVS pass (run 43); top: setup and hold miss, LVS passes, DRC fails 12 TopMetal1 spacing errors, no router violation (run 47) | open | partition run 43, top run 47 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, runs 47 and 43 |
 | Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, RTL 9cd46bb (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
-simulation (`make scan-flush SCAN_STAGE=final`) passes through the four chains of run 41's
-final partition netlist and through all 20 chains of the top's final netlist (run 42, with run
-41's partitions). The four-state reset simulation (`scripts/xcheck.sh`) passes on the RTL.
+simulation (`make scan-flush SCAN_STAGE=final`) passes through the four chains of run 43's
+final partition netlist and through all 20 chains of the top's final netlist (run 47, with run
+43's partitions). The four-state reset simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- Top timing. The Gram-Schmidt unit's CMAC is spread over the spine on both sides of the
-  working memories, so its nets run round them (up to 0.52 pF, 2.75 ns through one
-  single-strength gate), and its clock leaves do too, which gives the hold misses on its scan
-  paths. The top has had no ECO round, so its hold, slew, load and antennas (97 nets) are not
-  repaired. The CMAC should be kept on one side of the memories (a region or a placement
-  blockage) and the top given its ECO round. The top's hold repair at global route did not
-  finish its first iteration in 30 minutes, and its antenna repair there ran 15 minutes past
-  its first 88 diodes; both are left to the ECO round.
-- Top supply EM: run 42's taps (6 um strap ends) and the partition straps under them carried up
-  to twice their bound. The taps, ring and strap ends are now sized from the tap current, and
-  `make grid-estimate` on run 42's database puts every shape at 56% of the bound at most; a top
-  run routed with this grid has not been signed off yet.
-- Partition: the CMAC's first stage still misses setup by 0.58 ns (wire from the basis read
-  registers in the channel), one basis memory input is 60 ps over its slew limit, and one clock
-  pin in the channel has 168 ps of slew at the typical corner.
-- Review rows C2, C3 and C8 of `doc/design_review.rst` are open (C1 closed by correcting the
-  planned size, C5 and C6 fixed, C4 and C7 answered in the documents).
-- Flat timing across the hierarchy (runs 41 and 42 joined): setup -4.926 ns (TNS -306.9 ns)
-  in func and mbist at the slow corner, hold -1.106 ns at the slow corner and -0.863 ns at the
-  fast in every mode, shift meets setup, no unconstrained endpoint (`make flat-timing`).
-- The top's `rtl` check still compares 191 of 12,568 points (the Booth multipliers' stages) by
-  20,000 random cycles only, not by proof, as the tool notes.
+- Partition setup: the CMAC's first stage misses by 0.837 ns at 10 endpoints. Three ECO rounds
+  and the clock-leaf balancing took the failing endpoints from 76 to 10, but the path is about
+  6.7 ns of gates from the channel's read registers through the operand select and the first
+  adder, and the next stage has 0.16 ns to spare. The fix left is an RTL change (a register
+  after the operand select, checked against the 272-cycle bound) or holding the first stage in
+  the channel; neither was tried.
+- Top setup: a carry chain of about 40 NAND stages in the inverse square root (-0.485 ns, 120
+  endpoints) needs the parallel-prefix map in synthesis or a register. Top hold: 18 inputs of
+  one working memory are 62 ps short at the fast corner after the ECO round's hold repair.
+- Clock skew (flat, 1.211 ns against 0.7) and the top's port skew (0.617 ns against 0.5) are set
+  by the distributor's and the working memories' registers at the spine's west end, which the
+  top's tree reaches through its longest branch from the centre. The trunk needs a branch to
+  the west end. The partitions' memories no longer set it (review rows C2 and C3 closed).
+- Two failures of top run 47, crossings and rtl, come from its netlist's names: synthesis had
+  enumerated registers with the logic cells, so three registers stored inverted lost the names
+  that sign-off knows them by. Synthesis now leaves registers out (b72bf6e); no top run with it
+  was signed off yet. One antenna net (`scan_en`) remains at the top.
+- Flat timing across the hierarchy (runs 43 and 47 joined): setup -1.016 ns (TNS -129.8 ns) in
+  func and mbist at the slow corner, hold -0.092 ns at the fast corner in func and shift; shift
+  meets setup; no unconstrained endpoint (`make flat-timing`).
+- Review rows F9 (96 shared partition nets span the working memory stack and turn round its
+  east end) and C8 of `doc/design_review.rst` are open.
+- The top was routed with partition run 41's views and taken through its ECO round by script
+  with run 43's, whose abstract is the same; `make` would rebuild the top from its floorplan on
+  a change of views. The flow's `final.gds` of the top joins same-named cells of the partition
+  and the top (177 partition cells differ from the partition's own stream-out); the hand-off GDS
+  (`make handoff`) is streamed again without that fault, and neither has been through DRC or LVS
+  as a whole, since both decks treat the partitions as black boxes.
+- The top's `rtl` check compares 191 of 12,568 points (the Booth multipliers' stages) by 20,000
+  random cycles only, not by proof, as the tool notes.
 - The top stands close to its mutant bar. One survivor is the order FIFO's pop condition for
   a stage that the report does not name. At stage 12 or above it can never show, and at a
   stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
