@@ -508,11 +508,12 @@ handoff-reports:
 	python3 scripts/ir_report.py $(SIGNOFF_RUNS)/luxor_snp $(SIGNOFF_RUNS)/snp_partition --report $(HANDOFF)/ir.txt \
 		> $(HANDOFF)/ir.log 2>&1; $(call handoff_verdict,ir_report,$(HANDOFF)/ir.txt,$(HANDOFF)/ir.log)
 	{ echo "$(call handoff_note,scripts/ir_report.py)"; echo; cat $(HANDOFF)/ir.txt; } > runs/handoff_ir_drop.txt
-	rm -f $(BUILD)/flat/clock_report.log
+	rm -f $(BUILD)/flat/clock_report.slow.log $(BUILD)/flat/clock_report.fast.log
 	-$(MAKE) --no-print-directory clock-report > $(HANDOFF)/clock_report.make.log 2>&1
-	$(call handoff_verdict,clock_report,$(BUILD)/flat/clock_report.log,$(HANDOFF)/clock_report.make.log)
+	$(call handoff_verdict,clock_report,$(BUILD)/flat/clock_report.slow.log,$(HANDOFF)/clock_report.make.log)
+	$(call handoff_verdict,clock_report,$(BUILD)/flat/clock_report.fast.log,$(HANDOFF)/clock_report.make.log)
 	{ echo "$(call handoff_note,make clock-report: scripts/clock_report.tcl)"; echo; \
-		grep -v "^OpenSTA\|^Copyright\|^License\|^This is free\|^under certain\|^This program comes" $(BUILD)/flat/clock_report.log; } \
+		grep -hv "^OpenSTA\|^Copyright\|^License\|^This is free\|^under certain\|^This program comes" $(BUILD)/flat/clock_report.slow.log $(BUILD)/flat/clock_report.fast.log; } \
 		> runs/handoff_insertion_delay.txt
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)$$" runs/handoff_supply_em.txt runs/handoff_ir_drop.txt runs/handoff_insertion_delay.txt
 
