@@ -10,7 +10,7 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below come from partition run 41, top run 42 and their sign-off runs, which are
+The figures below come from partition run 43, top run 47 and their sign-off runs, which are
 not signed off (see the README's status). They will be replaced by those of the final
 databases, which ``make handoff`` reads in the same way.
 
@@ -105,14 +105,14 @@ channel below the block, and note that the south VSS tap at x 1,881.12 um lies o
 Supply
 ======
 
-The block's grid is fed only through its taps, which are the ends of TopMetal2 straps at the
-north and south edges, 6 x 10 um each. The chip's grid must reach every tap with TopMetal2 of
-at least the strap's width, since the taps share the block's current as the table shows. The
-currents are at 1.25 times the workload's power, which is the peak power (``make handoff``,
-runs 41 and 42, ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of
-the SRAMs and on the partitions' power at their own level, so they are estimates.
+The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
+north and south edges, each midway between two of the block's straps of its net, so that its
+current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
+power, which is the peak power (``make handoff``, runs 43 and 47,
+``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
+the partitions' power at their own level, so they are estimates.
 
-.. list-table:: Supply taps (TopMetal2, 6 x 10 um)
+.. list-table:: Supply taps (TopMetal2, 24 x 10.5 um)
    :header-rows: 1
    :widths: 12 12 20 20 36
 
@@ -120,68 +120,67 @@ the SRAMs and on the partitions' power at their own level, so they are estimates
      - Edge
      - Centre x (um)
      - Current (mA)
-     - Use of the EM bound
-   * - ``VSS``
-     - south
-     - 360.48
-     - 82.8
-     - 206%
+     - Of the EM bound of a feed as wide as the tap
    * - ``VDD``
-     - north
-     - 392.16
-     - 56.9
-     - 141%
-   * - ``VSS``
-     - north
+     - south
      - 1,120.80
-     - 77.9
-     - 193%
+     - 82.1
+     - 116%
    * - ``VDD``
      - south
-     - 1,152.48
-     - 69.4
-     - 172%
-   * - ``VDD``
-     - north
-     - 1,849.44
-     - 59.1
-     - 146%
-   * - ``VSS``
-     - south
-     - 1,881.12
-     - 19.9
-     - 49%
-   * - ``VDD``
-     - south
-     - 2,609.76
-     - 82.3
-     - 204%
-   * - ``VSS``
-     - north
      - 2,641.44
-     - 79.7
-     - 198%
+     - 75.3
+     - 107%
    * - ``VDD``
      - north
-     - 3,370.08
-     - 77.8
-     - 193%
+     - 1,881.12
+     - 65.4
+     - 93%
+   * - ``VDD``
+     - north
+     - 3,401.76
+     - 61.1
+     - 87%
+   * - ``VDD``
+     - north
+     - 360.48
+     - 60.6
+     - 86%
+   * - ``VSS``
+     - north
+     - 1,152.48
+     - 73.4
+     - 104%
+   * - ``VSS``
+     - north
+     - 2,609.76
+     - 72.9
+     - 103%
    * - ``VSS``
      - south
-     - 3,401.76
-     - 85.2
-     - 211%
+     - 3,370.08
+     - 69.4
+     - 98%
+   * - ``VSS``
+     - south
+     - 392.16
+     - 68.3
+     - 97%
+   * - ``VSS``
+     - south
+     - 1,849.44
+     - 60.4
+     - 86%
 
-The taps carry 345.5 mA of each net together, which matches the block's power over 1.2 V
-(345.8 mA). They do not share it evenly: the ``VSS`` tap at x 1,881.12 um, over the clock pin,
-carries 19.9 mA, and the others 57 to 85 mA. Nine of the ten taps are over their EM bound (70%
-of the technology's DC limit derated to 60%), up to 2.11 times in the 6 um strap end, and so
-are the via landings of the block's TopMetal1 ring (1.22 times). This is an open miss of the
-block's own EM check (run 42). The chip's wiring to the taps cannot relieve it, since the bound
-is exceeded inside the block's strap ends.
+The taps carry 344.4 mA of ``VDD`` and 344.5 mA of ``VSS`` together, which matches the block's
+power over 1.2 V (344.8 mA). Inside the block every shape is within its EM bound (TopMetal2 at
+58.4% of it at worst, beside a tap, and TopVia2 at 36.4%), since each tap's current divides at
+the tap. A chip feed that enters a tap from one side carries the whole current, and four taps
+carry more than a feed of the tap's own 24 um width may (up to 116%). The chip's grid should
+therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 41 and 42).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 43 and 47).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -193,13 +192,13 @@ The two levels' drops add, and the chip's grid up to the taps has the rest of th
      - Partition
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.693%
-     - 0.061%
-     - 0.754%
+     - 0.324%
+     - 0.066%
+     - 0.390%
    * - ``VSS``
-     - 0.772%
-     - 0.153%
-     - 0.925%
+     - 0.744%
+     - 0.184%
+     - 0.928%
 
 
 Clocks
@@ -226,7 +225,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report``, runs 41 and 42,
+constraints at the pin (``make clock-report``, runs 43 and 47,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -238,26 +237,27 @@ constraints at the pin (``make clock-report``, runs 41 and 42,
      - Latest (ns)
      - Mean (ns)
    * - top flops (3,292)
-     - 2.511
-     - 4.626
-     - 3.192
+     - 2.367
+     - 3.637
+     - 2.968
    * - top SRAMs (2)
-     - 2.379
-     - 3.317
-     - 2.992
+     - 2.908
+     - 3.327
+     - 3.298
    * - partition flops (4 x 4,356)
-     - 2.327
-     - 3.182
-     - 2.792 to 2.809
+     - 2.364
+     - 3.125
+     - 2.845 to 2.897
    * - partition SRAMs (4 x 3)
-     - 2.114
-     - 2.715
-     - 2.591 to 2.608
+     - 2.490
+     - 3.128
+     - 2.984 to 3.035
 
-The latest sink is at 4.626 ns, within the 5.1 ns that the specification allows, but the skew
-is 2.512 ns with derates (2.250 ns at one derate) against 0.7 ns. The Gram-Schmidt unit's
-multiplier registers are the latest and the partitions' correlation memories the earliest.
-This miss is open in the block's own records.
+The latest sink is at 3.637 ns, within the 5.1 ns that the specification allows, but the skew
+is 1.211 ns with derates and the shared path credited (0.930 ns at one derate) against 0.7 ns.
+The distributor's and the working memories' registers at the spine's west end are the latest,
+and partition flops the earliest. At the fast corner the insertion delay is 1.724 ns and the skew
+0.668 ns. The skew miss is open in the block's own records.
 
 The timing models carry each clock pin's insertion delay as its minimum and maximum clock
 tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
@@ -275,19 +275,19 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 1.611 to 4.112
-     - 1.055 to 2.899
-     - 0.751 to 2.171
+     - 1.761 to 3.160
+     - 1.147 to 2.144
+     - 0.809 to 1.559
    * - ``ring_clk``
-     - 0.997 to 1.355
-     - 0.703 to 0.970
-     - 0.524 to 0.735
+     - 0.689 to 1.054
+     - 0.486 to 0.741
+     - 0.363 to 0.554
    * - ``tck``
-     - 0.885 to 1.182
-     - 0.625 to 0.862
-     - 0.467 to 0.664
+     - 0.907 to 0.992
+     - 0.644 to 0.704
+     - 0.482 to 0.528
 
-The ``clk`` minimum of the model (1.611 ns at slow) is lower than the flat one (2.114 ns at
+The ``clk`` minimum of the model (1.761 ns at slow) is lower than the flat one (2.364 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 
@@ -494,7 +494,7 @@ run is started from the TAP or from the ring and may be started during traffic:
    ``BIST_CONTROL``). Fail is 1 if any SRAM miscompared. ``cycles`` is the run's length.
 
 A run through the TAP during traffic takes 6,908 ``clk`` cycles in the testbench and in the
-gate simulation of the final netlists at sign-off (runs 41 and 42), against the 20,000 that the
+gate simulation of the final netlists at sign-off (runs 43 and 47), against the 20,000 that the
 specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays low,
 the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic resumes
 by itself when ``in_ready`` rises after the run.
@@ -510,7 +510,8 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - pass at both levels (runs 41 and 42). The kit's SRAMs are black boxes at both
+     - LVS passes at both levels (runs 43 and 47); DRC passes in the partition and fails at the
+       top on 12 TopMetal1 spacing errors over a working memory. The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
@@ -521,10 +522,10 @@ What was and was not checked
        slow, typical and fast corners, one corner per session. Within the block the top
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
-     - not met at run 42: setup -4.78 ns and hold -1.06 ns at the top, setup -0.579 ns in the
-       partition. The model carries these paths inside the block.
+     - not met at runs 43 and 47: setup -0.485 ns and hold -0.062 ns (fast corner) at the top,
+       setup -0.837 ns in the partition. The model carries these paths inside the block.
    * - Insertion delay and skew
-     - flat, at the slow corner only. The insertion delay is met and the skew is not.
+     - flat, at the slow and fast corners. The insertion delay is met and the skew is not.
    * - EM and IR
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
