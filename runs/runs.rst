@@ -935,9 +935,19 @@ was made during the first session.
      - n/a
      - 12 (TM1.b)
      - 644,810
+   * - 49
+     - top, sign-off
+     - 9cd46bb (flow b72bf6e, make from synthesis), partitions of run 43
+     - ``signoff run``
+     - -0.083
+     - -0.22
+     - met
+     - 194 (global route)
+     - 12 (TM1.b)
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 48), the bench (``bench.rst``), the memory BIST fault tests
+runs 18 to 49), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``) and the hand-off views (``handoff.rst``).

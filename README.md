@@ -7,16 +7,23 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The whole block after routing: top run 47 with partition run 43 merged in](runs/luxor_snp_route_run47.png)
+![The whole block after routing: top run 49 with partition run 43 merged in](runs/luxor_snp_route_run49.png)
 
 **Status: not signed off.** Both levels have a routed database, a GDS and a whole sign-off run
 in every mode. The partition (run 43, third ECO round, excerpt in
 `runs/signoff_snp_partition_run43.txt`): SIGNOFF FAIL, with setup alone failing (-0.837 ns at
-10 endpoints, the CMAC's first stage); all 29 other checks pass, among them hold, clocks,
-electrical, LVS, DRC, IR, antenna, routing, rtl, equivalence, crossings, gate simulation,
-bench, BIST faults, coverage, mutants and power. The top (run 47 with run 43's partitions,
-excerpt in `runs/signoff_luxor_snp_run47.txt`): SIGNOFF FAIL, 24 checks passing, among them electrical (slew and load now met), LVS, IR (0.60%), routing (no router violation), grid, power (330.7 mW), gate simulation with BIST through the TAP, BIST faults, equivalence, bench, coverage and mutants; failing are slack (setup -0.485 ns, hold -0.062 ns at the fast corner), clocks (port skew 0.617 ns), 12 TopMetal1 spacing errors over a working memory, one antenna net, and rtl and crossings, which fail on register names of this run's netlist (see below); levels is open on the partition's result. Every miss is a row of
-`signoff/pending` with its figure and cause.
+10 endpoints, the CMAC's first stage); all 29 other checks pass. The top (run 49, built by `make`
+from b72bf6e with run 43's partitions, excerpt in `runs/signoff_luxor_snp_run49.txt`): SIGNOFF
+FAIL, 28 checks passing, among them hold, clocks (port skew and slew), electrical, antenna, rtl,
+crossings, LVS, IR, routing, gate simulation with BIST, BIST faults, coverage and mutants;
+failing are setup (-0.083 ns at 3 endpoints, from partition 0's `init_busy` into a counter of
+the core configuration) and 12 TopMetal1 spacing errors over the working memories; levels is
+open on the partition's result. Run 47 (`runs/signoff_luxor_snp_run47.txt`) was the step before.
+Every miss is a row of `signoff/pending` with its figure and cause. The tables below still give
+run 47's top figures where run 49's differ: setup -0.083 ns (run 49) against -0.485 ns (run 47),
+hold met (run 49), flat skew 1.018 ns and insertion delay 3.402 ns (run 49, `make
+clock-report`), flat timing setup -1.165 ns (core configuration counter) with hold met at every
+corner (run 49), EM TopMetal2 59.0% (run 49).
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
