@@ -14,7 +14,11 @@ snp_partition_HARDENED :=
 snp_partition_TOP_SIGNAL_LAYER := Metal5
 snp_partition_PLACE_DENSITY := 0.60
 snp_partition_KEEP_MODULES :=
-snp_partition_ARITHMETIC :=
+# Booth multipliers, and the complex MAC's operand sums and partial
+# products mapped as units of their own (see the synthesis script)
+snp_partition_ARITHMETIC := -booth
+snp_partition_MAPPING_UNITS := mac_operand_sums rtl/partition/snp_complex_mac.v:7[456].* \
+	mac_products rtl/partition/snp_complex_mac.v:12[0-5].*
 snp_partition_ARRAYS :=
 
 # Top, with the partition as a hardened block
@@ -25,6 +29,7 @@ luxor_snp_TOP_SIGNAL_LAYER := TopMetal1
 luxor_snp_PLACE_DENSITY := 0.60
 luxor_snp_KEEP_MODULES := *
 luxor_snp_ARITHMETIC := -booth -arith_tree
+luxor_snp_MAPPING_UNITS :=
 luxor_snp_ARRAYS := -nowiden
 # The top's detailed route stops after 20 iterations at most, so that a
 # route that does not converge still leaves a database and its report.
@@ -72,11 +77,11 @@ endef
 
 define level_rules
 $(BUILD)/$(1)/1_synth.sum: $$($(1)_RTL) flow/synth.tcl flow/abc.script flow/abc.constr FORCE
-	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS) $($(1)_KEEP_MODULES) $($(1)_ARITHMETIC) $($(1)_ARRAYS))
+	$$(call checksum,$($(1)_MACROS) $($(1)_HARDENED) $(CLOCK_PERIOD_PS) $($(1)_KEEP_MODULES) $($(1)_ARITHMETIC) $($(1)_ARRAYS) $($(1)_MAPPING_UNITS))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	LEVEL=$(1) OUTPUT=$$@ MACROS="$($(1)_MACROS) $(foreach block,$($(1)_HARDENED),$($(block)_MACROS))" \
 		HARDENED="$($(1)_HARDENED)" KEEP_MODULES="$($(1)_KEEP_MODULES)" \
-		ARITHMETIC="$($(1)_ARITHMETIC)" \
+		ARITHMETIC="$($(1)_ARITHMETIC)" MAPPING_UNITS="$($(1)_MAPPING_UNITS)" \
 		ARRAYS="$($(1)_ARRAYS)" \
 		RTL_FILES="$$($(1)_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 		yosys -q -c flow/synth.tcl -l $(BUILD)/$(1)/1_synth.log > /dev/null

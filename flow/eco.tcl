@@ -39,7 +39,9 @@ flow_slew_limit
 repair_design
 repair_memory_inputs 0.45
 size_reset_tree
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
+# Setup is repaired with a margin: the flow's own extraction read top run
+# 49 0.12 ns better than sign-off's (+0.04 ns against -0.083 ns)
+repair_timing -setup -setup_margin 0.15 -max_passes 5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
 # Hold buffers can sit far from their loads: two in run 35 drove 390 fF

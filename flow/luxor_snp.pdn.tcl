@@ -33,6 +33,40 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal2}
 
 pdngen
 
+# Signal keep-out on TopMetal1 around the memory grid's via stacks. The
+# stream-out draws each Metal5-to-TopMetal1 array of a stack with a 6.0 x
+# 2.94 um TopMetal1 pad, wider than the 5.82 um that the router reads in
+# the database, and TopMetal1 signal wires on the next track then stood
+# 1.58 um from it against the 1.64 um of TM1.b (top runs 47 and 49, 12
+# errors over the working memories). The keep-out is that pad grown by the
+# spacing on every side.
+set tm1_space 1.64
+foreach memory [$block getInsts] {
+    if {[[$memory getMaster] getName] ne "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        continue
+    }
+    set outline [$memory getBBox]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"
+                        || ![string match via5_6_* [[$box getBlockVia] getName]]} {
+                    continue
+                }
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} {
+                    continue
+                }
+                set half_x [ord::microns_to_dbu [expr {3.0 + $tm1_space}]]
+                set half_y [ord::microns_to_dbu [expr {1.47 + $tm1_space}]]
+                odb::dbObstruction_create $block $topmetal1 [expr {$x - $half_x}] [expr {$y - $half_y}] \
+                    [expr {$x + $half_x}] [expr {$y + $half_y}]
+            }
+        }
+    }
+}
+
 # Edge rings and taps. Each edge strip holds a VDD band on TopMetal2 along
 # the die edge and a VSS band on TopMetal1 under it and beyond it. The VDD
 # straps run into their band, the VSS straps stop short of it and drop onto

@@ -59,6 +59,27 @@ if {$::env(KEEP_MODULES) ne "*"} {
 # accumulator at about 12 ns. A level may ask for Booth multipliers and
 # adder trees as well.
 synth -top $level {*}$::env(ARITHMETIC) -run :fine
+
+# Arithmetic that ABC maps as a unit of its own, each unit named with the
+# source lines of its operators. In one flat level, area recovery relaxes
+# every cone up to the level's deepest one (the complex MAC's 48-bit
+# accumulate, 6.87 ns unplaced), and so the MAC's operand sums, which follow
+# the operand select, and its partial products were left no room for their
+# wires: partition run 43 missed setup by 0.84 ns at the first stage and by
+# 0.29 ns at the second. Mapped as units, their cones are relaxed only up
+# to the unit's own deepest one, and the operand sum reaches its register
+# 1.24 ns earlier unplaced.
+foreach {unit sources} $::env(MAPPING_UNITS) {
+    set patterns {}
+    foreach source [split $sources ,] {
+        lappend patterns a:src=$source
+    }
+    select -set $unit {*}$patterns
+    setattr -set submod "\"$unit\"" @$unit
+}
+if {$::env(MAPPING_UNITS) ne ""} {
+    submod
+}
 synth -top $level -run fine: -extra-map +/choices/kogge-stone.v
 opt -purge
 
