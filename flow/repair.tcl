@@ -3,8 +3,9 @@
 # repair_timing can string dozens of rebuffer cells on a side path and then
 # fail on it: every rebuffer cell that follows another one goes, and the
 # repair runs again without buffering. Without names remove_buffers strips
-# every buffer, so it runs only on a list.
-proc remove_rebuffer_chains {} {
+# every buffer, so it runs only on a list. In an ECO round the caller's
+# repair follows on the extracted parasitics (extracted = 1).
+proc remove_rebuffer_chains {{extracted 0}} {
     set chained {}
     foreach inst [get_cells -quiet rebuffer*] {
         set name [get_full_name $inst]
@@ -18,7 +19,9 @@ proc remove_rebuffer_chains {} {
     }
     set chained [lsort -unique $chained]
     puts "repair: [llength $chained] chained rebuffer cells removed"
-    if {[llength $chained]} {
+    if {[llength $chained] && $extracted} {
+        remove_buffers {*}$chained
+    } elseif {[llength $chained]} {
         remove_buffers {*}$chained
         estimate_parasitics -placement
         repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering

@@ -104,3 +104,48 @@ multiplier paths out. Run 15 then showed the inverse square root's phase decode 
 37-bit normalizing shift. Run 17 selects the inner product into a register one phase ahead,
 which leaves the top 0.27 ns short, on two scan outputs of the partitions and a few multiplier
 bits. The partition stays flat without Booth multipliers.
+
+Partition run 50: the MAC's arithmetic as mapping units
+=======================================================
+
+Partition run 43 missed setup on two stages of the complex MAC at sign-off: 0.84 ns from a
+basis read register through the operand select into the operand sum ``sum_a1``, and 0.29 ns
+from ``a_real1`` into the partial product ``second_high2``. In the flat netlist the operand sum
+was a ripple of about 20 gates behind the select. ABC took the level's deepest cone (the MAC's
+48-bit saturating accumulate, 6.87 ns unplaced at the slow corner) as its required time and
+area-recovered every other cone up to it, so the operand sum, which synthesis had built as a
+Kogge-Stone tree, came out of mapping as a chain of about 20 gates and left no room for the wires
+from the basis channel. A delay target for ``map`` did not help: the accumulate cannot meet a tighter one, and
+ABC then keeps the level's best delay as the target.
+
+The partition now names two mapping units by the source lines of their operators
+(``MAPPING_UNITS`` in the Makefile): the MAC's operand sums and its six partial products. The
+synthesis script moves their cells into modules of their own before mapping, so each is
+relaxed only up to its own deepest cone, and flattens them back afterwards. The partition also
+asks for Booth multipliers now. Slack of the unplaced netlists at the slow corner, with an ideal
+clock and no wires (OpenSTA on the synthesized netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Run 43 synthesis (ns)
+     - Run 50 synthesis (ns)
+   * - ``u_complex_mac.sum_a1[17]``
+     - 1.233
+     - 2.469
+   * - ``u_complex_mac.second_high2[25]``
+     - 0.934
+     - 1.466
+   * - ``u_complex_mac.acc_imag[40]``
+     - 0.063
+     - 1.087
+   * - ``sequencer_matrix_data[35]``
+     - 0.526
+     - 0.670
+   * - worst of the level
+     - 0.063
+     - 0.670
+   * - cells, cell area
+     - 44,471, 584,240 um2
+     - 43,466, 578,606 um2
