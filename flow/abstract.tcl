@@ -54,9 +54,13 @@ if {$::env(VIEW) eq "lef"} {
     }
     read_constraints
     set_layer_parasitics
+    # The extractor's parasitics reach the timer only through its SPEF:
+    # annotated directly, they left the view without wires, and partition
+    # run 43's slow view gave init_busy 2.39 ns from the clock where the
+    # partition's own timing on sign-off's parasitics reads 3.35 ns (the
+    # top's flat timing showed the difference as a 1.1 ns setup miss)
     if {$::env(SOURCE_STAGE) eq "final"} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        extract_all_corners $build/abstract.$::env(VIEW).spef
     } else {
         estimate_parasitics -placement
     }
