@@ -20,7 +20,22 @@ proc remove_rebuffer_chains {{extracted 0}} {
     set chained [lsort -unique $chained]
     puts "repair: [llength $chained] chained rebuffer cells removed"
     if {[llength $chained] && $extracted} {
+        # The joined nets keep the wires of one of their parts, which the
+        # global router reads as their route: those wires go
+        set nets {}
+        foreach name $chained {
+            foreach pin [get_pins -of_objects [get_cells $name]] {
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
         remove_buffers {*}$chained
+        set block [ord::get_db_block]
+        foreach name [lsort -unique $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     } elseif {[llength $chained]} {
         remove_buffers {*}$chained
         estimate_parasitics -placement
