@@ -39,7 +39,7 @@ luxor_snp_ARRAYS := -nowiden
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_FINAL_SOURCE := 7_eco
 snp_partition_ROUTE_END_ITER :=
-snp_partition_FINAL_SOURCE := 7_eco4
+snp_partition_FINAL_SOURCE := 7_eco3
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
@@ -151,14 +151,6 @@ $(BUILD)/$(1)/7_eco3.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/eco.tcl f
 $(BUILD)/$(1)/7_eco3.odb: $(BUILD)/$(1)/7_eco3.sum
 	ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 $$(call openroad,$(1),flow/eco.tcl,7_eco3)
 
-# A fourth round, after which rebuffer chains go in every round (partition
-# run 50: five single-strength rebuffer cells in a row on its worst path)
-$(BUILD)/$(1)/7_eco4.sum: $(BUILD)/$(1)/7_eco3.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
-		constraints/$(1).func.sdc FORCE
-	$$(call checksum,$(call settings,$(1)))
-$(BUILD)/$(1)/7_eco4.odb: $(BUILD)/$(1)/7_eco4.sum
-	ECO_SOURCE=7_eco3 ECO_STAGE=7_eco4 $$(call openroad,$(1),flow/eco.tcl,7_eco4)
-
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)) $($(1)_FINAL_SOURCE))
@@ -170,13 +162,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
 		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
 		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-eco4 $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
 $(1)-eco2: $(BUILD)/$(1)/7_eco2.odb
 $(1)-eco3: $(BUILD)/$(1)/7_eco3.odb
-$(1)-eco4: $(BUILD)/$(1)/7_eco4.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb

@@ -39,14 +39,6 @@ flow_slew_limit
 repair_design
 repair_memory_inputs 0.45
 size_reset_tree
-# Chains of rebuffer cells from earlier repairs go first: partition run 50
-# kept 88 such cells after two rounds, five single-strength ones in a row
-# (0.54 ns) on its worst path. The joined nets are routed globally again
-# before the repair, which found no route to their new pins (GRT-0703).
-remove_rebuffer_chains 1
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-
 # Setup is repaired with a margin: the flow's own extraction read top run
 # 49 0.12 ns better than sign-off's (+0.04 ns against -0.083 ns)
 repair_timing -setup -setup_margin 0.15 -max_passes 5 -skip_pin_swap

@@ -3,9 +3,8 @@
 # repair_timing can string dozens of rebuffer cells on a side path and then
 # fail on it: every rebuffer cell that follows another one goes, and the
 # repair runs again without buffering. Without names remove_buffers strips
-# every buffer, so it runs only on a list. In an ECO round the caller's
-# repair follows on the extracted parasitics (extracted = 1).
-proc remove_rebuffer_chains {{extracted 0}} {
+# every buffer, so it runs only on a list.
+proc remove_rebuffer_chains {} {
     set chained {}
     foreach inst [get_cells -quiet rebuffer*] {
         set name [get_full_name $inst]
@@ -19,24 +18,7 @@ proc remove_rebuffer_chains {{extracted 0}} {
     }
     set chained [lsort -unique $chained]
     puts "repair: [llength $chained] chained rebuffer cells removed"
-    if {[llength $chained] && $extracted} {
-        # The joined nets keep the wires of one of their parts, which the
-        # global router reads as their route: those wires go
-        set nets {}
-        foreach name $chained {
-            foreach pin [get_pins -of_objects [get_cells $name]] {
-                lappend nets [get_full_name [get_nets -of_objects $pin]]
-            }
-        }
-        remove_buffers {*}$chained
-        set block [ord::get_db_block]
-        foreach name [lsort -unique $nets] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    } elseif {[llength $chained]} {
+    if {[llength $chained]} {
         remove_buffers {*}$chained
         estimate_parasitics -placement
         repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering
