@@ -945,6 +945,36 @@ was made during the first session.
      - 194 (global route)
      - 12 (TM1.b)
      - n/a
+   * - 50
+     - partition
+     - 9cd46bb (flow 041b673, make from synthesis; MAC arithmetic as mapping units)
+     - third ECO round, final
+     - -0.33
+     - -1.18
+     - +0.05
+     - n/a
+     - 0
+     - 738,830
+   * - 50
+     - partition, sign-off
+     - 9cd46bb (flow 041b673; views of ec66ffc)
+     - ``signoff run``
+     - -0.274
+     - -1.02
+     - +0.018
+     - n/a
+     - 0
+     - 738,830
+   * - 50
+     - top, sign-off
+     - 9cd46bb (flow 041b673, make from synthesis; TopMetal1 keep-out), partitions of run 43
+     - ``signoff run`` (probe; run 43's views had no wires)
+     - -0.194
+     - -0.77
+     - +0.012
+     - n/a
+     - 0
+     - 633,420
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

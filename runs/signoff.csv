@@ -16,15 +16,15 @@ luxor_snp,timed_endpoints,33607
 luxor_snp,wire_length_um,3.36797e+06
 snp_partition,bench_mbist_cycles,6908
 snp_partition,bench_snapshot_interval_cycles,63.46
-snp_partition,cell_area_um2,742991
+snp_partition,cell_area_um2,738835
 snp_partition,core_area_um2,1.87116e+06
 snp_partition,die_area_um2,1.87116e+06
 snp_partition,excepted_endpoints,0
 snp_partition,exceptions,8
-snp_partition,hold_slack_ns,0.033322
+snp_partition,hold_slack_ns,0.018172
 snp_partition,period_ns,7.142
-snp_partition,power_mw,70.602
-snp_partition,setup_slack_ns,-0.83656
-snp_partition,synth_cells,44468
-snp_partition,timed_endpoints,30067
-snp_partition,wire_length_um,2.8457e+06
+snp_partition,power_mw,70.1588
+snp_partition,setup_slack_ns,-0.27442
+snp_partition,synth_cells,43463
+snp_partition,timed_endpoints,30073
+snp_partition,wire_length_um,2.8494e+06
