@@ -975,6 +975,36 @@ was made during the first session.
      - n/a
      - 0
      - 633,420
+   * - 51
+     - top
+     - 9cd46bb (flow ec66ffc, make from synthesis), views of partition run 50
+     - ECO round, final
+     - -0.23
+     - -2.64
+     - -0.25
+     - n/a
+     - 0
+     - n/a
+   * - 51
+     - top, sign-off
+     - 9cd46bb (flow ec66ffc), partitions of run 50
+     - ``signoff run``
+     - -0.316
+     - -5.12
+     - -0.197
+     - n/a
+     - 0
+     - 641,800
+   * - 52
+     - top
+     - run 51's database, a second ECO round by script
+     - second ECO round (not kept)
+     - -0.56
+     - -8.26
+     - -0.07
+     - n/a
+     - n/a
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

@@ -1,19 +1,19 @@
 name,figure,value
 luxor_snp,bench_mbist_cycles,6908
 luxor_snp,bench_snapshot_interval_cycles,63.46
-luxor_snp,cell_area_um2,638261
+luxor_snp,cell_area_um2,641800
 luxor_snp,core_area_um2,9.17881e+06
 luxor_snp,die_area_um2,9.41328e+06
-luxor_snp,excepted_endpoints,6426
+luxor_snp,excepted_endpoints,6420
 luxor_snp,exceptions,36
-luxor_snp,hold_slack_ns,0.045062
+luxor_snp,hold_slack_ns,-0.196774
 luxor_snp,max_delays_ns,7
 luxor_snp,period_ns,7.142
-luxor_snp,power_mw,330.856
-luxor_snp,setup_slack_ns,-0.082745
+luxor_snp,power_mw,329.351
+luxor_snp,setup_slack_ns,-0.315882
 luxor_snp,synth_cells,27935
-luxor_snp,timed_endpoints,33607
-luxor_snp,wire_length_um,3.36797e+06
+luxor_snp,timed_endpoints,33604
+luxor_snp,wire_length_um,3.3619e+06
 snp_partition,bench_mbist_cycles,6908
 snp_partition,bench_snapshot_interval_cycles,63.46
 snp_partition,cell_area_um2,738835
