@@ -12,7 +12,11 @@ and how the block works in the specification.
 
 The figures below come from partition run 43, top run 47 and their sign-off runs, which are
 not signed off (see the README's status). They will be replaced by those of the final
-databases, which ``make handoff`` reads in the same way.
+databases, which ``make handoff`` reads in the same way. Later runs (partition run 50, top run
+51) are recorded in ``runs/clock_and_route.rst`` and have not been through ``make handoff``.
+Top run 47 was built against partition views that lacked their wires (the partitions' outputs
+about 1 ns early), so its block timing figures below are optimistic; run 51 is the first top
+timed on corrected views.
 
 
 Views
