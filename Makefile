@@ -35,9 +35,12 @@ luxor_snp_ARRAYS := -nowiden
 # route that does not converge still leaves a database and its report.
 # Runs 36 to 39, with the working memories stacked in the middle of the
 # spine, did not converge (1,950 violations in run 38's eleventh
-# iteration). The final stage reads the top's ECO round.
+# iteration). The final stage reads the top's second ECO round, which
+# repairs hold on the first round's extracted routes: after one round the
+# working memory 0's address inputs missed hold by 0.197 ns at the fast
+# corner, where the first round's estimate had met it (top run 51).
 luxor_snp_ROUTE_END_ITER := 20
-luxor_snp_FINAL_SOURCE := 7_eco
+luxor_snp_FINAL_SOURCE := 7_eco2
 snp_partition_ROUTE_END_ITER :=
 snp_partition_FINAL_SOURCE := 7_eco3
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \

@@ -33,7 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-balance_clock_leaves 0.12
+# At the top the leaves are balanced in the first round only: balanced
+# again on the first round's routes, 111 leaves moved and setup fell from
+# -0.23 to -0.53 ns before the repair began (second round on top run 51)
+if {$level ne "luxor_snp" || $stage eq "7_eco"} {
+    balance_clock_leaves 0.12
+}
 repair_clock_pin_slew 0.15
 flow_slew_limit
 repair_design

@@ -4,7 +4,7 @@
 # fail on it: every rebuffer cell that follows another one goes, and the
 # repair runs again without buffering. Without names remove_buffers strips
 # every buffer, so it runs only on a list.
-proc remove_rebuffer_chains {} {
+proc remove_rebuffer_chains {{parasitics placement}} {
     set chained {}
     foreach inst [get_cells -quiet rebuffer*] {
         set name [get_full_name $inst]
@@ -20,7 +20,7 @@ proc remove_rebuffer_chains {} {
     puts "repair: [llength $chained] chained rebuffer cells removed"
     if {[llength $chained]} {
         remove_buffers {*}$chained
-        estimate_parasitics -placement
+        estimate_parasitics -$parasitics
         repair_timing -setup -setup_margin 0.0 -max_passes 2 -skip_pin_swap -skip_buffering
     }
 }

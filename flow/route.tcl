@@ -63,6 +63,12 @@ repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
 if {$level ne "luxor_snp"} {
     repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 }
+# The repair at global route strings rebuffer cells too: in partition run
+# 50 it added 322, and five single-strength ones in a row (0.57 ns) stood
+# on the worst path at sign-off, where the ECO rounds could no longer take
+# them out (remove_buffers on routed nets stops the incremental router).
+# Here the nets have guides only.
+remove_rebuffer_chains global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt

@@ -125,6 +125,12 @@ a partition.
      - out
      - 1
      - hold is in effect and no beat is left between the pins and the partitions
+   * - ``drained``
+     - out
+     - 1
+     - no beat is left between the pins and the partitions (``quiet`` without the hold term;
+       the core configuration logic, which raises hold itself while a word is pending,
+       applies on it)
    * - ``moving``
      - out
      - 1

@@ -321,6 +321,7 @@ module luxor_snp (
     wire        bist_hold;
     wire        bist_abandon;
     wire        input_quiet;
+    wire        input_drained;
     wire        input_moving;
     wire        order_push;
     wire [1:0]  order_partition;
@@ -340,6 +341,7 @@ module luxor_snp (
         .hold            (input_hold),
         .abandon         (bist_abandon),
         .quiet           (input_quiet),
+        .drained         (input_drained),
         .moving          (input_moving),
         .snap_in_valid   (snap_in_valid),
         .snap_in_ready   (snap_in_ready),
@@ -420,7 +422,7 @@ module luxor_snp (
         .tap_status_acknowledge (tap_status_acknowledge),
         .ring_configured        (ring_configured),
         .core_configured        (core_configured),
-        .input_quiet            (input_quiet),
+        .input_drained          (input_drained),
         .initializing           (|partition_init_busy),
         .short_count            (short_count),
         .bist_busy              (bist_busy),

@@ -17,7 +17,7 @@ module snp_core_config (
     input  wire        tap_status_acknowledge,
     input  wire        ring_configured,
     output reg         core_configured,
-    input  wire        input_quiet,
+    input  wire        input_drained,
     input  wire        initializing,
     input  wire [15:0] short_count,
     input  wire        bist_busy,
@@ -60,7 +60,13 @@ module snp_core_config (
     reg        apply_pending;
     reg [15:0] applied_count;
 
-    wire apply = apply_pending & input_quiet;
+    // A pending word holds the distributor itself (input_hold below), so its
+    // quiet reduces to drained here. Taking drained, without the hold term,
+    // keeps the partitions' init_busy, which also raises the hold, out of
+    // the apply enable: through the hold it reached applied_count and the
+    // active set 5.1 ns after the partition's clock-to-output, and missed
+    // setup at the top (top run 51).
+    wire apply = apply_pending & input_drained;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -15,6 +15,7 @@ module snp_distributor (
     input  wire        hold,
     input  wire        abandon,
     output wire        quiet,
+    output wire        drained,
     output wire        moving,
     output reg  [3:0]  snap_in_valid,
     input  wire [3:0]  snap_in_ready,
@@ -176,6 +177,8 @@ module snp_distributor (
         end
     end
 
-    assign quiet = hold & ~in_ready & ~beat & (beat_count == 3'd0) & (buffer_count == 2'd0) & ~(|snap_in_valid);
+    // drained leaves out hold, for users that raise hold themselves
+    assign drained = ~in_ready & ~beat & (beat_count == 3'd0) & (buffer_count == 2'd0) & ~(|snap_in_valid);
+    assign quiet = hold & drained;
 
 endmodule
