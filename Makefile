@@ -312,7 +312,8 @@ scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
 # beside its own. Each step leaves its log and result in CHECKS, and the
 # summary fails on any result other than pass.
 CHECKS ?= $(BUILD)/checks
-SIGNOFF_BUILD_STEPS := snp_partition-gds snp_partition-views luxor_snp-gds snp_partition-signoff luxor_snp-signoff
+SIGNOFF_BUILD_STEPS := snp_partition-gds snp_partition-views luxor_snp-gds luxor_snp-abstract snp_partition-signoff \
+	luxor_snp-signoff
 SIGNOFF_CHECK_STEPS := snp_partition-scan-flush luxor_snp-scan-flush xcheck flat-timing clock-report \
 	snp_partition-utilization luxor_snp-utilization snp_partition-em-check luxor_snp-em-check \
 	snp_partition-trunk-check luxor_snp-trunk-check snp_partition-check-floorplan luxor_snp-check-floorplan
@@ -380,9 +381,13 @@ step-snp_partition-views: $(call after,snp_partition-gds)
 	$(call step,snp_partition-views,$(MAKE) --no-print-directory $(luxor_snp_VIEWS) $(BLOCKS)/snp_partition/views/snp_partition.typ.lib)
 step-luxor_snp-gds: $(call after,snp_partition-views)
 	$(call step,luxor_snp-gds,$(MAKE) --no-print-directory $(BUILD)/luxor_snp/final.gds)
+# The top's committed abstract (views/luxor_snp.lef) is compared with this
+# one by the top's sign-off ([[rebuilt]])
+step-luxor_snp-abstract: $(call after,luxor_snp-gds)
+	$(call step,luxor_snp-abstract,$(MAKE) --no-print-directory $(HANDOFF)/luxor_snp.lef)
 step-snp_partition-signoff: $(call after,snp_partition-gds)
 	$(call signoff_step,snp_partition,-D build=$(BLOCKS))
-step-luxor_snp-signoff: $(call after,luxor_snp-gds)
+step-luxor_snp-signoff: $(call after,luxor_snp-gds luxor_snp-abstract)
 	$(call signoff_step,luxor_snp,-D build=$(BUILD) -D blocks=$(BLOCKS))
 
 # Scan flush through every chain of the final netlists, reset simulation

@@ -135,7 +135,8 @@ both levels, the floorplan and scan check and the four-state reset simulation.
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
 `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `final` and `gds` (for example `make
 snp_partition-place`). The partition's final stage reads its third ECO round (`eco3`); the top's
-detailed route stops after 20 iterations at most and its final stage reads its one ECO round.
+detailed route stops after 20 iterations at most and its final stage reads its second ECO round
+(`eco2`).
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
@@ -145,8 +146,10 @@ The sign-off from a clean checkout is
 
     make signoff THREADS=8
 
-It builds the partition to GDS with its three ECO rounds and the top with one, writes its LEF and its slow, typical and
-fast Liberty, and builds the top against them to GDS. It then runs `signoff run` at both
+It builds the partition to GDS with its three ECO rounds, writes its LEF and its slow, typical and
+fast Liberty, builds the top against them to GDS with two ECO rounds and writes the top's
+abstract (the hand-off LEF, which the top's sign-off compares with the committed
+`views/luxor_snp.lef`). It then runs `signoff run` at both
 levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
 chain in both final netlists, the four-state reset simulation, flat timing, the flat clock
 report, utilization, supply EM, the trunk check and the floorplan and scan check on both final
