@@ -341,7 +341,8 @@ step = $(if $(dry_run),$(2),$(call step_run,$(1),$(2)))
 # A sign-off run passes only on SIGNOFF PASS. After any other verdict but
 # ERROR its reports are complete, so the step still lets the own scripts
 # that read them run.
-signoff_command = signoff run signoff/$(1).toml $(2) -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1)
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+signoff_command = signoff run signoff/$(1).toml $(2) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_RUNS)/$(1)
 define signoff_run
 @mkdir -p $(CHECKS); echo "step $(1)-signoff"; \
 $(call signoff_command,$(1),$(2)) > $(CHECKS)/$(1)-signoff.log 2>&1; \

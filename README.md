@@ -159,7 +159,8 @@ run counts as passed only with SIGNOFF PASS. At 8 threads the partition takes ab
 the top about 1 hour, the two sign-off runs about 1.5 hours and the own scripts about 20
 minutes, so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
 levels and sign-off runs that are already built (`BUILD`, `BLOCKS`, `SIGNOFF_RUNS`), writing
-only under `CHECKS`.
+only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs write their figures to
+`runs/signoff.csv`, which the `record` check of later runs compares with.
 
 `make handoff BUILD=... BLOCKS=... SIGNOFF_RUNS=...` builds the views for chip integration from
 the final databases of both levels and their sign-off runs, without remaking any stage: the
