@@ -13,6 +13,18 @@ synth = "$build/luxor_snp/1_synth.v"
 odb = "$build/luxor_snp/final.odb"
 gds = "$build/luxor_snp/final.gds"
 
+# The top's abstract and pin table, committed as hand-off views, equal the
+# ones that make writes from the final database (make handoff-views, step
+# luxor_snp-abstract of make signoff). The timing models are built from
+# sign-off's own parasitics, after this run, and are not committed.
+[[rebuilt]]
+committed = "views/luxor_snp.lef"
+built = "$build/handoff/luxor_snp.lef"
+
+[[rebuilt]]
+committed = "views/luxor_snp.pins.txt"
+built = "$build/handoff/luxor_snp.pins.txt"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
