@@ -10,13 +10,10 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below come from partition run 43, top run 47 and their sign-off runs, which are
-not signed off (see the README's status). They will be replaced by those of the final
-databases, which ``make handoff`` reads in the same way. Later runs (partition run 50, top run
-51) are recorded in ``runs/clock_and_route.rst`` and have not been through ``make handoff``.
-Top run 47 was built against partition views that lacked their wires (the partitions' outputs
-about 1 ns early), so its block timing figures below are optimistic; run 51 is the first top
-timed on corrected views.
+The figures below come from release 1.0: partition run 53 and top run 54, built by ``make
+signoff`` (``runs/release_1.0.rst``), and their sign-off runs, read by ``make handoff``. The
+block is not signed off (see the README's status): the partition misses setup by 0.197 ns, and
+six data inputs of a working memory exceed their slew limit at the top.
 
 
 Views
@@ -112,7 +109,7 @@ Supply
 The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
-power, which is the peak power (``make handoff``, runs 43 and 47,
+power, which is the peak power (``make handoff``, runs 53 and 54,
 ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
 the partitions' power at their own level, so they are estimates.
 
@@ -128,63 +125,64 @@ the partitions' power at their own level, so they are estimates.
    * - ``VDD``
      - south
      - 1,120.80
-     - 82.1
-     - 116%
+     - 82.4
+     - 117%
    * - ``VDD``
      - south
      - 2,641.44
-     - 75.3
-     - 107%
+     - 74.1
+     - 105%
    * - ``VDD``
      - north
      - 1,881.12
-     - 65.4
-     - 93%
+     - 65.2
+     - 92%
    * - ``VDD``
      - north
      - 3,401.76
-     - 61.1
-     - 87%
+     - 60.3
+     - 85%
    * - ``VDD``
      - north
      - 360.48
-     - 60.6
+     - 60.9
      - 86%
    * - ``VSS``
      - north
      - 1,152.48
-     - 73.4
+     - 73.5
      - 104%
    * - ``VSS``
      - north
      - 2,609.76
-     - 72.9
-     - 103%
+     - 72.2
+     - 102%
    * - ``VSS``
      - south
      - 3,370.08
-     - 69.4
-     - 98%
+     - 68.5
+     - 97%
    * - ``VSS``
      - south
      - 392.16
-     - 68.3
+     - 68.5
      - 97%
    * - ``VSS``
      - south
      - 1,849.44
-     - 60.4
-     - 86%
+     - 60.2
+     - 85%
 
-The taps carry 344.4 mA of ``VDD`` and 344.5 mA of ``VSS`` together, which matches the block's
-power over 1.2 V (344.8 mA). Inside the block every shape is within its EM bound (TopMetal2 at
-58.4% of it at worst, beside a tap, and TopVia2 at 36.4%), since each tap's current divides at
-the tap. A chip feed that enters a tap from one side carries the whole current, and four taps
-carry more than a feed of the tap's own 24 um width may (up to 116%). The chip's grid should
+The taps carry 342.8 mA of ``VDD`` and of ``VSS`` together, which matches the block's
+power over 1.2 V (342.7 mA). Inside the block the supply straps are within their EM bound
+(TopMetal2 at 58.6% of it at worst, beside a tap, and TopVia2 at 36.5%), since each tap's
+current divides at the tap; one Metal1 cell pin is not (see below). A chip feed that enters a
+tap from one side carries the whole current, and four taps carry more than a feed of the tap's
+own 24 um width may (up to 117%). The chip's grid should
 therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 43 and 47).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 53 and 54).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -196,13 +194,13 @@ The two levels' drops add, and the chip's grid up to the taps has the rest of th
      - Partition
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.324%
-     - 0.066%
-     - 0.390%
+     - 0.355%
+     - 0.106%
+     - 0.460%
    * - ``VSS``
-     - 0.744%
-     - 0.184%
-     - 0.928%
+     - 0.736%
+     - 0.159%
+     - 0.894%
 
 
 Clocks
@@ -229,7 +227,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report``, runs 43 and 47,
+constraints at the pin (``make clock-report``, runs 53 and 54,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -241,27 +239,28 @@ constraints at the pin (``make clock-report``, runs 43 and 47,
      - Latest (ns)
      - Mean (ns)
    * - top flops (3,292)
-     - 2.367
-     - 3.637
-     - 2.968
+     - 2.449
+     - 3.474
+     - 2.950
    * - top SRAMs (2)
-     - 2.908
-     - 3.327
-     - 3.298
-   * - partition flops (4 x 4,356)
-     - 2.364
-     - 3.125
-     - 2.845 to 2.897
+     - 2.654
+     - 3.251
+     - 3.118
+   * - partition flops (4 x 4,357)
+     - 2.294
+     - 3.121
+     - 2.798 to 2.882
    * - partition SRAMs (4 x 3)
-     - 2.490
-     - 3.128
-     - 2.984 to 3.035
+     - 2.417
+     - 2.937
+     - 2.791 to 2.876
 
-The latest sink is at 3.637 ns, within the 5.1 ns that the specification allows, but the skew
-is 1.211 ns with derates and the shared path credited (0.930 ns at one derate) against 0.7 ns.
-The distributor's and the working memories' registers at the spine's west end are the latest,
-and partition flops the earliest. At the fast corner the insertion delay is 1.724 ns and the skew
-0.668 ns. The skew miss is open in the block's own records.
+The latest sink is at 3.474 ns, within the 5.1 ns that the specification allows, but the skew
+is 1.118 ns with derates and the shared path credited (0.849 ns at one derate) against 0.7 ns.
+The Gram-Schmidt unit's registers at the spine's west end are the latest, and partition 2's
+flops the earliest. At the fast corner the insertion delay is 1.610 ns and the skew
+0.591 ns. ``ring_clk`` reaches its 326 flops in 0.963 to 1.390 ns (skew 0.360 ns) and
+``tck`` its 90 in 1.060 to 1.293 ns (skew 0.165 ns), at the slow corner. The skew miss is open in the block's own records.
 
 The timing models carry each clock pin's insertion delay as its minimum and maximum clock
 tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
@@ -279,19 +278,19 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 1.761 to 3.160
-     - 1.147 to 2.144
-     - 0.809 to 1.559
+     - 2.026 to 2.980
+     - 1.339 to 2.001
+     - 0.956 to 1.440
    * - ``ring_clk``
-     - 0.689 to 1.054
-     - 0.486 to 0.741
-     - 0.363 to 0.554
+     - 0.646 to 0.955
+     - 0.449 to 0.649
+     - 0.331 to 0.470
    * - ``tck``
-     - 0.907 to 0.992
-     - 0.644 to 0.704
-     - 0.482 to 0.528
+     - 0.753 to 0.904
+     - 0.523 to 0.615
+     - 0.386 to 0.439
 
-The ``clk`` minimum of the model (1.761 ns at slow) is lower than the flat one (2.364 ns at
+The ``clk`` minimum of the model (2.026 ns at slow) is lower than the flat one (2.294 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 
@@ -348,11 +347,11 @@ static in every mode.
 
 The boundary constraints take the mean arrival from the port registers' clock pins to the
 clock port, so a chip tool that has the timing model but not the netlist can read them. For
-example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.390 ns
-(max) and 2.836 ns (min) from ``clk`` at the pin. With these constraints the model's port
-slacks lie within 0.06 ns of the full netlist's on the outputs (2.290 ns against 2.307 ns on
-``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.154 ns at setup and
-0.217 ns at hold (``in_data[0]`` hold 0.731 ns against 0.514 ns, ``runs/handoff_views.txt``).
+example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.150 ns
+(max) and 2.623 ns (min) from ``clk`` at the pin. With these constraints the model's port
+slacks lie within 0.05 ns of the full netlist's on the outputs (2.183 ns against 2.184 ns on
+``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.093 ns at setup and
+0.238 ns at hold (``in_data[0]`` hold 0.835 ns against 0.597 ns, ``runs/handoff_views.txt``).
 Chip-level timing of the input ports should keep that margin, or use the netlists and SPEF.
 
 In the timing model the delay of every arc carries the block's 5% on-chip variation, as at the
@@ -498,7 +497,7 @@ run is started from the TAP or from the ring and may be started during traffic:
    ``BIST_CONTROL``). Fail is 1 if any SRAM miscompared. ``cycles`` is the run's length.
 
 A run through the TAP during traffic takes 6,908 ``clk`` cycles in the testbench and in the
-gate simulation of the final netlists at sign-off (runs 43 and 47), against the 20,000 that the
+gate simulation of the final netlists at sign-off (runs 53 and 54), against the 20,000 that the
 specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays low,
 the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic resumes
 by itself when ``in_ready`` rises after the run.
@@ -514,8 +513,7 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - LVS passes at both levels (runs 43 and 47); DRC passes in the partition and fails at the
-       top on 12 TopMetal1 spacing errors over a working memory. The kit's SRAMs are black boxes at both
+     - LVS and DRC pass at both levels (runs 53 and 54). The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
@@ -526,15 +524,20 @@ What was and was not checked
        slow, typical and fast corners, one corner per session. Within the block the top
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
-     - not met at runs 43 and 47: setup -0.485 ns and hold -0.062 ns (fast corner) at the top,
-       setup -0.837 ns in the partition. The model carries these paths inside the block.
+     - the top meets setup and hold in every mode and corner (setup +0.045 ns, hold
+       +0.061 ns at the fast corner, run 54); the partition misses setup by 0.197 ns at 8
+       endpoints (run 53), and six BIST data inputs of working memory 0 have 0.627 ns of
+       slew against their 0.595 ns limit. The model carries these paths inside the block.
+       Flat timing across the hierarchy is in ``runs/release_1.0.rst``.
    * - Insertion delay and skew
      - flat, at the slow and fast corners. The insertion delay is met and the skew is not.
    * - EM and IR
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
-       The partition's grid passes (Metal1 49.3% at worst), the top's fails at its taps and
-       ring. The clock trunks pass at both levels (30.9% at worst, in the single cuts of
+       The partition's grid passes (Metal1 98.2% of the bound at worst, at a flop's supply
+       pin). The top's fails on one Metal1 cell pin at 100.9%, under a supply via stack of
+       working memory 0 at x 577, y 1,225 um; its straps pass (TopMetal2 58.6%). The clock
+       trunks pass at both levels (38.4% at worst, in the single cuts of
        ``clk_trunk_spine_net``).
    * - SPEF
      - as sign-off extracted them, one file per level and corner. The partition's file is

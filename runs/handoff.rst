@@ -120,3 +120,47 @@ rule's logs. The constraints of the specification disagree with the top's constr
 one place: the specification says that the clock ports have no driving cell, while every mode
 drives ``clk``, ``ring_clk`` and ``tck`` through ``sg13g2_buf_4``. In ``shift`` the ring ports'
 20 ns is 50% of the 40 ns shift period.
+
+
+Release 1.0: partition run 53 and top run 54
+============================================
+
+``make -j3 THREADS=1 handoff handoff-view-check BUILD=build/t54 BLOCKS=build/p53
+SIGNOFF_RUNS=build/signoff54t HANDOFF=build/t54/handoff`` took 8 min 19 s. ``signoff54t`` is a
+second sign-off run of the release build, started beside the release run's own
+(``build/signoff54``) so that the hand-off could begin earlier; its top run reads the same
+database, configuration and constraints, and its partition run is ``build/signoff53p``, the
+partition's sign-off of the same build. The abstract and pin table that this rule wrote equal
+the ones that the release run's step ``luxor_snp-abstract`` wrote and that are committed in
+``views/`` (``signoff run --only rebuilt`` on run 54: 2 of 2 pass).
+
+.. list-table:: Port slack, model against the full netlist (``func``, slow, ``handoff_views.txt``)
+   :header-rows: 1
+
+   * - Path
+     - Model (ns)
+     - Netlist (ns)
+   * - ``out_data[0]`` setup, hold
+     - 2.183, 0.713
+     - 2.184, 0.670
+   * - ``ring_out_data[0]`` setup, hold
+     - 28.362, 1.132
+     - 28.316, 1.148
+   * - ``tdo`` setup, hold
+     - 8.380, 51.190
+     - 8.367, 51.181
+   * - ``in_data[0]`` setup, hold
+     - 2.325, 0.835
+     - 2.232, 0.597
+   * - ``ring_in_data[0]`` setup, hold
+     - 28.727, 0.661
+     - 28.653, 0.587
+
+The outputs agree within 0.05 ns; the inputs are optimistic by up to 0.093 ns at setup and
+0.238 ns at hold. The ten taps carry 342.8 mA of each net against 342.7 mA from the power over
+1.2 V; inside the block the straps pass (TopMetal2 58.6%, TopVia2 36.5%), and a tap fed from
+one side only would carry up to 117% of the bound of a feed as wide as the tap. The top's EM
+check fails on one Metal1 cell pin at 100.9% (a tie cell under a supply via stack of working
+memory 0); the partition's passes (Metal1 98.2%). The trunks pass (38.4%). The IR drop summed
+over both levels is 0.460% on ``VDD`` and 0.894% on ``VSS`` against 2%. The flat insertion
+delay is 3.474 ns with 1.118 ns of skew at the slow corner (0.849 ns at one derate).

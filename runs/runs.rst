@@ -1005,9 +1005,60 @@ was made during the first session.
      - n/a
      - n/a
      - n/a
+   * - 53
+     - partition
+     - 9cd46bb (flow 131d4cf, make from synthesis; rebuffer chains removed at global route)
+     - third ECO round, final
+     - -0.16
+     - -0.51
+     - +0.05
+     - n/a
+     - 0
+     - 738,905
+   * - 53
+     - partition, sign-off
+     - 9cd46bb (flow 131d4cf; also step ``snp_partition-signoff`` of the release run)
+     - ``signoff run``
+     - -0.197
+     - -0.57
+     - +0.015
+     - n/a
+     - 0
+     - 738,905
+   * - 53
+     - top
+     - 131d4cf (core configuration applies on ``drained``), partitions of run 50
+     - second ECO round, final (probe, not signed off)
+     - -0.05
+     - -0.23
+     - +0.05
+     - n/a
+     - n/a
+     - n/a
+   * - 54
+     - top, sign-off
+     - 131d4cf (flow a73a001, ``make signoff`` from ce9c5e4), partitions of run 53
+     - ``signoff run`` (release 1.0)
+     - +0.045
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 642,945
+   * - 55
+     - top
+     - as run 54, the inverse square root's normalize mapped as a unit (scratch Makefile)
+     - global route (stopped)
+     - -1.93
+     - -164
+     - -0.40
+     - n/a
+     - n/a
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 49), the bench (``bench.rst``), the memory BIST fault tests
-(``bist_faults.rst``) and the hand-off views (``handoff.rst``).
+runs 18 to 55), the bench (``bench.rst``), the memory BIST fault tests
+(``bist_faults.rst``), the hand-off views (``handoff.rst``) and release 1.0
+(``release_1.0.rst``).

@@ -7,98 +7,109 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The whole block after routing: top run 51 with partition run 50 merged in](runs/luxor_snp_route_run51.png)
+![The whole block after routing: top run 54 with partition run 53 merged in](runs/luxor_snp_route_run54.png)
 
-**Status: not signed off.** Both levels have a routed database, a GDS and a whole sign-off run
-in every mode, built by `make` from the committed flow. The partition (run 50, flow of 041b673
-with the views of ec66ffc, excerpt in `runs/signoff_snp_partition_run50.txt`): SIGNOFF FAIL,
-with setup alone failing (-0.274 ns at 12 endpoints, the CMAC's second stage; run 43 was
--0.837 ns at the first stage); all 29 other checks pass, and so do the project's own scripts
-on it. The top (run 51, flow of ec66ffc against run 50's views, excerpt in
-`runs/signoff_luxor_snp_run51.txt`): SIGNOFF FAIL; failing are setup (-0.316 ns at 5
-endpoints, from partition 0's `init_busy` into the core configuration's `applied_count`), hold
-(-0.197 ns at the fast corner, 5 inputs of a working memory) and electrical (slew of a working
-memory's BIST data pins, 0.73 ns against the pin's 0.595 ns); levels is open on the
-partition's result. DRC passes at the top now (run 49 had 12 TopMetal1 spacing errors).
+**Release 1.0 (tag `v1.0`) is not signed off.** It was built by one `make signoff THREADS=8`
+from a clean checkout of commit ce9c5e4 (partition run 53, top run 54, sign-off runs in
+`build/signoff54`, own scripts in `build/checks54`; record in `runs/release_1.0.rst`, which
+also says how the partition's steps were taken up to date). The tag's commit adds records and
+the committed hand-off views to that commit; the flow, RTL and constraints are the same.
 
-Run 51 is the first top built against partition views that carry their wires: until ec66ffc
-the view script left the extracted parasitics out of the view's corner, so every earlier top
-was placed, repaired and signed off against partition outputs about 1 ns early. Run 49's
-sign-off read 0.083 ns of setup miss where its flat timing read 1.165 ns; run 51's sign-off and
-flat timing name the same path (-0.316 ns and -0.567 ns). Every miss is a row of `signoff/pending` with its
-figure and cause.
+- The top meets setup and hold in every mode and corner at sign-off (setup +0.045 ns, hold
+  +0.061 ns at the fast corner), and passes DRC, LVS, antenna, IR, clocks, crossings, rtl,
+  gate simulation with BIST, faults, coverage and mutants. Its sign-off fails on electrical:
+  six BIST data inputs of working memory 0 have 0.627 ns of slew against their 0.595 ns limit.
+  Its `levels` check is open on the partition's result.
+- The partition's sign-off is open on setup alone: -0.197 ns at 8 endpoints (the sequencer's
+  P-matrix write-back word); every other check passes.
+- Own scripts: the scan flush through the 4 partition chains and all 20 top chains of the final netlists, the four-state reset simulation, utilization (partitions 53.2%, spine 44.0%), the clock trunks and the floorplan and scan check pass at both levels, and so does the partition's supply EM. The top's supply EM fails on one Metal1 cell pin (100.9% of the bound), the flat clock report on skew (1.118 ns against 0.7 ns) and flat timing on setup (-0.388 ns, inside the partitions on the partition's own miss). `make signoff` ended with 5 of its 19 steps failed, after 2 h 48 min.
+
+Each miss is a row of `signoff/pending` with its figure and cause, and is listed under open
+items below. The release bars (`signoff run ... --release`) were run on the release build at
+both levels; their result is in `runs/release_1.0.rst`.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`.
+from a report, a review or a failing test, recorded in `runs/`. One such change followed:
+the core configuration's apply enable takes the distributor's drained state (top run 51's
+setup path, `runs/clock_and_route.rst`).
 
 ## Targets and measured results
 
-Figures come from the runs named, on the commit named; `runs/runs.rst` has every run. Timing
-figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
+Figures come from the release run unless another run is named; `runs/runs.rst` has every run.
+Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.274 ns (12 endpoints, TNS -1.02 ns, the CMAC's second stage, `a_real1` into `second_high2`); hold +0.018 ns, recovery met; run 43 was -0.837 ns at the first stage | open | `signoff run`, run 50 (flow of 041b673, views of ec66ffc) |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.12 ns at placement, -0.13 ns after the clock tree, -0.57 ns at global route after its repair, -0.33, -0.26 and -0.32 ns at the start of the three ECO rounds, -0.33 ns final, by the flow's count | open | flow run 50, 041b673 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.316 ns (55 endpoints, TNS -5.12 ns, partition 0's `init_busy` into the core configuration's apply logic), hold -0.197 ns at the fast corner (76 endpoints, working memory 0's address inputs). Flow: -1.41 ns after the clock tree, -0.45 ns at global route after repair, -0.23 ns after the ECO round. The first top timed on partition views with their wires | open | `signoff run`, run 51 (flow of ec66ffc), partition run 50 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`, commit 15378ae; unchanged in the sign-off benches of runs 50 and 51 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`, commit 8c44d9d; sign-off gatesim, runs 50 and 51 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.197 ns (8 endpoints, TNS -0.567 ns, the sequencer's P-matrix write-back word `sequencer_matrix_data`); hold +0.015 ns (shift, fast); run 50 was -0.274 ns | open | `signoff run`, partition run 53 (flow of 131d4cf, the same as ce9c5e4's), release run |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.12 ns at placement, -0.13 ns after the clock tree, -0.53 ns at global route after its repair, -0.40, -0.16 and -0.19 ns at the start of the three ECO rounds, -0.16 ns final, by the flow's count | open | flow run 53, 131d4cf |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.045 ns, hold +0.061 ns (fast corner), met in every mode and corner. Flow: 0.00 ns after the clock tree, -0.42 ns at global route after repair, +0.02 ns after each ECO round | met | `signoff run`, top run 54, release run (ce9c5e4) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of the release run |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of the release run |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, release run |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.3% and 96.4% (run 50); top 97.9% and 95.7% (run 51) | met | `signoff run`, runs 50 and 51 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20, run 50); top 26 of 30 (control 15 of 20, run 51) | met | `signoff run`, runs 50 and 51 |
-| Partition utilization 53% | 53.2% final (`scripts/utilization.py` passes, 53 +- 3%); spine 44.0% | met | runs 50 and 51 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, runs 50 and 51 |
-| Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memory stack clear of the snapshot pins | met | floorplan check on the final databases, runs 50 and 51 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 43,463 after synthesis (44,468 before the MAC's mapping units), the planned size (review row C1); 33,275 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 50 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 27,935 after synthesis, the planned size (review row C1); 26,046 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 42 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.803 ns at most; skew 1.451 ns with the derates and the shared path credited (1.165 ns at one derate), set by the Gram-Schmidt unit's registers at the spine's west end (3.803 ns late) against partition 2 (2.291 ns early); run 49 had 1.018 ns against views without wires | insertion met, skew over | `make signoff-checks` step clock-report, runs 50 and 51 (`build/own51`) |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.127% (VSS) and 0.085% (VDD); top 0.591% (VSS) and 0.306% (VDD); both pass sign-off's ir | met | runs 50 and 51 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition passes; top fails on Metal1 at 110.9% (the 0.26 um VDD pin of a memory input buffer placed under a supply via stack at x 580, y 1225 um, 0.121 mA at 1.25 times peak; run 49 passed); TopMetal1 47.7%; trunk script passes both levels | open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, runs 50 and 51 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses by 0.274 ns, hold met, DRC and LVS pass (run 50); top: setup -0.316 ns and hold -0.197 ns, DRC and LVS pass (run 51; the TopMetal1 keep-out cleared run 49's 12 errors). Flat timing across the hierarchy: setup -0.567 ns (func and mbist, slow), hold -0.236 ns (fast) | open | runs 50 and 51, `make signoff-checks` step flat-timing |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, runs 51 and 50 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, RTL 9cd46bb (`runs/bist_faults.rst`) |
+| Coverage, 90% of lines and branches | partition 98.3% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, release run |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, release run |
+| Partition utilization 53% | 53.2% final (`scripts/utilization.py` passes, 53 +- 3%); spine 44.0% | met | `scripts/utilization.py`, release run |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, release run |
+| Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, release run |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 43,463 after synthesis, the planned size (review row C1); 33,275 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, release run |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 27,932 after synthesis, the planned size (review row C1); 26,043 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, release run |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.474 ns at most; skew 1.118 ns with the derates and the shared path credited (0.849 ns at one derate), set by the Gram-Schmidt unit's registers at the spine's west end (3.474 ns) against partition 2 (2.294 ns); fast corner 1.610 ns and 0.591 ns | insertion met, skew over | `make signoff` step clock-report, release run |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.127% (VSS) and 0.084% (VDD); top 0.589% (VSS) and 0.284% (VDD), as sign-off reads them; summed over both levels at 1.25 times peak 0.894% (VSS) and 0.460% (VDD) against 2% | met | sign-off ir and `scripts/ir_report.py`, release run |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 98.2% at a flop's supply pin); top fails on Metal1 at 100.9% (the 0.26 um VDD pin of a tie cell under a supply via stack of working memory 0 at x 577, y 1,225 um, 0.110 mA at 1.25 times peak; run 51 had another cell there at 110.9%); top straps TopMetal2 58.6%, TopMetal1 47.5%; trunk script passes both levels (38.4% at worst) | open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, release run |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses by 0.197 ns, hold met, DRC and LVS pass; top: setup and hold met, DRC and LVS pass. Flat timing across the hierarchy: setup -0.388 ns (func and mbist, slow, TNS -25.4 ns) inside the partitions on the same write-back word, which the partition's own sign-off reads at -0.197 ns (the difference was not examined); hold met (+0.024 ns, fast) | open | release run |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, release run |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, release run (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
-simulation passes through the four chains of run 50's final partition netlist and through all
-20 chains of the top's final netlist (run 51, with run 50's partitions), run by `make
-signoff-checks`' steps into `build/own51`. The four-state reset simulation
-(`scripts/xcheck.sh`) passes on the RTL.
+simulation passes through the four chains of the final partition netlist and through all 20
+chains of the top's final netlist, as steps of the release run (`build/checks54`). The
+four-state reset simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- Partition setup: the CMAC's second stage misses by 0.274 ns at 12 endpoints (run 50). On the
-  worst path the launch register's clock leaf arrives 0.32 ns after the capture's, and five
-  single-strength rebuffer cells in a row add 0.57 ns. Removing such chains on the routed
-  database stopped in the incremental global route (GRT-0703); the fix left is to remove them
-  at the global-route stage, ahead of detailed routing, or to balance the launch leaf.
-- Top setup: partition 0's `init_busy` reaches the core configuration's `applied_count` through
-  the distributor's `input_quiet` and the apply enable, about 5.1 ns of top logic after the
-  partition's 3.3 ns clock-to-output, against the 4.3 ns that the partition's constraints leave
-  outside (run 51, -0.316 ns). Registering the partitions' joined `init_busy` at the top, or the
-  partition's `init_busy` register at its pin, would take it up; neither was tried.
-- Top hold: 5 inputs of working memory 0 miss by 0.197 ns at the fast corner after the ECO
-  round; a second ECO round repaired hold in the flow's count but lost 0.33 ns of setup.
-- Top electrical: a working memory's BIST data pins see 0.73 ns of slew against their 0.595 ns
-  limit, where the flow's estimate stayed under its 0.45 ns repair threshold.
+- Partition setup: the P-matrix write-back word misses by 0.197 ns at 8 endpoints. An unnamed
+  register drives it through four levels of `sg13g2_buf_2` placement buffers (about 1.3 ns);
+  setting those to `sg13g2_buf_8` on the routed database gained 0.037 ns only, since their
+  load is mostly wire. The fix left is at the register (duplicated per word slice) or a mapping
+  unit for the word, followed by a partition and a top rebuild.
+- Top electrical: six BIST data inputs of working memory 0 (bits 8 to 13) have 0.627 ns of
+  slew against their 0.595 ns limit. They hang on one net driven by a single-strength placement
+  buffer; the ECO rounds buffer a memory input only above 0.45 ns in the flow's own extraction,
+  which read these pins lower.
+- Top supply EM: one Metal1 cell pin under a supply via stack of working memory 0 (x 577,
+  y 1,225 um) at 100.9% of the bound; in run 51 another cell at the same place was at 110.9%.
+  The cells there take the stack's current into the row rail; a placement keep-out there, or
+  a wider rail, is the fix left.
 - Clock skew (flat) stays over 0.7 ns: see the table. It is set by the top tree's west end
-  (working memories' read registers) against the partitions' CMAC registers.
+  (the Gram-Schmidt unit's registers) against the partitions' earliest flops.
+- The top's worst setup paths (+0.045 ns) are in the inverse square root, whose leading-sign
+  count is mapped as a chain of about 40 NAND stages; mapping it as a unit of its own made it
+  worse (top run 55, `runs/clock_and_route.rst`).
 - Review rows F9 (96 shared partition nets span the working memory stack) and C8 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
   through DRC or LVS as a whole, since both decks treat the partitions as black boxes.
-- The top's `rtl` check compares 192 of 12,568 points (the Booth multipliers' stages) by 20,000
+- The top's `rtl` check compares some points (the Booth multipliers' stages) by 20,000
   random cycles only, not by proof, as the tool notes.
-- The top stands close to its mutant bar. One survivor is the order FIFO's pop condition for
-  a stage that the report does not name. At stage 12 or above it can never show, and at a
-  stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
+- The top stands close to its mutant bar (26 of 30). One survivor is the order FIFO's pop
+  condition for a stage that the report does not name. At stage 12 or above it can never show,
+  and at a stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
   order-fifo` runs the bench with three buffers a partition, fills the FIFO to its 13 entries
   and catches that mutant at stage 8 in a scratch copy. Sign-off's bench runs the RTL's one
   buffer, where the FIFO fills to 5 (bench record, Order FIFO depth).
-- `make signoff` has not been run end to end from a clean checkout (about 4 hours); no release
-  has been made.
+
+## Hand-off views
+
+`make handoff BUILD=... BLOCKS=... SIGNOFF_RUNS=...` builds the views for chip integration from
+the final databases and sign-off runs (see Use below), and `doc/integration.rst` tells the
+top-level owner how to place, connect and time the block. The top's abstract and its pin table
+are committed in `views/` and compared with each new build by the top's sign-off
+(`[[rebuilt]]`); the GDS, the timing models and boundary constraints of each mode and corner,
+the netlists and the SPEF are built, not committed. The reports that go with them are in
+`runs/handoff_*.txt`, from the release run.
 
 ## What is in the repository
 
@@ -114,6 +125,7 @@ Other open items:
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
+| `views/` | the top's abstract and pin table as hand-off views, written by `make handoff` (flow/handoff.tcl) and checked against each build by the top's sign-off |
 
 ## Tools
 
@@ -155,9 +167,9 @@ chain in both final netlists, the four-state reset simulation, flat timing, the 
 report, utilization, supply EM, the trunk check and the floorplan and scan check on both final
 databases. A failed step stops only the steps that need its files. The target ends with each
 step's result (logs in `build/checks/`) and fails unless every step passed, where a sign-off
-run counts as passed only with SIGNOFF PASS. At 8 threads the partition takes about 1.5 hours,
-the top about 1 hour, the two sign-off runs about 1.5 hours and the own scripts about 20
-minutes, so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
+run counts as passed only with SIGNOFF PASS. At 8 threads the partition takes about 1.2 hours, the top
+about 1.4 hours with its two ECO rounds, the two sign-off runs 25 and 46 minutes and the own
+scripts 14 minutes (release run, `runs/release_1.0.rst`), so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
 levels and sign-off runs that are already built (`BUILD`, `BLOCKS`, `SIGNOFF_RUNS`), writing
 only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs write their figures to
 `runs/signoff.csv`, which the `record` check of later runs compares with.
