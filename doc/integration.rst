@@ -22,7 +22,9 @@ Views
 ``make handoff`` builds the views from the final databases of both levels and their sign-off
 runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
 databases as they stand and remakes no stage of the flow. The views are written under
-``build/handoff/`` (``HANDOFF``) and are not committed.
+``build/handoff/`` (``HANDOFF``). The abstract and its pin table of release 1.0 are also
+committed in ``views/``, and the top's sign-off compares them with each new build; the other
+views are built, not committed.
 
 .. list-table::
    :header-rows: 1

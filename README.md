@@ -12,7 +12,8 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 **Release 1.0 (tag `v1.0`) is not signed off.** It was built by one `make signoff THREADS=8`
 from a clean checkout of commit ce9c5e4 (partition run 53, top run 54, sign-off runs in
 `build/signoff54`, own scripts in `build/checks54`; record in `runs/release_1.0.rst`, which
-also says how the partition's steps were taken up to date). The tag's commit adds records and
+also says how the partition's steps were taken up to date, and that the checkout started at
+a73a001 and moved to ce9c5e4, which changes only `signoff/pending`, before any sign-off step). The tag's commit adds records and
 the committed hand-off views to that commit; the flow, RTL and constraints are the same.
 
 - The top meets setup and hold in every mode and corner at sign-off (setup +0.045 ns, hold
