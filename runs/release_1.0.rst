@@ -125,10 +125,31 @@ the runs are recorded in ``clock_and_route.rst`` and ``runs.rst``, and their fig
 Release bars
 ============
 
-``signoff run signoff/LEVEL.toml --release`` ran on the release build at both levels, from the
-tag's configuration (with the ``[[rebuilt]]`` entries), into ``build/release54`` (partition,
-``-j 3``) and ``build/release54t`` (top, ``-j 4``, with the release run's partition sign-off
-beside it for ``levels``).
+``signoff run signoff/LEVEL.toml --release`` ran on the release build at both levels. Both fail,
+on the items that the release run left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - partition
+     - ``-D build=build/p53 --release -j 3 --out build/release54/snp_partition``, from 97e755d
+       (whose partition configuration is the tag's; ``runs/signoff.csv`` then held run 50's
+       figures, within 2% of run 53's, and ``record`` passed)
+     - SIGNOFF FAIL: 30 passed; failed: slack (setup -0.197 ns, func and mbist)
+   * - top
+     - ``-D build=build/t54 -D blocks=build/p53 --release -j 10 --out build/release54u/luxor_snp``,
+       from 2277fbd (the tag's configuration and figures), with the release run's partition
+       sign-off beside it for ``levels``
+     - SIGNOFF FAIL: 31 passed, ``rebuilt`` (the committed abstract and pin table) and
+       ``record`` among them; failed: electrical (the six memory input slews), levels (the
+       partition's open setup)
+
+A first top run of the release bars from 97e755d (``build/release54t``) also failed ``record``,
+since that commit's ``runs/signoff.csv`` still held top run 51's figures; it is superseded by
+the run above.
 
 After the release run
 =====================

@@ -26,8 +26,9 @@ the committed hand-off views to that commit; the flow, RTL and constraints are t
 - Own scripts: the scan flush through the 4 partition chains and all 20 top chains of the final netlists, the four-state reset simulation, utilization (partitions 53.2%, spine 44.0%), the clock trunks and the floorplan and scan check pass at both levels, and so does the partition's supply EM. The top's supply EM fails on one Metal1 cell pin (100.9% of the bound), the flat clock report on skew (1.118 ns against 0.7 ns) and flat timing on setup (-0.388 ns, inside the partitions on the partition's own miss). `make signoff` ended with 5 of its 19 steps failed, after 2 h 48 min.
 
 Each miss is a row of `signoff/pending` with its figure and cause, and is listed under open
-items below. The release bars (`signoff run ... --release`) were run on the release build at
-both levels; their result is in `runs/release_1.0.rst`.
+items below. The release bars (`signoff run ... --release`) on the release build fail at both
+levels on those items alone: the partition on slack, the top on electrical and levels (the
+committed hand-off views pass `rebuilt`); see `runs/release_1.0.rst`.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`. One such change followed:
