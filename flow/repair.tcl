@@ -73,6 +73,28 @@ proc size_reset_tree {} {
 proc repair_memory_inputs {limit} {
     set block [ord::get_db_block]
     set inserted 0
+
+    # Weak buffers from placement stay on memory nets, where the flow's own
+    # extraction read a slew far under sign-off's: a sg13g2_buf_1 drove six
+    # BIST data pins of a working memory at 0.627 ns against their 0.595 ns
+    # (top run 54). Every buffer that drives a memory input gets strength 4.
+    set sized 0
+    foreach memory [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+        foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+                    replace_cell $cell sg13g2_buf_4
+                    incr sized
+                }
+            }
+        }
+    }
+    puts "repair: $sized buffers on memory inputs sized to sg13g2_buf_4"
     foreach memory [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
         set box [[$block findInst [get_full_name $memory]] getBBox]
         foreach pin [get_pins -of_objects $memory -filter "direction == input"] {

@@ -780,23 +780,40 @@ module snp_sequencer (
     wire [15:0] w_imag = round16(imag_wide >>> 15, imag_wide[14]);
 
     // The P shift is registered less one, since renormalize is fixed from step D_FIRST + 10 until the
-    // write-back ends.
+    // write-back ends. Each shifter half has its own copy of the amount (real and imaginary, bits 21
+    // to 0 and 48 to 22), kept apart in synthesis, because one register fanned out to about a
+    // hundred selects through four levels of placement buffers and missed setup on the P write-back
+    // word (partition run 53).
     wire [4:0]  p_round = 5'd16 + renormalize[4:0];
-    reg  [4:0]  p_round_less;
-    reg         p_round_zero;
+    reg  [4:0]  real_low_less;
+    reg  [4:0]  real_high_less;
+    reg  [4:0]  imag_low_less;
+    reg  [4:0]  imag_high_less;
+    reg  [3:0]  p_round_zero;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p_round_less <= 5'd15;
-            p_round_zero <= 1'b0;
+            real_low_less <= 5'd15;
+            real_high_less <= 5'd15;
+            imag_low_less <= 5'd15;
+            imag_high_less <= 5'd15;
+            p_round_zero <= 4'd0;
         end else begin
-            p_round_less <= p_round - 5'd1;
-            p_round_zero <= (p_round == 5'd0);
+            real_low_less <= p_round - 5'd1;
+            real_high_less <= p_round - 5'd1;
+            imag_low_less <= p_round - 5'd1;
+            imag_high_less <= p_round - 5'd1;
+            p_round_zero <= {4{p_round == 5'd0}};
         end
     end
 
-    wire signed [48:0] real_partial = p_round_zero ? (real_wide <<< 1) : (real_wide >>> p_round_less);
-    wire signed [48:0] imag_partial = p_round_zero ? (imag_wide <<< 1) : (imag_wide >>> p_round_less);
+    wire signed [48:0] real_low = p_round_zero[0] ? (real_wide <<< 1) : (real_wide >>> real_low_less);
+    wire signed [48:0] real_high = p_round_zero[1] ? (real_wide <<< 1) : (real_wide >>> real_high_less);
+    wire signed [48:0] imag_low = p_round_zero[2] ? (imag_wide <<< 1) : (imag_wide >>> imag_low_less);
+    wire signed [48:0] imag_high = p_round_zero[3] ? (imag_wide <<< 1) : (imag_wide >>> imag_high_less);
+    wire signed [48:0] real_partial = {real_high[48:22], real_low[21:0]};
+    wire signed [48:0] imag_partial = {imag_high[48:22], imag_low[21:0]};
     wire [20:0] p_real = round21(real_partial >>> 1, real_partial[0]);
     wire [20:0] p_imag = round21(imag_partial >>> 1, imag_partial[0]);
 
