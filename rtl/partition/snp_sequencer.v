@@ -789,7 +789,10 @@ module snp_sequencer (
     reg  [4:0]  real_high_less;
     reg  [4:0]  imag_low_less;
     reg  [4:0]  imag_high_less;
-    reg  [3:0]  p_round_zero;
+    reg         real_low_zero;
+    reg         real_high_zero;
+    reg         imag_low_zero;
+    reg         imag_high_zero;
 
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
@@ -798,20 +801,26 @@ module snp_sequencer (
             real_high_less <= 5'd15;
             imag_low_less <= 5'd15;
             imag_high_less <= 5'd15;
-            p_round_zero <= 4'd0;
+            real_low_zero <= 1'b0;
+            real_high_zero <= 1'b0;
+            imag_low_zero <= 1'b0;
+            imag_high_zero <= 1'b0;
         end else begin
             real_low_less <= p_round - 5'd1;
             real_high_less <= p_round - 5'd1;
             imag_low_less <= p_round - 5'd1;
             imag_high_less <= p_round - 5'd1;
-            p_round_zero <= {4{p_round == 5'd0}};
+            real_low_zero <= (p_round == 5'd0);
+            real_high_zero <= (p_round == 5'd0);
+            imag_low_zero <= (p_round == 5'd0);
+            imag_high_zero <= (p_round == 5'd0);
         end
     end
 
-    wire signed [48:0] real_low = p_round_zero[0] ? (real_wide <<< 1) : (real_wide >>> real_low_less);
-    wire signed [48:0] real_high = p_round_zero[1] ? (real_wide <<< 1) : (real_wide >>> real_high_less);
-    wire signed [48:0] imag_low = p_round_zero[2] ? (imag_wide <<< 1) : (imag_wide >>> imag_low_less);
-    wire signed [48:0] imag_high = p_round_zero[3] ? (imag_wide <<< 1) : (imag_wide >>> imag_high_less);
+    wire signed [48:0] real_low = real_low_zero ? (real_wide <<< 1) : (real_wide >>> real_low_less);
+    wire signed [48:0] real_high = real_high_zero ? (real_wide <<< 1) : (real_wide >>> real_high_less);
+    wire signed [48:0] imag_low = imag_low_zero ? (imag_wide <<< 1) : (imag_wide >>> imag_low_less);
+    wire signed [48:0] imag_high = imag_high_zero ? (imag_wide <<< 1) : (imag_wide >>> imag_high_less);
     wire signed [48:0] real_partial = {real_high[48:22], real_low[21:0]};
     wire signed [48:0] imag_partial = {imag_high[48:22], imag_low[21:0]};
     wire [20:0] p_real = round21(real_partial >>> 1, real_partial[0]);
