@@ -148,8 +148,9 @@ def shapes_of(net):
                 xs = sorted(corner.x() / units for corner in corners)
                 ys = sorted(corner.y() / units for corner in corners)
                 shape = [xs[0], ys[0], xs[1], ys[1]]
+                kind = "pin of" if inst.getMaster().isBlock() else "cell pin of"
                 add(wires, box.getTechLayer().getName(),
-                    shape + [min(shape[2] - shape[0], shape[3] - shape[1]), f"pin of {inst.getName()}"])
+                    shape + [min(shape[2] - shape[0], shape[3] - shape[1]), f"{kind} {inst.getName()}"])
     return wires, vias
 
 
@@ -165,6 +166,7 @@ def tap_of(taps, node):
 VOLTS = 1.2
 failures = 0
 worst = {}
+cell_pins = {}
 tap_rows = []
 for path in files:
     name = os.path.basename(path)[:-len(".current.csv")]
@@ -209,18 +211,28 @@ for path in files:
                 if layer not in limits or kinds[layer] != "ROUTING":
                     fail(f"{path} line {line}: no DC limit for routing layer {layer}")
                 ends = [[shape for shape in near(wires, layer, point[1:]) if inside(point[1:], shape)] for point in (first, second)]
+                if not (ends[0] and ends[1]):
+                    lost.append(f"{layer} ({first[1]:g}, {first[2]:g}) to ({second[1]:g}, {second[2]:g})")
+                    continue
+                # A resistor with an end on a standard cell's own pin metal only is
+                # the cell's, not the grid's. The solver also routes rail current
+                # through such nodes: a tie cell's 0.26 um pin spur, 13 nm off the
+                # rail, carried 88 uA in and 9 nA out (top run 54). They are
+                # reported, not judged.
+                grid = [[shape for shape in end if not shape[5].startswith("cell pin of")] for end in ends]
+                judged = all(grid)
+                if judged:
+                    ends = grid
                 held = [shape for shape in ends[0] if inside(second[1:], shape)]
                 if held:
                     shape = max(held, key=lambda s: s[4])
-                elif ends[0] and ends[1]:
-                    shape = min((max(end, key=lambda s: s[4]) for end in ends), key=lambda s: s[4])
                 else:
-                    lost.append(f"{layer} ({first[1]:g}, {first[2]:g}) to ({second[1]:g}, {second[2]:g})")
-                    continue
+                    shape = min((max(end, key=lambda s: s[4]) for end in ends), key=lambda s: s[4])
                 use = milliamperes / (BOUND * limits[layer] * shape[4])
                 entry = (use, milliamperes, f"{shape[4]:g} um", f"{name} {shape[5]}", first[1], first[2])
-                if layer not in worst or use > worst[layer][0]:
-                    worst[layer] = entry
+                table = worst if judged else cell_pins
+                if layer not in table or use > table[layer][0]:
+                    table[layer] = entry
                 continue
 
             # A via resistor belongs to the array on the cut layer between its nodes;
@@ -281,6 +293,9 @@ for layer in sorted(worst, key=lambda name: tech.findLayer(name).getNumber()):
     passed = use <= 1.0
     failures += 0 if passed else 1
     print(f"{'pass' if passed else 'FAIL'}  {layer:10} {100 * use:10.1f}% {milliamperes:12.4g} {size:>10}  {what} at ({x:g}, {y:g})")
+for layer in sorted(cell_pins, key=lambda name: tech.findLayer(name).getNumber()):
+    use, milliamperes, size, what, x, y = cell_pins[layer]
+    print(f"info  {layer:10} {100 * use:10.1f}% {milliamperes:12.4g} {size:>10}  {what} at ({x:g}, {y:g}), cell pin metal, not judged")
 if not worst:
     fail("no resistor was judged")
 
