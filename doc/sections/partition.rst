@@ -301,7 +301,9 @@ and no slot moves, so the schedule above holds as it is.
 - Result routing is decoded from the tag of the accumulate stage, and h, g and g/beta are written
   through one-hot enables.
 - y and W are rounded by a fixed 15 bits and e by 13. Only P keeps a variable shift, whose amount
-  less one is registered while renormalize is fixed.
+  less one is registered while renormalize is fixed. The amount is registered four times, once for
+  each half of the real and imaginary shifters, because a single register drove about a hundred
+  selects through a tree of buffers.
 - The normalizer's first step already shifts by the multiple of eight in the amount, decided from
   the top bits of the result rather than from its length. The second step shifts by at most seven
   and rounds.
