@@ -70,20 +70,38 @@ module snp_inverse_sqrt (
         endcase
     end
 
-    // norm normalization by an even shift
-    reg [5:0] norm_zeros;
-    integer i;
-    integer j;
-
-    always @(*) begin
-        norm_zeros = 6'd36;
-        for (j = 0; j < 36; j = j + 1) begin
-            if (norm[j]) begin
-                norm_zeros = 6'd35 - j[5:0];
+    // Leading zeros of a 36-bit word, 36 for zero. Each level of the tree joins two halves and
+    // takes the lower half's count where the upper half is zero. A priority loop over the bits
+    // was mapped as a chain of about 40 gates, the worst path of top runs 53 to 57.
+    function [5:0] leading_zeros;
+        input [35:0] value;
+        reg [63:0]  padded;
+        reg [63:0]  zero;
+        reg [383:0] count;
+        reg         upper_zero;
+        reg [5:0]   upper_count;
+        reg [5:0]   lower_count;
+        integer level;
+        integer group;
+        begin
+            padded = {value, 28'hFFFFFFF};
+            zero = ~padded;
+            count = 384'd0;
+            for (level = 1; level <= 6; level = level + 1) begin
+                for (group = 0; group < (64 >> level); group = group + 1) begin
+                    upper_zero = zero[2 * group + 1];
+                    upper_count = count[(2 * group + 1) * 6 +: 6];
+                    lower_count = count[2 * group * 6 +: 6];
+                    zero[group] = upper_zero & zero[2 * group];
+                    count[group * 6 +: 6] = upper_zero ? (lower_count | (6'd1 << (level - 1))) : upper_count;
+                end
             end
+            leading_zeros = count[5:0];
         end
-    end
+    endfunction
 
+    // norm normalization by an even shift
+    wire [5:0]  norm_zeros = leading_zeros(norm);
     wire [5:0]  norm_shift = {norm_zeros[5:1], 1'b0};
     wire [35:0] norm_normalized = norm << norm_shift;
 
@@ -116,16 +134,7 @@ module snp_inverse_sqrt (
     end
 
     wire [35:0] magnitude_bits = (select_real[35:0] ^ {36{select_real[36]}}) | (select_imag[35:0] ^ {36{select_imag[36]}});
-    reg  [5:0]  sign_bits;
-
-    always @(*) begin
-        sign_bits = 6'd36;
-        for (i = 0; i < 36; i = i + 1) begin
-            if (magnitude_bits[i]) begin
-                sign_bits = 6'd35 - i[5:0];
-            end
-        end
-    end
+    wire [5:0]  sign_bits = leading_zeros(magnitude_bits);
 
     wire [36:0] real_normalized = select_real << sign_bits;
     wire [36:0] imag_normalized = select_imag << sign_bits;
