@@ -39,9 +39,12 @@ luxor_snp_ARRAYS := -nowiden
 # repairs hold on the first round's extracted routes: after one round the
 # working memory 0's address inputs missed hold by 0.197 ns at the fast
 # corner, where the first round's estimate had met it (top run 51).
+# The top's antenna stage takes up what its second round left (run 58).
 luxor_snp_ROUTE_END_ITER := 20
-luxor_snp_FINAL_SOURCE := 7_eco2
+luxor_snp_ANTENNA_SOURCE := 7_eco2
+luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
+snp_partition_ANTENNA_SOURCE := 7_eco3
 snp_partition_FINAL_SOURCE := 7_eco3
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
@@ -153,6 +156,12 @@ $(BUILD)/$(1)/7_eco3.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/eco.tcl f
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco3.odb: $(BUILD)/$(1)/7_eco3.sum
 	ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 $$(call openroad,$(1),flow/eco.tcl,7_eco3)
+
+# Antennas left by the last round, repaired with more diodes a pass
+$(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup.tcl flow/antenna.tcl FORCE
+	$$(call checksum,$(call settings,$(1)) $($(1)_ANTENNA_SOURCE))
+$(BUILD)/$(1)/7_antenna.odb: $(BUILD)/$(1)/7_antenna.sum
+	ANTENNA_SOURCE=$($(1)_ANTENNA_SOURCE) $$(call openroad,$(1),flow/antenna.tcl,7_antenna)
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
