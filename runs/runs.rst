@@ -1055,10 +1055,90 @@ was made during the first session.
      - n/a
      - n/a
      - n/a
+   * - 56
+     - partition
+     - 237258b (P shift amount and zero flag in four copies)
+     - third ECO round, final
+     - +0.06
+     - 0
+     - +0.04
+     - n/a
+     - 0
+     - 734,932
+   * - 56
+     - partition, sign-off
+     - 237258b (also step ``snp_partition-signoff`` of ``make signoff`` run 58)
+     - ``signoff run``
+     - +0.035
+     - 0
+     - +0.043
+     - n/a
+     - 0
+     - 734,932
+   * - 56
+     - top
+     - 94b86bd, partitions of run 53
+     - first ECO round (stopped, a probe of the memory-driver sizing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 57
+     - top
+     - 237258b, partitions of run 56
+     - global route (crashed, segmentation fault)
+     - -0.82
+     - n/a
+     - -0.29
+     - n/a
+     - n/a
+     - n/a
+   * - 58
+     - top
+     - f25acce (leading zeros by a tree), partitions of run 56
+     - second ECO round, final
+     - +0.21
+     - 0
+     - +0.05
+     - n/a
+     - n/a
+     - n/a
+   * - 58
+     - top, sign-off
+     - f25acce (``make signoff`` run 58 from 9a349c0), partitions of run 56
+     - ``signoff run`` (antenna fails on ``tms``)
+     - +0.152
+     - 0
+     - +0.071
+     - n/a
+     - 0
+     - 632,955
+   * - 59
+     - top
+     - f25acce, run 58's database, antenna stage of 994263b
+     - antenna stage, final
+     - +0.22
+     - 0
+     - +0.00
+     - n/a
+     - n/a
+     - n/a
+   * - 59
+     - top, sign-off
+     - as run 59 (checkout of 9a349c0), partitions of run 56
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.162
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 632,982
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 55), the bench (``bench.rst``), the memory BIST fault tests
+runs 18 to 59), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``) and release 1.0
 (``release_1.0.rst``).

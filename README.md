@@ -7,93 +7,96 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The whole block after routing: top run 54 with partition run 53 merged in](runs/luxor_snp_route_run54.png)
+![The whole block after routing: top run 59 with partition run 56 merged in](runs/luxor_snp_route_run59.png)
 
-**Release 1.0 (tag `v1.0`) is not signed off.** It was built by one `make signoff THREADS=8`
-from a clean checkout of commit ce9c5e4 (partition run 53, top run 54, sign-off runs in
-`build/signoff54`, own scripts in `build/checks54`; record in `runs/release_1.0.rst`, which
-also says how the partition's steps were taken up to date, and that the checkout started at
-a73a001 and moved to ce9c5e4, which changes only `signoff/pending`, before any sign-off step). The tag's commit adds records and
-the committed hand-off views to that commit; the flow, RTL and constraints are the same.
+**Not signed off by one `make signoff` yet.** The latest such run is run 58 (`make signoff
+THREADS=8` in a clean worktree of 9a349c0, partition run 56, top run 58, sign-off runs in
+`build/signoff58`, own scripts in `build/checks58`, 85 minutes with every level up to date):
 
-- The top meets setup and hold in every mode and corner at sign-off (setup +0.045 ns, hold
-  +0.061 ns at the fast corner), and passes DRC, LVS, antenna, IR, clocks, crossings, rtl,
-  gate simulation with BIST, faults, coverage and mutants. Its sign-off fails on electrical:
-  six BIST data inputs of working memory 0 have 0.627 ns of slew against their 0.595 ns limit.
-  Its `levels` check is open on the partition's result.
-- The partition's sign-off is open on setup alone: -0.197 ns at 8 endpoints (the sequencer's
-  P-matrix write-back word); every other check passes.
-- Own scripts: the scan flush through the 4 partition chains and all 20 top chains of the final netlists, the four-state reset simulation, utilization (partitions 53.2%, spine 44.0%), the clock trunks and the floorplan and scan check pass at both levels, and so does the partition's supply EM. The top's supply EM fails on one Metal1 cell pin (100.9% of the bound), the flat clock report on skew (1.118 ns against 0.7 ns) and flat timing on setup (-0.388 ns, inside the partitions on the partition's own miss). `make signoff` ended with 5 of its 19 steps failed, after 2 h 48 min.
+- The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.035 ns, hold +0.043 ns,
+  DRC and LVS clean.
+- The top fails sign-off on antenna alone (SIGNOFF FAIL, 31 checks passing): the TAP's `tms`
+  net has a Metal2 ratio of 283 against 200 at a wire buffer's input. Setup (+0.152 ns) and
+  hold (+0.071 ns, fast corner) are met in every mode and corner, and electrical (release
+  1.0's slew misses), DRC, LVS, IR, clocks, crossings, rtl, gate simulation with BIST, faults,
+  coverage, mutants, levels and rebuilt pass.
+- Own scripts: the scan flush through all chains, the four-state reset simulation,
+  utilization, supply EM and trunks at both levels, and the floorplan and scan check pass.
+  The flat clock report fails on skew (1.068 ns against 0.7 ns) and flat timing on setup
+  (-0.116 ns inside the partitions on the CMAC's first stage, which the partition's own
+  sign-off meets).
+
+The antenna miss is taken by a new stage of the top's flow, committed after run 58 (994263b):
+after the second ECO round it adds up to three diodes a net per pass and routes again. Top run
+59 is that stage on run 58's database, and its own sign-off run (`build/signoff59`, excerpt
+`runs/signoff_luxor_snp_run59.txt`) gives **SIGNOFF PASS** for the top, with 32 checks passing:
+setup +0.162 ns, hold +0.040 ns, antenna, DRC, LVS and levels (on partition run 56's pass)
+included. So both levels have passed sign-off, but in two separate runs, not in one `make
+signoff`; the next `make signoff` builds run 59's stage itself. Run 59's own scripts are listed
+in `runs/clock_and_route.rst`.
 
 Each miss is a row of `signoff/pending` with its figure and cause, and is listed under open
-items below. The release bars (`signoff run ... --release`) on the release build fail at both
-levels on those items alone: the partition on slack, the top on electrical and levels (the
-committed hand-off views pass `rebuilt`); see `runs/release_1.0.rst`.
+items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
+was not signed off either.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`. One such change followed:
+from a report, a review or a failing test, recorded in `runs/`. Three such changes followed:
 the core configuration's apply enable takes the distributor's drained state (top run 51's
-setup path, `runs/clock_and_route.rst`).
+setup path), the P write-back shift amount of the partition's sequencer is registered in four
+copies (partition run 53's setup path), and the inverse square root counts leading zeros by a
+tree (the top's worst path from run 53 on); see `runs/clock_and_route.rst`.
 
 ## Targets and measured results
 
-Figures come from the release run unless another run is named; `runs/runs.rst` has every run.
+Figures come from `make signoff` run 58 (commit 9a349c0) unless another run is named; `runs/runs.rst` has every run.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup -0.197 ns (8 endpoints, TNS -0.567 ns, the sequencer's P-matrix write-back word `sequencer_matrix_data`); hold +0.015 ns (shift, fast); run 50 was -0.274 ns | open | `signoff run`, partition run 53 (flow of 131d4cf, the same as ce9c5e4's), release run |
-| Core clock 140 MHz (7.142 ns), partition | WNS -0.12 ns at placement, -0.13 ns after the clock tree, -0.53 ns at global route after its repair, -0.40, -0.16 and -0.19 ns at the start of the three ECO rounds, -0.16 ns final, by the flow's count | open | flow run 53, 131d4cf |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.045 ns, hold +0.061 ns (fast corner), met in every mode and corner. Flow: 0.00 ns after the clock tree, -0.42 ns at global route after repair, +0.02 ns after each ECO round | met | `signoff run`, top run 54, release run (ce9c5e4) |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of the release run |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of the release run |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, release run |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.035 ns, hold +0.043 ns (shift, fast); release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 56 (237258b), step `snp_partition-signoff` of run 58 |
+| Core clock 140 MHz (7.142 ns), partition | WNS -0.13 ns at placement, -0.03 ns after the clock tree, -0.36 ns at global route after its repair, +0.09, +0.05 and +0.16 ns at the start of the three ECO rounds, +0.06 ns final, by the flow's count | met | flow run 56, 237258b |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.152 ns, hold +0.071 ns (fast corner), met in every mode and corner; after the antenna stage (run 59, its own sign-off run) +0.162 ns and +0.040 ns. Flow: -0.22 ns after the clock tree, -0.20 ns at global route after repair, +0.20 and +0.21 ns after the two ECO rounds | met | `signoff run`, top run 58 (f25acce), step `luxor_snp-signoff` of run 58 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 58 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 58 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 58 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.3% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, release run |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, release run |
-| Partition utilization 53% | 53.2% final (`scripts/utilization.py` passes, 53 +- 3%); spine 44.0% | met | `scripts/utilization.py`, release run |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, release run |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 58 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 58 |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 58 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 58 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, release run |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 43,463 after synthesis, the planned size (review row C1); 33,275 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, release run |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 27,932 after synthesis, the planned size (review row C1); 26,043 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, release run |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.474 ns at most; skew 1.118 ns with the derates and the shared path credited (0.849 ns at one derate), set by the Gram-Schmidt unit's registers at the spine's west end (3.474 ns) against partition 2 (2.294 ns); fast corner 1.610 ns and 0.591 ns | insertion met, skew over | `make signoff` step clock-report, release run |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.127% (VSS) and 0.084% (VDD); top 0.589% (VSS) and 0.284% (VDD), as sign-off reads them; summed over both levels at 1.25 times peak 0.894% (VSS) and 0.460% (VDD) against 2% | met | sign-off ir and `scripts/ir_report.py`, release run |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition passes (Metal1 98.2% at a flop's supply pin); top fails on Metal1 at 100.9% (the 0.26 um VDD pin of a tie cell under a supply via stack of working memory 0 at x 577, y 1,225 um, 0.110 mA at 1.25 times peak; run 51 had another cell there at 110.9%); top straps TopMetal2 58.6%, TopMetal1 47.5%; trunk script passes both levels (38.4% at worst) | open | `scripts/em_check.py`, `scripts/trunk_check.tcl`, release run |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup misses by 0.197 ns, hold met, DRC and LVS pass; top: setup and hold met, DRC and LVS pass. Flat timing across the hierarchy: setup -0.388 ns (func and mbist, slow, TNS -25.4 ns) inside the partitions on the same write-back word, which the partition's own sign-off reads at -0.197 ns (the difference was not examined); hold met (+0.024 ns, fast) | open | release run |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, release run |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, release run (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 58 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 58 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 58 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.436 ns at most; skew 1.068 ns with the derates and the shared path credited (0.795 ns at one derate), set by working memory 1's read registers (3.436 ns) against partition 3 (2.310 ns). On run 54 the late top registers were those south of working memory 0, whose branch crosses the memory twice (`runs/clock_and_route.rst`) | insertion met, skew over | `make signoff` step clock-report, run 58 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.140%, top 0.591%, as sign-off reads them (worst net) | met | sign-off ir, run 58 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 57.0%, top Metal1 63.1% (0.44 um rails), top straps TopMetal2 58.8%, TopMetal1 47.7%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 90.4%; why in `runs/clock_and_route.rst`); trunk script passes both levels | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 58 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met, DRC and LVS pass; top antenna fails on `tms` in run 58 and passes in run 59 (antenna stage). Flat timing across the hierarchy: setup -0.116 ns (func and mbist, slow, TNS -1.51 ns) inside all four partitions on the CMAC's first stage (`sum_b1[15]`), which the partition's own sign-off meets (+0.035 ns at its worst path; the difference was not examined); hold met (+0.024 ns, fast) | open | run 58 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 58 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 58 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of the release run (`build/checks54`). The
-four-state reset simulation (`scripts/xcheck.sh`) passes on the RTL.
+chains of the top's final netlist, as steps of run 58 (`build/checks58`). The four-state reset
+simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- Partition setup: the P-matrix write-back word misses by 0.197 ns at 8 endpoints. An unnamed
-  register drives it through four levels of `sg13g2_buf_2` placement buffers (about 1.3 ns);
-  setting those to `sg13g2_buf_8` on the routed database gained 0.037 ns only, since their
-  load is mostly wire. The fix left is at the register (duplicated per word slice) or a mapping
-  unit for the word, followed by a partition and a top rebuild.
-- Top electrical: six BIST data inputs of working memory 0 (bits 8 to 13) have 0.627 ns of
-  slew against their 0.595 ns limit. They hang on one net driven by a single-strength placement
-  buffer; the ECO rounds buffer a memory input only above 0.45 ns in the flow's own extraction,
-  which read these pins lower.
-- Top supply EM: one Metal1 cell pin under a supply via stack of working memory 0 (x 577,
-  y 1,225 um) at 100.9% of the bound; in run 51 another cell at the same place was at 110.9%.
-  The cells there take the stack's current into the row rail; a placement keep-out there, or
-  a wider rail, is the fix left.
-- Clock skew (flat) stays over 0.7 ns: see the table. It is set by the top tree's west end
-  (the Gram-Schmidt unit's registers) against the partitions' earliest flops.
-- The top's worst setup paths (+0.045 ns) are in the inverse square root, whose leading-sign
-  count is mapped as a chain of about 40 NAND stages; mapping it as a unit of its own made it
-  worse (top run 55, `runs/clock_and_route.rst`).
+- Clock skew (flat) stays over 0.7 ns: see the table. The partitions' own trees spread their
+  flops over about 0.75 ns with the derates, so a balanced top tree alone would not meet the
+  bound; at the top, one branch south of working memory 0 crosses the memory twice.
+- Flat timing reads the partitions' CMAC first stage 0.15 ns worse than the partition's own
+  sign-off (release 1.0: 0.19 ns on another path); the difference was not examined.
+- OpenROAD crashed (segmentation fault) in the global-route stage of top run 57, right after
+  the rebuffer chains were removed; not examined, since run 58 took its place.
 - Review rows F9 (96 shared partition nets span the working memory stack) and C8 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
   through DRC or LVS as a whole, since both decks treat the partitions as black boxes.
+- The hand-off reports under `runs/handoff_*.txt` and the figures of `doc/integration.rst`
+  are still those of release 1.0 (runs 53 and 54); `make handoff` has not been run on runs
+  56 and 59.
 - The top's `rtl` check compares some points (the Booth multipliers' stages) by 20,000
   random cycles only, not by proof, as the tool notes.
 - The top stands close to its mutant bar (26 of 30). One survivor is the order FIFO's pop
