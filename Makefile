@@ -137,14 +137,14 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
 	$$(call openroad,$(1),flow/route.tcl,6_route)
 
 $(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
-		constraints/$(1).func.sdc FORCE
+		$(wildcard flow/$(1).eco.tcl) constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sum
 	ECO_SOURCE=6_route ECO_STAGE=7_eco $$(call openroad,$(1),flow/eco.tcl,7_eco)
 
 # A second round takes up what the first round's new routes changed
 $(BUILD)/$(1)/7_eco2.sum: $(BUILD)/$(1)/7_eco.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
-		constraints/$(1).func.sdc FORCE
+		$(wildcard flow/$(1).eco.tcl) constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
 	ECO_SOURCE=7_eco ECO_STAGE=7_eco2 $$(call openroad,$(1),flow/eco.tcl,7_eco2)
@@ -152,7 +152,7 @@ $(BUILD)/$(1)/7_eco2.odb: $(BUILD)/$(1)/7_eco2.sum
 # A third round takes up the second round's new routes (partition run 43:
 # a wire buffer that the second round put on a net it then routed long)
 $(BUILD)/$(1)/7_eco3.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/eco.tcl flow/repair.tcl \
-		constraints/$(1).func.sdc FORCE
+		$(wildcard flow/$(1).eco.tcl) constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco3.odb: $(BUILD)/$(1)/7_eco3.sum
 	ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 $$(call openroad,$(1),flow/eco.tcl,7_eco3)

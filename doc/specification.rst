@@ -416,9 +416,13 @@ builder buffers only what lies below their ends:
    * - top
      - ``clk`` pin, a wire up the centre channel to ``clk_trunk_spine`` at the spine centre,
        which drives ``clk_trunk_west`` and ``clk_trunk_east`` (one above each pair of
-       partition clock pins) and ``clk_trunk_root``
-     - from ``clk_trunk_root``: the spine's registers and both working memories; ``ring_clk``
-       and ``tck`` from their pins
+       partition clock pins) and ``clk_trunk_root``; each branch drives a buffer beside each
+       of its two partition clock pins (``clk_trunk_u_partition0`` to ``3``)
+     - from ``clk_trunk_root``: the spine's registers away from the working memories; from
+       ``clk_region_south``, ``clk_region_channel`` and ``clk_region_north`` (at the
+       memories' east end, driven from ``clk_trunk_west``): the registers south of, between
+       and north of the working memories, and those west of them; ``ring_clk`` and ``tck``
+       from their pins
    * - partition
      - ``clk`` pin, ``clk_trunk_entry`` beside it and a wire north to ``clk_trunk_root`` at
        the mean height of the registers
@@ -429,17 +433,24 @@ The nets between the pin and the ends of the trunk carry the double-width,
 double-spacing rule (``clock_trunk``). The builder clusters at most eight sinks on a leaf,
 the fanout limit of the cell library.
 
-Each memory's clock is taken from the tree four levels above the leaf buffer of its first
-read-data register, through a buffer of its own. That clocks the memory about 0.45 ns ahead
-of its registers at the slow corner (about half of that at the fast corner): the memories'
-inputs need 0.37 ns of hold at the fast corner, and the address and data inputs have about
-5 ns to spare while the read path gains the same amount. Hold repair makes up what the
-advance leaves at the fast corner.
+Each memory's clock is taken from the net that drives the leaf buffer of its first
+read-data register, through a buffer of its own, so that the memory is clocked with its
+registers. A tap four levels higher made the memories the earliest sinks of the chip, about
+1 ns ahead of their partition's latest registers, which alone broke the skew bound.
 
-The builder starts a gated net at its gate, so the registers behind the snapshot buffer's
-clock gates come out about 0.3 ns ahead of the main tree. A chain of buffers in front of
-each gate's clock pin brings them to the main tree's mean latency (three stages of about
-0.11 ns on most gates).
+The builder starts a gated net at its gate and a region tree at its root, so those
+registers come out ahead of the main tree. A chain of buffers in front of each gate's clock
+pin and each region root brings them to the main tree's mean latency. At the top the main
+tree is first brought to the partitions' insertion delay: a partition's clock pin is a
+sink with a latency of its own, which its slow view gives as the minimum and maximum clock
+tree path, and the midrange of the top's registers is set to the pin's latency plus the
+midrange of the view's. The clock-tree stage does this on the placement estimate, and the
+first ECO round again on the extracted routes, with buffers in front of the main and region
+roots when the top is early, or in front of the partitions' own trunk buffers when it is
+late. Each ECO round (at the top, the first alone) then judges every leaf buffer by the mean latency of the registers and
+memories it finally clocks (through the gates and their chains): one later than the median
+by more than 0.12 ns is driven from its parent's input net, and one earlier gets a buffer in
+front.
 
 
 .. include:: sections/constraints.rst

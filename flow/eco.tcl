@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# A level's own clock steps on the extracted routes, ahead of the leaves
+if {[file exists [file dirname [info script]]/$level.eco.tcl]} {
+    source [file dirname [info script]]/$level.eco.tcl
+}
 # At the top the leaves are balanced in the first round only: balanced
 # again on the first round's routes, 111 leaves moved and setup fell from
 # -0.23 to -0.53 ns before the repair began (second round on top run 51)

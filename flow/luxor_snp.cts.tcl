@@ -17,19 +17,101 @@ set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set spine [trunk_buffer clk_trunk_spine sg13g2_buf_16 $centre_x $spine_y $clock_net]
 set core [trunk_buffer clk_trunk_root sg13g2_buf_16 $centre_x [expr {$spine_y + 3.78}] $spine]
 
-# One branch buffer above each pair of partition clock pins
+# One branch buffer above each pair of partition clock pins, and one
+# buffer beside each partition clock pin. Run 59 drove each pair of pins
+# straight from its branch buffer: the route to u_partition0 took a detour
+# (799 um of wire on the west branch against 499 um on the east), its pin
+# got a slew buffer in the ECO round, and its registers were clocked
+# 0.2 ns after those of the other three partitions.
 set branches {}
 foreach {side north south} {west u_partition1 u_partition0 east u_partition3 u_partition2} {
     lassign [[[$block findInst $north] findITerm clk] getAvgXY] - pin_x -
     set branch [trunk_buffer clk_trunk_$side sg13g2_buf_16 [expr {$pin_x / double($dbu)}] $spine_y $spine]
+    lappend branches $branch
     foreach name [list $north $south] {
         set iterm [[$block findInst $name] findITerm clk]
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set pin_x [expr {$pin_x / double($dbu)}]
+        set pin_y [expr {$pin_y / double($dbu)}]
+        # Beside the pin, on the spine's side of it
+        set buffer_y [expr {$pin_y < $spine_y ? $pin_y + 8.0 : $pin_y - 12.0}]
+        set feed [trunk_buffer clk_trunk_$name sg13g2_buf_16 $pin_x $buffer_y $branch]
         $iterm disconnect
-        $iterm connect $branch
+        $iterm connect $feed
+        lappend branches $feed
     }
-    lappend branches $branch
 }
 move_loads $clock_net $core {clk_trunk_spine}
 
 set tree_roots [list $core [$block findNet ring_clk] [$block findNet tck]]
 set trunk_nets [concat [list $clock_net $spine] $branches]
+
+# Registers round the two working memories get trees of their own. The tree
+# builder does not see the memories: in run 59 a branch from the channel
+# between them to north of them took 1,252 um of wire round a memory, and
+# the next one 1,112 um back, which left about 250 registers of the west
+# spine 0.2 to 0.5 ns after the top's other registers. Each band beside
+# the memories (south, channel, north; registers west of the memories join
+# the nearest) has a root of its own at the memories' east end, driven from
+# clk_trunk_west. The clock-tree repair stage then sets a chain of buffers
+# in front of each region root to bring its registers to the main tree's
+# mean latency, as for the clock gates.
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        set box [$inst getBBox]
+        lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $memory_boxes] != 2} {
+    error "cts: [llength $memory_boxes] working memories found, not 2"
+}
+lassign [lsort -integer -index 1 $memory_boxes] south_box north_box
+set region_x_max [expr {max([lindex $south_box 2], [lindex $north_box 2]) + round(40.0 * $dbu)}]
+set band_limits [list [lindex $south_box 1] [lindex $south_box 3] [lindex $north_box 1] [lindex $north_box 3]]
+proc memory_band {y limits} {
+    lassign $limits south_bottom south_top north_bottom north_top
+    if {$y < $south_bottom} {
+        return south
+    } elseif {$y < $south_top} {
+        return [expr {$y - $south_bottom < $south_top - $y ? "south" : "channel"}]
+    } elseif {$y < $north_bottom} {
+        return channel
+    } elseif {$y < $north_top} {
+        return [expr {$y - $north_bottom < $north_top - $y ? "channel" : "north"}]
+    }
+    return north
+}
+set band_sinks [dict create south {} channel {} north {}]
+foreach iterm [$core getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {$x > $region_x_max} {
+        continue
+    }
+    dict lappend band_sinks [memory_band $y $band_limits] $iterm
+}
+set west_branch [lindex $branches 0]
+set region_roots {}
+foreach band {south channel north} {
+    set sinks [dict get $band_sinks $band]
+    if {![llength $sinks]} {
+        continue
+    }
+    switch $band {
+        south {set y [expr {([lindex $band_limits 0] + $spine_bottom) / 2.0}]}
+        channel {set y [expr {([lindex $band_limits 1] + [lindex $band_limits 2]) / 2.0}]}
+        north {set y [expr {([lindex $band_limits 3] + $spine_top) / 2.0}]}
+    }
+    set net [trunk_buffer clk_region_$band sg13g2_buf_16 [expr {$region_x_max / double($dbu)}] \
+        [expr {$y / $dbu}] $west_branch]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tree_roots $net
+    lappend region_roots clk_region_$band
+    puts "cts: [llength $sinks] registers on the $band region's tree"
+}

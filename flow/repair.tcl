@@ -125,21 +125,60 @@ proc repair_memory_inputs {limit} {
     puts "repair: $inserted memory inputs over [format %.3f $limit] ns buffered"
 }
 
+# Clock pins that a tree pin finally clocks: its net's loads, followed
+# through buffers and through clock gates to the registers and memories
+proc clock_sinks_below {pin} {
+    set sinks {}
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return {}
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_buf_* $master]} {
+            set next [get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {$master eq "sg13g2_slgcp_1" && [get_property $load lib_pin_name] eq "CLK"} {
+            set next [get_pins [get_full_name $cell]/GCLK]
+        } else {
+            lappend sinks $load
+            continue
+        }
+        lappend sinks {*}[clock_sinks_below $next]
+    }
+    return $sinks
+}
+
 # Clock leaves balanced on the extracted routes. The placement estimate
 # puts every leaf within 0.1 ns, but routed, the leaves in the basis channel
 # came 0.4 ns after the median and others 0.3 ns before it (run 41), which
-# cost the CMAC's first stage 0.3 to 0.5 ns of setup. A leaf buffer later
-# than the median by more than the margin is driven from its parent's input
-# net, and one earlier by more than the margin gets a buffer in front. The
-# memories' own clock buffers count as leaves: at the top one came 0.8 ns
-# after the BIST controller's leaf and its memory missed hold by 0.51 ns
-# (run 47).
+# cost the CMAC's first stage 0.3 to 0.5 ns of setup. Each leaf is judged
+# by the mean latency of the registers and memories it finally clocks: a
+# leaf later than the median by more than the margin is driven from its
+# parent's input net, and one earlier by more than the margin gets a
+# buffer in front. Judged by its own output, a leaf that feeds the
+# partition's clock gates looked 0.1 ns early in each round, since the
+# gates' delay chains lie below it, and three rounds left those 512
+# registers 0.3 ns after the rest (partition run 56). The memories' own
+# clock buffers count as leaves: at the top one came 0.8 ns after the BIST
+# controller's leaf and its memory missed hold by 0.51 ns (run 47).
 proc balance_clock_leaves {margin} {
     set block [ord::get_db_block]
     set arrivals {}
     foreach leaf [concat [get_cells -quiet clkbuf_leaf_*] [get_cells -quiet clk_memory_*]] {
         set output [get_pins -of_objects $leaf -filter "direction == output"]
-        lappend arrivals [list [get_full_name $leaf] [get_property $output arrival_max_rise]]
+        set sum 0.0
+        set count 0
+        foreach sink [clock_sinks_below $output] {
+            set arrival [get_property $sink arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival < 1e6} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        if {$count} {
+            lappend arrivals [list [get_full_name $leaf] [expr {$sum / $count}]]
+        }
     }
     if {![llength $arrivals]} {
         error "eco: no clock leaf buffers found"
@@ -176,7 +215,7 @@ proc balance_clock_leaves {margin} {
             incr delayed
         }
     }
-    puts [format "eco: median leaf %.3f ns, %d late leaves raised, %d early leaves delayed" \
+    puts [format "eco: median register latency below a leaf %.3f ns, %d late leaves raised, %d early leaves delayed" \
         $median $raised $delayed]
 }
 
