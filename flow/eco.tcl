@@ -55,8 +55,17 @@ repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 
 # Hold buffers can sit far from their loads: two in run 35 drove 390 fF
 # and 2.6 ns of slew into the basis channel. Slew and load are repaired
-# once more after them, with a margin for the routes that follow.
-repair_design -slew_margin 20 -cap_margin 20
+# once more after them, with a margin for the routes that follow. The
+# global router's incremental routes can miss a pin once hold repair has
+# split nets (partition run 60, third round: RSZ-0074 on a net beside one
+# whose guides could not be restored, GRT-0304, and again after the routes
+# were finished and taken up anew). The repair then runs once more on the
+# placement estimate of every net.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    puts "eco: repair_design stopped ($message); run again on the placement estimate"
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
+}
 size_reset_tree
 
 # Only new and resized cells move in legalization

@@ -17,16 +17,36 @@ set spine_y [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set spine [trunk_buffer clk_trunk_spine sg13g2_buf_16 $centre_x $spine_y $clock_net]
 set core [trunk_buffer clk_trunk_root sg13g2_buf_16 $centre_x [expr {$spine_y + 3.78}] $spine]
 
+# The two working memories, which lie west of the centre across the spine
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        set box [$inst getBBox]
+        lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $memory_boxes] != 2} {
+    error "cts: [llength $memory_boxes] working memories found, not 2"
+}
+lassign [lsort -integer -index 1 $memory_boxes] south_box north_box
+set region_x_max [expr {max([lindex $south_box 2], [lindex $north_box 2]) + round(40.0 * $dbu)}]
+set band_limits [list [lindex $south_box 1] [lindex $south_box 3] [lindex $north_box 1] [lindex $north_box 3]]
+
 # One branch buffer above each pair of partition clock pins, and one
 # buffer beside each partition clock pin. Run 59 drove each pair of pins
 # straight from its branch buffer: the route to u_partition0 took a detour
 # (799 um of wire on the west branch against 499 um on the east), its pin
 # got a slew buffer in the ECO round, and its registers were clocked
-# 0.2 ns after those of the other three partitions.
+# 0.2 ns after those of the other three partitions. The west pins lie
+# above and below the working memories, so the west branch buffer sits
+# just east of them, and its wires to the pins' buffers pass round the
+# memories' end (run 60, with the branch at the pins: the west partitions
+# 0.25 to 0.32 ns after the east ones).
 set branches {}
 foreach {side north south} {west u_partition1 u_partition0 east u_partition3 u_partition2} {
     lassign [[[$block findInst $north] findITerm clk] getAvgXY] - pin_x -
-    set branch [trunk_buffer clk_trunk_$side sg13g2_buf_16 [expr {$pin_x / double($dbu)}] $spine_y $spine]
+    set branch_x [expr {$pin_x < $region_x_max && $pin_x > [lindex $south_box 0] ? $region_x_max : $pin_x}]
+    set branch [trunk_buffer clk_trunk_$side sg13g2_buf_16 [expr {$branch_x / double($dbu)}] $spine_y $spine]
     lappend branches $branch
     foreach name [list $north $south] {
         set iterm [[$block findInst $name] findITerm clk]
@@ -43,32 +63,18 @@ foreach {side north south} {west u_partition1 u_partition0 east u_partition3 u_p
 }
 move_loads $clock_net $core {clk_trunk_spine}
 
-set tree_roots [list $core [$block findNet ring_clk] [$block findNet tck]]
-set trunk_nets [concat [list $clock_net $spine] $branches]
-
 # Registers round the two working memories get trees of their own. The tree
 # builder does not see the memories: in run 59 a branch from the channel
 # between them to north of them took 1,252 um of wire round a memory, and
 # the next one 1,112 um back, which left about 250 registers of the west
 # spine 0.2 to 0.5 ns after the top's other registers. Each band beside
 # the memories (south, channel, north; registers west of the memories join
-# the nearest) has a root of its own at the memories' east end, driven from
-# clk_trunk_west. The clock-tree repair stage then sets a chain of buffers
-# in front of each region root to bring its registers to the main tree's
-# mean latency, as for the clock gates.
-set memory_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
-        set box [$inst getBBox]
-        lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-if {[llength $memory_boxes] != 2} {
-    error "cts: [llength $memory_boxes] working memories found, not 2"
-}
-lassign [lsort -integer -index 1 $memory_boxes] south_box north_box
-set region_x_max [expr {max([lindex $south_box 2], [lindex $north_box 2]) + round(40.0 * $dbu)}]
-set band_limits [list [lindex $south_box 1] [lindex $south_box 3] [lindex $north_box 1] [lindex $north_box 3]]
+# the nearest) has a root of its own at the memories' east end, driven by
+# clk_trunk_regions from the spine buffer, apart from the partitions'
+# branch (run 60 drove them from clk_trunk_west, whose partitions then came
+# late). The clock-tree repair stage then sets a chain of buffers in front
+# of each region root to bring its registers to the main tree's mean
+# latency, as for the clock gates.
 proc memory_band {y limits} {
     lassign $limits south_bottom south_top north_bottom north_top
     if {$y < $south_bottom} {
@@ -93,8 +99,11 @@ foreach iterm [$core getITerms] {
     }
     dict lappend band_sinks [memory_band $y $band_limits] $iterm
 }
-set west_branch [lindex $branches 0]
-set region_roots {}
+# Beside the west branch buffer, two rows below it
+set region_x [expr {$region_x_max / double($dbu) + 16.0}]
+set region_feed [trunk_buffer clk_trunk_regions sg13g2_buf_16 $region_x [expr {$spine_y - 7.56}] $spine]
+lappend branches $region_feed
+set tree_roots {}
 foreach band {south channel north} {
     set sinks [dict get $band_sinks $band]
     if {![llength $sinks]} {
@@ -105,13 +114,14 @@ foreach band {south channel north} {
         channel {set y [expr {([lindex $band_limits 1] + [lindex $band_limits 2]) / 2.0}]}
         north {set y [expr {([lindex $band_limits 3] + $spine_top) / 2.0}]}
     }
-    set net [trunk_buffer clk_region_$band sg13g2_buf_16 [expr {$region_x_max / double($dbu)}] \
-        [expr {$y / $dbu}] $west_branch]
+    set net [trunk_buffer clk_region_$band sg13g2_buf_16 $region_x [expr {$y / $dbu}] $region_feed]
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $net
     }
     lappend tree_roots $net
-    lappend region_roots clk_region_$band
     puts "cts: [llength $sinks] registers on the $band region's tree"
 }
+
+set tree_roots [concat [list $core [$block findNet ring_clk] [$block findNet tck]] $tree_roots]
+set trunk_nets [concat [list $clock_net $spine] $branches]

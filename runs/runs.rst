@@ -1135,6 +1135,26 @@ was made during the first session.
      - n/a
      - 0
      - 632,982
+   * - 60
+     - partition, sign-off
+     - run 56 (``make signoff`` run 60 from a clean worktree of 7ea7106)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.035
+     - 0
+     - +0.043
+     - n/a
+     - 0
+     - 734,930
+   * - 60
+     - top, sign-off
+     - run 59 (``make signoff`` run 60 from a clean worktree of 7ea7106), partitions of run 56
+     - ``signoff run`` (SIGNOFF PASS); flat timing and clock report fail
+     - +0.162
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 632,982
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

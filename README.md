@@ -9,31 +9,24 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 
 ![The whole block after routing: top run 59 with partition run 56 merged in](runs/luxor_snp_route_run59.png)
 
-**Not signed off by one `make signoff` yet.** The latest such run is run 58 (`make signoff
-THREADS=8` in a clean worktree of 9a349c0, partition run 56, top run 58, sign-off runs in
-`build/signoff58`, own scripts in `build/checks58`, 85 minutes with every level up to date):
+**Both levels pass sign-off in one `make signoff`; two of the project's own scripts fail.**
+The latest such run is run 60 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
+worktree of 7ea7106, partition run 56, top run 59, sign-off runs in `build/signoff60`, own
+scripts in `build/checks60`, 76.5 minutes with every level up to date; 17 of 19 steps pass):
 
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.035 ns, hold +0.043 ns,
-  DRC and LVS clean.
-- The top fails sign-off on antenna alone (SIGNOFF FAIL, 31 checks passing): the TAP's `tms`
-  net has a Metal2 ratio of 283 against 200 at a wire buffer's input. Setup (+0.152 ns) and
-  hold (+0.071 ns, fast corner) are met in every mode and corner, and electrical (release
-  1.0's slew misses), DRC, LVS, IR, clocks, crossings, rtl, gate simulation with BIST, faults,
-  coverage, mutants, levels and rebuilt pass.
+  DRC and LVS clean (`runs/signoff_snp_partition_run60.txt`).
+- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.162 ns, hold +0.040 ns,
+  antenna, DRC, LVS, IR, electrical, clocks, crossings, rtl, gate simulation with BIST,
+  faults, coverage, mutants, levels and rebuilt included (`runs/signoff_luxor_snp_run60.txt`).
 - Own scripts: the scan flush through all chains, the four-state reset simulation,
   utilization, supply EM and trunks at both levels, and the floorplan and scan check pass.
-  The flat clock report fails on skew (1.068 ns against 0.7 ns) and flat timing on setup
+  The flat clock report fails on skew (1.082 ns against 0.7 ns) and flat timing on setup
   (-0.116 ns inside the partitions on the CMAC's first stage, which the partition's own
-  sign-off meets).
+  sign-off meets by +0.035 ns). So the block is not signed off at its targets.
 
-The antenna miss is taken by a new stage of the top's flow, committed after run 58 (994263b):
-after the second ECO round it adds up to three diodes a net per pass and routes again. Top run
-59 is that stage on run 58's database, and its own sign-off run (`build/signoff59`, excerpt
-`runs/signoff_luxor_snp_run59.txt`) gives **SIGNOFF PASS** for the top, with 32 checks passing:
-setup +0.162 ns, hold +0.040 ns, antenna, DRC, LVS and levels (on partition run 56's pass)
-included. So both levels have passed sign-off, but in two separate runs, not in one `make
-signoff`; the next `make signoff` builds run 59's stage itself. Run 59's own scripts are listed
-in `runs/clock_and_route.rst`.
+The clock trees were reworked after run 60 (commit 2818fe3 and later; see open items and
+`runs/clock_and_route.rst`); those builds are runs 60 to 62 of the runs table.
 
 Each miss is a row of `signoff/pending` with its figure and cause, and is listed under open
 items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
