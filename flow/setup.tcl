@@ -94,14 +94,41 @@ proc read_constraints {} {
 
 # Extracted parasitics for every corner of the session: the extractor
 # annotates one corner only, which left the slow corner without wires
-# (+0.85 ns on a routed partition), so its SPEF is read back for each
+# (+0.85 ns on a routed partition), so its SPEF is read back for each. The
+# slow corner is read with maximum and the fast one with minimum RC, as the
+# sign-off times them ('signoff help timing': about 11% from nominal; its
+# SPEF files state the capacitance unit as 1.12 and 0.88 pF): with the
+# nominal extraction at every corner, the flow read partition run 56's
+# worst flat path 0.3 ns better than the sign-off's slow SPEF did.
 proc extract_all_corners {spef} {
     global corners
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
     write_spef $spef
+    set unit_scale {slow 1.12 typ 1 fast 0.88}
     foreach corner $corners {
-        read_spef -corner $corner $spef
+        set scale [dict get $unit_scale $corner]
+        if {$scale == 1} {
+            read_spef -corner $corner $spef
+            continue
+        }
+        set scaled [file rootname $spef].$corner.spef
+        set input [open $spef]
+        set output [open $scaled w]
+        set found 0
+        while {[gets $input line] >= 0} {
+            if {!$found && [regexp {^\*C_UNIT 1 PF$} $line]} {
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        if {!$found} {
+            error "extract: no '*C_UNIT 1 PF' line in $spef"
+        }
+        read_spef -corner $corner $scaled
     }
 }
 
