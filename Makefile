@@ -48,7 +48,8 @@ snp_partition_ANTENNA_SOURCE := 7_eco3
 snp_partition_FINAL_SOURCE := 7_eco3
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
-	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib
+	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib \
+	$(BLOCKS)/snp_partition/views/snp_partition.slow.clock
 
 CLOCK_PERIOD_PS := 7142
 
@@ -203,6 +204,10 @@ $(BUILD)/snp_partition/views/snp_partition.lef: $(BUILD)/snp_partition/$(VIEW_ST
 		> $(BUILD)/snp_partition/abstract.lef.log 2>&1
 .PHONY: snp_partition-views
 snp_partition-views: $(luxor_snp_VIEWS) $(BUILD)/snp_partition/views/snp_partition.typ.lib
+# The registers' clock latency, which each corner's view session writes
+# beside its Liberty file
+$(BUILD)/snp_partition/views/snp_partition.%.clock: $(BUILD)/snp_partition/views/snp_partition.%.lib
+	@test -f $@
 $(BUILD)/snp_partition/views/snp_partition.%.lib: $(BUILD)/snp_partition/$(VIEW_STAGE).odb flow/abstract.tcl
 	mkdir -p $(@D)
 	$(call environment,snp_partition) VIEW=$* CORNERS=$* SOURCE_STAGE=$(VIEW_STAGE) openroad -no_init -exit flow/abstract.tcl \

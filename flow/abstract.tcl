@@ -65,4 +65,27 @@ if {$::env(VIEW) eq "lef"} {
         estimate_parasitics -placement
     }
     write_timing_model -library_name ${level}_$::env(VIEW) $views/$level.$::env(VIEW).lib
+
+    # The registers' clock latency from the clk pin at this corner, for the
+    # top's clock balance: the view's clock tree paths read partition run
+    # 60's slow corner 0.17 ns under its registers' (1.61 to 2.13 ns against
+    # 1.78 to 2.29 ns), which left the top's tree that much early
+    set latencies {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival > 1e6} {
+            error "abstract: no clock arrival at [get_full_name $pin]"
+        }
+        lappend latencies $arrival
+    }
+    if {![llength $latencies]} {
+        error "abstract: no register on clk"
+    }
+    set sorted [lsort -real $latencies]
+    set file [open $views/$level.$::env(VIEW).clock w]
+    puts $file "# $level: clock latency of the [llength $sorted] registers and memories from the clk pin, ns, $::env(VIEW) corner, late derate (flow/abstract.tcl)"
+    puts $file [format "min %.4f" [lindex $sorted 0]]
+    puts $file [format "median %.4f" [lindex $sorted [expr {[llength $sorted] / 2}]]]
+    puts $file [format "max %.4f" [lindex $sorted end]]
+    close $file
 }

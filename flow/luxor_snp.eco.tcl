@@ -1,26 +1,32 @@
 # Top, first ECO round: the top's own registers against the partitions'
 # insertion delay on the extracted routes. The clock-tree stage balances
 # them on the placement estimate, which read the top's tree 0.25 ns later
-# than its routes did in run 59, while a partition's view gives its routed
-# tree. The midrange of the top's registers and memories is set against
-# the mean of the partitions' (clock pin plus the midrange of the view's
-# clock tree paths, as the clock-tree stage reads them) by buffers in
-# front of the partitions' own trunk buffers when the top is late, or in
-# front of the main tree's root and each region root when the top is
-# early. Sourced by eco.tcl after the extraction (sets nothing else).
+# than its routes did in run 59. The median of the top's registers and
+# memories is set against the mean over the partitions of their clock
+# pin's latency plus their registers' median latency from the pin, which
+# the partition's view stage writes (views/snp_partition.slow.clock), by
+# buffers in front of the partitions' own trunk buffers when the top is
+# late, or in front of the main tree's root and each region root when the
+# top is early. Medians, since the leaf balance that follows draws the
+# top's registers towards theirs; top run 61 balanced the midrange against
+# the view's clock tree paths, which read 0.17 ns under the partition's
+# registers, and its top came out 0.2 to 0.3 ns early. Sourced by eco.tcl
+# after the extraction (sets nothing else).
 if {$stage ne "7_eco"} {
     return
 }
 
+# A partition's registers' median clock latency from its clk pin, as its
+# view stage measured it at the slow corner
 proc top_block_insertion {master} {
-    set view $::env(BLOCKS)/$master/views/$master.slow.lib
+    set view $::env(BLOCKS)/$master/views/$master.slow.clock
     set channel [open $view]
     set text [read $channel]
     close $channel
-    if {![regexp {pin\("clk"\) \{.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> early late]} {
-        error "eco: no clock tree path on clk in $view"
+    if {![regexp -line {^median ([0-9.]+)$} $text -> median]} {
+        error "eco: no median in $view"
     }
-    return [expr {($early + $late) / 2.0}]
+    return $median
 }
 
 # Latencies at the slow corner, in ns
@@ -40,7 +46,8 @@ proc top_latencies {} {
     if {![llength $top] || ![llength $blocks]} {
         error "eco: [llength $top] top registers and [llength $blocks] blocks on clk"
     }
-    set top_mid [expr {([tcl::mathfunc::min {*}$top] + [tcl::mathfunc::max {*}$top]) / 2.0}]
+    set sorted [lsort -real $top]
+    set top_mid [lindex $sorted [expr {[llength $sorted] / 2}]]
     set sum 0.0
     foreach entry $blocks {
         set sum [expr {$sum + [lindex $entry 1]}]
@@ -68,7 +75,7 @@ proc top_delay_stage {pin_name index} {
 
 lassign [top_latencies] top_mid block_mid
 set offset [expr {$top_mid - $block_mid}]
-puts [format "eco: top registers at %.3f ns (midrange), partitions at %.3f ns, %+.3f ns" $top_mid $block_mid $offset]
+puts [format "eco: top registers at %.3f ns (median), partitions at %.3f ns, %+.3f ns" $top_mid $block_mid $offset]
 if {$offset > 0} {
     set heads {}
     foreach inst [get_cells -quiet clk_trunk_u_*] {

@@ -1155,6 +1155,36 @@ was made during the first session.
      - n/a
      - 0
      - 632,982
+   * - 60
+     - partition
+     - 237258b, flow of 2818fe3 and 3d24297 (clock leaves judged by their registers)
+     - third ECO round, final
+     - +0.14
+     - 0
+     - +0.01
+     - n/a
+     - n/a
+     - n/a
+   * - 61
+     - partition, sign-off
+     - run 60 (checkout of 3d24297)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.062
+     - 0
+     - +0.010
+     - n/a
+     - 0
+     - 735,320
+   * - 60
+     - top
+     - f25acce, flow of 2818fe3 (trunk buffers at the partition pins, region trees, balance to the partitions), partitions of run 56
+     - first ECO round (stopped: a flow file was edited under it)
+     - +0.18
+     - 0
+     - -0.01
+     - n/a
+     - n/a
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
