@@ -67,9 +67,11 @@ if {$level ne "luxor_snp"} {
 # 50 it added 322, and five single-strength ones in a row (0.57 ns) stood
 # on the worst path at sign-off, where the ECO rounds could no longer take
 # them out (remove_buffers on routed nets stops the incremental router).
-# Here the nets have guides only.
-remove_rebuffer_chains global_routing
+# Here the nets have global routes only, and the buffers go while the
+# router follows the changes: taken out before it did, remove_buffers
+# crashed in the router's net removal (top run 57, partition run 62).
 global_route -start_incremental
+remove_rebuffer_chains global_routing
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
 
