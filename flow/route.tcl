@@ -57,24 +57,23 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.design_repair.rpt
 
 estimate_parasitics -global_routing
-# The timing repairs and the chain removal run inside the global router's
-# incremental window, so that the router follows every net they make or
-# remove: with the repairs outside it, remove_buffers crashed in the
-# router's net removal (top run 57, partition run 62, also when only the
-# removal was inside the window)
+# The repair at global route strung rebuffer cells too: in partition run
+# 50 it added 322, and five single-strength ones in a row (0.57 ns) stood
+# on the worst path at sign-off, where the ECO rounds could no longer take
+# them out (remove_buffers on routed nets stops the incremental router).
+# Taking the chains out here with remove_buffers crashed OpenROAD in the
+# global router's net removal (top run 57; partition run 62 three times,
+# also with the repairs and the removal inside the incremental window), so
+# this repair sizes cells and neither adds nor removes buffers; the ECO rounds
+# buffer on the extracted routes. The repairs run inside the router's
+# incremental window, so that it follows the nets they change.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap -skip_buffering -skip_buffer_removal
 # At the top the hold repair had not finished its first iteration over
 # 472 endpoints after 30 minutes (run 42); there the ECO round takes hold
 if {$level ne "luxor_snp"} {
     repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 }
-# The repair at global route strings rebuffer cells too: in partition run
-# 50 it added 322, and five single-strength ones in a row (0.57 ns) stood
-# on the worst path at sign-off, where the ECO rounds could no longer take
-# them out (remove_buffers on routed nets stops the incremental router).
-# Here the nets have global routes only.
-remove_rebuffer_chains global_routing
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_global_route.timing_repair.rpt
 
