@@ -1185,6 +1185,16 @@ was made during the first session.
      - n/a
      - n/a
      - n/a
+   * - 61
+     - top
+     - f25acce, flow of 3d24297 (west branch east of the working memories, region feed), partitions of run 60
+     - second ECO round (stand-in sign-off files for the clock report)
+     - +0.16
+     - 0
+     - +0.06
+     - n/a
+     - n/a
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

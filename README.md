@@ -25,11 +25,17 @@ scripts in `build/checks60`, 76.5 minutes with every level up to date; 17 of 19 
   (-0.116 ns inside the partitions on the CMAC's first stage, which the partition's own
   sign-off meets by +0.035 ns). So the block is not signed off at its targets.
 
-The clock trees were reworked after run 60 (commit 2818fe3 and later; see open items and
-`runs/clock_and_route.rst`); those builds are runs 60 to 62 of the runs table.
+After run 60 the clock trees and the flow's extraction were reworked (commits 2818fe3 to
+69f5e72, `runs/clock_and_route.rst`): partition run 60 (sign-off run 61: SIGNOFF PASS, setup
++0.062 ns, hold +0.010 ns) and top run 61 on its views (built to its second ECO round). With
+stand-in sign-off files for run 61's top, the flat skew still reads 1.081 ns: the trunk's and
+the working memories' causes are gone, but the top's registers sit about 0.2 ns ahead of the
+partitions' and the partition's basis channel is late. Partition run 62 (basis channel region
+tree, slow and fast extraction at the sign-off's capacitance) is the next partition; the
+committed flow (head of this branch) has not yet been through `make signoff`.
 
-Each miss is a row of `signoff/pending` with its figure and cause, and is listed under open
-items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
+`signoff/pending` is empty: both levels pass sign-off. The own scripts' misses are listed
+under open items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
 was not signed off either.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
@@ -41,47 +47,58 @@ tree (the top's worst path from run 53 on); see `runs/clock_and_route.rst`.
 
 ## Targets and measured results
 
-Figures come from `make signoff` run 58 (commit 9a349c0) unless another run is named; `runs/runs.rst` has every run.
+Figures come from `make signoff` run 60 (commit 7ea7106, partition run 56, top run 59) unless another run is named; `runs/runs.rst` has every run.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.035 ns, hold +0.043 ns (shift, fast); release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 56 (237258b), step `snp_partition-signoff` of run 58 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.035 ns, hold +0.043 ns (shift, fast); release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 56 (237258b), step `snp_partition-signoff` of run 60 (and of run 58); partition run 60 on the later flow: +0.062 ns and +0.010 ns (sign-off run 61) |
 | Core clock 140 MHz (7.142 ns), partition | WNS -0.13 ns at placement, -0.03 ns after the clock tree, -0.36 ns at global route after its repair, +0.09, +0.05 and +0.16 ns at the start of the three ECO rounds, +0.06 ns final, by the flow's count | met | flow run 56, 237258b |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.152 ns, hold +0.071 ns (fast corner), met in every mode and corner; after the antenna stage (run 59, its own sign-off run) +0.162 ns and +0.040 ns. Flow: -0.22 ns after the clock tree, -0.20 ns at global route after repair, +0.20 and +0.21 ns after the two ECO rounds | met | `signoff run`, top run 58 (f25acce), step `luxor_snp-signoff` of run 58 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 58 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 58 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 58 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.162 ns, hold +0.040 ns (fast corner), met in every mode and corner (top run 59, the antenna stage on run 58, whose own sign-off read +0.152 ns and +0.071 ns). Flow of run 58: -0.22 ns after the clock tree, -0.20 ns at global route after repair, +0.20 and +0.21 ns after the two ECO rounds | met | `signoff run`, top run 59 (f25acce, antenna stage of 994263b), step `luxor_snp-signoff` of run 60 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 60 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 60 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 60 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 58 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 58 |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 58 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 58 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 60 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 60 |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 60 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 60 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 58 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 58 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 58 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.436 ns at most; skew 1.068 ns with the derates and the shared path credited (0.795 ns at one derate), set by working memory 1's read registers (3.436 ns) against partition 3 (2.310 ns). On run 54 the late top registers were those south of working memory 0, whose branch crosses the memory twice (`runs/clock_and_route.rst`) | insertion met, skew over | `make signoff` step clock-report, run 58 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.140%, top 0.591%, as sign-off reads them (worst net) | met | sign-off ir, run 58 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 57.0%, top Metal1 63.1% (0.44 um rails), top straps TopMetal2 58.8%, TopMetal1 47.7%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 90.4%; why in `runs/clock_and_route.rst`); trunk script passes both levels | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 58 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met, DRC and LVS pass; top antenna fails on `tms` in run 58 and passes in run 59 (antenna stage). Flat timing across the hierarchy: setup -0.116 ns (func and mbist, slow, TNS -1.51 ns) inside all four partitions on the CMAC's first stage (`sum_b1[15]`), which the partition's own sign-off meets (+0.035 ns at its worst path; the difference was not examined); hold met (+0.024 ns, fast) | open | run 58 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 58 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 58 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 60 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 60 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 60 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.451 ns at most; skew 1.082 ns with the derates and the shared path credited (0.809 ns at one derate), set by working memory 1's read registers (3.451 ns) against partition 3 (2.311 ns). Causes found on run 60: the partition's gated registers 0.3 ns late, `u_partition0`'s pin 0.2 ns late, the top's tree routed round the working memories. Top run 61 on partition run 60 (stand-in files, second ECO round): 1.081 ns, now set by the partition's basis channel (late) against the top as a whole 0.2 ns early (`runs/clock_and_route.rst`) | insertion met, skew over | `make signoff` step clock-report, run 60; run 61 by hand |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.140%, top 0.591%, as sign-off reads them (worst net) | met | sign-off ir, run 60 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 57.0%, top Metal1 62.9% (0.44 um rails), top straps TopMetal2 58.8%, TopMetal1 47.7%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 90.4%; why in `runs/clock_and_route.rst`); trunk script passes both levels | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 60 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met, DRC, LVS and antenna pass. Flat timing across the hierarchy: setup -0.116 ns (func and mbist, slow, TNS -1.52 ns) inside all four partitions on the CMAC's first stage (`sum_b1[15]`), which the partition's own sign-off meets (+0.035 ns); `sta` on the sign-off's own slow SPEF reads that path -0.116 ns too, so the difference lies in how the sign-off times its extraction, not in the flat joining. The flow read its slow corner at nominal capacitance, 0.3 ns better than that SPEF, and since 75c8e9b reads it at the sign-off's; hold met (+0.020 ns, fast) | open | run 60 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 60 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 60 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of run 58 (`build/checks58`). The four-state reset
+chains of the top's final netlist, as steps of run 60 (`build/checks60`). The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Other open items:
 
-- Clock skew (flat) stays over 0.7 ns: see the table. The partitions' own trees spread their
-  flops over about 0.75 ns with the derates, so a balanced top tree alone would not meet the
-  bound; at the top, one branch south of working memory 0 crosses the memory twice.
-- Flat timing reads the partitions' CMAC first stage 0.15 ns worse than the partition's own
-  sign-off (release 1.0: 0.19 ns on another path); the difference was not examined.
-- OpenROAD crashed (segmentation fault) in the global-route stage of top run 57, right after
-  the rebuffer chains were removed; not examined, since run 58 took its place.
+- Clock skew (flat) stays over 0.7 ns: see the table. The causes found on run 60 are fixed
+  in the flow (gated-branch leaves, `u_partition0`'s pin, the top's tree round the working
+  memories). Still open, from top run 61 on partition run 60: the top as a whole about 0.2 ns
+  ahead of the partitions (since c546096 balanced on the partitions' measured register latency
+  instead of their view's clock tree paths), the top's region trees early within the top after
+  the first ECO round's leaf balance, and the partition's basis channel late (partition run 62
+  gives it a region tree). Three whole attempts have now missed the bound (runs 54, 58/60 and
+  61; best 1.068 ns, run 58); the figures and what limits them are in
+  `runs/clock_and_route.rst`.
+- Flat timing: `sta` reads the sign-off's own SPEF of the partition 0.15 ns worse than the
+  sign-off's figure for the same path (`sum_b1[15]`: -0.116 ns against +0.035 ns); the cause
+  was not found, so the flat check is the stricter one. Since 75c8e9b the flow repairs against
+  the sign-off's slow capacitance, which it read 0.3 ns better before; partition run 62 is the
+  first run with it.
+- OpenROAD crashed (segmentation fault in the global router's net removal, from
+  `remove_buffers`) in the global-route stage of top run 57 and three times in partition run
+  62, where the rebuffer chains were taken out; since 69f5e72 the repair at that stage adds and
+  removes no buffers. The crash itself is the tool's and was not reduced further.
 - Review rows F9 (96 shared partition nets span the working memory stack) and C8 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
