@@ -1188,10 +1188,20 @@ was made during the first session.
    * - 61
      - top
      - f25acce, flow of 3d24297 (west branch east of the working memories, region feed), partitions of run 60
-     - second ECO round (stand-in sign-off files for the clock report)
-     - +0.16
+     - antenna stage, final (clock report on the second ECO round, stand-in sign-off files)
+     - +0.13
      - 0
      - +0.06
+     - n/a
+     - n/a
+     - n/a
+   * - 62
+     - partition
+     - 237258b, flow of 69f5e72 (basis channel region tree, corner extraction, no buffering in the repair at global route)
+     - first ECO round (the run went on past this record)
+     - -0.04
+     - -0.09
+     - -0.01
      - n/a
      - n/a
      - n/a

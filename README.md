@@ -31,8 +31,9 @@ After run 60 the clock trees and the flow's extraction were reworked (commits 28
 stand-in sign-off files for run 61's top, the flat skew still reads 1.081 ns: the trunk's and
 the working memories' causes are gone, but the top's registers sit about 0.2 ns ahead of the
 partitions' and the partition's basis channel is late. Partition run 62 (basis channel region
-tree, slow and fast extraction at the sign-off's capacitance) is the next partition; the
-committed flow (head of this branch) has not yet been through `make signoff`.
+tree, slow and fast extraction at the sign-off's capacitance) takes 0.3 ns off the
+partitions' late end (0.779 ns with run 61's top, stand-in files); the committed flow (head
+of this branch) has not yet been through `make signoff`.
 
 `signoff/pending` is empty: both levels pass sign-off. The own scripts' misses are listed
 under open items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
@@ -67,7 +68,7 @@ Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 60 |
 | Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 60 |
 | Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 60 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.451 ns at most; skew 1.082 ns with the derates and the shared path credited (0.809 ns at one derate), set by working memory 1's read registers (3.451 ns) against partition 3 (2.311 ns). Causes found on run 60: the partition's gated registers 0.3 ns late, `u_partition0`'s pin 0.2 ns late, the top's tree routed round the working memories. Top run 61 on partition run 60 (stand-in files, second ECO round): 1.081 ns, now set by the partition's basis channel (late) against the top as a whole 0.2 ns early (`runs/clock_and_route.rst`) | insertion met, skew over | `make signoff` step clock-report, run 60; run 61 by hand |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.451 ns at most; skew 1.082 ns with the derates and the shared path credited (0.809 ns at one derate), set by working memory 1's read registers (3.451 ns) against partition 3 (2.311 ns). Causes found on run 60: the partition's gated registers 0.3 ns late, `u_partition0`'s pin 0.2 ns late, the top's tree routed round the working memories. Top run 61 on partition run 60 (stand-in files, second ECO round): 1.081 ns, set by the partition's basis channel (late) against the top as a whole 0.2 ns early; with partition run 62 (basis channel region tree, first ECO round) in place of run 60: 0.779 ns (0.536 ns at one derate), now set by the top's own spread (`runs/clock_and_route.rst`) | insertion met, skew over | `make signoff` step clock-report, run 60; runs 61 and 62 by hand |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.140%, top 0.591%, as sign-off reads them (worst net) | met | sign-off ir, run 60 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 57.0%, top Metal1 62.9% (0.44 um rails), top straps TopMetal2 58.8%, TopMetal1 47.7%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 90.4%; why in `runs/clock_and_route.rst`); trunk script passes both levels | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 60 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met, DRC, LVS and antenna pass. Flat timing across the hierarchy: setup -0.116 ns (func and mbist, slow, TNS -1.52 ns) inside all four partitions on the CMAC's first stage (`sum_b1[15]`), which the partition's own sign-off meets (+0.035 ns); `sta` on the sign-off's own slow SPEF reads that path -0.116 ns too, so the difference lies in how the sign-off times its extraction, not in the flat joining. The flow read its slow corner at nominal capacitance, 0.3 ns better than that SPEF, and since 75c8e9b reads it at the sign-off's; hold met (+0.020 ns, fast) | open | run 60 |
@@ -88,7 +89,8 @@ Other open items:
   instead of their view's clock tree paths), the top's region trees early within the top after
   the first ECO round's leaf balance, and the partition's basis channel late (partition run 62
   gives it a region tree). Three whole attempts have now missed the bound (runs 54, 58/60 and
-  61; best 1.068 ns, run 58); the figures and what limits them are in
+  61; best 1.068 ns, run 58, as a whole signed-off pair); partition run 62's first ECO round in
+  top run 61 reads 0.779 ns. The figures and what limits them are in
   `runs/clock_and_route.rst`.
 - Flat timing: `sta` reads the sign-off's own SPEF of the partition 0.15 ns worse than the
   sign-off's figure for the same path (`sum_b1[15]`: -0.116 ns against +0.035 ns); the cause
@@ -173,8 +175,8 @@ The sign-off from a clean checkout is
 
     make signoff THREADS=8
 
-It builds the partition to GDS with its three ECO rounds, writes its LEF and its slow, typical and
-fast Liberty, builds the top against them to GDS with two ECO rounds and writes the top's
+It builds the partition to GDS with its three ECO rounds, writes its LEF, its slow, typical and
+fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and writes the top's
 abstract (the hand-off LEF, which the top's sign-off compares with the committed
 `views/luxor_snp.lef`). It then runs `signoff run` at both
 levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
