@@ -1198,10 +1198,10 @@ was made during the first session.
    * - 62
      - partition
      - 237258b, flow of 69f5e72 (basis channel region tree, corner extraction, no buffering in the repair at global route)
-     - first ECO round (the run went on past this record)
-     - -0.04
+     - third ECO round, final and views (setup by the flow at maximum capacitance)
+     - -0.06
      - -0.09
-     - -0.01
+     - +0.06
      - n/a
      - n/a
      - n/a
