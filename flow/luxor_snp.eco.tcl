@@ -1,18 +1,23 @@
-# Top, first ECO round: the top's own registers against the partitions'
-# insertion delay on the extracted routes. The clock-tree stage balances
-# them on the placement estimate, which read the top's tree 0.25 ns later
-# than its routes did in run 59. The median of the top's registers and
-# memories is set against the mean over the partitions of their clock
-# pin's latency plus their registers' median latency from the pin, which
-# the partition's view stage writes (views/snp_partition.slow.clock), by
-# buffers in front of the partitions' own trunk buffers when the top is
-# late, or in front of the main tree's root and each region root when the
-# top is early. Medians, since the leaf balance that follows draws the
-# top's registers towards theirs; top run 61 balanced the midrange against
-# the view's clock tree paths, which read 0.17 ns under the partition's
-# registers, and its top came out 0.2 to 0.3 ns early. Sourced by eco.tcl
-# after the extraction (sets nothing else).
-if {$stage ne "7_eco"} {
+# Top, both ECO rounds: the top's clock groups against each other, then
+# the top against the partitions' insertion delay, on the extracted
+# routes. The groups are the main tree below clk_trunk_root and the region
+# trees round the working memories. Each group's median register latency
+# is brought up to the latest group's by buffers in front of its root. In
+# top run 61 the region trees' feed (clk_trunk_regions_net) was routed
+# round the memories at 0.35 pF in the route stage and at 0.19 pF once the
+# first round had routed it again, so the regions went from 0.2 to 0.3 ns
+# late to 0.1 to 0.2 ns early within that round. The second round
+# therefore takes the step again on the first round's routes.
+#
+# The median of the top's registers and memories is then set against the
+# mean over the partitions of their clock pin's latency plus their
+# registers' median latency from the pin, which the partition's view
+# stage writes (views/snp_partition.slow.clock), by buffers in front of
+# the partitions' own trunk buffers when the top is late, or in front of
+# every group root when the top is early. Medians, since the leaf balance
+# that follows draws the top's registers towards theirs. Sourced by
+# eco.tcl after the extraction (sets nothing else).
+if {$stage ni {7_eco 7_eco2}} {
     return
 }
 
@@ -29,6 +34,44 @@ proc top_block_insertion {master} {
     return $median
 }
 
+# The top's own registers and memories
+proc top_own_sink {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    return [expr {[string match RM_IHPSG13_* $master] || [string match sg13g2_* $master]}]
+}
+
+proc top_median {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Clock pins of each group, keyed by the root its stages go in front of
+proc top_groups {} {
+    set groups [dict create]
+    set in_region [dict create]
+    foreach root [get_cells -quiet clk_region_*] {
+        set name [get_full_name $root]
+        set sinks [clock_sinks_below [get_pins -of_objects $root -filter "direction == output"]]
+        dict set groups $name $sinks
+        foreach sink $sinks {
+            dict set in_region [get_full_name $sink] 1
+        }
+    }
+    set main {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+        if {[top_own_sink $pin] && ![dict exists $in_region [get_full_name $pin]]} {
+            lappend main $pin
+        }
+    }
+    dict set groups clk_trunk_root $main
+    dict for {name sinks} $groups {
+        if {![llength $sinks]} {
+            error "eco: no registers below $name"
+        }
+    }
+    return $groups
+}
+
 # Latencies at the slow corner, in ns
 proc top_latencies {} {
     set top {}
@@ -36,11 +79,10 @@ proc top_latencies {} {
     foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
         set arrival [get_property $pin arrival_max_rise]
         set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[string match RM_IHPSG13_* $master] || [string match sg13g2_* $master]} {
+        if {[top_own_sink $pin]} {
             lappend top $arrival
         } else {
-            lappend blocks [list [get_full_name $cell] [expr {$arrival + [top_block_insertion $master]}]]
+            lappend blocks [list [get_full_name $cell] [expr {$arrival + [top_block_insertion [get_property $cell ref_name]]}]]
         }
     }
     if {![llength $top] || ![llength $blocks]} {
@@ -66,11 +108,36 @@ proc top_delay_stage {pin_name index} {
     lassign [$iterm getAvgXY] - x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 4.0}]] \
-        -buffer_name clk_balance_$index
+        -buffer_name clk_balance_[string range $::stage 2 end]_$index
     set rule [$db_net getNonDefaultRule]
     if {$rule ne "NULL"} {
         [$iterm getNet] setNonDefaultRule $rule
     }
+}
+
+# Each early group one stage at a time, until it is within half of its
+# last stage's delay of the latest group
+set inserted 0
+set groups [top_groups]
+set medians [dict map {name sinks} $groups {top_median $sinks}]
+set latest [tcl::mathfunc::max {*}[dict values $medians]]
+dict for {name sinks} $groups {
+    set offset [expr {[dict get $medians $name] - $latest}]
+    set stages 0
+    set step 0.0
+    while {$stages < 8 && $offset < -0.05 && -$offset > $step / 2.0} {
+        top_delay_stage $name/A $inserted
+        incr inserted
+        incr stages
+        set next [expr {[top_median $sinks] - $latest}]
+        set step [expr {$next - $offset}]
+        if {$step <= 0.005} {
+            error [format "eco: a balance stage in front of %s measured %.3f ns" $name $step]
+        }
+        set offset $next
+    }
+    puts [format "eco: group %s, %d registers at %.3f ns (median), %d stages, now %+.3f ns from the latest" \
+        $name [llength $sinks] [dict get $medians $name] $stages $offset]
 }
 
 lassign [top_latencies] top_mid block_mid
@@ -91,7 +158,6 @@ if {$offset > 0} {
 # the last stage's delay. The first stage gains less than the others,
 # since it also sharpens the slew at the head it is put in front of.
 set stages 0
-set inserted 0
 set step 0.0
 while {$stages < 12 && abs($offset) > 0.05 && abs($offset) > $step / 2.0} {
     foreach head $heads {
