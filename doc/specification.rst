@@ -444,10 +444,14 @@ pin and each region root brings them to the main tree's mean latency. At the top
 tree is first brought to the partitions' insertion delay: a partition's clock pin is a
 sink with a latency of its own, which its slow view gives as the minimum and maximum clock
 tree path, and the midrange of the top's registers is set to the pin's latency plus the
-midrange of the view's. The clock-tree stage does this on the placement estimate, and the
-first ECO round again on the extracted routes, with buffers in front of the main and region
-roots when the top is early, or in front of the partitions' own trunk buffers when it is
-late. Each ECO round (at the top, the first alone) then judges every leaf buffer by the mean latency of the registers and
+midrange of the view's. The clock-tree stage does this on the placement estimate. Both ECO
+rounds do it again on the extracted routes, in two steps. First the main tree and each
+region tree are brought up to the latest of them by buffers in front of their roots, since
+the region trees' feed may be routed differently in each round. Then the median of the
+top's registers is set to the mean over the partitions of the pin's latency plus the median
+register latency that the partition's view stage writes (``views/snp_partition.slow.clock``),
+with buffers in front of the main and region roots when the top is early, or in front of the
+partitions' own trunk buffers when it is late. Each ECO round (at the top, the first alone) then judges every leaf buffer by the mean latency of the registers and
 memories it finally clocks (through the gates and their chains): one later than the median
 by more than 0.12 ns is driven from its parent's input net, and one earlier gets a buffer in
 front.

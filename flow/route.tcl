@@ -65,13 +65,20 @@ estimate_parasitics -global_routing
 # global router's net removal (top run 57; partition run 62 three times,
 # also with the repairs and the removal inside the incremental window), so
 # this repair sizes cells and neither adds nor removes buffers; the ECO rounds
-# buffer on the extracted routes. The repairs run inside the router's
-# incremental window, so that it follows the nets they change.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap -skip_buffering -skip_buffer_removal
-# At the top the hold repair had not finished its first iteration over
-# 472 endpoints after 30 minutes (run 42); there the ECO round takes hold
-if {$level ne "luxor_snp"} {
+# buffer on the extracted routes. In the partition the repairs run inside
+# the router's incremental window, so that it follows the nets they change.
+# The top's global routes keep a few dozen overflows over the working
+# memories, and there the router's updates inside the repair stopped the
+# run (GRT-0232, top run 63), so the top repairs on the global routes'
+# estimate and opens the window after. At the top the hold repair had not
+# finished its first iteration over 472 endpoints after 30 minutes (run 42),
+# so there the ECO round takes hold.
+if {$level eq "luxor_snp"} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap -skip_buffering -skip_buffer_removal
+    global_route -start_incremental
+} else {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_pin_swap -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
 }
 detailed_placement
