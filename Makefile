@@ -39,9 +39,14 @@ luxor_snp_ARRAYS := -nowiden
 # repairs hold on the first round's extracted routes: after one round the
 # working memory 0's address inputs missed hold by 0.197 ns at the fast
 # corner, where the first round's estimate had met it (top run 51).
-# The top's antenna stage takes up what its second round left (run 58).
+# The top's antenna stage takes up what its last round left (run 58). A
+# third round repairs what the second round's clock steps and new routes
+# left: in top run 63 two sg13g2_buf_2 that the second round's design
+# repair put on a path from the distributor into the core configuration
+# (one drove 0.20 pF at 0.65 ns of slew) left it at -0.50 ns by the flow's
+# count.
 luxor_snp_ROUTE_END_ITER := 20
-luxor_snp_ANTENNA_SOURCE := 7_eco2
+luxor_snp_ANTENNA_SOURCE := 7_eco3
 luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
 snp_partition_ANTENNA_SOURCE := 7_eco3
