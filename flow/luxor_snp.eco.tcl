@@ -1,5 +1,4 @@
-# Top, first and second ECO rounds (the third repairs only): the top's
-# clock groups against each other, then
+# Top, both ECO rounds: the top's clock groups against each other, then
 # the top against the partitions' insertion delay, on the extracted
 # routes. The groups are the main tree below clk_trunk_root and the region
 # trees round the working memories. Each group's median register latency
