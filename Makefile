@@ -39,14 +39,15 @@ luxor_snp_ARRAYS := -nowiden
 # repairs hold on the first round's extracted routes: after one round the
 # working memory 0's address inputs missed hold by 0.197 ns at the fast
 # corner, where the first round's estimate had met it (top run 51).
-# The top's antenna stage takes up what its last round left (run 58). A
-# third round repairs what the second round's clock steps and new routes
-# left: in top run 63 two sg13g2_buf_2 that the second round's design
-# repair put on a path from the distributor into the core configuration
-# (one drove 0.20 pF at 0.65 ns of slew) left it at -0.50 ns by the flow's
-# count.
+# The top's antenna stage takes up what its last stage left (run 58). At
+# the top a sizing stage follows the second round: in top run 63 two
+# sg13g2_buf_2 that the second round's design repair put on a path from
+# the distributor into the core configuration (one drove 0.20 pF at 0.65
+# ns of slew) left it at -0.50 ns by the flow's count, and a third round
+# stopped in its setup repair (flow/resize.tcl).
 luxor_snp_ROUTE_END_ITER := 20
-luxor_snp_ANTENNA_SOURCE := 7_eco3
+luxor_snp_RESIZE_SOURCE := 7_eco2
+luxor_snp_ANTENNA_SOURCE := 7_resize
 luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
 snp_partition_ANTENNA_SOURCE := 7_eco3
@@ -162,6 +163,13 @@ $(BUILD)/$(1)/7_eco3.sum: $(BUILD)/$(1)/7_eco2.odb flow/setup.tcl flow/eco.tcl f
 	$$(call checksum,$(call settings,$(1)))
 $(BUILD)/$(1)/7_eco3.odb: $(BUILD)/$(1)/7_eco3.sum
 	ECO_SOURCE=7_eco2 ECO_STAGE=7_eco3 $$(call openroad,$(1),flow/eco.tcl,7_eco3)
+
+# Setup repaired by sizing alone on the last round's extraction
+$(BUILD)/$(1)/7_resize.sum: $(BUILD)/$(1)/$($(1)_RESIZE_SOURCE).odb flow/setup.tcl flow/resize.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)) $($(1)_RESIZE_SOURCE))
+$(BUILD)/$(1)/7_resize.odb: $(BUILD)/$(1)/7_resize.sum
+	RESIZE_SOURCE=$($(1)_RESIZE_SOURCE) $$(call openroad,$(1),flow/resize.tcl,7_resize)
 
 # Antennas left by the last round, repaired with more diodes a pass
 $(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup.tcl flow/antenna.tcl FORCE
