@@ -2,8 +2,9 @@
 # routes. A third ECO round at the top stopped in its first setup pass
 # with RSZ-0074 (top run 63: no complete global route for a net of the
 # Gram-Schmidt CMAC, found while buffering it). Sizing builds no buffer
-# tree, so here the repair runs outside the router's incremental window,
-# on the round's extraction, and the window opens for legalization after.
+# tree. The repair runs inside the router's incremental window: outside
+# it, the router's callback on the first resized cell crashed OpenROAD
+# (signal 11 in GlobalRouter::addDirtyNet, top run 63).
 source [file dirname [info script]]/setup.tcl
 
 read_physical
@@ -27,13 +28,13 @@ foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.15 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 
 # Only resized cells move in legalization
-global_route -start_incremental
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
