@@ -188,12 +188,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
 		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
 		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-resize $(1)-antenna $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
 $(1)-eco2: $(BUILD)/$(1)/7_eco2.odb
 $(1)-eco3: $(BUILD)/$(1)/7_eco3.odb
+$(1)-resize: $(BUILD)/$(1)/7_resize.odb
+$(1)-antenna: $(BUILD)/$(1)/7_antenna.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
