@@ -1205,10 +1205,50 @@ was made during the first session.
      - n/a
      - n/a
      - n/a
+   * - 63
+     - partition, sign-off
+     - run 62 (checkout of 28dff9e)
+     - ``signoff run`` (every check but ``record``, which holds it to run 56's setup)
+     - +0.226
+     - 0
+     - +0.023
+     - n/a
+     - 0
+     - 733,921
+   * - 63
+     - top
+     - f25acce, flow of 61bd9e8 to f401390 (clock groups in both ECO rounds, repair at global route outside the router's window, sizing stage), partitions of run 62
+     - antenna stage, final (first attempt stopped in the route stage with GRT-0232, a third ECO round with RSZ-0074)
+     - -0.20
+     - -0.32
+     - +0.06
+     - 38 (global route)
+     - 0
+     - n/a
+   * - 64
+     - partition, sign-off
+     - run 62 (``make signoff``, clean worktree of b767cf2)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.226
+     - 0
+     - +0.023
+     - n/a
+     - 0
+     - 733,921
+   * - 64
+     - top, sign-off
+     - run 63 (``make signoff``, clean worktree of b767cf2)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.019
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - 639,200
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 59), the bench (``bench.rst``), the memory BIST fault tests
+runs 18 to 64), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``) and release 1.0
 (``release_1.0.rst``).
