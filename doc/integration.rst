@@ -10,10 +10,11 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below come from release 1.0: partition run 53 and top run 54, built by ``make
-signoff`` (``runs/release_1.0.rst``), and their sign-off runs, read by ``make handoff``. The
-block is not signed off (see the README's status): the partition misses setup by 0.197 ns, and
-six data inputs of a working memory exceed their slew limit at the top.
+The figures below come from partition run 62 and top run 63, built by the flow and signed off
+by ``make signoff`` run 64 (``runs/clock_and_route.rst``), and from their sign-off runs, read by
+``make handoff``. Both levels pass sign-off. The block is not signed off at all its targets
+(see the README's status): flat timing across the hierarchy misses setup by 0.203 ns, and one
+short segment of a clock trunk is routed at single width.
 
 
 Views
@@ -23,7 +24,7 @@ Views
 runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
 databases as they stand and remakes no stage of the flow. The views are written under
 ``build/handoff/`` (``HANDOFF``). The abstract and its pin table of release 1.0 are also
-committed in ``views/``, and the top's sign-off compares them with each new build; the other
+committed in ``views/``, and the top's sign-off compares them with each new build (run 64 matched them); the other
 views are built, not committed.
 
 .. list-table::
@@ -111,7 +112,7 @@ Supply
 The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
-power, which is the peak power (``make handoff``, runs 53 and 54,
+power, which is the peak power (``make handoff``, runs 62 and 63,
 ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
 the partitions' power at their own level, so they are estimates.
 
@@ -127,33 +128,33 @@ the partitions' power at their own level, so they are estimates.
    * - ``VDD``
      - south
      - 1,120.80
-     - 82.4
-     - 117%
+     - 80.9
+     - 115%
    * - ``VDD``
      - south
      - 2,641.44
-     - 74.1
-     - 105%
+     - 74.5
+     - 106%
    * - ``VDD``
      - north
      - 1,881.12
-     - 65.2
+     - 64.6
      - 92%
    * - ``VDD``
      - north
      - 3,401.76
-     - 60.3
-     - 85%
+     - 60.4
+     - 86%
    * - ``VDD``
      - north
      - 360.48
-     - 60.9
-     - 86%
+     - 59.8
+     - 85%
    * - ``VSS``
      - north
      - 1,152.48
-     - 73.5
-     - 104%
+     - 72.4
+     - 103%
    * - ``VSS``
      - north
      - 2,609.76
@@ -162,29 +163,28 @@ the partitions' power at their own level, so they are estimates.
    * - ``VSS``
      - south
      - 3,370.08
-     - 68.5
+     - 68.7
      - 97%
    * - ``VSS``
      - south
      - 392.16
-     - 68.5
-     - 97%
+     - 67.3
+     - 95%
    * - ``VSS``
      - south
      - 1,849.44
-     - 60.2
+     - 59.7
      - 85%
 
-The taps carry 342.8 mA of ``VDD`` and of ``VSS`` together, which matches the block's
-power over 1.2 V (342.7 mA). Inside the block the supply straps are within their EM bound
-(TopMetal2 at 58.6% of it at worst, beside a tap, and TopVia2 at 36.5%), since each tap's
-current divides at the tap; one Metal1 cell pin is not (see below). A chip feed that enters a
-tap from one side carries the whole current, and four taps carry more than a feed of the tap's
-own 24 um width may (up to 117%). The chip's grid should
+The taps carry 340.2 mA of ``VDD`` and of ``VSS`` together, which matches the block's
+power over 1.2 V (340.6 mA). Inside the block the supply straps are within their EM bound
+(TopMetal2 at 57.5% of it at worst, beside a tap, and TopVia2 at 35.9%), since each tap's
+current divides at the tap. A chip feed that enters a tap from one side carries the whole
+current, and four taps carry more than a feed of the tap's own 24 um width may (up to 115%). The chip's grid should
 therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of runs 53 and 54).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 64).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -196,13 +196,13 @@ The two levels' drops add, and the chip's grid up to the taps has the rest of th
      - Partition
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.355%
-     - 0.106%
-     - 0.460%
+     - 0.310%
+     - 0.050%
+     - 0.360%
    * - ``VSS``
-     - 0.736%
-     - 0.159%
-     - 0.894%
+     - 0.732%
+     - 0.177%
+     - 0.909%
 
 
 Clocks
@@ -229,7 +229,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report``, runs 53 and 54,
+constraints at the pin (``make clock-report``, runs 62 and 63,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -241,32 +241,32 @@ constraints at the pin (``make clock-report``, runs 53 and 54,
      - Latest (ns)
      - Mean (ns)
    * - top flops (3,292)
-     - 2.449
-     - 3.474
-     - 2.950
+     - 2.438
+     - 3.066
+     - 2.904
    * - top SRAMs (2)
-     - 2.654
-     - 3.251
-     - 3.118
-   * - partition flops (4 x 4,357)
-     - 2.294
-     - 3.121
-     - 2.798 to 2.882
+     - 2.538
+     - 2.889
+     - 2.874
+   * - partition flops (4 x 4,375)
+     - 2.408
+     - 2.948
+     - 2.860 to 2.875
    * - partition SRAMs (4 x 3)
-     - 2.417
-     - 2.937
-     - 2.791 to 2.876
+     - 2.475
+     - 2.879
+     - 2.819 to 2.833
 
-The latest sink is at 3.474 ns, within the 5.1 ns that the specification allows, but the skew
-is 1.118 ns with derates and the shared path credited (0.849 ns at one derate) against 0.7 ns.
-The Gram-Schmidt unit's registers at the spine's west end are the latest, and partition 2's
-flops the earliest. At the fast corner the insertion delay is 1.610 ns and the skew
-0.591 ns. ``ring_clk`` reaches its 326 flops in 0.963 to 1.390 ns (skew 0.360 ns) and
-``tck`` its 90 in 1.060 to 1.293 ns (skew 0.165 ns), at the slow corner. The skew miss is open in the block's own records.
+The latest sink is at 3.066 ns, within the 5.1 ns that the specification allows, and the skew
+is 0.602 ns with derates and the shared path credited (0.334 ns at one derate), within 0.7 ns.
+The Gram-Schmidt unit's CMAC registers are the latest, and partition 0's basis read registers
+the earliest. At the fast corner the insertion delay is 1.354 ns and the skew 0.292 ns.
+``ring_clk`` reaches its 326 flops in 1.050 to 1.537 ns (skew 0.410 ns) and ``tck`` its 90 in
+1.271 to 1.680 ns (skew 0.316 ns), at the slow corner.
 
 The timing models carry each clock pin's insertion delay as its minimum and maximum clock
 tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
-pin and so counts a partition as a sink 0.46 ns from ``clk``. The hand-off rule therefore
+pin and so counts a partition as a sink 0.60 ns from ``clk``. The hand-off rule therefore
 rewrites the ``clk`` tree paths with the partitions' own trees taken from their timing views,
 and its log shows the change. For ``ring_clk`` and ``tck``, which reach no partition, the
 rewritten values equal the model's.
@@ -280,19 +280,19 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 2.026 to 2.980
-     - 1.339 to 2.001
-     - 0.956 to 1.440
+     - 2.255 to 2.655
+     - 1.458 to 1.727
+     - 1.018 to 1.218
    * - ``ring_clk``
-     - 0.646 to 0.955
-     - 0.449 to 0.649
-     - 0.331 to 0.470
+     - 0.706 to 1.063
+     - 0.495 to 0.733
+     - 0.367 to 0.537
    * - ``tck``
-     - 0.753 to 0.904
-     - 0.523 to 0.615
-     - 0.386 to 0.439
+     - 0.882 to 1.143
+     - 0.623 to 0.799
+     - 0.466 to 0.593
 
-The ``clk`` minimum of the model (2.026 ns at slow) is lower than the flat one (2.294 ns at
+The ``clk`` minimum of the model (2.255 ns at slow) is lower than the flat one (2.408 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 
@@ -349,11 +349,11 @@ static in every mode.
 
 The boundary constraints take the mean arrival from the port registers' clock pins to the
 clock port, so a chip tool that has the timing model but not the netlist can read them. For
-example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.150 ns
-(max) and 2.623 ns (min) from ``clk`` at the pin. With these constraints the model's port
-slacks lie within 0.05 ns of the full netlist's on the outputs (2.183 ns against 2.184 ns on
-``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.093 ns at setup and
-0.238 ns at hold (``in_data[0]`` hold 0.835 ns against 0.597 ns, ``runs/handoff_views.txt``).
+example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.104 ns
+(max) and 2.577 ns (min) from ``clk`` at the pin. With these constraints the model's port
+slacks lie within 0.08 ns of the full netlist's on the outputs (2.164 ns against 2.193 ns on
+``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.112 ns at setup and
+0.208 ns at hold (``in_data[0]`` hold 0.671 ns against 0.463 ns, ``runs/handoff_views.txt``).
 Chip-level timing of the input ports should keep that margin, or use the netlists and SPEF.
 
 In the timing model the delay of every arc carries the block's 5% on-chip variation, as at the
@@ -515,7 +515,7 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - LVS and DRC pass at both levels (runs 53 and 54). The kit's SRAMs are black boxes at both
+     - LVS and DRC pass at both levels (make signoff run 64). The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
@@ -526,21 +526,21 @@ What was and was not checked
        slow, typical and fast corners, one corner per session. Within the block the top
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
-     - the top meets setup and hold in every mode and corner (setup +0.045 ns, hold
-       +0.061 ns at the fast corner, run 54); the partition misses setup by 0.197 ns at 8
-       endpoints (run 53), and six BIST data inputs of working memory 0 have 0.627 ns of
-       slew against their 0.595 ns limit. The model carries these paths inside the block.
-       Flat timing across the hierarchy is in ``runs/release_1.0.rst``.
+     - both levels meet setup and hold in every mode and corner at their own sign-off (top
+       setup +0.019 ns, hold +0.082 ns at the fast corner; partition setup +0.226 ns, hold
+       +0.023 ns; run 64). Flat timing across the hierarchy misses setup by 0.203 ns at the
+       top's Gram-Schmidt CMAC and by 0.06 ns inside each partition, reading the sign-off's
+       SPEFs at their stated capacitance unit (``runs/clock_and_route.rst``).
    * - Insertion delay and skew
-     - flat, at the slow and fast corners. The insertion delay is met and the skew is not.
+     - flat, at the slow and fast corners. Both are met.
    * - EM and IR
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
-       The partition's grid passes (Metal1 98.2% of the bound at worst, at a flop's supply
-       pin). The top's fails on one Metal1 cell pin at 100.9%, under a supply via stack of
-       working memory 0 at x 577, y 1,225 um; its straps pass (TopMetal2 58.6%). The clock
-       trunks pass at both levels (38.4% at worst, in the single cuts of
-       ``clk_trunk_spine_net``).
+       The partition's grid passes (Metal1 48.1% of the bound at worst), as does the top's
+       (Metal1 53.9%, TopMetal2 57.5%); a standard cell's own pin metal is listed, not judged.
+       The clock trunks are within their EM bound at both levels (37.1% at worst, in the
+       single cuts of ``clk_trunk_spine_net``), but one 3.14 um Metal2 segment of
+       ``clk_trunk_west_net`` is at single width.
    * - SPEF
      - as sign-off extracted them, one file per level and corner. The partition's file is
        for one partition, placed four times

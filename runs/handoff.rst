@@ -164,3 +164,42 @@ check fails on one Metal1 cell pin at 100.9% (a tie cell under a supply via stac
 memory 0); the partition's passes (Metal1 98.2%). The trunks pass (38.4%). The IR drop summed
 over both levels is 0.460% on ``VDD`` and 0.894% on ``VSS`` against 2%. The flat insertion
 delay is 3.474 ns with 1.118 ns of skew at the slow corner (0.849 ns at one derate).
+
+Runs 62 and 63 (make signoff run 64)
+------------------------------------
+
+``make handoff THREADS=6 BUILD=build/t63 BLOCKS=build/p62 SIGNOFF_RUNS=build/signoff64`` took
+8 min 54 s, and ``make handoff-view-check`` with the same folders passes. The reports in
+``runs/handoff_*.txt`` and the figures of ``doc/integration.rst`` now come from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Model (ns)
+     - Netlist (ns)
+   * - ``out_data[0]`` setup, hold
+     - 2.164, 0.728
+     - 2.193, 0.656
+   * - ``ring_out_data[0]`` setup, hold
+     - 28.390, 1.115
+     - 28.356, 1.119
+   * - ``tdo`` setup, hold
+     - 8.339, 51.199
+     - 8.373, 51.150
+   * - ``in_data[0]`` setup, hold
+     - 2.490, 0.671
+     - 2.378, 0.463
+   * - ``ring_in_data[0]`` setup, hold
+     - 28.487, 0.884
+     - 28.383, 0.817
+
+The outputs agree within 0.08 ns; the inputs are optimistic by up to 0.112 ns at setup and
+0.208 ns at hold. The ten taps carry 340.2 mA of each net against 340.6 mA from the power over
+1.2 V; inside the block the straps pass (TopMetal2 57.5%, TopVia2 35.9%), and a tap fed from
+one side only would carry up to 115% of the bound of a feed as wide as the tap. Both EM checks
+pass (top Metal1 53.9%, partition Metal1 48.1%). The top's trunk check fails on one 3.14 um
+Metal2 segment of ``clk_trunk_west_net`` at single width, while the trunks' currents stay
+within 37.1% of their bound. The IR drop summed over both levels is 0.360% on ``VDD`` and
+0.909% on ``VSS`` against 2%. The flat insertion delay is 3.066 ns with 0.602 ns of skew at
+the slow corner (0.334 ns at one derate).

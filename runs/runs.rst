@@ -1250,5 +1250,5 @@ Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
 runs 18 to 64), the bench (``bench.rst``), the memory BIST fault tests
-(``bist_faults.rst``), the hand-off views (``handoff.rst``) and release 1.0
+(``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 63) and release 1.0
 (``release_1.0.rst``).

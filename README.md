@@ -102,9 +102,6 @@ Other open items:
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
   through DRC or LVS as a whole, since both decks treat the partitions as black boxes.
-- The hand-off reports under `runs/handoff_*.txt` and the figures of `doc/integration.rst`
-  are still those of release 1.0 (runs 53 and 54); `make handoff` has not been run on runs
-  62 and 63.
 - The top's `rtl` check compares some points (the Booth multipliers' stages) by 20,000
   random cycles only, not by proof, as the tool notes.
 - The top stands close to its mutant bar (26 of 30). One survivor is the order FIFO's pop
@@ -122,7 +119,8 @@ top-level owner how to place, connect and time the block. The top's abstract and
 are committed in `views/` and compared with each new build by the top's sign-off
 (`[[rebuilt]]`); the GDS, the timing models and boundary constraints of each mode and corner,
 the netlists and the SPEF are built, not committed. The reports that go with them are in
-`runs/handoff_*.txt`, from the release run.
+`runs/handoff_*.txt`, from partition run 62, top run 63 and their sign-off runs (`make
+handoff` and `make handoff-view-check` on `build/signoff64`).
 
 ## What is in the repository
 
