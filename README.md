@@ -64,7 +64,7 @@ Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 64 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.066 ns at most; skew 0.602 ns with the derates and the shared path credited (0.334 ns at one derate), between the top's Gram-Schmidt CMAC (`qq_high[19]`, 3.066 ns) and partition 0's basis read register (`sequencer_basis0_data[29]`, 2.408 ns). Run 60 read 1.082 ns; the fixes in between are in `runs/clock_and_route.rst` (gated leaves judged by their registers, trunk buffers at the partition pins, region trees round the working memories and in the basis channel, the top's clock groups balanced in its ECO rounds) | met | `make signoff` step clock-report, run 64 |
 | Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.586%, as sign-off reads them (worst net) | met | sign-off ir, run 64 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 53.9% (0.44 um rails), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 60.8%; why in `runs/clock_and_route.rst`). The partition's trunks pass; at the top one 3.14 um Metal2 segment of `clk_trunk_west_net` is at the default width, since the global router took the rule off that net to ease congestion (`GRT-0273`) | EM met, trunk rule open at one segment | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 64 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 53.9% (0.44 um rails), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 60.8%; why in `runs/clock_and_route.rst`). The partition's trunks pass; at the top one 3.14 um Metal2 segment of `clk_trunk_west_net` is at the default width, where the detailed router reached the output pin of `clk_trunk_west` (the check allows single-width tapers up to 3 um) | EM met, trunk rule open at one segment | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 64 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy: setup -0.203 ns (func and mbist, slow, TNS -0.676 ns) at the top's `rr_low[19]`, which the top's sign-off meets by +0.019 ns, and -0.06 ns inside each partition (`first_low2[26]`). `sta` and the flow read the sign-off's SPEFs at their stated capacitance unit (1.12 pF at slow); with that unit at 1 pF the top's path reads -0.015 ns, near the sign-off's figure. Hold met (+0.059 ns, fast) | open | run 64 |
 | Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 64 |
 | Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 64 (`runs/bist_faults.rst`) |
@@ -84,9 +84,10 @@ Other open items:
   could not mend `rr_low[19]`, which needs buffering; a third ECO round, which would buffer,
   stopped with `RSZ-0074` (`runs/clock_and_route.rst`).
 - The top's trunk check fails on one 3.14 um Metal2 segment of `clk_trunk_west_net` at the
-  default width: the global router took the double-width rule off that net to ease its
-  congestion over the working memories (`GRT-0273`). The route stage has to keep the rule on
-  the trunk nets, or the congestion there has to be eased, before the top is routed again.
+  default width. The net keeps its double-width rule; the detailed router reached the output
+  pin of `clk_trunk_west` through single-width jogs, one of them longer than the 3 um taper
+  that the check allows. The buffer has to be placed or turned so that its pin is reached
+  within that length before the top is routed again.
 - Clock skew is met since run 64 (0.602 ns). Three earlier whole attempts had missed it (runs
   54, 58/60 and 61, best 1.068 ns); the top's clock groups are now balanced as wholes in its
   first two ECO rounds, which cost setup in the second round's routes (the sizing stage takes
