@@ -125,3 +125,34 @@ foreach band {south channel north} {
 
 set tree_roots [concat [list $core [$block findNet ring_clk] [$block findNet tck]] $tree_roots]
 set trunk_nets [concat [list $clock_net $spine] $branches]
+
+# Keep-outs round the trunk buffers: no cell in the row above or below a
+# trunk buffer, nor within 4.8 um of it in its own row, until the first
+# ECO round fills them with filler cells. In top run 63 the detailed
+# router reached clk_trunk_west's output pin, between the pins and wires
+# of the Gram-Schmidt logic packed round it, through single-width Metal2
+# jogs of 0.68, 2.72 and 3.14 um before the wire could take the trunk
+# rule (the trunk check allows 3 um). The east buffer, with fewer
+# neighbours, needed 1.04 um at most. The buffers are fixed, so that the
+# legalization moves the neighbours out of the keep-outs, not the buffers.
+set keepout_x [expr {round(4.8 * $dbu)}]
+set keepout_count 0
+foreach inst [$block getInsts] {
+    if {![string match clk_trunk_* [$inst getName]]} {
+        continue
+    }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x_min [expr {[$box xMin] - $keepout_x}]
+    set x_max [expr {[$box xMax] + $keepout_x}]
+    foreach {x0 y0 x1 y1} [list \
+        $x_min [expr {[$box yMax]}] $x_max [expr {[$box yMax] + $height}] \
+        $x_min [expr {[$box yMin] - $height}] $x_max [$box yMin] \
+        $x_min [$box yMin] [$box xMin] [$box yMax] \
+        [$box xMax] [$box yMin] $x_max [$box yMax]] {
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    }
+    incr keepout_count
+}
+puts "cts: keep-outs round $keepout_count trunk buffers"

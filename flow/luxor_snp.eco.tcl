@@ -16,9 +16,41 @@
 # the partitions' own trunk buffers when the top is late, or in front of
 # every group root when the top is early. Medians, since the leaf balance
 # that follows draws the top's registers towards theirs. Sourced by
-# eco.tcl after the extraction (sets nothing else).
+# eco.tcl after the extraction, inside the router's incremental window.
+#
+# The first round also takes away the clock stage's keep-outs round the
+# trunk buffers, so that its filler cells take their place, and puts the
+# region trees' feed on full-strength loads (below).
 if {$stage ni {7_eco 7_eco2}} {
     return
+}
+
+if {$stage eq "7_eco"} {
+    set keepouts 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            odb::dbBlockage_destroy $blockage
+            incr keepouts
+        }
+    }
+    puts "eco: $keepouts trunk keep-outs removed"
+    # The feed of the region trees is a trunk net that ends some 500 um
+    # away on the first buffer of each region's delay chain. In top run 63
+    # the antenna repair of the first round put three diodes on it beside
+    # those sg13g2_buf_2 inputs (0.213 um2 of gate), and the router reached
+    # one diode's pin through 3.56 um of single-width Metal2, more than the
+    # 3 um that the trunk check allows. An sg13g2_buf_16 input has 1.451 um2
+    # of gate, which takes the ratio of the feed's wire to its gates down
+    # by a factor of 6.8. The group balance below measures the change.
+    set strengthened 0
+    foreach iterm [[$block findNet clk_trunk_regions_net] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+            incr strengthened
+        }
+    }
+    puts "eco: $strengthened loads of clk_trunk_regions_net now sg13g2_buf_16"
 }
 
 # A partition's registers' median clock latency from its clk pin, as its

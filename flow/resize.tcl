@@ -1,5 +1,6 @@
 # Setup repair by cell sizing alone on the last ECO round's extracted
-# routes. A third ECO round at the top stopped in its first setup pass
+# routes, and buffers moved beside the weak gates that drive them from far
+# away. A third ECO round at the top stopped in its first setup pass
 # with RSZ-0074 (top run 63: no complete global route for a net of the
 # Gram-Schmidt CMAC, found while buffering it). Sizing builds no buffer
 # tree. The repair runs inside the router's incremental window: outside
@@ -34,12 +35,78 @@ repair_timing -setup -setup_margin 0.15 -max_passes 10 -skip_pin_swap -skip_gate
 report_worst_slack -max
 report_worst_slack -min
 
-# Only resized cells move in legalization
+# Buffers that a weak gate drives from far away move beside it. In top run
+# 63 the two last failing paths of the Gram-Schmidt CMAC ended in a buffer
+# at the register, 72 and 101 um from the sg13g2_xnor2_1 and sg13g2_nand2_2
+# whose only load it was: the weak gate drove the whole wire (34 fF, 0.465
+# ns of slew and 0.41 ns on the first) and the strong buffer only the
+# register. Beside its driver the buffer drives the wire. A buffer moves
+# when it is the only load of a weaker logic gate on a path with less than
+# 0.05 ns of slack, at least 40 um from it (a repeater of a long wire
+# driven by another buffer stays).
+proc drive_strength {master} {
+    if {![regexp {_([0-9]+)$} $master -> strength]} {
+        return 0
+    }
+    return $strength
+}
+proc far_buffers {margin distance} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        set driver ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+                continue
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set load [get_cells -of_objects $pin]
+            set load_master [get_property $load ref_name]
+            set driver_cell [get_cells -of_objects $driver]
+            set driver_master [get_property $driver_cell ref_name]
+            if {![string match sg13g2_buf_* $load_master] || [string match clk* [get_full_name $load]]
+                || [string match sg13g2_buf_* $driver_master] || [drive_strength $driver_master] == 0
+                || [drive_strength $driver_master] >= [drive_strength $load_master]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x0 y0
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x1 y1
+            set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+            if {$length >= $distance} {
+                dict set found [get_full_name $load] [list [get_full_name $driver_cell] $length]
+            }
+        }
+    }
+    return $found
+}
+set moved [dict create]
+dict for {name entry} [far_buffers 0.05 40.0] {
+    lassign $entry driver_name length
+    set inst [$block findInst $name]
+    set driver [$block findInst $driver_name]
+    lassign [$driver getLocation] x y
+    $inst setOrient [$driver getOrient]
+    $inst setLocation $x $y
+    dict set moved $name 1
+    puts [format "resize: %s moved beside its driver %s, %.1f um away" $name $driver_name $length]
+}
+puts "resize: [dict size $moved] buffers moved"
+
+# Only resized and moved cells move in legalization
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
     lassign [dict get $before_insts [$inst getName]] master status
-    if {$master eq [[$inst getMaster] getName]} {
+    if {$master eq [[$inst getMaster] getName] && ![dict exists $moved [$inst getName]]} {
         if {$status ne "FIRM"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst $status
