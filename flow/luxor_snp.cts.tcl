@@ -128,31 +128,67 @@ set trunk_nets [concat [list $clock_net $spine] $branches]
 
 # Keep-outs round the trunk buffers: no cell in the row above or below a
 # trunk buffer, nor within 4.8 um of it in its own row, until the first
-# ECO round fills them with filler cells. In top run 63 the detailed
-# router reached clk_trunk_west's output pin, between the pins and wires
+# ECO round fills them with filler cells. clk_trunk_root is left out:
+# it drives the main tree's root net, and the tree builder moves it to
+# that tree's sinks (top run 63: 507 um east of the spine buffer).
+# In top run 63 the detailed router reached clk_trunk_west's output pin, between the pins and wires
 # of the Gram-Schmidt logic packed round it, through single-width Metal2
 # jogs of 0.68, 2.72 and 3.14 um before the wire could take the trunk
 # rule (the trunk check allows 3 um). The east buffer, with fewer
 # neighbours, needed 1.04 um at most. The buffers are fixed, so that the
 # legalization moves the neighbours out of the keep-outs, not the buffers.
 set keepout_x [expr {round(4.8 * $dbu)}]
-set keepout_count 0
+set trunk_boxes {}
 foreach inst [$block getInsts] {
-    if {![string match clk_trunk_* [$inst getName]]} {
-        continue
+    if {[string match clk_trunk_* [$inst getName]] && [$inst getName] ne "clk_trunk_root"} {
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        lappend trunk_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    $inst setPlacementStatus FIRM
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set x_min [expr {[$box xMin] - $keepout_x}]
-    set x_max [expr {[$box xMax] + $keepout_x}]
-    foreach {x0 y0 x1 y1} [list \
-        $x_min [expr {[$box yMax]}] $x_max [expr {[$box yMax] + $height}] \
-        $x_min [expr {[$box yMin] - $height}] $x_max [$box yMin] \
-        $x_min [$box yMin] [$box xMin] [$box yMax] \
-        [$box xMax] [$box yMin] $x_max [$box yMax]] {
-        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-    }
-    incr keepout_count
 }
-puts "cts: keep-outs round $keepout_count trunk buffers"
+# A keep-out stops short of another trunk buffer in its row: a fixed cell
+# inside a placement blockage fails the placement check
+proc keepout_pieces {x0 y0 x1 y1 boxes} {
+    set pieces [list [list $x0 $x1]]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$by1 <= $y0 || $by0 >= $y1} {
+            continue
+        }
+        set cut {}
+        foreach piece $pieces {
+            lassign $piece px0 px1
+            if {$bx1 <= $px0 || $bx0 >= $px1} {
+                lappend cut $piece
+                continue
+            }
+            if {$bx0 > $px0} {
+                lappend cut [list $px0 $bx0]
+            }
+            if {$bx1 < $px1} {
+                lappend cut [list $bx1 $px1]
+            }
+        }
+        set pieces $cut
+    }
+    return $pieces
+}
+set keepout_count 0
+foreach box $trunk_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    set height [expr {$box_y1 - $box_y0}]
+    set x_min [expr {$box_x0 - $keepout_x}]
+    set x_max [expr {$box_x1 + $keepout_x}]
+    foreach {x0 y0 x1 y1} [list \
+        $x_min $box_y1 $x_max [expr {$box_y1 + $height}] \
+        $x_min [expr {$box_y0 - $height}] $x_max $box_y0 \
+        $x_min $box_y0 $box_x0 $box_y1 \
+        $box_x1 $box_y0 $x_max $box_y1] {
+        foreach piece [keepout_pieces $x0 $y0 $x1 $y1 $trunk_boxes] {
+            lassign $piece px0 px1
+            odb::dbBlockage_create $block $px0 $y0 $px1 $y1
+            incr keepout_count
+        }
+    }
+}
+puts "cts: $keepout_count keep-outs round [llength $trunk_boxes] trunk buffers"
