@@ -44,14 +44,20 @@ luxor_snp_ARRAYS := -nowiden
 # sg13g2_buf_2 that the second round's design repair put on a path from
 # the distributor into the core configuration (one drove 0.20 pF at 0.65
 # ns of slew) left it at -0.50 ns by the flow's count, and a third round
-# stopped in its setup repair (flow/resize.tcl).
+# stopped in its setup repair (flow/resize.tcl). The partition's last
+# stage is a useful-skew step after the third round: partition run 62
+# ended at -0.061 ns on one CMAC register with 0.27 ns of hold slack to
+# spare, and a fourth round, which routes every net again, ended at
+# -0.11 ns (flow/skew.tcl).
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_RESIZE_SOURCE := 7_eco2
 luxor_snp_ANTENNA_SOURCE := 7_resize
 luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
-snp_partition_ANTENNA_SOURCE := 7_eco3
-snp_partition_FINAL_SOURCE := 7_eco3
+luxor_snp_SKEW_SOURCE :=
+snp_partition_SKEW_SOURCE := 7_eco3
+snp_partition_ANTENNA_SOURCE := 7_skew
+snp_partition_FINAL_SOURCE := 7_skew
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
 	$(BLOCKS)/snp_partition/views/snp_partition.fast.lib \
@@ -171,6 +177,14 @@ $(BUILD)/$(1)/7_resize.sum: $(BUILD)/$(1)/$($(1)_RESIZE_SOURCE).odb flow/setup.t
 $(BUILD)/$(1)/7_resize.odb: $(BUILD)/$(1)/7_resize.sum
 	RESIZE_SOURCE=$($(1)_RESIZE_SOURCE) $$(call openroad,$(1),flow/resize.tcl,7_resize)
 
+# Useful skew on the last round's routes: registers that miss setup by a
+# little are clocked later, and only the nets that changed are routed again
+$(BUILD)/$(1)/7_skew.sum: $(BUILD)/$(1)/$($(1)_SKEW_SOURCE).odb flow/setup.tcl flow/skew.tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(call checksum,$(call settings,$(1)) $($(1)_SKEW_SOURCE))
+$(BUILD)/$(1)/7_skew.odb: $(BUILD)/$(1)/7_skew.sum
+	SKEW_SOURCE=$($(1)_SKEW_SOURCE) $$(call openroad,$(1),flow/skew.tcl,7_skew)
+
 # Antennas left by the last round, repaired with more diodes a pass
 $(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup.tcl flow/antenna.tcl FORCE
 	$$(call checksum,$(call settings,$(1)) $($(1)_ANTENNA_SOURCE))
@@ -188,13 +202,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
 		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
 		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-resize $(1)-antenna $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-resize $(1)-skew $(1)-antenna $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
 $(1)-eco2: $(BUILD)/$(1)/7_eco2.odb
 $(1)-eco3: $(BUILD)/$(1)/7_eco3.odb
 $(1)-resize: $(BUILD)/$(1)/7_resize.odb
+$(1)-skew: $(BUILD)/$(1)/7_skew.odb
 $(1)-antenna: $(BUILD)/$(1)/7_antenna.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
