@@ -66,7 +66,7 @@ dict for {name setup} $missed {
     }
     set room [expr {min($hold, $downstream) - $spare}]
     puts [format "skew: %s setup %.3f ns, hold %.3f ns, from its output %.3f ns" $name $setup $hold $downstream]
-    if {$room < 0.12} {
+    if {$room < 0.09} {
         puts "skew: $name left, a buffer's 0.1 ns would cost more than it has to spare"
         continue
     }
@@ -85,15 +85,27 @@ dict for {name entry} $candidates {
     set clock_pin [get_pins $name/CLK]
     set start [get_property $clock_pin arrival_max_rise]
     set stages 0
+    set delay 0.0
     while {$stages < 4} {
         set net [get_full_name [get_nets -of_objects $clock_pin]]
         set iterm [sta::sta_to_db_pin $clock_pin]
         lassign [$iterm getAvgXY] - x y
         insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $clock_pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_skew_$count
+        set added [expr {[get_property $clock_pin arrival_max_rise] - $start}]
+        if {$added > $room} {
+            # Taken out again: the clock pin back on the net it came from
+            set buffer [$block findInst clk_skew_$count]
+            set new_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [$block findNet $net]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $new_net
+            break
+        }
+        set delay $added
         incr count
         incr stages
-        set delay [expr {[get_property $clock_pin arrival_max_rise] - $start}]
         if {$setup + $delay >= $margin || $delay + $delay / $stages > $room} {
             break
         }
