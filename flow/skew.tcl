@@ -154,7 +154,23 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route -output_drc $build/reports/7_skew.drc.rpt -verbose 1
-check_antennas -report_file $build/reports/7_skew.antenna.rpt
+
+# Antennas left on the new routes, as in an ECO round (four nets in the
+# first try of this stage on partition run 62)
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build/reports/7_skew.drc.rpt -verbose 1
+    incr rounds
+}
+if {[check_antennas -report_file $build/reports/7_skew.antenna.rpt]} {
+    error "skew: antenna violations left after $rounds rounds, see $build/reports/7_skew.antenna.rpt"
+}
 
 save_stage 7_skew
 extract_all_corners $build/7_skew.spef
