@@ -48,13 +48,15 @@ luxor_snp_ARRAYS := -nowiden
 # stage is a useful-skew step after the third round: partition run 62
 # ended at -0.061 ns on one CMAC register with 0.27 ns of hold slack to
 # spare, and a fourth round, which routes every net again, ended at
-# -0.11 ns (flow/skew.tcl).
+# -0.11 ns (flow/skew.tcl). At the top the same stage follows the sizing
+# stage: in top run 66 sizing and buffer moves left two CMAC registers
+# at -0.055 and -0.052 ns, each with 0.18 ns of hold slack.
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_RESIZE_SOURCE := 7_eco2
-luxor_snp_ANTENNA_SOURCE := 7_resize
+luxor_snp_SKEW_SOURCE := 7_resize
+luxor_snp_ANTENNA_SOURCE := 7_skew
 luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
-luxor_snp_SKEW_SOURCE :=
 snp_partition_SKEW_SOURCE := 7_eco3
 snp_partition_ANTENNA_SOURCE := 7_skew
 snp_partition_FINAL_SOURCE := 7_skew

@@ -456,6 +456,23 @@ memories it finally clocks (through the gates and their chains): one later than 
 by more than 0.12 ns is driven from its parent's input net, and one earlier gets a buffer in
 front.
 
+At the top the clock-tree stage keeps other cells out of the row above and the row below
+each trunk buffer and out of 4.8 um on either side of it in its own row, so that the router
+reaches the buffer's pins at the trunk rule's width; the first ECO round gives that room to
+filler cells. ``clk_trunk_root``, which the tree builder moves to its tree's sinks, has no
+keep-out. The region trees' feed ends some 500 um from its buffer on the first buffer of each
+region's chain, which the first ECO round makes an ``sg13g2_buf_16``: its input gate is 6.8
+times that of the chain's ``sg13g2_buf_2``, so the feed needs no antenna diode, whose pin the
+router would reach at single width.
+
+A useful-skew stage follows the partition's third ECO round and the top's sizing stage. A register with less than
+0.1 ns of setup slack, whose hold and removal checks and the paths that it starts keep at
+least 0.08 ns after one buffer's delay, is clocked later by ``sg13g2_buf_2`` stages in front
+of its clock pin (about 0.1 ns each), as long as it stays within 0.06 ns of the level's
+latest register, and every net is then routed again. In partition run
+66 this took the latest register latency from the clock pin from 1.993 to 2.037 ns, against a
+median of 1.926 ns.
+
 
 .. include:: sections/constraints.rst
 

@@ -9,7 +9,9 @@
 # p62x), and sizing alone left -0.04 ns (experiment p66x). The registers
 # are therefore aimed at 0.1 ns of slack, which the new route of every
 # wire may take part of. The flat clock report's latest sink was 0.2 ns
-# later than these registers (make signoff run 64).
+# later than these registers (make signoff run 64). The top takes the same
+# stage after its sizing stage, where top run 66 left two registers of
+# the Gram-Schmidt CMAC at -0.055 and -0.052 ns with 0.18 ns of hold slack.
 source [file dirname [info script]]/setup.tcl
 
 read_physical
@@ -73,6 +75,21 @@ dict for {name setup} $missed {
     dict set candidates $name [list $setup $room]
 }
 
+# A register may not come later than the level's latest register by more
+# than 0.06 ns, so the stage widens the spread of clock latencies by that
+# much at most (the flat clock report's skew was 0.602 ns against 0.7 ns in
+# make signoff run 64). At the top the Gram-Schmidt CMAC, whose registers
+# miss setup last, is also the latest sink.
+set latest 0.0
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_* $master] || [string match RM_IHPSG13_* $master]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set latest_allowed [expr {$latest + 0.06}]
+puts [format "skew: latest register clock latency %.3f ns" $latest]
+
 remove_fillers
 global_route -start_incremental
 set before_insts [dict create]
@@ -93,7 +110,7 @@ dict for {name entry} $candidates {
         insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $clock_pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_skew_$count
         set added [expr {[get_property $clock_pin arrival_max_rise] - $start}]
-        if {$added > $room} {
+        if {$added > $room || $start + $added > $latest_allowed} {
             # Taken out again: the clock pin back on the net it came from
             set buffer [$block findInst clk_skew_$count]
             set new_net [$iterm getNet]
@@ -106,7 +123,8 @@ dict for {name entry} $candidates {
         set delay $added
         incr count
         incr stages
-        if {$setup + $delay >= $margin || $delay + $delay / $stages > $room} {
+        if {$setup + $delay >= $margin || $delay + $delay / $stages > $room
+            || $start + $delay + $delay / $stages > $latest_allowed} {
             break
         }
     }

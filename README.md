@@ -157,11 +157,15 @@ global placement with its constraint, macro and supply checks, `signoff run --ea
 both levels, the floorplan and scan check and the four-state reset simulation.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `resize`, `antenna`, `final` and `gds` (for
-example `make snp_partition-place`). The partition's final stage reads its third ECO round
-(`eco3`). The top's detailed route stops after 20 iterations at most, and its second ECO round
-is followed by a setup repair that only sizes cells (`resize`) and by the antenna stage
-(`antenna`), which its final stage reads.
+`place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `resize`, `skew`, `antenna`, `final` and `gds`
+(for example `make snp_partition-place`). The partition's third ECO round (`eco3`) is followed
+by a useful-skew stage (`skew`: registers a little short of setup, with hold to spare, are
+clocked later by a buffer, and every net is routed again), which its final stage reads. The
+top's detailed route stops after 20 iterations at most, and its second ECO round is followed
+by a setup repair that sizes cells and moves a buffer beside the weak gate that drives it from
+far away (`resize`), by the same useful-skew stage and by the antenna stage (`antenna`), which
+its final stage reads. At the top the clock stage keeps other cells out of the rows round its
+trunk buffers until the first ECO round.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
@@ -171,8 +175,8 @@ The sign-off from a clean checkout is
 
     make signoff THREADS=8
 
-It builds the partition to GDS with its three ECO rounds, writes its LEF, its slow, typical and
-fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and its sizing and antenna stages, and writes the top's
+It builds the partition to GDS with its three ECO rounds and its useful-skew stage, writes its LEF, its slow, typical and
+fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and its sizing, useful-skew and antenna stages, and writes the top's
 abstract (the hand-off LEF, which the top's sign-off compares with the committed
 `views/luxor_snp.lef`). It then runs `signoff run` at both
 levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
