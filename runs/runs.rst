@@ -1245,6 +1245,46 @@ was made during the first session.
      - n/a
      - 0
      - 639,200
+   * - 65
+     - top
+     - f25acce, flow of a59e72e with ``clk_trunk_west`` 20 um further east (not committed), partitions of run 62
+     - route stage (experiment on the trunk's pin access)
+     - -0.40
+     - -4.71
+     - -0.30
+     - 36 (global route)
+     - 0
+     - n/a
+   * - 66
+     - top
+     - f25acce, flow of 2e4e2a8 (trunk keep-outs, region feed on ``sg13g2_buf_16`` loads, buffer moves in the sizing stage), partitions of run 62
+     - sizing stage (stopped there: the top's useful-skew stage came next)
+     - -0.06
+     - -0.11
+     - +0.06
+     - 88 (global route)
+     - 0
+     - n/a
+   * - 66
+     - partition
+     - 237258b, run 62's databases to the third ECO round, flow of 4c6dfa8 and a846728 (useful-skew stage; both gave byte-identical databases)
+     - useful-skew stage (14 registers), final and views
+     - +0.001
+     - 0
+     - +0.052
+     - n/a
+     - 0
+     - n/a
+   * - 66
+     - partition, sign-off
+     - run 66 (checkout of 4c6dfa8, ``build/signoff66p``)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
