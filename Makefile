@@ -48,13 +48,14 @@ luxor_snp_ARRAYS := -nowiden
 # stage is a useful-skew step after the third round: partition run 62
 # ended at -0.061 ns on one CMAC register with 0.27 ns of hold slack to
 # spare, and a fourth round, which routes every net again, ended at
-# -0.11 ns (flow/skew.tcl). At the top the same stage follows the sizing
-# stage: in top run 66 sizing and buffer moves left two CMAC registers
-# at -0.055 and -0.052 ns, each with 0.18 ns of hold slack.
+# -0.11 ns (flow/skew.tcl). The top does not take that stage: its first
+# use, after the sizing stage of top run 67, crashed OpenROAD in
+# dbInst::destroy when it took a buffer out again, and that run's sizing
+# stage had already met setup (+0.02 ns by the flow's count).
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_RESIZE_SOURCE := 7_eco2
-luxor_snp_SKEW_SOURCE := 7_resize
-luxor_snp_ANTENNA_SOURCE := 7_skew
+luxor_snp_SKEW_SOURCE :=
+luxor_snp_ANTENNA_SOURCE := 7_resize
 luxor_snp_FINAL_SOURCE := 7_antenna
 snp_partition_ROUTE_END_ITER :=
 snp_partition_SKEW_SOURCE := 7_eco3

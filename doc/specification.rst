@@ -465,7 +465,7 @@ region's chain, which the first ECO round makes an ``sg13g2_buf_16``: its input 
 times that of the chain's ``sg13g2_buf_2``, so the feed needs no antenna diode, whose pin the
 router would reach at single width.
 
-A useful-skew stage follows the partition's third ECO round and the top's sizing stage. A register with less than
+A useful-skew stage follows the partition's third ECO round. A register with less than
 0.1 ns of setup slack, whose hold and removal checks and the paths that it starts keep at
 least 0.08 ns after one buffer's delay, is clocked later by ``sg13g2_buf_2`` stages in front
 of its clock pin (about 0.1 ns each), as long as it stays within 0.06 ns of the level's

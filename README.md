@@ -163,8 +163,7 @@ by a useful-skew stage (`skew`: registers a little short of setup, with hold to 
 clocked later by a buffer, and every net is routed again), which its final stage reads. The
 top's detailed route stops after 20 iterations at most, and its second ECO round is followed
 by a setup repair that sizes cells and moves a buffer beside the weak gate that drives it from
-far away (`resize`), by the same useful-skew stage and by the antenna stage (`antenna`), which
-its final stage reads. At the top the clock stage keeps other cells out of the rows round its
+far away (`resize`), and by the antenna stage (`antenna`), which its final stage reads. At the top the clock stage keeps other cells out of the rows round its
 trunk buffers until the first ECO round.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
@@ -176,7 +175,7 @@ The sign-off from a clean checkout is
     make signoff THREADS=8
 
 It builds the partition to GDS with its three ECO rounds and its useful-skew stage, writes its LEF, its slow, typical and
-fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and its sizing, useful-skew and antenna stages, and writes the top's
+fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and its sizing and antenna stages, and writes the top's
 abstract (the hand-off LEF, which the top's sign-off compares with the committed
 `views/luxor_snp.lef`). It then runs `signoff run` at both
 levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
