@@ -9,9 +9,8 @@
 # p62x), and sizing alone left -0.04 ns (experiment p66x). The registers
 # are therefore aimed at 0.1 ns of slack, which the new route of every
 # wire may take part of. The flat clock report's latest sink was 0.2 ns
-# later than these registers (make signoff run 64). The top takes the same
-# stage after its sizing stage, where top run 66 left two registers of
-# the Gram-Schmidt CMAC at -0.055 and -0.052 ns with 0.18 ns of hold slack.
+# later than these registers (make signoff run 64). The top does not take
+# this stage (see the Makefile).
 source [file dirname [info script]]/setup.tcl
 
 read_physical
@@ -78,8 +77,7 @@ dict for {name setup} $missed {
 # A register may not come later than the level's latest register by more
 # than 0.06 ns, so the stage widens the spread of clock latencies by that
 # much at most (the flat clock report's skew was 0.602 ns against 0.7 ns in
-# make signoff run 64). At the top the Gram-Schmidt CMAC, whose registers
-# miss setup last, is also the latest sink.
+# make signoff run 64).
 set latest 0.0
 foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -111,7 +109,9 @@ dict for {name entry} $candidates {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_skew_$count
         set added [expr {[get_property $clock_pin arrival_max_rise] - $start}]
         if {$added > $room || $start + $added > $latest_allowed} {
-            # Taken out again: the clock pin back on the net it came from
+            # Taken out again: the clock pin back on the net it came from.
+            # At the top (run 67) OpenROAD crashed in dbInst::destroy here;
+            # no partition register has taken this path (run 66).
             set buffer [$block findInst clk_skew_$count]
             set new_net [$iterm getNet]
             $iterm disconnect
