@@ -1285,10 +1285,40 @@ was made during the first session.
      - n/a
      - 0
      - 734,080
+   * - 67
+     - top
+     - f25acce, flow of 4c6dfa8 to 1ea1f5e (keep-outs, region feed loads, buffer moves; the top's skew stage tried and dropped), partitions of run 66
+     - antenna stage, final (the useful-skew stage crashed in ``dbInst::destroy``; the antenna stage then read the sizing stage)
+     - +0.10
+     - 0
+     - +0.03
+     - 128 (global route)
+     - 0
+     - n/a
+   * - 68
+     - partition, sign-off
+     - run 66 (``make signoff``, clean worktree of aa18cc8)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
+   * - 68
+     - top, sign-off
+     - run 67 (``make signoff``, clean worktree of aa18cc8)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.243
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 635,820
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
-runs 18 to 64), the bench (``bench.rst``), the memory BIST fault tests
+runs 18 to 68), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 63) and release 1.0
 (``release_1.0.rst``).

@@ -7,31 +7,28 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The whole block after routing: top run 63 with partition run 62 merged in](runs/luxor_snp_route_run63.png)
+![The whole block after routing: top run 67 with partition run 66 merged in (flow/gds_image.py)](runs/luxor_snp_route_run67.png)
 
-**Both levels pass sign-off in one `make signoff`, and the flat clock skew now meets its
-bound; two of the project's own scripts still fail.** The latest such run is run 64 (`make
-signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean worktree of b767cf2, partition run 62,
-top run 63, sign-off runs in `build/signoff64`, own scripts in `build/checks64`, 74.5 minutes
-with every level up to date; 17 of 19 steps pass):
+**The block is signed off at its targets: one `make signoff` from a clean checkout passes
+every step.** The run is run 68 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
+worktree of aa18cc8, partition run 66, top run 67, sign-off runs in `build/signoff68`, own
+scripts in `build/checks68`, 70.7 minutes with every level up to date; 19 of 19 steps pass):
 
-- The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.226 ns, hold +0.023 ns,
-  DRC and LVS clean (`runs/signoff_snp_partition_run64.txt`).
-- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.019 ns, hold +0.082 ns,
+- The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns,
+  DRC and LVS clean (`runs/signoff_snp_partition_run68.txt`).
+- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.243 ns, hold +0.068 ns,
   antenna, DRC, LVS, IR, electrical, clocks, crossings, rtl, gate simulation with BIST,
-  faults, coverage, mutants, levels and rebuilt included (`runs/signoff_luxor_snp_run64.txt`).
-- Own scripts: the flat clock report passes (skew 0.602 ns against 0.7 ns, insertion delay
-  3.066 ns), as do the scan flush through all chains, the four-state reset simulation,
-  utilization, supply EM at both levels, the partition's trunk check and the floorplan and
-  scan check. Flat timing fails on setup (-0.203 ns at the top's Gram-Schmidt CMAC, which
-  the top's sign-off meets by +0.019 ns, and -0.06 ns inside the partitions), and the top's
-  trunk check fails on one 3.14 um Metal2 segment of `clk_trunk_west_net` at single width.
-  So the block is not signed off at its targets.
+  faults, coverage, mutants, levels and rebuilt included (`runs/signoff_luxor_snp_run68.txt`).
+- Own scripts all pass: flat timing in every mode and corner (setup +0.001 ns at the
+  partitions' `sum_a1[17]`, hold +0.032 ns at the fast corner), the flat clock report (skew
+  0.635 ns against 0.7 ns, insertion delay 3.097 ns), the scan flush through all chains, the
+  four-state reset simulation, utilization, supply EM at both levels, the trunk checks at both
+  levels and the floorplan and scan check.
 
-`signoff/pending` holds no row on a sign-off check, since both levels pass. The two own
-misses stand in it as rows of the project's own (`own:`), with their figures, and under open
-items below. Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`)
-was not signed off either.
+`signoff/pending` is empty. The margins are thin in two places: flat setup by one
+picosecond, and the top's Metal1 rail at 67.1% of the 70% EM bound (open items below).
+Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`) was not signed
+off.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`. Three such changes followed:
@@ -42,62 +39,62 @@ tree (the top's worst path from run 53 on); see `runs/clock_and_route.rst`.
 
 ## Targets and measured results
 
-Figures come from `make signoff` run 64 (commit b767cf2, partition run 62, top run 63) unless another run is named; `runs/runs.rst` has every run.
+Figures come from `make signoff` run 68 (commit aa18cc8, partition run 66, top run 67) unless another run is named; `runs/runs.rst` has every run.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.226 ns, hold +0.023 ns; run 56 read +0.035 ns and +0.043 ns (run 60), release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 62 (237258b, flow of 69f5e72), step `snp_partition-signoff` of run 64 (and sign-off run 63) |
-| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: WNS -0.13 ns at placement, -0.03 ns after the clock tree, -0.61 ns at global route (sizing only), -0.38, -0.04 and -0.04 ns at the start of the three ECO rounds, -0.06 ns final (TNS -0.09 ns) | met at sign-off; the flow's own count is open by 0.06 ns | flow run 62, 237258b |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.019 ns (`rr_low[19]` of the Gram-Schmidt CMAC), hold +0.082 ns (fast corner), met in every mode and corner. Flow of run 63, at the sign-off's slow capacitance: -0.43 ns at global route after repair, -0.50 ns at the start of the first ECO round, -0.21 and -0.41 ns after the two rounds, -0.19 ns after the sizing stage, -0.20 ns final (TNS -0.32 ns) | met | `signoff run`, top run 63 (f25acce, flow of f401390), step `luxor_snp-signoff` of run 64 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 64 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 64 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 64 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns; run 64 read +0.226 ns and +0.023 ns, release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 66 (237258b, flow of aa18cc8), step `snp_partition-signoff` of run 68 (and sign-off run 66) |
+| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round (run 62), +0.001 ns after the useful-skew stage (14 registers 0.1 ns later), TNS 0, hold +0.052 ns | met | flow run 66, 237258b, flow of aa18cc8 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.243 ns, hold +0.068 ns, met in every mode and corner. Flow of run 67, at the sign-off's slow capacitance: -0.31 ns after the route stage, +0.01 and -0.21 ns after the two ECO rounds, +0.02 ns after the sizing stage, +0.10 ns final (TNS 0), hold +0.03 ns | met | `signoff run`, top run 67 (f25acce, flow of aa18cc8), step `luxor_snp-signoff` of run 68 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 68 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 68 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 68 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 64 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 64 |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.8% | met | `scripts/utilization.py`, run 64 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 64 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 68 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 68 |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.8% | met | `scripts/utilization.py`, run 68 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 68 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 64 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 64 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 64 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.066 ns at most; skew 0.602 ns with the derates and the shared path credited (0.334 ns at one derate), between the top's Gram-Schmidt CMAC (`qq_high[19]`, 3.066 ns) and partition 0's basis read register (`sequencer_basis0_data[29]`, 2.408 ns). Run 60 read 1.082 ns; the fixes in between are in `runs/clock_and_route.rst` (gated leaves judged by their registers, trunk buffers at the partition pins, region trees round the working memories and in the basis channel, the top's clock groups balanced in its ECO rounds) | met | `make signoff` step clock-report, run 64 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.586%, as sign-off reads them (worst net) | met | sign-off ir, run 64 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 53.9% (0.44 um rails), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged (the top's worst, a 0.26 um spur, 60.8%; why in `runs/clock_and_route.rst`). The partition's trunks pass; at the top one 3.14 um Metal2 segment of `clk_trunk_west_net` is at the default width, where the detailed router reached the output pin of `clk_trunk_west` (the check allows single-width tapers up to 3 um) | EM met, trunk rule open at one segment | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 64 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy: setup -0.203 ns (func and mbist, slow, TNS -0.676 ns) at the top's `rr_low[19]`, which the top's sign-off meets by +0.019 ns, and -0.06 ns inside each partition (`first_low2[26]`). `sta` and the flow read the sign-off's SPEFs at their stated capacitance unit (1.12 pF at slow); with that unit at 1 pF the top's path reads -0.015 ns, near the sign-off's figure. Hold met (+0.059 ns, fast) | open | run 64 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 64 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 64 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 68 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 68 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 68 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.097 ns at most; skew 0.635 ns with the derates and the shared path credited (0.368 ns at one derate), between the top's Gram-Schmidt CMAC (`rq_low[0]`, 3.097 ns) and partition 3's basis read register (`sequencer_basis0_data[37]`, 2.405 ns). Run 60 read 1.082 ns and run 64 0.602 ns; the fixes are in `runs/clock_and_route.rst` | met | `make signoff` step clock-report, run 68 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, run 68 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 67.1% (a 0.44 um `VDD` rail at x 2,424 um, y 1,134 um; 53.9% in run 64), top straps TopMetal2 58.0%, TopMetal1 47.0%; a standard cell's own pin metal is listed, not judged (the top's worst 59.4%). Every trunk net at both levels is routed at double width and spacing, with single-width tapers at pins of 2.72 um at most (the check allows 3 um); the trunks' currents are within 37% of their bound | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 68 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (`sum_a1[17]` in each partition), hold +0.032 ns at fast, met in every mode and corner. Run 64 read -0.203 ns | met | `make signoff` step flat-timing, run 68 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 68 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 68 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of run 64 (`build/checks64`). The four-state reset
+chains of the top's final netlist, as steps of run 68 (`build/checks68`). The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
-Other open items:
+Open items and weaknesses:
 
-- Flat timing fails on setup: -0.203 ns at the top's `rr_low[19]` and -0.06 ns inside each
-  partition (`first_low2[26]`), paths that each level's sign-off meets (+0.019 ns and, at run
-  62's worst path, +0.226 ns). `sta` and the flow read the sign-off's SPEFs at their stated
-  capacitance unit and agree with each other; the sign-off's figures lie near a reading at
-  nominal capacitance. The flat check is kept as the stricter one. At the top the sizing stage
-  could not mend `rr_low[19]`, which needs buffering; a third ECO round, which would buffer,
-  stopped with `RSZ-0074` (`runs/clock_and_route.rst`).
-- The top's trunk check fails on one 3.14 um Metal2 segment of `clk_trunk_west_net` at the
-  default width. The net keeps its double-width rule; the detailed router reached the output
-  pin of `clk_trunk_west` through single-width jogs, one of them longer than the 3 um taper
-  that the check allows. The buffer has to be placed or turned so that its pin is reached
-  within that length before the top is routed again.
-- Clock skew is met since run 64 (0.602 ns). Three earlier whole attempts had missed it (runs
-  54, 58/60 and 61, best 1.068 ns); the top's clock groups are now balanced as wholes in its
-  first two ECO rounds, which cost setup in the second round's routes (the sizing stage takes
-  it back).
-- OpenROAD crashed or stopped in four places, each worked round and none reduced further: a
+- Thin margins. Flat setup passes by 0.001 ns, at the partitions' `sum_a1[17]`: the
+  partition's last stages each route every net again, which moved its late paths by up to
+  0.1 ns between the useful-skew stage's choice and its route (`first_high2[25]` went from
+  +0.11 to 0.00 ns). The top's Metal1 rail is at 67.1% of the EM bound, where run 64 read
+  53.9%. `sta` and the flow read the sign-off's SPEFs at their stated capacitance unit (1.12 pF
+  at slow) and agree with each other; the sign-off's own timing reads the same levels better
+  (partition +0.144 ns, top +0.243 ns), which was not looked into.
+- The useful-skew stage (`flow/skew.tcl`) takes a buffer out again when its delay comes out
+  longer than its register's room. At the top (run 67) that path crashed OpenROAD in
+  `dbInst::destroy`, so the top does not take the stage; no partition register has taken that
+  path. The stage moves registers up to 0.1 ns late by design; the flat clock report counts
+  them (skew 0.635 ns).
+- Clock skew is met since run 64. Three earlier whole attempts had missed it (runs 54, 58/60
+  and 61, best 1.068 ns); the top's clock groups are balanced as wholes in its first two ECO
+  rounds, which cost setup in the second round's routes (the sizing stage takes it back).
+- OpenROAD crashed or stopped in five places, each worked round and none reduced further: a
   segmentation fault in the global router's net removal from `remove_buffers` (top run 57,
   partition run 62), `GRT-0232` from the router's updates inside the repair at global route at
-  the top (run 63), `RSZ-0074` while buffering in a third top ECO round (run 63), and a
+  the top (run 63), `RSZ-0074` while buffering in a third top ECO round (run 63), a
   segmentation fault in the router's callback when cells were sized outside its incremental
-  window (run 63).
+  window (run 63), and the one in `dbInst::destroy` above (run 67). Routing only the nets that
+  changed, with the others' wires kept, gave 408,000 router violations (experiment p66s).
 - Review rows F9 (96 shared partition nets span the working memory stack) and C8 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
