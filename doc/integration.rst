@@ -10,11 +10,10 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below come from partition run 62 and top run 63, built by the flow and signed off
-by ``make signoff`` run 64 (``runs/clock_and_route.rst``), and from their sign-off runs, read by
-``make handoff``. Both levels pass sign-off. The block is not signed off at all its targets
-(see the README's status): flat timing across the hierarchy misses setup by 0.203 ns, and one
-short segment of a clock trunk is routed at single width.
+The figures below come from partition run 66 and top run 67, built by the flow and signed off
+by ``make signoff`` run 68 (``runs/clock_and_route.rst``), and from their sign-off runs, read by
+``make handoff``. Both levels pass sign-off, and every own check of that run passes, flat
+timing across the hierarchy included (setup +0.001 ns, hold +0.032 ns).
 
 
 Views
@@ -24,7 +23,7 @@ Views
 runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
 databases as they stand and remakes no stage of the flow. The views are written under
 ``build/handoff/`` (``HANDOFF``). The abstract and its pin table of release 1.0 are also
-committed in ``views/``, and the top's sign-off compares them with each new build (run 64 matched them); the other
+committed in ``views/``, and the top's sign-off compares them with each new build (run 68 matched them); the other
 views are built, not committed.
 
 .. list-table::
@@ -112,7 +111,7 @@ Supply
 The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
-power, which is the peak power (``make handoff``, runs 62 and 63,
+power, which is the peak power (``make handoff``, runs 66 and 67,
 ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
 the partitions' power at their own level, so they are estimates.
 
@@ -128,63 +127,63 @@ the partitions' power at their own level, so they are estimates.
    * - ``VDD``
      - south
      - 1,120.80
-     - 80.9
-     - 115%
+     - 81.5
+     - 116%
    * - ``VDD``
      - south
      - 2,641.44
-     - 74.5
-     - 106%
+     - 73.8
+     - 105%
    * - ``VDD``
      - north
      - 1,881.12
-     - 64.6
-     - 92%
+     - 64.5
+     - 91%
    * - ``VDD``
      - north
      - 3,401.76
-     - 60.4
-     - 86%
+     - 59.9
+     - 85%
    * - ``VDD``
      - north
      - 360.48
-     - 59.8
+     - 60.2
      - 85%
    * - ``VSS``
      - north
      - 1,152.48
-     - 72.4
+     - 72.7
      - 103%
    * - ``VSS``
      - north
      - 2,609.76
-     - 72.2
+     - 71.6
      - 102%
    * - ``VSS``
      - south
      - 3,370.08
-     - 68.7
+     - 68.1
      - 97%
    * - ``VSS``
      - south
      - 392.16
-     - 67.3
-     - 95%
+     - 67.7
+     - 96%
    * - ``VSS``
      - south
      - 1,849.44
      - 59.7
      - 85%
 
-The taps carry 340.2 mA of ``VDD`` and of ``VSS`` together, which matches the block's
-power over 1.2 V (340.6 mA). Inside the block the supply straps are within their EM bound
-(TopMetal2 at 57.5% of it at worst, beside a tap, and TopVia2 at 35.9%), since each tap's
+The taps carry 339.8 mA of ``VDD`` and of ``VSS`` together, which matches the block's
+power over 1.2 V (339.6 mA). Inside the block the supply straps are within their EM bound
+(TopMetal2 at 58.0% of it at worst, beside a tap, and TopVia2 at 36.1%), since each tap's
 current divides at the tap. A chip feed that enters a tap from one side carries the whole
-current, and four taps carry more than a feed of the tap's own 24 um width may (up to 115%). The chip's grid should
+current, and four taps carry more than a feed of the tap's own 24 um width may (up to 116%). The chip's grid should
 therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 64).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 68).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -196,13 +195,13 @@ The two levels' drops add, and the chip's grid up to the taps has the rest of th
      - Partition
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.310%
+     - 0.341%
      - 0.050%
-     - 0.360%
+     - 0.391%
    * - ``VSS``
-     - 0.732%
+     - 0.716%
      - 0.177%
-     - 0.909%
+     - 0.893%
 
 
 Clocks
@@ -229,7 +228,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report``, runs 62 and 63,
+constraints at the pin (``make clock-report``, runs 66 and 67,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -241,28 +240,28 @@ constraints at the pin (``make clock-report``, runs 62 and 63,
      - Latest (ns)
      - Mean (ns)
    * - top flops (3,292)
-     - 2.438
-     - 3.066
-     - 2.904
+     - 2.407
+     - 3.097
+     - 2.895
    * - top SRAMs (2)
-     - 2.538
-     - 2.889
-     - 2.874
+     - 2.567
+     - 2.903
+     - 2.896
    * - partition flops (4 x 4,375)
-     - 2.408
-     - 2.948
-     - 2.860 to 2.875
+     - 2.405
+     - 2.999
+     - 2.862 to 2.882
    * - partition SRAMs (4 x 3)
-     - 2.475
-     - 2.879
-     - 2.819 to 2.833
+     - 2.477
+     - 2.890
+     - 2.820 to 2.840
 
-The latest sink is at 3.066 ns, within the 5.1 ns that the specification allows, and the skew
-is 0.602 ns with derates and the shared path credited (0.334 ns at one derate), within 0.7 ns.
-The Gram-Schmidt unit's CMAC registers are the latest, and partition 0's basis read registers
-the earliest. At the fast corner the insertion delay is 1.354 ns and the skew 0.292 ns.
-``ring_clk`` reaches its 326 flops in 1.050 to 1.537 ns (skew 0.410 ns) and ``tck`` its 90 in
-1.271 to 1.680 ns (skew 0.316 ns), at the slow corner.
+The latest sink is at 3.097 ns, within the 5.1 ns that the specification allows, and the skew
+is 0.635 ns with derates and the shared path credited (0.368 ns at one derate), within 0.7 ns.
+The Gram-Schmidt unit's CMAC registers are the latest, and partition 3's basis read registers
+the earliest. At the fast corner the insertion delay is 1.361 ns and the skew 0.299 ns.
+``ring_clk`` reaches its 326 flops in 1.159 to 1.649 ns (skew 0.400 ns) and ``tck`` its 90 in
+1.129 to 1.355 ns (skew 0.146 ns), at the slow corner.
 
 The timing models carry each clock pin's insertion delay as its minimum and maximum clock
 tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
@@ -280,19 +279,19 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 2.255 to 2.655
-     - 1.458 to 1.727
-     - 1.018 to 1.218
+     - 2.234 to 2.665
+     - 1.445 to 1.734
+     - 1.010 to 1.217
    * - ``ring_clk``
-     - 0.706 to 1.063
-     - 0.495 to 0.733
-     - 0.367 to 0.537
+     - 0.750 to 1.097
+     - 0.535 to 0.764
+     - 0.402 to 0.565
    * - ``tck``
-     - 0.882 to 1.143
-     - 0.623 to 0.799
-     - 0.466 to 0.593
+     - 0.793 to 0.893
+     - 0.553 to 0.624
+     - 0.411 to 0.464
 
-The ``clk`` minimum of the model (2.255 ns at slow) is lower than the flat one (2.408 ns at
+The ``clk`` minimum of the model (2.234 ns at slow) is lower than the flat one (2.405 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 
@@ -349,11 +348,11 @@ static in every mode.
 
 The boundary constraints take the mean arrival from the port registers' clock pins to the
 clock port, so a chip tool that has the timing model but not the netlist can read them. For
-example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.104 ns
-(max) and 2.577 ns (min) from ``clk`` at the pin. With these constraints the model's port
-slacks lie within 0.08 ns of the full netlist's on the outputs (2.164 ns against 2.193 ns on
-``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.112 ns at setup and
-0.208 ns at hold (``in_data[0]`` hold 0.671 ns against 0.463 ns, ``runs/handoff_views.txt``).
+example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.094 ns
+(max) and 2.570 ns (min) from ``clk`` at the pin. With these constraints the model's port
+slacks lie within 0.06 ns of the full netlist's on the outputs (2.210 ns against 2.228 ns on
+``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.119 ns at setup and
+0.226 ns at hold (``in_data[0]`` hold 0.960 ns against 0.734 ns, ``runs/handoff_views.txt``).
 Chip-level timing of the input ports should keep that margin, or use the netlists and SPEF.
 
 In the timing model the delay of every arc carries the block's 5% on-chip variation, as at the
@@ -515,7 +514,7 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - LVS and DRC pass at both levels (make signoff run 64). The kit's SRAMs are black boxes at both
+     - LVS and DRC pass at both levels (make signoff run 68). The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
@@ -527,20 +526,20 @@ What was and was not checked
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
      - both levels meet setup and hold in every mode and corner at their own sign-off (top
-       setup +0.019 ns, hold +0.082 ns at the fast corner; partition setup +0.226 ns, hold
-       +0.023 ns; run 64). Flat timing across the hierarchy misses setup by 0.203 ns at the
-       top's Gram-Schmidt CMAC and by 0.06 ns inside each partition, reading the sign-off's
-       SPEFs at their stated capacitance unit (``runs/clock_and_route.rst``).
+       setup +0.243 ns, hold +0.068 ns; partition setup +0.144 ns, hold +0.019 ns; run 68).
+       Flat timing across the hierarchy, reading the sign-off's SPEFs at their stated
+       capacitance unit, meets setup by 0.001 ns (``sum_a1[17]`` inside each partition) and
+       hold by 0.032 ns at the fast corner (``runs/clock_and_route.rst``).
    * - Insertion delay and skew
      - flat, at the slow and fast corners. Both are met.
    * - EM and IR
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
        The partition's grid passes (Metal1 48.1% of the bound at worst), as does the top's
-       (Metal1 53.9%, TopMetal2 57.5%); a standard cell's own pin metal is listed, not judged.
+       (Metal1 67.1%, TopMetal2 58.0%); a standard cell's own pin metal is listed, not judged.
        The clock trunks are within their EM bound at both levels (37.1% at worst, in the
-       single cuts of ``clk_trunk_spine_net``), but one 3.14 um Metal2 segment of
-       ``clk_trunk_west_net`` is at single width.
+       single cuts of ``clk_trunk_spine_net``) and routed at double width and spacing, with
+       single-width tapers at pins of 2.72 um at most.
    * - SPEF
      - as sign-off extracted them, one file per level and corner. The partition's file is
        for one partition, placed four times

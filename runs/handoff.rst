@@ -203,3 +203,41 @@ Metal2 segment of ``clk_trunk_west_net`` at single width, while the trunks' curr
 within 37.1% of their bound. The IR drop summed over both levels is 0.360% on ``VDD`` and
 0.909% on ``VSS`` against 2%. The flat insertion delay is 3.066 ns with 0.602 ns of skew at
 the slow corner (0.334 ns at one derate).
+
+Runs 66 and 67 (make signoff run 68)
+------------------------------------
+
+``make handoff THREADS=6 BUILD=build/t67 BLOCKS=build/p66 SIGNOFF_RUNS=build/signoff68`` took
+7 min 11 s, and ``make handoff-view-check`` with the same folders passes. The reports in
+``runs/handoff_*.txt`` and the figures of ``doc/integration.rst`` now come from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Model (ns)
+     - Netlist (ns)
+   * - ``out_data[0]`` setup, hold
+     - 2.210, 0.700
+     - 2.228, 0.641
+   * - ``ring_out_data[0]`` setup, hold
+     - 28.378, 1.154
+     - 28.375, 1.129
+   * - ``tdo`` setup, hold
+     - 8.423, 51.136
+     - 8.425, 51.116
+   * - ``in_data[0]`` setup, hold
+     - 2.203, 0.960
+     - 2.084, 0.734
+   * - ``ring_in_data[0]`` setup, hold
+     - 28.666, 0.686
+     - 28.552, 0.641
+
+The outputs agree within 0.06 ns; the inputs are optimistic by up to 0.119 ns at setup and
+0.226 ns at hold. The ten taps carry 339.8 mA of each net against 339.6 mA from the power over
+1.2 V; inside the block the straps pass (TopMetal2 58.0%, TopVia2 36.1%), and a tap fed from
+one side only would carry up to 116% of the bound of a feed as wide as the tap. Both EM checks
+pass (top Metal1 67.1%, partition Metal1 48.1%), and so do both trunk checks, with the trunks'
+currents within 37.1% of their bound. The IR drop summed over both levels is 0.391% on ``VDD``
+and 0.893% on ``VSS`` against 2%. The flat insertion delay is 3.097 ns with 0.635 ns of skew at
+the slow corner (0.368 ns at one derate).

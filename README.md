@@ -117,8 +117,8 @@ top-level owner how to place, connect and time the block. The top's abstract and
 are committed in `views/` and compared with each new build by the top's sign-off
 (`[[rebuilt]]`); the GDS, the timing models and boundary constraints of each mode and corner,
 the netlists and the SPEF are built, not committed. The reports that go with them are in
-`runs/handoff_*.txt`, from partition run 62, top run 63 and their sign-off runs (`make
-handoff` and `make handoff-view-check` on `build/signoff64`).
+`runs/handoff_*.txt`, from partition run 66, top run 67 and their sign-off runs (`make
+handoff` and `make handoff-view-check` on `build/signoff68`).
 
 ## What is in the repository
 
