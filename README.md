@@ -25,7 +25,9 @@ scripts in `build/checks68`, 70.7 minutes with every level up to date; 19 of 19 
   four-state reset simulation, utilization, supply EM at both levels, the trunk checks at both
   levels and the floorplan and scan check.
 
-`signoff/pending` is empty. The margins are thin in two places: flat setup by one
+A second `make signoff THREADS=8` (run 69, clean worktree of the records commit 323520f,
+69.9 minutes, without `--record`) passed all 19 steps with the same figures; its `record` checks
+compared both levels with run 68's figures and passed. `signoff/pending` is empty. The margins are thin in two places: flat setup by one
 picosecond, and the top's Metal1 rail at 67.1% of the 70% EM bound (open items below).
 Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`) was not signed
 off.
