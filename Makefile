@@ -353,12 +353,17 @@ scan-flush: snp_partition-scan-flush luxor_snp-scan-flush
 
 # Sign-off from a clean checkout: the partition to GDS with its three ECO
 # rounds, its views, the top to GDS against them, sign-off at both levels
-# and the own scripts on their results. The steps run under make -k, one
-# at a time in the order listed, so a failed step stops only the steps
-# that read its files, and the top's sign-off finds the partition's run
-# beside its own. Each step leaves its log and result in CHECKS, and the
-# summary fails on any result other than pass.
+# and the own scripts on their results. The steps run under make -k, up to
+# SIGNOFF_JOBS at a time, each with THREADS threads (keep their product
+# within the machine's cores), as soon as the steps whose files they read
+# are done: the partition's sign-off beside the top's build, the own
+# scripts beside each other and beside the top's sign-off. A failed step
+# stops only the steps that read its files. The top's sign-off waits for
+# the partition's, since its levels check reads that run beside its own.
+# Each step leaves its log and result in CHECKS, and the summary fails on
+# any result other than pass.
 CHECKS ?= $(BUILD)/checks
+SIGNOFF_JOBS ?= 2
 SIGNOFF_BUILD_STEPS := snp_partition-gds snp_partition-views luxor_snp-gds luxor_snp-abstract snp_partition-signoff \
 	luxor_snp-signoff
 SIGNOFF_CHECK_STEPS := snp_partition-scan-flush luxor_snp-scan-flush xcheck flat-timing clock-report \
@@ -414,12 +419,12 @@ endef
 .PHONY: signoff signoff-checks $(addprefix step-,$(SIGNOFF_STEPS))
 signoff:
 	@rm -f $(CHECKS)/*.result
-	-@$(MAKE) --no-print-directory -k -j1 $(addprefix step-,$(SIGNOFF_STEPS))
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
 	$(call signoff_summary,$(SIGNOFF_STEPS))
 
 signoff-checks:
 	@rm -f $(CHECKS)/*.result
-	-@$(MAKE) --no-print-directory -k -j1 SIGNOFF_BUILT=1 $(addprefix step-,$(SIGNOFF_CHECK_STEPS))
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_BUILT=1 $(addprefix step-,$(SIGNOFF_CHECK_STEPS))
 	$(call signoff_summary,$(SIGNOFF_CHECK_STEPS))
 
 # Levels, views and sign-off runs
@@ -435,7 +440,7 @@ step-luxor_snp-abstract: $(call after,luxor_snp-gds)
 	$(call step,luxor_snp-abstract,$(MAKE) --no-print-directory $(HANDOFF)/luxor_snp.lef)
 step-snp_partition-signoff: $(call after,snp_partition-gds)
 	$(call signoff_step,snp_partition,-D build=$(BLOCKS))
-step-luxor_snp-signoff: $(call after,luxor_snp-gds luxor_snp-abstract)
+step-luxor_snp-signoff: $(call after,luxor_snp-gds luxor_snp-abstract snp_partition-signoff)
 	$(call signoff_step,luxor_snp,-D build=$(BUILD) -D blocks=$(BLOCKS))
 
 # Scan flush through every chain of the final netlists, reset simulation
@@ -459,7 +464,7 @@ step-flat-timing: $(call after,snp_partition-signoff luxor_snp-signoff)
 		done; done; \
 		[ -z "$$failed" ] || { echo "flat_timing: FAIL in$$failed"; false; })
 step-clock-report: $(call after,snp_partition-signoff luxor_snp-signoff)
-	$(call step,clock-report,$(flat_runs) CORNER=slow sta -no_init -threads $(THREADS) -exit scripts/clock_report.tcl)
+	$(call step,clock-report,$(flat_runs) WORK=$(CHECKS)/clock CORNER=slow sta -no_init -threads $(THREADS) -exit scripts/clock_report.tcl)
 
 # Utilization, supply EM, clock trunks, floorplan and scan targets
 step-snp_partition-utilization: $(call after,snp_partition-gds)
