@@ -583,6 +583,14 @@ handoff-reports:
 		> runs/handoff_insertion_delay.txt
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)$$" runs/handoff_supply_em.txt runs/handoff_ir_drop.txt runs/handoff_insertion_delay.txt
 
+# The README's picture of the whole block, metal left out
+PICTURE ?= runs/luxor_snp_floorplan.png
+.PHONY: layout-picture
+layout-picture:
+	test -f $(BUILD)/luxor_snp/final.gds
+	klayout -zz -r flow/gds_image.py -rd gds=$(BUILD)/luxor_snp/final.gds -rd image=$(PICTURE) -rd width=1200 \
+		-rd height=800 -rd style=floorplan -rd block=snp_partition -rd supply_pin_layer=134 -rd pin_size=12
+
 # The top's abstract and model read back on their own, into an empty
 # design, and timed on the boundary constraints
 HANDOFF_SOURCE ?= the final databases
