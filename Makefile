@@ -510,8 +510,8 @@ handoff_session = mkdir -p $(HANDOFF); $(call environment,luxor_snp) HANDOFF=$(H
 	SIGNOFF_RUN=$(SIGNOFF_RUNS)/luxor_snp $(1) openroad -no_init -exit flow/handoff.tcl > $(2) 2>&1 \
 	|| { rm -f $@; tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-views handoff-reports handoff-view-check
-handoff: handoff-views handoff-reports
+.PHONY: handoff handoff-views handoff-reports handoff-bist handoff-view-check
+handoff: handoff-views handoff-reports handoff-bist
 handoff-views: $(HANDOFF_VIEWS)
 
 # Layout with the partitions merged in and the SRAMs by reference
@@ -582,6 +582,20 @@ handoff-reports:
 		grep -hv "^OpenSTA\|^Copyright\|^License\|^This is free\|^under certain\|^This program comes" $(BUILD)/flat/clock_report.slow.log $(BUILD)/flat/clock_report.fast.log; } \
 		> runs/handoff_insertion_delay.txt
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)$$" runs/handoff_supply_em.txt runs/handoff_ir_drop.txt runs/handoff_insertion_delay.txt
+
+# Memory BIST through the TAP in a gate simulation of both levels' final
+# netlists together, where each unit's fail flag can be read, beside the
+# sign-off runs' own BIST figures. The report is written whenever the
+# script reaches a verdict, and a FAIL still stops the rule.
+handoff-bist:
+	mkdir -p $(HANDOFF)
+	THREADS=$(THREADS) scripts/bist_gatesim.sh $(SIGNOFF_RUNS)/luxor_snp $(SIGNOFF_RUNS)/snp_partition \
+		$(BUILD)/luxor_snp/final.odb $(BLOCKS)/snp_partition/final.odb $(HANDOFF)/bist 2>&1 \
+		| tee $(HANDOFF)/bist.log; status=$${PIPESTATUS[0]}; \
+		$(call handoff_verdict,bist_gatesim,$(HANDOFF)/bist/bist.txt,$(HANDOFF)/bist.log); \
+		{ echo "$(call handoff_note,scripts/bist_gatesim.sh)"; echo; cat $(HANDOFF)/bist/bist.txt; } \
+		> runs/handoff_bist.txt; \
+		exit $$status
 
 # The top's abstract and model read back on their own, into an empty
 # design, and timed on the boundary constraints

@@ -60,24 +60,10 @@ trace "$level" "$database" "$partition_chains"
 netlists+=("$outdir/$level.v" "$outdir/$level.shells.v")
 traced=$SECONDS
 
-# Cell models from the kit. The simulator drives the delayed nets that
-# $setuphold names but not those of $recrem, which would hold every flop in
-# reset, so the run directory gets a copy with an assignment for each. A
-# bind statement does the same without a copy, but the top then took five
-# times as long to build.
-awk '
-    /^module / { count = 0 }
-    /\$recrem/ {
-        line = $0
-        gsub(/[ \t();]/, "", line)
-        split(line, fields, ",")
-        sub(/^\$recrem(posedge|negedge)/, "", fields[1])
-        count++
-        assign[count] = "\tassign " fields[8] " = " fields[1] ";"
-    }
-    /^endmodule/ { for (i = 1; i <= count; i++) print assign[i] }
-    { print }
-' "$cells"/sg13g2_stdcell.v > "$outdir"/sg13g2_stdcell.v
+# Cell models from the kit, with the $recrem workaround. A bind statement
+# does the same without a copy, but the top then took five times as long
+# to build.
+awk -f scripts/recrem_delays.awk "$cells"/sg13g2_stdcell.v > "$outdir"/sg13g2_stdcell.v
 
 # Testbench
 chains=$(wc -l < "$outdir/$level.shift")
