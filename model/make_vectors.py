@@ -401,6 +401,18 @@ def run_disabled(run):
     run.rounds(6)
     run.window(first, run.snapshots - 8)
 
+    # An interval change whose first snapshot in partition 2 is a disabled one (channel 34).
+    # That snapshot hands the restart on, so channel 62 reloads its stagger, falls due at once
+    # at interval 20 and gets a new basis before its next snapshot. Channel 62 is enabled and
+    # counted at interval 16 first, so that its count would not reload by itself.
+    run.configure(REG_ENABLE0 + 3, 0xEAAA)
+    for _ in range(3):
+        run.snapshot(62)
+    run.configure(REG_INTERVAL, 20)
+    run.snapshot(34)
+    for _ in range(3):
+        run.snapshot(62)
+
 
 def run_reset_core(run):
     run.start()
@@ -656,6 +668,19 @@ def run_ring_write(run):
     run.reset(RESET_CORE, blocking=False)
     run.rounds(1)
     run.read_back_configuration()
+
+    # A beta write applied while a snapshot waits in its buffer for a swap. Channel 47 runs
+    # back to back until it falls due, so the snapshot behind that one waits for the store,
+    # and it must still update with the beta taken at its first beat. The channel's next
+    # residual shows which beta it had.
+    run.configure(REG_INTERVAL, 16)
+    swaps = run.model.reorthonormalized
+    while run.model.reorthonormalized == swaps:
+        run.snapshot(47)
+    run.snapshot(47)
+    run.configure(REG_BETA, 0xF200)
+    for _ in range(2):
+        run.snapshot(47)
 
 
 def run_short(run):

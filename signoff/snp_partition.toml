@@ -22,6 +22,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's bench reaches the partition only through the distributor, the merge and the
+# Gram-Schmidt unit, which never change the interval inside a snapshot, send a command during
+# initialization or repeat one right after a transfer. This bench drives the partition's own
+# ports and checks the swap port and the request outputs (Luxor-SNP specification, Partition).
+[[extra_bench]]
+top = "snp_partition_tb"
+files = ["tb/snp_partition_tb.sv"]
+plusargs = ["+test=swap_port"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/snp_partition.func.sdc"]
