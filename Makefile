@@ -529,7 +529,7 @@ $(HANDOFF)/luxor_snp.lef: $(handoff_inputs)
 
 # Timing model and boundary constraints of one mode at one corner (stem
 # MODE.CORNER), each in a session of its own
-$(HANDOFF)/luxor_snp.%.lib: $(handoff_inputs) $(SIGNOFF_RUNS)/luxor_snp/report.json
+$(HANDOFF)/luxor_snp.%.lib: $(handoff_inputs) $(SIGNOFF_RUNS)/luxor_snp/report.json $(HANDOFF)/luxor_snp.%.sdc
 	$(call handoff_session,VIEW=lib MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)),$(HANDOFF)/luxor_snp.$*.lib.log)
 $(HANDOFF)/luxor_snp.%.sdc: $(handoff_inputs) $(SIGNOFF_RUNS)/luxor_snp/report.json
 	$(call handoff_session,VIEW=sdc MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)),$(HANDOFF)/luxor_snp.$*.sdc.log)
@@ -583,11 +583,20 @@ handoff-reports:
 		> runs/handoff_insertion_delay.txt
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)$$" runs/handoff_supply_em.txt runs/handoff_ir_drop.txt runs/handoff_insertion_delay.txt
 
-# The top's abstract and model read back on their own, into an empty
-# design, and timed on the boundary constraints
+# The top's abstract and every model read back on their own, into an empty
+# design, and each signal port timed on the boundary constraints beside
+# the full netlist; the record fails on a port where a model is more than
+# 1 ps optimistic, and on a session that stops
 HANDOFF_SOURCE ?= the final databases
-handoff-view-check: $(HANDOFF)/luxor_snp.lef $(HANDOFF)/luxor_snp.func.slow.lib $(HANDOFF)/luxor_snp.func.slow.sdc
-	HANDOFF=$(HANDOFF) MODE=func CORNER=slow RECORD=runs/handoff_views.txt SOURCE="$(HANDOFF_SOURCE)" \
-		REFERENCE=$(HANDOFF)/luxor_snp.func.slow.sdc.log \
-		openroad -no_init -exit scripts/view_check.tcl 2>&1 | tee $(HANDOFF)/view_check.log; \
-		test $${PIPESTATUS[0]} -eq 0
+HANDOFF_RECORD ?= runs/handoff_views.txt
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+handoff-view-check: $(HANDOFF)/luxor_snp.lef $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/luxor_snp.$(pair).lib $(HANDOFF)/luxor_snp.$(pair).sdc)
+	rm -f $(HANDOFF)/view_check.*.txt
+	for pair in $(HANDOFF_PAIRS); do \
+		HANDOFF=$(HANDOFF) MODE=$${pair%.*} CORNER=$${pair#*.} PORTS=$(HANDOFF)/view_check.$$pair.txt \
+			REFERENCE=$(HANDOFF)/luxor_snp.$$pair.sdc.log \
+			openroad -no_init -threads $(THREADS) -exit scripts/view_check.tcl > $(HANDOFF)/view_check.$$pair.log 2>&1; \
+		tail -n 1 $(HANDOFF)/view_check.$$pair.log; \
+	done
+	PARTS="$(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/view_check.$(pair).txt)" RECORD=$(HANDOFF_RECORD) \
+		SOURCE="$(HANDOFF_SOURCE)" tclsh scripts/view_check.tcl

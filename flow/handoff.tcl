@@ -75,12 +75,127 @@ read_spef $spef
 
 set ::clock_tree_built 1
 
-# Boundary constraints: the mode's own, with every port budget taken from
-# the reference register's clock pin to the clock port. An input delay
-# gains that register's latency and an output delay loses it, the late one
-# in a -max budget and the early one in a -min.
+# Delay from a port to the loads of its net, edge by edge: the driver's
+# and the net's with a driving cell, the net's alone without. Each further
+# stage goes through the next cells or nets.
+proc driver_delay {port side edge {stages 1}} {
+    set pin [sta::get_port_pin [get_ports $port]]
+    set start [get_property $pin arrival_${side}_$edge]
+
+    # An input without a budget has no arrival: along its worst late path
+    if {![string is double -strict $start] || abs($start) > 1e6} {
+        set path [find_timing_paths -${edge}_from [get_ports $port] -path_delay max]
+        set points [expr {[llength $path] ? [get_property $path points] : {}}]
+        if {[llength $points] <= $stages} {
+            return ""
+        }
+        return [expr {[get_property [lindex $points $stages] arrival] - [get_property [lindex $points 0] arrival]}]
+    }
+
+    set pins [list $pin]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set next {}
+        foreach from $pins {
+            set edges [[lindex [$from vertices] 0] out_edge_iterator]
+            while {[$edges has_next]} {
+                lappend next [[$edges next] to_pin]
+            }
+            $edges finish
+        }
+        set pins $next
+    }
+    set delay ""
+    foreach load $pins {
+        set arrival [get_property $load arrival_${side}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set value [expr {$arrival - $start}]
+        set delay [expr {$delay eq "" ? $value : ($side eq "max" ? max($delay, $value) : min($delay, $value))}]
+    }
+    return $delay
+}
+
+# The driver at each side and edge of a port, and the output of the
+# second cell after it, or of the first where no second follows
+proc entry_delays {port} {
+    set entry {}
+    foreach stages {1 4 2} {
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                dict set entry $stages $side $edge [driver_delay $port $side $edge $stages]
+            }
+        }
+        if {$stages > 1 && "" ni [concat [dict values [dict get $entry $stages min]] [dict values [dict get $entry $stages max]]]} {
+            dict set entry depth $stages
+            break
+        }
+        dict set entry depth 1
+    }
+    return $entry
+}
+
+# Boundary constraints: the mode's own, without the neighbours' drivers.
+# write_timing_model counts a driving cell into every arc, and a timer
+# that puts the driver on the model's lumped pin gave clk 0.218 ns against
+# the netlist's 0.251 ns into the real net at the slow corner. So each
+# input gets the netlist's slew instead, and each budget moves by what
+# the drivers and the reference register's latency add in the netlist:
+# an input delay gains its own driver and the latency and loses the
+# clock's driver, an output delay loses the latency and gains the clock's
+# driver. The sides are taken so that the model keeps the netlist's
+# spread, a late launch against an early capture for setup and the other
+# way round for hold.
 if {$::env(VIEW) eq "sdc"} {
     read_sdc constraints/$level.$mode.sdc
+
+    # Arrivals are read below
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+
+    # Clock drivers, edge by edge
+    set clock_driver {}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        set sources [get_property $clock sources]
+        if {[llength $sources] != 1} {
+            puts "handoff: clock [get_name $clock] has [llength $sources] sources"
+            exit 1
+        }
+        set port [get_full_name $sources]
+        lappend clock_ports $port
+        dict set clock_driver [get_name $clock] [dict get [entry_delays $port] 1]
+        if {"" in [dict values [dict get $clock_driver [get_name $clock] min]] ||
+            "" in [dict values [dict get $clock_driver [get_name $clock] max]]} {
+            puts "handoff: no arrival through the driver of $port"
+            exit 1
+        }
+    }
+
+    # The clock driver's early or late delay at the edges that capture
+    # from an input or launch to an output, or at both edges where no path
+    # says which
+    set clock_edges {}
+    proc port_clock_driver {port clock side direction} {
+        global clock_driver clock_edges
+        if {![dict exists $clock_edges $port $clock]} {
+            set edges {}
+            foreach edge {rise fall} {
+                if {$direction eq "input"} {
+                    set path [find_timing_paths -from [get_ports $port] -${edge}_to [get_clocks $clock] -path_delay min_max]
+                } else {
+                    set path [find_timing_paths -${edge}_from [get_clocks $clock] -to [get_ports $port] -path_delay min_max]
+                }
+                if {[llength $path]} {
+                    lappend edges $edge
+                }
+            }
+            dict set clock_edges $port $clock [expr {[llength $edges] ? $edges : {rise fall}}]
+        }
+        set values [lmap edge [dict get $clock_edges $port $clock] {dict get $clock_driver $clock $side $edge}]
+        return [tcl::mathfunc::$side {*}$values]
+    }
+
     set written $handoff/$level.$mode.$corner.sdc.written
     write_sdc -no_timestamp $written
     set file [open $written]
@@ -89,66 +204,503 @@ if {$::env(VIEW) eq "sdc"} {
     file delete $written
     set boundary {}
     set moved 0
+    set slews 0
+    set driven {}
+    set budgeted {}
     foreach line $lines {
-        if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $line -> command delay before reference after]} {
-            if {[regexp {\s-max\s} " $before $after "]} {
-                set side max
-            } elseif {[regexp {\s-min\s} " $before $after "]} {
-                set side min
-            } else {
-                puts "handoff: neither -min nor -max in: $line"
+        if {[regexp {^set_driving_cell .* \[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+            lappend driven $port
+            set pin [sta::get_port_pin [get_ports $port]]
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    lappend boundary [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" \
+                        $edge $side [get_property $pin slew_${side}_$edge] $port]
+                }
+            }
+            incr slews
+            continue
+        }
+        if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) (\[get_ports \{([^\}]+)\}\])$} $line -> command delay options ports port]} {
+            if {[regexp {^set_(input|output)_delay} $line]} {
+                puts "handoff: unread port budget: $line"
                 exit 1
             }
+            lappend boundary $line
+            continue
+        }
+        if {[regexp {\s-(rise|fall)\s} " $options "] || ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock]} {
+            puts "handoff: port budget with an edge or without a clock: $line"
+            exit 1
+        }
+        if {[regexp {\s-max\s} " $options "]} {
+            set side max
+            set other min
+        } elseif {[regexp {\s-min\s} " $options "]} {
+            set side min
+            set other max
+        } else {
+            puts "handoff: neither -min nor -max in: $line"
+            exit 1
+        }
+        set latency 0.0
+        if {[regexp {^(.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $options -> head reference tail]} {
             set latency [get_property [get_pins $reference] arrival_${side}_rise]
             if {![string is double -strict $latency] || abs($latency) > 1e6} {
                 puts "handoff: no clock arrival at $reference"
                 exit 1
             }
-            set delay [expr {$command eq "set_input_delay" ? $delay + $latency : $delay - $latency}]
-            set line [format "%s %.4f %s%s" $command $delay $before $after]
-            incr moved
+            set options $head$tail
         }
-        lappend boundary $line
+        if {$command eq "set_input_delay"} {
+            lappend budgeted $port
+            foreach edge {rise fall} {
+                set pin [sta::get_port_pin [get_ports $port]]
+                set driver [driver_delay $port $side $edge]
+                if {$driver eq ""} {
+                    puts "handoff: no arrival through the driver of $port"
+                    exit 1
+                }
+                set arrival [expr {[get_property $pin arrival_${side}_$edge] + $driver}]
+                set value [expr {$arrival - [port_clock_driver $port $clock $other input]}]
+                lappend boundary [format "%s %.4f %s -%s %s" $command $value $options $edge $ports]
+            }
+        } else {
+            set value [expr {$delay - $latency + [port_clock_driver $port $clock $side output]}]
+            lappend boundary [format "%s %.4f %s %s" $command $value $options $ports]
+        }
+        incr moved
     }
+    # An input without a budget keeps its driver's delay as an arrival of
+    # no clock, for the bounds that set_max_delay puts on its paths
+    foreach port $driven {
+        if {$port in $budgeted || $port in $clock_ports} {
+            continue
+        }
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                set driver [driver_delay $port $side $edge]
+                if {$driver ne ""} {
+                    lappend boundary [format "set_input_delay %.4f -%s -%s \[get_ports {%s}\]" $driver $edge $side $port]
+                }
+            }
+        }
+    }
+
+    # Delays of the drivers and the first cells, for the model
+    foreach port $driven {
+        set entry [entry_delays $port]
+        if {"" in [concat [dict values [dict get $entry 1 min]] [dict values [dict get $entry 1 max]]]} {
+            continue
+        }
+        set values [list [dict get $entry depth]]
+        foreach stages [list 1 [dict get $entry depth]] {
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    lappend values [format %.4f [dict get $entry $stages $side $edge]]
+                }
+            }
+        }
+        puts "handoff: entry $port [join $values]"
+    }
+
     set file [open $handoff/$level.$mode.$corner.sdc w]
     puts $file "# Generated by flow/handoff.tcl (make handoff) from the final database of $level, $mode mode, $corner corner."
-    puts $file "# Port budgets count from the clock ports, with each clock's insertion delay at this corner."
+    puts $file "# Port budgets count from the clock pins, with each clock's insertion delay and the drivers of the"
+    puts $file "# neighbours at this corner; inputs are given the drivers' slews."
     puts -nonewline $file [join $boundary "\n"]
     close $file
-    puts "handoff: $moved port budgets taken to the clock ports"
-    if {!$moved} {
-        puts "handoff: no port budget had a reference pin"
+    puts "handoff: $moved port budgets taken to the clock pins, $slews drivers as slews"
+    if {!$moved || !$slews} {
+        puts "handoff: no port budget or no driver found"
         exit 1
     }
 
     # Port paths on the full netlist, to compare with the model's
-    foreach {port direction} {out_data[0] to ring_out_data[0] to tdo to in_data[0] from ring_in_data[0] from} {
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name in $clock_ports || $direction ni {input output}} {
+            continue
+        }
         foreach side {max min} {
-            set path [find_timing_paths -$direction [get_ports $port] -path_delay $side]
-            puts [format "handoff: full netlist %s %s slack %.3f" $port $side [get_property $path slack]]
+            set path [find_timing_paths -[expr {$direction eq "input" ? "from" : "to"}] $port -path_delay $side]
+            set slack [expr {[llength $path] ? [format %.4f [get_property $path slack]] : "none"}]
+            puts "handoff: full netlist $name $side slack $slack"
         }
     }
     exit 0
 }
 
-# The model is written without drivers on the inputs, since
+# The model is written without drivers and port budgets, since
 # write_timing_model counts a port's driving cell into every arc from it
-# (the clock port's into every arc of the view)
-rename ::set_driving_cell ::handoff_driving_cell
-proc ::set_driving_cell {args} {}
+# (the clock port's into every arc of the view). The inputs get the
+# drivers' slews from the boundary constraints instead, so that the clock
+# tree and the first cells see the edges that they see in the netlist.
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+    rename ::$command ::handoff_$command
+    proc ::$command {args} {}
+}
+
+# Inputs bounded by set_max_delay -ignore_clock_latency, with the bound
+set unclocked {}
+proc note_unclocked {command operation} {
+    set from [lsearch -exact $command -from]
+    set bound [lsearch -inline -regexp [lrange $command 1 end] {^[0-9.]+$}]
+    if {"-ignore_clock_latency" in $command && $from >= 0 && $bound ne ""} {
+        foreach object [lindex $command [expr {$from + 1}]] {
+            if {[sta::object_type $object] eq "Port"} {
+                dict set ::unclocked [get_full_name $object] $bound
+            }
+        }
+    }
+}
+trace add execution set_max_delay enter note_unclocked
 read_sdc constraints/$level.$mode.sdc
-rename ::set_driving_cell {}
-rename ::handoff_driving_cell ::set_driving_cell
+trace remove execution set_max_delay enter note_unclocked
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::handoff_$command ::$command
+}
+set file [open $handoff/$level.$mode.$corner.sdc]
+set slews 0
+set loads {}
+set first_cell {}
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_input_transition -(rise|fall) -(min|max) (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> edge side slew port]} {
+        set_input_transition -$edge -$side $slew [get_ports $port]
+        incr slews
+    } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> load port]} {
+        dict set loads $port $load
+    }
+}
+close $file
+
+# The netlist's first cell at every input, from the boundary session: its
+# delay, or none where the port's net reaches no cell with an output
+set file [open $handoff/$level.$mode.$corner.sdc.log]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^handoff: entry (\S+) (.+)$} $line -> port values]} {
+        if {[llength $values] != 9} {
+            puts "handoff: unread entry line: $line"
+            exit 1
+        }
+        dict set first_cell $port depth [lindex $values 0]
+        foreach {side edge} {min rise min fall max rise max fall} at [lrange $values 1 4] out [lrange $values 5 8] {
+            dict set first_cell $port $side $edge [expr {$out - $at}]
+        }
+    }
+}
+close $file
+if {!$slews || ![dict size $first_cell]} {
+    puts "handoff: no input slew in the boundary constraints or no entry in its log"
+    exit 1
+}
 
 set lib $handoff/$level.$mode.$corner.lib
 write_timing_model -library_name ${level}_${mode}_$corner $lib
 
+# Timing groups of the model: pin, related pin, type, and the line and
+# text of every table
+set file [open $lib]
+set lines [split [read $file] "\n"]
+close $file
+set groups {}
+set pin ""
+for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] || ![regexp {^\s*timing\(\)\s*\{} $line]} {
+        continue
+    }
+    set group [dict create pin $pin start $i related "" type ""]
+    set depth 0
+    set table ""
+    set related ""
+    set type ""
+    for {set j $i} {$j < [llength $lines]} {incr j} {
+        set text [lindex $lines $j]
+        incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+        regexp {related_pin\s*:\s*"?([^";]+)"?;} $text -> related
+        regexp {timing_type\s*:\s*(\w+)} $text -> type
+        regexp {^\s*(\w+)\((?:scalar|\w+)\)\s*\{} $text -> table
+        if {[regexp {^\s*index_1\("([^"]+)"\)} $text -> index]} {
+            dict set group index $table [split [string map {" " ""} $index] ,]
+        }
+        if {[regexp {^\s*values\("([^"]+)"\)} $text -> values]} {
+            dict set group values $table [list $j [split [string map {" " ""} $values] ,]]
+        }
+        if {$depth == 0} {
+            break
+        }
+    }
+    dict set group related $related
+    dict set group type $type
+    dict set group end $j
+    lappend groups $group
+    set i $j
+}
+
+# Clock of each clock port
+set port_clock {}
+foreach clock [all_clocks] {
+    dict set port_clock [get_full_name [get_property $clock sources]] [get_name $clock]
+}
+
+# Budgets of zero at every port of the model, so that an input's slack is
+# its check and an output's path is timed
+set budgets {}
+foreach group $groups {
+    if {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} [dict get $group type]]} {
+        set key [list [dict get $group pin] [dict get $port_clock [dict get $group related]]]
+        if {$key ni $budgets} {
+            set add [expr {[lsearch -index 0 $budgets [lindex $key 0]] >= 0 ? "-add_delay" : ""}]
+            set_input_delay 0.0 -clock [get_clocks [lindex $key 1]] {*}$add [get_ports [lindex $key 0]]
+            lappend budgets $key
+        }
+    }
+}
+
+foreach group $groups {
+    if {[regexp {^(rising|falling)_edge$} [dict get $group type]]} {
+        set key [list [dict get $group pin] [dict get $port_clock [dict get $group related]]]
+        if {$key ni $budgets} {
+            set add [expr {[lsearch -index 0 $budgets [lindex $key 0]] >= 0 ? "-add_delay" : ""}]
+            set_output_delay 0.0 -clock [get_clocks [lindex $key 1]] {*}$add [get_ports [lindex $key 0]]
+            lappend budgets $key
+        }
+    }
+}
+
+proc check_slack {port clock edge capture side} {
+    set path [find_timing_paths -${edge}_from [get_ports $port] -${capture}_to [get_clocks $clock] -path_delay $side]
+    return [expr {[llength $path] ? [get_property $path slack] : ""}]
+}
+
+# Arrival at an output from a launching edge of its clock, counted from
+# that edge
+proc port_arrival {port clock launch side edge} {
+    set path [find_timing_paths -${launch}_from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side]
+    set points [expr {[llength $path] ? [get_property $path points] : {}}]
+    if {![llength $points]} {
+        puts "handoff: no $side $edge path to $port from the $launch edge of $clock"
+        exit 1
+    }
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    return [expr {[get_property [lindex $points end] arrival] - [get_property $source arrival_max_$launch]}]
+}
+
+# Setup and hold of the inputs, and the outputs' arrivals, on the netlist
+# with its derates and again without. write_timing_model leaves out every
+# derate, so its checks were the nominal ones (in_data[0] setup 0.166 ns
+# and hold 0.168 ns short of the derated netlist's at the slow corner).
+# A timer that reads the model derates its delay arcs but never its
+# checks, so each check takes the derates' share here.
+set slacks {}
+foreach state {derated nominal} {
+    if {$state eq "nominal"} {
+        set_timing_derate -early 1.0
+        set_timing_derate -late 1.0
+    }
+    foreach group $groups {
+        set port [dict get $group pin]
+        set type [dict get $group type]
+        if {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $type -> check capture]} {
+            set side [expr {$check in {setup recovery} ? "max" : "min"}]
+            set capture [expr {$capture eq "rising" ? "rise" : "fall"}]
+            set clock [dict get $port_clock [dict get $group related]]
+            foreach edge {rise fall} {
+                dict set slacks $state $port $type $edge [check_slack $port $clock $edge $capture $side]
+            }
+        } elseif {[regexp {^(rising|falling)_edge$} $type -> launch]} {
+            set clock [dict get $port_clock [dict get $group related]]
+            set launch [expr {$launch eq "rising" ? "rise" : "fall"}]
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    dict set slacks arrival $state $port $type $side $edge [port_arrival $port $clock $launch $side $edge]
+                }
+            }
+        }
+    }
+    if {$state eq "derated"} {
+        dict for {port cell} $first_cell {
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    dict set slacks entry $port $side $edge [driver_delay $port $side $edge [dict get $cell depth]]
+                }
+            }
+        }
+    }
+}
+
+# Entry of every input into the model against the netlist's. The boundary
+# constraints count an input from its first cell's input in the netlist,
+# where the driver's delay ends, and the model counts it from the pin:
+# there the net alone drives the first cell with the driver's slew, which
+# brought ring_clk out of its second cell 0.176 ns later than the netlist at
+# the slow corner. A later entry is kept where it is pessimistic and taken
+# out where it is not: for a clock in the setup checks and the early
+# output arcs, for data in the hold checks.
+set later {}
+dict for {port cell} $first_cell {
+    foreach side {min max} {
+        set values {}
+        foreach edge {rise fall} {
+            set model [dict get $slacks entry $port $side $edge]
+            if {$model ne ""} {
+                lappend values [expr {$model - [dict get $cell $side $edge]}]
+            }
+        }
+        if {![llength $values]} {
+            puts "handoff: no entry into the model at $port"
+            exit 1
+        }
+        dict set later $port $side [expr {$side eq "min" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+    }
+}
+set worst [lrange [lsort -real -decreasing -stride 2 -index 1 [dict map {port sides} $later {dict get $sides min}]] 0 1]
+puts [format "handoff: inputs enter the model up to %.4f ns later than the netlist (%s)" [lindex $worst 1] [lindex $worst 0]]
+
+proc entry_share {port clock check} {
+    global later
+    if {$check in {setup recovery}} {
+        set share [expr {max(0.0, [dict get $later $clock min])}]
+        if {[dict exists $later $port]} {
+            set share [expr {$share + max(0.0, -[dict get $later $port max])}]
+        }
+    } else {
+        set share [expr {max(0.0, -[dict get $later $clock max])}]
+        if {[dict exists $later $port]} {
+            set share [expr {$share + max(0.0, [dict get $later $port min])}]
+        }
+    }
+    return $share
+}
+
+# Linear in the load between two points of the table, and beyond its ends
+proc table_at {index values load} {
+    set last [expr {[llength $index] - 1}]
+    set k 0
+    while {$k < $last - 1 && $load > [lindex $index [expr {$k + 1}]]} {
+        incr k
+    }
+    lassign [lrange $index $k [expr {$k + 1}]] x0 x1
+    lassign [lrange $values $k [expr {$k + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc table_text {values} {
+    return [join [lmap value $values {format %.5f $value}] ,]
+}
+
+# Checks with the derates' share. A delay arc is a single table, which the
+# timer reads for the late and the early path alike, so each output gets
+# a second arc for its early path (with an sdf_cond, since OpenSTA keeps
+# only the first of two unconditional arcs between the same pins). The
+# early arc is the model's table moved down to the netlist's nominal
+# minimum at the boundary load with the pin's own capacitance, the late
+# one is moved up where it fell short of the netlist's maximum at the
+# boundary load alone (by up to 0.29 ns at the slow corner).
+# The model lumps the port's net into its pin, so its tables rise with the
+# load more steeply than the netlist: the late arc is held at its
+# boundary value below the boundary load, the early arc above it.
+set moved {}
+set inserts {}
+foreach group $groups {
+    set port [dict get $group pin]
+    set type [dict get $group type]
+    if {[regexp {^(setup|hold|recovery|removal)_} $type -> check]} {
+        foreach {table edge} {rise_constraint rise fall_constraint fall} {
+            if {![dict exists $group values $table]} {
+                continue
+            }
+            set derated [dict get $slacks derated $port $type $edge]
+            set nominal [dict get $slacks nominal $port $type $edge]
+            if {$derated eq "" || $nominal eq ""} {
+                puts "handoff: no $type path from $port on a $edge edge, check kept"
+                continue
+            }
+            lassign [dict get $group values $table] line values
+            # The model counts the clock tree into the check of an input
+            # whose paths ignore clock latency (rst_n 2.52 ns above the
+            # netlist at the slow corner), so such a check is the bound
+            # less the netlist's slack
+            if {[dict exists $unclocked $port]} {
+                set bound [dict get $unclocked $port]
+                set limit [expr {$bound - $derated + [entry_share $port [dict get $group related] $check]}]
+                set share [expr {$limit - [lindex $values 0]}]
+                lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] "values(\"[table_text [lmap value $values {expr {$limit}}]]\")"]
+                dict lappend moved bound $share
+                continue
+            }
+            set share [expr {$nominal - $derated + [entry_share $port [dict get $group related] $check]}]
+            lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] "values(\"[table_text [lmap value $values {expr {$value + $share}}]]\")"]
+            dict lappend moved [expr {$check in {setup recovery} ? "setup" : "hold"}] $share
+        }
+    } elseif {[regexp {^(rising|falling)_edge$} $type]} {
+        if {![dict exists $loads $port]} {
+            puts "handoff: no boundary load at $port"
+            exit 1
+        }
+        set capacitance 0.0
+        for {set k [dict get $group start]} {$k > 0} {incr k -1} {
+            if {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} [lindex $lines $k] -> capacitance]} {
+                break
+            }
+        }
+        set copy [lrange $lines [dict get $group start] [dict get $group end]]
+        set kind [lsearch -regexp $copy {timing_type\s*:}]
+        set copy [linsert $copy [expr {$kind + 1}] [regsub {timing_type.*$} [lindex $copy $kind] {sdf_cond : "early";}]]
+        set clock [dict get $group related]
+        set entry [dict create max [expr {max(0.0, -[dict get $later $clock max])}] \
+            min [expr {max(0.0, [dict get $later $clock min])}]]
+        foreach {table edge} {cell_rise rise cell_fall fall} {
+            lassign [dict get $group values $table] line values
+            set index [dict get $group index $table]
+            set target {}
+            foreach side {max min} {
+                set nominal [dict get $slacks arrival nominal $port $type $side $edge]
+                set derated [dict get $slacks arrival derated $port $type $side $edge]
+                set shift [expr {[dict get $entry $side] * $nominal / $derated}]
+                dict set target $side [expr {$side eq "max" ? $nominal + $shift : $nominal - $shift}]
+            }
+            set boundary [dict get $loads $port]
+            set raise [expr {max(0.0, [dict get $target max] - [table_at $index $values $boundary])}]
+            set values [lmap value $values {expr {$value + $raise}}]
+            set late [table_at $index $values $boundary]
+            set early [table_at $index $values [expr {$boundary + $capacitance}]]
+            set lower [expr {$early - [dict get $target min]}]
+            set early_values [lmap value $values load $index {expr {$load > $boundary + $capacitance ? $early - $lower : $value - $lower}}]
+            set late_values [lmap value $values load $index {expr {$load < $boundary ? max($value, $late) : $value}}]
+            lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] "values(\"[table_text $late_values]\")"]
+            set offset [expr {$line - [dict get $group start] + ($line > [dict get $group start] + $kind)}]
+            lset copy $offset [regsub {values\("[^"]+"\)} [lindex $copy $offset] "values(\"[table_text $early_values]\")"]
+            dict lappend moved late $raise
+            dict lappend moved early [expr {$raise - $lower}]
+        }
+        lappend inserts [list [dict get $group end] $copy]
+    }
+}
+foreach insert [lsort -integer -decreasing -index 0 $inserts] {
+    lassign $insert end copy
+    set lines [linsert $lines [expr {$end + 1}] {*}$copy]
+}
+foreach {kind label} {setup "setup checks" hold "hold checks" bound "checks of unclocked inputs"
+    late "late output arcs" early "early output arcs"} {
+    if {![dict exists $moved $kind]} {
+        puts "handoff: no $label in the model"
+        exit 1
+    }
+    set values [dict get $moved $kind]
+    puts [format "handoff: %d %s moved by %.4f to %.4f ns" [llength $values] $label \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set file [open $lib w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+
 # Clock tree paths with the hardened blocks' own trees. The model stops at a
 # block's clock pin, so a partition counts as a sink 0.46 ns from clk and
 # the minimum insertion delay leaves out the partition's tree. Its tree
-# paths are nominal, so they are taken again without derates.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
+# paths are nominal, so they are taken again without derates, as above.
 set latencies {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
