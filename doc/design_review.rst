@@ -342,6 +342,86 @@ floorplan section and the runs it cites, found the faults in rows F9 to F11. F10
      - Fixed: the figure and the opening paragraph show the stack.
      - the Floorplan section
 
+The review of the hand-off views and of the records of make signoff run 68, ahead of release
+1.1, found the faults in rows H1 to H5. H1 is fixed, H2 is answered survivor by survivor, H3
+and H4 have their cause recorded, and H5 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The block's timing model reads ``in_data[0]`` setup 2.203 ns against 2.084 ns on the
+       netlist and hold 0.960 ns against 0.734 ns (func, slow, run 68), so a chip timer would
+       pass an input path that the netlist fails. Only five ports in one mode and corner were
+       compared. ``write_timing_model`` leaves the derates out of the checks, the boundary
+       constraints put the driving cell on the model's lumped clock pin, and the clock tree
+       saw an ideal slew. On all ports, outputs were up to 0.069 ns optimistic at hold (one
+       table for late and early) and ``rst_n`` 2.518 ns (the tree counted into a bound that
+       ignores clock latency).
+     - serious
+     - Fixed in ``flow/handoff.tcl``. The checks carry the derates' share, inputs take the
+       netlist's slews with no driving cell, outputs get an early arc, and reset checks are
+       the bound less the netlist's slack. No port is more than 1 ps optimistic, and the
+       pessimism by port group is in the integration notes.
+     - ``make handoff-view-check`` over every signal port, mode and corner: fails on the views
+       of release 1.0's rule (2,878 optimistic checks), passes on the release run's
+   * - H2
+     - Sign-off's mutant check passes but leaves 16 survivors, several in control decisions
+       (the arbiter's ``take``, the sequencer's slot update, ``load_beat`` in ``beta``,
+       ``!enabled[b]`` in ``skipped_restart``, ``open_found`` in ``buffer_left``,
+       ``!command_ready`` in the swap port, ``urgent``, ``init_busy`` at the swap boundary, the
+       order FIFO's pop).
+     - medium
+     - Six are killed: two by new tails of ``disabled`` and ``ring_write``, four by a
+       port-level partition bench (``+test=swap_port``). Seven are argued from the RTL to be
+       invisible at every input. Three stay open (the TAP status receiver, the arbiter's
+       ``take``, the P exponent floor), with their reasons in ``runs/bench.rst``.
+     - sign-off ``mutants`` at both levels, top control 17 of 20 and partition 19 of 20 (15
+       by the design's own bench, which binds at a release)
+   * - H3
+     - On the same netlists and SPEFs the sign-off reads setup at +0.144 ns (partition) and
+       +0.243 ns (top), and the flow at +0.00 ns and +0.10 ns. The sign-off times the cells
+       with the flow platform's Liberty (revision 0.1.3), whose pin capacitance ranges have
+       equal ends. The flow, the partition's views and flat timing read the kit's 0.1.4, where
+       late paths take the upper end of each range, which costs 0.13 to 0.25 ns a path. Under
+       0.1.4 the partition's own port budget also misses hold in shift mode at the fast corner
+       by 0.011 ns (``bist_enable`` into ``bist_enable_pin_reg``), where flat timing, with the
+       top's BIST controller driving the port, meets it.
+     - medium
+     - Cause recorded (``runs/margins.rst``). The sign-off's library is not the project's to
+       set. The margins under the kit's library are the flow's and flat timing's, and flat
+       timing in every mode and corner is a step of ``make signoff``.
+     - sign-off timing script run again with each library, release run's flat-timing step
+   * - H4
+     - Flat setup is met by +0.001 ns at ``sum_a1[17]`` in each partition, which the
+       partition's own sign-off reads at +0.168 ns. The whole gap is the cell library of H3.
+       The top's clock at the partition pin (0.945 ns late, 0.842 ns early, 0.032 ns of slew)
+       is common to launch and capture, so CRPR takes it back and it changes the slack by
+       nothing.
+     - low
+     - Cause recorded (``runs/margins.rst``). The path would need 0.167 ns less data delay
+       to keep the block's own margin under the kit's library. The partition's constraints
+       budget no clock latency at its pin, which matters only for paths across its boundary.
+     - flat-timing step of ``make signoff``, path split in ``runs/margins.rst``
+   * - H5
+     - The top's worst Metal1 rail reads 67.1% of the EM bound (53.9% in run 64). Two
+       sibling ``sg13g2_buf_16`` of the main clock tree (``clkbuf_5_18_0``,
+       ``clkbuf_5_19_0``, 155 uA at 1.25 times) sit back to back across one ``VDD`` rail 6.8 um
+       from its via stack, and 80% of their current runs on 0.44 um of rail. A pair at a stack's
+       edge would reach about 84%. None of the sizing moves, the region feed or the trunk
+       keep-outs placed them; the tree's legalization did, after a changed global placement.
+     - medium
+     - Open. The fix is a flow change in the clock-tree stage that moves the upper of two
+       overlapping strong clock buffers in adjacent rows one row further up, with its own top
+       build and sign-off run (about 55% expected on run 68's currents).
+     - ``scripts/em_check.py`` at both levels in ``make signoff``
+
 Results
 =======
 

@@ -241,3 +241,86 @@ pass (top Metal1 67.1%, partition Metal1 48.1%), and so do both trunk checks, wi
 currents within 37.1% of their bound. The IR drop summed over both levels is 0.391% on ``VDD``
 and 0.893% on ``VSS`` against 2%. The flat insertion delay is 3.097 ns with 0.635 ns of skew at
 the slow corner (0.368 ns at one derate).
+
+Release 1.1: the timing model at every port
+===========================================
+
+The check above compared five ports in one mode and corner and found the model optimistic at
+the inputs. The view check now times all 210 signal ports at setup and hold in each of the nine
+models (three modes at three corners), one OpenROAD session a model, against the full top
+netlist's slacks from the boundary session of the same mode and corner, and fails on any port
+where the model is more than 1 ps above the netlist. It also fails on a model or a port that a
+session loses and on a part of the record that ends early.
+
+On ``in_data[0]`` (func, slow) both setup and hold were optimistic, so the input budget was not
+simply shifted: the window itself was too narrow. We traced it to three causes.
+``write_timing_model`` leaves every derate out of the model. A model written with 0.95 and 1.05
+and one with 1.0 differ only in the library's name, and its checks equal the nominal netlist's
+to the last digit, so the inputs lost the 5% on-chip variation (0.166 ns at setup, 0.168 ns at
+hold on that port). The boundary constraints kept the clock port's driving cell, which a chip
+timer puts on the model's lumped clock pin (0.218 ns into the pin against 0.251 ns into the real
+net at slow). With no driver, the model's session also gave the clock tree an ideal slew. The
+three add up to the 0.119 ns and 0.226 ns seen. The check of every port found more: one delay
+table served late and early output paths alike (hold up to 0.069 ns optimistic), the reset
+checks counted the clock tree into a bound set with ``-ignore_clock_latency`` (``rst_n``
+2.518 ns), and long port nets lumped into a pin shortened the late output tables by up to
+0.29 ns and ``scan_in`` hold by up to 0.204 ns.
+
+``flow/handoff.tcl`` now writes the boundary constraints with no driving cell. Each input gets
+the netlist's slew, and each budget moves by the driver delays and the reference register's
+latency, late launch against early capture for setup and the other way for hold. Each setup or
+hold check takes the derates' share, measured on the netlist timed with and without them, and
+reset checks become the bound less the netlist's slack. Every output gets a second, early arc
+fitted to the netlist's minimum (with ``sdf_cond : "early"``, without which OpenSTA keeps only
+the first of two arcs between the same pins), and a late table that falls short is raised.
+
+The check was run once on the views that the rule of commit 0d30842 wrote from run 68's
+build, with the netlist's slacks from the new boundary sessions (they do not depend on the
+views):
+
+.. code-block:: text
+
+   make handoff-view-check BUILD=build/t67 BLOCKS=build/p66 SIGNOFF_RUNS=build/signoff68 THREADS=2 \
+       HANDOFF=build/h_model/before_check HANDOFF_RECORD=build/h_model/before_check.record
+
+   mode/corner  compared   setup min   max    hold min   max  extra   free  verdict
+   func/slow         413   -0.022    2.518   -0.034    0.243      0      7  FAIL
+   func/fast         413   -0.038    1.102   -0.013    0.091      0      7  FAIL
+   port group         setup min   max    hold min   max
+   in_data             0.069    0.143    0.072    0.243
+   out_data           -0.037   -0.016    0.059    0.069
+   rst_n               0.881    2.518        -        -
+   scan_in             0.009    0.210   -0.013    0.204
+   2878 optimistic port checks
+   view_check: FAIL
+
+On the new views of the same build it passed in all nine models, with the worst port
+(``out_data[43]`` hold, func, typ) 0.1 ps above the netlist. The release run's views give the
+same figures (``handoff_views.txt``).
+
+.. list-table:: Model minus netlist on ``in_data[0]``, func, slow (ns)
+   :header-rows: 1
+
+   * - Cause
+     - Setup
+     - Hold
+   * - derates left out of the checks
+     - +0.166
+     - +0.168
+   * - driving cell on the lumped clock pin
+     - -0.027
+     - +0.033
+   * - ideal clock slew
+     - -0.021
+     - +0.027
+   * - sum, and as measured before the fix
+     - +0.118, +0.119
+     - +0.228, +0.226
+   * - after the fix
+     - -0.000 to -0.006 over the nine models
+     - -0.049 to -0.068
+
+The check was tried at the boundary's ``sg13g2_buf_4`` slews and 20 fF loads only, against the
+top's netlist with the partitions' timing views, and in OpenSTA only. ``make handoff-views``
+now takes about 11 minutes at two threads (5 before), since the boundary sessions time every
+port, and the view check 5 seconds.
