@@ -10,9 +10,10 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below come from partition run 66 and top run 67, built by the flow and signed off
-by ``make signoff`` run 68 (``runs/clock_and_route.rst``), and from their sign-off runs, read by
-``make handoff``. Both levels pass sign-off, and every own check of that run passes, flat
+The figures below are those of release 1.1. They come from partition run 66 and top run 67,
+built by the flow and signed off by ``make signoff`` run 71, the release run
+(``runs/release_1.1.rst``), and from that run's sign-off folders, read by ``make handoff``.
+Both levels pass sign-off and the release bars, and every own check of that run passes, flat
 timing across the hierarchy included (setup +0.001 ns, hold +0.032 ns).
 
 
@@ -23,8 +24,8 @@ Views
 runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
 databases as they stand and remakes no stage of the flow. The views are written under
 ``build/handoff/`` (``HANDOFF``). The abstract and its pin table of release 1.0 are also
-committed in ``views/``, and the top's sign-off compares them with each new build (run 68 matched them); the other
-views are built, not committed.
+committed in ``views/``, and the top's sign-off compares them with each new build (run 71
+matched them). The other views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +44,18 @@ views are built, not committed.
        each written in an OpenROAD session with that corner alone
    * - ``luxor_snp.MODE.CORNER.sdc``
      - the mode's constraints at the block's boundary, with the port budgets counted from
-       the clock ports at that corner
+       the clock ports at that corner and no driving cell (each input carries the slew that
+       it has in the netlist)
    * - ``luxor_snp.v``, ``snp_partition.v``
      - final netlists of the top and of the partition
    * - ``luxor_snp.CORNER.spef``, ``snp_partition.CORNER.spef``
      - parasitics of each level at each corner, as sign-off extracted them
 
 The reports that go with the views are written into ``runs/`` by the same rule:
-``handoff_supply_em.txt``, ``handoff_ir_drop.txt`` and ``handoff_insertion_delay.txt``.
-``handoff_views.txt`` records the abstract and the model read back on their own.
+``handoff_supply_em.txt``, ``handoff_ir_drop.txt``, ``handoff_insertion_delay.txt`` and
+``handoff_bist.txt``. ``make handoff-view-check`` writes ``handoff_views.txt``, which records
+the abstract and every timing model read back on their own and compared with the full netlist
+at each signal port.
 
 The SRAMs are delivered by reference because the top's ``final.gds`` from the flow is not fit
 for hand-off. The flow's stream-out reads every GDS into one layout, which joins cells of the
@@ -111,7 +115,7 @@ Supply
 The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
-power, which is the peak power (``make handoff``, runs 66 and 67,
+power, which is the peak power (``make handoff`` on release run 71,
 ``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
 the partitions' power at their own level, so they are estimates.
 
@@ -183,7 +187,7 @@ current, and four taps carry more than a feed of the tap's own 24 um width may (
 therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 68).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 71).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -228,7 +232,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report``, runs 66 and 67,
+constraints at the pin (``make clock-report`` on release run 71,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -279,19 +283,20 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 2.234 to 2.665
-     - 1.445 to 1.734
-     - 1.010 to 1.217
+     - 2.343 to 2.775
+     - 1.499 to 1.788
+     - 1.037 to 1.244
    * - ``ring_clk``
-     - 0.750 to 1.097
-     - 0.535 to 0.764
-     - 0.402 to 0.565
+     - 0.888 to 1.236
+     - 0.600 to 0.830
+     - 0.428 to 0.590
    * - ``tck``
-     - 0.793 to 0.893
-     - 0.553 to 0.624
-     - 0.411 to 0.464
+     - 0.920 to 1.020
+     - 0.610 to 0.681
+     - 0.434 to 0.487
 
-The ``clk`` minimum of the model (2.234 ns at slow) is lower than the flat one (2.405 ns at
+The model's trees see the slew that the clock pins have in the netlist, with no driving cell.
+The ``clk`` minimum of the model (2.343 ns at slow) is lower than the flat one (2.405 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 
@@ -340,24 +345,69 @@ at 40% of the ring period). The constraints of every mode agree with these figur
      - at most 7.0 ns to every register, no hold check
      - as ``func``
 
-Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF. The top's constraints drive the
-clock pins through the same buffer, although the specification's constraints section says that
-they have none. The flat insertion delays above include that driver. ``scan_en`` and
-``test_mode`` are held low in ``func`` and ``mbist`` and high in ``shift``, so they are
-static in every mode.
+In the block's own constraints inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF.
+They drive the clock pins through the same buffer, although the specification's constraints
+section says that they have none, and the flat insertion delays above include that driver.
+``scan_en`` and ``test_mode`` are held low in ``func`` and ``mbist`` and high in ``shift``,
+so they are static in every mode.
 
-The boundary constraints take the mean arrival from the port registers' clock pins to the
-clock port, so a chip tool that has the timing model but not the netlist can read them. For
-example, at the slow corner the 3.2 ns on ``in_data[0]`` becomes an input delay of 6.094 ns
-(max) and 2.570 ns (min) from ``clk`` at the pin. With these constraints the model's port
-slacks lie within 0.06 ns of the full netlist's on the outputs (2.210 ns against 2.228 ns on
-``out_data[0]`` at setup), but it is optimistic on the inputs by up to 0.119 ns at setup and
-0.226 ns at hold (``in_data[0]`` hold 0.960 ns against 0.734 ns, ``runs/handoff_views.txt``).
-Chip-level timing of the input ports should keep that margin, or use the netlists and SPEF.
+The boundary constraints count every port budget from the clock pins at that corner, from the
+mean arrival at the port registers, so a chip tool that has the timing model but not the
+netlist can read them. They name no driving cell. Each input gets the slew that
+``sg13g2_buf_4`` gives it in the netlist, and each budget moves by the delays of the drivers
+there. At the slow corner the 3.2 ns on ``in_data[0]`` becomes 5.893 ns (max, rise) and
+2.339 ns (min, rise) from ``clk``. We dropped the driving cell because ``write_timing_model``
+counts it into every arc, and a chip timer that puts it on the model's lumped clock pin reads
+a faster clock than the block has.
 
-In the timing model the delay of every arc carries the block's 5% on-chip variation, as at the
-block's own sign-off, while the clock tree paths are nominal. The chip should therefore not
-derate the model's arcs again.
+The model's setup and hold checks carry the block's 5% on-chip variation, which
+``write_timing_model`` itself leaves out. Its delay arcs are nominal, and every output has a
+second, early arc for hold (with ``sdf_cond : "early"``, so that OpenSTA keeps both). The chip
+must therefore derate the model's delay arcs like its own cells and leave its checks alone.
+Read with these constraints, no signal port in any mode or corner is more than 1 ps above the
+full netlist (``make handoff-view-check``, ``runs/handoff_views.txt``). The model is
+pessimistic instead, by the amounts below (model below the netlist, over the nine models).
+It was checked at the boundary loads and slews only.
+
+.. list-table:: Pessimism of the timing model (ns)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Setup
+     - Hold
+   * - ``in_data``, ``in_channel``, ``in_valid``, ``out_ready``
+     - 0.000 to 0.006
+     - 0.049 to 0.069
+   * - ``out_data``, ``out_channel``, ``out_valid``, ``in_ready``
+     - 0.092 to 0.177
+     - 0.000 to 0.010
+   * - ``ring_in_data``, ``ring_in_valid``
+     - 0.026 to 0.127
+     - 0.137 to 0.200
+   * - ``ring_out_data``, ``ring_out_valid``
+     - 0.191 to 0.523
+     - 0.000 to 0.024
+   * - ``tms``, ``tdi``
+     - 0.036 to 0.085
+     - 0.114 to 0.163
+   * - ``tdo``
+     - 0.161 to 0.316
+     - 0.009 to 0.013
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - 0.098 to 0.230
+     - no check
+   * - ``scan_in``
+     - 0.006 to 0.126
+     - 0.049 to 0.196
+   * - ``scan_out``
+     - 0.090 to 0.515
+     - 0.000 to 0.028
+
+Release 1.0's model was optimistic at the inputs (``in_data[0]`` by 0.119 ns at setup and
+0.226 ns at hold), because the checks lost the derates, the clock pin carried the driving cell
+and the clock tree saw an ideal slew. The same check fails on those views with 2,878
+optimistic port checks (``runs/handoff.rst``).
 
 
 Resets
@@ -497,11 +547,27 @@ run is started from the TAP or from the ring and may be started during traffic:
 #. Load ``MBIST_STATUS`` and poll it until done is 1 and busy is 0 (or read
    ``BIST_CONTROL``). Fail is 1 if any SRAM miscompared. ``cycles`` is the run's length.
 
-A run through the TAP during traffic takes 6,908 ``clk`` cycles in the testbench and in the
-gate simulation of the final netlists at sign-off (runs 53 and 54), against the 20,000 that the
-specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays low,
-the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic resumes
-by itself when ``in_ready`` rises after the run.
+A run through the TAP during traffic takes up to 6,908 ``clk`` cycles, against the 20,000 that
+the specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays
+low, the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic
+resumes by itself when ``in_ready`` rises after the run.
+
+The release run's results are in ``runs/handoff_bist.txt``, written by ``make handoff``. Its
+gate simulation of both levels' final netlists together (``make handoff-bist``, the kit's cell
+and SRAM models, zero delay) ran the March test through the TAP with the block idle in 4,119
+cycles, with done 1, busy 0, fail 0 and every unit flag clear. In the sign-off's gate
+simulations of the ``mbist`` run, which pair one level's final netlist with the other's RTL,
+all eleven runs of each level pass, the longest, started during traffic, in 6,908 cycles.
+Faults planted in the SRAM wrappers (stuck-at, transition, coupling and deceptive
+read-destructive, in the basis, correlation and working memories) each make the run fail, 12
+of 12 at the top and 8 of 8 in the partition (``runs/bist_faults.rst``).
+
+Diagnosis is coarse. ``MBIST_STATUS`` and the ring give one fail bit for all 14 SRAMs. The
+design keeps one flag for each partition, the OR of its two basis memories and its correlation
+memory, and one for the Gram-Schmidt unit's two working memories, so a set flag names a group
+of three or two macros, never one. These flags are internal and can be read only in
+simulation. The per-macro compare registers are on the scan chains, but no unload procedure
+to read them after a failing run has been written or simulated.
 
 
 What was and was not checked
@@ -514,29 +580,38 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - LVS and DRC pass at both levels (make signoff run 68). The kit's SRAMs are black boxes at both
+     - LVS and DRC pass at both levels (make signoff run 71). The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
    * - Timing model
-     - read back with the abstract into an empty design, where it loads, its pins agree with
-       the LEF's and it times every port path against the boundary constraints
-       (``runs/handoff_views.txt``). It covers ``func``, ``shift`` and ``mbist`` at the
-       slow, typical and fast corners, one corner per session. Within the block the top
+     - read back with the abstract into an empty design, where it loads and its pins agree
+       with the LEF's. Every signal port is timed at setup and hold on the boundary
+       constraints in ``func``, ``shift`` and ``mbist`` at the slow, typical and fast corners
+       and compared with the full netlist, and none is more than 1 ps optimistic
+       (``runs/handoff_views.txt``). Each model is written in a session of its own corner.
+       The reference is the top's netlist with the partitions' timing views, not flat
+       timing, and only the boundary's loads and slews were tried. Within the block the top
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
      - both levels meet setup and hold in every mode and corner at their own sign-off (top
-       setup +0.243 ns, hold +0.068 ns; partition setup +0.144 ns, hold +0.019 ns; run 68).
-       Flat timing across the hierarchy, reading the sign-off's SPEFs at their stated
-       capacitance unit, meets setup by 0.001 ns (``sum_a1[17]`` inside each partition) and
-       hold by 0.032 ns at the fast corner (``runs/clock_and_route.rst``).
+       setup +0.243 ns, hold +0.068 ns; partition setup +0.144 ns, hold +0.019 ns; run 71).
+       The sign-off times the cells with the flow platform's Liberty (revision 0.1.3), whose
+       pin capacitance ranges are collapsed. The flow and flat timing read the kit's 0.1.4,
+       where the margins are smaller (``runs/margins.rst``). Flat timing across the hierarchy
+       meets setup by 0.001 ns (``sum_a1[17]`` inside each partition) and hold by 0.032 ns at
+       the fast corner, and these are the margins to plan with. Under 0.1.4 the partition's
+       own port budget misses hold by 0.011 ns at ``bist_enable`` in ``shift`` at the fast
+       corner, where flat timing, with the top's BIST controller driving it, meets it.
    * - Insertion delay and skew
      - flat, at the slow and fast corners. Both are met.
    * - EM and IR
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
        The partition's grid passes (Metal1 48.1% of the bound at worst), as does the top's
-       (Metal1 67.1%, TopMetal2 58.0%); a standard cell's own pin metal is listed, not judged.
+       (Metal1 67.1%, TopMetal2 58.0%). The top's Metal1 figure is set by two clock buffers
+       back to back across one rail near a via stack (``runs/margins.rst``). A standard
+       cell's own pin metal is listed, not judged.
        The clock trunks are within their EM bound at both levels (37.1% at worst, in the
        single cuts of ``clk_trunk_spine_net``) and routed at double width and spacing, with
        single-width tapers at pins of 2.72 um at most.

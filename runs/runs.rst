@@ -1335,10 +1335,31 @@ was made during the first session.
      - n/a
      - 0
      - 635,820
+   * - 71
+     - partition, sign-off
+     - run 66 (``make signoff``, release run, clean worktree of e829d13)
+     - ``signoff run`` (SIGNOFF PASS); release bars ``--release`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
+   * - 71
+     - top, sign-off
+     - run 67 (``make signoff``, release run, clean worktree of e829d13)
+     - ``signoff run`` (SIGNOFF PASS); release bars ``--release`` (SIGNOFF PASS)
+     - +0.243
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 635,820
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
 runs 18 to 69), the bench (``bench.rst``), the memory BIST fault tests
-(``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 63) and release 1.0
-(``release_1.0.rst``).
+(``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 71), release 1.0
+(``release_1.0.rst``), release 1.1 (``release_1.1.rst``, run 71) and the causes of three
+margins of run 68 (``margins.rst``).
