@@ -152,8 +152,12 @@ netlist).
 Not checked
 ===========
 
-The rebuild from an empty folder (run 70) is a separate run of commit 0d30842, whose level
-inputs are the release's, and is recorded in ``runs.rst``. The kit's extra DRC rules, density
+The rebuild from an empty folder is a separate run, make signoff run 70 on commit 0d30842,
+whose level inputs are the release's but whose bench is the one before release 1.1's mutant
+work. It passed all 19 steps in 4 h 13 min (``THREADS=7 SIGNOFF_JOBS=2``, 05:32 to 09:45,
+beside the release run, the bars and the hand-off). Every stage database of both levels equals
+partition run 66's and top run 67's bit for bit, and its sign-off figures and own scripts equal
+the release run's. The release bars were not run on that build. The kit's extra DRC rules, density
 and the hand-off GDS as a whole were not checked, and the SRAMs are black boxes in DRC and LVS.
 The sign-off reads the cells with the flow platform's Liberty 0.1.3, and its margins under the
 kit's 0.1.4 are the flow's and flat timing's (``margins.rst``).

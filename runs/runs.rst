@@ -1335,6 +1335,26 @@ was made during the first session.
      - n/a
      - 0
      - 635,820
+   * - 70
+     - partition, sign-off
+     - rebuilt from an empty folder, equal to run 66 (``make signoff``, clean worktree of 0d30842, 4 h 13 min)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
+   * - 70
+     - top, sign-off
+     - rebuilt from an empty folder, equal to run 67 (``make signoff``, clean worktree of 0d30842, 4 h 13 min)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.243
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 635,820
    * - 71
      - partition, sign-off
      - run 66 (``make signoff``, release run, clean worktree of e829d13)

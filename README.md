@@ -7,30 +7,38 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The whole block after routing: top run 67 with partition run 66 merged in (flow/gds_image.py)](runs/luxor_snp_route_run67.png)
+![Release 1.1, top run 67 with partition run 66 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_release_1.1.png)
 
-**The block is signed off at its targets: one `make signoff` from a clean checkout passes
-every step.** The run is run 68 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
-worktree of aa18cc8, partition run 66, top run 67, sign-off runs in `build/signoff68`, own
-scripts in `build/checks68`, 70.7 minutes with every level up to date; 19 of 19 steps pass):
+**Release 1.1 (tag `v1.1`) is signed off at its targets.** Its release run is `make signoff`
+run 71, in a clean checkout of commit e829d13 (`runs/release_1.1.rst`). It took 78 minutes and
+found both levels up to date (partition run 66, top run 67, unchanged since they were built);
+it ran sign-off at both levels and every own script, and all 19 steps passed:
 
-- The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns,
-  DRC and LVS clean (`runs/signoff_snp_partition_run68.txt`).
-- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.243 ns, hold +0.068 ns,
-  antenna, DRC, LVS, IR, electrical, clocks, crossings, rtl, gate simulation with BIST,
-  faults, coverage, mutants, levels and rebuilt included (`runs/signoff_luxor_snp_run68.txt`).
+- The partition passes sign-off (SIGNOFF PASS): setup +0.144 ns, hold +0.019 ns, DRC and LVS
+  clean (`runs/signoff_snp_partition_run71.txt`). Under the kit's own cell library, which the
+  flow reads, its setup margin is +0.0006 ns (open items).
+- The top passes sign-off (SIGNOFF PASS): setup +0.243 ns, hold +0.068 ns, with antenna, DRC,
+  LVS, IR, electrical, clocks, crossings, rtl, gate simulation with BIST, faults, coverage,
+  mutants, levels and rebuilt among its checks (`runs/signoff_luxor_snp_run71.txt`). Under the
+  kit's cell library its setup margin is +0.102 ns.
+- The release bars (`signoff run ... --release`) give SIGNOFF PASS at both levels on that
+  build.
 - Own scripts all pass: flat timing in every mode and corner (setup +0.001 ns at the
   partitions' `sum_a1[17]`, hold +0.032 ns at the fast corner), the flat clock report (skew
   0.635 ns against 0.7 ns, insertion delay 3.097 ns), the scan flush through all chains, the
-  four-state reset simulation, utilization, supply EM at both levels, the trunk checks at both
-  levels and the floorplan and scan check.
+  four-state reset simulation, utilization, supply EM and the trunk checks at both levels, and
+  the floorplan and scan check.
+- `make handoff` on the release run builds every view and report, and its timing model is
+  nowhere more than 1 ps optimistic at any signal port, mode or corner (`make
+  handoff-view-check`).
 
-A second `make signoff THREADS=8` (run 69, clean worktree of the records commit 323520f,
-69.9 minutes, without `--record`) passed all 19 steps with the same figures; its `record` checks
-compared both levels with run 68's figures and passed. `signoff/pending` is empty. The margins are thin in two places: flat setup by one
-picosecond, and the top's Metal1 rail at 67.1% of the 70% EM bound (open items below).
-Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`) was not signed
-off.
+A rebuild of both levels from an empty build folder (make signoff run 70, commit 0d30842,
+whose flow, RTL and constraints are the release's) passed all 19 steps in 4 h 13 min. Every
+database of both levels came out bit for bit equal to partition run 66 and top run 67, and the
+sign-off and own-script figures equal the release run's.
+Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`) was not
+signed off. `signoff/pending` is empty. The margins that the records leave thin are explained
+in `runs/margins.rst` and listed under the open items below.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
 from a report, a review or a failing test, recorded in `runs/`. Three such changes followed:
@@ -41,47 +49,67 @@ tree (the top's worst path from run 53 on); see `runs/clock_and_route.rst`.
 
 ## Targets and measured results
 
-Figures come from `make signoff` run 68 (commit aa18cc8, partition run 66, top run 67) unless another run is named; `runs/runs.rst` has every run.
+Figures come from the release run, `make signoff` run 71 (commit e829d13, partition run 66, top run 67), unless another run is named; `runs/runs.rst` has every run. The levels were built by the flow of commit aa18cc8, whose level inputs are the release's.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns; run 64 read +0.226 ns and +0.023 ns, release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 66 (237258b, flow of aa18cc8), step `snp_partition-signoff` of run 68 (and sign-off run 66) |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns; run 64 read +0.226 ns and +0.023 ns, release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 66 (237258b, flow of aa18cc8), step `snp_partition-signoff` of release run 71 (e829d13) |
 | Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round (run 62), +0.001 ns after the useful-skew stage (14 registers 0.1 ns later), TNS 0, hold +0.052 ns | met | flow run 66, 237258b, flow of aa18cc8 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.243 ns, hold +0.068 ns, met in every mode and corner. Flow of run 67, at the sign-off's slow capacitance: -0.31 ns after the route stage, +0.01 and -0.21 ns after the two ECO rounds, +0.02 ns after the sizing stage, +0.10 ns final (TNS 0), hold +0.03 ns | met | `signoff run`, top run 67 (f25acce, flow of aa18cc8), step `luxor_snp-signoff` of run 68 |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 68 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 68 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 68 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.243 ns, hold +0.068 ns, met in every mode and corner. Flow of run 67, at the sign-off's slow capacitance: -0.31 ns after the route stage, +0.01 and -0.21 ns after the two ECO rounds, +0.02 ns after the sizing stage, +0.10 ns final (TNS 0), hold +0.03 ns | met | `signoff run`, top run 67 (f25acce, flow of aa18cc8), step `luxor_snp-signoff` of release run 71 (e829d13) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of release run 71 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of release run 71 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, release run 71 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 68 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 15 of 20); top 26 of 30 (control 15 of 20) | met | `signoff run`, run 68 |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.8% | met | `scripts/utilization.py`, run 68 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 68 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, release run 71 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, release run 71 (e829d13) |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.8% | met | `scripts/utilization.py`, release run 71 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, release run 71 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 68 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 68 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 68 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.097 ns at most; skew 0.635 ns with the derates and the shared path credited (0.368 ns at one derate), between the top's Gram-Schmidt CMAC (`rq_low[0]`, 3.097 ns) and partition 3's basis read register (`sequencer_basis0_data[37]`, 2.405 ns). Run 60 read 1.082 ns and run 64 0.602 ns; the fixes are in `runs/clock_and_route.rst` | met | `make signoff` step clock-report, run 68 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, run 68 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 67.1% (a 0.44 um `VDD` rail at x 2,424 um, y 1,134 um; 53.9% in run 64), top straps TopMetal2 58.0%, TopMetal1 47.0%; a standard cell's own pin metal is listed, not judged (the top's worst 59.4%). Every trunk net at both levels is routed at double width and spacing, with single-width tapers at pins of 2.72 um at most (the check allows 3 um); the trunks' currents are within 37% of their bound | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 68 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (`sum_a1[17]` in each partition), hold +0.032 ns at fast, met in every mode and corner. Run 64 read -0.203 ns | met | `make signoff` step flat-timing, run 68 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist | met | `signoff run`, run 68 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 68 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, release run 71 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, release run 71 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, release run 71 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.097 ns at most; skew 0.635 ns with the derates and the shared path credited (0.368 ns at one derate), between the top's Gram-Schmidt CMAC (`rq_low[0]`, 3.097 ns) and partition 3's basis read register (`sequencer_basis0_data[37]`, 2.405 ns). Run 60 read 1.082 ns and run 64 0.602 ns; the fixes are in `runs/clock_and_route.rst` | met | `make signoff` step clock-report, release run 71 |
+| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, release run 71 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 67.1% (a 0.44 um `VDD` rail at x 2,424 um, y 1,134 um; 53.9% in run 64), top straps TopMetal2 58.0%, TopMetal1 47.0%; a standard cell's own pin metal is listed, not judged (the top's worst 59.4%). Every trunk net at both levels is routed at double width and spacing, with single-width tapers at pins of 2.72 um at most (the check allows 3 um); the trunks' currents are within 37% of their bound | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, release run 71 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (`sum_a1[17]` in each partition), hold +0.032 ns at fast, met in every mode and corner. Run 64 read -0.203 ns | met | `make signoff` step flat-timing, release run 71 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run` and `make handoff-bist`, release run 71 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, release run 71 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of run 68 (`build/checks68`). The four-state reset
+chains of the top's final netlist, as steps of release run 71 (`build/checks71`). The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
 
-- Thin margins. Flat setup passes by 0.001 ns, at the partitions' `sum_a1[17]`: the
-  partition's last stages each route every net again, which moved its late paths by up to
-  0.1 ns between the useful-skew stage's choice and its route (`first_high2[25]` went from
-  +0.11 to 0.00 ns). The top's Metal1 rail is at 67.1% of the EM bound, where run 64 read
-  53.9%. `sta` and the flow read the sign-off's SPEFs at their stated capacitance unit (1.12 pF
-  at slow) and agree with each other; the sign-off's own timing reads the same levels better
-  (partition +0.144 ns, top +0.243 ns), which was not looked into.
+- The sign-off times the standard cells with the flow platform's copy of the cell Liberty
+  (revision 0.1.3), whose pin capacitance ranges are collapsed, while the flow, the
+  partition's views and flat timing read the kit's file (0.1.4). That alone makes the
+  sign-off read the partition at +0.144 ns and the top at +0.243 ns, where the kit's library
+  gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with the
+  kit's figures. Flat timing, a step of `make signoff`, reads the kit's library and passes
+  every mode and corner, so it stands in for the sign-off's timing reading under that library.
+  Under 0.1.4 the partition's own port budget misses hold by 0.011 ns at `bist_enable` in
+  `shift` at the fast corner, which flat timing, with the real driver, meets.
+- Thin margins. Flat setup passes by 0.001 ns at the partitions' `sum_a1[17]`, which the
+  partition's sign-off reads at +0.168 ns; the gap is the library above, not the top's clock
+  (`runs/margins.rst`). The partition's last stages each route every net again, which moved
+  its late paths by up to 0.1 ns between the useful-skew stage's choice and its route.
+- The top's Metal1 rail is at 67.1% of the 70% EM bound (53.9% in run 64). Two
+  `sg13g2_buf_16` of the main clock tree sit back to back across one rail 6.8 um from its via
+  stack, as the tree's legalization left them after a changed global placement; a pair at a
+  stack's edge would reach about 84%. The fix, keeping strong clock buffers in adjacent rows
+  off one rail, is a flow change that needs its own top build and sign-off (review row H5).
+- Three mutant survivors are neither killed nor argued equivalent: the TAP status receiver,
+  the arbiter's `take` (it only reorders swaps) and the P exponent floor (no run reaches it).
+  The partition's bench kills four more, but a release counts only the design's own bench
+  (`runs/bench.rst`).
+- The timing model is checked at the boundary's loads and slews only, against the top's
+  netlist with the partitions' timing views, and its worst port reads 0.1 ps above the netlist, within the check's 1 ps.
+- BIST diagnosis stops at a group of three macros (a partition) or two (the working
+  memories); the per-macro compare registers are on the scan chains, but no unload procedure
+  has been written.
 - The useful-skew stage (`flow/skew.tcl`) takes a buffer out again when its delay comes out
   longer than its register's room. At the top (run 67) that path crashed OpenROAD in
   `dbInst::destroy`, so the top does not take the stage; no partition register has taken that
@@ -97,7 +125,7 @@ Open items and weaknesses:
   segmentation fault in the router's callback when cells were sized outside its incremental
   window (run 63), and the one in `dbInst::destroy` above (run 67). Routing only the nets that
   changed, with the others' wires kept, gave 408,000 router violations (experiment p66s).
-- Review rows F9 (96 shared partition nets span the working memory stack) and C8 of
+- Review rows F9 (96 shared partition nets span the working memory stack), C8 and H5 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
@@ -117,10 +145,11 @@ Open items and weaknesses:
 the final databases and sign-off runs (see Use below), and `doc/integration.rst` tells the
 top-level owner how to place, connect and time the block. The top's abstract and its pin table
 are committed in `views/` and compared with each new build by the top's sign-off
-(`[[rebuilt]]`); the GDS, the timing models and boundary constraints of each mode and corner,
+(`[[rebuilt]]`). The GDS, the timing models and boundary constraints of each mode and corner,
 the netlists and the SPEF are built, not committed. The reports that go with them are in
-`runs/handoff_*.txt`, from partition run 66, top run 67 and their sign-off runs (`make
-handoff` and `make handoff-view-check` on `build/signoff68`).
+`runs/handoff_*.txt`, all from the release run's sign-off folders (`make handoff` and `make
+handoff-view-check` on `build/signoff71`): supply EM, IR drop, insertion delay, the BIST
+results and the check of every timing model against the netlist.
 
 ## What is in the repository
 
@@ -171,29 +200,42 @@ inputs changes. The top reads the partition's views from its routed database
 
 The sign-off from a clean checkout is
 
-    make signoff THREADS=8
+    make signoff THREADS=7 SIGNOFF_JOBS=2
 
-It builds the partition to GDS with its three ECO rounds and its useful-skew stage, writes its LEF, its slow, typical and
-fast Liberty and its registers' clock latency (for the top's clock balance), builds the top against them to GDS with two ECO rounds and its sizing and antenna stages, and writes the top's
-abstract (the hand-off LEF, which the top's sign-off compares with the committed
-`views/luxor_snp.lef`). It then runs `signoff run` at both
-levels (reports in `build/signoff/`) and the project's own scripts: the scan flush of every
-chain in both final netlists, the four-state reset simulation, flat timing, the flat clock
-report, utilization, supply EM, the trunk check and the floorplan and scan check on both final
-databases. A failed step stops only the steps that need its files. The target ends with each
-step's result (logs in `build/checks/`) and fails unless every step passed, where a sign-off
-run counts as passed only with SIGNOFF PASS. At 8 threads the partition takes about 1.2 hours (release run,
-`runs/release_1.0.rst`), the top about 1.2 hours with its two ECO rounds and its sizing and
-antenna stages (top run 63), the two sign-off runs 23 and 42 minutes and the own scripts 12
-minutes (run 64), so the target runs outside CI. `make signoff-checks` runs the own scripts alone on
-levels and sign-off runs that are already built (`BUILD`, `BLOCKS`, `SIGNOFF_RUNS`), writing
-only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs write their figures to
-`runs/signoff.csv`, which the `record` check of later runs compares with.
+It builds the partition to GDS with its three ECO rounds and its useful-skew stage, writes its
+LEF, its slow, typical and fast Liberty and its registers' clock latency (for the top's clock
+balance), builds the top against them to GDS with two ECO rounds and its sizing and antenna
+stages, and writes the top's abstract (the hand-off LEF, which the top's sign-off compares with
+the committed `views/luxor_snp.lef`). It then runs `signoff run` at both levels (reports in
+`build/signoff/`) and the project's own scripts: the scan flush of every chain in both final
+netlists, the four-state reset simulation, flat timing, the flat clock report, utilization,
+supply EM, the trunk check and the floorplan and scan check on both final databases. Up to
+`SIGNOFF_JOBS` steps run at a time, each with `THREADS` threads, as soon as the steps whose
+files they read are done: the partition's sign-off runs beside the top's build, and the own
+scripts beside each other and beside the top's sign-off, which waits for the partition's. Keep
+`SIGNOFF_JOBS` times `THREADS` within the machine's cores. A failed step stops only the steps
+that need its files. The target ends with each step's result (logs in `build/checks/`) and
+fails unless every step passed, where a sign-off run counts as passed only with SIGNOFF PASS.
+
+On the project's 15-core machine, a rebuild from an empty build folder took 4 h 13 min (run 70,
+`THREADS=7 SIGNOFF_JOBS=2`, with the release run and other work beside it for most of the
+time): the partition to its views 1 h 33 min, then the top to its abstract 1 h 50 min with the
+partition's sign-off beside it, the top's sign-off 39 min and the last own scripts 6 min. A
+run that finds both levels
+up to date 78 minutes (release run 71, with run 70 and the release bars beside it; run 68,
+alone and one step at a time, took 71). The target runs outside CI. `make signoff-checks` runs
+the own scripts alone on levels and sign-off runs that are already built (`BUILD`, `BLOCKS`,
+`SIGNOFF_RUNS`), writing only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs
+write their figures to `runs/signoff.csv`, which the `record` check of later runs compares
+with.
 
 `make handoff BUILD=... BLOCKS=... SIGNOFF_RUNS=...` builds the views for chip integration from
 the final databases of both levels and their sign-off runs, without remaking any stage: the
 top's GDS (partitions merged in, SRAMs by reference), LEF, timing models and boundary
 constraints per mode and corner, both final netlists and the SPEF of each level at each corner,
-under `build/handoff/`. It also writes the supply EM, IR drop and insertion-delay reports into
-`runs/`. `make handoff-view-check` reads the LEF and a timing model back on their own.
+under `build/handoff/`. It also writes the supply EM, IR drop, insertion-delay and BIST reports
+into `runs/` (the BIST report from a gate simulation of both final netlists together, `make
+handoff-bist`). `make handoff-view-check` reads the LEF and every timing model back on their
+own, times each signal port on the boundary constraints and fails where a model is more than
+1 ps optimistic against the full netlist. `make layout-picture` draws the README's picture.
 The integration notes in `doc/` describe the hand-off.
