@@ -527,5 +527,36 @@ start could catch, the arbiter's pointer (92 at the top), which changes only the
 and the floor of P's exponent (29 in the partition), which no input we could build reaches. The
 first-drawn survivor 13 rests on the bound worked out in the round above, which we did not redo.
 The four partition kills hold only while the extra bench counts, so at a release the partition
-is at 15 of 20 again in control logic, still above its bar. Coverage and the gate-level runs
-were not repeated with the new runs and the new bench.
+is at 15 of 20 again in control logic, still above its bar. Release run 71 then ran coverage,
+the gate-level runs and the mutant check with the new runs and the new bench at both levels,
+and all passed with the figures above.
+
+A second look at the three open survivors found no check that the specification backs:
+
+- 26, the TAP status receiver. A tail of ``reset_tap`` that drops two BIST starts by core
+  resets and captures ``MBIST_STATUS`` 10 ``tck`` cycles after the second reset ends does fail
+  the mutant (``MBIST_STATUS reads busy 0 done 0 fail 0 ... expected busy alone``), and sign-off's
+  own check caught 26 with it on a scratch commit (bench 17 of 17, gatesim 24 of 24). We did not
+  keep it, because the capture lands after the second status word that follows the request,
+  where the TAP section allows either answer, and an instruction scan puts any poll at least
+  10 ``tck`` cycles after the request. Only a start that the core takes in the one ``clk``
+  cycle in which a ring-started run ends could tell the mutant apart inside the promise, and we
+  did not try to align one.
+- 92, the arbiter's ``take``. The Gram-Schmidt unit's Arbitration and swap section states the
+  round-robin rule at the unit's own ports, inside the top. Sign-off mutates only its flattened
+  copy of ``luxor_snp``, so a bench of the unit alone would never see the mutant, and at the
+  top's ports the order shows only in stall timing, which the specification bounds (1,055
+  cycles a channel) but does not fix.
+- 29, the P exponent floor. The branch needs the stored exponent at 0 with the largest mantissa
+  at 18 bits. Stepping the model over 24 sequences of 3,000 snapshots (noise, quiet then loud,
+  alternating, beta from 0x8000 to 0xFFFF) brought the exponent no lower than 11. We have no
+  proof that it is unreachable.
+
+The first of these turned up a weakness of the design. After a BIST start that a core reset
+drops, the TAP clears busy as soon as the start handshake ends, since its count of status words
+is still full from before. For about four ``tck`` cycles a poll then reads the core's status
+word, busy 0, done 0 and fail 0, where the TAP section promises busy until the second word
+after the request. The reset has already cleared done and fail, so no stale result shows in
+the case we traced. In the one-cycle case above the same race might show the previous run's
+done, which the specification forbids. We did not simulate that case, and the RTL is not
+changed for it.

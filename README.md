@@ -104,7 +104,9 @@ Open items and weaknesses:
 - Three mutant survivors are neither killed nor argued equivalent: the TAP status receiver,
   the arbiter's `take` (it only reorders swaps) and the P exponent floor (no run reaches it).
   The partition's bench kills four more, but a release counts only the design's own bench
-  (`runs/bench.rst`).
+  (`runs/bench.rst`). Looking at the first showed that after a BIST start dropped by a core
+  reset the TAP reports busy 0 for about four `tck` cycles where the specification promises
+  busy; no stale result showed in the traced case, and the RTL is unchanged.
 - The timing model is checked at the boundary's loads and slews only, against the top's
   netlist with the partitions' timing views, and its worst port reads 0.1 ps above the netlist, within the check's 1 ps.
 - BIST diagnosis stops at a group of three macros (a partition) or two (the working
