@@ -201,7 +201,7 @@ four survivors at the top cannot be told apart at the ports:
   than 13 entries and entry 13 is never read while it holds one.
 - Bit 26 of the imaginary product's magnitude inverted in the length search of the alignment.
   It changes a product only when the shift to the left is 21 or more. The shifts of h and of
-  P's own term are at most 3. With P positive semidefinite, |h_i|^2 <= P_ii y^H P y and the
+  P's own term are at most 3. With P positive semidefinite, ``|h_i|^2 <= P_ii y^H P y`` and the
   exponent lowering keep the W shift at or below 20 and the shift of the P subtraction below
   14, and the runs reach 7 and 4, ``quiet_strong`` included. Only y^H h is shifted further
   (25 in ``quiet_strong``), and its imaginary part is not used.
