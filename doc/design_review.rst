@@ -343,8 +343,8 @@ floorplan section and the runs it cites, found the faults in rows F9 to F11. F10
      - the Floorplan section
 
 The review of the hand-off views and of the records of make signoff run 68, ahead of release
-1.1, found the faults in rows H1 to H5. H1 is fixed, H2 is answered survivor by survivor, H3
-and H4 have their cause recorded, and H5 is open.
+1.1, found the faults in rows H1 to H6. H1 is fixed, H2 is answered survivor by survivor, H3
+and H4 have their cause recorded, and H5 and H6 are open.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +421,18 @@ and H4 have their cause recorded, and H5 is open.
        overlapping strong clock buffers in adjacent rows one row further up, with its own top
        build and sign-off run (about 55% expected on run 68's currents).
      - ``scripts/em_check.py`` at both levels in ``make signoff``
+   * - H6
+     - After a BIST start that a core reset drops, the TAP clears busy as soon as the start
+       handshake ends, because its count of status words is still full from before. For about
+       four ``tck`` cycles a poll of ``MBIST_STATUS`` reads busy 0, done 0 and fail 0, where the
+       TAP section promises busy until the second status word after the request. If the core
+       took a start in the one ``clk`` cycle in which a ring-started run ends, the same race
+       might show the previous run's done.
+     - low
+     - Open. The RTL is frozen and unchanged. Count the status words from the request, not
+       from the last ones received.
+     - a scratch tail of ``reset_tap`` (``runs/bench.rst``, survivor 26); the one-cycle case
+       was not simulated
 
 Results
 =======

@@ -127,7 +127,7 @@ Open items and weaknesses:
   segmentation fault in the router's callback when cells were sized outside its incremental
   window (run 63), and the one in `dbInst::destroy` above (run 67). Routing only the nets that
   changed, with the others' wires kept, gave 408,000 router violations (experiment p66s).
-- Review rows F9 (96 shared partition nets span the working memory stack), C8 and H5 of
+- Review rows F9 (96 shared partition nets span the working memory stack), C8, H5 and H6 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
