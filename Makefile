@@ -269,8 +269,8 @@ CI := $(BUILD)/ci
 ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck order-fifo
 
 ci-function:
-	signoff run signoff/snp_partition.toml --only lock,design,bench,mutants -j 12 --out $(CI)/snp_partition.function
-	signoff run signoff/luxor_snp.toml --only lock,design,bench,mutants -j 12 --out $(CI)/luxor_snp.function
+	signoff run signoff/snp_partition.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI)/snp_partition.function
+	signoff run signoff/luxor_snp.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI)/luxor_snp.function
 
 ci-early: $(BUILD)/snp_partition/4_1_global_place.odb $(BUILD)/luxor_snp/1_synth.v
 	signoff run signoff/snp_partition.toml --early $(BUILD)/snp_partition/4_1_global_place.odb --out $(CI)/snp_partition.early

@@ -182,7 +182,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through
 global placement with its constraint, macro and supply checks, `signoff run --early` on
 both levels, the floorplan and scan check and the four-state reset simulation.
 
