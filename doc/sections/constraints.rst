@@ -78,9 +78,9 @@ Top ports
      - 20 ns, 0 ns
 
 ``tdo`` is launched on the falling edge of ``tck`` and taken on the next rising edge, so it has
-10 ns inside the block against its 40 ns outside. Inputs are driven by ``sg13g2_buf_4``, the
-buffer a neighbour puts at its own edge, and outputs drive 20 fF, one neighbour input and its
-stub of wire. The clock ports have no driving cell.
+10 ns inside the block against its 40 ns outside. Inputs, the clock ports ``clk``, ``ring_clk``
+and ``tck`` included, are driven by ``sg13g2_buf_4``, the buffer a neighbour puts at its own
+edge, and outputs drive 20 fF, one neighbour input and its stub of wire.
 
 Partition ports
 ---------------
@@ -105,8 +105,8 @@ directions, and the partition keeps 2.6 ns inside.
      - 3.0 ns, 0 ns
      - 3.9 ns
    * - ``rst_n`` (in)
-     - 2.5 ns, 0 ns
-     - 4.4 ns
+     - 2.0 ns, 0 ns
+     - 4.9 ns
 
 ``snap_out_ready`` comes from the merge's order logic and drives only the load enable of the
 partition's output register through one gate and its buffer tree, so it gets the shorter outside
