@@ -70,7 +70,7 @@ Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, release run 71 |
 | Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, release run 71 |
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.097 ns at most; skew 0.635 ns with the derates and the shared path credited (0.368 ns at one derate), between the top's Gram-Schmidt CMAC (`rq_low[0]`, 3.097 ns) and partition 3's basis read register (`sequencer_basis0_data[37]`, 2.405 ns). Run 60 read 1.082 ns and run 64 0.602 ns; the fixes are in `runs/clock_and_route.rst` | met | `make signoff` step clock-report, release run 71 |
-| Static IR drop 1.1% top, 0.5% partition at 1.25 times peak | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, release run 71 |
+| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, release run 71 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 67.1% (a 0.44 um `VDD` rail at x 2,424 um, y 1,134 um; 53.9% in run 64), top straps TopMetal2 58.0%, TopMetal1 47.0%; a standard cell's own pin metal is listed, not judged (the top's worst 59.4%). Every trunk net at both levels is routed at double width and spacing, with single-width tapers at pins of 2.72 um at most (the check allows 3 um); the trunks' currents are within 37% of their bound | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, release run 71 |
 | Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (`sum_a1[17]` in each partition), hold +0.032 ns at fast, met in every mode and corner. Run 64 read -0.203 ns | met | `make signoff` step flat-timing, release run 71 |
 | Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run` and `make handoff-bist`, release run 71 |
