@@ -116,8 +116,9 @@ The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
 power, which is the peak power (``make handoff`` on release run 71,
-``runs/handoff_supply_em.txt``). They rest on the kit's typical power model of the SRAMs and on
-the partitions' power at their own level, so they are estimates.
+``runs/handoff_supply_em.txt``, whose percentages are over the tap's 10.5 um depth). They rest
+on the kit's typical power model of the SRAMs and on the partitions' power at their own level,
+so they are estimates.
 
 .. list-table:: Supply taps (TopMetal2, 24 x 10.5 um)
    :header-rows: 1
@@ -127,64 +128,65 @@ the partitions' power at their own level, so they are estimates.
      - Edge
      - Centre x (um)
      - Current (mA)
-     - Of the EM bound of a feed as wide as the tap
+     - Of the EM bound over the 24 um side that a feed crosses
    * - ``VDD``
      - south
      - 1,120.80
      - 81.5
-     - 116%
+     - 50.5%
    * - ``VDD``
      - south
      - 2,641.44
      - 73.8
-     - 105%
+     - 45.7%
    * - ``VDD``
      - north
      - 1,881.12
      - 64.5
-     - 91%
+     - 40.0%
    * - ``VDD``
      - north
      - 3,401.76
      - 59.9
-     - 85%
+     - 37.1%
    * - ``VDD``
      - north
      - 360.48
      - 60.2
-     - 85%
+     - 37.3%
    * - ``VSS``
      - north
      - 1,152.48
      - 72.7
-     - 103%
+     - 45.1%
    * - ``VSS``
      - north
      - 2,609.76
      - 71.6
-     - 102%
+     - 44.4%
    * - ``VSS``
      - south
      - 3,370.08
      - 68.1
-     - 97%
+     - 42.2%
    * - ``VSS``
      - south
      - 392.16
      - 67.7
-     - 96%
+     - 42.0%
    * - ``VSS``
      - south
      - 1,849.44
      - 59.7
-     - 85%
+     - 37.0%
 
 The taps carry 339.8 mA of ``VDD`` and of ``VSS`` together, which matches the block's
 power over 1.2 V (339.6 mA). Inside the block the supply straps are within their EM bound
 (TopMetal2 at 58.0% of it at worst, beside a tap, and TopVia2 at 36.1%), since each tap's
-current divides at the tap. A chip feed that enters a tap from one side carries the whole
-current, and four taps carry more than a feed of the tap's own 24 um width may (up to 116%). The chip's grid should
-therefore reach each tap with TopMetal2 at least 28 um wide, or from both sides.
+current divides at the tap. A chip feed reaches a tap across the tap's 24 um side on the edge
+and carries the whole current, at most 50.5% of the bound over that width. A feed from one side
+therefore needs TopMetal2 at least 12.1 um wide at the worst tap (81.5 mA against 6.72 mA per
+um), and one as wide as the tap has twice the margin.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
 is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 71).

@@ -163,6 +163,16 @@ def tap_of(taps, node):
     return None
 
 
+# A chip feed reaches a tap across the side that lies on the outline, so the
+# tap's bound is taken over that side and not over its narrower one
+def feed_width(shape, outline):
+    if shape[1] <= outline[1] + SLACK_UM or shape[3] >= outline[3] - SLACK_UM:
+        return shape[2] - shape[0]
+    if shape[0] <= outline[0] + SLACK_UM or shape[2] >= outline[2] - SLACK_UM:
+        return shape[3] - shape[1]
+    return min(shape[2] - shape[0], shape[3] - shape[1])
+
+
 VOLTS = 1.2
 failures = 0
 worst = {}
@@ -278,10 +288,11 @@ for path in files:
         if not taps or abs(total - expected) > 0.05 * expected:
             failures += 1
             print(f"FAIL  {name}: {len(taps)} taps carry {total:.4g} mA, the net's power at 1.25 times needs {expected:.4g} mA")
+        outline = rect(block.getDieArea())
         for (layer, shape), milliamperes in zip(taps, tap_current):
-            width = min(shape[2] - shape[0], shape[3] - shape[1])
-            tap_rows.append((name, layer, shape, milliamperes, milliamperes / (BOUND * limits[layer] * width)))
-        tap_rows.append((name, None, None, total, expected))
+            width = feed_width(shape, outline)
+            tap_rows.append((name, layer, shape, milliamperes, milliamperes / (BOUND * limits[layer] * width), width))
+        tap_rows.append((name, None, None, total, expected, None))
     if lost:
         failures += 1
         print(f"FAIL  {name}: {len(lost)} resistors on no wire, via or pin of the net, first {lost[0]}")
@@ -313,9 +324,10 @@ if report:
         listed = rows if len(rows) <= 12 else sorted(rows, key=lambda row: -row[3])[:3]
         lines.append(f"{net}: {len(rows)} taps on {rows[0][1]}, together {total:.4g} mA (power over {VOLTS:g} V: {expected:.4g} mA)"
                      + ("" if len(rows) <= 12 else ", the three largest:"))
-        for _, layer, shape, milliamperes, use in listed:
+        for _, layer, shape, milliamperes, use, width in listed:
             lines.append(f"  {net} tap at ({(shape[0] + shape[2]) / 2:g}, {(shape[1] + shape[3]) / 2:g}) "
-                         f"{shape[2] - shape[0]:g} x {shape[3] - shape[1]:g} um: {milliamperes:.4g} mA, {100 * use:.1f}% of its bound")
+                         f"{shape[2] - shape[0]:g} x {shape[3] - shape[1]:g} um: {milliamperes:.4g} mA, "
+                         f"{100 * use:.1f}% of the bound of a feed {width:g} um wide")
     lines.append(f"em_check: {'FAIL' if failures else 'PASS'}")
     with open(report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
