@@ -186,7 +186,8 @@ rounded. Two Newton-Raphson steps follow, each computing
 
     b = (x y) >> 17,  e = (b y) >> 16,  h = (3 * 2^16 - e) >> 1,  y = min((y h) >> 16, 2^17 - 1).
 
-The result satisfies 1/sqrt(N) = y * 2^(t - 34) within a relative error of 2.3e-5 over every x.
+Over every x, y * 2^(t - 34) is within a relative error of 2.3e-5 of 1/sqrt((x << 19) >> 2t),
+the norm without the low bits that x drops, and within 3.5e-5 of 1/sqrt(N).
 A zero column gives x = 0, T = 0 and y = 0, so its output column is zero and the later columns
 are left unchanged.
 

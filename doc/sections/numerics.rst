@@ -137,9 +137,9 @@ Reciprocal
 For ``2^29 <= D < 2^47`` let ``t`` be the index of the leading one and ``Dn = D >> (t - 17)``.
 The seed ``T`` is read from a 128-entry table at ``Dn[16:10]``, where entry ``i`` is
 ``rnd(2^28 / (2^17 + 1024 i + 512))``. One Newton-Raphson step gives ``U = 2^29 - Dn T`` and
-``Rd = min(rnd(T (U >> 11), 11), 2^17 - 1)``, so that ``1/d = Rd * 2^(13 - t)`` within
-``2^-15``. The same unit gives ``Ib`` from ``D = Be << 14`` (``t = 29``), once for every new
-beta, before the first snapshot that uses it.
+``Rd = min(rnd(T (U >> 11), 11), 2^17 - 1)``, so that ``1/d = Rd * 2^(13 - t)`` within a
+relative error of ``2^-15``. The same unit gives ``Ib`` from ``D = Be << 14`` (``t = 29``), once
+for every new beta, before the first snapshot that uses it.
 
 Exponent lowering and the reload
 --------------------------------
