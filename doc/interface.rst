@@ -180,7 +180,9 @@ snapshot boundary.
 On the output, ``out_valid`` stays high and ``out_data`` and ``out_channel`` stay
 unchanged until the beat is taken. Residuals leave in the order in which their snapshots
 completed at the input, eight beats each with the snapshot's tag on every beat. A
-disabled channel's residual equals its input. The block sustains a snapshot every 71.7
+disabled channel's residual equals its input. A lone snapshot with ``out_ready`` high has its
+last residual beat taken 196 ``clk`` cycles after its first beat was accepted.
+The block sustains a snapshot every 71.7
 cycles or faster when the channels arrive in the order 0 to 63, ``INTERVAL`` is 16 or more
 and ``out_ready`` is high. ``out_ready`` may be held low for any time. Beats are then
 held, the snapshot buffers of the partitions fill, and ``in_ready`` falls. Nothing is lost
@@ -265,7 +267,11 @@ forwarded. Frames may follow each other with no gap.
      - 0
      - ``clk`` cycles of the last BIST run, from the cycle after the core sees the request
        to the end of the SRAM initialization that follows, drain included, saturating at
-       0xFFFF
+       0xFFFF. While a run is busy, this register and the TAP's cycles field show its
+       running count. The core sees a TAP request in the cycle in which its synchronized
+       request is first high, and a ring request in the cycle after it takes the
+       configuration word that carries it. A run without traffic counts 4,119 from the TAP
+       and 4,118 from the ring
    * - 0x08
      - ``SHORT_COUNT``
      - r
@@ -276,7 +282,8 @@ forwarded. Frames may follow each other with no gap.
      - r
      - 0
      - configuration updates applied in the core, wrapping. Words that arrive while one
-       snapshot is open are applied together and counted once
+       snapshot is open are applied together and counted once. After a core reset it reads
+       1 once the ring's values are applied, also when a word was in flight at the reset
    * - 0x0A
      - ``STATUS``
      - r
@@ -286,7 +293,11 @@ forwarded. Frames may follow each other with no gap.
 
 A written value is read back at once from the ring side. The core applies it later,
 between two input snapshots, and ``APPLIED_COUNT`` then increments and ``STATUS`` bit 0
-returns to 1. A write of 1 to ``BIST_CONTROL`` bit 0 travels to the core with the next
+returns to 1. With the input quiet, the core's copy changes at most 9 ``ring_clk`` cycles and
+5 ``clk`` cycles after the ``ring_clk`` edge that samples byte 3 of the write, which is under
+10 ``ring_clk`` cycles at 20 MHz and 140 MHz. This counts a word already in flight, which the
+write must wait for. When none is in flight, it takes 3 ``ring_clk`` and 5 ``clk`` cycles.
+A write of 1 to ``BIST_CONTROL`` bit 0 travels to the core with the next
 configuration word. The read-only registers show the core's values with a delay of a few
 ``ring_clk`` cycles. Writes to read-only or unused addresses have no effect, and reads of
 unused addresses return 0.
@@ -301,8 +312,8 @@ TAP
 
 The TAP follows the IEEE 1149.1 state machine. Test-Logic-Reset, entered by ``trst_n``
 or five ``tck`` cycles with ``tms`` high, selects IDCODE. The instruction register
-captures 0001. Registers shift from ``tdi`` towards ``tdo``, least significant bit first,
-and ``tdo`` is 0 outside Shift-IR and Shift-DR.
+captures 0001, and MBIST_CONTROL and BYPASS capture 0. Registers shift from ``tdi`` towards
+``tdo``, least significant bit first, and ``tdo`` is 0 outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1

@@ -97,8 +97,10 @@ the bases, the inverse-correlation matrices, the re-orthonormalization counters 
 flags as after reset, and ``in_ready`` stays low until it ends.
 
 ``BIST_CYCLES`` counts from the cycle after the request is seen in the core to the end of
-the initialization, and saturates at 0xFFFF. The drain is the only part whose length
-depends on the traffic. Normally it ends when the last snapshot accepted before the
+the initialization, and saturates at 0xFFFF. A ring request is seen one cycle after the core
+takes its configuration word, and the word holds the input from the cycle in which it is taken,
+so a ring run without traffic is one cycle shorter than a TAP run. The drain is the only part
+whose length depends on the traffic. Normally it ends when the last snapshot accepted before the
 request has left the partitions.
 
 Standstill
@@ -142,8 +144,10 @@ standstill takes the 4,119 cycles of a run without traffic plus the 512 still cy
 
    * - Case
      - ``BIST_CYCLES``
-   * - No traffic
+   * - No traffic, started from the TAP
      - 4,119
+   * - No traffic, started from the ring
+     - 4,118
    * - Request after three beats of a snapshot, disabled channels
      - 4,191
    * - Request during sustained traffic on enabled channels

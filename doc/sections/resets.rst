@@ -56,7 +56,9 @@ read-only registers keep the last status received until new status arrives, and
 After the reset the partitions initialize their SRAMs (about 256 cycles) while the ring's
 word arrives, which takes about six ``ring_clk`` cycles. ``in_ready`` rises when the
 initialization has ended and the core has applied the ring's current values, so the
-initialization normally sets the time. The first snapshot is processed with those values.
+initialization normally sets the time. With ``ring_clk`` running, ``in_ready`` is high from
+the 260th rising ``clk`` edge after ``rst_n`` rises at the latest. The first snapshot is
+processed with those values.
 
 Note that the input has no start-of-snapshot marker. If the channelizer was in the middle
 of a snapshot when ``rst_n`` fell and continues it afterwards, its remaining beats are
