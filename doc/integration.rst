@@ -524,7 +524,7 @@ shift least significant bit first, and ``tdo`` changes on the falling edge of ``
    * - 0001
      - ``IDCODE``
      - 32
-     - 0x15350001, selected after Test-Logic-Reset
+     - 0x15350001, a placeholder, selected after Test-Logic-Reset
    * - 0010
      - ``MBIST_CONTROL``
      - 1
@@ -537,6 +537,13 @@ shift least significant bit first, and ``tdo`` changes on the falling edge of ``
      - ``BYPASS``
      - 1
      - also every unused code
+
+The IDCODE's manufacturer field (bits 11:1) is 0, which is not a JEDEC JEP106 code as IEEE
+1149.1 requires. The chip's code is set in the ``IDCODE_VALUE`` parameter of ``snp_tap``
+before the top is synthesized, because ``luxor_snp`` instantiates ``u_tap`` without an
+override and has no parameter of its own. The testbench, the BIST gate simulation and the
+four-state reset simulation each check the value against an ``IDCODE_VALUE`` of their own,
+which must change with it. Otherwise the chip identifies itself through another TAP.
 
 One controller tests all 14 SRAMs at once with March C- extended with back-to-back reads. A
 run is started from the TAP or from the ring and may be started during traffic:

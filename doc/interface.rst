@@ -326,7 +326,8 @@ captures 0001, and MBIST_CONTROL and BYPASS capture 0. Registers shift from ``td
    * - 0001
      - ``IDCODE``
      - 32
-     - 0x15350001
+     - 0x15350001, a placeholder with manufacturer field (bits 11:1) 0, to be replaced by
+       the chip's code (integration notes, TAP and memory BIST)
    * - 0010
      - ``MBIST_CONTROL``
      - 1
