@@ -343,8 +343,8 @@ floorplan section and the runs it cites, found the faults in rows F9 to F11. F10
      - the Floorplan section
 
 The review of the hand-off views and of the records of make signoff run 68, ahead of release
-1.1, found the faults in rows H1 to H6. H1 is fixed, H2 is answered survivor by survivor, H3
-and H4 have their cause recorded, and H5 and H6 are open.
+1.1, found the faults in rows H1 to H6. H1 and H6 are fixed, H2 is answered survivor by
+survivor, H3 and H4 have their cause recorded, and H5 is open.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +429,9 @@ and H4 have their cause recorded, and H5 and H6 are open.
        took a start in the one ``clk`` cycle in which a ring-started run ends, the same race
        might show the previous run's done.
      - low
-     - Open. The RTL is frozen and unchanged. Count the status words from the request, not
-       from the last ones received.
-     - a scratch tail of ``reset_tap`` (``runs/bench.rst``, survivor 26); the one-cycle case
-       was not simulated
+     - Fixed with row I3: the TAP counts the status words from every start request and
+       again from the end of its handshake.
+     - bench run ``reset_core`` (row I3)
 
 Results
 =======
@@ -473,3 +472,44 @@ EM script and the port timing of sign-off (R1) have not been run yet.
    * - ``quiet_strong``
      - pass
      - 33.9 dB of suppression after the exponent ceiling, against 20 dB required
+
+Simulation at the ports of release 1.1 found the design faults in rows I1 to I3, all in the
+top's BIST entry and TAP. Each is fixed in the RTL and has a bench run that fails on release
+1.1 and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - A snapshot that BIST entry ends short after a standstill misframes every later
+       snapshot of the same channel. The distributor took the channelizer's next beat after
+       the run as the first beat of a new snapshot, so each later residual was made of the
+       tail of one sent snapshot and the head of the next, until the tag changed.
+     - high
+     - Fixed: the cut snapshot stays open as discarded with its tag and beat count, and its
+       remaining beats are dropped after the run (Snapshot distributor).
+     - bench run ``short`` (both cases, cut after one to seven beats)
+   * - I2
+     - A beat accepted at the pins in the last cycle before ``in_ready`` fell for a standstill
+       restarted the still count, lowered ``abandon`` and opened the input again. Thirteen
+       more beats were taken, ``SHORT_COUNT`` rose by 2 for one cut and the March run waited
+       for a second standstill (4,907 cycles against 4,630).
+     - medium
+     - Fixed: ``abandon`` stays up to the end of the drain, the open snapshot is ended once no
+       beat can still arrive, and a beat that arrives under ``abandon`` is not counted as
+       movement (Memory BIST, Standstill).
+     - bench run ``mbist`` (sweeps across the time-out)
+   * - I3
+     - A TAP start made while ``rst_n`` is low was ignored without setting busy, so a poll at
+       the third ``tck`` edge after the reset read the previous run's result (busy 0, done 1,
+       cycles 4,119) as if the new start had run and passed.
+     - medium
+     - Fixed: every start request sets busy in what the TAP reports, and the status words are
+       counted from it (TAP, Status).
+     - bench run ``reset_core`` (captures at the third and fourth ``tck`` edges)

@@ -558,8 +558,11 @@ run is started from the TAP or from the ring and may be started during traffic:
 
 A run through the TAP during traffic takes up to 6,908 ``clk`` cycles, against the 20,000 that
 the specification allows. If the channelizer stops inside a snapshot or ``out_ready`` stays
-low, the block ends the open snapshot short after 510 still cycles and runs anyway. Traffic
-resumes by itself when ``in_ready`` rises after the run.
+low, the block ends the open snapshot short after 509 still cycles and runs anyway. Traffic
+resumes by itself when ``in_ready`` rises after the run. The channelizer then goes on where
+it stopped. The block takes the rest of the cut snapshot and drops it, and every later
+snapshot comes out as sent. A TAP start made while ``rst_n`` is low is dropped, and
+``MBIST_STATUS`` shows busy until status from after the reset has arrived.
 
 The release run's results are in ``runs/handoff_bist.txt``, written by ``make handoff``. Its
 gate simulation of both levels' final netlists together (``make handoff-bist``, the kit's cell

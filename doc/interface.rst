@@ -332,13 +332,14 @@ captures 0001, and MBIST_CONTROL and BYPASS capture 0. Registers shift from ``td
      - ``MBIST_CONTROL``
      - 1
      - Update-DR with 1 starts memory BIST. It is ignored while the previous start is
-       still crossing (about six ``tck`` cycles)
+       still crossing (about six ``tck`` cycles), and dropped while ``rst_n`` is low
    * - 0011
      - ``MBIST_STATUS``
      - 19
      - captured in Capture-DR as {fail, done, busy, cycles[15:0]}, the same values as
        ``BIST_CONTROL`` and ``BIST_CYCLES``. After a start made here, busy is shown
-       until status from after the start has arrived
+       until status from after the start has arrived, also when the start was ignored
+       or dropped
    * - 1111
      - ``BYPASS``
      - 1
@@ -562,9 +563,13 @@ Requests that meet
        ``in_*``, passed to a partition or taken from one, and no swap was under way.
        ``in_ready`` is low from then on. The open snapshot is ended short with no output
        and counted in ``SHORT_COUNT``, and the March run starts without waiting for the
-       residuals. Residuals that have not left stay in the block through the run and
-       leave in order after it, computed with the state from before the run. The first
-       beat accepted after the run starts a new snapshot.
+       residuals. A beat accepted just before ``in_ready`` fell still joins the open
+       snapshot, and if it is the eighth beat the snapshot is complete and processed
+       before the March run. Residuals that have not left stay in the block through the
+       run and leave in order after it, computed with the state from before the run.
+       After the run the channelizer goes on where it stopped. The block takes the rest
+       of the cut snapshot and drops it, up to its eighth beat or to a beat with another
+       tag, which starts a new snapshot, so every later snapshot is framed as sent.
 
 
 Resets

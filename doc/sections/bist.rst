@@ -111,12 +111,23 @@ never sends the eighth beat that the distributor waits for, and a beamformer tha
 ``out_ready`` low keeps residuals in the partitions and the merge. The controller
 therefore also counts, during the drain, the cycles in which nothing moves: no beat is
 accepted at the input pins, none is passed to a partition or taken from one, no partition
-initializes and the Gram-Schmidt unit is idle. Any movement restarts the count. At 510
-cycles ``abandon`` lowers ``in_ready`` and the distributor ends the open snapshot short. Beats of it that are still in the distributor
-are dropped there, and if some had already reached their partition, that partition gets
-``snap_in_abort``, as for a tag change. The snapshot is counted in
-``SHORT_COUNT``. At 512 cycles the drain is over once the distributor is quiet, without
-waiting for idle partitions or an empty merge.
+initializes and the Gram-Schmidt unit is idle. Any movement restarts the count. At 509
+cycles the controller raises ``abandon``, which stays up until the drain is over, and
+``in_ready`` falls at the next edge. A beat that was accepted at the pins just before
+still arrives and joins the open snapshot. If it is the eighth beat, the snapshot is
+complete and goes to its partition, and the hand-over restarts the count, so the March
+run waits for its compute. Otherwise the distributor ends the open snapshot short two
+cycles after ``abandon`` rose. Beats of it that are still in the distributor are dropped
+there, and if some had already reached their partition, that partition gets
+``snap_in_abort``, as for a tag change. The snapshot is counted in ``SHORT_COUNT``. At 512
+cycles the drain is over once the distributor is quiet, without waiting for idle
+partitions or an empty merge.
+
+The channelizer cannot see the cut, so after the run it sends the rest of the cut snapshot
+and then the snapshots after it. The distributor keeps the cut snapshot's tag and beat
+count, takes its remaining beats and drops them, and the snapshot ends at its eighth beat
+or at a beat with another tag, which starts a new snapshot. Every snapshot after the cut
+one is therefore framed as sent.
 
 The bound of 512 cycles follows from the cycle budget. Every snapshot that has reached a
 partition finishes its compute within 272 cycles of its first beat, swap cycles excluded,
@@ -128,7 +139,7 @@ has room, a partition admits the next snapshot within its 248-cycle period, and 
 leave as soon as they are computed. At the required rate a snapshot arrives every 71.7
 cycles on average, so 512 cycles are about seven snapshot periods, and a channelizer that
 sends nothing for that long inside a snapshot has stopped. A snapshot whose beats come at
-least once every 510 cycles is never cut.
+least once every 509 cycles is never cut.
 
 Residuals that could not leave stay in the partition snapshot buffers, the partition
 output registers and the merge through the run. None of them is in an SRAM, and the
@@ -205,7 +216,8 @@ when a run starts.
    * - ``abandon``
      - out
      - 1
-     - from 510 still cycles of the drain: ``in_ready`` low, open snapshot ended short
+     - from 509 still cycles to the end of the drain: ``in_ready`` low, open snapshot
+       ended short
    * - ``init_request``
      - out
      - 1

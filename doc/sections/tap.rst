@@ -23,17 +23,22 @@ request crosses into ``clk`` with a four-phase handshake (``snp_held_sender`` wi
 on the ``tck`` side, ``snp_held_receiver`` in the BIST controller). The core side resets its
 synchronized request and acknowledge to 1, so a request that is open across a core reset
 is dropped, not taken after the reset. An Update-DR that comes while the previous request
-is still in its handshake is ignored. The handshake needs about six ``tck`` cycles, far
+is still in its handshake is ignored. While the core is in reset its acknowledge stays at
+1, so a start asked for then is ignored in the same way, and the core never sees it. The handshake needs about six ``tck`` cycles, far
 fewer than one DR scan.
 
 Status
 ------
 
 The core sends {fail, done, busy, cycles[15:0]} continuously as a held word, and the TAP
-keeps the last word that it received. Capture-DR of MBIST_STATUS reads that copy. From a
-start request until two words loaded after the request have arrived, the TAP reports
-busy set with done and fail clear, so a poll right after the start never sees the result
-of the previous run. The copy is refreshed only while ``tck`` runs, and a word may be a few
+keeps the last word that it received. Capture-DR of MBIST_STATUS reads that copy. Every
+Update-DR that asks for a run, also one that is ignored, sets busy with done and fail
+clear in what the TAP reports. The TAP counts the words that arrive from that Update-DR
+on, and again from the end of the handshake, and shows the copy itself once the
+handshake is over and two words have arrived since. A poll right after a start therefore
+never sees the result of the previous run. After a start that a core reset dropped,
+busy is shown until two words loaded after the reset have arrived, and the copy then
+reads busy and done 0. The copy is refreshed only while ``tck`` runs, and a word may be a few
 ``tck`` cycles old.
 
 .. list-table:: ``snp_tap`` ports

@@ -89,13 +89,24 @@ that beat did not come. Once nothing is left in the pin registers, the buffer an
 launch register, and no snapshot is open, the distributor reports ``quiet``.
 
 The BIST controller raises ``abandon`` after a standstill in its drain (Memory BIST,
-Standstill). ``in_ready`` then goes low, and in the first cycle in which no beat arrives from
-the pin registers and none is passed on, the open snapshot is ended short. A beat that was
-accepted at the pins just before starts a new snapshot. The buffer entries and the launch register are cleared. Since beats leave in
-order, the open snapshot has reached its partition only if it has more beats than the
-distributor still holds, and that partition then gets ``snap_in_abort``. The distributor
-reports ``moving`` in every cycle in which it accepts a beat at the pins or passes one to
-a partition.
+Standstill) and keeps it up until the drain is over. ``in_ready`` then goes low. A beat
+that was accepted at the pins just before arrives one cycle later and joins the open
+snapshot, which it may complete. Under ``abandon`` the beats of the open snapshot are not
+passed on, unless a beat on its way completes it, while beats of an earlier snapshot ahead
+of them go on. From the next cycle no beat can arrive, and in the first such cycle in
+which none is passed on, the open snapshot is ended short. The buffer
+entries and the launch register are cleared. Since beats leave in order, the open
+snapshot has reached its partition only if it has more beats than the distributor still
+holds, and that partition then gets ``snap_in_abort``. A cleared entry that ended an
+earlier snapshot short passes its abort on too.
+
+The cut snapshot stays open as discarded, with its tag and beat count. Its remaining
+beats, which the channelizer sends after the run, are accepted and dropped, and it ends
+at its eighth beat or at a beat with another tag, which starts a new snapshot as usual.
+Hold does not wait for the rest of a discarded snapshot. The distributor reports
+``moving`` in every cycle in which it passes a beat to a partition or accepts one at the
+pins, except one that arrives under ``abandon``. Such a beat is either cut with the open
+snapshot or completes it, and its hand-over then moves.
 
 .. list-table:: ``snp_distributor`` ports (besides ``clk`` and ``rst_n``)
    :header-rows: 1
@@ -120,7 +131,7 @@ a partition.
    * - ``abandon``
      - in
      - 1
-     - ``in_ready`` low, end the open snapshot short
+     - ``in_ready`` low, end the open snapshot short and drop its remaining beats
    * - ``quiet``
      - out
      - 1

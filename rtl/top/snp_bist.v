@@ -96,8 +96,20 @@ module snp_bist (
         end
     end
 
-    // The distributor lowers in_ready at once, so two cycles later no beat can still arrive
-    assign abandon = (state == DRAIN) & (still_count >= STANDSTILL - 10'd2);
+    // Abandon stays up to the end of the drain, so that a beat taken just before in_ready fell
+    // cannot open the input again. The distributor lowers in_ready at once and ends the open
+    // snapshot two cycles later, when no beat can still arrive, so it is quiet at STANDSTILL.
+    reg abandoned;
+
+    assign abandon = (state == DRAIN) & (abandoned | (still_count >= STANDSTILL - 10'd3));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abandoned <= 1'b0;
+        end else begin
+            abandoned <= abandon;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -124,7 +124,7 @@ module snp_tap #(
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             status_age <= 2'd0;
-        end else if (start_done) begin
+        end else if (start_send || start_done) begin
             status_age <= 2'd0;
         end else if (status_capture && status_age != 2'd2) begin
             status_age <= status_age + 2'd1;
@@ -175,12 +175,15 @@ module snp_tap #(
         .acknowledge (bist_start_acknowledge)
     );
 
+    // Every start counts, also one that the sender drops because the core is in reset and
+    // holds the acknowledge, and the words are counted again from the start and from the end
+    // of its handshake.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             start_outstanding <= 1'b0;
-        end else if (start_send && start_idle) begin
+        end else if (start_send) begin
             start_outstanding <= 1'b1;
-        end else if (start_idle && status_age == 2'd2) begin
+        end else if (start_idle && !start_done && status_age == 2'd2) begin
             start_outstanding <= 1'b0;
         end
     end
