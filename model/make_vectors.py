@@ -44,13 +44,20 @@ OP_RING_QUEUE = 0x1C
 OP_RING_BURST = 0x1D
 OP_ALIGN = 0x1E
 OP_FILL = 0x1F
+OP_READY_WATCH = 0x20
+OP_STALL_START = 0x21
+OP_CUT_REPORT = 0x22
+OP_RACE_CHECK = 0x23
+OP_TAP_START_IN_RESET = 0x24
 
 BEAT_FIRST = 0x100
 BEAT_AFTER_SAME_PARTITION = 0x200
+BEAT_RACE = 0x400
 
 KIND_BEAT = 0x0
 KIND_SEGMENT = 0x1
 KIND_OPTION = 0x2
+KIND_MAYBE = 0x3
 KIND_END = 0xF
 
 RESET_CORE = 1
@@ -69,6 +76,17 @@ NOISE_SIGMA = 48.0
 # a BIST run that has to end an open snapshot short or leave residuals in place: 4,119 cycles
 # with no traffic, 512 cycles of standstill and the rest of the last compute
 BIST_STANDSTILL_CYCLES = 5000
+
+# the same with nothing under way at the request, exactly
+BIST_CUT_CYCLES = 4630
+
+# from the fall of in_ready at a standstill to the end of the run: the March run, exit and
+# initialization
+BIST_AFTER_CUT_CYCLES = 4000
+
+# cycles from an aligned TAP start to the offered beats, across the standstill time-out, which
+# the first offered beat just meets at 526
+STANDSTILL_OFFSETS = range(521, 531)
 
 
 def saturate(value):
@@ -122,12 +140,12 @@ class Run:
     # input stream
     # The first beat of a snapshot is marked, and so is one that follows a whole snapshot of an
     # enabled channel in the same partition, where the bench checks the admission time.
-    def beats(self, channel, x, first=0, last=8):
+    def beats(self, channel, x, first=0, last=8, race=False):
         for b, word in enumerate(luxor_model.pack_beats(x)[first:last], first):
-            flags = 0
+            flags = BEAT_RACE if race and b == first else 0
             if b == 0:
                 previous = self.previous_snapshot
-                flags = BEAT_FIRST
+                flags |= BEAT_FIRST
                 if previous is not None and previous[0] % 4 == channel % 4 and previous[1]:
                     flags |= BEAT_AFTER_SAME_PARTITION
                 self.previous_snapshot = (channel, False)
@@ -152,6 +170,13 @@ class Run:
         for residual in (first, second):
             for b, word in enumerate(luxor_model.pack_beats(residual)):
                 self.expect(KIND_OPTION, b, group, channel, word)
+        self.snapshots += 1
+
+    # a snapshot that BIST entry may end short; it leaves whole or not at all, and a snapshot
+    # of another channel must follow it
+    def output_maybe(self, channel, residual):
+        for b, word in enumerate(luxor_model.pack_beats(residual)):
+            self.expect(KIND_MAYBE, b, self.snapshots, channel, word)
         self.snapshots += 1
 
     def rounds(self, count, channels=range(luxor_model.CHANNELS)):
@@ -224,14 +249,41 @@ class Run:
     def idcode(self, preamble=5):
         self.command(OP_IDCODE, preamble)
 
-    def bist_start(self):
-        self.command(OP_BIST_START)
+    # aligned: the request reaches the core a fixed number of clk cycles after the command
+    def bist_start(self, aligned=False):
+        self.command(OP_BIST_START, 1 if aligned else 0)
 
     def bist_wait(self, done, maximum=0):
         self.command(OP_BIST_WAIT, 1 if done else 0, maximum)
 
     def drained(self):
         self.command(OP_DRAINED, len(self.expected))
+
+    # in_ready, once it falls, low for at least minimum cycles
+    def ready_watch(self, minimum=BIST_AFTER_CUT_CYCLES):
+        self.command(OP_READY_WATCH, 0, minimum)
+
+    # out_ready low from here; a BIST start once in_ready has been low for quiet cycles, and
+    # out_ready back after another after cycles
+    def stall_start(self, quiet, after):
+        self.command(OP_STALL_START, 0, quiet | (after << 16))
+
+    # SHORT_COUNT is shorts plus the snapshots that entry cut, and a cut run takes cut_cycles
+    def cut_report(self, offset, shorts, cut_cycles=BIST_CUT_CYCLES):
+        self.command(OP_CUT_REPORT, offset, shorts | (cut_cycles << 16))
+
+    # the sweep kept some snapshots and cut others; with hit, one trial had its first offered
+    # beat taken in the last cycle before in_ready fell, which after one beat only the
+    # standstill can lower
+    def race_check(self, hit):
+        self.command(OP_RACE_CHECK, 1 if hit else 0)
+
+    # a TAP start with rst_n low, status captured at this tck edge after rst_n rises
+    def tap_start_in_reset(self, capture_edge):
+        self.command(OP_TAP_START_IN_RESET, capture_edge)
+        self.previous_snapshot = None
+        self.expect(KIND_SEGMENT)
+        self.model.reset_core()
 
     # bench modes and figures
     # out_ready random, or low for low_cycles and then high for high_cycles in turn
@@ -455,6 +507,21 @@ def run_reset_core(run):
     run.bist_wait(False)
     run.reset(RESET_CORE, blocking=False)
     run.rounds(1)
+
+    # After a finished run, a TAP start while rst_n is low. The core drops it, and the TAP
+    # shows busy until status from after the reset has arrived, then neither busy nor done.
+    for capture_edge in (3, 4):
+        run.drained()
+        run.idle(3000)
+        run.bist_start()
+        run.bist_wait(False)
+        run.model.bist()
+        run.bist_wait(True)
+        run.tap_start_in_reset(capture_edge)
+        run.wait_configured()
+        run.ring_read(REG_BIST_CONTROL, 0, 0x7)
+        for channel in range(4):
+            run.snapshot(channel)
 
 
 def run_reset_ring(run):
@@ -699,6 +766,43 @@ def run_short(run):
     run.rounds(1)
     run.ring_poll(REG_SHORT_COUNT, shorts)
 
+    # A snapshot stopped after one to seven beats and cut by BIST entry. Its other beats come
+    # after the run and are dropped with it, and the snapshots behind them keep their framing.
+    # The channel is disabled, so each residual shows the beats that the block framed.
+    channel = 21
+    run.configure(REG_ENABLE0 + 1, 0xFFFF & ~(1 << (channel % 16)))
+    for length in range(1, 8):
+        run.snapshot(channel)
+        x = run.scene.snapshot(channel)
+        run.beats(channel, x, 0, length)
+        run.idle(300)
+        run.bist_start()
+        run.ready_watch()
+        run.bist_wait(True)
+        run.model.bist()
+        run.beats(channel, x, length, 8)
+        for _ in range(5):
+            run.snapshot(channel)
+        shorts += 1
+        run.ring_read(REG_SHORT_COUNT, shorts)
+
+    # The same cut with out_ready held low from the start. With one snapshot buffer a
+    # partition the block takes the first snapshot and four beats of the second, which the
+    # standstill cuts, and the channelizer holds the fifth beat through the run. The pause
+    # lets every swap finish, so that the standstill comes before out_ready rises.
+    run.drained()
+    run.idle(2000)
+    run.stall_start(100, 800)
+    run.snapshot(channel)
+    x = run.scene.snapshot(channel)
+    run.beats(channel, x)
+    run.model.bist()
+    for _ in range(5):
+        run.snapshot(channel)
+    run.bist_wait(True, BIST_STANDSTILL_CYCLES)
+    shorts += 1
+    run.ring_read(REG_SHORT_COUNT, shorts)
+
 
 def run_deadlock(run):
     run.start()
@@ -841,6 +945,30 @@ def run_mbist(run):
     run.ring_read(REG_SHORT_COUNT, 2)
     run.mode()
     run.rounds(1)
+
+    # The input stops after one beat, or after seven, and the rest of the snapshot is offered
+    # a swept number of cycles after a BIST start, with three snapshots of other channels
+    # behind it. One offset has its first beat taken in the last cycle before the standstill
+    # lowers in_ready. A snapshot whose eighth beat got in is processed before the March run,
+    # and any other is cut once, its late beats dropped after the run.
+    channel = 9
+    for before in (1, 7):
+        for offset in STANDSTILL_OFFSETS:
+            run.drained()
+            x = run.scene.snapshot(channel)
+            run.beats(channel, x, 0, before)
+            run.idle(400)
+            run.bist_start(aligned=True)
+            run.ready_watch()
+            run.idle(offset)
+            run.beats(channel, x, before, 8, race=True)
+            run.output_maybe(channel, run.model.snapshot(channel, x))
+            run.model.bist()
+            for other in (13, 14, 15):
+                run.snapshot(other)
+            run.bist_wait(True)
+            run.cut_report(offset, 2)
+        run.race_check(before == 1)
 
 
 RUNS = {

@@ -32,10 +32,16 @@ module luxor_snp_tb;
   localparam logic [7:0] OP_RING_BURST = 8'h1D;
   localparam logic [7:0] OP_ALIGN = 8'h1E;
   localparam logic [7:0] OP_FILL = 8'h1F;
+  localparam logic [7:0] OP_READY_WATCH = 8'h20;
+  localparam logic [7:0] OP_STALL_START = 8'h21;
+  localparam logic [7:0] OP_CUT_REPORT = 8'h22;
+  localparam logic [7:0] OP_RACE_CHECK = 8'h23;
+  localparam logic [7:0] OP_TAP_START_IN_RESET = 8'h24;
 
   localparam logic [3:0] KIND_BEAT = 4'h0;
   localparam logic [3:0] KIND_SEGMENT = 4'h1;
   localparam logic [3:0] KIND_OPTION = 4'h2;
+  localparam logic [3:0] KIND_MAYBE = 4'h3;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam int COMMAND_DEPTH = 65536;
@@ -48,6 +54,7 @@ module luxor_snp_tb;
   localparam logic [7:0] REG_BETA = 8'h00;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h06;
   localparam logic [7:0] REG_BIST_CYCLES = 8'h07;
+  localparam logic [7:0] REG_SHORT_COUNT = 8'h08;
   localparam logic [7:0] REG_APPLIED_COUNT = 8'h09;
   localparam logic [7:0] REG_STATUS = 8'h0A;
   localparam logic [31:0] IDCODE_VALUE = 32'h15350001;
@@ -244,6 +251,12 @@ module luxor_snp_tb;
     last_progress = cycle;
   endtask
 
+  // A snapshot that BIST entry may end short leaves whole or not at all. It is taken as cut
+  // when the next output beat has another tag, so the vectors put a snapshot of another channel
+  // behind it.
+  int cut_snapshots = 0;
+  bit last_maybe_cut = 1'b0;
+
   // a wrong snapshot is shown whole before the run fails
   task automatic check_beat();
     logic [95:0] entry;
@@ -253,7 +266,16 @@ module luxor_snp_tb;
       check_option_beat();
       return;
     end
-    if (entry[95:92] != KIND_BEAT)
+    if (entry[95:92] == KIND_MAYBE && entry[91:88] == 4'd0) begin
+      last_maybe_cut = (entry[69:64] != out_channel);
+      if (last_maybe_cut) begin
+        cut_snapshots = cut_snapshots + 1;
+        expected_index = expected_index + 8;
+        check_beat();
+        return;
+      end
+    end
+    if (entry[95:92] != KIND_BEAT && entry[95:92] != KIND_MAYBE)
       fail($sformatf("output beat channel %0d data %016h where the expected stream has none (line %0d)",
                      out_channel, out_data, expected_index));
     snapshot = int'(entry[87:70]);
@@ -320,7 +342,8 @@ module luxor_snp_tb;
   // a core reset loses what is in flight: skip to the segment after the next marker
   always @(negedge rst_n) begin
     if (checking) begin
-      while (expected[expected_index][95:92] == KIND_BEAT || expected[expected_index][95:92] == KIND_OPTION)
+      while (expected[expected_index][95:92] == KIND_BEAT || expected[expected_index][95:92] == KIND_OPTION
+             || expected[expected_index][95:92] == KIND_MAYBE)
         expected_index = expected_index + 1;
       if (expected[expected_index][95:92] != KIND_SEGMENT)
         fail("core reset where the vectors expect none");
@@ -335,6 +358,7 @@ module luxor_snp_tb;
   int out_ready_phase = 0;
   int in_gap_percent = 0;
   bit fill_hold = 1'b0;
+  bit stall_hold = 1'b0;
 
   always @(negedge clk) begin
     if (out_ready_low_cycles != 0) begin
@@ -345,7 +369,7 @@ module luxor_snp_tb;
     end else begin
       out_ready = ($urandom_range(99) >= out_ready_low_percent);
     end
-    if (fill_hold)
+    if (fill_hold || stall_hold)
       out_ready = 1'b0;
   end
 
@@ -370,7 +394,52 @@ module luxor_snp_tb;
   bit admission_check = 1'b0;
   int beat_of_snapshot = 0;
 
-  task automatic send_beat(input logic [5:0] channel, input logic [63:0] data, input logic [1:0] flags);
+  // BIST entry and in_ready. After a standstill lowers in_ready, it must stay low through the
+  // March run, exit and initialization. Under hold a snapshot with seven beats in sees in_ready
+  // low for one cycle at a time, where its eighth beat could have come, until the distributor
+  // has seen that beat. The watch also notes the cycle of the last fall and of the acceptance
+  // of a marked beat, in its own count so that both are taken at one edge.
+  int ready_watch_minimum = 0;
+  bit ready_seen_high = 1'b0;
+  int ready_low_cycles = 0;
+  longint watch_cycle = 0;
+  longint ready_fall_cycle = -1;
+  longint race_accept_cycle = -1;
+  bit race_offer = 1'b0;
+
+  always @(posedge clk) begin
+    watch_cycle = watch_cycle + 1;
+    if (race_offer && in_valid && in_ready && rst_n) begin
+      race_accept_cycle = watch_cycle;
+      race_offer = 1'b0;
+    end
+    if (ready_watch_minimum != 0) begin
+      if (in_ready) begin
+        if (ready_low_cycles > 1 || (ready_low_cycles == 1 && beat_of_snapshot < 7))
+          fail($sformatf("in_ready rose again %0d clk cycles after BIST entry lowered it", ready_low_cycles));
+        ready_seen_high = 1'b1;
+        ready_low_cycles = 0;
+      end else if (ready_seen_high) begin
+        if (ready_low_cycles == 0)
+          ready_fall_cycle = watch_cycle;
+        ready_low_cycles = ready_low_cycles + 1;
+        if (ready_low_cycles >= ready_watch_minimum)
+          ready_watch_minimum = 0;
+      end
+    end
+  end
+
+  task automatic ready_watch(input int minimum);
+    ready_seen_high = 1'b0;
+    ready_low_cycles = 0;
+    ready_fall_cycle = -1;
+    race_accept_cycle = -1;
+    ready_watch_minimum = minimum;
+  endtask
+
+  task automatic send_beat(input logic [5:0] channel, input logic [63:0] data, input logic [2:0] flags);
+    bit race;
+    race = flags[2];
     @(negedge clk);
     while (in_gap_percent != 0 && $urandom_range(99) < in_gap_percent) begin
       in_valid = 1'b0;
@@ -379,6 +448,8 @@ module luxor_snp_tb;
     in_valid = 1'b1;
     in_channel = channel;
     in_data = data;
+    if (race)
+      race_offer = 1'b1;
     do
       @(posedge clk);
     while (!(in_ready && rst_n));
@@ -685,6 +756,37 @@ module luxor_snp_tb;
     tap_shift(1'b0, 1, 64'd1, unused);
   endtask
 
+  // The same start with the Update-DR timed against clk. The scan waits in Pause-DR until the
+  // tck edge that raises the request will come mid-way between two clk edges, so that the
+  // request reaches the core a fixed number of clk cycles after the scan ends.
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  task automatic bist_start_aligned();
+    logic unused;
+    real phase;
+    tap_instruction(IR_MBIST_CONTROL);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    for (int i = 0; ; i++) begin
+      if (i == 100)
+        fail("no tck edge found at the wanted phase of clk");
+      tap_step(1'b0, 1'b0, unused);
+      phase = ($realtime - clk_edge_time + 4.0 * tck_period) / clk_period;
+      phase = phase - $floor(phase);
+      if (phase > 0.4 && phase < 0.6)
+        break;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    last_progress = cycle;
+  endtask
+
   task automatic bist_status(output logic [18:0] status);
     logic [63:0] captured;
     tap_shift(1'b0, 19, 64'd0, captured);
@@ -719,6 +821,87 @@ module luxor_snp_tb;
       if (int'(status[15:0]) > bist_cycles_max)
         bist_cycles_max = int'(status[15:0]);
     end
+  endtask
+
+  // Output held low from before a burst until in_ready has been low for quiet cycles, then a
+  // BIST start, and out_ready low for after cycles more. The input goes on meanwhile.
+  bit stall_pending = 1'b0;
+
+  task automatic stall_start(input int quiet_cycles, input int after);
+    int quiet;
+    stall_hold = 1'b1;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk);
+      quiet = in_ready ? 0 : quiet + 1;
+    end
+    bist_start();
+    repeat (after)
+      @(posedge clk);
+    stall_hold = 1'b0;
+    stall_pending = 1'b0;
+  endtask
+
+  // A trial whose snapshot BIST entry may cut, after its run: SHORT_COUNT counts the cut ones
+  // on top of the short snapshots that the vectors know of, and a cut run takes cut_cycles.
+  int race_hits = 0;
+  int sweep_kept = 0;
+  int sweep_cut = 0;
+
+  task automatic cut_report(input int offset, input logic [15:0] shorts, input logic [15:0] cut_cycles);
+    logic [15:0] value;
+    string taken;
+    string outcome;
+    ring_read(REG_SHORT_COUNT, value);
+    outcome = last_maybe_cut ? "cut" : "kept";
+    if (race_accept_cycle < 0 || ready_fall_cycle < 0 || race_accept_cycle >= ready_fall_cycle)
+      taken = "after the run";
+    else
+      taken = $sformatf("%0d cycles before in_ready fell", ready_fall_cycle - race_accept_cycle);
+    $display("standstill trial, offered %0d clk cycles after the start: first beat taken %s, snapshot %s, SHORT_COUNT %0d, BIST_CYCLES %0d",
+             offset, taken, outcome, value, bist_cycles_last);
+    if (race_accept_cycle >= 0 && ready_fall_cycle - race_accept_cycle == 1)
+      race_hits = race_hits + 1;
+    if (last_maybe_cut)
+      sweep_cut = sweep_cut + 1;
+    else
+      sweep_kept = sweep_kept + 1;
+    if (value != shorts + 16'(cut_snapshots))
+      fail($sformatf("SHORT_COUNT reads %0d, expected %0d", value, shorts + 16'(cut_snapshots)));
+    if (last_maybe_cut && bist_cycles_last != cut_cycles)
+      fail($sformatf("a run that cut the open snapshot took %0d clk cycles, %0d expected", bist_cycles_last, cut_cycles));
+  endtask
+
+  // A TAP start made while rst_n is low, which the core drops. rst_n rises between tck edges,
+  // and MBIST_STATUS is captured at the given tck edge after that.
+  task automatic tap_start_in_reset(input int capture_edge);
+    logic [18:0] status;
+    logic unused;
+    drop_input();
+    @(negedge clk);
+    rst_n = 1'b0;
+    bist_start();
+    tap_instruction(IR_MBIST_STATUS);
+    repeat (10)
+      tap_step(1'b0, 1'b0, unused);
+    #(tck_period / 4.0);
+    rst_n = 1'b1;
+    repeat (capture_edge - 3)
+      tap_step(1'b0, 1'b0, unused);
+    bist_status(status);
+    $display("MBIST_STATUS captured at tck edge %0d after rst_n rose: fail %0d, done %0d, busy %0d, cycles %0d",
+             capture_edge, status[18], status[17], status[16], status[15:0]);
+    if (!status[16] || status[17] || status[18])
+      fail("MBIST_STATUS does not read busy alone right after a start made during the core reset");
+    for (int i = 0; status[16]; i++) begin
+      if (i == 20)
+        fail("MBIST_STATUS stays busy after a start that the core reset dropped");
+      bist_status(status);
+    end
+    $display("MBIST_STATUS then reads fail %0d, done %0d, busy %0d, cycles %0d", status[18], status[17], status[16],
+             status[15:0]);
+    if (status[17] || status[18])
+      fail("MBIST_STATUS reads done or fail after a start that the core reset dropped");
   endtask
 
   // resets
@@ -862,7 +1045,7 @@ module luxor_snp_tb;
         drop_input();
       case (op)
         OP_END: return;
-        OP_BEAT: send_beat(command[69:64], command[63:0], command[73:72]);
+        OP_BEAT: send_beat(command[69:64], command[63:0], command[74:72]);
         OP_IDLE: repeat (int'(command[87:64])) @(posedge clk);
         OP_RING_WRITE: ring_write(command[71:64], command[15:0]);
         OP_RING_READ: begin
@@ -910,7 +1093,12 @@ module luxor_snp_tb;
           if (expected_index < int'(command[87:64]))
             fail($sformatf("output stream at line %0d where line %0d was due", expected_index, command[87:64]));
         end
-        OP_BIST_START: bist_start();
+        OP_BIST_START: begin
+          if (command[64])
+            bist_start_aligned();
+          else
+            bist_start();
+        end
         OP_BIST_WAIT: bist_wait(int'(command[64]), int'(command[15:0]));
         OP_BIST_CYCLES_RING: begin
           ring_read(REG_BIST_CYCLES, value);
@@ -949,6 +1137,25 @@ module luxor_snp_tb;
           repeat (int'(command[79:72]))
             @(posedge clk);
         end
+        OP_READY_WATCH: ready_watch(int'(command[15:0]));
+        OP_STALL_START: begin
+          stall_pending = 1'b1;
+          fork
+            stall_start(int'(command[15:0]), int'(command[31:16]));
+          join_none
+        end
+        OP_CUT_REPORT: cut_report(int'(command[87:64]), command[15:0], command[31:16]);
+        OP_RACE_CHECK: begin
+          if (sweep_kept == 0 || sweep_cut == 0)
+            fail($sformatf("the sweep kept %0d snapshots and cut %0d, so it did not cross the standstill time-out",
+                           sweep_kept, sweep_cut));
+          if (command[64] && race_hits == 0)
+            fail("no trial had its first offered beat taken in the last cycle before in_ready fell");
+          race_hits = 0;
+          sweep_kept = 0;
+          sweep_cut = 0;
+        end
+        OP_TAP_START_IN_RESET: tap_start_in_reset(int'(command[71:64]));
         OP_BYPASS: begin
           tap_instruction(IR_BYPASS);
           tap_shift(1'b0, 8, 64'hA5, captured);
@@ -988,6 +1195,8 @@ module luxor_snp_tb;
       fail($sformatf("output stream stopped at line %0d", expected_index));
     if (fill_pending)
       fail("the order FIFO fill did not finish");
+    if (stall_pending)
+      fail("the output stall around a BIST start did not finish");
     repeat (300)
       @(posedge clk);
     if (window_last > window_first && window_first >= 0) begin
@@ -1005,7 +1214,9 @@ module luxor_snp_tb;
       if (suppression < $itor(suppression_minimum_db))
         fail($sformatf("suppression %0.1f dB is below %0d dB", suppression, suppression_minimum_db));
     end
-    if (bist_cycles_max >= 0)
+    // Sign-off takes the figure from the first run that prints it, which must be the mbist run
+    // and not a run whose BIST starts serve another check.
+    if (bist_cycles_max >= 0 && test_name == "mbist")
       $display("FIGURE mbist_cycles %0d", bist_cycles_max);
   endtask
 
