@@ -970,6 +970,30 @@ def run_mbist(run):
             run.cut_report(offset, 2)
         run.race_check(before == 1)
 
+    # The input stops after one beat of a channel of partition 0, and a snapshot of another
+    # channel follows across the time-out. Its first beat ends the open snapshot short, and
+    # when it arrives under abandon it is cut too. The abort for partition 0 then rides on a
+    # dropped entry, and the snapshots of partition 0 after the run must be framed as sent.
+    shorts = 2
+    for offset in range(523, 529):
+        run.drained()
+        x = run.scene.snapshot(8)
+        run.beats(8, x, 0, 1)
+        run.idle(400)
+        run.bist_start(aligned=True)
+        run.ready_watch()
+        run.idle(offset)
+        y = run.scene.snapshot(13)
+        run.beats(13, y, 0, 8, race=True)
+        run.output_maybe(13, run.model.snapshot(13, y))
+        run.model.bist()
+        for _ in range(2):
+            run.snapshot(8)
+        run.bist_wait(True)
+        shorts += 1
+        run.cut_report(offset, shorts)
+    run.race_check(True)
+
 
 RUNS = {
     "workload": run_workload,
