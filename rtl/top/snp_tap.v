@@ -101,6 +101,7 @@ module snp_tap #(
     reg  [18:0] status;
     reg  [1:0]  status_age;
     wire        start_done;
+    wire        start_send;
 
     snp_held_receiver u_status_receiver (
         .clk         (tck),
@@ -157,7 +158,7 @@ module snp_tap #(
     end
 
     // BIST start
-    wire start_send = (state == UPDATE_DR) & select_control & data_shift[0];
+    assign start_send = (state == UPDATE_DR) & select_control & data_shift[0];
     wire start_idle;
 
     snp_held_sender #(
