@@ -4,6 +4,7 @@
 import argparse
 import cmath
 import copy
+import itertools
 import math
 import os
 import random
@@ -970,29 +971,34 @@ def run_mbist(run):
             run.cut_report(offset, 2)
         run.race_check(before == 1)
 
-    # The input stops after one beat of a channel of partition 0, and a snapshot of another
-    # channel follows across the time-out. Its first beat ends the open snapshot short, and
-    # when it arrives under abandon it is cut too. The abort for partition 0 then rides on a
-    # dropped entry, and the snapshots of partition 0 after the run must be framed as sent.
+    # The input stops after one to three beats of a channel of partition 0, and a snapshot of
+    # another channel follows across the time-out. Its first beat ends the open snapshot short,
+    # and when it arrives under abandon it is cut too. The abort for partition 0 then rides on
+    # a dropped entry, and the snapshots of partition 0 after the run must be framed as sent.
+    # The lengths put that entry in each slot of the distributor's buffer. The other channel is
+    # disabled, so that its residual is its input whether it leaves before or after the run.
+    other = 29
+    run.configure(REG_ENABLE0 + 1, 0xFFFF & ~(1 << (other % 16)))
     shorts = 2
-    for offset in range(523, 529):
+    for before, offset in itertools.product((1, 2, 3), range(524, 528)):
         run.drained()
         x = run.scene.snapshot(8)
-        run.beats(8, x, 0, 1)
+        run.beats(8, x, 0, before)
         run.idle(400)
         run.bist_start(aligned=True)
         run.ready_watch()
         run.idle(offset)
-        y = run.scene.snapshot(13)
-        run.beats(13, y, 0, 8, race=True)
-        run.output_maybe(13, run.model.snapshot(13, y))
+        y = run.scene.snapshot(other)
+        run.beats(other, y, 0, 8, race=True)
+        run.output_maybe(other, run.model.snapshot(other, y))
         run.model.bist()
         for _ in range(2):
             run.snapshot(8)
         run.bist_wait(True)
         shorts += 1
         run.cut_report(offset, shorts)
-    run.race_check(True)
+        if offset == 527:
+            run.race_check(True)
 
 
 RUNS = {
