@@ -1375,11 +1375,51 @@ was made during the first session.
      - n/a
      - 0
      - 635,820
+   * - 80
+     - partition
+     - release 1.1's (a8bd275, flow of aa18cc8), rebuilt in an empty build folder
+     - GDS and views; -0.06 ns after the third ECO round, +0.00 ns final by the flow's count
+     - +0.00
+     - 0
+     - +0.05
+     - n/a
+     - 0
+     - 734,080
+   * - 81
+     - top
+     - BIST entry and TAP status fixes (3815f6e), built inside make signoff run 81
+     - GDS; -0.42 ns after the route stage (overflow 114), -0.27 ns from the second ECO round on
+     - -0.27
+     - -0.30
+     - +0.06
+     - 114
+     - 0
+     - 631,604
+   * - 81
+     - partition, sign-off
+     - run 80 (``make signoff``, clean worktree of 3815f6e)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
+   * - 81
+     - top, sign-off
+     - run 81 (``make signoff``, clean worktree of 3815f6e)
+     - ``signoff run``, setup missed at one endpoint (pending)
+     - -0.057
+     - -0.057
+     - +0.072
+     - n/a
+     - 0
+     - 631,604
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
 (``synthesis_mapping.rst``, runs 11 to 17), clock tree and routing (``clock_and_route.rst``,
 runs 18 to 69), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 71), release 1.0
-(``release_1.0.rst``), release 1.1 (``release_1.1.rst``, run 71) and the causes of three
-margins of run 68 (``margins.rst``).
+(``release_1.0.rst``), release 1.1 (``release_1.1.rst``, run 71), the causes of three margins of run 68
+(``margins.rst``) and the BIST entry and TAP status fixes (``bist_entry.rst``, runs 80 and 81).

@@ -7,106 +7,108 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Release 1.1, top run 67 with partition run 66 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_release_1.1.png)
+![Top run 81 with partition run 80 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run81.png)
 
-**Release 1.1 (tag `v1.1`) is signed off at its targets.** Its release run is `make signoff`
-run 71, in a clean checkout of commit e829d13 (`runs/release_1.1.rst`). It took 78 minutes and
-found both levels up to date (partition run 66, top run 67, unchanged since they were built);
-it ran sign-off at both levels and every own script, and all 19 steps passed:
+**The current design is release 1.1 with the BIST entry and TAP status fixes of review rows I1
+to I3, and its top is not signed off: one register misses setup by 0.057 ns.** The fixes change
+three top-level RTL modules (`runs/bist_entry.rst`). Make signoff run 81, in a clean checkout of
+3815f6e, found partition run 80 up to date, built the top again (top run 81) and ran sign-off
+at both levels and every own script in 3 h 7 min; 16 of its 19 steps pass:
 
 - The partition passes sign-off (SIGNOFF PASS): setup +0.144 ns, hold +0.019 ns, DRC and LVS
-  clean (`runs/signoff_snp_partition_run71.txt`). Under the kit's own cell library, which the
-  flow reads, its setup margin is +0.0006 ns (open items).
-- The top passes sign-off (SIGNOFF PASS): setup +0.243 ns, hold +0.068 ns, with antenna, DRC,
-  LVS, IR, electrical, clocks, crossings, rtl, gate simulation with BIST, faults, coverage,
-  mutants, levels and rebuilt among its checks (`runs/signoff_luxor_snp_run71.txt`). Under the
-  kit's cell library its setup margin is +0.102 ns.
-- The release bars (`signoff run ... --release`) give SIGNOFF PASS at both levels on that
-  build.
-- Own scripts all pass: flat timing in every mode and corner (setup +0.001 ns at the
-  partitions' `sum_a1[17]`, hold +0.032 ns at the fast corner), the flat clock report (skew
-  0.635 ns against 0.7 ns, insertion delay 3.097 ns), the scan flush through all chains, the
-  four-state reset simulation, utilization, supply EM and the trunk checks at both levels, and
-  the floorplan and scan check.
-- `make handoff` on the release run builds every view and report, and its timing model is
-  nowhere more than 1 ps optimistic at any signal port, mode or corner (`make
-  handoff-view-check`).
+  clean (`runs/signoff_snp_partition_run81.txt`). Its RTL, flow and constraints are release
+  1.1's, and every sign-off figure equals release run 71's. Under the kit's own cell library,
+  which the flow reads, its setup margin is +0.0006 ns (open items).
+- The top fails sign-off on setup alone: -0.057 ns in `func` and `mbist` at the slow corner, at
+  one endpoint of the Gram-Schmidt CMAC (`b_imag[14]` to `qq_high[22]`), listed in
+  `signoff/pending`. Hold is met by +0.072 ns, and every other check passes, DRC, LVS,
+  antenna, IR, electrical, clocks, crossings, rtl, gate simulation with BIST, faults,
+  coverage, mutants, levels and rebuilt among them (`runs/signoff_luxor_snp_run81.txt`). The
+  register has 0.87 ns of hold slack, and a clock delay in front of it, by a scripted ECO
+  stage on the routed top, is the fix in view.
+- Own scripts: the scan flush through all chains, the four-state reset simulation,
+  utilization, supply EM (top Metal1 49.1%), the flat clock report (skew 0.544 ns, insertion
+  delay 3.063 ns) and the floorplan and scan check pass. Flat timing fails setup at the slow
+  corner in `func` and `mbist` (-0.269 ns on the same path, under the kit's library) and passes
+  elsewhere, and the top's trunk check fails on a 3.14 um single-width jog of
+  `clk_trunk_west_net`. Both stand in `signoff/pending`.
 
-A rebuild of both levels from an empty build folder (make signoff run 70, commit 0d30842,
-whose flow, RTL and constraints are the release's) passed all 19 steps in 4 h 13 min. Every
-database of both levels came out bit for bit equal to partition run 66 and top run 67, and the
-sign-off and own-script figures equal the release run's.
-Release 1.0 (tag `v1.0`, partition run 53, top run 54, `runs/release_1.0.rst`) was not
-signed off. `signoff/pending` is empty. The margins that the records leave thin are explained
-in `runs/margins.rst` and listed under the open items below.
+**Release 1.1 (tag `v1.1`, commit e829d13) is signed off at its targets** with the faults of
+rows I1 to I3 (release run 71, `runs/release_1.1.rst`): SIGNOFF PASS at both levels and in the
+release bars, every own script passing, and the hand-off views and reports that the Hand-off
+section describes. Release 1.0 (tag `v1.0`, partition run 53, top run 54,
+`runs/release_1.0.rst`) was not signed off. The margins that the records leave thin are
+explained in `runs/margins.rst` and listed under the open items below.
 
 **RTL freeze:** the RTL is frozen at commit 9cd46bb. From there on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`. Three such changes followed:
+from a report, a review or a failing test, recorded in `runs/`. Four such changes followed:
 the core configuration's apply enable takes the distributor's drained state (top run 51's
 setup path), the P write-back shift amount of the partition's sequencer is registered in four
 copies (partition run 53's setup path), and the inverse square root counts leading zeros by a
-tree (the top's worst path from run 53 on); see `runs/clock_and_route.rst`.
+tree (the top's worst path from run 53 on), all in `runs/clock_and_route.rst`; and the BIST
+entry and TAP status fixes of review rows I1 to I3 (failing port-level tests of release 1.1,
+`runs/bist_entry.rst`).
 
 ## Targets and measured results
 
-Figures come from the release run, `make signoff` run 71 (commit e829d13, partition run 66, top run 67), unless another run is named; `runs/runs.rst` has every run. The levels were built by the flow of commit aa18cc8, whose level inputs are the release's.
+Figures come from `make signoff` run 81 (commit 3815f6e, partition run 80, top run 81), unless another run is named; `runs/runs.rst` has every run. Partition run 80 was built by the flow of release 1.1 (a8bd275), whose partition inputs are the current ones.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns; run 64 read +0.226 ns and +0.023 ns, release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 66 (237258b, flow of aa18cc8), step `snp_partition-signoff` of release run 71 (e829d13) |
-| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round (run 62), +0.001 ns after the useful-skew stage (14 registers 0.1 ns later), TNS 0, hold +0.052 ns | met | flow run 66, 237258b, flow of aa18cc8 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.243 ns, hold +0.068 ns, met in every mode and corner. Flow of run 67, at the sign-off's slow capacitance: -0.31 ns after the route stage, +0.01 and -0.21 ns after the two ECO rounds, +0.02 ns after the sizing stage, +0.10 ns final (TNS 0), hold +0.03 ns | met | `signoff run`, top run 67 (f25acce, flow of aa18cc8), step `luxor_snp-signoff` of release run 71 (e829d13) |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of release run 71 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of release run 71 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, release run 71 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns, as in release run 71; release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 80 (a8bd275), step `snp_partition-signoff` of run 81 (3815f6e) |
+| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round, +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow run 80, a8bd275 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.057 ns at one endpoint (`qq_high[22]` of the Gram-Schmidt CMAC, func and mbist), hold +0.072 ns. Flow of run 81, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds, -0.27 ns after the sizing stage and final (TNS -0.30 ns), hold +0.06 ns. Release 1.1's top (run 67) met it by +0.243 ns | missed by 0.057 ns (pending) | `signoff run`, top run 81, step `luxor_snp-signoff` of run 81 (3815f6e) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 81 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 81 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 81 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, release run 71 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, release run 71 (e829d13) |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.8% | met | `scripts/utilization.py`, release run 71 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, release run 71 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 81 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, run 81 (3815f6e) |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 81 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 81 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, release run 71 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, release run 71 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,081 after synthesis (the planned size, review row C1); 26,208 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, release run 71 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.097 ns at most; skew 0.635 ns with the derates and the shared path credited (0.368 ns at one derate), between the top's Gram-Schmidt CMAC (`rq_low[0]`, 3.097 ns) and partition 3's basis read register (`sequencer_basis0_data[37]`, 2.405 ns). Run 60 read 1.082 ns and run 64 0.602 ns; the fixes are in `runs/clock_and_route.rst` | met | `make signoff` step clock-report, release run 71 |
-| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.572%, as sign-off reads them (worst net) | met | sign-off ir, release run 71 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 67.1% (a 0.44 um `VDD` rail at x 2,424 um, y 1,134 um; 53.9% in run 64), top straps TopMetal2 58.0%, TopMetal1 47.0%; a standard cell's own pin metal is listed, not judged (the top's worst 59.4%). Every trunk net at both levels is routed at double width and spacing, with single-width tapers at pins of 2.72 um at most (the check allows 3 um); the trunks' currents are within 37% of their bound | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, release run 71 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition and top: setup and hold met at sign-off, DRC, LVS and antenna pass. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (`sum_a1[17]` in each partition), hold +0.032 ns at fast, met in every mode and corner. Run 64 read -0.203 ns | met | `make signoff` step flat-timing, release run 71 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run` and `make handoff-bist`, release run 71 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, release run 71 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 81 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 81 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 81 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.063 ns at most (partition 0's `first_high2[24]`); skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate). Release run 71 read 0.635 ns and 3.097 ns | met | `make signoff` step clock-report, run 81 |
+| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.588% (`VDD`, 0.354% on `VSS`), as sign-off reads them | met | sign-off ir, run 81 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 49.1% (release run 71: 67.1%, review row H5), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of the partition is routed at double width and spacing; at the top `clk_trunk_west_net` has one 3.14 um Metal2 jog at single width at its buffer's output pin, over the 3 um taper the trunk check allows | EM met; top trunk missed (pending) | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 81 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold met at sign-off; top: hold met, setup missed by 0.057 ns at one endpoint; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup -0.269 ns at slow in func and mbist (the top's `qq_high[22]`, under the kit's library), met in shift and at fast; hold +0.055 ns at fast. Release run 71 read +0.001 ns and +0.032 ns | missed (pending) | `make signoff` steps luxor_snp-signoff and flat-timing, run 81 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and, for release 1.1, in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`, not run on run 81) | met | `signoff run` and `make handoff-bist`, run 81; `make handoff-bist`, release run 71 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 81 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of release run 71 (`build/checks71`). The four-state reset
+chains of the top's final netlist, as steps of run 81 (`build/checks81`). The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
 
 - The sign-off times the standard cells with the flow platform's copy of the cell Liberty
   (revision 0.1.3), whose pin capacitance ranges are collapsed, while the flow, the
-  partition's views and flat timing read the kit's file (0.1.4). That alone makes the
-  sign-off read the partition at +0.144 ns and the top at +0.243 ns, where the kit's library
-  gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with the
-  kit's figures. Flat timing, a step of `make signoff`, reads the kit's library and passes
-  every mode and corner, so it stands in for the sign-off's timing reading under that library.
+  partition's views and flat timing read the kit's file (0.1.4). That alone made the
+  sign-off read the partition at +0.144 ns and release 1.1's top at +0.243 ns, where the kit's
+  library gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with
+  the kit's figures. Flat timing, a step of `make signoff`, reads the kit's library, so it
+  stands in for the sign-off's timing reading under that library; in run 81 it fails at the
+  top's CMAC path (next item).
   Under 0.1.4 the partition's own port budget misses hold by 0.011 ns at `bist_enable` in
   `shift` at the fast corner, which flat timing, with the real driver, meets.
-- Thin margins. Flat setup passes by 0.001 ns at the partitions' `sum_a1[17]`, which the
-  partition's sign-off reads at +0.168 ns; the gap is the library above, not the top's clock
-  (`runs/margins.rst`). The partition's last stages each route every net again, which moved
-  its late paths by up to 0.1 ns between the useful-skew stage's choice and its route.
-- The top's Metal1 rail is at 67.1% of the 70% EM bound (53.9% in run 64). Two
-  `sg13g2_buf_16` of the main clock tree sit back to back across one rail 6.8 um from its via
-  stack, as the tree's legalization left them after a changed global placement; a pair at a
-  stack's edge would reach about 84%. The fix, keeping strong clock buffers in adjacent rows
-  off one rail, is a flow change that needs its own top build and sign-off (review row H5).
+- Setup at the top is missed by 0.057 ns at sign-off and by 0.269 ns in flat timing, at one
+  Gram-Schmidt CMAC register (`qq_high[22]`), clocked 0.42 ns before its launch register in
+  run 81 (`runs/bist_entry.rst`). The sizer makes no progress on it; a clock delay in front of
+  the register, which has 0.87 ns of hold slack, is the planned ECO. In release run 71 flat
+  setup passed by 0.001 ns at the partitions' `sum_a1[17]`, a gap that is the library above
+  (`runs/margins.rst`).
+- The top's trunk check fails on `clk_trunk_west_net` (a 3.14 um single-width jog at its
+  buffer's output pin, as in run 64). The top's Metal1 rail of review row H5 reads 49.1% in run
+  81, but the flow change that the row asks for is not made, so a placement can bring the
+  67.1% of release run 71 back.
 - Three mutant survivors are neither killed nor argued equivalent: the TAP status receiver,
   the arbiter's `take` (it only reorders swaps) and the P exponent floor (no run reaches it).
   The partition's bench kills four more, but a release counts only the design's own bench
-  (`runs/bench.rst`). Looking at the first showed that after a BIST start dropped by a core
-  reset the TAP reports busy 0 for about four `tck` cycles where the specification promises
-  busy; no stale result showed in the traced case, and the RTL is unchanged.
+  (`runs/bench.rst`).
 - The timing model is checked at the boundary's loads and slews only, against the top's
   netlist with the partitions' timing views, and its worst port reads 0.1 ps above the netlist, within the check's 1 ps.
 - BIST diagnosis stops at a group of three macros (a partition) or two (the working
@@ -127,7 +129,7 @@ Open items and weaknesses:
   segmentation fault in the router's callback when cells were sized outside its incremental
   window (run 63), and the one in `dbInst::destroy` above (run 67). Routing only the nets that
   changed, with the others' wires kept, gave 408,000 router violations (experiment p66s).
-- Review rows F9 (96 shared partition nets span the working memory stack), C8, H5 and H6 of
+- Review rows F9 (96 shared partition nets span the working memory stack), C8 and H5 of
   `doc/design_review.rst` are open.
 - The flow's `final.gds` of the top joins same-named cells of the partition and the top; the
   hand-off GDS (`make handoff`) is streamed again without that fault, and neither has been
@@ -151,7 +153,11 @@ are committed in `views/` and compared with each new build by the top's sign-off
 the netlists and the SPEF are built, not committed. The reports that go with them are in
 `runs/handoff_*.txt`, all from the release run's sign-off folders (`make handoff` and `make
 handoff-view-check` on `build/signoff71`): supply EM, IR drop, insertion delay, the BIST
-results and the check of every timing model against the netlist.
+results and the check of every timing model against the netlist. They describe release 1.1.
+`make handoff` has not been run on make signoff run 81, so no view of the fixed top has been
+built or checked. In `runs/handoff_supply_em.txt` each tap's share of the EM bound is still
+taken over the tap's 10.5 um depth, where `scripts/em_check.py` now takes it over the 24 um side
+that a chip feed crosses (integration notes, supply taps).
 
 ## What is in the repository
 
