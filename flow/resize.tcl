@@ -101,6 +101,66 @@ dict for {name entry} [far_buffers 0.05 40.0] {
 }
 puts "resize: [dict size $moved] buffers moved"
 
+# Registers that a logic gate drives from far away move beside it. In top
+# run 81 the last failing path of the Gram-Schmidt CMAC ended in an
+# sg13g2_xnor2_1 that drove the register qq_high[22] alone over 119 um
+# (30 fF): 0.369 ns in the gate and 0.418 ns of slew at the D pin, which
+# took the register's setup time to 0.451 ns, and sizing had nothing left
+# to give (-0.265 ns by the flow's count, -0.269 ns in flat timing). The
+# next miss, qr_high[24], ended in an sg13g2_nand2_2 352 um from its
+# register. Beside its driver the register's output drives the wire, and
+# the paths from these registers had 4.2 to 5.2 ns to spare. A register
+# moves when a logic gate (no buffer, no register) drives its D input
+# alone on a path with less than 0.05 ns of slack, at least 40 um from it.
+proc far_registers {margin distance} {
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        set endpoint [get_property $path_end endpoint]
+        set register [get_cells -of_objects $endpoint]
+        if {[get_property $endpoint lib_pin_name] ne "D"
+            || ![string match sg13g2_*df* [get_property $register ref_name]]} {
+            continue
+        }
+        set net [get_nets -of_objects $endpoint]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+            continue
+        }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        set driver_master [get_property $driver_cell ref_name]
+        if {![string match sg13g2_* $driver_master] || [string match sg13g2_buf_* $driver_master]
+            || [string match sg13g2_*df* $driver_master] || [string match clk* [get_full_name $driver_cell]]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x0 y0
+        lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] - x1 y1
+        set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        if {$length >= $distance} {
+            # Database names: the timing names escape the brackets of a bus bit
+            dict set found [[sta::sta_to_db_inst $register] getName] \
+                [list [[sta::sta_to_db_inst $driver_cell] getName] $length \
+                [get_property $path_end slack]]
+        }
+    }
+    return $found
+}
+dict for {name entry} [far_registers 0.05 40.0] {
+    lassign $entry driver_name length slack
+    set inst [$block findInst $name]
+    set driver [$block findInst $driver_name]
+    lassign [$driver getLocation] x y
+    $inst setOrient [$driver getOrient]
+    $inst setLocation $x $y
+    dict set moved $name 1
+    puts [format "resize: register %s (%.3f ns) moved beside its driver %s, %.1f um away" \
+        $name $slack $driver_name $length]
+}
+puts "resize: [dict size $moved] cells moved in all"
+
 # Only resized and moved cells move in legalization
 set locked {}
 set resized 0
