@@ -1001,6 +1001,32 @@ def run_mbist(run):
             run.race_check(True)
 
 
+# The standstill cut of a stalled input with three snapshot buffers a partition, the largest
+# depth allowed, for the order-fifo build (make order-fifo): out_ready is held low from the
+# start and the channelizer offers seven snapshots of one disabled channel back to back.
+# The block takes the first three and four beats of the fourth, which the standstill cuts;
+# the channelizer holds the fifth beat through the run, and the three snapshots after the
+# cut one leave as sent.
+def run_cut_depth3(run):
+    run.start()
+    run.configure(REG_INTERVAL, 16)
+    run.rounds(1)
+    channel = 21
+    run.configure(REG_ENABLE0 + 1, 0xFFFF & ~(1 << (channel % 16)))
+    run.drained()
+    run.idle(2000)
+    run.stall_start(100, 800)
+    for _ in range(3):
+        run.snapshot(channel)
+    x = run.scene.snapshot(channel)
+    run.beats(channel, x)
+    run.model.bist()
+    for _ in range(3):
+        run.snapshot(channel)
+    run.bist_wait(True, BIST_STANDSTILL_CYCLES)
+    run.ring_read(REG_SHORT_COUNT, 1)
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -1014,6 +1040,7 @@ RUNS = {
     "deadlock": run_deadlock,
     "quiet_strong": run_quiet_strong,
     "mbist": run_mbist,
+    "cut_depth3": run_cut_depth3,
 }
 
 

@@ -250,7 +250,7 @@ next snapshot after the FIFO is full. A round of 64 snapshots follows, checked i
 usual. ``+snapshot_depth=N`` tells the bench the build's depth (1 by default). ``make
 order-fifo`` (``scripts/order_fifo.sh``) builds the same bench with a copy of the partition whose
 ``SNAPSHOT_DEPTH`` default is 3, since Verilator takes no deep ``defparam``, and runs
-``backpressure`` on it.
+``backpressure`` on it, then ``cut_depth3`` (section BIST entry and TAP status).
 
 .. list-table:: ``backpressure`` before (commit 193a538) and after (commit da32cac)
    :header-rows: 1
@@ -595,12 +595,24 @@ gained tails that fail on release 1.1 and pass on the fixed RTL. Each tail is ge
        at the third and at the fourth ``tck`` edge after ``rst_n`` rises. It must read busy
        with done and fail clear, and later busy 0 and done 0.
      - busy 0, done 1, cycles 4,119 at the third edge
+   * - ``cut_depth3`` (``make order-fifo`` only)
+     - The ``out_ready``-low cut of ``short`` with three snapshot buffers a partition: seven
+       snapshots of the disabled channel 21 back to back, of which the block takes three and
+       four beats of the fourth, which the standstill cuts; the three snapshots after the cut
+       one must come out as sent, and ``SHORT_COUNT`` must read 1.
+     - the first snapshot after the cut one misframed (``8 output beats differ``)
 
 With the fixed RTL the one-beat sweep keeps the snapshot up to offset 524 and cuts it from 525
 (taken two cycles before ``in_ready`` fell) and 526 (one cycle before, the race). Every cut run
 takes 4,630 cycles and raises ``SHORT_COUNT`` by one. The seven-beat sweep has its eighth
 beat taken at 525, and that snapshot is processed before the March run. The ``mbist`` run
 now simulates 326,149 ``clk`` cycles in 4.5 s, and the bench step took 32 s with eight jobs.
+
+``cut_depth3`` is a run of its own, since its vectors expect three buffers a partition: on
+the one-buffer RTL the block cuts the second snapshot, not the fourth. ``make order-fifo``
+runs it after ``backpressure`` on the same build; it checks 560 output beats in 12,723
+``clk`` cycles. Its release 1.1 figure comes from the same script on a copy of the tree with
+release 1.1's RTL.
 
 The new distributor logic changed the mutant draw at the top. Its first function check on the
 fixed RTL (``signoff run --only lock,design,bench,coverage,mutants``) caught 25 of 30, with a

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Order FIFO at its full depth: the top bench with three snapshot buffers a partition
+# Order FIFO at its full depth, and the standstill cut of a stalled input: the top bench
+# with three snapshot buffers a partition
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -46,16 +47,26 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     exit 1
 fi
 
-for test in backpressure; do
+# backpressure fills the order FIFO; cut_depth3 is the standstill cut of a stalled input,
+# whose vectors expect three snapshot buffers a partition
+if [ "$DEPTH" != 3 ]; then
+    echo "FAIL order-fifo: the cut_depth3 vectors expect SNAPSHOT_DEPTH 3, not $DEPTH"
+    exit 1
+fi
+for test in backpressure cut_depth3; do
     log="$OUT"/$test.log
     timeout 120 "$OUT"/obj/bench +test=$test +snapshot_depth="$DEPTH" +period_ns=7.142 > "$log" 2>&1
     status=$?
-    grep -E "^(order FIFO filled|FIGURE|BENCH)" "$log"
+    grep -E "^(order FIFO filled|FIGURE|BENCH|memory BIST)" "$log"
     if [ $status -ne 0 ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log" \
-            || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] \
-            || ! grep -q "^order FIFO filled: $((4 * DEPTH + 1)) snapshots in flight" "$log"; then
+            || [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
         echo "FAIL order-fifo: $test with SNAPSHOT_DEPTH $DEPTH (see $log)"
         exit 1
     fi
+    if [ $test = backpressure ] \
+            && ! grep -q "^order FIFO filled: $((4 * DEPTH + 1)) snapshots in flight" "$log"; then
+        echo "FAIL order-fifo: $test with SNAPSHOT_DEPTH $DEPTH did not fill the order FIFO (see $log)"
+        exit 1
+    fi
 done
-echo "PASS order-fifo: SNAPSHOT_DEPTH $DEPTH, $((4 * DEPTH + 1)) order FIFO entries"
+echo "PASS order-fifo: SNAPSHOT_DEPTH $DEPTH, $((4 * DEPTH + 1)) order FIFO entries, standstill cut of a stalled input"

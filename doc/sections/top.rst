@@ -215,7 +215,9 @@ more snapshot comes in. Once ``in_ready`` has been low for 400 cycles, the bench
 exactly 4 x ``SNAPSHOT_DEPTH`` + 1 snapshots have completed at the input while no residual
 has left whole, and it holds the snapshots in flight to that number for the rest of the run.
 Every residual is then checked in order against the model. ``make order-fifo`` runs the same
-test with the partitions built with three buffers, where the FIFO reaches 13 entries.
+test with the partitions built with three buffers, where the FIFO reaches 13 entries, and
+then a standstill cut of a stalled input at that depth, in which the block takes three
+snapshots and four beats of the fourth before the cut.
 
 .. list-table:: ``snp_merge`` ports (besides ``clk`` and ``rst_n``)
    :header-rows: 1

@@ -140,7 +140,8 @@ Open items and weaknesses:
   condition for a stage that the report does not name. At stage 12 or above it can never show,
   and at a stage of 4 to 11 only partitions with more than one snapshot buffer reach it. `make
   order-fifo` runs the bench with three buffers a partition, fills the FIFO to its 13 entries
-  and catches that mutant at stage 8 in a scratch copy. Sign-off's bench runs the RTL's one
+  and catches that mutant at stage 8 in a scratch copy; it also runs the standstill cut of a
+  stalled input at that depth (`cut_depth3`). Sign-off's bench runs the RTL's one
   buffer, where the FIFO fills to 5 (bench record, Order FIFO depth).
 
 ## Hand-off views
