@@ -42,8 +42,12 @@ report_worst_slack -min
 # ns of slew and 0.41 ns on the first) and the strong buffer only the
 # register. Beside its driver the buffer drives the wire. A buffer moves
 # when it is the only load of a weaker logic gate on a path with less than
-# 0.05 ns of slack, at least 40 um from it (a repeater of a long wire
-# driven by another buffer stays).
+# the move margin of slack, at least 40 um from it (a repeater of a long
+# wire driven by another buffer stays). The margin is 0.1 ns: in top run 82
+# the routes after this stage took qr_high[18] from +0.06 to +0.004 ns, a
+# path whose buffer sat 115 um from its sg13g2_xnor2_1 and had not moved at
+# a margin of 0.05 ns.
+set move_margin 0.10
 proc drive_strength {master} {
     if {![regexp {_([0-9]+)$} $master -> strength]} {
         return 0
@@ -89,7 +93,7 @@ proc far_buffers {margin distance} {
     return $found
 }
 set moved [dict create]
-dict for {name entry} [far_buffers 0.05 40.0] {
+dict for {name entry} [far_buffers $move_margin 40.0] {
     lassign $entry driver_name length
     set inst [$block findInst $name]
     set driver [$block findInst $driver_name]
@@ -111,7 +115,8 @@ puts "resize: [dict size $moved] buffers moved"
 # register. Beside its driver the register's output drives the wire, and
 # the paths from these registers had 4.2 to 5.2 ns to spare. A register
 # moves when a logic gate (no buffer, no register) drives its D input
-# alone on a path with less than 0.05 ns of slack, at least 40 um from it.
+# alone on a path with less than the move margin of slack, at least 40 um
+# from it.
 proc far_registers {margin distance} {
     set found [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -148,7 +153,7 @@ proc far_registers {margin distance} {
     }
     return $found
 }
-dict for {name entry} [far_registers 0.05 40.0] {
+dict for {name entry} [far_registers $move_margin 40.0] {
     lassign $entry driver_name length slack
     set inst [$block findInst $name]
     set driver [$block findInst $driver_name]
