@@ -51,15 +51,23 @@ luxor_snp_ARRAYS := -nowiden
 # -0.11 ns (flow/skew.tcl). The top does not take that stage: its first
 # use, after the sizing stage of top run 67, crashed OpenROAD in
 # dbInst::destroy when it took a buffer out again, and that run's sizing
-# stage had already met setup (+0.02 ns by the flow's count).
+# stage had already met setup (+0.02 ns by the flow's count). The top's
+# sizing stage also moves registers and buffers beside the logic gates that
+# drive them from far away (top runs 82 and 83). After its antenna stage
+# the top widens single-width pieces of its clock trunks that the router
+# left longer than the trunk check's 3 um taper (flow/trunk_taper.tcl; top
+# runs 63, 64 and 81 to 83 reached clk_trunk_west's output pin through 3.14
+# um of single-width Metal2).
 luxor_snp_ROUTE_END_ITER := 20
 luxor_snp_RESIZE_SOURCE := 7_eco2
 luxor_snp_SKEW_SOURCE :=
 luxor_snp_ANTENNA_SOURCE := 7_resize
-luxor_snp_FINAL_SOURCE := 7_antenna
+luxor_snp_TAPER_SOURCE := 7_antenna
+luxor_snp_FINAL_SOURCE := 7_taper
 snp_partition_ROUTE_END_ITER :=
 snp_partition_SKEW_SOURCE := 7_eco3
 snp_partition_ANTENNA_SOURCE := 7_skew
+snp_partition_TAPER_SOURCE :=
 snp_partition_FINAL_SOURCE := 7_skew
 luxor_snp_VIEWS = $(BLOCKS)/snp_partition/views/snp_partition.lef \
 	$(BLOCKS)/snp_partition/views/snp_partition.slow.lib \
@@ -194,6 +202,13 @@ $(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup
 $(BUILD)/$(1)/7_antenna.odb: $(BUILD)/$(1)/7_antenna.sum
 	ANTENNA_SOURCE=$($(1)_ANTENNA_SOURCE) $$(call openroad,$(1),flow/antenna.tcl,7_antenna)
 
+# Single-width pieces of the clock trunks over the taper widened to the
+# trunk rule, with no new route
+$(BUILD)/$(1)/7_taper.sum: $(BUILD)/$(1)/$($(1)_TAPER_SOURCE).odb flow/setup.tcl flow/trunk_taper.tcl FORCE
+	$$(call checksum,$(call settings,$(1)) $($(1)_TAPER_SOURCE))
+$(BUILD)/$(1)/7_taper.odb: $(BUILD)/$(1)/7_taper.sum
+	TAPER_SOURCE=$($(1)_TAPER_SOURCE) $$(call openroad,$(1),flow/trunk_taper.tcl,7_taper)
+
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$($(1)_FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)) $($(1)_FINAL_SOURCE))
@@ -205,7 +220,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_GDS)
 		-rd lefs="$$(call lef_files,$(1))" -rd cells="$$(call gds_files,$(1))" \
 		2>&1 | tee $(BUILD)/$(1)/final.gds.log; test $$$${PIPESTATUS[0]} -eq 0
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-resize $(1)-skew $(1)-antenna $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-resize $(1)-skew $(1)-antenna $(1)-taper $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
@@ -214,6 +229,7 @@ $(1)-eco3: $(BUILD)/$(1)/7_eco3.odb
 $(1)-resize: $(BUILD)/$(1)/7_resize.odb
 $(1)-skew: $(BUILD)/$(1)/7_skew.odb
 $(1)-antenna: $(BUILD)/$(1)/7_antenna.odb
+$(1)-taper: $(BUILD)/$(1)/7_taper.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
