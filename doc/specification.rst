@@ -463,7 +463,17 @@ filler cells. ``clk_trunk_root``, which the tree builder moves to its tree's sin
 keep-out. The region trees' feed ends some 500 um from its buffer on the first buffer of each
 region's chain, which the first ECO round makes an ``sg13g2_buf_16``: its input gate is 6.8
 times that of the chain's ``sg13g2_buf_2``, so the feed needs no antenna diode, whose pin the
-router would reach at single width.
+router would reach at single width. The router still draws a trunk net at the default width
+within about two Metal2 tracks of a cell's outline where it reaches a pin, so a branch that
+leaves a buffer's output from a low access point across the cell can run at single width for
+more than the 3 um taper that the trunk check allows. After the top's antenna stage a taper
+stage widens each such piece to the trunk rule, where no other shape lies within the rule's
+spacing of it, and routes nothing again.
+
+At the top a sizing stage follows the second ECO round: sizing alone against the extracted
+routes, then each buffer or register that a weaker logic gate drives alone from 40 um or
+more away, on a path with less than 0.1 ns of setup slack, moves beside that gate, and every
+net is routed again. The moved cell drives the wire in the gate's place.
 
 A useful-skew stage follows the partition's third ECO round. A register with less than
 0.1 ns of setup slack, whose hold and removal checks and the paths that it starts keep at

@@ -128,3 +128,90 @@ Not run in this round: ``make handoff`` and ``make handoff-view-check`` (the han
 and reports in ``runs/handoff_*.txt`` are release 1.1's, from run 71, and do not describe the
 fixed top), the release bars, and the sign-off's ``record`` comparison against the locked
 record.
+
+Top runs 82 to 84
+=================
+
+The clock delay planned above would not have served. Read again on run 81's sizing stage,
+``qq_high[22]`` has 0.215 ns of hold slack at its scan input (the 0.87 ns above is its D input
+alone), and it is clocked at 2.94 ns against a latest register latency of 3.05 ns, so a delay
+of more than about 0.15 ns would also have taken the flat clock skew (0.544 ns) past its
+0.7 ns limit. The path shows the cause. Its last gate, an ``sg13g2_xnor2_1``, a cell with no
+stronger size in the library, drove the register alone over 119 um of wire (30 fF): 0.369 ns in
+the gate, 0.418 ns of slew at the D pin, and so a setup time of 0.451 ns. ``qr_high[24]`` ended
+the same way, in an ``sg13g2_nand2_2`` 352 um from its register. The paths that start at the
+two registers had 4.2 to 5.2 ns to spare, so each register can take the wire on its output.
+The sizing stage (``flow/resize.tcl``) now moves such a register beside its driver: a logic
+gate, neither buffer nor register, that drives the D input alone on a path under the move
+margin, from at least 40 um away. The buffer moves of the same stage share that margin.
+
+Each of these runs started from a copy of run 81's build folder, whose stages through the
+second ECO round had the same inputs, so the flow took up at the sizing stage (8 threads,
+partition run 80's views):
+
+* Top run 82 (b1aec5b, move margin 0.05 ns): the sizing stage moved run 81's five buffers and
+  the two registers and sized 14 cells. After its route the flow read +0.03 ns (TNS 0), and
+  +0.00 ns after the antenna stage, at ``qr_high[18]`` (+0.004 ns): a path whose buffer sat
+  115 um from the ``sg13g2_xnor2_1`` that drives it and had more than the 0.05 ns margin when
+  the stage looked, so it was not moved. Its sign-off (``build/signoff82``, 07b482d) passed every
+  check but one, setup +0.222 ns at ``qr_high[18]``, hold +0.075 ns, DRC and LVS clean; the
+  slack check failed because ``signoff/pending`` still held run 81's two setup rows, under
+  which nothing failed any more. The own scripts were not run on it.
+* Top run 83 (66271eb, move margin 0.1 ns): six buffers (``qr_high[18]``'s among them) and
+  the two registers moved, 14 cells sized; +0.05 ns after the stage's route, +0.07 ns final
+  (TNS 0, hold +0.06 ns). Its ``clk_trunk_west_net`` kept the 3.14 um single-width piece.
+* Top run 84 (9032f43): run 83's database through the antenna stage, then the new trunk taper
+  stage (``flow/trunk_taper.tcl``) and final. The router draws a net with a non-default rule
+  at the default width within about two Metal2 tracks of the outline of a cell whose pin it
+  reaches: the piece ran from a Via1 1.68 um above ``clk_trunk_west``'s bottom edge to 0.84 um
+  above its top edge, 3.14 um with its end extensions (run 63's 2.72 um piece, on the branch
+  that left southward, fits the same rule). The stage widened it to the rule's 0.4 um; the
+  nearest other Metal2 lies 0.66 um from the widened piece, against the rule's 0.42 um
+  spacing. The stage refuses a piece with another shape within the spacing (seen on run 83's
+  database with the spacing taken 0.3 um larger) and checks that the rewritten wire differs
+  from the old one in that piece alone.
+
+The top's sign-off on run 84 (``build/signoff84``, 6 threads, steps ``luxor_snp-abstract`` and
+``luxor_snp-signoff`` with ``SIGNOFF_BUILT=1``, the partition's sign-off run being run 81's)
+passes, 32 checks in 1 h 12 min (``runs/signoff_luxor_snp_run84.txt``): setup +0.247 ns at
+``u_merge.out_data[9]`` (from the ``out_ready`` port), hold +0.077 ns at the working memory's
+data inputs, DRC and LVS clean. The CMAC's worst register is ``qq_high[22]`` at +0.285 ns.
+``make signoff-checks`` on run 84 (``build/checks84``) then passed all 13 steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 81
+     - Run 84
+   * - Top setup, sign-off (ns)
+     - -0.057 (one endpoint)
+     - +0.247
+   * - Top hold, sign-off (ns)
+     - +0.072
+     - +0.077
+   * - Top setup by the flow's count, final (ns)
+     - -0.27 (TNS -0.30)
+     - +0.07 (TNS 0)
+   * - Flat timing, setup at slow (ns)
+     - -0.269 (``qq_high[22]``)
+     - +0.001 (partitions' ``sum_a1[17]``, as in release run 71)
+   * - Flat timing, hold at fast (ns)
+     - +0.055
+     - +0.056
+   * - Flat clock skew and insertion delay (ns)
+     - 0.544, 3.063
+     - 0.544, 3.067
+   * - Top Metal1 EM (share of the bound)
+     - 49.1%
+     - 48.6%
+   * - Longest single-width piece of a top trunk net (um)
+     - 3.14 (trunk check fails)
+     - 3 at most (trunk check passes)
+   * - Top cell area (um2)
+     - 631,604
+     - 631,604
+
+The signoff/pending rows of run 81 are gone. Run 82's sign-off showed that a pending row
+under which nothing fails any more fails the slack check, so the rows were taken out of the
+run-84 worktree before its sign-off started, as committed after 9032f43.

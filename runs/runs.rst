@@ -1415,6 +1415,56 @@ was made during the first session.
      - n/a
      - 0
      - 631,604
+   * - 82
+     - top
+     - as run 81, register moves in the sizing stage (b1aec5b); run 81's stages through the second ECO round
+     - GDS; +0.03 ns after the sizing stage, +0.00 ns final
+     - +0.00
+     - 0
+     - +0.06
+     - 114
+     - 0
+     - 631,576
+   * - 82
+     - top, sign-off
+     - run 82 (worktree of 07b482d, step ``luxor_snp-signoff`` alone)
+     - ``signoff run``: every check passes; slack fails on run 81's two pending rows, which nothing failed under
+     - +0.222
+     - 0
+     - +0.075
+     - n/a
+     - 0
+     - 631,576
+   * - 83
+     - top
+     - move margin 0.1 ns (66271eb); run 81's stages through the second ECO round
+     - GDS; +0.05 ns after the sizing stage, +0.07 ns final; its sign-off was stopped once run 84 was under way
+     - +0.07
+     - 0
+     - +0.06
+     - 114
+     - 0
+     - 631,604
+   * - 84
+     - top
+     - trunk taper stage (9032f43); run 83's stages through the antenna stage
+     - GDS; +0.07 ns final
+     - +0.07
+     - 0
+     - +0.06
+     - 114
+     - 0
+     - 631,604
+   * - 84
+     - top, sign-off
+     - run 84 (worktree of 9032f43, steps ``luxor_snp-abstract`` and ``luxor_snp-signoff``, then ``make signoff-checks``)
+     - ``signoff run`` (SIGNOFF PASS); all 13 own-script steps pass
+     - +0.247
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 631,604
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
