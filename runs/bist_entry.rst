@@ -212,6 +212,7 @@ data inputs, DRC and LVS clean. The CMAC's worst register is ``qq_high[22]`` at 
      - 631,604
      - 631,604
 
-The signoff/pending rows of run 81 are gone. Run 82's sign-off showed that a pending row
-under which nothing fails any more fails the slack check, so the rows were taken out of the
-run-84 worktree before its sign-off started, as committed after 9032f43.
+The ``signoff/pending`` rows of run 81 are gone. Run 82's sign-off showed that a pending row
+under which nothing fails any more fails the slack check, so run 81's two sign-off rows were
+taken out of the run-84 worktree before its sign-off started; its three own-script rows, which
+the sign-off run did not judge, were taken out once the own scripts had passed.
