@@ -10,11 +10,13 @@ ten TopMetal2 taps on the north and south edges. This note tells the top-level o
 place, connect and time the block. Ports and registers are specified in the interface document,
 and how the block works in the specification.
 
-The figures below are those of release 1.1. They come from partition run 66 and top run 67,
-built by the flow and signed off by ``make signoff`` run 71, the release run
-(``runs/release_1.1.rst``), and from that run's sign-off folders, read by ``make handoff``.
-Both levels pass sign-off and the release bars, and every own check of that run passes, flat
-timing across the hierarchy included (setup +0.001 ns, hold +0.032 ns).
+The figures below are those of the current design, release 1.1 with the BIST entry and TAP
+status fixes. They come from partition run 80, signed off in ``make signoff`` run 81, and top
+run 84, signed off on its own with the partition's sign-off of run 81 beside it
+(``runs/bist_entry.rst``), and from those sign-off folders, read by ``make handoff``. Both
+levels pass sign-off, and every own check passes, flat timing across the hierarchy included
+(setup +0.001 ns, hold +0.056 ns). The release bars were last run on release 1.1 (run 71,
+``runs/release_1.1.rst``).
 
 
 Views
@@ -24,7 +26,7 @@ Views
 runs, named by ``BUILD`` (top), ``BLOCKS`` (partition) and ``SIGNOFF_RUNS``. It reads those
 databases as they stand and remakes no stage of the flow. The views are written under
 ``build/handoff/`` (``HANDOFF``). The abstract and its pin table of release 1.0 are also
-committed in ``views/``, and the top's sign-off compares them with each new build (run 71
+committed in ``views/``, and the top's sign-off compares them with each new build (run 84
 matched them). The other views are built, not committed.
 
 .. list-table::
@@ -115,7 +117,7 @@ Supply
 The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 10.5 um at the
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
-power, which is the peak power (``make handoff`` on release run 71,
+power, which is the peak power (``make handoff`` on top run 84,
 ``runs/handoff_supply_em.txt``, whose percentages are over the tap's 10.5 um depth). They rest
 on the kit's typical power model of the SRAMs and on the partitions' power at their own level,
 so they are estimates.
@@ -132,64 +134,65 @@ so they are estimates.
    * - ``VDD``
      - south
      - 1,120.80
-     - 81.5
-     - 50.5%
+     - 80.9
+     - 50.1%
    * - ``VDD``
      - south
      - 2,641.44
-     - 73.8
-     - 45.7%
+     - 74.3
+     - 46.1%
    * - ``VDD``
      - north
      - 1,881.12
-     - 64.5
+     - 64.6
      - 40.0%
    * - ``VDD``
      - north
      - 3,401.76
-     - 59.9
-     - 37.1%
+     - 60.7
+     - 37.6%
    * - ``VDD``
      - north
      - 360.48
-     - 60.2
-     - 37.3%
-   * - ``VSS``
-     - north
-     - 1,152.48
-     - 72.7
-     - 45.1%
+     - 59.5
+     - 36.9%
    * - ``VSS``
      - north
      - 2,609.76
-     - 71.6
-     - 44.4%
+     - 72.3
+     - 44.8%
+   * - ``VSS``
+     - north
+     - 1,152.48
+     - 72.2
+     - 44.7%
    * - ``VSS``
      - south
      - 3,370.08
-     - 68.1
-     - 42.2%
+     - 68.6
+     - 42.5%
    * - ``VSS``
      - south
      - 392.16
-     - 67.7
-     - 42.0%
+     - 67.3
+     - 41.7%
    * - ``VSS``
      - south
      - 1,849.44
-     - 59.7
+     - 59.6
      - 37.0%
 
-The taps carry 339.8 mA of ``VDD`` and of ``VSS`` together, which matches the block's
+The taps carry 340.0 mA of ``VDD`` and 339.9 mA of ``VSS``, which matches the block's
 power over 1.2 V (339.6 mA). Inside the block the supply straps are within their EM bound
-(TopMetal2 at 58.0% of it at worst, beside a tap, and TopVia2 at 36.1%), since each tap's
+(TopMetal2 at 57.5% of it at worst, beside a tap, and TopVia2 at 35.9%), since each tap's
 current divides at the tap. A chip feed reaches a tap across the tap's 24 um side on the edge
-and carries the whole current, at most 50.5% of the bound over that width. A feed from one side
-therefore needs TopMetal2 at least 12.1 um wide at the worst tap (81.5 mA against 6.72 mA per
+and carries the whole current, at most 50.1% of the bound over that width. A feed from one side
+therefore needs TopMetal2 at least 12.0 um wide at the worst tap (80.9 mA against 6.72 mA per
 um), and one as wide as the tap has twice the margin.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
-is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of make signoff run 71).
+is given below (``runs/handoff_ir_drop.txt``, from the sign-off IR results of top run 84 and
+partition run 80).
 The two levels' drops add, and the chip's grid up to the taps has the rest of the 2% per rail.
 
 .. list-table:: Static IR drop at 1.25 times peak power
@@ -201,13 +204,13 @@ The two levels' drops add, and the chip's grid up to the taps has the rest of th
      - Partition
      - Sum (limit 2%)
    * - ``VDD``
-     - 0.341%
+     - 0.446%
      - 0.050%
-     - 0.391%
+     - 0.496%
    * - ``VSS``
-     - 0.716%
+     - 0.734%
      - 0.177%
-     - 0.893%
+     - 0.911%
 
 
 Clocks
@@ -234,7 +237,7 @@ The three clocks are asynchronous to each other. The neighbours balance their cl
 the block, so the insertion delay from each clock pin matters to them. The flat figures below
 count every flop and SRAM of the top and of the four partitions, with the partitions' netlists
 and parasitics joined to the top's, at the slow corner and with the driver of the
-constraints at the pin (``make clock-report`` on release run 71,
+constraints at the pin (``make clock-report`` on top run 84,
 ``runs/handoff_insertion_delay.txt``).
 
 .. list-table:: ``clk`` insertion delay at the pin, slow corner
@@ -245,29 +248,29 @@ constraints at the pin (``make clock-report`` on release run 71,
      - Earliest (ns)
      - Latest (ns)
      - Mean (ns)
-   * - top flops (3,292)
-     - 2.407
-     - 3.097
-     - 2.895
+   * - top flops (3,294)
+     - 2.537
+     - 3.064
+     - 2.953
    * - top SRAMs (2)
-     - 2.567
-     - 2.903
-     - 2.896
+     - 2.574
+     - 2.908
+     - 2.904
    * - partition flops (4 x 4,375)
-     - 2.405
-     - 2.999
-     - 2.862 to 2.882
+     - 2.469
+     - 3.067
+     - 2.934 to 2.950
    * - partition SRAMs (4 x 3)
-     - 2.477
-     - 2.890
-     - 2.820 to 2.840
+     - 2.541
+     - 2.958
+     - 2.892 to 2.908
 
-The latest sink is at 3.097 ns, within the 5.1 ns that the specification allows, and the skew
-is 0.635 ns with derates and the shared path credited (0.368 ns at one derate), within 0.7 ns.
-The Gram-Schmidt unit's CMAC registers are the latest, and partition 3's basis read registers
-the earliest. At the fast corner the insertion delay is 1.361 ns and the skew 0.299 ns.
-``ring_clk`` reaches its 326 flops in 1.159 to 1.649 ns (skew 0.400 ns) and ``tck`` its 90 in
-1.129 to 1.355 ns (skew 0.146 ns), at the slow corner.
+The latest sink is at 3.067 ns, within the 5.1 ns that the specification allows, and the skew
+is 0.544 ns with derates and the shared path credited (0.271 ns at one derate), within 0.7 ns.
+Partition 0's CMAC registers are the latest, and the basis read registers of partitions 2 and 3
+the earliest. At the fast corner the insertion delay is 1.364 ns and the skew 0.274 ns.
+``ring_clk`` reaches its 326 flops in 1.146 to 1.619 ns (skew 0.386 ns) and ``tck`` its 90 in
+1.265 to 1.506 ns (skew 0.139 ns), at the slow corner.
 
 The timing models carry each clock pin's insertion delay as its minimum and maximum clock
 tree paths, nominal and without derates. ``write_timing_model`` stops at a partition's clock
@@ -285,17 +288,17 @@ rewritten values equal the model's.
      - typ
      - fast
    * - ``clk``
-     - 2.343 to 2.775
-     - 1.499 to 1.788
-     - 1.037 to 1.244
+     - 2.427 to 2.760
+     - 1.552 to 1.773
+     - 1.074 to 1.248
    * - ``ring_clk``
-     - 0.888 to 1.236
-     - 0.600 to 0.830
-     - 0.428 to 0.590
+     - 0.876 to 1.210
+     - 0.589 to 0.811
+     - 0.418 to 0.574
    * - ``tck``
-     - 0.920 to 1.020
-     - 0.610 to 0.681
-     - 0.434 to 0.487
+     - 0.952 to 1.054
+     - 0.645 to 0.718
+     - 0.462 to 0.518
 
 The model's trees see the slew that the clock pins have in the netlist, with no driving cell.
 The ``clk`` minimum of the model (2.343 ns at slow) is lower than the flat one (2.405 ns at
@@ -379,32 +382,32 @@ It was checked at the boundary loads and slews only.
      - Setup
      - Hold
    * - ``in_data``, ``in_channel``, ``in_valid``, ``out_ready``
-     - 0.000 to 0.006
-     - 0.049 to 0.069
+     - 0.000 to 0.003
+     - 0.048 to 0.069
    * - ``out_data``, ``out_channel``, ``out_valid``, ``in_ready``
-     - 0.092 to 0.177
-     - 0.000 to 0.010
+     - 0.089 to 0.178
+     - 0.000 to 0.007
    * - ``ring_in_data``, ``ring_in_valid``
-     - 0.026 to 0.127
-     - 0.137 to 0.200
+     - 0.028 to 0.123
+     - 0.132 to 0.197
    * - ``ring_out_data``, ``ring_out_valid``
-     - 0.191 to 0.523
-     - 0.000 to 0.024
+     - 0.179 to 0.517
+     - 0.001 to 0.025
    * - ``tms``, ``tdi``
-     - 0.036 to 0.085
-     - 0.114 to 0.163
+     - 0.056 to 0.088
+     - 0.169 to 0.517
    * - ``tdo``
-     - 0.161 to 0.316
-     - 0.009 to 0.013
+     - 0.270 to 0.556
+     - 0.003 to 0.029
    * - ``rst_n``, ``ring_rst_n``, ``trst_n``
-     - 0.098 to 0.230
+     - 0.073 to 0.296
      - no check
    * - ``scan_in``
-     - 0.006 to 0.126
-     - 0.049 to 0.196
+     - 0.028 to 0.127
+     - 0.048 to 0.191
    * - ``scan_out``
-     - 0.090 to 0.515
-     - 0.000 to 0.028
+     - 0.081 to 0.514
+     - 0.001 to 0.026
 
 Release 1.0's model was optimistic at the inputs (``in_data[0]`` by 0.119 ns at setup and
 0.226 ns at hold), because the checks lost the derates, the clock pin carried the driving cell
@@ -564,7 +567,7 @@ it stopped. The block takes the rest of the cut snapshot and drops it, and every
 snapshot comes out as sent. A TAP start made while ``rst_n`` is low is dropped, and
 ``MBIST_STATUS`` shows busy until status from after the reset has arrived.
 
-The release run's results are in ``runs/handoff_bist.txt``, written by ``make handoff``. Its
+Top run 84's results are in ``runs/handoff_bist.txt``, written by ``make handoff``. Its
 gate simulation of both levels' final netlists together (``make handoff-bist``, the kit's cell
 and SRAM models, zero delay) ran the March test through the TAP with the block idle in 4,119
 cycles, with done 1, busy 0, fail 0 and every unit flag clear. In the sign-off's gate
@@ -592,7 +595,7 @@ What was and was not checked
    * - Item
      - Checked, and what was left out
    * - LVS and DRC
-     - LVS and DRC pass at both levels (make signoff run 71). The kit's SRAMs are black boxes at both
+     - LVS and DRC pass at both levels (partition in make signoff run 81, top run 84). The kit's SRAMs are black boxes at both
        levels, and the top takes the partition as a black box whose own check passed.
        Density was not checked. The hand-off GDS has not been through DRC or LVS as a
        whole.
@@ -607,11 +610,12 @@ What was and was not checked
        times the partitions by their own timing views, so the model rests on abstracts.
    * - Block timing
      - both levels meet setup and hold in every mode and corner at their own sign-off (top
-       setup +0.243 ns, hold +0.068 ns; partition setup +0.144 ns, hold +0.019 ns; run 71).
+       setup +0.247 ns, hold +0.077 ns, run 84; partition setup +0.144 ns, hold +0.019 ns,
+       run 81).
        The sign-off times the cells with the flow platform's Liberty (revision 0.1.3), whose
        pin capacitance ranges are collapsed. The flow and flat timing read the kit's 0.1.4,
        where the margins are smaller (``runs/margins.rst``). Flat timing across the hierarchy
-       meets setup by 0.001 ns (``sum_a1[17]`` inside each partition) and hold by 0.032 ns at
+       meets setup by 0.001 ns (``sum_a1[17]`` inside each partition) and hold by 0.056 ns at
        the fast corner, and these are the margins to plan with. Under 0.1.4 the partition's
        own port budget misses hold by 0.011 ns at ``bist_enable`` in ``shift`` at the fast
        corner, where flat timing, with the top's BIST controller driving it, meets it.
@@ -621,12 +625,13 @@ What was and was not checked
      - static, at 1.25 times the workload's power from the typical corner. The SRAMs'
        currents come from the kit's typical model, so these figures are estimates.
        The partition's grid passes (Metal1 48.1% of the bound at worst), as does the top's
-       (Metal1 67.1%, TopMetal2 58.0%). The top's Metal1 figure is set by two clock buffers
-       back to back across one rail near a via stack (``runs/margins.rst``). A standard
+       (Metal1 48.6%, TopMetal2 57.5%). The top's Metal1 figure depends on where the clock
+       tree's legalization puts sibling buffers: two back to back across one rail near a via
+       stack read 67.1% in release 1.1 (review row H5, ``runs/margins.rst``). A standard
        cell's own pin metal is listed, not judged.
-       The clock trunks are within their EM bound at both levels (37.1% at worst, in the
+       The clock trunks are within their EM bound at both levels (35.8% at worst, in the
        single cuts of ``clk_trunk_spine_net``) and routed at double width and spacing, with
-       single-width tapers at pins of 2.72 um at most.
+       single-width tapers at pins of 3 um at most.
    * - SPEF
      - as sign-off extracted them, one file per level and corner. The partition's file is
        for one partition, placed four times

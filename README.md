@@ -7,31 +7,37 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Top run 81 with partition run 80 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run81.png)
+![Top run 84 with partition run 80 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run84.png)
 
 **The current design is release 1.1 with the BIST entry and TAP status fixes of review rows I1
-to I3, and its top is not signed off: one register misses setup by 0.057 ns.** The fixes change
-three top-level RTL modules (`runs/bist_entry.rst`). Make signoff run 81, in a clean checkout of
-3815f6e, found partition run 80 up to date, built the top again (top run 81) and ran sign-off
-at both levels and every own script in 3 h 7 min; 16 of its 19 steps pass:
+to I3, and it is signed off at both levels (SIGNOFF PASS).** The fixes change three top-level
+RTL modules (`runs/bist_entry.rst`). Make signoff run 81, in a clean checkout of 3815f6e, found
+partition run 80 up to date, built the top again (top run 81), which missed setup by 0.057 ns at
+one CMAC register, and signed off the partition. Top run 84 (commit 9032f43) takes run 81's
+stages up to the second ECO round, whose inputs are unchanged, and the flow's later stages as
+they now stand:
 
 - The partition passes sign-off (SIGNOFF PASS): setup +0.144 ns, hold +0.019 ns, DRC and LVS
   clean (`runs/signoff_snp_partition_run81.txt`). Its RTL, flow and constraints are release
   1.1's, and every sign-off figure equals release run 71's. Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
-- The top fails sign-off on setup alone: -0.057 ns in `func` and `mbist` at the slow corner, at
-  one endpoint of the Gram-Schmidt CMAC (`b_imag[14]` to `qq_high[22]`), listed in
-  `signoff/pending`. Hold is met by +0.072 ns, and every other check passes, DRC, LVS,
-  antenna, IR, electrical, clocks, crossings, rtl, gate simulation with BIST, faults,
-  coverage, mutants, levels and rebuilt among them (`runs/signoff_luxor_snp_run81.txt`). The
-  register has 0.87 ns of hold slack, and a clock delay in front of it, by a scripted ECO
-  stage on the routed top, is the fix in view.
-- Own scripts: the scan flush through all chains, the four-state reset simulation,
-  utilization, supply EM (top Metal1 49.1%), the flat clock report (skew 0.544 ns, insertion
-  delay 3.063 ns) and the floorplan and scan check pass. Flat timing fails setup at the slow
-  corner in `func` and `mbist` (-0.269 ns on the same path, under the kit's library) and passes
-  elsewhere, and the top's trunk check fails on a 3.14 um single-width jog of
-  `clk_trunk_west_net`. Both stand in `signoff/pending`.
+- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.247 ns (`u_merge.out_data[9]`,
+  from the `out_ready` port), hold +0.077 ns, DRC, LVS, antenna, IR, electrical, clocks,
+  crossings, rtl, gate simulation with BIST, faults, coverage, mutants, levels and rebuilt
+  among them (`runs/signoff_luxor_snp_run84.txt`). Its sizing stage now moves a register
+  beside the weak gate that drives it from far away, which took run 81's miss at `qq_high[22]`
+  from -0.27 to +0.07 ns by the flow's count, and a trunk taper stage widens the single-width
+  trunk piece that the router left at `clk_trunk_west`'s output pin.
+- Own scripts, run by `make signoff-checks` on top run 84 with the partition's run-81 sign-off
+  (`build/checks84`): all 13 steps pass, the scan flush through all chains, the four-state
+  reset simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the
+  kit's library, as in release run 71; hold +0.056 ns), the flat clock report (skew 0.544 ns,
+  insertion delay 3.067 ns), utilization, supply EM (top Metal1 48.6%), the clock trunks at
+  both levels and the floorplan and scan check.
+- Hand-off: `make handoff` and `make handoff-view-check` on top run 84 pass: supply EM, IR
+  drop over both levels, insertion delay, the memory BIST in a gate simulation of both final
+  netlists together (4,119 cycles, fail 0) and every timing model against the netlist
+  (`runs/handoff_*.txt`).
 
 **Release 1.1 (tag `v1.1`, commit e829d13) is signed off at its targets** with the faults of
 rows I1 to I3 (release run 71, `runs/release_1.1.rst`): SIGNOFF PASS at both levels and in the
@@ -51,36 +57,36 @@ entry and TAP status fixes of review rows I1 to I3 (failing port-level tests of 
 
 ## Targets and measured results
 
-Figures come from `make signoff` run 81 (commit 3815f6e, partition run 80, top run 81), unless another run is named; `runs/runs.rst` has every run. Partition run 80 was built by the flow of release 1.1 (a8bd275), whose partition inputs are the current ones.
+Figures come from top run 84 (commit 9032f43), its sign-off and `make signoff-checks` (`build/signoff84`, `build/checks84`), and for the partition from `make signoff` run 81 (commit 3815f6e, partition run 80), unless another run is named; `runs/runs.rst` has every run. Partition run 80 was built by the flow of release 1.1 (a8bd275), whose partition inputs are the current ones.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
 | Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns, as in release run 71; release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 80 (a8bd275), step `snp_partition-signoff` of run 81 (3815f6e) |
 | Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round, +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow run 80, a8bd275 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup -0.057 ns at one endpoint (`qq_high[22]` of the Gram-Schmidt CMAC, func and mbist), hold +0.072 ns. Flow of run 81, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds, -0.27 ns after the sizing stage and final (TNS -0.30 ns), hold +0.06 ns. Release 1.1's top (run 67) met it by +0.243 ns | missed by 0.057 ns (pending) | `signoff run`, top run 81, step `luxor_snp-signoff` of run 81 (3815f6e) |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 81 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 81 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 81 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.247 ns, hold +0.077 ns. Flow, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds (run 81's stages), +0.05 ns after the sizing stage, +0.07 ns final (TNS 0), hold +0.06 ns. Run 81's own later stages ended at -0.27 ns, and its sign-off at -0.057 ns (`qq_high[22]`) | met | `signoff run`, top run 84 (9032f43) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 84 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 84 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 84 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 81 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, run 81 (3815f6e) |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 81 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 81 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, partition in run 81, top run 84 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, partition in run 81 (3815f6e), top run 84 (9032f43) |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 84 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 84 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 81 |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 84 |
 | Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 81 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 81 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.063 ns at most (partition 0's `first_high2[24]`); skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate). Release run 71 read 0.635 ns and 3.097 ns | met | `make signoff` step clock-report, run 81 |
-| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.588% (`VDD`, 0.354% on `VSS`), as sign-off reads them | met | sign-off ir, run 81 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 49.1% (release run 71: 67.1%, review row H5), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of the partition is routed at double width and spacing; at the top `clk_trunk_west_net` has one 3.14 um Metal2 jog at single width at its buffer's output pin, over the 3 um taper the trunk check allows | EM met; top trunk missed (pending) | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 81 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | partition: setup and hold met at sign-off; top: hold met, setup missed by 0.057 ns at one endpoint; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup -0.269 ns at slow in func and mbist (the top's `qq_high[22]`, under the kit's library), met in shift and at fast; hold +0.055 ns at fast. Release run 71 read +0.001 ns and +0.032 ns | missed (pending) | `make signoff` steps luxor_snp-signoff and flat-timing, run 81 |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and, for release 1.1, in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`, not run on run 81) | met | `signoff run` and `make handoff-bist`, run 81; `make handoff-bist`, release run 71 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 81 (`runs/bist_faults.rst`) |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 84 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.067 ns at most; skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate). Release run 71 read 0.635 ns and 3.097 ns | met | step clock-report of `make signoff-checks`, run 84 |
+| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.587% (`VSS`, 0.357% on `VDD`), as sign-off reads them | met | sign-off ir, partition in run 81, top run 84 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 48.6% (release run 71: 67.1%, review row H5), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most; the top's taper stage widened `clk_trunk_west_net`'s 3.14 um Metal2 piece at its buffer's output pin (run 81 failed the trunk check on it) | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 84 (partition: run 81) |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast. Release run 71 read +0.001 ns and +0.032 ns; run 81 read -0.269 ns at the top's `qq_high[22]` | met | sign-off and step flat-timing of `make signoff-checks`, run 84 (partition: run 81) |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, partition in run 81, top run 84; `make handoff-bist`, run 84 |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, partition in run 81, top run 84 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of run 81 (`build/checks81`). The four-state reset
+chains of the top's final netlist, as steps of `make signoff-checks` on run 84 (`build/checks84`). The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
@@ -91,26 +97,22 @@ Open items and weaknesses:
   sign-off read the partition at +0.144 ns and release 1.1's top at +0.243 ns, where the kit's
   library gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with
   the kit's figures. Flat timing, a step of `make signoff`, reads the kit's library, so it
-  stands in for the sign-off's timing reading under that library; in run 81 it fails at the
-  top's CMAC path (next item).
+  stands in for the sign-off's timing reading under that library; in run 84 it passes by
+  0.001 ns, at the partitions' `sum_a1[17]`, as in release run 71.
   Under 0.1.4 the partition's own port budget misses hold by 0.011 ns at `bist_enable` in
   `shift` at the fast corner, which flat timing, with the real driver, meets.
-- Setup at the top is missed by 0.057 ns at sign-off and by 0.269 ns in flat timing, at one
-  Gram-Schmidt CMAC register (`qq_high[22]`), clocked 0.42 ns before its launch register in
-  run 81 (`runs/bist_entry.rst`). The sizer makes no progress on it; a clock delay in front of
-  the register, which has 0.87 ns of hold slack, is the planned ECO. In release run 71 flat
-  setup passed by 0.001 ns at the partitions' `sum_a1[17]`, a gap that is the library above
-  (`runs/margins.rst`).
-- The top's trunk check fails on `clk_trunk_west_net` (a 3.14 um single-width jog at its
-  buffer's output pin, as in run 64). The top's Metal1 rail of review row H5 reads 49.1% in run
-  81, but the flow change that the row asks for is not made, so a placement can bring the
-  67.1% of release run 71 back.
+- The top's Metal1 rail of review row H5 reads 48.6% in run 84, but the flow change that the
+  row asks for is not made, so a placement can bring the 67.1% of release run 71 back.
+- The trunk taper stage (`flow/trunk_taper.tcl`) widens a piece only where no other shape
+  lies within the trunk rule's spacing, and stops the flow otherwise; the router's habit of
+  drawing a rule net at the default width near the pins it reaches is inferred from the
+  geometry of runs 63 to 83, not from its source.
 - Three mutant survivors are neither killed nor argued equivalent: the TAP status receiver,
   the arbiter's `take` (it only reorders swaps) and the P exponent floor (no run reaches it).
   The partition's bench kills four more, but a release counts only the design's own bench
   (`runs/bench.rst`).
 - The timing model is checked at the boundary's loads and slews only, against the top's
-  netlist with the partitions' timing views, and its worst port reads 0.1 ps above the netlist, within the check's 1 ps.
+  netlist with the partitions' timing views; on run 84 no port reads above the netlist at the check's three decimals, where 1 ps is allowed.
 - BIST diagnosis stops at a group of three macros (a partition) or two (the working
   memories); the per-macro compare registers are on the scan chains, but no unload procedure
   has been written.
@@ -152,12 +154,10 @@ top-level owner how to place, connect and time the block. The top's abstract and
 are committed in `views/` and compared with each new build by the top's sign-off
 (`[[rebuilt]]`). The GDS, the timing models and boundary constraints of each mode and corner,
 the netlists and the SPEF are built, not committed. The reports that go with them are in
-`runs/handoff_*.txt`, all from the release run's sign-off folders (`make handoff` and `make
-handoff-view-check` on `build/signoff71`): supply EM, IR drop, insertion delay, the BIST
-results and the check of every timing model against the netlist. They describe release 1.1.
-`make handoff` has not been run on make signoff run 81, so no view of the fixed top has been
-built or checked. In `runs/handoff_supply_em.txt` each tap's share of the EM bound is still
-taken over the tap's 10.5 um depth, where `scripts/em_check.py` now takes it over the 24 um side
+`runs/handoff_*.txt`, from `make handoff` and `make handoff-view-check` on top run 84 and the
+partition's sign-off of make signoff run 81 (`SIGNOFF_RUNS=build/signoff84`, which links that
+partition run): supply EM, IR drop, insertion delay, the BIST results and the check of every
+timing model against the netlist. Each tap's share of the EM bound is taken over the 24 um side
 that a chip feed crosses (integration notes, supply taps).
 
 ## What is in the repository
