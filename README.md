@@ -38,11 +38,14 @@ they now stand:
   drop over both levels, insertion delay, the memory BIST in a gate simulation of both final
   netlists together (4,119 cycles, fail 0) and every timing model against the netlist
   (`runs/handoff_*.txt`).
+- Not run on this state: the release bars (`signoff run --release`) and a `make signoff` from
+  an empty build folder; run 84 was made by make from run 81's stages, whose inputs are the
+  same.
 
 **Release 1.1 (tag `v1.1`, commit e829d13) is signed off at its targets** with the faults of
 rows I1 to I3 (release run 71, `runs/release_1.1.rst`): SIGNOFF PASS at both levels and in the
-release bars, every own script passing, and the hand-off views and reports that the Hand-off
-section describes. Release 1.0 (tag `v1.0`, partition run 53, top run 54,
+release bars, every own script passing, and hand-off views and reports of its own (the
+reports in `runs/handoff_*.txt` are now top run 84's). Release 1.0 (tag `v1.0`, partition run 53, top run 54,
 `runs/release_1.0.rst`) was not signed off. The margins that the records leave thin are
 explained in `runs/margins.rst` and listed under the open items below.
 
