@@ -791,18 +791,26 @@ def run_short(run):
     # partition the block takes the first snapshot and four beats of the second, which the
     # standstill cuts, and the channelizer holds the fifth beat through the run. The pause
     # lets every swap finish, so that the standstill comes before out_ready rises.
+    stalled_cut(run, channel, 1, 5)
+    shorts += 1
+    run.ring_read(REG_SHORT_COUNT, shorts)
+
+
+# A standstill cut with out_ready held low from the start: the channelizer offers whole
+# snapshots of one channel back to back, taken before the cut one and after it, and holds a
+# beat of the cut one through the run
+def stalled_cut(run, channel, before, after):
     run.drained()
     run.idle(2000)
     run.stall_start(100, 800)
-    run.snapshot(channel)
+    for _ in range(before):
+        run.snapshot(channel)
     x = run.scene.snapshot(channel)
     run.beats(channel, x)
     run.model.bist()
-    for _ in range(5):
+    for _ in range(after):
         run.snapshot(channel)
     run.bist_wait(True, BIST_STANDSTILL_CYCLES)
-    shorts += 1
-    run.ring_read(REG_SHORT_COUNT, shorts)
 
 
 def run_deadlock(run):
@@ -1013,17 +1021,7 @@ def run_cut_depth3(run):
     run.rounds(1)
     channel = 21
     run.configure(REG_ENABLE0 + 1, 0xFFFF & ~(1 << (channel % 16)))
-    run.drained()
-    run.idle(2000)
-    run.stall_start(100, 800)
-    for _ in range(3):
-        run.snapshot(channel)
-    x = run.scene.snapshot(channel)
-    run.beats(channel, x)
-    run.model.bist()
-    for _ in range(3):
-        run.snapshot(channel)
-    run.bist_wait(True, BIST_STANDSTILL_CYCLES)
+    stalled_cut(run, channel, 3, 3)
     run.ring_read(REG_SHORT_COUNT, 1)
 
 
