@@ -85,11 +85,18 @@ gds_files = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
 	$(foreach block,$($(1)_HARDENED),$(BLOCKS)/$(block)/final.gds)
 luxor_snp_GDS = $(BLOCKS)/snp_partition/final.gds
+# Thread counts of each level's stages, whatever THREADS says: the placer
+# and router give the same layout again only at the same count, and these
+# are the counts that built the signed-off partition (run 80) and top (run
+# 84). THREADS sets the sign-off runs and the own scripts.
+snp_partition_THREADS ?= 6
+luxor_snp_THREADS ?= 8
+
 # Settings in every stage's checksum; the route's iteration cap and the
 # final stage's source count only from the stage that reads them
 settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE_DENSITY)
 
-environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
+environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$($(1)_THREADS) \
 	MACROS="$($(1)_MACROS)" HARDENED="$($(1)_HARDENED)" BLOCKS=$(BLOCKS) \
 	TOP_SIGNAL_LAYER=$($(1)_TOP_SIGNAL_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
 	FINAL_SOURCE=$($(1)_FINAL_SOURCE) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER))

@@ -225,7 +225,10 @@ supply EM, the trunk check and the floorplan and scan check on both final databa
 `SIGNOFF_JOBS` steps run at a time, each with `THREADS` threads, as soon as the steps whose
 files they read are done: the partition's sign-off runs beside the top's build, and the own
 scripts beside each other and beside the top's sign-off, which waits for the partition's. Keep
-`SIGNOFF_JOBS` times `THREADS` within the machine's cores. A failed step stops only the steps
+`SIGNOFF_JOBS` times `THREADS` within the machine's cores. Each level's stages run at a fixed
+thread count whatever `THREADS` says (`snp_partition_THREADS = 6`, `luxor_snp_THREADS = 8`, the
+counts that built the signed-off layouts), since the placer and router repeat a layout only at
+the same count; the top's build then runs beside the partition's sign-off on 8 + 7 threads. A failed step stops only the steps
 that need its files. The target ends with each step's result (logs in `build/checks/`) and
 fails unless every step passed, where a sign-off run counts as passed only with SIGNOFF PASS.
 
