@@ -118,7 +118,7 @@ The block's grid is fed only through its taps, which are TopMetal2 pads of 24 x 
 north and south edges, each midway between two of the block's straps of its net, so that its
 current leaves it both ways along the edge band. The currents are at 1.25 times the workload's
 power, which is the peak power (``make handoff`` on top run 84,
-``runs/handoff_supply_em.txt``, whose percentages are over the tap's 10.5 um depth). They rest
+``runs/handoff_supply_em.txt``, whose percentages are of the bound of a feed 24 um wide). They rest
 on the kit's typical power model of the SRAMs and on the partitions' power at their own level,
 so they are estimates.
 
@@ -187,7 +187,7 @@ power over 1.2 V (339.6 mA). Inside the block the supply straps are within their
 (TopMetal2 at 57.5% of it at worst, beside a tap, and TopVia2 at 35.9%), since each tap's
 current divides at the tap. A chip feed reaches a tap across the tap's 24 um side on the edge
 and carries the whole current, at most 50.1% of the bound over that width. A feed from one side
-therefore needs TopMetal2 at least 12.0 um wide at the worst tap (80.9 mA against 6.72 mA per
+therefore needs TopMetal2 at least 12.1 um wide at the worst tap (80.9 mA against 6.72 mA per
 um), and one as wide as the tap has twice the margin.
 
 The static drop inside the block at 1.25 times peak power, with ideal supplies at the taps,
@@ -301,7 +301,7 @@ rewritten values equal the model's.
      - 0.462 to 0.518
 
 The model's trees see the slew that the clock pins have in the netlist, with no driving cell.
-The ``clk`` minimum of the model (2.343 ns at slow) is lower than the flat one (2.405 ns at
+The ``clk`` minimum of the model (2.427 ns at slow) is lower than the flat one (2.469 ns at
 slow with derates), because the partitions' timing views count their own tree without the
 top's wire and driver at their pins. Skew budgets at the chip should use the flat figures.
 

@@ -560,7 +560,9 @@ Requests that meet
    * - A BIST request while the input has stopped inside a snapshot, or while
        ``out_ready`` is held low
      - Entry goes on after 512 consecutive cycles in which no beat was accepted at
-       ``in_*``, passed to a partition or taken from one, and no swap was under way.
+       ``in_*``, passed to a partition or taken from one, and no swap was under way; a beat
+       accepted just before ``in_ready`` falls restarts that count only if it completes the
+       snapshot.
        ``in_ready`` is low from then on. The open snapshot is ended short with no output
        and counted in ``SHORT_COUNT``, and the March run starts without waiting for the
        residuals. A beat accepted just before ``in_ready`` fell still joins the open

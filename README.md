@@ -123,7 +123,7 @@ Open items and weaknesses:
   longer than its register's room. At the top (run 67) that path crashed OpenROAD in
   `dbInst::destroy`, so the top does not take the stage; no partition register has taken that
   path. The stage moves registers up to 0.1 ns late by design; the flat clock report counts
-  them (skew 0.635 ns).
+  them (skew 0.544 ns).
 - Clock skew is met since run 64. Three earlier whole attempts had missed it (runs 54, 58/60
   and 61, best 1.068 ns); the top's clock groups are balanced as wholes in its first two ECO
   rounds, which cost setup in the second round's routes (the sizing stage takes it back).
@@ -197,13 +197,15 @@ global placement with its constraint, macro and supply checks, `signoff run --ea
 both levels, the floorplan and scan check and the four-state reset simulation.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
-`place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `resize`, `skew`, `antenna`, `final` and `gds`
+`place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `resize`, `skew`, `antenna`, `taper`, `final` and `gds`
 (for example `make snp_partition-place`). The partition's third ECO round (`eco3`) is followed
 by a useful-skew stage (`skew`: registers a little short of setup, with hold to spare, are
 clocked later by a buffer, and every net is routed again), which its final stage reads. The
 top's detailed route stops after 20 iterations at most, and its second ECO round is followed
-by a setup repair that sizes cells and moves a buffer beside the weak gate that drives it from
-far away (`resize`), and by the antenna stage (`antenna`), which its final stage reads. At the top the clock stage keeps other cells out of the rows round its
+by a setup repair that sizes cells and moves a buffer or register beside the weak gate that drives it from
+far away (`resize`), by the antenna stage (`antenna`) and by the trunk taper stage (`taper`:
+single-width pieces of a clock trunk longer than 3 um are widened to the trunk rule), which its
+final stage reads. At the top the clock stage keeps other cells out of the rows round its
 trunk buffers until the first ECO round.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
