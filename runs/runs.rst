@@ -1465,6 +1465,46 @@ was made during the first session.
      - n/a
      - 0
      - 631,604
+   * - 85
+     - partition
+     - 3df4991 (the partition's RTL is release 1.1's), built inside make signoff run 85 (clean clone, empty build folder)
+     - GDS and views; final database byte for byte run 80's, +0.00 ns final by the flow's count
+     - +0.00
+     - 0
+     - +0.05
+     - n/a
+     - 0
+     - 734,080
+   * - 85
+     - top
+     - 3df4991, built inside make signoff run 85 (clean clone, empty build folder)
+     - GDS; final database byte for byte run 84's, +0.07 ns final by the flow's count
+     - +0.07
+     - 0
+     - +0.06
+     - 114
+     - 0
+     - 631,604
+   * - 85
+     - partition, sign-off
+     - run 85 (``make signoff``, clean clone of 3df4991)
+     - ``signoff run`` (SIGNOFF PASS)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
+   * - 85
+     - top, sign-off
+     - run 85 (``make signoff``, clean clone of 3df4991)
+     - ``signoff run`` (SIGNOFF PASS); all 13 own-script steps pass
+     - +0.247
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 631,604
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
@@ -1472,4 +1512,5 @@ Records: first synthesis (``first_synthesis.rst``), partition placement
 runs 18 to 69), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 71), release 1.0
 (``release_1.0.rst``), release 1.1 (``release_1.1.rst``, run 71), the causes of three margins of run 68
-(``margins.rst``) and the BIST entry and TAP status fixes (``bist_entry.rst``, runs 80 and 81).
+(``margins.rst``) the BIST entry and TAP status fixes (``bist_entry.rst``, runs 80 to 84) and make signoff run 85
+from an empty build folder (``make_signoff_run85.rst``).
