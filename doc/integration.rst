@@ -11,11 +11,11 @@ place, connect and time the block. Ports and registers are specified in the inte
 and how the block works in the specification.
 
 The figures below are those of the current design, release 1.1 with the BIST entry and TAP
-status fixes. They come from partition run 80, signed off in ``make signoff`` run 81, and top
-run 84, signed off on its own with the partition's sign-off of run 81 beside it
-(``runs/bist_entry.rst``), and from those sign-off folders, read by ``make handoff``. Both
-levels pass sign-off, and every own check passes, flat timing across the hierarchy included
-(setup +0.001 ns, hold +0.056 ns). The release bars were last run on release 1.1 (run 71,
+status fixes. They come from partition run 80 and top run 84 and their sign-off folders, read by
+``make handoff``; ``make signoff`` run 85, from an empty build folder, rebuilt both layouts byte
+for byte and signed them off (``runs/make_signoff_run85.rst``). Both levels pass sign-off, and
+every own check passes, flat timing across the hierarchy included (setup +0.001 ns, hold
++0.056 ns). The release bars were last run on release 1.1 (run 71,
 ``runs/release_1.1.rst``).
 
 

@@ -7,45 +7,36 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![Top run 84 with partition run 80 merged in: the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run84.png)
+![The top with the partitions merged in (make signoff run 85, the layouts of top run 84 and partition run 80): the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run84.png)
 
 **The current design is release 1.1 with the BIST entry and TAP status fixes of review rows I1
-to I3, and it is signed off at both levels (SIGNOFF PASS).** The fixes change three top-level
-RTL modules (`runs/bist_entry.rst`). Make signoff run 81, in a clean checkout of 3815f6e, found
-partition run 80 up to date, built the top again (top run 81), which missed setup by 0.057 ns at
-one CMAC register, and signed off the partition. Top run 84 (commit 9032f43) takes run 81's
-stages up to the second ECO round, whose inputs are unchanged, and the flow's later stages as
-they now stand:
+to I3 (`runs/bist_entry.rst`), and it is signed off: make signoff run 85, in a clean clone of
+commit 3df4991 with an empty build folder, gives SIGNOFF PASS at both levels and passes every own
+script (`runs/make_signoff_run85.rst`).** Its layouts are those of partition run 80 and top run 84,
+byte for byte.
 
-- The partition passes sign-off (SIGNOFF PASS): setup +0.144 ns, hold +0.019 ns, DRC and LVS
-  clean (`runs/signoff_snp_partition_run81.txt`). Its RTL, flow and constraints are release
-  1.1's, and every sign-off figure equals release run 71's. Under the kit's own cell library,
+- The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
+  and LVS clean (`runs/signoff_snp_partition_run85.txt`). Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
 - The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.247 ns (`u_merge.out_data[9]`,
   from the `out_ready` port), hold +0.077 ns, DRC, LVS, antenna, IR, electrical, clocks,
   crossings, rtl, gate simulation with BIST, faults, coverage, mutants, levels and rebuilt
-  among them (`runs/signoff_luxor_snp_run84.txt`). Its sizing stage now moves a register
-  beside the weak gate that drives it from far away, which took run 81's miss at `qq_high[22]`
-  from -0.27 to +0.07 ns by the flow's count, and a trunk taper stage widens the single-width
-  trunk piece that the router left at `clk_trunk_west`'s output pin.
-- Own scripts, run by `make signoff-checks` on top run 84 with the partition's run-81 sign-off
-  (`build/checks84`): all 13 steps pass, the scan flush through all chains, the four-state
-  reset simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the
-  kit's library, as in release run 71; hold +0.056 ns), the flat clock report (skew 0.544 ns,
-  insertion delay 3.067 ns), utilization, supply EM (top Metal1 48.6%), the clock trunks at
-  both levels and the floorplan and scan check.
-- Hand-off: `make handoff` and `make handoff-view-check` on top run 84 pass: supply EM, IR
-  drop over both levels, insertion delay, the memory BIST in a gate simulation of both final
+  among them (`runs/signoff_luxor_snp_run85.txt`).
+- Own scripts, all 13 steps pass: the scan flush through all chains, the four-state reset
+  simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the kit's
+  library; hold +0.056 ns), the flat clock report (skew 0.544 ns, insertion delay 3.067 ns),
+  utilization, supply EM (top Metal1 48.6%), the clock trunks at both levels and the
+  floorplan and scan check.
+- Hand-off: `make handoff` and `make handoff-view-check` pass on the final databases and
+  sign-off runs of top run 84 and partition run 80, which run 85 rebuilt: supply EM, IR drop
+  over both levels, insertion delay, the memory BIST in a gate simulation of both final
   netlists together (4,119 cycles, fail 0) and every timing model against the netlist
   (`runs/handoff_*.txt`).
-- Not run on this state: the release bars (`signoff run --release`) and a `make signoff` from
-  an empty build folder; run 84 was made by make from run 81's stages, whose inputs are the
-  same.
+- Not run on this state: the release bars (`signoff run --release`).
 
 **Release 1.1 (tag `v1.1`, commit e829d13) is signed off at its targets** with the faults of
 rows I1 to I3 (release run 71, `runs/release_1.1.rst`): SIGNOFF PASS at both levels and in the
-release bars, every own script passing, and hand-off views and reports of its own (the
-reports in `runs/handoff_*.txt` are now top run 84's). Release 1.0 (tag `v1.0`, partition run 53, top run 54,
+release bars, every own script passing, and hand-off views and reports of its own. Release 1.0 (tag `v1.0`, partition run 53, top run 54,
 `runs/release_1.0.rst`) was not signed off. The margins that the records leave thin are
 explained in `runs/margins.rst` and listed under the open items below.
 
@@ -60,36 +51,36 @@ entry and TAP status fixes of review rows I1 to I3 (failing port-level tests of 
 
 ## Targets and measured results
 
-Figures come from top run 84 (commit 9032f43), its sign-off and `make signoff-checks` (`build/signoff84`, `build/checks84`), and for the partition from `make signoff` run 81 (commit 3815f6e, partition run 80), unless another run is named; `runs/runs.rst` has every run. Partition run 80 was built by the flow of release 1.1 (a8bd275), whose partition inputs are the current ones.
+Figures come from make signoff run 85 (commit 3df4991, `build/signoff`, `build/checks`), whose layouts are partition run 80's and top run 84's, unless another run is named; `runs/runs.rst` has every run.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns, as in release run 71; release 1.0 (run 53) missed setup by 0.197 ns | met | `signoff run`, partition run 80 (a8bd275), step `snp_partition-signoff` of run 81 (3815f6e) |
-| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round, +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow run 80, a8bd275 |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.247 ns, hold +0.077 ns. Flow, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds (run 81's stages), +0.05 ns after the sizing stage, +0.07 ns final (TNS 0), hold +0.06 ns. Run 81's own later stages ended at -0.27 ns, and its sign-off at -0.057 ns (`qq_high[22]`) | met | `signoff run`, top run 84 (9032f43) |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 84 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 84 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 84 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns | met | `signoff run`, step `snp_partition-signoff` of run 85 |
+| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round, +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow, run 85 (partition run 80) |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.247 ns, hold +0.077 ns. Flow, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds, +0.05 ns after the sizing stage, +0.07 ns final (TNS 0), hold +0.06 ns | met | `signoff run` and flow, run 85 (top run 84) |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 85 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 85 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 85 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, partition in run 81, top run 84 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, partition in run 81 (3815f6e), top run 84 (9032f43) |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 84 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 84 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 85 |
+| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, run 85 |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 85 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 85 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 84 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (43,463 in release 1.0; the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 81 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 84 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.067 ns at most; skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate). Release run 71 read 0.635 ns and 3.097 ns | met | step clock-report of `make signoff-checks`, run 84 |
-| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.587% (`VSS`, 0.357% on `VDD`), as sign-off reads them | met | sign-off ir, partition in run 81, top run 84 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 48.6% (release run 71: 67.1%, review row H5), top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most; the top's taper stage widened `clk_trunk_west_net`'s 3.14 um Metal2 piece at its buffer's output pin (run 81 failed the trunk check on it) | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 84 (partition: run 81) |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast. Release run 71 read +0.001 ns and +0.032 ns; run 81 read -0.269 ns at the top's `qq_high[22]` | met | sign-off and step flat-timing of `make signoff-checks`, run 84 (partition: run 81) |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, partition in run 81, top run 84; `make handoff-bist`, run 84 |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, partition in run 81, top run 84 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 85 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 85 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 85 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.067 ns at most; skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate) | met | step clock-report, run 85 |
+| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.587% (`VSS`, 0.357% on `VDD`), as sign-off reads them | met | sign-off ir, run 85 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 48.6%, top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 85 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast | met | sign-off and step flat-timing, run 85 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, run 85; `make handoff-bist` on top run 84's databases |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 85 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of `make signoff-checks` on run 84 (`build/checks84`). The four-state reset
+chains of the top's final netlist, as steps of make signoff run 85. The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
@@ -100,11 +91,11 @@ Open items and weaknesses:
   sign-off read the partition at +0.144 ns and release 1.1's top at +0.243 ns, where the kit's
   library gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with
   the kit's figures. Flat timing, a step of `make signoff`, reads the kit's library, so it
-  stands in for the sign-off's timing reading under that library; in run 84 it passes by
-  0.001 ns, at the partitions' `sum_a1[17]`, as in release run 71.
+  stands in for the sign-off's timing reading under that library; in run 85 it passes by
+  0.001 ns, at the partitions' `sum_a1[17]`.
   Under 0.1.4 the partition's own port budget misses hold by 0.011 ns at `bist_enable` in
   `shift` at the fast corner, which flat timing, with the real driver, meets.
-- The top's Metal1 rail of review row H5 reads 48.6% in run 84, but the flow change that the
+- The top's Metal1 rail of review row H5 reads 48.6% in run 85, but the flow change that the
   row asks for is not made, so a placement can bring the 67.1% of release run 71 back.
 - The trunk taper stage (`flow/trunk_taper.tcl`) widens a piece only where no other shape
   lies within the trunk rule's spacing, and stops the flow otherwise; the router's habit of
@@ -157,9 +148,9 @@ top-level owner how to place, connect and time the block. The top's abstract and
 are committed in `views/` and compared with each new build by the top's sign-off
 (`[[rebuilt]]`). The GDS, the timing models and boundary constraints of each mode and corner,
 the netlists and the SPEF are built, not committed. The reports that go with them are in
-`runs/handoff_*.txt`, from `make handoff` and `make handoff-view-check` on top run 84 and the
-partition's sign-off of make signoff run 81 (`SIGNOFF_RUNS=build/signoff84`, which links that
-partition run): supply EM, IR drop, insertion delay, the BIST results and the check of every
+`runs/handoff_*.txt`, from `make handoff` and `make handoff-view-check` on the final databases
+and sign-off runs of top run 84 and partition run 80, which make signoff run 85 rebuilt byte for
+byte: supply EM, IR drop, insertion delay, the BIST results and the check of every
 timing model against the netlist. Each tap's share of the EM bound is taken over the 24 um side
 that a chip feed crosses (integration notes, supply taps).
 
@@ -234,13 +225,9 @@ the same count; the top's build then runs beside the partition's sign-off on 8 +
 that need its files. The target ends with each step's result (logs in `build/checks/`) and
 fails unless every step passed, where a sign-off run counts as passed only with SIGNOFF PASS.
 
-On the project's 15-core machine, a rebuild from an empty build folder took 4 h 13 min (run 70,
-`THREADS=7 SIGNOFF_JOBS=2`, with the release run and other work beside it for most of the
-time): the partition to its views 1 h 33 min, then the top to its abstract 1 h 50 min with the
-partition's sign-off beside it, the top's sign-off 39 min and the last own scripts 6 min. A
-run that finds both levels
-up to date 78 minutes (release run 71, with run 70 and the release bars beside it; run 68,
-alone and one step at a time, took 71). The target runs outside CI. `make signoff-checks` runs
+On the project's 15-core machine, a rebuild from an empty build folder took 5 h 35 min (run
+85): the partition to its views 2 h 21 min, then the top to its abstract 2 h 12 min with the
+partition's sign-off beside it, the top's sign-off 53 min and the last own scripts 9 min. The target runs outside CI. `make signoff-checks` runs
 the own scripts alone on levels and sign-off runs that are already built (`BUILD`, `BLOCKS`,
 `SIGNOFF_RUNS`), writing only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs
 write their figures to `runs/signoff.csv`, which the `record` check of later runs compares
