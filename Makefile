@@ -64,6 +64,11 @@ luxor_snp_SKEW_SOURCE :=
 luxor_snp_ANTENNA_SOURCE := 7_resize
 luxor_snp_TAPER_SOURCE := 7_antenna
 luxor_snp_FINAL_SOURCE := 7_taper
+# The top's antenna stage puts a diode at each input of its memories
+# (flow/block_antennas.tcl). The partition's memory inputs have none of
+# their own.
+luxor_snp_MEMORY_ANTENNAS := 1
+snp_partition_MEMORY_ANTENNAS :=
 snp_partition_ROUTE_END_ITER :=
 snp_partition_SKEW_SOURCE := 7_eco3
 snp_partition_ANTENNA_SOURCE := 7_skew
@@ -99,7 +104,8 @@ settings = $($(1)_MACROS) $($(1)_HARDENED) $($(1)_TOP_SIGNAL_LAYER) $($(1)_PLACE
 environment = LEVEL=$(1) BUILD=$(BUILD)/$(1) THREADS=$($(1)_THREADS) \
 	MACROS="$($(1)_MACROS)" HARDENED="$($(1)_HARDENED)" BLOCKS=$(BLOCKS) \
 	TOP_SIGNAL_LAYER=$($(1)_TOP_SIGNAL_LAYER) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
-	FINAL_SOURCE=$($(1)_FINAL_SOURCE) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER))
+	FINAL_SOURCE=$($(1)_FINAL_SOURCE) MEMORY_ANTENNAS=$($(1)_MEMORY_ANTENNAS) \
+	$(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER))
 
 openroad = $(call environment,$(1)) openroad -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -161,7 +167,7 @@ $(BUILD)/$(1)/5_cts.sum: $(BUILD)/$(1)/5_1_cts_tree.odb flow/setup.tcl flow/cts_
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sum
 	$$(call openroad,$(1),flow/cts_repair.tcl,5_cts)
 
-$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl flow/repair.tcl \
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_cts.odb flow/setup.tcl flow/route.tcl flow/repair.tcl flow/block_antennas.tcl \
 		constraints/$(1).func.sdc FORCE
 	$$(call checksum,$(call settings,$(1)) $($(1)_ROUTE_END_ITER))
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
@@ -204,8 +210,8 @@ $(BUILD)/$(1)/7_skew.odb: $(BUILD)/$(1)/7_skew.sum
 	SKEW_SOURCE=$($(1)_SKEW_SOURCE) $$(call openroad,$(1),flow/skew.tcl,7_skew)
 
 # Antennas left by the last round, repaired with more diodes a pass
-$(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup.tcl flow/antenna.tcl FORCE
-	$$(call checksum,$(call settings,$(1)) $($(1)_ANTENNA_SOURCE))
+$(BUILD)/$(1)/7_antenna.sum: $(BUILD)/$(1)/$($(1)_ANTENNA_SOURCE).odb flow/setup.tcl flow/antenna.tcl flow/block_antennas.tcl FORCE
+	$$(call checksum,$(call settings,$(1)) $($(1)_ANTENNA_SOURCE) $($(1)_MEMORY_ANTENNAS))
 $(BUILD)/$(1)/7_antenna.odb: $(BUILD)/$(1)/7_antenna.sum
 	ANTENNA_SOURCE=$($(1)_ANTENNA_SOURCE) $$(call openroad,$(1),flow/antenna.tcl,7_antenna)
 
@@ -289,7 +295,7 @@ ci-flow: $(BUILD)/snp_partition/4_1_global_place.odb
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early ci-floorplan ci-xcheck
-ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck order-fifo
+ci: ci-function ci-flow ci-early ci-floorplan ci-xcheck ci-antenna-gds order-fifo
 
 ci-function:
 	signoff run signoff/snp_partition.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CI)/snp_partition.function
@@ -306,6 +312,18 @@ ci-floorplan: snp_partition-check-floorplan
 ci-xcheck:
 	bash scripts/xcheck.sh
 
+# The GDS antenna check on its two test layouts: it must fail on the gate
+# under a plate with no diode and pass once a diode joins it on Metal1
+.PHONY: ci-antenna-gds
+ci-antenna-gds:
+	mkdir -p $(CI)/antenna
+	klayout -b -r tests/antenna/layouts.py -rd out=$(CI)/antenna
+	THREADS=2 scripts/antenna_gds.sh $(CI)/antenna/antenna_bad.gds antenna_test $(CI)/antenna/bad \
+		> $(CI)/antenna/bad.log 2>&1; status=$$?; cat $(CI)/antenna/bad.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^FAIL  gate .* on Metal2, against 200$$' $(CI)/antenna/bad.log; then \
+		echo "FAIL ci-antenna-gds: the check did not fail on the gate with no diode"; exit 1; fi
+	THREADS=2 scripts/antenna_gds.sh $(CI)/antenna/antenna_good.gds antenna_test $(CI)/antenna/good
+
 # The top bench's back-pressure run with three snapshot buffers a partition, the
 # largest depth allowed, which fills the order FIFO to its 13 entries
 .PHONY: order-fifo
@@ -313,13 +331,14 @@ order-fifo:
 	OUT=$(BUILD)/order_fifo THREADS=$(THREADS) bash scripts/order_fifo.sh
 
 # Own checks on the routed levels and their sign-off runs: utilization,
-# flat insertion delay and skew, flat timing, supply EM and the clock trunks
+# flat insertion delay and skew, flat timing, supply EM, the clock trunks
+# and the antennas in the top's GDS
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 FLAT := TOP_RUN=$(SIGNOFF_RUNS)/luxor_snp BLOCK_RUNS=$(SIGNOFF_RUNS)/snp_partition WORK=$(BUILD)/flat
 own_check = mkdir -p $(BUILD)/flat; $(1) 2>&1 | tee $(BUILD)/flat/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: own-checks utilization clock-report flat-timing em-check trunk-check
-own-checks: utilization clock-report flat-timing em-check trunk-check
+.PHONY: own-checks utilization clock-report flat-timing em-check trunk-check antenna-gds
+own-checks: utilization clock-report flat-timing em-check trunk-check antenna-gds
 
 utilization:
 	$(call own_check,openroad -python scripts/utilization.py $(BUILD)/snp_partition/final.odb,utilization.snp_partition)
@@ -346,6 +365,11 @@ flat-timing:
 em-check:
 	$(call own_check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/snp_partition,em_check.snp_partition)
 	$(call own_check,openroad -python scripts/em_check.py $(SIGNOFF_RUNS)/luxor_snp,em_check.luxor_snp)
+
+# Antennas in the top's GDS with what lies inside its blocks and memories
+.PHONY: antenna-gds
+antenna-gds:
+	$(call own_check,THREADS=$(THREADS) scripts/antenna_gds.sh $(BUILD)/luxor_snp/final.gds luxor_snp $(BUILD)/flat/antenna_gds,antenna_gds.luxor_snp)
 
 trunk-check:
 	$(call own_check,RUN=$(SIGNOFF_RUNS)/snp_partition openroad -no_init -exit scripts/trunk_check.tcl,trunk_check.snp_partition)
@@ -391,7 +415,8 @@ SIGNOFF_BUILD_STEPS := snp_partition-gds snp_partition-views luxor_snp-gds luxor
 	luxor_snp-signoff
 SIGNOFF_CHECK_STEPS := snp_partition-scan-flush luxor_snp-scan-flush xcheck flat-timing clock-report \
 	snp_partition-utilization luxor_snp-utilization snp_partition-em-check luxor_snp-em-check \
-	snp_partition-trunk-check luxor_snp-trunk-check snp_partition-check-floorplan luxor_snp-check-floorplan
+	snp_partition-trunk-check luxor_snp-trunk-check snp_partition-check-floorplan luxor_snp-check-floorplan \
+	luxor_snp-antenna-gds
 SIGNOFF_STEPS := $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 # make signoff-checks runs the own scripts alone on levels and sign-off
@@ -508,6 +533,11 @@ step-luxor_snp-trunk-check: $(call after,luxor_snp-signoff)
 step-snp_partition-check-floorplan: $(call after,snp_partition-gds)
 	$(call step,snp_partition-check-floorplan,$(call environment,snp_partition) DATABASE=$(BLOCKS)/snp_partition/final.odb \
 		openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl)
+# Antennas in the top's GDS, with the partitions' and memories' own metal
+# and gates, the longest of the own scripts
+step-luxor_snp-antenna-gds: $(call after,luxor_snp-gds)
+	$(call step,luxor_snp-antenna-gds,THREADS=$(THREADS) scripts/antenna_gds.sh $(BUILD)/luxor_snp/final.gds luxor_snp \
+		$(CHECKS)/antenna_gds.luxor_snp)
 step-luxor_snp-check-floorplan: $(call after,luxor_snp-gds)
 	$(call step,luxor_snp-check-floorplan,$(call environment,luxor_snp) DATABASE=$(BUILD)/luxor_snp/final.odb \
 		openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl)

@@ -13,6 +13,12 @@ file mkdir $build/reports
 
 remove_fillers
 global_route -start_incremental
+# A diode at each memory input, where the level asks for them
+# (flow/block_antennas.tcl)
+if {$::env(MEMORY_ANTENNAS) ne ""} {
+    source [file dirname [info script]]/block_antennas.tcl
+    place_memory_antennas
+}
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 detailed_placement
 global_connect
