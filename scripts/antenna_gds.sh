@@ -22,6 +22,8 @@ if ! command -v klayout > /dev/null || [ ! -f "$deck/antenna.drc" ] || [ ! -f "$
     exit 1
 fi
 mkdir -p "$out"
+# klayout reads the deck's paths from the deck's folder: make them absolute
+gds=$(realpath "$gds") out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
 
 # The stricter copy: no net counts as having a diode as a whole, and each
