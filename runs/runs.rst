@@ -1512,5 +1512,6 @@ Records: first synthesis (``first_synthesis.rst``), partition placement
 runs 18 to 69), the bench (``bench.rst``), the memory BIST fault tests
 (``bist_faults.rst``), the hand-off views (``handoff.rst``, runs 41 to 71), release 1.0
 (``release_1.0.rst``), release 1.1 (``release_1.1.rst``, run 71), the causes of three margins of run 68
-(``margins.rst``) the BIST entry and TAP status fixes (``bist_entry.rst``, runs 80 to 84) and make signoff run 85
-from an empty build folder (``make_signoff_run85.rst``).
+(``margins.rst``) the BIST entry and TAP status fixes (``bist_entry.rst``, runs 80 to 84), make signoff run 85
+from an empty build folder (``make_signoff_run85.rst``) and the antenna diodes at the memory inputs
+(``memory_antennas.rst``, run 86).

@@ -10,11 +10,23 @@ core clock as four copies of one partition (`snp_partition`) plus shared top log
 ![The top with the partitions merged in (make signoff run 85, the layouts of top run 84 and partition run 80): the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run84.png)
 
 **The current design is release 1.1 with the BIST entry and TAP status fixes of review rows I1
-to I3 (`runs/bist_entry.rst`), and it is signed off: make signoff run 85, in a clean clone of
-commit 3df4991 with an empty build folder, gives SIGNOFF PASS at both levels and passes every own
-script (`runs/make_signoff_run85.rst`).** Its layouts are those of partition run 80 and top run 84,
-byte for byte.
+to I3 (`runs/bist_entry.rst`). Make signoff run 85, in a clean clone of commit 3df4991 with an
+empty build folder, gives SIGNOFF PASS at both levels and passes every own script of that commit
+(`runs/make_signoff_run85.rst`), but its top GDS breaks the kit's antenna rule at one memory
+input, which sign-off does not see. The flow now puts a diode at each input of the top's
+memories, and the top has not been rebuilt with them, so the top is not signed off at the kit's
+rules (`signoff/pending`, `runs/memory_antennas.rst`).** Run 85's layouts are those of partition
+run 80 and top run 84, byte for byte.
 
+- Antennas in the GDS: a stricter copy of the kit's antenna deck, which counts the metal and
+  gates inside the memories and partitions (`scripts/antenna_gds.sh`, step
+  `luxor_snp-antenna-gds` of `make signoff`), finds one gate net over the limit in run 85's
+  top GDS: `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` (net `net21866`), 241 on Metal5
+  against 200. A memory's LEF does not give its own wire from the pin to its gates, up to 41%
+  of the limit, so `check_antennas`, sign-off's antenna check, passes it. The top's antenna
+  stage now puts a diode in front of each input of its two memories (`flow/block_antennas.tcl`);
+  the top has not been built with them. The check was not run on run 85's GDS here (that
+  build folder is gone); the figure is that deck's on it.
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
   and LVS clean (`runs/signoff_snp_partition_run85.txt`). Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
@@ -22,7 +34,7 @@ byte for byte.
   from the `out_ready` port), hold +0.077 ns, DRC, LVS, antenna, IR, electrical, clocks,
   crossings, rtl, gate simulation with BIST, faults, coverage, mutants, levels and rebuilt
   among them (`runs/signoff_luxor_snp_run85.txt`).
-- Own scripts, all 13 steps pass: the scan flush through all chains, the four-state reset
+- Own scripts of commit 3df4991, all 13 steps pass (the GDS antenna step came later): the scan flush through all chains, the four-state reset
   simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the kit's
   library; hold +0.056 ns), the flat clock report (skew 0.544 ns, insertion delay 3.067 ns),
   utilization, supply EM (top Metal1 48.6%), the clock trunks at both levels and the
@@ -74,7 +86,7 @@ Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 | Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.067 ns at most; skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate) | met | step clock-report, run 85 |
 | Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.587% (`VSS`, 0.357% on `VDD`), as sign-off reads them | met | sign-off ir, run 85 |
 | EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 48.6%, top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 85 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and antenna pass at both levels. Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast | met | sign-off and step flat-timing, run 85 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and `check_antennas` pass at both levels, but in the top's GDS, with the memories' own metal counted, `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` reads 241 on Metal5 against 200 (a stricter copy of the kit's antenna deck, the one `scripts/antenna_gds.sh` runs). Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast | timing met; antenna not met in the top's GDS (`signoff/pending`) | sign-off and step flat-timing, run 85; the GDS antenna figure is that deck's on run 85's top GDS, not rerun here |
 | Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, run 85; `make handoff-bist` on top run 84's databases |
 | Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 85 (`runs/bist_faults.rst`) |
 
@@ -84,6 +96,15 @@ chains of the top's final netlist, as steps of make signoff run 85. The four-sta
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
+
+- The top has not been rebuilt with the diodes at its memory inputs (the top's antenna stage,
+  `luxor_snp_MEMORY_ANTENNAS`), so its GDS still has the antenna fault above. The diode
+  placement and the antenna stage with them were tried only on a copy of the partition's
+  routed database (`runs/memory_antennas.rst`). Whether the router joins each diode below the
+  layers that carry the long wire is for the GDS antenna check of the rebuilt top to show.
+- The partition's memory inputs have no diodes of their own (`snp_partition_MEMORY_ANTENNAS` is
+  empty): the partition is left as signed off. The stricter deck found nothing inside the
+  partitions of run 85's top GDS, but a new partition route can bring a fault there.
 
 - The sign-off times the standard cells with the flow platform's copy of the cell Liberty
   (revision 0.1.3), whose pin capacitance ranges are collapsed, while the flow, the
@@ -164,7 +185,8 @@ that a chip feed crosses (integration notes, supply taps).
 | `tb/` | the self-checking top-level testbench and the partition's port-level bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks: floorplan and scan targets, four-state reset simulation, the order FIFO at its full depth, utilization, flat clock report and timing, supply EM, clock trunks, the BIST gate simulation of both final netlists and the timing model check |
+| `tests/antenna/` | the generator of the GDS antenna check's two test layouts |
+| `scripts/` | the project's own checks: the GDS antenna check, floorplan and scan targets, four-state reset simulation, the order FIFO at its full depth, utilization, flat clock report and timing, supply EM, clock trunks, the BIST gate simulation of both final netlists and the timing model check |
 | `designs/`, `signoff/` | sign-off configuration of both levels; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review (reStructuredText) |
 | `runs/` | the runs table, run records and layout pictures |
@@ -185,7 +207,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through
 global placement with its constraint, macro and supply checks, `signoff run --early` on
-both levels, the floorplan and scan check and the four-state reset simulation.
+both levels, the floorplan and scan check, the four-state reset simulation, the GDS antenna
+check on two test layouts (it must fail on a gate under a plate with no diode and pass with
+one, `tests/antenna/layouts.py`) and the order FIFO at its full depth.
 
 Stages are built with `make LEVEL-STAGE`: `synth`, `floorplan`, `pdn`, `global-place`,
 `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `resize`, `skew`, `antenna`, `taper`, `final` and `gds`
@@ -194,14 +218,16 @@ by a useful-skew stage (`skew`: registers a little short of setup, with hold to 
 clocked later by a buffer, and every net is routed again), which its final stage reads. The
 top's detailed route stops after 20 iterations at most, and its second ECO round is followed
 by a setup repair that sizes cells and moves a buffer or register beside the weak gate that drives it from
-far away (`resize`), by the antenna stage (`antenna`) and by the trunk taper stage (`taper`:
+far away (`resize`), by the antenna stage (`antenna`: at the top it first puts a diode in
+front of each memory input, `flow/block_antennas.tcl`) and by the trunk taper stage (`taper`:
 single-width pieces of a clock trunk longer than 3 um are widened to the trunk rule), which its
 final stage reads. At the top the clock stage keeps other cells out of the rows round its
 trunk buffers until the first ECO round.
 Each stage saves a database under `build/LEVEL/` and reruns only when the content of its
 inputs changes. The top reads the partition's views from its routed database
 (`make snp_partition-views`); `VIEW_STAGE=5_cts` lets it start from the clock-tree database.
-`make own-checks` runs the project's own scripts on the routed levels and their sign-off runs.
+`make own-checks` runs the project's own scripts on the routed levels and their sign-off runs,
+and `make antenna-gds` the GDS antenna check alone on the top's GDS.
 
 The sign-off from a clean checkout is
 
@@ -214,7 +240,8 @@ stages, and writes the top's abstract (the hand-off LEF, which the top's sign-of
 the committed `views/luxor_snp.lef`). It then runs `signoff run` at both levels (reports in
 `build/signoff/`) and the project's own scripts: the scan flush of every chain in both final
 netlists, the four-state reset simulation, flat timing, the flat clock report, utilization,
-supply EM, the trunk check and the floorplan and scan check on both final databases. Up to
+supply EM, the trunk check and the floorplan and scan check on both final databases, and the
+GDS antenna check on the top's GDS, with the partitions and memories in it. Up to
 `SIGNOFF_JOBS` steps run at a time, each with `THREADS` threads, as soon as the steps whose
 files they read are done: the partition's sign-off runs beside the top's build, and the own
 scripts beside each other and beside the top's sign-off, which waits for the partition's. Keep
