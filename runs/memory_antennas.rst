@@ -62,6 +62,33 @@ folder, with ``MEMORY_ANTENNAS=1`` and 4 threads (experiment p86a, not a product
   put in 6 diodes; after the full reroute ``check_antennas`` found 4 and one further pass left
   none. The stage ended without error.
 
-That shows that the procedure runs and routes; it does not show the top's result. The top has
+That shows that the procedure runs and routes; it does not show the top's result.
+
+The GDS check on the partition
+==============================
+
+``scripts/antenna_gds.sh`` on partition run 86's ``final.gds`` (top cell ``snp_partition``,
+3 threads, 16 minutes; the partition with no diodes of its own at its memory
+inputs): the deck read 1.6 million gate polygons and 3.4 million Metal1 shapes, and found no
+gate over 200 (``antenna_report: PASS``). The partition's inputs end at its edge there, so the
+top's wires into them are not counted; the top's GDS check counts them.
+
+Partition run 86's files, for comparison with later rebuilds (md5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - md5
+   * - ``final.odb``
+     - 395cdd5d508bb67058db84764c2abd8e
+   * - ``views/snp_partition.lef``
+     - afd70838533e37e36eb93694375ae1c4
+   * - ``views/snp_partition.slow.lib``
+     - 18c95b73753ba13517ea41837adc90a0
+   * - ``views/snp_partition.fast.lib``
+     - e0574e7c114d5910ca7e05253e2b1b6e
+   * - ``views/snp_partition.typ.lib``
+     - 72fae55bf74b9d940df51bfd9194852d The top has
 not been rebuilt with the diodes, and neither the top's timing with them nor the GDS check of a
 rebuilt top has been run.

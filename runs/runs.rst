@@ -1505,6 +1505,16 @@ was made during the first session.
      - n/a
      - 0
      - 631,604
+   * - 86
+     - partition
+     - 7d2435f, whose flow and RTL are those of run 85's commit 3df4991, ``make snp_partition-gds snp_partition-views`` in a clean clone with an empty build folder (from 6120c3c on, the partition's route and antenna stages list one more input and the antenna stage one more setting, but do the same)
+     - GDS and views; +0.00 ns final by the flow's count, as run 85
+     - +0.00
+     - 0
+     - +0.05
+     - n/a
+     - 0
+     - 734,080
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

@@ -26,7 +26,8 @@ run 80 and top run 84, byte for byte.
   of the limit, so `check_antennas`, sign-off's antenna check, passes it. The top's antenna
   stage now puts a diode in front of each input of its two memories (`flow/block_antennas.tcl`);
   the top has not been built with them. The check was not run on run 85's GDS here (that
-  build folder is gone); the figure is that deck's on it.
+  build folder is gone); the figure is that deck's on it. On the rebuilt partition (run 86,
+  whose flow is run 85's) the check finds no gate over 200 (`runs/memory_antennas.rst`).
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
   and LVS clean (`runs/signoff_snp_partition_run85.txt`). Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
@@ -254,7 +255,11 @@ fails unless every step passed, where a sign-off run counts as passed only with 
 
 On the project's 15-core machine, a rebuild from an empty build folder took 5 h 35 min (run
 85): the partition to its views 2 h 21 min, then the top to its abstract 2 h 12 min with the
-partition's sign-off beside it, the top's sign-off 53 min and the last own scripts 9 min. The target runs outside CI. `make signoff-checks` runs
+partition's sign-off beside it, the top's sign-off 53 min and the last own scripts 9 min. On
+the machine of run 86 (15 cores at 2.0 GHz) the partition alone took 4 h 11 min to its views,
+with a 4-thread trial and three CI trials beside it for part of the time. The GDS antenna check, which `make
+signoff` adds beside the top's sign-off, took 16 min on the partition's GDS alone at 3 threads.
+The target runs outside CI. `make signoff-checks` runs
 the own scripts alone on levels and sign-off runs that are already built (`BUILD`, `BLOCKS`,
 `SIGNOFF_RUNS`), writing only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs
 write their figures to `runs/signoff.csv`, which the `record` check of later runs compares
