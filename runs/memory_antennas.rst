@@ -73,6 +73,10 @@ inputs): the deck read 1.6 million gate polygons and 3.4 million Metal1 shapes, 
 gate over 200 (``antenna_report: PASS``). The partition's inputs end at its edge there, so the
 top's wires into them are not counted; the top's GDS check counts them.
 
+Partition run 86's sign-off (step ``snp_partition-signoff``, 4 threads, 65 minutes) gives
+SIGNOFF PASS with the same 14 figures as run 85 (setup +0.144 ns, hold +0.019 ns;
+``signoff_snp_partition_run86.txt``), so ``signoff.csv`` is unchanged.
+
 Partition run 86's files, for comparison with later rebuilds (md5):
 
 .. list-table::

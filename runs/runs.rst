@@ -1515,6 +1515,16 @@ was made during the first session.
      - n/a
      - 0
      - 734,080
+   * - 86
+     - partition, sign-off
+     - run 86 (step ``snp_partition-signoff`` in the clone of 7d2435f, 4 threads)
+     - ``signoff run`` (SIGNOFF PASS, 30 checks); the same 14 figures as run 85 (``signoff.csv`` unchanged)
+     - +0.144
+     - 0
+     - +0.019
+     - n/a
+     - 0
+     - 734,080
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

@@ -27,7 +27,8 @@ run 80 and top run 84, byte for byte.
   stage now puts a diode in front of each input of its two memories (`flow/block_antennas.tcl`);
   the top has not been built with them. The check was not run on run 85's GDS here (that
   build folder is gone); the figure is that deck's on it. On the rebuilt partition (run 86,
-  whose flow is run 85's) the check finds no gate over 200 (`runs/memory_antennas.rst`).
+  whose flow is run 85's) the check finds no gate over 200 (`runs/memory_antennas.rst`), and
+  sign-off passes with run 85's figures (`runs/signoff_snp_partition_run86.txt`).
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
   and LVS clean (`runs/signoff_snp_partition_run85.txt`). Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
