@@ -1525,6 +1525,16 @@ was made during the first session.
      - n/a
      - 0
      - 734,080
+   * - 86
+     - top
+     - 753feeb (memory diodes in the antenna stage from 6120c3c), ``make BUILD=build/t86 BLOCKS=build/p86 luxor_snp-gds`` in a clean clone
+     - stopped in the first ECO round when the session ended; databases through the route stage, none with the memory diodes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping
