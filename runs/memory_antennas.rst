@@ -50,7 +50,7 @@ The change
 Trial on the partition
 ======================
 
-No top database was at hand, so the diode placement and the antenna stage with it were tried on
+Before a top database was at hand, the diode placement and the antenna stage with it were tried on
 the partition's routed database of run 86 (``6_route.odb``, commit 7d2435f), in a scratch
 folder, with ``MEMORY_ANTENNAS=1`` and 4 threads (experiment p86a, not a product):
 
@@ -93,6 +93,33 @@ Partition run 86's files, for comparison with later rebuilds (md5):
    * - ``views/snp_partition.fast.lib``
      - e0574e7c114d5910ca7e05253e2b1b6e
    * - ``views/snp_partition.typ.lib``
-     - 72fae55bf74b9d940df51bfd9194852d The top has
-not been rebuilt with the diodes, and neither the top's timing with them nor the GDS check of a
-rebuilt top has been run.
+     - 72fae55bf74b9d940df51bfd9194852d
+
+The rebuilt top (run 86)
+========================
+
+Top run 86 was built against partition run 86 with ``make BUILD=build/t86 BLOCKS=build/p86
+luxor_snp-gds``: to its route stage in a clone of 753feeb, then from its first ECO round on in a
+clone of 8c316e9, whose flow files are the same. The top's stages keep their pinned 8 threads.
+
+- The antenna stage put 556 diodes at the inputs of the top's two memories. Detailed placement
+  then moved the top's cells by 0.3 um on average and 63.6 um at most. Its repair put in 4
+  diodes before the full reroute and 6 after it, and ``check_antennas`` then found none.
+- By the flow's count the top ends at setup +0.05 ns (TNS 0) and hold +0.06 ns, against +0.07
+  ns and +0.06 ns in run 85.
+- Sign-off (``signoff_luxor_snp_run86.txt``): SIGNOFF PASS, 32 checks, setup +0.265 ns at
+  ``u_merge.out_data[9]`` from ``out_ready``, hold +0.078 ns at the fast corner, DRC, LVS and
+  the antenna check clean; the abstract is the committed one (``rebuilt``). Cell area 634,565
+  um2 against run 85's 631,604.
+- The own scripts all pass (14 steps, partition and top): flat timing setup +0.001 ns and hold
+  +0.056 ns as in run 85, the flat clock report 3.069 ns of insertion delay and 0.546 ns of
+  skew, the top's Metal1 EM 49.0%, the trunks, utilization, the floorplan and scan check and
+  the scan flush through every chain.
+
+The GDS antenna check on the top's ``final.gds`` (step ``luxor_snp-antenna-gds``, 3 threads, 32
+minutes; ``antenna_gds_luxor_snp_run86.txt``) passes. No gate is over 220. Two gate polygons
+read 203 on Metal4 against 200, which may stand up to 220; both are the A input of the
+``sg13g2_buf_2`` ``wire23231`` in the top (net ``gs_request[2]``), found from their
+coordinates in the final database. The memory input of run 85's fault,
+``u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]``, is not listed.
+

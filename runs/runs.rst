@@ -1527,14 +1527,24 @@ was made during the first session.
      - 734,080
    * - 86
      - top
-     - 753feeb (memory diodes in the antenna stage from 6120c3c), ``make BUILD=build/t86 BLOCKS=build/p86 luxor_snp-gds`` in a clean clone
-     - stopped in the first ECO round when the session ended; databases through the route stage, none with the memory diodes
+     - 753feeb (memory diodes in the antenna stage from 6120c3c), ``make BUILD=build/t86 BLOCKS=build/p86 luxor_snp-gds`` in a clean clone, to the route stage; then the same target in a clone of 8c316e9 (same flow), from the first ECO round on
+     - GDS; 556 diodes at the top's memory inputs, +0.05 ns final by the flow's count
+     - +0.05
+     - 0
+     - +0.06
+     - 114
+     - 0
+     - 634,565
+   * - 86
+     - top, sign-off
+     - run 86 (step ``luxor_snp-signoff`` in the clone of 8c316e9, 10 threads, then the 14 own-script steps)
+     - ``signoff run`` (SIGNOFF PASS, 32 checks); all 14 own-script steps pass, the GDS antenna check with two gates at 203 (up to 220 stands)
+     - +0.265
+     - 0
+     - +0.078
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 0
+     - 634,565
 
 Records: first synthesis (``first_synthesis.rst``), partition placement
 (``partition_placement.rst``), top placement (``top_placement.rst``), synthesis mapping

@@ -1,19 +1,19 @@
 name,figure,value
 luxor_snp,bench_mbist_cycles,6908
 luxor_snp,bench_snapshot_interval_cycles,63.46
-luxor_snp,cell_area_um2,631604
+luxor_snp,cell_area_um2,634565
 luxor_snp,core_area_um2,9.17881e+06
 luxor_snp,die_area_um2,9.41328e+06
 luxor_snp,excepted_endpoints,6430
 luxor_snp,exceptions,36
-luxor_snp,hold_slack_ns,0.076816
+luxor_snp,hold_slack_ns,0.07842
 luxor_snp,max_delays_ns,7
 luxor_snp,period_ns,7.142
-luxor_snp,power_mw,326.361
-luxor_snp,setup_slack_ns,0.246923
+luxor_snp,power_mw,326.385
+luxor_snp,setup_slack_ns,0.264865
 luxor_snp,synth_cells,28331
 luxor_snp,timed_endpoints,33625
-luxor_snp,wire_length_um,3.37584e+06
+luxor_snp,wire_length_um,3.38358e+06
 snp_partition,bench_mbist_cycles,6908
 snp_partition,bench_snapshot_interval_cycles,63.46
 snp_partition,cell_area_um2,734075

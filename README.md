@@ -7,45 +7,45 @@ snapshot on with that subspace projected out. It is hardened in IHP SG13G2 for a
 core clock as four copies of one partition (`snp_partition`) plus shared top logic
 (`luxor_snp`), with 14 SRAMs.
 
-![The top with the partitions merged in (make signoff run 85, the layouts of top run 84 and partition run 80): the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run84.png)
+![The top with the partitions merged in (top run 86 against partition run 86): the four partitions outlined in blue, the 14 SRAMs in orange, standard-cell area in green, signal pins in red (make layout-picture)](runs/luxor_snp_floorplan_run86.png)
 
 **The current design is release 1.1 with the BIST entry and TAP status fixes of review rows I1
-to I3 (`runs/bist_entry.rst`). Make signoff run 85, in a clean clone of commit 3df4991 with an
-empty build folder, gives SIGNOFF PASS at both levels and passes every own script of that commit
-(`runs/make_signoff_run85.rst`), but its top GDS breaks the kit's antenna rule at one memory
-input, which sign-off does not see. The flow now puts a diode at each input of the top's
-memories, and the top has not been rebuilt with them, so the top is not signed off at the kit's
-rules (`signoff/pending`, `runs/memory_antennas.rst`).** Run 85's layouts are those of partition
-run 80 and top run 84, byte for byte.
+to I3 (`runs/bist_entry.rst`), with diodes at the inputs of the top's memories. Partition run
+86 (commit 7d2435f) and top run 86 (commit 753feeb to its route stage, then 8c316e9, whose flow
+is the same) give SIGNOFF PASS at both levels and pass every own script, and the top's GDS
+passes the stricter antenna check (`runs/memory_antennas.rst`).** The partition of run 86 was
+rebuilt from an empty build folder with run 85's flow and gives run 85's sign-off figures; the
+top of run 86 was built with run 85's flow and the diodes at its memory inputs (556 of them,
+placed and routed by its antenna stage).
 
 - Antennas in the GDS: a stricter copy of the kit's antenna deck, which counts the metal and
   gates inside the memories and partitions (`scripts/antenna_gds.sh`, step
-  `luxor_snp-antenna-gds` of `make signoff`), finds one gate net over the limit in run 85's
-  top GDS: `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` (net `net21866`), 241 on Metal5
-  against 200. A memory's LEF does not give its own wire from the pin to its gates, up to 41%
-  of the limit, so `check_antennas`, sign-off's antenna check, passes it. The top's antenna
-  stage now puts a diode in front of each input of its two memories (`flow/block_antennas.tcl`);
-  the top has not been built with them. The check was not run on run 85's GDS here (that
-  build folder is gone); the figure is that deck's on it. On the rebuilt partition (run 86,
-  whose flow is run 85's) the check finds no gate over 200 (`runs/memory_antennas.rst`), and
-  sign-off passes with run 85's figures (`runs/signoff_snp_partition_run86.txt`).
+  `luxor_snp-antenna-gds` of `make signoff`), passes on top run 86's GDS: no gate is over 220,
+  and two gates read 203 on Metal4 against 200, which the deck's copy lets stand up to 220
+  (the A input of the buffer `wire23231`, net `gs_request[2]`;
+  `runs/antenna_gds_luxor_snp_run86.txt`). Run 85's top GDS had
+  `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` at 241 on Metal5 there, as the deck's figure on
+  that GDS; a memory's LEF does not give its own wire from the pin to its gates, so
+  `check_antennas`, sign-off's antenna check, passed it. The top's antenna stage now puts a
+  diode in front of each input of its two memories (`flow/block_antennas.tcl`).
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
-  and LVS clean (`runs/signoff_snp_partition_run85.txt`). Under the kit's own cell library,
+  and LVS clean (`runs/signoff_snp_partition_run86.txt`). Under the kit's own cell library,
   which the flow reads, its setup margin is +0.0006 ns (open items).
-- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.247 ns (`u_merge.out_data[9]`,
-  from the `out_ready` port), hold +0.077 ns, DRC, LVS, antenna, IR, electrical, clocks,
+- The top passes sign-off (SIGNOFF PASS, 32 checks): setup +0.265 ns (`u_merge.out_data[9]`,
+  from the `out_ready` port), hold +0.078 ns, DRC, LVS, antenna, IR, electrical, clocks,
   crossings, rtl, gate simulation with BIST, faults, coverage, mutants, levels and rebuilt
-  among them (`runs/signoff_luxor_snp_run85.txt`).
-- Own scripts of commit 3df4991, all 13 steps pass (the GDS antenna step came later): the scan flush through all chains, the four-state reset
-  simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the kit's
-  library; hold +0.056 ns), the flat clock report (skew 0.544 ns, insertion delay 3.067 ns),
-  utilization, supply EM (top Metal1 48.6%), the clock trunks at both levels and the
-  floorplan and scan check.
-- Hand-off: `make handoff` and `make handoff-view-check` pass on the final databases and
-  sign-off runs of top run 84 and partition run 80, which run 85 rebuilt: supply EM, IR drop
-  over both levels, insertion delay, the memory BIST in a gate simulation of both final
-  netlists together (4,119 cycles, fail 0) and every timing model against the netlist
-  (`runs/handoff_*.txt`).
+  among them (`runs/signoff_luxor_snp_run86.txt`).
+- Own scripts, all 14 steps pass on run 86: the scan flush through all chains, the four-state
+  reset simulation, flat timing (setup +0.001 ns at the partitions' `sum_a1[17]` under the
+  kit's library; hold +0.056 ns), the flat clock report (skew 0.546 ns, insertion delay 3.069
+  ns), utilization, supply EM (top Metal1 49.0%), the clock trunks at both levels, the
+  floorplan and scan check and the GDS antenna check on the top's GDS.
+- Hand-off: `make handoff` and `make handoff-view-check` passed on the final databases and
+  sign-off runs of top run 84 and partition run 80, which make signoff run 85 rebuilt: supply
+  EM, IR drop over both levels, insertion delay, the memory BIST in a gate simulation of both
+  final netlists together (4,119 cycles, fail 0) and every timing model against the netlist
+  (`runs/handoff_*.txt`). They were not run again on run 86, whose top has the memory diodes;
+  its abstract is the committed one (sign-off's `rebuilt` check).
 - Not run on this state: the release bars (`signoff run --release`).
 
 **Release 1.1 (tag `v1.1`, commit e829d13) is signed off at its targets** with the faults of
@@ -65,48 +65,53 @@ entry and TAP status fixes of review rows I1 to I3 (failing port-level tests of 
 
 ## Targets and measured results
 
-Figures come from make signoff run 85 (commit 3df4991, `build/signoff`, `build/checks`), whose layouts are partition run 80's and top run 84's, unless another run is named; `runs/runs.rst` has every run.
+Figures come from partition run 86 and top run 86 and their sign-off runs and own-script steps (`build/signoff86`, `build/checks86`, in a clone of commit 8c316e9), unless another run is named; `runs/runs.rst` has every run.
 Timing figures are at the slow corner with 5% OCV and 0.21 ns setup uncertainty.
 
 | Target (specification) | Measured | Status | Run and commit |
 |---|---|---|---|
-| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns | met | `signoff run`, step `snp_partition-signoff` of run 85 |
-| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: -0.06 ns after the third ECO round, +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow, run 85 (partition run 80) |
-| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.247 ns, hold +0.077 ns. Flow, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds, +0.05 ns after the sizing stage, +0.07 ns final (TNS 0), hold +0.06 ns | met | `signoff run` and flow, run 85 (top run 84) |
-| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of run 85 |
-| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of run 85 |
-| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, run 85 |
+| Core clock 140 MHz (7.142 ns), partition, signed-off timing | setup +0.144 ns, hold +0.019 ns | met | `signoff run`, step `snp_partition-signoff` of run 86 |
+| Core clock 140 MHz (7.142 ns), partition | by the flow's count at the sign-off's slow capacitance: +0.00 ns after the useful-skew stage, TNS 0, hold +0.05 ns | met | flow, partition run 86 |
+| Core clock 140 MHz (7.142 ns), top | sign-off: setup +0.265 ns, hold +0.078 ns. Flow, at the sign-off's slow capacitance: -0.42 ns after the route stage, -0.30 and -0.27 ns after the two ECO rounds, +0.05 ns after the sizing stage and final (TNS 0), hold +0.06 ns | met | `signoff run` and flow, top run 86 |
+| Sustained rate, at most 71.7 cycles a snapshot | 63.46 cycles (`FIGURE snapshot_interval_cycles`) | met at RTL | bench `+test=workload`; sign-off benches of runs 85 and 86 |
+| One channel snapshot in at most 272 cycles | assertion holds in every run; 268 at most in the partition check | met at RTL | bench, commit 15378ae; sign-off benches of runs 85 and 86 |
+| Memory BIST of 14 macros under 20,000 cycles | 6,908 cycles, through the TAP during traffic | met at RTL and in gate simulation of the final netlists | bench `+test=mbist`; sign-off gatesim, runs 85 and 86 |
 | Suppression after a quiet period (review case) | 33.9 dB against at least 20 dB | met at RTL | bench `+test=quiet_strong`, commit 15378ae |
-| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, run 85 |
-| Mutants, 85% (control 70%) | partition 28 of 30 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20); every survivor killed or argued in `runs/bench.rst` | met | `signoff run`, run 85 |
-| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.4% | met | `scripts/utilization.py`, run 85 |
-| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 85 |
+| Coverage, 90% of lines and branches | partition 98.4% and 96.4%; top 97.9% and 95.7% | met | `signoff run`, runs 85 and 86 |
+| Mutants, 85% (control 70%) | partition 28 of 30 in run 85 and 27 of 30 in run 86 (control 19 of 20, 15 by the design's own bench, which binds at a release); top 26 of 30 (control 17 of 20) in both. Every survivor of run 85 is killed or argued in `runs/bench.rst`; partition run 86's survivor 4 (a constant bit of `lead = bit_index[5:0]` in the reciprocal unit) is not (open items) | met | `signoff run`, runs 85 and 86 |
+| Partition utilization 53% | 53.0% final (`scripts/utilization.py` passes, 53 +- 3%); spine 43.5% | met | `scripts/utilization.py`, run 86 |
+| Outline about 3:2 | 3,761.76 x 2,502.36 um, 1.50 (120-row spine), 9.41e6 um2 against the 9.45e6 goal; partition 1.871e6 um2 against 1.88e6 | met | `scripts/utilization.py` and sign-off goals, run 86 |
 | Channel between partitions at most 40 um | 39.84 um | met | `scripts/utilization.py`, run 47 (the floorplan is unchanged since) |
-| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 85 |
-| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, run 85 |
-| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, run 85 |
-| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.067 ns at most; skew 0.544 ns with the derates and the shared path credited (0.271 ns at one derate) | met | step clock-report, run 85 |
-| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.587% (`VSS`, 0.357% on `VDD`), as sign-off reads them | met | sign-off ir, run 85 |
-| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 48.6%, top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 85 |
-| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and `check_antennas` pass at both levels, but in the top's GDS, with the memories' own metal counted, `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` reads 241 on Metal5 against 200 (a stricter copy of the kit's antenna deck, the one `scripts/antenna_gds.sh` runs). Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast | timing met; antenna not met in the top's GDS (`signoff/pending`) | sign-off and step flat-timing, run 85; the GDS antenna figure is that deck's on run 85's top GDS, not rerun here |
-| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, run 85; `make handoff-bist` on top run 84's databases |
-| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, run 85 (`runs/bist_faults.rst`) |
+| Pins: input west, output east, ring, TAP and clock south | as specified; the working memories' channel 90.7 um, their keep-out clear of the snapshot pins; signal wires at or below TopMetal1 | met | floorplan check on the final databases, run 86 |
+| Partition cells: sign-off's `cells` setting 38,000, of which its size check allows 1.5 times | 44,477 after synthesis (the planned size, review row C1); 34,040 in the size check's count, buffers and ties aside, against 57,000 | met, the size check passes | sign-off size check, runs 85 and 86 |
+| Top cells: sign-off's `cells` setting 26,000, of which its size check allows 1.5 times | 28,331 after synthesis (the planned size, review row C1); 26,460 in the size check's count, buffers and ties aside, against 39,000 | met, the size check passes | sign-off size check, runs 85 and 86 |
+| Insertion delay at most 5.1 ns, skew at most 0.7 ns | flat, slow corner: insertion delay 3.069 ns at most; skew 0.546 ns with the derates and the shared path credited (0.274 ns at one derate) | met | step clock-report, run 86 |
+| Static IR drop 1.1% top, 0.5% partition at the workload's power (the 2% at 1.25 times peak, shared between the levels) | partition 0.142%, top 0.588% (`VSS`, 0.356% on `VDD`), as sign-off reads them | met | sign-off ir, run 86 |
+| EM under 70% of the derated DC limit, trunks double width and spacing | partition Metal1 48.1%, top Metal1 49.0%, top straps TopMetal2 57.5%, TopMetal1 46.6%; a standard cell's own pin metal is listed, not judged. Every trunk net of both levels is routed at double width and spacing, with single-width tapers at pins of 3 um at most | met | `scripts/em_check.py`, `scripts/trunk_check.tcl`, run 86 |
+| Setup and hold at slow and fast corners after routing, DRC, LVS | setup and hold met at sign-off at both levels; DRC, LVS and `check_antennas` pass at both levels. In the top's GDS, with the partitions' and memories' own metal and gates counted, no gate is over 220 and two read 203 on Metal4 against 200, which may stand up to 220 (a stricter copy of the kit's antenna deck, the one `scripts/antenna_gds.sh` runs). Flat timing across the hierarchy, with the sign-off's SPEFs at their stated capacitance unit: setup +0.001 ns at slow in func and mbist (the partitions' `sum_a1[17]`, under the kit's library), met in shift and at fast; hold +0.056 ns at fast | met | sign-off, steps flat-timing and luxor_snp-antenna-gds, run 86 |
+| Memory BIST shown passing on the final netlist | `mbist` through the TAP passes in sign-off's gate simulation of the top's final netlist and of the partition's final netlist (6,908 cycles at most), and in a gate simulation of both final netlists together (4,119 cycles from idle, fail 0, all five unit flags clear, `runs/handoff_bist.txt`) | met | `signoff run`, runs 85 and 86; `make handoff-bist` on top run 84's databases |
+| Memory BIST finds faults | stuck-at, transition, coupling and deceptive read destructive faults planted in the basis, correlation and working memory wrappers: each fails the `mbist` run (12 of 12 at the top, 8 of 8 at the partition), and the clean bench passes | met at RTL | sign-off `faults` and `bench`, runs 85 and 86 (`runs/bist_faults.rst`) |
 
 Scan: four chains per partition and four at the top, stitched by location. The flush
 simulation passes through the four chains of the final partition netlist and through all 20
-chains of the top's final netlist, as steps of make signoff run 85. The four-state reset
+chains of the top's final netlist, as steps of the own checks of run 86. The four-state reset
 simulation (`scripts/xcheck.sh`) passes on the RTL.
 
 Open items and weaknesses:
 
-- The top has not been rebuilt with the diodes at its memory inputs (the top's antenna stage,
-  `luxor_snp_MEMORY_ANTENNAS`), so its GDS still has the antenna fault above. The diode
-  placement and the antenna stage with them were tried only on a copy of the partition's
-  routed database (`runs/memory_antennas.rst`). Whether the router joins each diode below the
-  layers that carry the long wire is for the GDS antenna check of the rebuilt top to show.
+- The GDS antenna check passes top run 86 with two gates at 203 on Metal4, within the 220 that
+  may stand (the A input of the buffer `wire23231`, net `gs_request[2]`); a new top route can
+  move such a net over 220, which the check then fails.
 - The partition's memory inputs have no diodes of their own (`snp_partition_MEMORY_ANTENNAS` is
   empty): the partition is left as signed off. The stricter deck found nothing inside the
-  partitions of run 85's top GDS, but a new partition route can bring a fault there.
+  partitions of top run 86's GDS, but a new partition route can bring a fault there.
+- The hand-off views and reports (`runs/handoff_*.txt`) are those of top run 84 and partition
+  run 80; `make handoff` was not run on top run 86, whose memory diodes change its GDS, netlist
+  and SPEF (its abstract is unchanged).
+- Partition sign-off run 86 caught 27 of the 30 mutants of the full draw, where run 85, with the
+  same RTL and bench, caught 28: survivor 4, bit 2 of the constant in `lead = bit_index[5:0]`
+  of the reciprocal unit, is neither killed nor argued in `runs/bench.rst`, and why it survived
+  here has not been looked into.
 
 - The sign-off times the standard cells with the flow platform's copy of the cell Liberty
   (revision 0.1.3), whose pin capacitance ranges are collapsed, while the flow, the
@@ -114,11 +119,11 @@ Open items and weaknesses:
   sign-off read the partition at +0.144 ns and release 1.1's top at +0.243 ns, where the kit's
   library gives +0.0006 ns and +0.102 ns on the same SPEFs (`runs/margins.rst`). We plan with
   the kit's figures. Flat timing, a step of `make signoff`, reads the kit's library, so it
-  stands in for the sign-off's timing reading under that library; in run 85 it passes by
+  stands in for the sign-off's timing reading under that library; in runs 85 and 86 it passes by
   0.001 ns, at the partitions' `sum_a1[17]`.
   Under 0.1.4 the partition's own port budget misses hold by 0.011 ns at `bist_enable` in
   `shift` at the fast corner, which flat timing, with the real driver, meets.
-- The top's Metal1 rail of review row H5 reads 48.6% in run 85, but the flow change that the
+- The top's Metal1 rail of review row H5 reads 49.0% in run 86, but the flow change that the
   row asks for is not made, so a placement can bring the 67.1% of release run 71 back.
 - The trunk taper stage (`flow/trunk_taper.tcl`) widens a piece only where no other shape
   lies within the trunk rule's spacing, and stops the flow otherwise; the router's habit of
@@ -174,7 +179,8 @@ the netlists and the SPEF are built, not committed. The reports that go with the
 `runs/handoff_*.txt`, from `make handoff` and `make handoff-view-check` on the final databases
 and sign-off runs of top run 84 and partition run 80, which make signoff run 85 rebuilt byte for
 byte: supply EM, IR drop, insertion delay, the BIST results and the check of every
-timing model against the netlist. Each tap's share of the EM bound is taken over the 24 um side
+timing model against the netlist. They were not made again for top run 86, whose memory
+diodes change the top's GDS, netlist and SPEF but not its abstract. Each tap's share of the EM bound is taken over the 24 um side
 that a chip feed crosses (integration notes, supply taps).
 
 ## What is in the repository
@@ -258,8 +264,13 @@ On the project's 15-core machine, a rebuild from an empty build folder took 5 h 
 85): the partition to its views 2 h 21 min, then the top to its abstract 2 h 12 min with the
 partition's sign-off beside it, the top's sign-off 53 min and the last own scripts 9 min. On
 the machine of run 86 (15 cores at 2.0 GHz) the partition alone took 4 h 11 min to its views,
-with a 4-thread trial and three CI trials beside it for part of the time. The GDS antenna check, which `make
-signoff` adds beside the top's sign-off, took 16 min on the partition's GDS alone at 3 threads.
+with a 4-thread trial and three CI trials beside it for part of the time. There the top took
+about 46 min from its floorplan to its route stage and 2 h 50 min from there to its GDS (the two
+ECO rounds 50 and 52 min, the sizing stage 27 min, the antenna stage with its diodes and full
+reroute 39 min), and
+its sign-off 1 h 35 min at 10 threads. The GDS antenna check, which `make signoff` adds beside
+the top's sign-off, took 32 min on the top's GDS at 3 threads and 16 min on the partition's
+alone.
 The target runs outside CI. `make signoff-checks` runs
 the own scripts alone on levels and sign-off runs that are already built (`BUILD`, `BLOCKS`,
 `SIGNOFF_RUNS`), writing only under `CHECKS`. `SIGNOFF_ARGS=--record` has both sign-off runs
