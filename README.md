@@ -23,9 +23,9 @@ placed and routed by its antenna stage).
   `luxor_snp-antenna-gds` of `make signoff`), passes on top run 86's GDS: no gate is over 220,
   and two gates read 203 on Metal4 against 200, which the deck's copy lets stand up to 220
   (the A input of the buffer `wire23231`, net `gs_request[2]`;
-  `runs/antenna_gds_luxor_snp_run86.txt`). Run 85's top GDS had
-  `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]` at 241 on Metal5 there, as the deck's figure on
-  that GDS; a memory's LEF does not give its own wire from the pin to its gates, so
+  `runs/antenna_gds_luxor_snp_run86.txt`). In run 85's top GDS the
+  deck read 241 on Metal5 against 200 at `u_gram_schmidt.u_memory0.u_macro/A_ADDR[1]`, an
+  input with no diode; a memory's LEF does not give its own wire from the pin to its gates, so
   `check_antennas`, sign-off's antenna check, passed it. The top's antenna stage now puts a
   diode in front of each input of its two memories (`flow/block_antennas.tcl`).
 - The partition passes sign-off (SIGNOFF PASS, 30 checks): setup +0.144 ns, hold +0.019 ns, DRC
